@@ -1,0 +1,440 @@
+Clarion-CORR interface
+======================
+
+This note specifies what is seen at the ports and in the registers of
+``clarion_corr``. A testbench, the reference model and the firmware are
+written from it. Where two requests can meet on one address or resource, the
+outcome is given, or the order is stated to be free.
+
+Parameters
+----------
+
+``SAMPLES_PER_OP`` (P) is the number of samples that one despread instruction
+processes. Legal values are 4 and 8, and the block is built with P = 8. There
+are 2P channels. Channels 0 to P-1 are on the L1 band and channels P to 2P-1
+are on the L5 band.
+
+Ports
+-----
+
+=================== ===== ======== ==================================================
+port                dir   clock    function
+=================== ===== ======== ==================================================
+``core_clk``        in             75 MHz core clock, may stop between stop handshakes
+``smp_clk``         in             32.736 MHz ADC clock, may stop
+``host_clk``        in             50 MHz host clock, always running when powered
+``scan_clk``        in             20 MHz scan shift clock, used when ``test_mode`` is 1
+``core_rst_n``      in    async    core domain reset, active low
+``smp_rst_n``       in    async    sample domain reset, active low
+``host_rst_n``      in    async    host domain reset, active low
+``core_stop_req``   in    async    request to stop core_clk
+``core_stop_ack``   out   core_clk core_clk is gated off behind the root gate
+``smp_stop_req``    in    async    request to stop smp_clk
+``smp_stop_ack``    out   smp_clk  smp_clk is gated off behind the root gate
+``smp_data[7:0]``   in    smp_clk  one sample per band, see below
+``smp_valid``       in    smp_clk  ``smp_data`` holds a sample on this edge
+``host_rx_data``    in    host_clk 32-bit packet word to the block
+``host_rx_valid``   in    host_clk ``host_rx_data`` is valid
+``host_rx_ready``   out   host_clk the block accepts the word on this edge
+``host_tx_data``    out   host_clk 32-bit packet word from the block
+``host_tx_valid``   out   host_clk ``host_tx_data`` is valid
+``host_tx_ready``   in    host_clk the host accepts the word on this edge
+``test_mode``       in    static   1 selects scan_clk on every root and bypasses reset synchronizers
+``scan_en``         in    scan_clk 1 shifts the scan chains
+``scan_in[7:0]``    in    scan_clk chain inputs (chains 0 to 5 core, 6 sample, 7 host)
+``scan_out[7:0]``   out   scan_clk chain outputs
+=================== ===== ======== ==================================================
+
+A transfer on a stream happens on a rising ``host_clk`` edge where valid and
+ready are both 1. Valid, once raised, is held with its data until the transfer.
+Ready may change in any cycle.
+
+Samples
+-------
+
+On every rising ``smp_clk`` edge where ``smp_valid`` is 1, ``smp_data`` holds one
+complex sample for each band.
+
+===== =============== 
+bits  field
+===== =============== 
+[1:0] L1 I
+[3:2] L1 Q
+[5:4] L5 I
+[7:6] L5 Q
+===== =============== 
+
+Each component is sign and magnitude, with the sign in the upper bit. The
+value is +1, +3, -1 or -3 for the codes 00, 01, 10 and 11.
+
+Eight samples of one band are packed into a 32-bit word. Sample k of the word
+(k = 0 the oldest) sits in bits [4k+3:4k] as {Q sign, Q magnitude, I sign,
+I magnitude}. Each band has a 512-word sample buffer, and each word is given an
+absolute 32-bit word count, counted in the core domain from 0 after
+``core_rst_n``, that is never cleared by ``smp_rst_n``. The count is the time
+stamp of every measurement.
+
+Resets, stops and gaps
+----------------------
+
+Each reset asserts asynchronously and releases through a two-stage synchronizer
+on the gated clock of its own domain. A reset clears the flops of its own domain
+only. A domain's flops are never cleared by the reset of another domain.
+
+Each crossing (host rx FIFO, host tx FIFO, L1 sample buffer, L5 sample buffer)
+has two sides. A side is open when it is out of reset and has seen its peer out
+of reset. When a side sees its peer in reset, it closes its port, clears its own
+pointers on its own clock and acknowledges. A side that leaves reset clears its
+pointers and waits for that acknowledgement before it opens. So a word in a FIFO
+when either side resets is discarded, and no port accepts a transfer while the
+logic behind it is in reset or its peer is in reset or stopped.
+
+=============== ====================================================================
+reset alone     effect
+=============== ====================================================================
+``host_rst_n``  Both host FIFOs are flushed. ``host_rx_ready`` and ``host_tx_valid``
+                are 0 from the reset until the core side acknowledges. A packet that
+                was partly received is completed by the packet engine with zero
+                words, and then ignored and reported as error 5. Core state, channel
+                state and sample buffers are kept.
+``core_rst_n``  Core, packet engine and channel array return to reset state. The core
+                is halted, every channel is disabled, both host FIFOs and both sample
+                buffers are flushed and the word counts restart at 0.
+``smp_rst_n``   The packer and epoch counter are cleared. Both sample buffers are
+                flushed. The core side declares a flush gap on each band, holds every
+                enabled channel of that band at the gap, and keeps the word count.
+=============== ====================================================================
+
+A stop request is synchronized on the raw clock, and the acknowledge rises when
+the root gate has closed, at most four raw cycles later. The stopped domain
+keeps every flop as it was, so a stalled despread, a half-received packet or a
+half-packed sample word resumes after the restart. The requester may stop the
+clock only after the acknowledge, and withdraws the request only once its clock
+is stable again. The first edge behind the gate after a restart is a full pulse.
+A domain restarted with its reset asserted runs within 8 of its own cycles of
+the request falling.
+
+A gap is declared when samples are lost or the timeline breaks. There are three
+kinds.
+
+============= ======================================================================
+kind          cause
+============= ======================================================================
+1 overrun     The sample buffer was full when a word was completed. Words are dropped
+              and counted until there is room again.
+2 stop        The sample domain was stopped (``smp_stop_ack`` high). The number of
+              words lost is unknown and is given as 0.
+3 flush       The sample buffers were flushed by ``smp_rst_n``. The words lost are
+              unknown and given as 0.
+============= ======================================================================
+
+The gap begins at the first word written after it. A stop that falls inside a
+word leaves that word with samples from both sides of the stop. Each band holds
+one declared gap at a time. A second gap is held back by the sample domain (its
+words are dropped and counted) until the core side has retired the first one,
+which happens when the band's release pointer passes the gap.
+
+A gap record leaves on the host stream as a report (type 0xB) in the next
+packet slot. The core domain advances the band's word count by the lost words
+of an overrun.
+
+Host packets
+------------
+
+Every packet starts with a header word. The payload follows with exactly
+``length`` words.
+
+========= ===============================
+bits      field
+========= ===============================
+[31:28]   type
+[27:16]   length (payload words, 0 to 4095)
+[15:0]    address
+========= ===============================
+
+Packets to the block (``host_rx``):
+
+==== ============== =====================================================================
+type name           effect
+==== ============== =====================================================================
+0x1  REG_WR         writes ``length`` words to registers from ``address`` upwards
+0x2  REG_RD         reads ``length`` registers from ``address``; answered by a type 0x8 packet
+0x3  IMEM_LOAD      writes ``length`` words to the instruction memory from word ``address``
+0x4  DMEM_LOAD      writes ``length`` words to the data memory from word ``address``
+0x5  DMEM_READ      reads ``length`` data memory words from ``address``; answered by 0x9
+0x6  CODE_LOAD      writes ``length`` words to a code memory; ``address`` [9] selects memory
+                    0 or 1 and [8:0] is the word
+0x7  MAILBOX        pushes ``length`` words into the firmware mailbox (16 words deep)
+==== ============== =====================================================================
+
+Packets from the block (``host_tx``):
+
+==== ============== =====================================================================
+type name           payload
+==== ============== =====================================================================
+0x8  REG_DATA       the registers read, address of the first in the header
+0x9  DMEM_DATA      the words read, address of the first in the header
+0xA  REPORT         written by the firmware; header and payload are the firmware's own
+0xB  GAP            word 0: {kind[31:28], band[24], lost words[23:0]}; word 1: word count
+                    at which the gap begins
+0xE  ERROR          word 0: error code; header address is that of the refused packet
+==== ============== =====================================================================
+
+A refused packet has its payload consumed and dropped, and an ERROR packet is
+sent.
+
+==== =====================================================================
+code refused request
+==== =====================================================================
+1    IMEM_LOAD while the core runs
+2    DMEM_LOAD or DMEM_READ while the core runs
+3    CODE_LOAD into a memory that an enabled channel reads
+4    unknown packet type, or an address beyond the target
+5    packet cut short by a host reset
+6    MAILBOX word with the mailbox full (the word is dropped, the rest kept)
+==== =====================================================================
+
+Packets leave in the order in which they are complete. A reply, a gap record and
+a firmware report never interleave, each is sent whole. Among packets ready in
+the same cycle, the order is reply, then gap record, then report.
+
+Registers
+---------
+
+Register addresses are word addresses in the REG_WR and REG_RD space.
+
+=========== ======== ======================================================
+address     access   contents
+=========== ======== ======================================================
+0x0000      ro       ID, 0xC0220000 + P
+0x0001      rw       CORE_CTRL: [0] run. Writing 1 starts the core at PC 0
+                     from a halted state; writing 0 halts it
+0x0002      ro       STATUS: [0] core running, [1] L1 stream open, [2] L5
+                     stream open, [3] L1 gap held, [4] L5 gap held
+0x0003      ro       ERRORS: number of refused packets
+0x0004      ro       L1 word count (next word to be written)
+0x0005      ro       L5 word count
+0x0100 +    rw       channel register ``field`` of channel ``ch``: address
+16 ch +              0x100 + 16 ch + field
+field
+=========== ======== ======================================================
+
+A host write to a channel register and a ``corr.wr`` from the core in the same
+cycle both take effect, the core's first. A host read and a despread that update
+the same field in one cycle returns the value before the despread.
+
+Channel registers
+-----------------
+
+Fields are numbered as in ``corr.wr`` and ``corr.rd``.
+
+===== =========== ====== ================================================================
+field name        access contents
+===== =========== ====== ================================================================
+0     CTRL        rw     [0] enable, [2:1] source (0 GPS C/A, 1 GPS L5, 2 memory code),
+                         [3] BOC(1,1) subcarrier (memory code only), [6:4] memory code
+                         slot (0 to 3 in code memory 0, 4 to 7 in code memory 1)
+1     CARR_RATE   rw     carrier NCO increment per sample, 2^32 per cycle
+2     CARR_PHASE  rw     carrier phase of the next sample, 2^32 per cycle
+3     CODE_RATE   rw     code NCO increment per sample, 2^-32 chip, below 2^32
+4     CODE_FRAC   rw     fraction of the prompt code phase of the next sample, 2^-32 chip
+5     CODE_CHIP   rw     integer prompt chip of the next sample (0 to L-1). Writing it
+                         restarts the code: the generators take their initial states
+                         and the newest chip in the history is chip -1
+6     CODE_INIT   rw     initial state of G2 (C/A, 10 bits) or XB (L5, 13 bits)
+7     HISTORY     rw     [7:0] the code chips -1 to -8 that a restart leaves in the
+                         history, bit 0 being chip -1
+8     SAMPLE_PTR  rw     word count of the next word to despread; writing it sets the
+                         first sample to 0
+9     STATUS      ro     [0] held at epoch, [1] held at gap, [2] enabled,
+                         [3] gap dump pending rd, [7:4] first sample of the next despread,
+                         [31:16] despreads ignored while held (saturating)
+10    REMAIN      ro     chips left to the epoch: [31:16] L - 1 - CODE_CHIP,
+                         [15:0] (2^16 - 1) - CODE_FRAC[31:16]
+===== =========== ====== ================================================================
+
+L is 1,023 for C/A, 10,230 for L5 and 4,092 for memory codes. L1 channels take
+source 0 or 2, L5 channels source 1. Other combinations are held disabled.
+
+A write to any field of a channel other than STATUS clears its epoch and gap
+holds only through ``corr.run``.
+
+Custom instructions
+-------------------
+
+=================== ========= ======= ===============================================
+instruction         opcode    funct3  effect
+=================== ========= ======= ===============================================
+``corr.dsp rd,rs1`` custom-0  000     despread channel rs1[3:0]
+``corr.wr rs1,rs2`` custom-1  000     channel rs1[3:0], field rs1[11:8] := rs2
+``corr.rd rd,rs1``  custom-1  001     rd := channel rs1[3:0], field rs1[11:8]
+``corr.run rs1``    custom-1  010     release channel rs1[3:0] from its hold
+=================== ========= ======= ===============================================
+
+The encodings use the R-type layout with funct7 zero. custom-0 is opcode
+0001011 and custom-1 is opcode 0101011.
+
+A despread takes the P samples of the word at the channel's sample pointer,
+from its first sample onwards, for the sample groups of P = 4. It stalls the core
+while that word has not been written, unless the band's stream is stopped or
+overrun, in which case the channel is held at a gap. A despread of a channel
+that is disabled or held changes no state but the ignored count, and writes no
+rd.
+
+Despread arithmetic
+-------------------
+
+For the samples s of one despread, from the first sample f up to the last:
+
+* carrier phase: theta_s = CARR_PHASE + (s - f) CARR_RATE, modulo 2^32
+* code phase in half chips: h_s = 2 CODE_CHIP + floor((CODE_FRAC + (s - f) CODE_RATE) / 2^31)
+* the samples with h_s >= 2L belong to the next integration
+
+The carrier replica is looked up from theta_s[31:29] = i:
+
+=== == == == == == == == ==
+i   0  1  2  3  4  5  6  7
+=== == == == == == == == ==
+cos 3  1  -1 -3 -3 -1 1  3
+sin 1  3  3  1  -1 -3 -3 -1
+=== == == == == == == == ==
+
+Wipe-off of a sample I + jQ gives I' = I cos + Q sin and Q' = Q cos - I sin.
+Tap k (0 very early, 1 early, 2 prompt, 3 late, 4 very late) uses the chip of
+index c = floor((h_s + 2 - k) / 2), so taps are half a chip apart. The code value
+is +1 for chip 0 and -1 for chip 1. With BOC set, the value is inverted when
+(h_s + 2 - k) is odd. Each tap's I and Q are summed over the samples and added to
+the channel's 24-bit accumulators, which wrap.
+
+Chip indices are taken modulo L, so the taps near an epoch see the start of
+the next period. Indices -1 to -8 after a restart come from HISTORY until the
+generator has produced them.
+
+The shift-register codes follow IS-GPS-200 (C/A) and IS-GPS-705 (L5). Each
+register has stages 1 to n, bit i-1 of a state word being stage i. On each step
+the feedback, the xor of the stages named by the polynomial's exponents, enters
+stage 1 and every stage moves up by one. The chip of a state is the xor of the
+last stages of both registers, taken before the step.
+
+======= ====== ===================================== ==================================
+code    stages register A (start, all ones)          register B (start, CODE_INIT)
+======= ====== ===================================== ==================================
+C/A     10     G1: 3, 10                             G2: 2, 3, 6, 8, 9, 10
+L5      13     XA: 9, 10, 12, 13                     XB: 1, 3, 4, 6, 7, 8, 12, 13
+======= ====== ===================================== ==================================
+
+Both registers take their start states again for chip 0 of every period, and XA
+is set to all ones again for chip 8,190 of an L5 period.
+
+A memory code chip c of slot n is bit (c mod 32) of word 128 (n mod 4) +
+floor(c / 32) of code memory floor(n / 4).
+
+Galileo E5a codes are not generated, so E5a is not tracked.
+
+Epochs and dumps
+----------------
+
+The despread that reaches the epoch accumulates the samples before it, then
+sends the ten accumulators to the discriminator and to the band's dump queue,
+clears them and holds the channel. CODE_CHIP and CODE_FRAC then give the code
+phase of the first sample after the epoch, less L, and CARR_PHASE the carrier
+phase there. When the epoch falls inside the word, the sample pointer stays on
+it and the first sample is the one after the epoch, so the word is despread
+again after ``corr.run``. Otherwise the pointer moves on.
+
+A channel held at an epoch or at a gap ignores despreads until ``corr.run``. A
+``corr.run`` of a channel held at a gap moves its sample pointer to the first
+word after the gap.
+
+The discriminator writes rd with {phase[31:16], code error[15:0]}.
+
+The phase is atan2(QP, IP) in units of pi / 2^15, as a 16-bit two's complement
+angle, from a CORDIC in vectoring mode on 27-bit signed x and y:
+
+1. x = IP and y = QP, sign-extended, and z = 0.
+2. If x < 0 and y >= 0, then (x, y) = (y, -x) and z = 0x4000. If x < 0 and
+   y < 0, then (x, y) = (-y, x) and z = 0xC000.
+3. For i = 0 to 15: if y >= 0, then x = x + (y >>> i), y = y - (x >>> i) and
+   z = z + A(i); otherwise x = x - (y >>> i), y = y + (x >>> i) and z = z - A(i).
+   Both updates use the old x and y, >>> is the arithmetic shift (rounding
+   towards minus infinity), z wraps at 16 bits, and
+   A(i) = round(atan(2^-i) 2^15 / pi), so A(0) = 8192.
+
+The code error is formed from |X| = max(|IX|, |QX|) + floor(min(|IX|, |QX|) / 2)
+for the early (E) and late (L) taps. With n = |E| - |L| and d = |E| + |L|, the
+error is 0 when d is 0, and otherwise sign(n) min(floor(|n| 2^15 / d), 32767) as
+a 16-bit two's complement value.
+
+Despreads that end integrations in consecutive cycles write their results one a
+cycle in the same order. Any instruction that reads rd before the result stalls.
+The result is written at most 20 cycles after the despread.
+
+Each band's coherent-sum buffer gives channel c two 16-word slots, which are
+used in turn from slot 0 after ``core_rst_n``. Channel c of the band uses words
+32 (c mod P) + 16 slot.
+
+==== ========================================================================
+word contents
+==== ========================================================================
+0-9  IVE, QVE, IE, QE, IP, QP, IL, QL, IVL, QVL, sign-extended to 32 bits
+10   word count of the word that holds the last sample of the integration
+11   [3:0] samples of that word in the integration, [11:8] channel, [16] gap
+12   carrier phase of the first sample after the integration
+13   code error and phase as written to rd
+14   dump sequence number of the channel (from 0 after reset)
+15   despreads that accumulated samples in the integration
+==== ========================================================================
+
+A core load from a slot stalls while a dump to that slot is in the array
+pipeline, in the queue or being written. So a load issued after the rd result
+always sees the whole new dump.
+
+Memory map of the core
+----------------------
+
+============= ======= ============================================================
+address       access  contents
+============= ======= ============================================================
+0x0000_0000   x       instruction memory, 512 words (fetch only)
+0x1000_0000   rw      data memory, 512 words, byte and half-word access
+0x2000_0000   r       L1 coherent-sum buffer, 256 words
+0x2000_0400   r       L5 coherent-sum buffer, 256 words
+0x3000_0000   r       MB_DATA: pops one mailbox word (0 when empty)
+0x3000_0004   r       MB_COUNT: words in the mailbox
+0x3000_0008   w       TX_DATA: pushes one word to the report FIFO. A word whose
+                      [31:28] is 0xA starts a report of ``length`` words
+0x3000_000C   r       TX_FREE: free words in the report FIFO (32 deep)
+0x3000_0010   r       L1 word count
+0x3000_0014   r       L5 word count
+0x3000_0018   r       STATUS as the host register
+0x3000_001C   r       CYCLE: core clock cycles since reset
+============= ======= ============================================================
+
+A store to TX_DATA with the FIFO full stalls the core. Loads and stores outside
+the map read 0 and are ignored. Misaligned addresses are aligned down. CSR
+instructions and FENCE execute as no-ops, and ECALL and EBREAK halt the core
+(CORE_CTRL[0] reads 0 afterwards). Other undefined encodings execute as no-ops.
+The report FIFO sends a report once all of its words are in the FIFO.
+
+Collisions
+----------
+
+============================================ ==============================================
+requests that meet                           outcome
+============================================ ==============================================
+host and core write one channel register     both apply, the core's first
+``corr.wr`` then ``corr.dsp`` of the channel the despread uses the written value
+``corr.wr`` to a channel in the array        the write applies after the despreads ahead of
+pipeline                                     it, before those after it
+epoch and ``corr.run`` of the same channel   ``corr.run`` takes effect only once the despread
+                                             that holds it has left D0
+two epochs on one band in close succession   the second despread stalls while the dump
+                                             queue is full; dumps are written in order
+core load and dump on one slot               the load stalls until the dump is written
+program load while the core runs             refused, error 1
+code load into a memory in use               refused, error 3
+data load or read-back while the core runs   refused, error 2
+mailbox words from host and a core pop       order free; a pop of an empty mailbox reads 0
+stop request and traffic                     the domain freezes as it is and resumes
+reset of one domain and traffic              as in the reset table above
+============================================ ==============================================

@@ -1,0 +1,159 @@
+Unit interfaces
+===============
+
+The top level ``rtl/clarion_corr.sv`` instantiates every unit and all eight
+memories, and holds only wiring and the data memory port multiplexer. This note
+gives the meaning of each signal between units. All signals are active high
+unless named ``_n``. A unit registers what it receives across a clock domain
+through ``sync_bit`` or ``sync_gray`` only.
+
+Memory wrappers
+---------------
+
+``sram_512x32`` wraps sky130_sram_2kbyte_1rw1r_32x512_8 and ``sram_256x32`` wraps
+sky130_sram_1kbyte_1rw1r_32x256_8. The macro inside is instance ``u_macro``.
+Ports are ``clk0``, ``cs0``, ``we0``, ``wmask0[3:0]``, ``addr0``, ``din0``,
+``dout0`` (port 0, read and write) and ``clk1``, ``cs1``, ``addr1``, ``dout1``
+(port 1, read). Chip select and write enable are active high at the wrapper and
+inverted to the macro's ``csb`` and ``web``. The address is captured on the
+rising edge. Read data leave the macro after the falling edge, so the user
+registers ``dout`` at the next rising edge, with no logic between the macro pin
+and that flop. A read therefore delivers its word one cycle after the address
+edge.
+
+Clock and reset control
+-----------------------
+
+``clk_rst_ctrl`` produces ``core_gclk``, ``smp_gclk`` and ``host_gclk``. Each
+root is a ``clock_mux`` of the raw clock and ``scan_clk``, selected by
+``test_mode``. The core and sample roots then pass through ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp, test enable tied to ``test_mode``). The host root is
+not gated. The stop request is synchronized by ``sync_bit`` on the raw (muxed)
+clock, the gate enable is a raw-clock flop, and the acknowledge is the inverted
+enable delayed by one raw-clock flop. Each reset is synchronized by a
+``reset_sync`` on the gated clock of its domain, bypassed when ``test_mode`` is 1.
+
+Sample buffer crossing
+----------------------
+
+Per band, ``smp_capture`` (sample domain) writes the buffer through port 0 and
+``corr_array`` (core domain) reads it through port 1.
+
+==================== ====== ==================================================================
+signal               from   meaning
+==================== ====== ==================================================================
+``lN_wr_ptr_gray``   smp    Gray code of the 10-bit write pointer (words written, modulo 1024)
+``lN_rel_ptr_gray``  core   Gray code of the 10-bit release pointer, which steps by at most one
+                            a core cycle towards the lowest pointer of the band's channels
+``side_alive``       each   the side is out of reset and its pointers are clear. The sample
+                            side has one bit for both bands, the core side one bit a band
+``side_ack``         each   the side has seen its peer not alive, closed its port and cleared
+                            its pointers. One bit a band on each side
+``gap_req``          smp    toggles when a new gap record is valid on ``lN_gap_record``
+``gap_ack``          core   toggles to retire the record. The record is stable from the toggle
+                            of ``gap_req`` until the matching ``gap_ack`` is seen
+``lN_gap_record``    smp    {kind[31:28], 4'b0, lost words[23:0]}; the sample side sends
+                            overrun records only. The core side declares stop gaps (at
+                            its synchronized write pointer once ``smp_stopped`` is seen)
+                            and flush gaps itself
+``overrun[1:0]``     smp    the band is dropping words or holding a gap record back
+``smp_stopped``      raw    ``smp_stop_ack``, the sample clock is gated off
+==================== ====== ==================================================================
+
+The handshake is ``rtl/xing_side.sv``, one instance per side of each crossing.
+Its ``clear`` output clears the side's pointers, and ``open`` allows transfers.
+Pointers, alive and ack flops that cross take no asynchronous reset from the
+other domain. A pointer register is cleared synchronously on its own clock while
+its side is not alive, and never by an asynchronous reset, so that the peer never
+samples a multi-bit jump while it trusts the pointer. The handshake for each
+crossing, seen from side X with peer Y:
+
+1. Reset of X clears ``alive_X`` and ``ack_X`` asynchronously.
+2. While ``alive_X`` is 0, X clears its pointers on every edge.
+3. Y sees ``alive_X`` low through ``sync_bit``, closes its port, clears its pointers and
+   sets ``ack_Y``.
+4. X sees ``ack_Y`` through ``sync_bit`` one cycle after its pointers are clear, and sets
+   ``alive_X``.
+5. Y sees ``alive_X`` high, clears ``ack_Y`` and opens its port.
+
+The sample side does not write a word while a gap record is waiting, so the write
+pointer is still at the gap's position when the core retires the record.
+
+Host port
+---------
+
+``host_port`` holds the host stream registers and two asynchronous FIFOs of 16
+words of 32 bits (rx host to core, tx core to host), each with the handshake
+above. Its core side gives ``rx_valid``, ``rx_word``, ``rx_ready`` and takes
+``tx_valid``, ``tx_word``, ``tx_ready``, a word moving on a core edge with valid
+and ready both 1. ``host_open`` is 1 while both FIFOs are open on the core side.
+
+Packet engine
+-------------
+
+``pkt_engine`` parses rx packets and builds tx packets as specified in
+doc/interface.rst. It also answers the core's memory-mapped registers.
+
+=================== ===== =================================================================
+signal              dir   meaning
+=================== ===== =================================================================
+``core_run``        out   CORE_CTRL[0]; the core runs while it is 1
+``core_running``    in    the core is out of halt
+``imem_wr_*``       out   instruction memory port 0 writes
+``dmem_wr_*``       out   data memory port 0 writes, used only while the core is halted
+``dmem_rd_*``       out   data memory port 1 reads, data one cycle after the address edge
+``code_wr_*``       out   code memory port 0 writes, ``code_wr_en[n]`` selects memory n
+``code_in_use[n]``  in    an enabled memory-code channel reads code memory n
+``ch_*``            out   channel register access; ``ch_addr`` is {channel, field}. The
+                          array raises ``ch_ack`` for one cycle, with ``ch_rdata`` for a read
+``mmio_*``          in    core register access in the MEM stage. ``mmio_addr`` is the word
+                          address bits [7:2]. ``mmio_rdata`` is combinational from registers,
+                          ``mmio_stall`` holds the core (a push to a full report FIFO)
+``gap_*``           in    a gap report, taken on ``gap_valid`` and ``gap_ready``
+``lN_word_count``   in    band word counts
+``band_status``     in    {L5 gap held, L1 gap held, L5 open, L1 open}
+=================== ===== =================================================================
+
+Core
+----
+
+``rv_core`` is RV32IM with IF, ID, EX, MEM and WB stages.
+
+=================== ===== =================================================================
+signal              dir   meaning
+=================== ===== =================================================================
+``run``             in    the core fetches while 1; a rise restarts it at PC 0
+``running``         out   the core is out of halt
+``imem_rd_*``       out   fetch through port 1 of the instruction memory
+``dmem_*``          out   loads and stores through port 0 of the data memory, address from EX
+``csum_rd_*``       out   loads from a coherent-sum buffer through port 1, address from EX;
+                          ``csum_rd_en[b]`` selects the band
+``csum_chk_*``      out   {band, word} of a coherent-sum load in EX; ``csum_chk_stall`` holds
+                          it in EX while a dump to that slot is pending
+``mmio_*``          out   memory-mapped register access in MEM
+``cmd_valid``       out   a custom instruction is in EX and not held by anything else
+``cmd_op``          out   0 corr.dsp, 1 corr.wr, 2 corr.rd, 3 corr.run
+``cmd_chan``        out   rs1[3:0]
+``cmd_field``       out   rs1[11:8]
+``cmd_wdata``       out   rs2
+``cmd_rd``          out   rd of corr.dsp and corr.rd
+``cmd_stall``       in    the array cannot take the command this cycle; the core holds EX.
+                          It depends only on array registers, ``cmd_op`` and ``cmd_chan``
+``cmd_sets_rd``     in    with an accepted corr.dsp: rd will receive a discriminator result,
+                          so the core marks it busy in its scoreboard
+``cmd_rdata``       in    corr.rd data, valid in the cycle after the command is accepted
+``disc_wb_*``       in    discriminator result for register ``disc_wb_rd``, a one-cycle pulse
+                          that the core must accept; it clears the busy mark
+=================== ===== =================================================================
+
+A command is accepted on a rising edge where ``cmd_valid`` is 1 and ``cmd_stall``
+is 0. Any instruction that reads or writes a busy register waits in ID.
+
+Correlator array
+----------------
+
+``corr_array`` holds the channel contexts, runs the despread pipeline D0 to D4
+beside the core's EX, MEM and WB stages, contains ``code_gen`` and
+``discriminator``, writes the coherent-sum buffers through their port 0 and
+keeps the core side of both sample buffer crossings, with the word counts, the
+release pointers and the gap records.
