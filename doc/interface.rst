@@ -100,13 +100,16 @@ reset alone     effect
 ``core_rst_n``  Core, packet engine and channel array return to reset state. The core
                 is halted, every channel is disabled, both host FIFOs and both sample
                 buffers are flushed and the word counts restart at 0.
-``smp_rst_n``   The packer and epoch counter are cleared. Both sample buffers are
+``smp_rst_n``   The packer and the write pointers are cleared. Both sample buffers are
                 flushed. The core side declares a flush gap on each band, holds every
                 enabled channel of that band at the gap, and keeps the word count.
 =============== ====================================================================
 
 A stop request is synchronized on the raw clock, and the acknowledge rises when
-the root gate has closed, at most four raw cycles later. The stopped domain
+the root gate has closed, at most four raw cycles later. While a domain's reset
+is asserted, and for three raw cycles after, its gate is closed and its
+acknowledge reads 1, so that a reset falling during a stop lets no runt pulse
+through. The stopped domain
 keeps every flop as it was, so a stalled despread, a half-received packet or a
 half-packed sample word resumes after the restart. The requester may stop the
 clock only after the acknowledge, and withdraws the request only once its clock
@@ -180,8 +183,14 @@ type name           payload
 0xE  ERROR          word 0: error code; header address is that of the refused packet
 ==== ============== =====================================================================
 
-A refused packet has its payload consumed and dropped, and an ERROR packet is
-sent.
+REG_RD and DMEM_READ packets are a header only. The GAP header is
+{0xB, length 2, address 0}. A refused packet has its payload consumed and
+dropped, and an ERROR packet is sent. For IMEM_LOAD and DMEM_LOAD the running
+core is checked before the address range, and for CODE_LOAD the address comes
+first. CODE_LOAD checks the memory in use on every word, so if a channel is
+enabled in the middle of a packet the remaining words are refused with error 3.
+Words of a packet cut short by a host reset that arrived before the cut have
+already been applied.
 
 ==== =====================================================================
 code refused request
@@ -414,7 +423,9 @@ A store to TX_DATA with the FIFO full stalls the core. Loads and stores outside
 the map read 0 and are ignored. Misaligned addresses are aligned down. CSR
 instructions and FENCE execute as no-ops, and ECALL and EBREAK halt the core
 (CORE_CTRL[0] reads 0 afterwards). Other undefined encodings execute as no-ops.
-The report FIFO sends a report once all of its words are in the FIFO.
+The report FIFO sends a report once all of its words are in the FIFO. A report
+longer than 31 words is discarded as it is stored, and a TX_DATA word outside a
+report is dropped.
 
 Collisions
 ----------

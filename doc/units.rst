@@ -69,7 +69,9 @@ samples a multi-bit jump while it trusts the pointer. The handshake for each
 crossing, seen from side X with peer Y:
 
 1. Reset of X clears ``alive_X`` and ``ack_X`` asynchronously.
-2. While ``alive_X`` is 0, X clears its pointers on every edge.
+2. While ``alive_X`` is 0, X clears its pointers on every edge once it sees
+   ``ack_Y``, so that Y never samples the jump to zero while it still trusts
+   the pointer.
 3. Y sees ``alive_X`` low through ``sync_bit``, closes its port, clears its pointers and
    sets ``ack_Y``.
 4. X sees ``ack_Y`` through ``sync_bit`` one cycle after its pointers are clear, and sets
@@ -104,12 +106,15 @@ signal              dir   meaning
 ``dmem_rd_*``       out   data memory port 1 reads, data one cycle after the address edge
 ``code_wr_*``       out   code memory port 0 writes, ``code_wr_en[n]`` selects memory n
 ``code_in_use[n]``  in    an enabled memory-code channel reads code memory n
-``ch_*``            out   channel register access; ``ch_addr`` is {channel, field}. The
-                          array raises ``ch_ack`` for one cycle, with ``ch_rdata`` for a read
+``ch_*``            out   channel register access; ``ch_addr`` is {channel, field}. ``ch_valid``
+                          is held until ``ch_ack``, and the access completes on the edge
+                          where both are 1, with ``ch_rdata`` for a read
 ``mmio_*``          in    core register access in the MEM stage. ``mmio_addr`` is the word
                           address bits [7:2]. ``mmio_rdata`` is combinational from registers,
                           ``mmio_stall`` holds the core (a push to a full report FIFO)
-``gap_*``           in    a gap report, taken on ``gap_valid`` and ``gap_ready``
+``gap_*``           in    a gap report. ``gap_word0`` and ``gap_word1`` stay stable while
+                          ``gap_valid`` is 1, and ``gap_ready`` comes on the edge on which
+                          the last word is sent
 ``lN_word_count``   in    band word counts
 ``band_status``     in    {L5 gap held, L1 gap held, L5 open, L1 open}
 =================== ===== =================================================================

@@ -173,7 +173,9 @@ module clarion_corr #(
   logic [31:0] l5_word_count;
   logic [3:0]  band_status;
 
-  pkt_engine u_pkt_engine (
+  pkt_engine #(
+    .SAMPLES_PER_OP (SAMPLES_PER_OP)
+  ) u_pkt_engine (
     .clk           (core_gclk),
     .rst_n         (core_rst_sync_n),
     .rx_valid      (rx_valid),

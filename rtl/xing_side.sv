@@ -28,7 +28,11 @@ module xing_side (
     .q     (peer_ack)
   );
 
-  assign clear = !alive || !peer_alive;
+  // A side coming out of reset clears its pointers only once the peer's ack
+  // shows that the peer has closed, so the peer never trusts the jump to zero.
+  // The reset value of peer_alive cannot stand in for that, since it is this
+  // side's own synchronizer that was reset.
+  assign clear = alive ? !peer_alive : peer_ack;
 
   // HANDSHAKE
   // alive rises only one edge after the pointers were cleared, so the peer

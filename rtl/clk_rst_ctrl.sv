@@ -1,0 +1,138 @@
+// Clock roots, stop handshakes and reset synchronizers of the three domains.
+module clk_rst_ctrl (
+  input  logic core_clk,
+  input  logic smp_clk,
+  input  logic host_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic core_rst_n,
+  input  logic smp_rst_n,
+  input  logic host_rst_n,
+  input  logic core_stop_req,
+  output logic core_stop_ack,
+  input  logic smp_stop_req,
+  output logic smp_stop_ack,
+  output logic core_gclk,
+  output logic smp_gclk,
+  output logic host_gclk,
+  output logic core_rst_sync_n,
+  output logic smp_rst_sync_n,
+  output logic host_rst_sync_n
+);
+
+  // SCAN MULTIPLEXERS
+  logic core_mclk;
+  logic smp_mclk;
+  logic host_mclk;
+
+  clock_mux u_core_mux (
+    .clk0    (core_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (core_mclk)
+  );
+
+  clock_mux u_smp_mux (
+    .clk0    (smp_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (smp_mclk)
+  );
+
+  clock_mux u_host_mux (
+    .clk0    (host_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (host_mclk)
+  );
+
+  // CORE STOP AND ROOT GATE
+  // The raw-clock flops take the reset pin directly and come out of reset in
+  // the stopped state. Each one's D input equals its reset value while the
+  // reset releases, so the release cannot upset them, and a reset during a
+  // stop keeps the gate shut against runt pulses of the restarting clock.
+  logic core_stop_sync;
+  logic core_gate_en;
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_core_stop_sync (
+    .clk   (core_mclk),
+    .rst_n (core_rst_n),
+    .d     (core_stop_req),
+    .q     (core_stop_sync)
+  );
+
+  always_ff @(posedge core_mclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_gate_en <= 1'b0;
+      core_stop_ack <= 1'b1;
+    end else begin
+      core_gate_en <= !core_stop_sync;
+      core_stop_ack <= !core_gate_en;
+    end
+  end
+
+  clock_gate u_core_gate (
+    .clk         (core_mclk),
+    .enable      (core_gate_en),
+    .test_enable (test_mode),
+    .gclk        (core_gclk)
+  );
+
+  // SAMPLE STOP AND ROOT GATE
+  logic smp_stop_sync;
+  logic smp_gate_en;
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_smp_stop_sync (
+    .clk   (smp_mclk),
+    .rst_n (smp_rst_n),
+    .d     (smp_stop_req),
+    .q     (smp_stop_sync)
+  );
+
+  always_ff @(posedge smp_mclk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_gate_en <= 1'b0;
+      smp_stop_ack <= 1'b1;
+    end else begin
+      smp_gate_en <= !smp_stop_sync;
+      smp_stop_ack <= !smp_gate_en;
+    end
+  end
+
+  clock_gate u_smp_gate (
+    .clk         (smp_mclk),
+    .enable      (smp_gate_en),
+    .test_enable (test_mode),
+    .gclk        (smp_gclk)
+  );
+
+  // HOST ROOT
+  assign host_gclk = host_mclk;
+
+  // RESET SYNCHRONIZERS
+  reset_sync u_core_rst_sync (
+    .clk        (core_gclk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_sync_n)
+  );
+
+  reset_sync u_smp_rst_sync (
+    .clk        (smp_gclk),
+    .rst_n      (smp_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (smp_rst_sync_n)
+  );
+
+  reset_sync u_host_rst_sync (
+    .clk        (host_gclk),
+    .rst_n      (host_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (host_rst_sync_n)
+  );
+
+endmodule
