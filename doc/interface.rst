@@ -84,8 +84,9 @@ only. A domain's flops are never cleared by the reset of another domain.
 Each crossing (host rx FIFO, host tx FIFO, L1 sample buffer, L5 sample buffer)
 has two sides. A side is open when it is out of reset and has seen its peer out
 of reset. When a side sees its peer in reset, it closes its port, clears its own
-pointers on its own clock and acknowledges. A side that leaves reset clears its
-pointers and waits for that acknowledgement before it opens. So a word in a FIFO
+pointers on its own clock and acknowledges. A side that leaves reset waits for
+that acknowledgement, then clears its pointers and opens. A reset pulse must be
+at least 125 ns long. So a word in a FIFO
 when either side resets is discarded, and no port accepts a transfer while the
 logic behind it is in reset or its peer is in reset or stopped.
 
@@ -94,9 +95,9 @@ reset alone     effect
 =============== ====================================================================
 ``host_rst_n``  Both host FIFOs are flushed. ``host_rx_ready`` and ``host_tx_valid``
                 are 0 from the reset until the core side acknowledges. A packet that
-                was partly received is completed by the packet engine with zero
-                words, and then ignored and reported as error 5. Core state, channel
-                state and sample buffers are kept.
+                was partly received ends at the cut. The words received before it
+                keep their effect, and the packet is reported as error 5. Core state,
+                channel state and sample buffers are kept.
 ``core_rst_n``  Core, packet engine and channel array return to reset state. The core
                 is halted, every channel is disabled, both host FIFOs and both sample
                 buffers are flushed and the word counts restart at 0.
@@ -125,8 +126,10 @@ kind          cause
 ============= ======================================================================
 1 overrun     The sample buffer was full when a word was completed. Words are dropped
               and counted until there is room again.
-2 stop        The sample domain was stopped (``smp_stop_ack`` high). The number of
-              words lost is unknown and is given as 0.
+2 stop        The sample domain was stopped (``smp_stop_ack`` high) on a request while
+              the crossing was open. The number of words lost is unknown and is given
+              as 0. The acknowledge that a sample reset holds high declares no stop
+              gap, since the flush gap covers it.
 3 flush       The sample buffers were flushed by ``smp_rst_n``. The words lost are
               unknown and given as 0.
 ============= ======================================================================
@@ -135,7 +138,27 @@ The gap begins at the first word written after it. A stop that falls inside a
 word leaves that word with samples from both sides of the stop. Each band holds
 one declared gap at a time. A second gap is held back by the sample domain (its
 words are dropped and counted) until the core side has retired the first one,
-which happens when the band's release pointer passes the gap.
+which happens when the band's release pointer passes the gap. The overrun record
+is sent as soon as the buffer has room again, and words completed while it
+waits are dropped and counted into the next record. A stop or flush that meets
+a declared gap is declared once that gap has retired, and a flush replaces a
+stop that is still waiting.
+
+When a gap is declared, every enabled channel of its band is marked. A marked
+channel is held at the gap by the despread that would read the first lost word
+or a later word (the first word after the gap when none are lost). That
+despread dumps the partial integration with the gap bit set and writes rd. A
+despread that waits for a word while its band overruns or is stopped holds the
+channel in the same way. A flush holds every enabled channel at once, and the
+next despread of each dumps its partial integration (STATUS[3] until then). A
+channel held at its epoch is held at a flush with no dump. The gap retires once
+no enabled channel of the band is marked or held at it and the release pointer
+has reached it. A channel held by an overrun before the record has arrived is
+released only after STATUS shows the gap held, since ``corr.run`` moves it to
+the word after the declared gap.
+
+A band with no enabled channel releases every word as it is written, so a
+channel must be enabled before the word at its SAMPLE_PTR is written.
 
 A gap record leaves on the host stream as a report (type 0xB) in the next
 packet slot. The core domain advances the band's word count by the lost words
@@ -145,7 +168,9 @@ Host packets
 ------------
 
 Every packet starts with a header word. The payload follows with exactly
-``length`` words.
+``length`` words, except that REG_RD and DMEM_READ carry no payload and their
+``length`` is the number of words read. Payload words take effect as they
+arrive.
 
 ========= ===============================
 bits      field
@@ -179,7 +204,8 @@ type name           payload
 0x9  DMEM_DATA      the words read, address of the first in the header
 0xA  REPORT         written by the firmware; header and payload are the firmware's own
 0xB  GAP            word 0: {kind[31:28], band[24], lost words[23:0]}; word 1: word count
-                    at which the gap begins
+                    at which the gap begins. The header address is 0, and records of
+                    both bands that are ready together leave L1 first
 0xE  ERROR          word 0: error code; header address is that of the refused packet
 ==== ============== =====================================================================
 
@@ -200,7 +226,8 @@ code refused request
 3    CODE_LOAD into a memory that an enabled channel reads
 4    unknown packet type, or an address beyond the target
 5    packet cut short by a host reset
-6    MAILBOX word with the mailbox full (the word is dropped, the rest kept)
+6    MAILBOX word with the mailbox full (the word is dropped, the rest kept, and
+     one ERROR packet follows the packet)
 ==== =====================================================================
 
 Packets leave in the order in which they are complete. A reply, a gap record and
@@ -248,8 +275,9 @@ field name        access contents
 3     CODE_RATE   rw     code NCO increment per sample, 2^-32 chip, below 2^32
 4     CODE_FRAC   rw     fraction of the prompt code phase of the next sample, 2^-32 chip
 5     CODE_CHIP   rw     integer prompt chip of the next sample (0 to L-1). Writing it
-                         restarts the code: the generators take their initial states
-                         and the newest chip in the history is chip -1
+                         restarts the code at that chip: the generators take the
+                         states of chip CODE_CHIP, and while CODE_CHIP is 0 chip -1
+                         comes from HISTORY
 6     CODE_INIT   rw     initial state of G2 (C/A, 10 bits) or XB (L5, 13 bits)
 7     HISTORY     rw     [7:0] the code chips -1 to -8 that a restart leaves in the
                          history, bit 0 being chip -1
@@ -264,6 +292,9 @@ field name        access contents
 
 L is 1,023 for C/A, 10,230 for L5 and 4,092 for memory codes. L1 channels take
 source 0 or 2, L5 channels source 1. Other combinations are held disabled.
+
+Setting the enable bit clears the accumulators, the ignored count and the
+despread and sample counts of the integration, since none of them has a reset.
 
 A write to any field of a channel other than STATUS clears its epoch and gap
 holds only through ``corr.run``.

@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. The table
+keeps the result, one row for each fault found. R16 to R21 come from a second
+review of the plan. Each fix is now part of doc/plan.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - smp_clk stops, the core stalls on an unwritten sample word, then
+       core_stop_req rises. A stop acknowledged only at an instruction or word
+       boundary never came. A front end that stopped in mid-word deadlocked
+       the same way.
+     - blocker
+     - A stop is acknowledged in any cycle and the root gate freezes the
+       domain as it is. A stalled despread, a half-received packet and a
+       half-packed word resume after the restart.
+     - restart run, with both stop orders and stops during a stalled despread
+       and a half-packed word
+   * - R2
+     - host_rst_n pulses while core_clk is gated, or core_rst_n asserts during
+       a program load. The other side never saw the reset, so stale FIFO words
+       left as packets, 25 words went into 16 entries, and host_rx_ready
+       stayed high for two or three words while the core was in reset.
+     - blocker
+     - Every crossing has a reset handshake, and a side accepts nothing until
+       it has seen its peer out of reset, so a stopped or resetting peer keeps
+       the port closed.
+     - reset_core, reset_host and reset_smp runs, with each FIFO empty and
+       non-empty, the peer stopped, and an access in the first cycle after
+       each reset
+   * - R3
+     - The loop reaches the epoch in its tenth despread. A separate
+       discriminator instruction could only follow the loop, so the result
+       came 55 to 70 cycles late.
+     - blocker
+     - The despread that ends an integration names rd, the discriminator
+       writes rd through the write-back port and a scoreboard holds its
+       readers. The firmware ends its passes at the epoch.
+     - workload run, discriminator_cycles of every integration against 20
+   * - R4
+     - The L1 and L5 channels of one satellite end their integrations one
+       cycle apart. One iterative CORDIC served the first, so the second result
+       came 23 cycles after its despread.
+     - serious
+     - CORDIC and divider are pipelines that take one channel a cycle, results
+       go back one a cycle in epoch order, and each band has a dump queue that
+       stalls the despread when full.
+     - epochs run, with two and three epochs in consecutive despreads on one
+       band and on both
+   * - R5
+     - smp_rst_n is asserted alone with a channel 200 words behind. The flush
+       lost 1,600 samples without a gap, and the epoch count restarted at 0,
+       so stamps repeated.
+     - serious
+     - Every flush declares a gap. The core domain keeps a 32-bit word count
+       for each band that an smp_clk reset never clears.
+     - reset_smp and gaps runs, gap records and stamps against the model
+   * - R6
+     - A dump sampled the smp_clk epoch counter while it stepped from
+       0x0003FFFF to 0x00040000 and could read 0x0007FFFF. The stamp was also
+       off by the buffer lag of up to 512 words.
+     - serious
+     - Dumps carry the core-domain count of their boundary word. Gap records
+       cross as words qualified by the pointers, and both are listed
+       crossings.
+     - crossings check of signoff, and stamps against the model in the
+       workload and restart runs
+   * - R7
+     - A memory-code channel is despread. The code word addressed in D0
+       leaves after the falling edge and is registered at the end of D1, but
+       the chips were formed in D1.
+     - serious
+     - D1 is a memory stage. D2 forms chips and wipes off, D3 sums and D4
+       accumulates, and the discriminator chain was recounted to 15 cycles.
+     - epochs run, a memory code crossing a 32-chip word boundary in
+       back-to-back despreads
+   * - R8
+     - In shift mode scan_clk reached the far array flops through the core
+       tree in about 3.8 to 4.0 ns at ss, because the 3.0 ns and 0.6 ns limits
+       had been read as not applying to it. Scan port registers on the host
+       tree (1.5 ns) and the core tree (3.8 ns) were far from their mean
+       arrival.
+     - serious
+     - scan_clk is held to 3.0 ns and 0.6 ns over every flop in shift mode,
+       and delay cells on its branches balance the trees in shift mode only.
+       R21 gives the tree that meets it.
+     - clock script in shift mode, and the clocks check of signoff in both
+       modes
+   * - R9
+     - The core trunk runs from the corner to u_code1's clock pin, 4.2 to
+       4.3 mm away. The stage sum gives 3.8 to 4.1 ns before derate, against
+       4.0 ns.
+     - serious
+     - Each macro is oriented with its farther clock pin towards the central
+       branch point, the array is packed west, and the trunk is a designed
+       chain of clkinv_16 pairs. The plan derives the farthest sink of each
+       domain and a budget of 3.89 ns.
+     - clock script after each tree build, floorplan check script for the
+       orientations
+   * - R10
+     - The millisecond budget counted three cycles a loop where a branch
+       resolved in EX costs four, and left out despreads ignored after an
+       epoch. The load came to 72,200 to 73,700 cycles, not 71,200.
+     - minor
+     - Backward branches are predicted taken in ID, and passes of up to 128
+       despreads are entered at a computed offset and end at the epoch. The
+       recount is about 69,800 cycles.
+     - workload run, ms_cycles against 75,000
+   * - R11
+     - An L5-band channel is given a Galileo E5a satellite. The 13-stage L5
+       registers cannot make its 10,230-chip code, and memory slots hold 4,092
+       chips.
+     - minor
+     - None. E5a is not tracked, and the plan says so.
+     - none, a stated limitation
+   * - R12
+     - A program load while the core fetches, a code load while a channel
+       reads that memory, or a data read-back while the core writes meets one
+       address from both ports, which the macro leaves undefined.
+     - minor
+     - Such requests are refused with an error report (codes 1 to 3 of
+       doc/interface.rst).
+     - host_config run
+   * - R13
+     - Port 1 address pins sit on both long faces of each macro. A macro flush
+       against a core edge blocks them, and the center strip left no room for
+       channels.
+     - minor
+     - Every face with pins keeps a 60 um channel, and the strip was
+       recomputed to 616.9 um.
+     - floorplan check script (channels, orientation, pin sides)
+   * - R14
+     - A clock that restarts with a runt pulse reaches the stop synchronizer
+       and the gate-enable flop, which sit on the raw clock.
+     - minor
+     - None. Those flops see steady inputs while the request is asserted,
+       because the requester withdraws it only once its clock is stable, and
+       the gate passes only whole pulses. The requester's duty is stated in
+       doc/integration.rst.
+     - restart run, with runt pulses on both clocks while stopped and an
+       assertion on pulse width behind each gate
+   * - R15
+     - Firmware moves a release pointer by a hundred words at once, so several
+       Gray bits change on one edge.
+     - minor
+     - The release pointer steps by one word a cycle towards the lowest
+       pointer of its band's channels that are not held at a gap.
+     - crossings check of signoff, and the restart run with a nearly full
+       buffer
+   * - R16
+     - A reset of one domain cleared, asynchronously, the pointers,
+       synchronizers and ready and valid flops on both sides of a crossing,
+       so the clear reached flops that the other domain was still clocking.
+     - serious
+     - Each reset clears its own domain only. The peer sees the reset through
+       sync_bit, closes its port and clears its own pointers on its own clock.
+       The side in reset clears its pointers once it sees the peer's
+       acknowledge.
+     - reset_core, reset_smp and reset_host runs, and the crossings check of
+       signoff
+   * - R17
+     - A channel held at its epoch pins the release pointer, the buffer fills
+       and the sample side drops words. Another channel's despread then waits
+       at the write pointer for a word that cannot arrive, and the core can
+       never reach the corr.run that frees the buffer. With smp_clk stopped the
+       same despread waits forever.
+     - blocker
+     - Stream-stopped and overrun status reach the core through sync_bit.
+       Such a despread ends the integration with the gap flag and holds its
+       channel at the gap instead of stalling.
+     - gaps run (overrun behind a channel held at its epoch), restart run
+       (smp_clk stopped during a stalled despread)
+   * - R18
+     - After a sample-buffer flush the channels still point at words that are
+       gone. Counted in the release pointer, they pin it at a stale position,
+       and their despreads would read the flushed buffer.
+     - serious
+     - The band's channels are held at the flush gap and left out of the
+       release-pointer minimum. corr.run moves each to the first word stored
+       after the flush.
+     - reset_smp and gaps runs
+   * - R19
+     - A Galileo E1 channel on a memory code is despread without the BOC(1,1)
+       subcarrier, so its replica does not match the signal.
+     - serious
+     - The BOC bit of CTRL inverts the code value in the second half of each
+       chip, and the E1 stimulus carries the subcarrier.
+     - workload run, with two E1 channels on BOC memory codes
+   * - R20
+     - The firmware loads a coherent-sum slot while a dump to that slot is
+       still queued or being written, and reads a mix of old and new words.
+     - serious
+     - A core load from a slot stalls while a dump to that slot is in D1 to
+       D4, in the queue or being written.
+     - gaps run (dumpload program), loads issued at once after an epoch
+       despread
+   * - R21
+     - scan_clk entered at the southwest corner and inherited the core tree's
+       stage budget, 0.8 + 2.0 + 0.9 = 3.7 ns, against its 3.0 ns limit.
+     - serious
+     - scan_clk moves to the middle of the south edge, between u_imem and
+       u_dmem, and joins the core tree at its central branch point through a
+       multiplexer after the core gate. The plan derives 2.79 ns for scan_clk
+       and 3.89 ns for core_clk.
+     - clock script in shift mode, and the clocks check of signoff

@@ -1,0 +1,755 @@
+Clarion-CORR plan
+=================
+
+Clarion-CORR is the baseband engine of a dual-band (L1/E1 and L5) GNSS
+receiver. A five-stage RV32IM core issues despread instructions to a
+correlator array that holds the state of every channel. Each instruction wipes
+carrier and code from P samples of one channel and accumulates five complex
+taps. The tracking loops run in firmware on the same core. Samples arrive on
+the ADC clock at the west edge, and configuration and reports travel as
+packets on the host stream at the south edge. The block is implemented flat in
+sky130hd at 75 MHz, with eight SRAM macros and about 37,000 cells.
+
+Three choices follow the reference designs:
+
+* Samples are 2-bit sign and magnitude I and Q, as the GP2015 front end
+  delivers them ("An Open GNSS Receiver Platform Architecture", section 3.4)
+  and as AGGA-2 takes its complex inputs ("Advanced GPS/GLONASS ASIC (AGGA2)",
+  slide AGGA Functionality).
+* Every channel has five complex correlators, very early to very late
+  ("A multi-frequency multi-constellation GNSS development platform with an
+  open interface", section II-B).
+* The FLL, DLL and PLL are closed in software from the correlator dumps
+  (the same paper, section II-B), much as AGGA-2 hands an integration epoch
+  interrupt per channel to its processor (AGGA2, slide Correlator Unit).
+
+What is seen at the ports and registers is specified in doc/interface.rst, and
+the signals between units in doc/units.rst. Figures that rest on the
+typical-only SRAM views are marked as estimates.
+
+Units
+-----
+
+P is ``SAMPLES_PER_OP``, the samples per despread, and there are 2P channels.
+P is 4 or 8, since it must divide the eight samples of a word, and it is set
+after the first synthesis to come nearest 37,000 cells. The cell counts below
+are for P = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 56 16
+
+   * - unit
+     - domain
+     - function
+     - cells
+   * - ``clk_rst_ctrl``
+     - each raw clock
+     - scan multiplexers, root clock gates, stop handshakes, reset
+       synchronizers
+     - 300
+   * - ``smp_capture``
+     - smp_clk
+     - registers the samples, packs eight per word and band, writes the sample
+       buffers, keeps the epoch counter, detects overrun
+     - 1,200
+   * - ``host_port``
+     - host_clk
+     - rx and tx streams and two asynchronous FIFOs of 16 words to the core
+       domain
+     - 2,500
+   * - ``pkt_engine``
+     - core_clk
+     - decodes packets (register access, program, data and code loads,
+       mailbox) and builds tx packets
+     - 1,500
+   * - ``rv_core``
+     - core_clk
+     - RV32IM with IF, ID, EX, MEM and WB, full forwarding, backward branches
+       predicted taken in ID, two-stage multiplier, radix-4 divider
+     - 10,000
+   * - ``corr_array``
+     - core_clk
+     - channel contexts, carrier and code NCOs, replica generation, delay
+       line, wipe-off, tap accumulators, dump queues, core side of the sample
+       buffer crossings
+     - 16,000 (8,500 at P = 4)
+   * - ``code_gen``
+     - core_clk
+     - GPS C/A (G1, G2) and GPS L5 (XA, XB) registers stepped up to three
+       chips a despread, memory code fetch
+     - 1,500
+   * - ``discriminator``
+     - core_clk
+     - pipelined CORDIC arctangent of the prompt tap and pipelined normalized
+       early minus late, one channel a cycle
+     - 5,000
+
+The sum is about 38,000 cells before buffers and ties. Channel state
+dominates it, with 2P contexts of about 200 bits and ten 24-bit accumulators
+each. These bits have no reset and are clock-gated per channel, so each maps
+to one flop with no enable multiplexer.
+
+Memories, clock gates, clock multiplexers and synchronizers sit behind the
+wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``,
+``reset_sync``, ``sync_bit``, ``sync_gray`` and ``xing_side``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 22 20
+
+   * - instances
+     - macro
+     - port 0 (read and write)
+     - port 1 (read)
+   * - ``u_sbuf_l1``, ``u_sbuf_l5``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - sample writes, smp_clk
+     - array reads, core_clk
+   * - ``u_imem``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - program load
+     - instruction fetch
+   * - ``u_dmem``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - core loads and stores, data load while halted
+     - data read-back
+   * - ``u_code0``, ``u_code1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - code load
+     - array reads
+   * - ``u_csum_l1``, ``u_csum_l5``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - dump writes
+     - core loads
+
+A sample buffer holds 512 words, or 4,096 samples. That is 125 us of input,
+or 9,384 core cycles, and it is the most a channel may lag the writer before
+the band overruns.
+
+Each code memory holds four 4,092-chip codes (16,368 of its 16,384 bits).
+Each coherent-sum buffer gives every channel of its band two 16-word slots,
+used in turn, so the firmware has one whole integration to read a dump.
+
+Two ports of one macro never meet on an address. The requests that could make
+them meet are refused with an error report, as doc/interface.rst lists.
+
+The read data of these macros leave after the falling edge of the clock. Every
+read result is registered at the next rising edge, in a flop placed at the
+macro pins with no logic in between, and is never used in the cycle of its
+address.
+
+Data flow
+---------
+
+* smp_capture registers ``smp_data`` on smp_clk, packs eight 4-bit samples of
+  each band into a word and writes it into the band's sample buffer at the
+  write pointer.
+* Each channel keeps its own sample pointer in the core domain. A despread
+  reads the word at that pointer, and the band's release pointer follows the
+  lowest pointer of the band's enabled channels that are not held at a gap.
+* The array reads the code word of a memory-code channel from its code
+  memory in the same cycle as the sample word.
+* Despreads accumulate into the channel's taps. At the prompt code epoch the
+  ten sums go to the discriminator, whose result is written to the register
+  file, and to the band's dump queue, which writes them into the
+  coherent-sum buffer.
+* The firmware loads the dump, runs the loop filters, writes new NCO rates
+  with ``corr.wr`` and releases the channel with ``corr.run``. It writes
+  measurement reports into the report FIFO, and pkt_engine sends them on
+  ``host_tx``.
+* Configuration arrives on ``host_rx`` as packets, which pkt_engine decodes
+  into register writes and memory loads.
+
+Despread pipeline
+-----------------
+
+The array pipeline runs beside the core's EX, MEM and WB stages.
+
+* D0 (in EX) reads the channel context through one 16:1 multiplexer,
+  advances the carrier and code NCOs and the code registers by P samples,
+  and addresses the sample buffer and the code memory. The new context is
+  written back at the end of D0.
+* D1 reads both memories. The data are registered at the end of D1, while
+  the P carrier phases are formed.
+* D2 forms the chips of the five taps, half a chip apart, from the code word,
+  the code registers and the channel's delay line. It applies the BOC(1,1)
+  subcarrier where the channel asks for it, looks up the 3-bit sine and
+  cosine and wipes off carrier and code.
+* D3 sums each tap over the P samples.
+* D4 adds the sums into the channel's 24-bit accumulators.
+
+Back-to-back despreads of one channel need no bubble, because D0 and D4 each
+read, add and write their own registers in one cycle.
+
+The accumulators are 24 bits wide. A wiped-off sample component is at most 12
+in magnitude, since the sine and cosine of one phase add up to at most 4 and
+a sample component is at most 3. A 1 ms integration of 32,736 samples thus
+stays within 392,832 and a 4 ms E1 integration within 1,571,328, against
+8,388,607.
+
+A channel stops at its prompt code epoch. The despread that reaches it
+accumulates only the samples before the epoch, hands the ten sums and the
+word count of its boundary word to the discriminator and to the dump queue,
+clears the accumulators and marks rd busy in the core's scoreboard. The
+channel then ignores despreads, which are counted, until ``corr.run``. When
+the epoch falls inside a word, that word is despread again after the release.
+
+A few interlocks keep the order of requests:
+
+* ``corr.wr`` to a channel and a following ``corr.dsp`` of that channel are
+  interlocked, so the despread sees the written value.
+* ``corr.run`` after an epoch takes effect once the despread that holds the
+  channel has left D0.
+* Each band has a dump queue that holds one dump besides the one being
+  written, which takes one word a cycle. A despread that could reach its epoch
+  while its band's queue is full waits in EX before it is accepted. The test
+  uses a flag kept in the context (three chips or fewer left to the epoch), so
+  the stall needs no add.
+* A core load from a coherent-sum slot stalls in EX while a dump to that
+  slot is in D1 to D4, in the queue or being written. The core presents the
+  band and word of the load (``csum_chk_*``), and the array compares them
+  with the band, channel and slot of every pending dump. A load issued after
+  the rd result therefore always sees the whole new dump.
+
+Galileo E1 memory codes need the BOC(1,1) subcarrier. The BOC bit of CTRL
+inverts the code value in the second half of each chip, as
+doc/interface.rst gives it, and the E1 stimulus that the reference model
+writes carries the subcarrier. An E1 code of 4,092 chips lasts 4 ms, so an E1
+channel has one epoch every 4 ms.
+
+Cycle budgets
+-------------
+
+All budgets are at ss, 1.60 V and 100 C, with the 5% late derate on cells and
+wires and 0.4 ns of setup uncertainty. Cell delays are the slow-corner
+Liberty figures of sky130_fd_sc_hd for the cells that synthesis picks, and
+the adders are parallel-prefix (Kogge-Stone). A ripple adder costs about
+0.7 ns a bit at this corner and closes none of these paths.
+
+NCO and accumulator adds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carrier NCO in D0 is the longest of the adds behind the context
+multiplexer.
+
+=================================================== =======
+carrier NCO step (D0)                                 ns
+=================================================== =======
+channel select flop, clock to output                  0.8
+select decode and fanout into the contexts            0.7
+16:1 context multiplexer (one-hot AND-OR)             1.1
+32-bit add, phase plus 8 rate                         5.4
+write data to the sixteen contexts                    0.5
+wire allowance, contexts spread over about 1 mm       1.5
+setup of the scan flop                                0.6
+total                                                10.6
+available (13.333 less 0.4 uncertainty, 0.3 skew)    12.6
+margin                                                2.0
+=================================================== =======
+
+The accumulator add in D4 has the same shape with a 24-bit add, and its
+margin is about 0.5 ns larger.
+
+Two rules keep D0 to this budget:
+
+* The channel select must leave a register. The core resolves rs1 of every
+  custom instruction in ID, with bypasses from EX/MEM and MEM/WB, and holds
+  it in ID until the value has reached one of those registers (one cycle
+  behind an ALU result, two behind a load). ``cmd_chan``
+  and ``cmd_op`` then come from the ID/EX register, with no forwarding
+  multiplexer in front of the 16:1 multiplexer. The firmware keeps the channel
+  register fixed inside an unrolled block, so this costs no cycle there, and
+  elsewhere it forms the operand of ``corr.rd``, ``corr.wr`` and ``corr.run``
+  one instruction ahead where it can.
+* The epoch test must not follow the fraction add. A code NCO that adds the
+  fraction, carries into the chip count, compares it with L and subtracts L
+  in series misses the cycle by about 3.5 ns before any wire. The context
+  therefore keeps the chips left to the epoch as a down-counter beside the
+  chip index, with the three-chips-or-fewer flag from the previous despread.
+  D0 then needs only the 35-bit add, whose carry of 0 to 3 chips selects the
+  new chip count, the new counter and one of four precomputed code register
+  states. That path is about 1.2 ns longer than the carrier add and keeps
+  about 0.8 ns of margin.
+
+SRAM read data
+~~~~~~~~~~~~~~
+
+The read data leave after the falling edge, half a period after the address
+edge, and are registered at the next rising edge.
+
+=================================================== =======
+step                                                  ns
+=================================================== =======
+falling edge after the rising edge                    6.67
+read data after the falling edge (estimate)           0.58
+wire to the capture flop at the pins                  0.1
+setup of the scan flop                                0.6
+uncertainty 0.4 and clock skew 0.8                    1.2
+total                                                 9.15
+margin against 13.333                                 4.2
+=================================================== =======
+
+The macro figure is the typical view's 0.53 ns with the 10% derate, so the
+margin is an estimate. It still holds if the slow macro is several times
+slower than its typical view. The address of the sample buffer leaves the
+context multiplexer in D0 and travels up to 1.5 mm, so it reaches the macro
+about 4.5 ns into the cycle, well ahead of the 0.11 ns setup (estimate).
+
+Throughput
+----------
+
+One integration of one channel is 32,736 samples, so 32,736/P despreads. With
+P = 8 that is 4,092 cycles when the epoch lies on a word boundary and 4,093
+otherwise. The bench reports ``integration_cycles`` for a channel with its
+epoch on a word boundary and zero code Doppler.
+
+All 2P channels need 65,472 despreads a millisecond for any P. The firmware
+reads the words left before each epoch and enters an unrolled block of up to
+128 despreads at the matching offset, so passes end at the epoch and no
+despread is wasted in normal tracking.
+
+============================================================= ===========
+millisecond load (P = 8)                                           cycles
+============================================================= ===========
+despreads (65,472) and boundary words despread twice (16)          65,490
+loop control, 512 passes of 3 cycles, backward branch taken         1,550
+block entry, 10 cycles a channel                                      160
+discriminator reads, loop filters and reports, 130 a channel        2,100
+buffer management                                                     500
+total                                                              69,800
+cycles in 1 ms at 75 MHz                                           75,000
+spare                                                         5,200 (7%)
+============================================================= ===========
+
+The firmware's own count on its listing, in doc/firmware.rst, comes to about
+70,900 cycles (5.5% spare), mostly because its epoch handling takes more
+cycles than the 140 given here. With P = 4 the despreads and the loop control
+are the same, and the work that is done once a channel halves. E1
+channels have an epoch every 4 ms, which lowers the load further. The bench
+reports ``ms_cycles`` from the sustained workload.
+
+Discriminator latency
+---------------------
+
+=========== ==================================================================
+cycle       step
+=========== ==================================================================
+0           D0, the despread that ends the integration is accepted in EX
+1 to 4      D1 to D4, the sums are final at the end of cycle 4
+5 to 12     CORDIC, two iterations a stage, and the pipelined divider for
+            the normalized code error, side by side
+13          result word {phase, code error} registered
+14          registered hop from the discriminator to the core
+15          rd written through the write-back port
+=========== ==================================================================
+
+Both pipelines take one channel a cycle, and results go back one a cycle in
+epoch order, so k epochs in consecutive despreads are all written by cycle
+14 + k. The limit is 20 cycles after the last despread, which leaves 5 cycles
+for a single epoch. A despread held in EX by a full dump queue has not yet
+been accepted, and its count starts when it is. The bench measures
+``discriminator_cycles`` in the sustained workload.
+
+Clocks
+------
+
+=========== ========= ================ ============ ============ ================
+clock       period    pin              setup        insertion,   sinks
+                                       uncertainty  skew (ss)
+=========== ========= ================ ============ ============ ================
+core_clk    13.333 ns southwest corner 0.4 ns       4.0, 0.8 ns  about 10,000
+                                                                 flops, 14 macro
+                                                                 pins
+smp_clk     30.547 ns west edge,       0.9 ns       3.0, 0.6 ns  about 300 flops,
+                      north half                                 2 macro pins
+host_clk    20.0 ns   south edge,      0.6 ns       3.0, 0.6 ns  about 700 flops
+                      west part
+scan_clk    50.0 ns   south edge,      0.4 ns       3.0, 0.6 ns  every flop in
+                      between u_imem                             shift mode
+                      and u_dmem
+=========== ========= ================ ============ ============ ================
+
+Hold uncertainty is 50 ps on every clock. The three functional clocks are
+asynchronous to one another. The modes are functional (``test_mode`` 0) and
+scan shift (``test_mode`` 1, ``scan_en`` 1).
+
+The core_clk and smp_clk roots are each a clock multiplexer (scan_clk when
+``test_mode`` is 1) followed by a latch-based clock gate
+(sky130_fd_sc_hd__sdlclkp) with its test enable tied to ``test_mode``, placed
+by the domain's clock pin. host_clk always runs and has the multiplexer only.
+In shift mode scan_clk also enters the core tree below its gate, at the
+central branch point B, and the sample tree below its gate, as the clock tree
+section derives.
+
+The clock multiplexer is built from two NAND2 stages (nand2_4 into nand2_8),
+about 0.25 ns at ss, instead of the kit's mux2, which takes about 0.6 ns and
+would spend a fifth of the scan budget on one cell.
+
+Stops and restarts
+------------------
+
+A stop request is synchronized on the raw clock and acknowledged in any cycle.
+The gate enable falls and every flop behind the gate holds its state, so a
+stalled despread, a packet half received or a half-packed sample word simply
+resumes after the restart. The latch of the gate passes only whole pulses.
+
+Raw edges are counted from the request falling, or from the release of the
+reset pin if that comes later, with the request meeting setup at edge 1.
+
+=========== ============================ ============================ =========================
+raw edge    stop synchronizer and gate   gated clock                  reset synchronizer
+=========== ============================ ============================ =========================
+1           first stage takes 0          held low                     held
+2           second stage gives 0         held low                     held
+3           gate enable rises, latch     held low                     held
+            opens in the low phase
+4           acknowledge falls            first edge, a full pulse     first stage takes 1
+5                                        running                      second stage gives 1,
+                                                                      reset released
+6                                        running                      domain runs
+=========== ============================ ============================ =========================
+
+A domain restarted with reset therefore runs in cycle 6 of its own clock, and
+in cycle 7 when the request just misses edge 1. The limit is 8. A domain
+restarted without reset resumes at edge 4. The bench reports
+``restart_cycles`` from the restart run.
+
+The stop itself takes the same path in reverse. The gate enable falls at edge
+3, edge 3 is the last gated edge and the acknowledge rises at edge 4.
+
+The requester stops its clock only after the acknowledge, and withdraws the
+request only once the clock is stable again. Until then the stop
+synchronizer, the gate enable and the acknowledge, the only flops on the raw
+clock, see steady inputs, so a runt pulse of a restarting clock cannot disturb
+them.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released by a two-stage synchronizer
+on the gated clock of its own domain. A reset clears the flops of its own
+domain only. No flop is ever cleared asynchronously by the reset of another
+domain, because such a clear would reach logic that is still running on an
+unrelated clock.
+
+Each synchronizer is placed on a leaf of its own tree near the middle of its
+domain (the core one beside the central branch point B), so its clock arrives
+with the flops it releases. Removal at ff then has the synchronizer's clock to
+output and the reset net as margin, and recovery at ss has most of a period.
+The reset nets are buffered trees built after the clock trees. In test mode
+the synchronizers are bypassed and the tester holds the reset pins inactive.
+
+Every reset must stay asserted for at least 125 ns, just over four periods of
+the slowest clock (smp_clk). A shorter pulse could end before the peer side of
+a crossing has seen it.
+
+Crossing handshake
+~~~~~~~~~~~~~~~~~~
+
+Each crossing (host rx FIFO, host tx FIFO, L1 sample buffer, L5 sample buffer)
+has two sides, each a ``xing_side`` on its own clock. Seen from side X, whose
+domain resets, with peer Y:
+
+1. The reset of X clears ``alive`` and ``ack`` of X asynchronously. Its
+   pointers take no reset and keep their value.
+2. Y sees ``alive`` of X low through ``sync_bit``, closes its port, clears
+   its own pointers on its own clock and sets its ``ack``.
+3. X, out of reset, sees that ``ack`` through ``sync_bit`` and only then
+   clears its pointers. One cycle later it sets ``alive``.
+4. Y sees ``alive`` of X high, clears its ``ack`` and opens its port.
+
+The pointers of X change only after Y has stopped reading them (step 3 after
+step 2). If X cleared them at once, a multi-bit jump could reach Y in the same
+cycle as the fall of ``alive``, through a different synchronizer, and Y could
+take a word that was never written.
+
+A side accepts no transfer until it has seen its peer out of reset, so a
+stopped or resetting peer keeps the port closed. A reset of one domain alone
+has the effects that doc/interface.rst lists for it.
+
+Gaps
+----
+
+A gap is declared whenever samples are lost or the timeline breaks.
+
+* Overrun. The buffer was full when a word was completed. The sample side
+  drops and counts words and sends an overrun record.
+* Stop. smp_clk was stopped on a request while the crossing was open. The
+  core side declares the gap at its synchronized write pointer once it sees
+  ``smp_stop_ack``. The acknowledge that a sample reset holds high declares
+  no stop gap, since the flush gap covers it.
+* Flush. ``smp_rst_n`` emptied the buffers. The core side declares it when it
+  sees the sample side of the crossing in reset.
+
+The core domain keeps a 32-bit word count for each band, advanced by the
+synchronized write pointer and by the lost words of an overrun, and never
+cleared by an smp_clk reset. Dumps are stamped with the count of their
+boundary word, and a gap record gives the count at which the gap began and the
+words lost. Records reach the core domain as words qualified by the
+pointers, and leave in the next report. The release pointer steps by one
+word a core cycle towards its target, so its Gray code changes one bit at a
+time.
+
+Three rules keep a gap from hanging the core or pinning the buffer:
+
+* A despread whose word has not been written stalls the core only while the
+  word can still arrive. The stream-stopped status (``smp_stop_ack``) and the
+  overrun status reach the core domain through ``sync_bit``. When either is
+  set, or the crossing is closed, such a despread ends the channel's
+  integration as at an epoch, with the gap flag in its dump, and holds the
+  channel at the gap instead of stalling. A channel that has taken no sample
+  since its last dump is held without a new dump. This matters when a
+  channel held at its epoch pins the release pointer and the buffer fills.
+  Another channel waiting at the write pointer would otherwise stall the core,
+  and the firmware could never reach the ``corr.run`` that frees the buffer.
+* Channels held at a gap do not count towards the release pointer. After a
+  flush every enabled channel of the band is held at the flush gap, so the
+  release pointer follows the write pointer of the empty buffer.
+* ``corr.run`` moves a channel held at a gap to the first word stored after
+  the gap, which is the band's word count at the flush for a flush gap. While
+  an overrun is still in progress that word is not yet known, so the firmware
+  releases a channel held by it only once STATUS shows the band's gap held.
+
+Floorplan
+---------
+
+The 45% utilization is counted as ORFS counts CORE_UTILIZATION, standard
+cells of the synthesized netlist plus macros over the core area.
+
+================================================== ====================
+item                                                 area
+================================================== ====================
+six 2 kbyte macros, 683.1 by 416.54 um               1,707,231 um2
+two 1 kbyte macros, 479.78 by 397.5 um                 381,425 um2
+macros                                               2,088,656 um2
+cells, about 37,000 at 12.7 um2                        470,000 um2
+core at 45%                                          5,685,902 um2
+core at 2:1, rounded up                              3,380 by 1,690 um
+================================================== ====================
+
+The macro sizes are from the LEF views of the PDK. The core of 5.71 mm2 gives
+44.8%, and with a 10 um margin the die is 3,400 by 1,710 um. The core holds
+621 rows of unithd sites. The die is recomputed from the first synthesis and
+locked at RTL freeze.
+
+The macros block met1 to met4 over almost their whole area, so every signal
+between the macro rows and the rest passes through a channel. Pins sit on all
+four faces of each macro (port 0 on two faces, port 1 on three), and every
+face with pins keeps a 60 um channel under a soft blockage. The long side
+runs east to west. Coordinates are in um from the southwest corner of the
+core, which lies 10 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 18 52
+
+   * - instance
+     - orientation
+     - lower left, core (um)
+     - reason
+   * - ``u_sbuf_l1``
+     - MX
+     - 210, 1,213.46
+     - read port faces south onto the array, write port and smp_clk pin face
+       the northwest zone
+   * - ``u_sbuf_l5``
+     - MX
+     - 953.1, 1,213.46
+     - as u_sbuf_l1
+   * - ``u_code0``
+     - MX
+     - 1,696.2, 1,213.46
+     - read port faces south, clock pins at the corners nearer B
+   * - ``u_code1``
+     - MX
+     - 2,439.3, 1,213.46
+     - as u_code0
+   * - ``u_imem``
+     - MY
+     - 660, 60
+     - read port faces north, port 0 clock in the channel below B
+   * - ``u_dmem``
+     - R0
+     - 1,403.1, 60
+     - read port faces north, port 0 clock in the same channel
+   * - ``u_csum_l1``
+     - R0
+     - 2,146.2, 60
+     - read port faces north, clock pins at the corners nearer B
+   * - ``u_csum_l5``
+     - R0
+     - 2,686.0, 60
+     - as u_csum_l1
+
+Every macro is oriented so that its farther clock pin lies nearer the central
+branch point B of the core tree. For the code memories this puts port 1's
+clock at the southeast corner and port 0's at the northwest. The reverse
+(R180) would put u_code1's port 0 clock at the northeast corner of the die,
+about 4.7 mm of wire from the corner pin.
+
+The regions are:
+
+* North row, macros from y = 1,213.46 to 1,630, with 60 um channels north
+  and south of them, between them and at both ends. A northwest zone 150 um
+  wide holds smp_capture next to the sample pins and the write ports of the
+  sample buffers. The east end keeps about 200 um free.
+* South row, macros from y = 60, with channels around them. A zone of 600 by
+  about 480 um at the southwest corner holds clk_rst_ctrl, host_port and the
+  test logic. The east end keeps about 150 um free.
+* Center strip, 616.9 um high (1,690 less two macro heights and four
+  channels). corr_array and code_gen fill its upper half under the macros
+  they read, packed west so that no array flop lies east of u_code1's port 1
+  clock pin. rv_core and pkt_engine take the west part of the lower half,
+  above u_imem and u_dmem, and the discriminator and the dump path the east
+  part, above the coherent-sum buffers.
+
+The strip alone is 2.09 mm2, so the cells fill about a quarter of it. Pins are
+placed by script on their edges, as listed in doc/integration.rst.
+
+Farthest clock sinks
+~~~~~~~~~~~~~~~~~~~~
+
+Distances are Manhattan lengths along the routes that the channels allow, from
+the pin, or through B where the tree passes it. B is at (1,373, 845), at the
+middle of the strip above the channel between u_imem and u_dmem.
+
+=========== ======================== ============================ ==================
+domain      from its clock pin       farthest sink                from the southwest
+                                                                  corner (resets)
+=========== ======================== ============================ ==================
+core_clk    2.18 mm to B, then       u_csum_l5 port 1 clock,      4.1 mm (array
+            2.15 mm (4.33 mm)        and the discriminator flops  flops under
+                                     at 2.10 mm from B            u_code1)
+smp_clk     1.14 mm                  u_sbuf_l5 port 0 clock       1.8 mm (flops of
+                                                                  smp_capture)
+host_clk    0.8 mm                   host_port flops at the far   1.1 mm
+                                     corner of the southwest zone
+scan_clk    0.85 mm to B, then       core sinks as above, and the not a reset domain
+            2.15 mm (3.0 mm)         smp root at 2.77 mm
+=========== ======================== ============================ ==================
+
+Clock trees
+-----------
+
+The core tree is a designed trunk. From the root cells at the corner pin it
+runs through the southwest zone and the strip to B, and from B along the
+middle of the strip to both ends, with taps north into the array and the
+north row's channels and south to the core, the discriminator and the south
+row. The trunk is clkinv_16 pairs with segments of about 1 mm on met3, about
+0.31 ns/mm at ss with the derate and the tap loads. Stock clkbuf_16 repeaters
+give about 0.65 ns/mm over the same length. The stage figures below are
+slow-corner Liberty delays with the platform's met3 resistance and
+capacitance, for the cells named.
+
+In shift mode every flop must see scan_clk within 3.0 ns and 0.6 ns. Through
+the whole core tree from a corner pin that is out of reach.
+
+=================================================== ======== ========
+scan_clk stage (ss, 5% derate)                       corner   chosen
+                                                     pin      design
+=================================================== ======== ========
+pin buffer and feed to B, 0.85 mm                              0.46
+root: NAND2 multiplexer, gate, root clkbuf_16         0.91
+trunk from the corner pin, 4.25 mm                    1.42
+NAND2 multiplexer and clkbuf_16 at B                           0.65
+trunk from B to the farthest tap, 2.1 mm                       0.64
+leaves: clkbuf_16, clkbuf_8, clkbuf_8 to 24 flops     1.04     1.04
+insertion                                             3.37     2.79
+limit                                                 3.0      3.0
+=================================================== ======== ========
+
+Kept at the corner, a tree under 3.0 ns reaches (3.0 - 0.91 - 1.04) / 0.33,
+about 3.2 mm of trunk. The far sinks lie 3.6 to 4.3 mm away, so the tree
+misses by 0.18 to 0.4 ns, and a shallow leaf at the far end still leaves
+almost no margin for the tree's own skew. We therefore move scan_clk from the
+southwest corner to the middle of the south edge, in the channel between
+u_imem and u_dmem (x = 1,373 um), and let it join the core tree at B through a
+second clock multiplexer placed after the core gate. The same multiplexer
+carries core_clk in functional mode.
+
+=================================================== =========
+core_clk stage (ss, 5% derate)                        ns
+=================================================== =========
+root: NAND2 multiplexer, gate, root clkbuf_16         0.91
+trunk from the corner to B, 2.18 mm                   0.66
+NAND2 multiplexer and clkbuf_16 at B                  0.64
+trunk from B to the farthest tap, 2.1 mm              0.64
+leaves                                                1.04
+insertion                                             3.89
+limit                                                 4.0
+=================================================== =========
+
+The core tree keeps 0.11 ns of margin, the least of the clock budgets, and
+scan_clk keeps 0.21 ns on the core sinks. The macro clock pins at 2.15 mm from
+B sit on a single leaf buffer and arrive about 0.7 ns earlier than the
+farthest flops.
+
+The other trees take scan_clk from the same pin.
+
+* smp_clk has its own multiplexer after its gate, at the root by the smp_clk
+  pin. The feed from the scan pin is 2.77 mm, so scan_clk reaches the sample
+  flops in about 2.83 ns and the port 0 clock of u_sbuf_l5 in about 2.64 ns.
+  That is the smallest margin of the shift mode. In functional mode the tree
+  is about 2.3 ns.
+* host_clk takes scan_clk at its root multiplexer, 1.07 mm from the scan pin,
+  and its flops arrive at about 2.5 ns. In functional mode the tree is about
+  1.8 ns.
+* The few flops on the raw core and sample clocks take scan_clk at the root
+  multiplexers, through delay cells on their scan branches.
+
+All shift-mode arrivals then lie between about 2.3 and 2.85 ns, within the
+0.6 ns skew limit. The clock script reports both modes after every tree build.
+
+Power grid
+----------
+
+The grid is met1 rails under the cell rows, met4 vertical straps 1.6 um wide
+at a 54.28 um pitch for each net over the cell areas, and met5 horizontal
+straps 3.2 um wide at a 54.4 um pitch for each net across the whole core,
+VDD and VSS interleaved. The macros are joined by the met5 straps that cross
+them, through via4 onto their met4 rings, about seven straps a net per macro.
+Signals stay on met1 to met4.
+
+The block's supply pins are the ends of the met5 straps at the east and west
+edges, where the chip grid will join it, so the IR check feeds the grid there.
+The static drop limit is 3% per rail, 54 mV of 1.80 V at the typical corner
+where the check runs. The block's limit is its own share, since the drop of
+the chip grid adds to it.
+
+We estimate the drop with the 5 mW per macro of the requirements (40 mW) and
+an allowance of 30 mW for the logic until the power check gives the workload's
+figure. That is 39 mA on each rail. A strap fed at both ends and loaded
+evenly drops I r L / 8 N in the middle, with r = 0.0089 ohm/um for 3.2 um of
+met5, L = 3,380 um and N = 31 straps. The met5 part is about 5 mV and the
+lower levels add a few mV, so the drop stays below a quarter of the limit.
+
+Test
+----
+
+Every flop is a scan flop, and every clock gate that synthesis infers becomes
+sdlclkp with its test enable on ``scan_en``, so shifting reaches the flops
+behind it. There are eight chains, none crossing a domain:
+
+=========== ============ ========================
+chains      domain       flops a chain (about)
+=========== ============ ========================
+0 to 5      core_clk     1,700
+6           smp_clk      300
+7           host_clk     700
+=========== ============ ========================
+
+The chains are stitched after global placement, in placement order. No chain
+ends on the first stage of a synchronizer. A load of the longest chain takes
+85 us at 20 MHz. The project's scan script shifts a pattern through every
+chain of the final netlist.
+
+What is not tracked
+-------------------
+
+Galileo E5a is not tracked. Its primary codes need 14-stage registers that
+the requirements do not list, and its 10,230-chip codes do not fit the
+4,092-chip memory slots. L5-band channels track GPS L5 only.
