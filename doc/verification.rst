@@ -8,23 +8,71 @@ each run into ``tests/cases/RUN/``, and the bench replays them. The firmware in
 ``fw/`` is assembled with the Debian riscv64 binutils, and its images enter the
 cases as IMEM_LOAD packets.
 
+Runs
+----
+
+Each run replays the case folder of its name with ``+test=NAME``. The findings
+of the design review that a run covers are listed with it.
+
+=============== ================================================================ ========
+run             contents                                                         findings
+=============== ================================================================ ========
+``workload``    sustained tracking on every channel over several milliseconds,   R3, R6,
+                with timing reports, the ID register and the power activity      R10
+``restart``     randomized stops of both clocks in both orders, one during a     R1, R6,
+                stalled despread and a half-packed word, resets during stops,    R14, R15
+                runt pulses, a nearly full sample buffer, at most 50,000 core
+                cycles
+``reset_core``  core reset alone in mid-traffic, with the host FIFOs empty and   R2
+                not empty and the sample domain stopped
+``reset_smp``   sample reset alone in mid-traffic, flush gaps and stamps         R2, R5
+``reset_host``  host reset alone in mid-traffic, a packet cut short (error 5)    R2
+``host_config`` register, load and read-back packets, and the refused            R12
+                collisions of doc/interface.rst
+``isa``         RV32IM and the custom instructions, seen in firmware reports
+``epochs``      two and three epochs in consecutive despreads on one band and    R4, R7
+                on both, and a memory code crossing a 32-chip word boundary in
+                back-to-back despreads
+``gaps``        overrun and stop gaps, the second gap held back, gap dumps       R5
+=============== ================================================================ ========
+
+Every run checks the port rules of doc/interface.rst at the ports.
+
+* The host port takes no transfer while the host domain is in reset, and none
+  from the fourth ``host_clk`` edge after a core reset asserts. A domain counts
+  as in reset until the third edge after its release that passes the open
+  gate. After a host reset during a core stop, the port stays closed until the
+  core has restarted.
+* ``host_tx_valid`` holds with its data until the transfer, except across a
+  host or core reset.
+* A stop acknowledge rises within four raw edges of its request, holds while
+  the request is high, and rises on no other occasion outside a reset.
+* Every reset lasts at least 125 ns, and every core, host and sample reset is
+  met by an access in the first cycle after it ends.
+
 Case files
 ----------
 
-Each case folder holds plain text files, one hexadecimal value per line.
+Each case folder holds plain text files. The ``.hex`` files hold one hexadecimal
+value a line, and ``//`` starts a comment.
 
-=============== ==============================================================
-file            contents
-=============== ==============================================================
-``rx.hex``      host rx words in order (32-bit)
-``smp.hex``     sample bytes in order, one per ``smp_valid`` edge (8-bit)
-``tx.hex``      expected host tx packets in order (32-bit)
-``events.txt``  stops and resets that the bench applies, one a line:
-                ``TIME_NS KIND DURATION_NS``, where KIND is ``core_stop``,
-                ``smp_stop``, ``core_reset``, ``smp_reset`` or ``host_reset``
-``params.txt``  ``NAME VALUE`` lines, for example ``smp_start_ns`` (first
-                sample), ``timeout_ns`` and ``tx_words`` (expected words)
-=============== ==============================================================
+================ =============================================================
+file             contents
+================ =============================================================
+``rx.hex``       host rx words in order (32-bit)
+``smp.hex``      sample bytes in order, one per ``smp_valid`` edge (8-bit)
+``tx.hex``       expected host tx packets in order (32-bit)
+``events.txt``   stops and resets that the bench applies, one a line:
+                 ``TIME_NS KIND DURATION_NS``, where KIND is ``core_stop``,
+                 ``smp_stop``, ``core_reset``, ``smp_reset`` or ``host_reset``
+``params.txt``   ``NAME VALUE`` lines, for example ``smp_start_ns`` (first
+                 sample), ``timeout_ns`` and ``tx_words`` (expected words)
+``rx_wait.txt``  ``RX_WORD TX_WORDS TIME_NS`` lines: rx word RX_WORD (from 0)
+                 is presented only once TX_WORDS tx words have arrived and
+                 TIME_NS has passed
+``smp_idle.txt`` ``SAMPLE EDGES`` lines: EDGES smp_clk edges with ``smp_valid``
+                 low come before sample SAMPLE (from 0)
+================ =============================================================
 
 The bench splits the tx stream into packets by their headers and compares three
 streams separately, each in order: REPORT packets (type 0xA) whose header
@@ -47,15 +95,103 @@ Figures
 ================================ ====================================================
 figure                           source
 ================================ ====================================================
-``samples_per_instruction``      P, from the ID register
+``samples_per_instruction``      P, from the ID register in a REG_DATA reply
 ``channels``                     2P, from the ID register
-``integration_cycles``           dump word 15 of a channel whose epoch lies on a word
-                                 boundary with zero code Doppler
+``integration_cycles``           dump word 15, the last word of the REPORT packets of
+                                 the channel named by ``integration_channel`` in
+                                 params.txt, largest over the run. The case gives that
+                                 channel its epoch on a word boundary and zero code
+                                 Doppler
 ``ms_cycles``                    timing report word 0, largest over the run
 ``discriminator_cycles``         timing report word 1, largest over the run: cycles
                                  from the despread that ends an integration in EX
                                  to the cycle its rd result is written
-``restart_cycles``               largest, over the restarts with reset in the restart
-                                 run, of the cycles of the restarted domain from the
-                                 request falling to the domain running
+``restart_cycles``               largest, over the restarts in the restart run whose
+                                 domain reset was asserted during the stop, of the
+                                 cycles from the request falling to the domain
+                                 running. At the ports this is the raw rising edges
+                                 from the request falling up to the edge on which
+                                 the acknowledge falls, which is the first edge that
+                                 the gate passes, plus the two gated edges of the
+                                 reset synchronizer
 ================================ ====================================================
+
+Replay
+------
+
+The bench keeps to the following timing, which the model assumes when it
+writes a case.
+
+* Every clock starts at its own period with a phase from the seed. The rising
+  edges of ``smp_clk`` fall on ``smp_start_ns`` + n x 30.547 ns until its first
+  stop, and the edge at ``smp_start_ns`` carries sample 0 or its first idle
+  edge. A sample is launched 2 ns after the rising edge before its own.
+* All three resets are asserted at 1 ns and released between 200 and 240 ns.
+* A stop raises the request at TIME_NS. The raw clock is held low from the
+  edge after the acknowledge, and restarts at TIME_NS + DURATION_NS. While it
+  is held it may get up to two runt pulses of 0.3 to 1.7 ns, which carry no
+  sample. Its first pulse after the restart may be a runt, which counts as an
+  edge. The request falls a quarter period after the fourth to sixth edge
+  after the restart.
+* A reset is asserted at TIME_NS for DURATION_NS. While a sample reset is
+  asserted, and on the first ``smp_clk`` edge after it, ``smp_valid`` is 1 with
+  random data that the block must drop. No sample of ``smp.hex`` may fall on
+  those edges.
+* rx words are presented in order, about one in sixteen after an idle cycle.
+  ``host_tx_ready`` is low in random bursts, but never in the 8 us before a core
+  or host reset, while it is asserted, or in the first ``host_clk`` cycle
+  after it.
+* The next rx word is presented at the release of a core or host reset when
+  its wait is over by then, so the block sees an access in its first cycle.
+  A case lets the first rx word after such a reset wait for the end of the
+  reset and no longer.
+
+The run ends 2 us after every rx word has been taken, every event has ended
+and every expected packet of the three streams has arrived. ``timeout_ns`` is
+the watchdog of the run.
+
+Generation
+----------
+
+The reference model in ``model/`` writes every case with
+``python3 -m model.gen tests/cases`` (or only the runs named after the folder),
+and the first line of each file names that command. ``python3 -m model.gen
+--check tests/cases`` writes nothing and fails when a committed file differs
+from what the model and the current firmware images give.
+``tests/model_check.py`` runs that check with a few checks of the model itself.
+
+The model has no pipeline timing. It runs the firmware at one instruction a
+core cycle against samples, host words and events placed as the bench places
+them, and then again at 1.6 and 0.7 cycles an instruction, the slower one with
+rx words 2.5 times further apart. The workload and restart runs use 1.1 and 0.8,
+and 1.3 and 0.8, since their schedules follow the firmware's own pace. A case
+whose compared streams differ between these runs is rejected, and so is a case
+in which the firmware reads a register or data memory word that nothing has
+written. Within each case:
+
+* no sample falls within 8 ``smp_clk`` periods before or 28 after a stop or
+  reset of the sample domain or a core reset, and a core reset during a core
+  stop counts until the stop ends;
+* no rx word is taken in the 500 ns before a core or host reset, other than
+  the header of an empty MAILBOX packet, which changes nothing when a FIFO
+  flush loses it;
+* no tx packet is due in the 8 us before a core or host reset.
+
+================ ==================================================================
+run              programs and setup
+================ ==================================================================
+``workload``     workload, 16 channels (6 C/A, 2 BOC memory codes at four times the
+                 C/A chip rate, 8 L5) from one start word, one period, then the ID
+                 register. Channel 0 starts on chip 0 with no Doppler
+``isa``          isa, then CORE_CTRL, STATUS, ERRORS and the results read back
+``host_config``  isa as the program that runs while loads are refused, one stop
+``epochs``       epochs with four groups, each set up after the reports of the last
+``gaps``         gaps with an idle stretch after the first dropped word, a sample
+                 reset, then dumpload
+``reset_host``   epochs, a register write cut after two of its four words
+``reset_core``   epochs, a core reset inside a core stop while empty MAILBOX
+                 headers wait in the rx FIFO, then a new setup from count 0
+``reset_smp``    epochs, a sample reset in the middle of a group
+``restart``      epochs with stops drawn from a seed, a core reset inside a core
+                 stop, then epochs again from count 0
+================ ==================================================================

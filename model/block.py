@@ -1,0 +1,808 @@
+import heapq
+import math
+from dataclasses import dataclass, field
+
+from . import codes, packets
+from .channel import Channel, MASK32, SAMPLE_PTR
+from .errors import CaseError
+from .rv32 import Core, STALL, CORR_WR, CORR_RD, CORR_RUN
+
+BUFFER_WORDS = 512
+MEMORY_WORDS = 512
+CSUM_WORDS = 256
+MAILBOX_DEPTH = 16
+REPORT_FIFO_DEPTH = 32
+ID_BASE = 0xC0220000
+
+# Bench timing that the sample positions depend on.
+SMP_PERIOD_NS = 30.547
+STOP_ACK_EDGES = 4
+EVENT_KINDS = ("core_stop", "smp_stop", "core_reset", "smp_reset", "host_reset")
+FIRST_RELEASE_NS = 240.0
+
+# Margins that keep a case independent of latencies inside the block and of
+# the random parts of the bench.
+BUSY_BEFORE_EDGES = 8
+BUSY_AFTER_EDGES = 28
+REOPEN_NS = 1000.0
+RX_QUIET_NS = 500.0
+TX_QUIET_NS = 8000.0
+
+BAND_NAMES = ("L1", "L5")
+
+# Core-domain actions, which wait while the core clock is stopped.
+CORE_ACTIONS = ("word_written", "overrun_record", "stop_seen", "flush_seen")
+
+
+@dataclass
+class Timing:
+    core_ns: float = 13.333
+    host_ns: float = 20.0
+    rx_spacing: float = 8.0 / 7.0
+    cpi: float = 1.0
+    sync_cycles: int = 3
+
+
+@dataclass
+class Event:
+    time: float
+    kind: str
+    duration: float
+
+    def line(self):
+        return f"{self.time:.3f} {self.kind} {self.duration:.3f}"
+
+
+@dataclass
+class Stimulus:
+    rx: list
+    samples: bytes
+    events: list = field(default_factory=list)
+    rx_waits: dict = field(default_factory=dict)    # rx word: (tx words, time in ns)
+    smp_idle: dict = field(default_factory=dict)    # sample: idle edges before it
+    smp_start_ns: float = 2000.0
+    end_ns: float = 100000.0
+
+
+@dataclass
+class Gap:
+    kind: int
+    word: int
+    lost: int
+
+
+class BandSide:
+    """Both sides of one sample-buffer crossing, in word counts."""
+
+    def __init__(self):
+        self.count = 0                  # words the core side has seen written
+        self.write_count = 0            # count of the next word the sample side writes
+        self.buffer = {}
+        self.gap = None
+        self.queued = None              # stop or flush (kind, word) waiting for the gap to retire
+        self.records = []               # overrun records waiting for the gap to retire
+        self.lost = 0
+        self.dropping = False
+        self.waiting = False
+        self.closed_until = 0.0
+
+    def flush(self):
+        self.buffer.clear()
+        self.lost = 0
+        self.dropping = False
+        self.waiting = False
+
+    @property
+    def overrun(self):
+        return self.dropping or self.waiting
+
+
+class Block:
+    def __init__(self, stimulus, timing=None, samples_per_op=8, strict=False):
+        self.stimulus = stimulus
+        self.timing = timing or Timing()
+        self.samples_per_op = samples_per_op
+        self.strict = strict
+        self.warnings = []
+
+        self.imem = [0] * MEMORY_WORDS
+        self.dmem = [0] * MEMORY_WORDS
+        self.dmem_written = [0] * MEMORY_WORDS             # byte lanes written
+        self.csum_written = [[False] * CSUM_WORDS, [False] * CSUM_WORDS]
+        self.code_memory = [[0] * MEMORY_WORDS, [0] * MEMORY_WORDS]
+        self.csum = [[0] * CSUM_WORDS, [0] * CSUM_WORDS]
+        self.channels = [Channel(index, samples_per_op) for index in range(2 * samples_per_op)]
+        self.core = Core(self)
+        self.chip_cache = {}
+
+        self.now = 0.0
+        self.queue = []
+        self.sequence = 0
+        self.tx = []
+        self.tx_times = []
+        self.tx_free = 0.0
+        self.tx_open = FIRST_RELEASE_NS + REOPEN_NS
+        self.core_next = 0.0
+        self.core_stops = []
+        self.gap_records = []
+        self.dumps = []
+        self.stalled_forever = False
+        self.max_fill = [0, 0]
+        self.drops = [[], []]           # last sample of every dropped word
+
+        self.rx_index = 0
+        self.rx_last = -math.inf
+        self.rx_open = FIRST_RELEASE_NS + REOPEN_NS
+        self.rx_times = []
+
+        self.reset_core_domain(FIRST_RELEASE_NS)
+        self.prepare_samples()
+        self.prepare_events()
+
+    def reset_core_domain(self, time):
+        self.core.running = False
+        self.core_reset_time = time
+        self.errors = 0
+        self.mailbox = []
+        self.report = []
+        self.report_left = 0
+        self.report_skip = False
+        self.report_out = []
+        self.packet = None
+        self.bands = [BandSide(), BandSide()]
+        for channel in self.channels:
+            channel.reset()
+
+    # SCHEDULING
+    def schedule(self, time, action, *arguments):
+        self.sequence += 1
+        heapq.heappush(self.queue, (time, self.sequence, action, arguments))
+
+    def sync_delay(self):
+        return self.timing.sync_cycles * self.timing.core_ns
+
+    def prepare_samples(self):
+        """Edge of every sample as the bench drives it, and the packed words.
+
+        Each real smp_clk edge from smp_start_ns carries the next sample or one
+        of the idle edges of smp_idle. A stop holds the clock after the
+        acknowledge, and the edges start again at its end.
+        """
+        busy = []
+        resets = []
+        for event in self.stimulus.events:
+            finish = event.time + event.duration
+            # A core reset during a core stop lasts, as the bench sees it, until
+            # the clock runs again.
+            for stop in self.stimulus.events:
+                if event.kind == "core_reset" and stop.kind == "core_stop" \
+                        and stop.time <= event.time <= stop.time + stop.duration:
+                    finish = max(finish, stop.time + stop.duration)
+            if event.kind in ("smp_stop", "smp_reset", "core_reset"):
+                busy.append((event.time - BUSY_BEFORE_EDGES * SMP_PERIOD_NS,
+                             finish + BUSY_AFTER_EDGES * SMP_PERIOD_NS, event))
+            if event.kind == "smp_reset":
+                resets.append(event.time)
+        resets.sort()
+
+        edges = sample_edges(self.stimulus)
+
+        for low, high, event in busy:
+            for index, edge in enumerate(edges):
+                if low <= edge <= high:
+                    raise CaseError(f"sample {index} at {edge:.0f} ns is too close to the "
+                                    f"{event.kind} at {event.time:.0f} ns")
+        self.sample_edges = edges
+
+        packed = []
+        reset_index = 0
+        for index, edge in enumerate(edges):
+            while reset_index < len(resets) and resets[reset_index] < edge:
+                packed = []
+                reset_index += 1
+            packed.append(self.stimulus.samples[index])
+            if len(packed) == 8:
+                l1 = 0
+                l5 = 0
+                for position, byte in enumerate(packed):
+                    l1 |= (byte & 0xF) << (4 * position)
+                    l5 |= (byte >> 4) << (4 * position)
+                self.schedule(edge, self.word_complete, (l1, l5), index)
+                packed = []
+
+    def prepare_events(self):
+        for event in self.stimulus.events:
+            if event.kind not in EVENT_KINDS:
+                raise CaseError(f"unknown event {event.kind}")
+            if event.kind == "core_stop":
+                self.core_stops.append((event.time, event.time + event.duration))
+            elif event.kind == "smp_stop":
+                seen = event.time + STOP_ACK_EDGES * SMP_PERIOD_NS + self.sync_delay()
+                self.schedule(seen, self.stop_seen)
+            elif event.kind == "smp_reset":
+                self.schedule(event.time, self.smp_reset, event)
+            elif event.kind == "core_reset":
+                self.schedule(event.time, self.core_reset, event)
+            elif event.kind == "host_reset":
+                self.schedule(event.time, self.host_reset, event)
+
+    def run(self):
+        end = self.stimulus.end_ns
+        while True:
+            event_time = self.queue[0][0] if self.queue else math.inf
+            rx_time = self.next_rx_time()
+            core_time = self.core_next if self.core.running else math.inf
+            time = min(event_time, rx_time, core_time)
+            if time > end:
+                break
+            if event_time <= rx_time and event_time <= core_time:
+                _, _, action, arguments = heapq.heappop(self.queue)
+                self.now = event_time
+                stopped_until = self.core_stopped_until(event_time)
+                if action.__name__ in CORE_ACTIONS and stopped_until:
+                    self.schedule(stopped_until, action, *arguments)
+                    continue
+                action(*arguments)
+            elif rx_time <= core_time:
+                self.now = rx_time
+                self.rx_word()
+            else:
+                self.now = core_time
+                self.core_step()
+        return self
+
+    def core_stopped_until(self, time):
+        """End of the core stop that holds the core clock at a time, or None."""
+        for start, finish in self.core_stops:
+            if start <= time < finish:
+                return finish
+        return None
+
+    def core_step(self):
+        stopped_until = self.core_stopped_until(self.now)
+        if stopped_until:
+            self.core_next = stopped_until
+            return
+        if self.core.step():
+            self.core_next = self.now + self.timing.cpi * self.timing.core_ns
+            return
+        following = min(self.queue[0][0] if self.queue else math.inf, self.next_rx_time())
+        if following == math.inf:
+            self.stalled_forever = True
+        self.core_next = max(following, self.now + self.timing.core_ns)
+
+    def emit(self, words, time):
+        start = max(time, self.tx_free, self.tx_open)
+        times = [start + index * self.timing.host_ns for index in range(len(words))]
+        self.tx.extend(words)
+        self.tx_times.extend(times)
+        self.tx_free = start + len(words) * self.timing.host_ns
+        return times
+
+    # SAMPLE SIDE
+    def word_complete(self, words, last_sample):
+        for band, word in enumerate(words):
+            side = self.bands[band]
+            if self.now < side.closed_until:
+                raise CaseError(f"{BAND_NAMES[band]} word completes at {self.now:.0f} ns while "
+                                "the crossing is closed")
+            self.max_fill[band] = max(self.max_fill[band], len(side.buffer))
+            if side.dropping or side.waiting or len(side.buffer) >= BUFFER_WORDS:
+                self.drops[band].append(last_sample)
+                side.lost += 1
+                side.dropping = True
+                self.try_issue(band)
+                continue
+            side.buffer[side.write_count] = word
+            side.write_count = (side.write_count + 1) & MASK32
+            self.schedule(self.now + self.sync_delay(), self.word_written, band)
+
+    def try_issue(self, band):
+        """Overrun record, sent as soon as the buffer has room again."""
+        side = self.bands[band]
+        if side.dropping and not side.waiting and len(side.buffer) < BUFFER_WORDS:
+            self.schedule(self.now + self.sync_delay(), self.overrun_record, band, side.lost)
+            side.write_count = (side.write_count + side.lost) & MASK32
+            side.lost = 0
+            side.dropping = False
+            side.waiting = True
+
+    def word_written(self, band):
+        side = self.bands[band]
+        side.count = (side.count + 1) & MASK32
+        self.release(band)
+
+    def overrun_record(self, band, lost):
+        self.bands[band].records.append(lost)
+        self.next_gap(band)
+
+    def stop_seen(self):
+        for band in (0, 1):
+            self.stop_or_flush(band, packets.GAP_STOP)
+
+    def smp_reset(self, event):
+        for band in (0, 1):
+            self.bands[band].closed_until = event.time + event.duration + REOPEN_NS
+        self.schedule(self.now + self.sync_delay(), self.flush_seen)
+
+    def flush_seen(self):
+        for band in (0, 1):
+            side = self.bands[band]
+            if side.overrun:
+                raise CaseError("sample reset while an overrun record is pending")
+            side.flush()
+            side.write_count = side.count
+
+            # A flush holds every enabled channel at once, even when its gap
+            # has to wait for an earlier one.
+            for channel in self.band_channels(band):
+                if channel.enabled and not channel.held_gap:
+                    channel.gap_pending = not channel.held_epoch
+                    channel.held_gap = True
+            self.stop_or_flush(band, packets.GAP_FLUSH)
+
+    def stop_or_flush(self, band, kind):
+        """A stop or flush waits while a gap is declared, and a flush replaces a waiting stop."""
+        side = self.bands[band]
+        if side.gap is None and side.queued is None:
+            self.declare_gap(band, kind, side.count, 0)
+        elif side.queued is None or kind == packets.GAP_FLUSH:
+            side.queued = (kind, side.count)
+
+    def next_gap(self, band):
+        side = self.bands[band]
+        if side.gap is not None:
+            return
+        if side.queued is not None:
+            kind, word = side.queued
+            side.queued = None
+            self.declare_gap(band, kind, word, 0)
+        elif side.records:
+            lost = side.records.pop(0)
+            side.count = (side.count + lost) & MASK32
+            self.declare_gap(band, packets.GAP_OVERRUN, side.count, lost)
+
+    def declare_gap(self, band, kind, word, lost):
+        side = self.bands[band]
+        side.gap = Gap(kind, word, lost)
+        for channel in self.band_channels(band):
+            if channel.enabled:
+                channel.gap_ahead = True
+        record = [(kind << 28) | (band << 24) | (lost & 0xFFFFFF), word]
+        self.gap_records.append((self.now, band, record))
+        self.emit(packets.packet(packets.GAP, 0, record), self.now)
+        self.retire(band)
+
+    def band_channels(self, band):
+        size = self.samples_per_op
+        return self.channels[band * size:(band + 1) * size]
+
+    def release_pointer(self, band):
+        pointers = [channel.sample_ptr for channel in self.band_channels(band) if channel.enabled]
+        return min(pointers) if pointers else self.bands[band].count
+
+    def release(self, band):
+        side = self.bands[band]
+        lowest = min(self.release_pointer(band), side.count)
+        for count in [count for count in side.buffer if count < lowest]:
+            del side.buffer[count]
+        self.try_issue(band)
+        self.retire(band)
+
+    def retire(self, band):
+        side = self.bands[band]
+        gap = side.gap
+        if gap is None:
+            return
+        for channel in self.band_channels(band):
+            if channel.enabled and (channel.gap_ahead or channel.held_gap):
+                return
+        if self.release_pointer(band) < gap.word:
+            return
+        side.gap = None
+        if gap.kind == packets.GAP_OVERRUN:
+            self.schedule(self.now + self.sync_delay(), self.gap_acknowledged, band)
+        self.next_gap(band)
+
+    def gap_acknowledged(self, band):
+        self.bands[band].waiting = False
+        self.try_issue(band)
+
+    # RESETS
+    def check_quiet_host(self, name):
+        if self.tx_times and self.tx_times[-1] > self.now - TX_QUIET_NS:
+            raise CaseError(f"tx packet less than {TX_QUIET_NS:.0f} ns before the {name} "
+                            f"at {self.now:.0f} ns")
+        # Empty mailbox packets change nothing, so losing them in a FIFO is harmless.
+        for time, harmless in reversed(self.rx_times):
+            if time <= self.now - RX_QUIET_NS:
+                break
+            if not harmless:
+                raise CaseError(f"rx traffic less than {RX_QUIET_NS:.0f} ns before the {name} "
+                                f"at {self.now:.0f} ns")
+
+    def core_reset(self, event):
+        self.check_quiet_host("core reset")
+        finish = event.time + event.duration
+        self.reset_core_domain(finish)
+        reopen = finish + REOPEN_NS
+        for side in self.bands:
+            side.closed_until = reopen
+        self.rx_open = max(self.rx_open, reopen)
+        self.tx_open = max(self.tx_open, reopen)
+
+    def host_reset(self, event):
+        self.check_quiet_host("host reset")
+        reopen = event.time + event.duration + REOPEN_NS
+        self.rx_open = max(self.rx_open, reopen)
+        self.tx_open = max(self.tx_open, reopen)
+        if self.packet is not None:
+            address = self.packet["address"]
+            self.packet = None
+            self.refuse(packets.ERR_CUT, address, reopen)
+
+    # HOST RX
+    def next_rx_time(self):
+        if self.rx_index >= len(self.stimulus.rx):
+            return math.inf
+        time = max(self.rx_last + self.timing.host_ns * self.timing.rx_spacing, self.rx_open)
+        time = self.core_stopped_until(time) or time
+        wait = self.stimulus.rx_waits.get(self.rx_index)
+        if wait is not None:
+            tx_words, wait_ns = wait
+            time = max(time, wait_ns)
+            if tx_words:
+                if len(self.tx_times) < tx_words:
+                    return math.inf
+                time = max(time, self.tx_times[tx_words - 1] + self.timing.host_ns)
+        return self.core_stopped_until(time) or time
+
+    def rx_word(self):
+        word = self.stimulus.rx[self.rx_index]
+        self.rx_index += 1
+        self.rx_last = self.now
+        item = self.packet
+        harmless = item is None and word >> 28 == packets.MAILBOX and not (word >> 16) & 0xFFF
+        self.rx_times.append((self.now, harmless))
+        if item is None:
+            kind, length, address = packets.fields(word)
+            item = {"kind": kind, "length": length, "address": address, "next": address,
+                    "left": length, "error": self.check_packet(kind, length, address)}
+            self.packet = item
+            if kind in (packets.REG_RD, packets.DMEM_READ):
+                item["left"] = 0
+        else:
+            self.payload_word(item, word)
+            item["left"] -= 1
+        if item["left"] == 0:
+            self.packet = None
+            self.finish_packet(item)
+
+    def payload_word(self, item, word):
+        """Payload words take effect as they arrive, as in the packet engine."""
+        if item["error"]:
+            return
+        kind = item["kind"]
+        address = item["next"]
+        item["next"] += 1
+        if kind == packets.REG_WR:
+            self.write_register(address, word)
+        elif kind == packets.IMEM_LOAD:
+            self.imem[address] = word
+        elif kind == packets.DMEM_LOAD:
+            self.dmem[address] = word
+            self.dmem_written[address] = 0xF
+        elif kind == packets.CODE_LOAD:
+            self.code_memory[(address >> 9) & 1][address & 0x1FF] = word
+            self.chip_cache.clear()
+        elif kind == packets.MAILBOX:
+            if len(self.mailbox) < MAILBOX_DEPTH:
+                self.mailbox.append(word)
+            else:
+                item["error"] = packets.ERR_MAILBOX_FULL
+
+    def finish_packet(self, item):
+        kind = item["kind"]
+        address = item["address"]
+        if item["error"]:
+            self.refuse(item["error"], address)
+        elif kind == packets.REG_RD:
+            values = [self.read_register(address + offset) for offset in range(item["length"])]
+            self.emit(packets.packet(packets.REG_DATA, address, values), self.now)
+        elif kind == packets.DMEM_READ:
+            values = [self.read_dmem(address + offset) for offset in range(item["length"])]
+            self.emit(packets.packet(packets.DMEM_DATA, address, values), self.now)
+
+    def check_packet(self, kind, length, address):
+        end = address + length
+        if kind in (packets.REG_WR, packets.REG_RD):
+            channel_end = packets.REG_CHANNEL + 16 * len(self.channels)
+            if end <= packets.REG_L5_COUNT + 1 or (address >= packets.REG_CHANNEL and end <= channel_end):
+                return 0
+            return packets.ERR_ADDRESS
+        if kind == packets.IMEM_LOAD:
+            if self.core.running:
+                return packets.ERR_IMEM_BUSY
+            return packets.ERR_ADDRESS if end > MEMORY_WORDS else 0
+        if kind in (packets.DMEM_LOAD, packets.DMEM_READ):
+            if self.core.running:
+                return packets.ERR_DMEM_BUSY
+            return packets.ERR_ADDRESS if end > MEMORY_WORDS else 0
+        if kind == packets.CODE_LOAD:
+            if address >> 10 or length >= 1024 or (address & 0x1FF) + length > MEMORY_WORDS:
+                return packets.ERR_ADDRESS
+            if self.code_in_use((address >> 9) & 1):
+                return packets.ERR_CODE_IN_USE
+            return 0
+        if kind == packets.MAILBOX:
+            return 0
+        return packets.ERR_ADDRESS
+
+    def code_in_use(self, memory):
+        for channel in self.channels:
+            if channel.enabled and channel.source == codes.SOURCE_MEMORY \
+                    and channel.memory_slot // 4 == memory:
+                return True
+        return False
+
+    def refuse(self, code, address, time=None):
+        self.errors += 1
+        self.emit(packets.packet(packets.ERROR, address, [code]), self.now if time is None else time)
+
+    # REGISTERS
+    def status_word(self):
+        value = int(self.core.running)
+        for band in (0, 1):
+            side = self.bands[band]
+            value |= int(self.now >= side.closed_until) << (1 + band)
+            value |= int(side.gap is not None) << (3 + band)
+        return value
+
+    def read_register(self, address):
+        if address == packets.REG_ID:
+            return ID_BASE + self.samples_per_op
+        if address == packets.REG_CORE_CTRL:
+            return int(self.core.running)
+        if address == packets.REG_STATUS:
+            return self.status_word()
+        if address == packets.REG_ERRORS:
+            return self.errors
+        if address == packets.REG_L1_COUNT:
+            return self.bands[0].count
+        if address == packets.REG_L5_COUNT:
+            return self.bands[1].count
+        offset = address - packets.REG_CHANNEL
+        return self.read_channel(self.channels[offset >> 4], offset & 0xF)
+
+    def read_channel(self, channel, field_index):
+        unknown = channel.unwritten(field_index)
+        if unknown:
+            self.warn(f"channel {channel.index} field {field_index} read while {unknown} was never "
+                      "written")
+        return channel.read(field_index)
+
+    def write_register(self, address, value):
+        if address == packets.REG_CORE_CTRL:
+            if value & 1 and not self.core.running:
+                self.core.start()
+                self.core_next = self.now + self.timing.core_ns
+            elif not value & 1:
+                self.core.running = False
+        elif address >= packets.REG_CHANNEL:
+            offset = address - packets.REG_CHANNEL
+            self.write_channel(self.channels[offset >> 4], offset & 0xF, value)
+
+    def write_channel(self, channel, field_index, value):
+        was_enabled = channel.enabled
+        channel.write(field_index, value)
+        if was_enabled != channel.enabled or field_index == SAMPLE_PTR:
+            self.release(channel.band)
+
+    # CORE MEMORY MAP
+    def fetch(self, word_address):
+        if word_address >= MEMORY_WORDS:
+            raise CaseError(f"fetch outside the instruction memory at 0x{word_address * 4:x}")
+        return self.imem[word_address]
+
+    def load(self, address, size):
+        lane = (address & 3) & ~(size - 1)
+        value = self.load_word(address & ~3 & MASK32, ((1 << size) - 1) << lane)
+        if size == 4:
+            return value
+        return (value >> (8 * lane)) & ((1 << (8 * size)) - 1)
+
+    def read_dmem(self, index, lanes=0xF):
+        if lanes & ~self.dmem_written[index]:
+            self.warn(f"data memory word 0x{index:03x} read before written")
+        return self.dmem[index]
+
+    def load_word(self, address, lanes=0xF):
+        if 0x10000000 <= address < 0x10000000 + 4 * MEMORY_WORDS:
+            return self.read_dmem((address - 0x10000000) >> 2, lanes)
+        if 0x20000000 <= address < 0x20000000 + 8 * CSUM_WORDS:
+            offset = (address - 0x20000000) >> 2
+            band = offset // CSUM_WORDS
+            if not self.csum_written[band][offset % CSUM_WORDS]:
+                self.warn(f"{BAND_NAMES[band]} coherent-sum word {offset % CSUM_WORDS} read before "
+                          "written")
+            return self.csum[band][offset % CSUM_WORDS]
+        if 0x30000000 <= address < 0x30000020:
+            return self.mmio_read((address >> 2) & 7)
+        return 0
+
+    def mmio_read(self, index):
+        if index == 0:
+            return self.mailbox.pop(0) if self.mailbox else 0
+        if index == 1:
+            return len(self.mailbox)
+        if index == 3:
+            return REPORT_FIFO_DEPTH - self.report_fifo_used()
+        if index == 4:
+            return self.bands[0].count
+        if index == 5:
+            return self.bands[1].count
+        if index == 6:
+            return self.status_word()
+        if index == 7:
+            cycles = (self.now - self.core_reset_time) / self.timing.core_ns
+            return int(max(cycles, 0)) & MASK32
+        return 0
+
+    def store(self, address, size, value):
+        if 0x10000000 <= address < 0x10000000 + 4 * MEMORY_WORDS:
+            index = (address - 0x10000000) >> 2
+            lane = (address & 3) & ~(size - 1)
+            self.dmem_written[index] |= ((1 << size) - 1) << lane
+            if size == 4:
+                self.dmem[index] = value & MASK32
+            else:
+                mask = ((1 << (8 * size)) - 1) << (8 * lane)
+                self.dmem[index] = (self.dmem[index] & ~mask & MASK32) | ((value << (8 * lane)) & mask)
+            return None
+        if (address & ~3) == 0x30000008:
+            return self.report_push(value & MASK32)
+        return None
+
+    # REPORT FIFO
+    def report_fifo_used(self):
+        self.report_out = [time for time in self.report_out if time > self.now]
+        return len(self.report) + len(self.report_out)
+
+    def report_push(self, value):
+        if self.report_fifo_used() >= REPORT_FIFO_DEPTH:
+            return STALL
+        if self.report_left == 0:
+            # A report longer than the FIFO could never complete and is dropped.
+            length = packets.fields(value)[1]
+            if value >> 28 != packets.REPORT:
+                self.warn(f"TX_DATA word 0x{value:08x} outside a report is dropped")
+                return None
+            self.report_skip = length >= REPORT_FIFO_DEPTH
+            if self.report_skip:
+                self.warn(f"report 0x{value:08x} is longer than the report FIFO and is dropped")
+            self.report_left = length
+            self.report = [] if self.report_skip else [value]
+        else:
+            self.report_left -= 1
+            if not self.report_skip:
+                self.report.append(value)
+        if self.report_left == 0 and not self.report_skip:
+            self.report_out.extend(self.emit(self.report, self.now))
+            self.report = []
+        return None
+
+    def warn(self, text):
+        if self.strict:
+            raise CaseError(text)
+        self.warnings.append(text)
+
+    # CORRELATOR
+    def chips(self, channel):
+        if channel.source == codes.SOURCE_MEMORY:
+            slot = channel.memory_slot
+            if slot not in self.chip_cache:
+                self.chip_cache[slot] = codes.memory_code_chips(self.code_memory[slot // 4], slot)
+            return self.chip_cache[slot]
+        return codes.shift_register_code(channel.source, channel.code_init)
+
+    def custom(self, op, source, data, rd):
+        channel = self.channels[source & 0xF]
+        if op == CORR_WR:
+            self.write_channel(channel, (source >> 8) & 0xF, data)
+            return None
+        if op == CORR_RD:
+            return self.read_channel(channel, (source >> 8) & 0xF)
+        if op == CORR_RUN:
+            return self.run_channel(channel)
+        return self.despread(channel)
+
+    def run_channel(self, channel):
+        if channel.held_gap:
+            gap = self.bands[channel.band].gap
+            if gap is None:
+                raise CaseError(f"corr.run of channel {channel.index} held at a gap that is not "
+                                "yet declared, so its new pointer depends on timing")
+            channel.sample_ptr = gap.word
+            channel.first = 0
+            channel.held_gap = False
+            channel.gap_pending = False
+            channel.gap_ahead = False
+        channel.held_epoch = False
+        self.release(channel.band)
+        return None
+
+    def despread(self, channel):
+        if not channel.enabled:
+            channel.ignored += 1
+            return None
+        side = self.bands[channel.band]
+        if channel.held_gap and channel.gap_pending:
+            channel.gap_pending = False
+            return self.write_dump(channel, *channel.dump(gap=True))
+        if channel.held:
+            channel.ignored += 1
+            return None
+
+        word_count = channel.sample_ptr
+        gap = side.gap
+        if channel.gap_ahead and gap is not None and word_count >= gap.word - gap.lost:
+            channel.held_gap = True
+            return self.write_dump(channel, *channel.dump(gap=True))
+        if word_count >= side.count:
+            if side.overrun:
+                channel.held_gap = True
+                return self.write_dump(channel, *channel.dump(gap=True))
+            return STALL
+        if word_count not in side.buffer:
+            raise CaseError(f"channel {channel.index} despreads word {word_count}, which is no "
+                            "longer in the sample buffer")
+
+        outcome = channel.despread(side.buffer[word_count], word_count, self.chips(channel))
+        self.release(channel.band)
+        if outcome is None:
+            return None
+        return self.write_dump(channel, *outcome)
+
+    def write_dump(self, channel, words, rd, slot):
+        base = 32 * (channel.index % self.samples_per_op) + 16 * slot
+        memory = self.csum[channel.band]
+        for offset, value in enumerate(words):
+            memory[base + offset] = value
+            self.csum_written[channel.band][base + offset] = True
+        self.dumps.append((self.now, channel.index, list(words)))
+        return rd
+
+
+def edge_times(stimulus):
+    """Real smp_clk edges from smp_start_ns on."""
+    stops = sorted((event.time, event.time + event.duration)
+                   for event in stimulus.events if event.kind == "smp_stop")
+    time = stimulus.smp_start_ns
+    for start, finish in stops:
+        if start < time:
+            raise CaseError(f"smp_stop at {start:.0f} ns before the first sample")
+        while time <= start:
+            yield time
+            time += SMP_PERIOD_NS
+        for _ in range(STOP_ACK_EDGES):
+            yield time
+            time += SMP_PERIOD_NS
+        time = max(time, finish)
+    while True:
+        yield time
+        time += SMP_PERIOD_NS
+
+
+def sample_edges(stimulus, count=None):
+    """Edge that carries each sample, after the idle edges of smp_idle."""
+    times = edge_times(stimulus)
+    edges = []
+    for index in range(len(stimulus.samples) if count is None else count):
+        for _ in range(stimulus.smp_idle.get(index, 0)):
+            next(times)
+        edges.append(next(times))
+    return edges
+
+
+def simulate(stimulus, timing=None, samples_per_op=8, strict=False):
+    return Block(stimulus, timing, samples_per_op, strict).run()

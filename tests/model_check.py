@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Checks of the reference model and of the committed bench cases.
+
+Usage: python3 tests/model_check.py
+"""
+
+import math
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import codes, discriminator, packets  # noqa: E402
+from model.rv32 import MASK32, multiply_divide  # noqa: E402
+
+
+# CODE GENERATORS
+def check_ca_states():
+    """The G2 states from the first chips of each PRN give the tap-pair codes."""
+    for prn in codes.CA_PRN_TABLE:
+        assert codes.ca_code(codes.ca_init(prn)) == codes.ca_code_by_taps(prn), f"PRN {prn}"
+
+
+def check_l5_state():
+    # IS-GPS-705, Table 3-Ia: initial XB code state of I5 PRN 1, stage 1 first.
+    table = "0101011100100"
+    state = codes.l5_init(1)
+    assert "".join(str((state >> stage) & 1) for stage in range(13)) == table
+
+
+def check_code_balance():
+    for prn in range(1, 9):
+        assert sum(codes.ca_code(codes.ca_init(prn))) == 512, f"C/A PRN {prn}"
+
+
+# DISCRIMINATOR
+def check_cordic():
+    assert discriminator.ANGLES[0] == 8192
+    rng = random.Random(7)
+    for _ in range(2000):
+        angle = rng.uniform(-math.pi, math.pi)
+        radius = rng.uniform(1e4, 8e6)
+        phase = discriminator.phase(int(radius * math.cos(angle)), int(radius * math.sin(angle)))
+        error = (phase - angle * 32768 / math.pi + 32768) % 65536 - 32768
+        assert abs(error) < 8, f"angle {angle:.4f}, phase {phase}"
+
+
+def check_code_error():
+    assert discriminator.code_error(0, 0, 0, 0) == 0
+    assert discriminator.code_error(100, 0, 100, 0) == 0
+    assert discriminator.code_error(100, 0, 0, 0) == 32767
+    assert discriminator.code_error(0, 0, -40, 30) == (-32767) & 0xFFFF
+    assert discriminator.code_error(300, 0, 100, 0) == 16384
+
+
+# INTERPRETER
+def check_divide_corners():
+    minimum = 0x80000000
+    assert multiply_divide(4, 7, 0) == MASK32
+    assert multiply_divide(5, 7, 0) == MASK32
+    assert multiply_divide(6, 7, 0) == 7
+    assert multiply_divide(7, 7, 0) == 7
+    assert multiply_divide(4, minimum, MASK32) == minimum
+    assert multiply_divide(6, minimum, MASK32) == 0
+    assert multiply_divide(4, (-7) & MASK32, 2) & MASK32 == (-3) & MASK32
+    assert multiply_divide(6, (-7) & MASK32, 2) & MASK32 == (-1) & MASK32
+    assert multiply_divide(1, MASK32, MASK32) & MASK32 == 0
+    assert multiply_divide(3, MASK32, MASK32) & MASK32 == 0xFFFFFFFE
+
+
+# PACKETS
+def check_packet_split():
+    words = packets.packet(packets.REPORT, 0x0012, [1, 2]) + packets.packet(packets.GAP, 0, [3, 4])
+    streams = packets.streams(words)
+    assert streams["report"] == [words[:3]]
+    assert streams["gap"] == [words[3:]]
+
+
+# CASES
+def check_cases():
+    """The committed cases are what the model writes from the current firmware."""
+    result = subprocess.run([sys.executable, "-m", "model.gen", "--check", "tests/cases"],
+                            cwd=ROOT, capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    sys.stdout.write(result.stderr)
+    assert result.returncode == 0, "case files differ from the model"
+
+
+CHECKS = [
+    check_ca_states,
+    check_l5_state,
+    check_code_balance,
+    check_cordic,
+    check_code_error,
+    check_divide_corners,
+    check_packet_split,
+    check_cases,
+]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for check in CHECKS:
+        try:
+            check()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {check.__name__}: {error}")
+        else:
+            passed += 1
+            print(f"ok   {check.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
