@@ -20,30 +20,29 @@ module clk_rst_ctrl (
   output logic host_rst_sync_n
 );
 
-  // SCAN MULTIPLEXERS
+  // ROOT MULTIPLEXERS
   logic core_mclk;
   logic smp_mclk;
-  logic host_mclk;
 
-  clock_mux u_core_mux (
+  clock_mux u_core_mux_root (
     .clk0    (core_clk),
     .clk1    (scan_clk),
     .select  (test_mode),
     .clk_out (core_mclk)
   );
 
-  clock_mux u_smp_mux (
+  clock_mux u_smp_mux_root (
     .clk0    (smp_clk),
     .clk1    (scan_clk),
     .select  (test_mode),
     .clk_out (smp_mclk)
   );
 
-  clock_mux u_host_mux (
+  clock_mux u_host_mux_root (
     .clk0    (host_clk),
     .clk1    (scan_clk),
     .select  (test_mode),
-    .clk_out (host_mclk)
+    .clk_out (host_gclk)
   );
 
   // CORE STOP AND ROOT GATE
@@ -53,6 +52,7 @@ module clk_rst_ctrl (
   // stop keeps the gate shut against runt pulses of the restarting clock.
   logic core_stop_sync;
   logic core_gate_en;
+  logic core_gate_clk;
 
   sync_bit #(
     .RESET_VALUE (1'b1)
@@ -77,12 +77,23 @@ module clk_rst_ctrl (
     .clk         (core_mclk),
     .enable      (core_gate_en),
     .test_enable (test_mode),
-    .gclk        (core_gclk)
+    .gclk        (core_gate_clk)
+  );
+
+  // Shift mode takes scan_clk again below the gate. The flow places this
+  // multiplexer at the trunk's central branch point, which keeps the scan
+  // insertion within budget on the far core sinks.
+  clock_mux u_core_mux_trunk (
+    .clk0    (core_gate_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (core_gclk)
   );
 
   // SAMPLE STOP AND ROOT GATE
   logic smp_stop_sync;
   logic smp_gate_en;
+  logic smp_gate_clk;
 
   sync_bit #(
     .RESET_VALUE (1'b1)
@@ -107,11 +118,16 @@ module clk_rst_ctrl (
     .clk         (smp_mclk),
     .enable      (smp_gate_en),
     .test_enable (test_mode),
-    .gclk        (smp_gclk)
+    .gclk        (smp_gate_clk)
   );
 
-  // HOST ROOT
-  assign host_gclk = host_mclk;
+  // Shift mode takes scan_clk again below the gate, here at the root.
+  clock_mux u_smp_mux_leaf (
+    .clk0    (smp_gate_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (smp_gclk)
+  );
 
   // RESET SYNCHRONIZERS
   reset_sync u_core_rst_sync (
