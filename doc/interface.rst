@@ -403,9 +403,10 @@ angle, from a CORDIC in vectoring mode on 27-bit signed x and y:
    towards minus infinity), z wraps at 16 bits, and
    A(i) = round(atan(2^-i) 2^15 / pi), so A(0) = 8192.
 
-The code error is formed from |X| = max(|IX|, |QX|) + floor(min(|IX|, |QX|) / 2)
-for the early (E) and late (L) taps. With n = |E| - |L| and d = |E| + |L|, the
-error is 0 when d is 0, and otherwise sign(n) min(floor(|n| 2^15 / d), 32767) as
+The code error is formed from ``mag(X) = max(abs(IX), abs(QX)) + floor(min(abs(IX), abs(QX)) / 2)``
+for the early (E) and late (L) taps. With ``n = mag(E) - mag(L)`` and
+``d = mag(E) + mag(L)``, the error is 0 when d is 0, and otherwise
+``sign(n) min(floor(abs(n) 2^15 / d), 32767)`` as
 a 16-bit two's complement value.
 
 Despreads that end integrations in consecutive cycles write their results one a

@@ -114,6 +114,10 @@ figure                           source
                                  the acknowledge falls, which is the first edge that
                                  the gate passes, plus the two gated edges of the
                                  reset synchronizer
+``epoch_group_cycles``           timing report 0xFF01 word 0 of the epochs program,
+                                 largest over the run: the cycle, counted from the
+                                 first epoch despread of a group in EX, in which the
+                                 group's last rd is written
 ================================ ====================================================
 
 Replay
