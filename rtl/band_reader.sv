@@ -1,0 +1,347 @@
+// Core side of one sample-buffer crossing, with its word count, release pointer and gaps.
+module band_reader #(
+  parameter logic BAND = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [9:0]  wr_ptr_gray,
+  output logic [9:0]  rel_ptr_gray,
+  input  logic        peer_alive_in,
+  input  logic        peer_ack_in,
+  output logic        side_alive,
+  output logic        side_ack,
+  input  logic        gap_req,
+  output logic        gap_ack,
+  input  logic [23:0] gap_record,      // lost words of an overrun
+  input  logic        overrun_in,      // the sample side is dropping words or holding a record
+  input  logic        stopped,         // smp_stopped, already synchronized
+  output logic        stop_open,       // stopped, and no stop gap declared since it stopped
+  input  logic        channels_busy,   // an enabled channel is ahead of or held at the gap
+  input  logic [11:0] max_lag,         // words behind of the slowest enabled channel
+  output logic [31:0] word_count,
+  output logic [9:0]  base,            // buffer pointer of a count is count - base
+  output logic [9:0]  base_early,      // the same for counts before an overrun gap
+  output logic        stream_open,
+  output logic        overrun,         // words are being lost or a record is held
+  output logic        gap_valid,
+  output logic [31:0] gap_begin,
+  output logic [31:0] gap_end,
+  output logic [11:0] end_lag,         // words from the gap end to the word count
+  output logic        declare,         // a gap is declared on this edge
+  output logic        flush,           // the crossing closed, so every enabled channel is held
+  output logic        report_valid,
+  output logic [31:0] report_word0,
+  output logic [31:0] report_word1,
+  input  logic        report_take
+);
+
+  localparam logic [1:0] KIND_OVERRUN = 2'd1;
+  localparam logic [1:0] KIND_STOP = 2'd2;
+  localparam logic [1:0] KIND_FLUSH = 2'd3;
+
+  // HANDSHAKE AND SYNCHRONIZERS
+  logic       clear;
+  logic       open;
+  logic [9:0] wr_gray_seen;
+  logic       req_sync;
+  logic       req_seen;
+
+  xing_side u_xing (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .peer_alive_in (peer_alive_in),
+    .peer_ack_in   (peer_ack_in),
+    .alive         (side_alive),
+    .ack           (side_ack),
+    .clear         (clear),
+    .open          (open)
+  );
+
+  sync_gray #(
+    .WIDTH (10)
+  ) u_wr_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wr_ptr_gray),
+    .q     (wr_gray_seen)
+  );
+
+  sync_bit u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (gap_req),
+    .q     (req_sync)
+  );
+
+  logic overrun_sync;
+
+  sync_bit u_overrun_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (overrun_in),
+    .q     (overrun_sync)
+  );
+
+  assign stream_open = open;
+
+  // GAP STATE
+  logic [1:0]  gap_kind;
+  logic [23:0] gap_lost;
+  logic [9:0]  gap_pointer;
+  logic        ack_owed;
+  logic        report_pending;
+  logic        waiting;
+  logic [1:0]  waiting_kind;
+  logic [31:0] waiting_count;
+  logic        record_ready;
+  logic        take_record;
+  logic        flush_event;
+  logic        stop_event;
+  logic        passed;
+  logic        retire;
+
+  // WORD COUNT
+  // The count is kept across sample-domain resets. While the crossing is
+  // closed the peer clears its pointer, so the buffer restarts at the count.
+  logic [9:0] wr_ptr;
+  logic [9:0] wr_ptr_seen;
+  logic [9:0] wr_ptr_last;
+  logic [9:0] wr_ptr_older;
+  logic [9:0] wr_delta;
+  logic [9:0] rel_ptr;
+  logic [9:0] rel_next;
+  logic [9:0] rel_target;
+  logic [9:0] buffer_lag;
+  logic       open_last;
+  logic       stopped_last;
+  logic [1:0] lag_age;
+
+  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : g_gray
+    assign wr_ptr_seen[bit_index] = ^wr_gray_seen[9:bit_index];
+  end
+
+  assign wr_delta = wr_ptr_seen - wr_ptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+      wr_ptr <= '0;
+      wr_ptr_last <= '0;
+      wr_ptr_older <= '0;
+      base <= '0;
+      open_last <= 1'b0;
+      stopped_last <= 1'b0;
+      req_seen <= 1'b0;
+    end else begin
+      open_last <= open;
+      stopped_last <= stopped;
+      req_seen <= req_sync;
+      wr_ptr_last <= wr_ptr;
+      wr_ptr_older <= wr_ptr_last;
+      if (clear) begin
+        wr_ptr <= '0;
+        base <= word_count[9:0];
+      end else if (open) begin
+        word_count <= word_count + {22'd0, wr_delta};
+        wr_ptr <= wr_ptr_seen;
+        if (take_record) begin
+          word_count <= word_count + {22'd0, wr_delta} + {8'd0, gap_record};
+          base <= base + gap_record[9:0];
+        end
+      end
+    end
+  end
+
+  // RELEASE POINTER
+  // The lag arrives two cycles late, so it is taken against the write
+  // pointer and the overrun offset of that cycle. Behind an overrun gap the
+  // lost words are in the lag but not in the buffer. The pointer moves one
+  // word a cycle, so its Gray code changes in one bit.
+  logic [11:0] lag_held;
+  logic [11:0] offset_now;
+  logic [11:0] offset_last;
+  logic [11:0] offset_older;
+  logic [11:0] lag_less_lost;
+
+  assign offset_now = (!gap_valid || (gap_kind != KIND_OVERRUN)) ? 12'd0 :
+                      (gap_lost[23:12] != '0) ? 12'hFFF : gap_lost[11:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_held <= '0;
+      offset_last <= '0;
+      offset_older <= '0;
+    end else begin
+      lag_held <= max_lag;
+      offset_last <= offset_now;
+      offset_older <= offset_last;
+    end
+  end
+
+  // A channel more than a buffer behind has lost its words already, and the
+  // pointer then stays where it is.
+  assign lag_less_lost = (lag_held > offset_older) ? (lag_held - offset_older) : 12'd0;
+  assign buffer_lag = lag_less_lost[9:0];
+  assign rel_target = wr_ptr_older - buffer_lag;
+  assign rel_next = (lag_less_lost <= 12'd512) && ((rel_target - rel_ptr) != '0) &&
+                    ((rel_target - rel_ptr) <= 10'd512) ? rel_ptr + 10'd1 : rel_ptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_ptr <= '0;
+      rel_ptr_gray <= '0;
+      lag_age <= '0;
+    end else if (clear) begin
+      rel_ptr <= '0;
+      rel_ptr_gray <= '0;
+      lag_age <= '0;
+    end else if (open) begin
+      if (lag_age != 2'd3) begin
+        lag_age <= lag_age + 2'd1;
+      end else begin
+        rel_ptr <= rel_next;
+        rel_ptr_gray <= rel_next ^ (rel_next >> 1);
+      end
+    end
+  end
+
+  // GAP SLOT
+  // Gaps are placed at the count that includes the words seen in this cycle.
+  // A stop that began while the crossing was closed broke no open stream.
+  logic [31:0] count_now;
+
+  assign count_now = open ? (word_count + {22'd0, wr_delta}) : word_count;
+  assign flush_event = open_last && !open;
+  assign stop_event = stopped && !stopped_last && open;
+  assign record_ready = open && (req_seen != gap_ack) && !ack_owed;
+  assign take_record = record_ready && !gap_valid && !waiting && !flush_event && !stop_event;
+  assign passed = (wr_ptr - rel_ptr) <= (wr_ptr - gap_pointer);
+  assign retire = gap_valid && !report_pending && !channels_busy && passed;
+  assign flush = flush_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_valid <= 1'b0;
+      gap_kind <= '0;
+      gap_lost <= '0;
+      gap_begin <= '0;
+      gap_end <= '0;
+      gap_pointer <= '0;
+      gap_ack <= 1'b0;
+      ack_owed <= 1'b0;
+      report_pending <= 1'b0;
+      waiting <= 1'b0;
+      waiting_kind <= '0;
+      waiting_count <= '0;
+      declare <= 1'b0;
+    end else begin
+      declare <= 1'b0;
+
+      if (report_take) begin
+        report_pending <= 1'b0;
+      end
+
+      if (retire) begin
+        gap_valid <= 1'b0;
+        if (ack_owed) begin
+          gap_ack <= !gap_ack;
+          ack_owed <= 1'b0;
+        end
+      end
+
+      // Stops and flushes wait while a gap is held. A flush replaces a
+      // waiting stop, since it holds every channel anyway.
+      if (flush_event || stop_event) begin
+        if (gap_valid || waiting) begin
+          if (flush_event || !waiting) begin
+            waiting <= 1'b1;
+            waiting_kind <= flush_event ? KIND_FLUSH : KIND_STOP;
+            waiting_count <= count_now;
+          end
+        end else begin
+          gap_valid <= 1'b1;
+          gap_kind <= flush_event ? KIND_FLUSH : KIND_STOP;
+          gap_lost <= '0;
+          gap_begin <= count_now;
+          gap_end <= count_now;
+          gap_pointer <= flush_event ? 10'd0 : wr_ptr_seen;
+          report_pending <= 1'b1;
+          declare <= 1'b1;
+        end
+      end else if (!gap_valid && waiting) begin
+        waiting <= 1'b0;
+        gap_valid <= 1'b1;
+        gap_kind <= waiting_kind;
+        gap_lost <= '0;
+        gap_begin <= waiting_count;
+        gap_end <= waiting_count;
+        gap_pointer <= waiting_count[9:0] - base;
+        report_pending <= 1'b1;
+        declare <= 1'b1;
+      end else if (take_record) begin
+        gap_valid <= 1'b1;
+        gap_kind <= KIND_OVERRUN;
+        gap_lost <= gap_record;
+        gap_begin <= count_now;
+        gap_end <= count_now + {8'd0, gap_record};
+        gap_pointer <= wr_ptr_seen;
+        ack_owed <= 1'b1;
+        report_pending <= 1'b1;
+        declare <= 1'b1;
+      end
+
+      // The peer restarts its request and acknowledge with the crossing.
+      if (clear) begin
+        gap_ack <= 1'b0;
+        ack_owed <= 1'b0;
+      end
+    end
+  end
+
+  // The synchronized flag still shows a retired record for a few cycles
+  // after the acknowledge, while the next word is on its way.
+  logic overrun_retired;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_retired <= 1'b0;
+    end else if (retire && ack_owed) begin
+      overrun_retired <= 1'b1;
+    end else if (!overrun_sync || take_record || clear) begin
+      overrun_retired <= 1'b0;
+    end
+  end
+
+  assign overrun = overrun_sync && !overrun_retired;
+
+  // Words written before an overrun gap keep their place in the buffer.
+  assign base_early = (gap_valid && (gap_kind == KIND_OVERRUN)) ? (base - gap_lost[9:0]) : base;
+
+  // Lags are clipped to twelve bits.
+  logic [31:0] end_distance;
+
+  assign end_distance = word_count - gap_end;
+  assign end_lag = (end_distance[31:12] != '0) ? 12'hFFF : end_distance[11:0];
+
+  // A declared stop gap holds the channels, and one that has passed it waits
+  // for the stream to restart.
+  logic stop_covered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_covered <= 1'b0;
+    end else if (!stopped) begin
+      stop_covered <= 1'b0;
+    end else if (declare && (gap_kind == KIND_STOP)) begin
+      stop_covered <= 1'b1;
+    end
+  end
+
+  assign stop_open = stopped && !stop_covered;
+
+  // REPORT
+  assign report_valid = report_pending;
+  assign report_word0 = {2'b00, gap_kind, 3'b000, BAND, gap_lost};
+  assign report_word1 = gap_end;
+
+endmodule

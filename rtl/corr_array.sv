@@ -1,0 +1,1378 @@
+// Correlator array with its channel contexts, despread pipeline, dumps and the core side of the sample buffers.
+module corr_array #(
+  parameter int SAMPLES_PER_OP = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // core commands
+  input  logic        cmd_valid,
+  input  logic [1:0]  cmd_op,
+  input  logic [3:0]  cmd_chan,
+  input  logic [3:0]  cmd_field,
+  input  logic [31:0] cmd_wdata,
+  input  logic [4:0]  cmd_rd,
+  output logic        cmd_stall,
+  output logic        cmd_sets_rd,
+  output logic [31:0] cmd_rdata,
+  output logic        disc_wb_valid,
+  output logic [4:0]  disc_wb_rd,
+  output logic [31:0] disc_wb_data,
+
+  // host channel registers
+  input  logic        host_ch_valid,
+  input  logic        host_ch_we,
+  input  logic [7:0]  host_ch_addr,
+  input  logic [31:0] host_ch_wdata,
+  output logic        host_ch_ack,
+  output logic [31:0] host_ch_rdata,
+
+  // memories
+  output logic        sbuf_l1_rd_en,
+  output logic [8:0]  sbuf_l1_rd_addr,
+  input  logic [31:0] sbuf_l1_rd_data,
+  output logic        sbuf_l5_rd_en,
+  output logic [8:0]  sbuf_l5_rd_addr,
+  input  logic [31:0] sbuf_l5_rd_data,
+  output logic [1:0]  code_rd_en,
+  output logic [8:0]  code0_rd_addr,
+  output logic [8:0]  code1_rd_addr,
+  input  logic [31:0] code0_rd_data,
+  input  logic [31:0] code1_rd_data,
+  output logic [1:0]  code_in_use,
+  output logic [1:0]  csum_wr_en,
+  output logic [7:0]  csum_l1_wr_addr,
+  output logic [31:0] csum_l1_wr_data,
+  output logic [7:0]  csum_l5_wr_addr,
+  output logic [31:0] csum_l5_wr_data,
+  input  logic        csum_chk_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]  csum_chk_addr,   // the word within a slot is not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        csum_chk_stall,
+
+  // sample buffer crossings
+  input  logic [9:0]  l1_wr_ptr_gray,
+  input  logic [9:0]  l5_wr_ptr_gray,
+  output logic [9:0]  l1_rel_ptr_gray,
+  output logic [9:0]  l5_rel_ptr_gray,
+  output logic [1:0]  side_alive,
+  input  logic        peer_alive,
+  output logic [1:0]  side_ack,
+  input  logic [1:0]  peer_ack,
+  input  logic [1:0]  gap_req,
+  output logic [1:0]  gap_ack,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] l1_gap_record,   // only the lost words are used
+  input  logic [31:0] l5_gap_record,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]  smp_overrun,
+  input  logic        smp_stopped,
+
+  // gap reports and status
+  output logic        gap_rpt_valid,
+  output logic [31:0] gap_rpt_word0,
+  output logic [31:0] gap_rpt_word1,
+  input  logic        gap_rpt_ready,
+  output logic [31:0] l1_word_count,
+  output logic [31:0] l5_word_count,
+  output logic [3:0]  band_status
+);
+
+  localparam int P = SAMPLES_PER_OP;
+  localparam int CHANNELS = 2 * P;
+  localparam int CA_LENGTH = 1023;
+  localparam int L5_LENGTH = 10230;
+  localparam int MEMORY_LENGTH = 4092;
+  localparam int XA_SHORT = 8190;
+
+  localparam logic [1:0] OP_DSP = 2'd0;
+  localparam logic [1:0] OP_WR = 2'd1;
+  localparam logic [1:0] OP_RD = 2'd2;
+  localparam logic [1:0] OP_RUN = 2'd3;
+
+  localparam logic [1:0] SOURCE_CA = 2'd0;
+  localparam logic [1:0] SOURCE_L5 = 2'd1;
+  localparam logic [1:0] SOURCE_MEMORY = 2'd2;
+
+  function automatic logic [13:0] code_length(input logic [1:0] source);
+    case (source)
+      SOURCE_CA:     code_length = 14'(CA_LENGTH);
+      SOURCE_L5:     code_length = 14'(L5_LENGTH);
+      SOURCE_MEMORY: code_length = 14'(MEMORY_LENGTH);
+      default:       code_length = 14'd0;
+    endcase
+  endfunction
+
+  // A rate times a sample count of 0 to 8 is one shifted term plus or minus
+  // a second. These are the shifts and the sign of the second.
+  function automatic logic [8:0] multiple_terms(input logic [3:0] count);
+    case (count)
+      4'd1:    multiple_terms = {4'd1, 4'd0, 1'b0};
+      4'd2:    multiple_terms = {4'd2, 4'd0, 1'b0};
+      4'd3:    multiple_terms = {4'd4, 4'd1, 1'b1};
+      4'd4:    multiple_terms = {4'd4, 4'd0, 1'b0};
+      4'd5:    multiple_terms = {4'd4, 4'd1, 1'b0};
+      4'd6:    multiple_terms = {4'd8, 4'd2, 1'b1};
+      4'd7:    multiple_terms = {4'd8, 4'd1, 1'b1};
+      4'd8:    multiple_terms = {4'd8, 4'd0, 1'b0};
+      default: multiple_terms = '0;
+    endcase
+  endfunction
+
+  function automatic logic [35:0] scaled(input logic [31:0] rate, input logic [3:0] factor);
+    case (factor)
+      4'd1:    scaled = {4'd0, rate};
+      4'd2:    scaled = {3'd0, rate, 1'b0};
+      4'd4:    scaled = {2'd0, rate, 2'b00};
+      4'd8:    scaled = {1'd0, rate, 3'b000};
+      default: scaled = '0;
+    endcase
+  endfunction
+
+  // SAMPLE BUFFER CROSSINGS
+  logic        stopped;
+  logic [31:0] word_count [2];
+  logic [9:0]  buffer_base [2];
+  logic [9:0]  buffer_base_early [2];
+  logic [1:0]  stream_open;
+  logic [1:0]  overrun;
+  logic [1:0]  stop_open;
+  logic [1:0]  gap_valid;
+  logic [31:0] gap_begin [2];
+  logic [31:0] gap_end [2];
+  logic [11:0] end_lag [2];
+  logic [1:0]  gap_declare;
+  logic [1:0]  gap_flush;
+  logic [1:0]  report_valid;
+  logic [31:0] report_word0 [2];
+  logic [31:0] report_word1 [2];
+  logic [1:0]  report_take;
+  logic [1:0]  channels_busy;
+  logic [11:0] max_lag [2];
+  logic [9:0]  wr_ptr_gray [2];
+  logic [9:0]  rel_ptr_gray [2];
+  logic [23:0] record_lost [2];
+
+  sync_bit u_stopped_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (smp_stopped),
+    .q     (stopped)
+  );
+
+  assign wr_ptr_gray[0] = l1_wr_ptr_gray;
+  assign wr_ptr_gray[1] = l5_wr_ptr_gray;
+  assign record_lost[0] = l1_gap_record[23:0];
+  assign record_lost[1] = l5_gap_record[23:0];
+  assign l1_rel_ptr_gray = rel_ptr_gray[0];
+  assign l5_rel_ptr_gray = rel_ptr_gray[1];
+
+  for (genvar band = 0; band < 2; band++) begin : g_band
+    band_reader #(
+      .BAND (1'(band))
+    ) u_reader (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .wr_ptr_gray   (wr_ptr_gray[band]),
+      .rel_ptr_gray  (rel_ptr_gray[band]),
+      .peer_alive_in (peer_alive),
+      .peer_ack_in   (peer_ack[band]),
+      .side_alive    (side_alive[band]),
+      .side_ack      (side_ack[band]),
+      .gap_req       (gap_req[band]),
+      .gap_ack       (gap_ack[band]),
+      .gap_record    (record_lost[band]),
+      .overrun_in    (smp_overrun[band]),
+      .stopped       (stopped),
+      .stop_open     (stop_open[band]),
+      .channels_busy (channels_busy[band]),
+      .max_lag       (max_lag[band]),
+      .word_count    (word_count[band]),
+      .base          (buffer_base[band]),
+      .base_early    (buffer_base_early[band]),
+      .stream_open   (stream_open[band]),
+      .overrun       (overrun[band]),
+      .gap_valid     (gap_valid[band]),
+      .gap_begin     (gap_begin[band]),
+      .gap_end       (gap_end[band]),
+      .end_lag       (end_lag[band]),
+      .declare       (gap_declare[band]),
+      .flush         (gap_flush[band]),
+      .report_valid  (report_valid[band]),
+      .report_word0  (report_word0[band]),
+      .report_word1  (report_word1[band]),
+      .report_take   (report_take[band])
+    );
+  end
+
+  assign l1_word_count = word_count[0];
+  assign l5_word_count = word_count[1];
+  assign band_status = {gap_valid[1], gap_valid[0], stream_open[1], stream_open[0]};
+
+  // Gap reports go out one at a time, L1 first when both wait. The band on
+  // offer changes only while it has nothing to send, so a packet never mixes
+  // two records.
+  logic report_band;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_band <= 1'b0;
+    end else if (!report_valid[report_band]) begin
+      report_band <= !report_valid[0] && report_valid[1];
+    end
+  end
+
+  assign gap_rpt_valid = report_valid[report_band];
+  assign gap_rpt_word0 = report_word0[report_band];
+  assign gap_rpt_word1 = report_word1[report_band];
+  assign report_take[0] = gap_rpt_ready && !report_band;
+  assign report_take[1] = gap_rpt_ready && report_band;
+
+  // CHANNEL STATE
+  // Arrays have sixteen entries so that any cmd_chan indexes them, and the
+  // entries beyond the last channel read as zero.
+  logic [6:0]   ch_ctrl [16];
+  logic         ch_enabled [16];
+  logic [31:0]  ch_carr_rate [16];
+  logic [31:0]  ch_carr_phase [16];
+  logic [31:0]  ch_code_rate [16];
+  logic [31:0]  ch_code_frac [16];
+  logic [13:0]  ch_code_chip [16];
+  logic [12:0]  ch_code_init [16];
+  logic [7:0]   ch_history [16];
+  logic [31:0]  ch_pointer [16];
+  logic [2:0]   ch_first [16];
+  logic         ch_held_epoch [16];
+  logic         ch_held_gap [16];
+  logic         ch_gap_pending [16];
+  logic         ch_gap_ahead [16];
+  logic         ch_restarted [16];
+  logic         ch_code_ready [16];
+  logic         ch_dump_slot [16];
+  logic [15:0]  ch_ignored [16];
+  logic         ch_available [16];
+  logic         ch_settled [16];
+  logic [11:0]  ch_lag [16];
+  logic [3:0]   ch_last_samples [16];
+  logic [26:0]  ch_code_state [16];
+  logic [239:0] ch_acc [16];
+  logic         ch_acc_empty [16];
+  logic [15:0]  ch_despreads [16];
+  logic [15:0]  ch_dump_number [16];
+
+  // Shared write buses and their enables, decoded below.
+  logic [15:0]  d0_sel;
+  logic [CHANNELS-1:0] d1_sel;
+  logic [CHANNELS-1:0] d2_sel;
+  logic [CHANNELS-1:0] d4_sel;
+  logic         reg_write;
+  logic         we_ctrl;
+  logic         we_carr_rate;
+  logic         we_carr_phase;
+  logic         we_code_rate;
+  logic         we_code_frac;
+  logic         we_code_chip;
+  logic         we_code_init;
+  logic         we_history;
+  logic         we_pointer;
+  logic [6:0]   bus_ctrl;
+  logic [31:0]  bus_carr_rate;
+  logic [31:0]  bus_carr_phase;
+  logic [31:0]  bus_code_rate;
+  logic [31:0]  bus_code_frac;
+  logic [13:0]  bus_code_chip;
+  logic [12:0]  bus_code_init;
+  logic [7:0]   bus_history;
+  logic [31:0]  bus_pointer;
+  logic [2:0]   bus_first;
+  logic         flag_pointer_jump;
+  logic         flag_advanced;
+  logic         flag_held_epoch;
+  logic         flag_held_gap;
+  logic         flag_clear_pending;
+  logic         flag_run;
+  logic         flag_toggle_slot;
+  logic         flag_ignored;
+  logic         flag_primed;
+  logic [CHANNELS-1:0] code_done;
+  logic         we_last;
+  logic [3:0]   bus_last;
+  logic         we_code_state;
+  logic [26:0]  bus_code_state;
+  logic         we_acc;
+  logic [239:0] bus_acc;
+  logic         we_counts;
+  logic         bus_acc_empty;
+  logic [15:0]  bus_despreads;
+  logic [15:0]  bus_dump_number;
+
+  for (genvar index = 0; index < 16; index++) begin : g_channel
+    if (index < CHANNELS) begin : g_used
+      localparam logic BAND = (index >= P);
+      localparam int CODE_BITS = BAND ? 27 : 21;
+
+      corr_channel #(
+        .BAND      (BAND),
+        .CODE_BITS (CODE_BITS)
+      ) u_channel (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .d0_sel          (d0_sel[index]),
+        .we_ctrl         (we_ctrl),
+        .we_carr_rate    (we_carr_rate),
+        .we_carr_phase   (we_carr_phase),
+        .we_code_rate    (we_code_rate),
+        .we_code_frac    (we_code_frac),
+        .we_code_chip    (we_code_chip),
+        .we_code_init    (we_code_init),
+        .we_history      (we_history),
+        .we_pointer      (we_pointer),
+        .ctrl_in         (bus_ctrl),
+        .carr_rate_in    (bus_carr_rate),
+        .carr_phase_in   (bus_carr_phase),
+        .code_rate_in    (bus_code_rate),
+        .code_frac_in    (bus_code_frac),
+        .code_chip_in    (bus_code_chip),
+        .code_init_in    (bus_code_init),
+        .history_in      (bus_history),
+        .pointer_in      (bus_pointer),
+        .first_in        (bus_first),
+        .reg_write       (reg_write),
+        .pointer_jump    (flag_pointer_jump),
+        .advanced        (flag_advanced),
+        .set_held_epoch  (flag_held_epoch),
+        .set_held_gap    (flag_held_gap),
+        .clear_pending   (flag_clear_pending),
+        .run             (flag_run),
+        .toggle_slot     (flag_toggle_slot),
+        .count_ignored   (flag_ignored),
+        .clear_restarted (flag_held_epoch),
+        .primed          (flag_primed),
+        .declare         (gap_declare[BAND]),
+        .flush           (gap_flush[BAND]),
+        .code_done       (code_done[index]),
+        .d1_sel          (d1_sel[index]),
+        .we_last         (we_last),
+        .last_in         (bus_last),
+        .d2_sel          (d2_sel[index]),
+        .we_code_state   (we_code_state),
+        .code_state_in   (bus_code_state[CODE_BITS-1:0]),
+        .d4_sel          (d4_sel[index]),
+        .we_acc          (we_acc),
+        .acc_in          (bus_acc),
+        .we_counts       (we_counts),
+        .acc_empty_in    (bus_acc_empty),
+        .despreads_in    (bus_despreads),
+        .dump_number_in  (bus_dump_number),
+        .word_count      (word_count[BAND]),
+        .gap_valid       (gap_valid[BAND]),
+        .end_lag         (end_lag[BAND]),
+        .ctrl            (ch_ctrl[index]),
+        .enabled         (ch_enabled[index]),
+        .carr_rate       (ch_carr_rate[index]),
+        .carr_phase      (ch_carr_phase[index]),
+        .code_rate       (ch_code_rate[index]),
+        .code_frac       (ch_code_frac[index]),
+        .code_chip       (ch_code_chip[index]),
+        .code_init       (ch_code_init[index]),
+        .history         (ch_history[index]),
+        .pointer         (ch_pointer[index]),
+        .first           (ch_first[index]),
+        .held_epoch      (ch_held_epoch[index]),
+        .held_gap        (ch_held_gap[index]),
+        .gap_pending     (ch_gap_pending[index]),
+        .gap_ahead       (ch_gap_ahead[index]),
+        .restarted       (ch_restarted[index]),
+        .code_ready      (ch_code_ready[index]),
+        .dump_slot       (ch_dump_slot[index]),
+        .ignored         (ch_ignored[index]),
+        .available       (ch_available[index]),
+        .pointer_settled (ch_settled[index]),
+        .lag             (ch_lag[index]),
+        .last_samples    (ch_last_samples[index]),
+        .code_state      (ch_code_state[index]),
+        .acc             (ch_acc[index]),
+        .acc_empty       (ch_acc_empty[index]),
+        .despreads       (ch_despreads[index]),
+        .dump_number     (ch_dump_number[index])
+      );
+    end else begin : g_unused
+      assign ch_ctrl[index] = '0;
+      assign ch_enabled[index] = 1'b0;
+      assign ch_carr_rate[index] = '0;
+      assign ch_carr_phase[index] = '0;
+      assign ch_code_rate[index] = '0;
+      assign ch_code_frac[index] = '0;
+      assign ch_code_chip[index] = '0;
+      assign ch_code_init[index] = '0;
+      assign ch_history[index] = '0;
+      assign ch_pointer[index] = '0;
+      assign ch_first[index] = '0;
+      assign ch_held_epoch[index] = 1'b0;
+      assign ch_held_gap[index] = 1'b0;
+      assign ch_gap_pending[index] = 1'b0;
+      assign ch_gap_ahead[index] = 1'b0;
+      assign ch_restarted[index] = 1'b0;
+      assign ch_code_ready[index] = 1'b1;
+      assign ch_dump_slot[index] = 1'b0;
+      assign ch_ignored[index] = '0;
+      assign ch_available[index] = 1'b0;
+      assign ch_settled[index] = 1'b1;
+      assign ch_lag[index] = '0;
+      assign ch_last_samples[index] = '0;
+      assign ch_code_state[index] = '0;
+      assign ch_acc[index] = '0;
+      assign ch_acc_empty[index] = 1'b1;
+      assign ch_despreads[index] = '0;
+      assign ch_dump_number[index] = '0;
+    end
+  end
+
+  // BAND SUMMARIES
+  always_comb begin
+    channels_busy = '0;
+    max_lag[0] = '0;
+    max_lag[1] = '0;
+    code_in_use = '0;
+    for (int index = 0; index < CHANNELS; index++) begin
+      if (ch_enabled[index] && (ch_gap_ahead[index] || ch_held_gap[index])) begin
+        channels_busy[index >= P] = 1'b1;
+      end
+      if (ch_lag[index] > max_lag[index >= P]) begin
+        max_lag[index >= P] = ch_lag[index];
+      end
+      if (ch_enabled[index] && (ch_ctrl[index][2:1] == SOURCE_MEMORY)) begin
+        code_in_use[ch_ctrl[index][6]] = 1'b1;
+      end
+    end
+  end
+
+  // PIPELINE REGISTERS
+  // D1 to D4 carry the despread (or code prime) that entered D0 one to four
+  // cycles earlier.
+  logic         d1_valid;
+  logic         d1_acc;
+  logic         d1_epoch;
+  logic         d1_gap;
+  logic         d1_prime;
+  logic [3:0]   d1_chan;
+  logic         d1_band;
+  logic [4:0]   d1_rd;
+  logic         d1_rd_write;
+  logic [2:0]   d1_first;
+  logic [3:0]   d1_count;
+  logic [3:0]   d1_to_epoch;
+  logic [3:0]   d1_advance;
+  logic [13:0]  d1_chip;
+  logic [1:0]   d1_source;
+  logic         d1_boc;
+  logic [12:0]  d1_init;
+  logic         d1_history_chip;
+  logic         d1_restarted;
+  logic [31:0]  d1_carr_phase;
+  logic [31:0]  d1_carr_rate;
+  logic [31:0]  d1_code_frac;
+  logic [31:0]  d1_code_rate;
+  logic [11:0]  d1_memory_index;
+  logic         d1_memory_last;
+  logic         d1_memory_bank;
+
+  logic         d2_valid;
+  logic         d2_acc;
+  logic         d2_dump;
+  logic         d2_prime;
+  logic [3:0]   d2_chan;
+  logic         d2_band;
+  logic [4:0]   d2_rd;
+  logic         d2_rd_write;
+  logic         d2_counted;
+  logic [2:0]   d2_first;
+  logic [P-1:0] d2_sample_valid;
+  logic [2:0]   d2_angle [P];
+  logic [3:0]   d2_half [P];
+  logic [3:0]   d2_advance;
+  logic [3:0]   d2_wrap;
+  logic [3:0]   d2_short;
+  logic [1:0]   d2_source;
+  logic         d2_boc;
+  logic [12:0]  d2_init;
+  logic         d2_history_chip;
+  logic         d2_history_use;
+  logic [11:0]  d2_memory_index;
+  logic         d2_memory_last;
+  logic         d2_memory_bank;
+
+  logic         fix_valid;
+  logic [3:0]   fix_chan;
+  logic         fix_band;
+  logic [31:0]  fix_carr_phase;
+  logic [31:0]  fix_code_frac;
+  logic [13:0]  fix_code_chip;
+  logic [2:0]   fix_first;
+  logic [2:0]   fix_used;
+  logic [31:0]  fix_carr_base;
+  logic [31:0]  fix_carr_rate;
+  logic [31:0]  fix_code_base;
+  logic [31:0]  fix_code_rate;
+
+  logic         d3_valid;
+  logic         d3_acc;
+  logic         d3_dump;
+  logic [3:0]   d3_chan;
+  logic         d3_band;
+  logic [4:0]   d3_rd;
+  logic         d3_rd_write;
+  logic         d3_counted;
+  logic [5:0]   d3_i [P];
+  logic [5:0]   d3_q [P];
+  logic [4:0]   d3_negate [P];
+
+  logic         d4_valid;
+  logic         d4_acc;
+  logic         d4_dump;
+  logic [3:0]   d4_chan;
+  logic         d4_band;
+  logic [4:0]   d4_rd;
+  logic         d4_rd_write;
+  logic         d4_counted;
+  logic [8:0]   d4_sum [10];
+
+  logic         d5_dump;
+  logic         d5_band;
+  logic [4:0]   d5_rd;
+  logic         d5_rd_write;
+
+  logic [1:0]   dump_busy;
+  logic [31:0]  queue_last_word [2];
+  logic         jump_cancel;
+
+  // HOST ACCESS
+  // A host access takes a slot in which the core is held, so it has the
+  // context multiplexer and the write buses to itself.
+  logic       host_slot;
+  logic       host_go;
+  logic       host_blocked;
+  logic [3:0] host_chan;
+  logic [3:0] host_field;
+  logic       in_flight_host;
+
+  assign host_chan = host_ch_addr[7:4];
+  assign host_field = host_ch_addr[3:0];
+  assign in_flight_host = (d1_valid && (d1_chan == host_chan)) || (d2_valid && (d2_chan == host_chan)) ||
+                          (d3_valid && (d3_chan == host_chan)) || (d4_valid && (d4_chan == host_chan));
+  assign host_blocked = fix_valid || (d1_epoch && (d1_chan == host_chan)) ||
+                        (host_ch_we && (host_field == 4'd0) && in_flight_host);
+  assign host_go = host_slot && !host_blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_slot <= 1'b0;
+      host_ch_ack <= 1'b0;
+    end else begin
+      host_slot <= host_ch_valid && !host_ch_ack && !host_slot;
+      host_ch_ack <= host_go;
+    end
+  end
+
+  // STALL
+  // Built from registers and the command's op and channel only, since it
+  // reaches the whole core pipeline.
+  logic [15:0] despread_blocked;
+  logic        in_flight_cmd;
+  logic        accept;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      logic band;
+      logic live;
+      logic word_wait;
+      band = (index >= P);
+      live = ch_enabled[index] && !ch_held_epoch[index] && !ch_held_gap[index];
+      word_wait = !ch_available[index] && !overrun[band] && !stop_open[band] &&
+                  !(ch_gap_ahead[index] && gap_valid[band]);
+      despread_blocked[index] = (live && (!ch_code_ready[index] || !ch_settled[index] || word_wait ||
+                                          dump_busy[band])) ||
+                                (ch_enabled[index] && ch_held_gap[index] && ch_gap_pending[index] &&
+                                 dump_busy[band]);
+    end
+  end
+
+  assign in_flight_cmd = (d1_valid && (d1_chan == cmd_chan)) || (d2_valid && (d2_chan == cmd_chan)) ||
+                         (d3_valid && (d3_chan == cmd_chan)) || (d4_valid && (d4_chan == cmd_chan));
+
+  // A corr.wr waits for despreads of its channel in D1 to D4, since
+  // enabling a channel restarts state that D1 and D4 write.
+  assign cmd_stall = host_slot || fix_valid || (d1_epoch && (d1_chan == cmd_chan)) ||
+                     ((cmd_op == OP_DSP) && despread_blocked[cmd_chan]) ||
+                     ((cmd_op == OP_WR) && in_flight_cmd);
+  assign accept = cmd_valid && !cmd_stall;
+
+  // D0 CONTEXT
+  logic [3:0]  sel_chan;
+  logic        sel_ok;
+  logic        sel_band;
+  logic [6:0]  ctx_ctrl;
+  logic        ctx_enabled;
+  logic [31:0] ctx_carr_rate;
+  logic [31:0] ctx_carr_phase;
+  logic [31:0] ctx_code_rate;
+  logic [31:0] ctx_code_frac;
+  logic [13:0] ctx_code_chip;
+  logic [12:0] ctx_code_init;
+  logic [7:0]  ctx_history;
+  logic [31:0] ctx_pointer;
+  logic [2:0]  ctx_first;
+  logic        ctx_held_epoch;
+  logic        ctx_held_gap;
+  logic        ctx_gap_pending;
+  logic        ctx_gap_ahead;
+  logic        ctx_restarted;
+  logic        ctx_code_ready;
+  logic        ctx_dump_slot;
+  logic [15:0] ctx_ignored;
+  logic        ctx_available;
+  logic [1:0]  ctx_source;
+
+  assign sel_chan = host_slot ? host_chan : cmd_chan;
+  assign sel_ok = int'(sel_chan) < CHANNELS;
+  assign sel_band = int'(sel_chan) >= P;
+
+  assign ctx_ctrl = ch_ctrl[sel_chan];
+  assign ctx_enabled = ch_enabled[sel_chan];
+  assign ctx_carr_rate = ch_carr_rate[sel_chan];
+  assign ctx_carr_phase = ch_carr_phase[sel_chan];
+  assign ctx_code_rate = ch_code_rate[sel_chan];
+  assign ctx_code_frac = ch_code_frac[sel_chan];
+  assign ctx_code_chip = ch_code_chip[sel_chan];
+  assign ctx_code_init = ch_code_init[sel_chan];
+  assign ctx_history = ch_history[sel_chan];
+  assign ctx_pointer = ch_pointer[sel_chan];
+  assign ctx_first = ch_first[sel_chan];
+  assign ctx_held_epoch = ch_held_epoch[sel_chan];
+  assign ctx_held_gap = ch_held_gap[sel_chan];
+  assign ctx_gap_pending = ch_gap_pending[sel_chan];
+  assign ctx_gap_ahead = ch_gap_ahead[sel_chan];
+  assign ctx_restarted = ch_restarted[sel_chan];
+  assign ctx_code_ready = ch_code_ready[sel_chan];
+  assign ctx_dump_slot = ch_dump_slot[sel_chan];
+  assign ctx_ignored = ch_ignored[sel_chan];
+  assign ctx_available = ch_available[sel_chan];
+  assign ctx_source = ctx_ctrl[2:1];
+
+  // D0 DECISIONS
+  logic        op_dsp;
+  logic        op_wr;
+  logic        op_run;
+  logic        live;
+  logic        gap_dump;
+  logic        past_gap;
+  logic        word_lost;
+  logic        at_gap;
+  logic        normal;
+  logic        epoch;
+  logic        dump;
+  logic        before_gap;
+  logic        before_resume;
+  logic [31:0] resume;
+
+  assign op_dsp = accept && (cmd_op == OP_DSP) && sel_ok;
+  assign op_wr = accept && (cmd_op == OP_WR) && sel_ok;
+  assign op_run = accept && (cmd_op == OP_RUN) && sel_ok;
+
+  assign live = ctx_enabled && !ctx_held_epoch && !ctx_held_gap;
+  assign gap_dump = ctx_enabled && ctx_held_gap && ctx_gap_pending;
+  assign before_gap = $signed(ctx_pointer - gap_begin[sel_band]) < 0;
+  assign past_gap = ctx_gap_ahead && gap_valid[sel_band] && !before_gap;
+  assign word_lost = !ctx_available && (overrun[sel_band] || stop_open[sel_band]);
+  assign at_gap = live && (past_gap || word_lost);
+  assign normal = live && !at_gap;
+
+  assign resume = gap_valid[sel_band] ? gap_end[sel_band] : word_count[sel_band];
+  assign before_resume = $signed(ctx_pointer - resume) < 0;
+
+  // D0 NCO
+  // The NCO advance and the chip count close in this cycle, so a despread
+  // of the same channel can follow in the next one.
+  logic [3:0]  count;
+  logic        word_done;
+  logic [2:0]  first_next;
+  logic [31:0] carr_phase_next;
+  logic [35:0] code_sum;
+  logic [3:0]  advance;
+  logic [13:0] length;
+  logic [14:0] distance;
+  logic [3:0]  to_epoch;
+  logic [13:0] chip_next;
+  logic [31:0] pointer_next;
+
+  if (P == 8) begin : g_group8
+    assign count = 4'd8 - {1'b0, ctx_first};
+    assign word_done = 1'b1;
+    assign first_next = 3'd0;
+  end else begin : g_group4
+    assign count = 4'd4 - {2'b00, ctx_first[1:0]};
+    assign word_done = ctx_first[2];
+    assign first_next = ctx_first[2] ? 3'd0 : 3'd4;
+  end
+
+  // Each advance is one three-operand add.
+  logic [3:0]  shift_main;
+  logic [3:0]  shift_side;
+  logic        side_minus;
+  logic [31:0] carr_main;
+  logic [31:0] carr_side;
+  logic [35:0] code_main;
+  logic [35:0] code_side;
+
+  assign {shift_main, shift_side, side_minus} = multiple_terms(count);
+  assign carr_main = 32'(scaled(ctx_carr_rate, shift_main));
+  assign carr_side = 32'(scaled(ctx_carr_rate, shift_side)) ^ {32{side_minus}};
+  assign code_main = scaled(ctx_code_rate, shift_main);
+  assign code_side = scaled(ctx_code_rate, shift_side) ^ {36{side_minus}};
+
+  assign carr_phase_next = ctx_carr_phase + carr_main + carr_side + {31'd0, side_minus};
+  assign code_sum = {4'd0, ctx_code_frac} + code_main + code_side + {35'd0, side_minus};
+  assign advance = code_sum[35:32];
+  assign length = code_length(ctx_source);
+  assign distance = {1'b0, length} - {1'b0, ctx_code_chip};
+  assign to_epoch = distance[14] ? 4'd0 : ((distance[13:4] != '0) ? 4'd15 : distance[3:0]);
+
+  // The distance to the epoch is formed beside the code add, so only a
+  // four-bit compare follows the add.
+  assign epoch = normal && (distance[14] || ((distance[13:4] == '0) && (advance >= distance[3:0])));
+  assign chip_next = epoch ? (ctx_code_chip + {10'd0, advance} - length) : (ctx_code_chip + {10'd0, advance});
+
+  assign pointer_next = ctx_pointer + {31'd0, word_done};
+  assign dump = op_dsp && (epoch || at_gap || gap_dump);
+
+  assign cmd_sets_rd = dump && (cmd_rd != '0);
+
+  // D0 MEMORY ADDRESSES
+  logic [12:0] memory_sum;
+  logic [11:0] memory_index;
+  logic [6:0]  memory_word;
+  logic        prime;
+  logic        read_samples;
+  logic        read_code;
+  logic [8:0]  sample_address;
+
+  assign prime = cmd_valid && (cmd_op == OP_DSP) && sel_ok && !host_slot && !fix_valid && live &&
+                 !ctx_code_ready && (ctx_source == SOURCE_MEMORY);
+  assign memory_sum = {1'b0, 12'(ctx_code_chip)} + 13'd8;
+  assign memory_index = (memory_sum >= 13'(MEMORY_LENGTH)) ? 12'(memory_sum - 13'(MEMORY_LENGTH)) :
+                        memory_sum[11:0];
+  assign memory_word = prime ? (memory_index[11:5] - 7'd1) : memory_index[11:5];
+  assign read_samples = op_dsp && normal;
+  assign read_code = (op_dsp && normal && (ctx_source == SOURCE_MEMORY)) || prime;
+  assign sample_address = ctx_pointer[8:0] -
+                          (before_gap ? buffer_base_early[sel_band][8:0] : buffer_base[sel_band][8:0]);
+
+  assign sbuf_l1_rd_en = read_samples && !sel_band;
+  assign sbuf_l5_rd_en = read_samples && sel_band;
+  assign sbuf_l1_rd_addr = sample_address;
+  assign sbuf_l5_rd_addr = sample_address;
+  assign code_rd_en[0] = read_code && !ctx_ctrl[6];
+  assign code_rd_en[1] = read_code && ctx_ctrl[6];
+  assign code0_rd_addr = {ctx_ctrl[5:4], memory_word};
+  assign code1_rd_addr = {ctx_ctrl[5:4], memory_word};
+
+  // D0 WRITES
+  // One source drives the buses in a cycle, which is the D2 fix-up of an
+  // epoch inside a word, a host slot or the command in D0.
+  logic [3:0]  target;
+  logic        d0_active;
+  logic [3:0]  write_field;
+  logic [31:0] write_data;
+  logic [31:0] fix_pointer;
+
+  assign target = fix_valid ? fix_chan : sel_chan;
+  assign d0_active = fix_valid || host_go || accept || prime;
+  assign reg_write = op_wr || (host_go && host_ch_we);
+  assign write_field = host_slot ? host_field : cmd_field;
+  assign write_data = host_slot ? host_ch_wdata : cmd_wdata;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      d0_sel[index] = d0_active && (target == 4'(index));
+    end
+  end
+
+  assign we_ctrl = reg_write && (write_field == 4'd0);
+  assign we_carr_rate = reg_write && (write_field == 4'd1);
+  assign we_carr_phase = (reg_write && (write_field == 4'd2)) || fix_valid || (op_dsp && normal);
+  assign we_code_rate = reg_write && (write_field == 4'd3);
+  assign we_code_frac = (reg_write && (write_field == 4'd4)) || fix_valid || (op_dsp && normal);
+  assign we_code_chip = (reg_write && (write_field == 4'd5)) || fix_valid || (op_dsp && normal);
+  assign we_code_init = reg_write && (write_field == 4'd6);
+  assign we_history = reg_write && (write_field == 4'd7);
+  assign we_pointer = (reg_write && (write_field == 4'd8)) || fix_valid || (op_dsp && normal) ||
+                      (op_run && ctx_held_gap);
+
+  assign bus_ctrl = write_data[6:0];
+  assign bus_carr_rate = write_data;
+  assign bus_code_rate = write_data;
+  assign bus_code_init = write_data[12:0];
+  assign bus_history = write_data[7:0];
+  assign bus_carr_phase = fix_valid ? fix_carr_phase : op_dsp ? carr_phase_next : write_data;
+  assign bus_code_frac = fix_valid ? fix_code_frac : op_dsp ? code_sum[31:0] : write_data;
+  assign bus_code_chip = fix_valid ? fix_code_chip : op_dsp ? chip_next : write_data[13:0];
+  assign bus_pointer = fix_valid ? fix_pointer : op_dsp ? pointer_next :
+                       (op_run && before_resume) ? resume :
+                       op_run ? ctx_pointer : write_data;
+  assign bus_first = fix_valid ? fix_first : op_dsp ? first_next : 3'd0;
+
+  assign flag_pointer_jump = !op_dsp;
+  assign flag_advanced = op_dsp && word_done;
+  assign flag_held_epoch = op_dsp && epoch;
+  assign flag_held_gap = op_dsp && at_gap;
+  assign flag_clear_pending = op_dsp && gap_dump;
+  assign flag_run = op_run;
+  assign flag_toggle_slot = dump;
+  assign flag_ignored = op_dsp && !live && !gap_dump;
+  assign flag_primed = prime;
+
+  // D0 READS
+  logic [31:0] read_value;
+  logic [3:0]  read_field;
+  logic [13:0] remain_chips;
+
+  assign read_field = host_slot ? host_field : cmd_field;
+  assign remain_chips = length - 14'd1 - ctx_code_chip;
+
+  always_comb begin
+    case (read_field)
+      4'd0:    read_value = {25'd0, ctx_ctrl};
+      4'd1:    read_value = ctx_carr_rate;
+      4'd2:    read_value = ctx_carr_phase;
+      4'd3:    read_value = ctx_code_rate;
+      4'd4:    read_value = ctx_code_frac;
+      4'd5:    read_value = {18'd0, ctx_code_chip};
+      4'd6:    read_value = {19'd0, ctx_code_init};
+      4'd7:    read_value = {24'd0, ctx_history};
+      4'd8:    read_value = ctx_pointer;
+      4'd9:    read_value = {ctx_ignored, 8'd0, 1'b0, ctx_first, ctx_gap_pending, ctx_enabled,
+                             ctx_held_gap, ctx_held_epoch};
+      4'd10:   read_value = {2'b00, remain_chips, 16'hFFFF - ctx_code_frac[31:16]};
+      default: read_value = '0;
+    endcase
+    if (!sel_ok) begin
+      read_value = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && (cmd_op == OP_RD)) begin
+      cmd_rdata <= read_value;
+    end
+    if (host_go) begin
+      host_ch_rdata <= read_value;
+    end
+  end
+
+  // D1 ENTRY
+  logic d1_enter;
+
+  assign d1_enter = (op_dsp && (normal || at_gap || gap_dump)) || prime;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d1_acc <= 1'b0;
+      d1_epoch <= 1'b0;
+      d1_gap <= 1'b0;
+      d1_prime <= 1'b0;
+    end else begin
+      d1_valid <= d1_enter;
+      d1_acc <= op_dsp && normal;
+      d1_epoch <= op_dsp && epoch;
+      d1_gap <= op_dsp && (at_gap || gap_dump);
+      d1_prime <= prime;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_enter) begin
+      d1_chan <= sel_chan;
+      d1_band <= sel_band;
+      d1_rd <= cmd_rd;
+      d1_rd_write <= cmd_rd != '0;
+      d1_first <= ctx_first;
+      d1_count <= count;
+      d1_to_epoch <= to_epoch;
+      d1_advance <= advance;
+      d1_chip <= ctx_code_chip;
+      d1_source <= ctx_source;
+      d1_boc <= ctx_ctrl[3];
+      d1_init <= ctx_code_init;
+      d1_history_chip <= ctx_history[0];
+      d1_restarted <= ctx_restarted;
+      d1_carr_phase <= ctx_carr_phase;
+      d1_carr_rate <= ctx_carr_rate;
+      d1_code_frac <= ctx_code_frac;
+      d1_code_rate <= ctx_code_rate;
+      d1_memory_index <= memory_index;
+      d1_memory_last <= memory_word == 7'd127;
+      d1_memory_bank <= ctx_ctrl[6];
+    end
+  end
+
+  // D1 SAMPLE PHASES
+  // Carrier and code phases of every sample of the group, of which only the
+  // upper bits are used. The first sample whose half-chip count reaches 2L
+  // is the epoch.
+  logic [31:0] carr_phases [P];
+  logic [35:0] code_phases [P];
+  logic [P-1:0] reached;
+  logic [P-1:0] epoch_first;
+  logic         epoch_inside;
+  logic [3:0]  used;
+  logic [3:0]  epoch_advance;
+
+  always_comb begin
+    for (int sample = 0; sample < P; sample++) begin
+      logic [3:0] main_shift;
+      logic [3:0] side_shift;
+      logic       minus;
+      {main_shift, side_shift, minus} = multiple_terms(4'(sample));
+      carr_phases[sample] = d1_carr_phase + 32'(scaled(d1_carr_rate, main_shift)) +
+                            (32'(scaled(d1_carr_rate, side_shift)) ^ {32{minus}}) + {31'd0, minus};
+      code_phases[sample] = {4'd0, d1_code_frac} + scaled(d1_code_rate, main_shift) +
+                            (scaled(d1_code_rate, side_shift) ^ {36{minus}}) + {35'd0, minus};
+      reached[sample] = d1_epoch && (4'(sample) < d1_count) &&
+                        ({1'b0, code_phases[sample][34:31]} >= {d1_to_epoch, 1'b0});
+    end
+    epoch_first[0] = reached[0];
+    for (int sample = 1; sample < P; sample++) begin
+      epoch_first[sample] = reached[sample] && !reached[sample-1];
+    end
+    epoch_inside = reached != '0;
+    used = d1_count;
+    epoch_advance = '0;
+    for (int sample = P - 1; sample >= 0; sample--) begin
+      if (epoch_first[sample]) begin
+        used = 4'(sample);
+        epoch_advance = code_phases[sample][35:32];
+      end
+    end
+  end
+
+  // D1 LAST WORD SAMPLES
+  logic [3:0] last_samples;
+  logic [3:0] last_added;
+
+  assign last_samples = ch_last_samples[d1_chan];
+  assign last_added = (used == '0) ? last_samples :
+                      ((d1_first != '0) && (last_samples != '0)) ? (last_samples + used) : used;
+  assign we_last = d1_acc || d1_gap;
+  assign bus_last = (d1_epoch || d1_gap) ? 4'd0 : last_added;
+
+  always_comb begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      d1_sel[index] = d1_chan == 4'(index);
+    end
+  end
+
+  // D1 MEMORY DATA
+  // Read data are registered straight from the macro pins.
+  logic [31:0] sample_word [2];
+  logic [31:0] code_word [2];
+
+  always_ff @(posedge clk) begin
+    if (d1_acc && !d1_band) begin
+      sample_word[0] <= sbuf_l1_rd_data;
+    end
+    if (d1_acc && d1_band) begin
+      sample_word[1] <= sbuf_l5_rd_data;
+    end
+    if ((d1_acc || d1_prime) && (d1_source == SOURCE_MEMORY) && !d1_memory_bank) begin
+      code_word[0] <= code0_rd_data;
+    end
+    if ((d1_acc || d1_prime) && (d1_source == SOURCE_MEMORY) && d1_memory_bank) begin
+      code_word[1] <= code1_rd_data;
+    end
+  end
+
+  // D2 ENTRY
+  logic [13:0] length_d1;
+  logic [3:0]  to_short;
+
+  assign length_d1 = code_length(d1_source);
+  assign to_short = ((d1_source == SOURCE_L5) && (d1_chip < 14'(XA_SHORT))) ?
+                    (((14'(XA_SHORT) - d1_chip) > 14'd15) ? 4'd15 : 4'(14'(XA_SHORT) - d1_chip)) : 4'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d2_valid <= 1'b0;
+      d2_acc <= 1'b0;
+      d2_dump <= 1'b0;
+      d2_prime <= 1'b0;
+      fix_valid <= 1'b0;
+    end else begin
+      d2_valid <= d1_valid;
+      d2_acc <= d1_acc;
+      d2_dump <= d1_epoch || d1_gap;
+      d2_prime <= d1_prime;
+      fix_valid <= d1_epoch && epoch_inside;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_valid) begin
+      d2_chan <= d1_chan;
+      d2_band <= d1_band;
+      d2_rd <= d1_rd;
+      d2_rd_write <= d1_rd_write;
+      d2_counted <= d1_acc && (used != '0);
+      d2_first <= d1_first;
+      for (int sample = 0; sample < P; sample++) begin
+        d2_sample_valid[sample] <= 4'(sample) < used;
+        d2_angle[sample] <= carr_phases[sample][31:29];
+        d2_half[sample] <= code_phases[sample][34:31];
+      end
+      d2_advance <= epoch_inside ? epoch_advance : d1_advance;
+      d2_wrap <= d1_to_epoch;
+      d2_short <= to_short;
+      d2_source <= d1_source;
+      d2_boc <= d1_boc;
+      d2_init <= d1_init;
+      d2_history_chip <= d1_history_chip;
+      d2_history_use <= d1_restarted && (d1_chip == '0);
+      d2_memory_index <= d1_memory_index;
+      d2_memory_last <= d1_memory_last;
+      d2_memory_bank <= d1_memory_bank;
+    end
+    if (d1_epoch) begin
+      fix_chan <= d1_chan;
+      fix_band <= d1_band;
+      fix_code_chip <= d1_chip + {10'd0, epoch_advance} - length_d1;
+      fix_first <= d1_first + used[2:0];
+      fix_used <= used[2:0];
+      fix_carr_base <= d1_carr_phase;
+      fix_carr_rate <= d1_carr_rate;
+      fix_code_base <= d1_code_frac;
+      fix_code_rate <= d1_code_rate;
+    end
+  end
+
+  // The phases at the epoch sample are formed again here for the fix-up, so
+  // D1 needs only the upper bits of its sample phases.
+  logic [3:0]  fix_main;
+  logic [3:0]  fix_side;
+  logic        fix_minus;
+  logic [31:0] fix_carr_side;
+  logic [31:0] fix_code_side;
+
+  assign {fix_main, fix_side, fix_minus} = multiple_terms({1'b0, fix_used});
+  assign fix_carr_side = 32'(scaled(fix_carr_rate, fix_side)) ^ {32{fix_minus}};
+  assign fix_code_side = 32'(scaled(fix_code_rate, fix_side)) ^ {32{fix_minus}};
+  assign fix_carr_phase = fix_carr_base + 32'(scaled(fix_carr_rate, fix_main)) + fix_carr_side +
+                          {31'd0, fix_minus};
+  assign fix_code_frac = fix_code_base + 32'(scaled(fix_code_rate, fix_main)) + fix_code_side +
+                         {31'd0, fix_minus};
+  assign fix_pointer = fix_band ? queue_last_word[1] : queue_last_word[0];
+
+  // D2 SAMPLES AND WIPE-OFF
+  logic [4*P-1:0] sample_group;
+  logic [5:0]  wiped_i [P];
+  logic [5:0]  wiped_q [P];
+
+  assign sample_group = (4*P)'((d2_band ? sample_word[1] : sample_word[0]) >> {d2_first, 2'b00});
+
+  for (genvar sample = 0; sample < P; sample++) begin : g_wipe
+    wipe_off u_wipe (
+      .nibble (sample_group[4*sample +: 4]),
+      .angle  (d2_angle[sample]),
+      .i_out  (wiped_i[sample]),
+      .q_out  (wiped_q[sample])
+    );
+  end
+
+  // D2 CODE
+  logic [9:0]  window;
+  logic [26:0] code_state_next;
+  logic [26:0] jump_state;
+  logic        jump_done;
+  logic [3:0]  jump_chan;
+  logic        jump_take;
+  logic        d2_code_write;
+
+  code_gen u_code_gen (
+    .source       (d2_source),
+    .state        (ch_code_state[d2_chan]),
+    .init         (d2_init),
+    .advance      (d2_advance),
+    .wrap_offset  (d2_wrap),
+    .short_offset (d2_short),
+    .history_chip (d2_history_chip),
+    .history_use  (d2_history_use),
+    .memory_word  (d2_memory_bank ? code_word[1] : code_word[0]),
+    .memory_index (d2_memory_index),
+    .memory_last  (d2_memory_last),
+    .prime        (d2_prime),
+    .window       (window),
+    .state_next   (code_state_next)
+  );
+
+  // Tap k of a sample at half-chip offset h uses window chip (h + 4 - k) / 2.
+  logic [4:0] negate [P];
+
+  always_comb begin
+    for (int sample = 0; sample < P; sample++) begin
+      for (int tap = 0; tap < 5; tap++) begin
+        logic [4:0] position;
+        position = {1'b0, d2_half[sample]} + 5'd4 - 5'(tap);
+        negate[sample][tap] = window[position[4:1]] ^ (d2_boc && position[0]);
+      end
+    end
+  end
+
+  assign d2_code_write = d2_acc || d2_prime;
+  assign jump_take = jump_done && !d2_code_write && !jump_cancel;
+  assign we_code_state = d2_code_write || jump_take;
+  assign bus_code_state = d2_code_write ? code_state_next : jump_state;
+
+  always_comb begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      d2_sel[index] = (d2_code_write ? d2_chan : jump_chan) == 4'(index);
+      code_done[index] = jump_take && (jump_chan == 4'(index));
+    end
+  end
+
+  // D3 ENTRY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d3_valid <= 1'b0;
+      d3_acc <= 1'b0;
+      d3_dump <= 1'b0;
+    end else begin
+      d3_valid <= d2_valid && !d2_prime;
+      d3_acc <= d2_acc;
+      d3_dump <= d2_dump;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_valid) begin
+      d3_chan <= d2_chan;
+      d3_band <= d2_band;
+      d3_rd <= d2_rd;
+      d3_rd_write <= d2_rd_write;
+      d3_counted <= d2_counted;
+      for (int sample = 0; sample < P; sample++) begin
+        d3_i[sample] <= (d2_acc && d2_sample_valid[sample]) ? wiped_i[sample] : 6'd0;
+        d3_q[sample] <= (d2_acc && d2_sample_valid[sample]) ? wiped_q[sample] : 6'd0;
+        d3_negate[sample] <= negate[sample];
+      end
+    end
+  end
+
+  // D3 TAP SUMS
+  // A negated term is added as its complement, and the count of negated
+  // terms is added once, so each sum is a single multi-operand add.
+  logic [8:0] tap_sum [10];
+
+  always_comb begin
+    for (int tap = 0; tap < 5; tap++) begin
+      logic [8:0] i_terms [P];
+      logic [8:0] q_terms [P];
+      logic [3:0] negated;
+      negated = '0;
+      for (int sample = 0; sample < P; sample++) begin
+        i_terms[sample] = 9'(signed'(d3_i[sample])) ^ {9{d3_negate[sample][tap]}};
+        q_terms[sample] = 9'(signed'(d3_q[sample])) ^ {9{d3_negate[sample][tap]}};
+        negated = negated + {3'd0, d3_negate[sample][tap]};
+      end
+      tap_sum[2*tap] = {5'd0, negated};
+      tap_sum[2*tap+1] = {5'd0, negated};
+      for (int sample = 0; sample < P; sample++) begin
+        tap_sum[2*tap] = tap_sum[2*tap] + i_terms[sample];
+        tap_sum[2*tap+1] = tap_sum[2*tap+1] + q_terms[sample];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d4_valid <= 1'b0;
+      d4_acc <= 1'b0;
+      d4_dump <= 1'b0;
+    end else begin
+      d4_valid <= d3_valid;
+      d4_acc <= d3_acc;
+      d4_dump <= d3_dump;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d3_valid) begin
+      d4_chan <= d3_chan;
+      d4_band <= d3_band;
+      d4_rd <= d3_rd;
+      d4_rd_write <= d3_rd_write;
+      d4_counted <= d3_counted;
+      for (int tap = 0; tap < 10; tap++) begin
+        d4_sum[tap] <= tap_sum[tap];
+      end
+    end
+  end
+
+  // D4 ACCUMULATE
+  // The add closes in this cycle behind the channel multiplexer, so the next
+  // despread of the channel reads the new sums without a bypass.
+  logic [239:0] acc_old;
+  logic         acc_was_empty;
+  logic [239:0] acc_new;
+  logic [15:0]  despreads_total;
+  logic [15:0]  dump_number_old;
+
+  assign acc_old = ch_acc[d4_chan];
+  assign acc_was_empty = ch_acc_empty[d4_chan];
+  assign dump_number_old = ch_dump_number[d4_chan];
+
+  always_comb begin
+    for (int tap = 0; tap < 10; tap++) begin
+      acc_new[24*tap +: 24] = (acc_was_empty ? 24'd0 : acc_old[24*tap +: 24]) +
+                              24'(signed'(d4_sum[tap]));
+    end
+  end
+
+  assign despreads_total = (acc_was_empty ? 16'd0 : ch_despreads[d4_chan]) + {15'd0, d4_counted};
+
+  assign we_acc = d4_acc;
+  assign we_counts = d4_acc || d4_dump;
+  assign bus_acc = acc_new;
+  assign bus_acc_empty = d4_dump;
+  assign bus_despreads = despreads_total;
+  assign bus_dump_number = d4_dump ? (dump_number_old + 16'd1) : dump_number_old;
+
+  always_comb begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      d4_sel[index] = d4_chan == 4'(index);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d5_dump <= 1'b0;
+    end else begin
+      d5_dump <= d4_dump;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d4_dump) begin
+      d5_band <= d4_band;
+      d5_rd <= d4_rd;
+      d5_rd_write <= d4_rd_write;
+    end
+  end
+
+  // DUMP QUEUES
+  logic [3:0]   queue_slot [2];
+  logic [239:0] queue_taps [2];
+  logic [1:0]   queue_wr_en;
+  logic [7:0]   queue_wr_addr [2];
+  logic [31:0]  queue_wr_data [2];
+  logic [31:0]  dump_last_word;
+  logic [31:0]  dump_phase;
+  logic [31:0]  disc_result;
+
+  assign dump_last_word = epoch ? ctx_pointer : ((ctx_first == '0) ? (ctx_pointer - 32'd1) : ctx_pointer);
+  assign dump_phase = epoch ? carr_phase_next : ctx_carr_phase;
+
+  for (genvar band = 0; band < 2; band++) begin : g_queue
+    dump_queue #(
+      .SAMPLES_PER_OP (P)
+    ) u_queue (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .reserve       (dump && (sel_band == 1'(band))),
+      .channel       (sel_chan),
+      .slot          (ctx_dump_slot),
+      .gap           (at_gap || gap_dump),
+      .last_word     (dump_last_word),
+      .phase         (dump_phase),
+      .set_samples   ((d1_epoch || d1_gap) && (d1_band == 1'(band))),
+      .samples       (d1_epoch ? last_added : last_samples),
+      .set_phase     (fix_valid && (fix_band == 1'(band))),
+      .phase_fix     (fix_carr_phase),
+      .capture       (d4_dump && (d4_band == 1'(band))),
+      .taps          (acc_new),
+      .dump_number   (dump_number_old),
+      .despreads     (despreads_total),
+      .disc_result   (disc_result),
+      .busy          (dump_busy[band]),
+      .slot_index    (queue_slot[band]),
+      .last_word_out (queue_last_word[band]),
+      .taps_out      (queue_taps[band]),
+      .wr_en         (queue_wr_en[band]),
+      .wr_addr       (queue_wr_addr[band]),
+      .wr_data       (queue_wr_data[band])
+    );
+  end
+
+  assign csum_wr_en = queue_wr_en;
+  assign csum_l1_wr_addr = queue_wr_addr[0];
+  assign csum_l1_wr_data = queue_wr_data[0];
+  assign csum_l5_wr_addr = queue_wr_addr[1];
+  assign csum_l5_wr_data = queue_wr_data[1];
+
+  assign csum_chk_stall = csum_chk_valid && dump_busy[csum_chk_addr[8]] &&
+                          (csum_chk_addr[7:4] == queue_slot[csum_chk_addr[8]]);
+
+  // DISCRIMINATOR
+  logic [143:0] disc_taps;
+
+  assign disc_taps = d5_band ? queue_taps[1][191:48] : queue_taps[0][191:48];
+
+  discriminator u_discriminator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (d5_dump),
+    .in_write   (d5_rd_write),
+    .in_rd      (d5_rd),
+    .in_ie      (disc_taps[23:0]),
+    .in_qe      (disc_taps[47:24]),
+    .in_ip      (disc_taps[71:48]),
+    .in_qp      (disc_taps[95:72]),
+    .in_il      (disc_taps[119:96]),
+    .in_ql      (disc_taps[143:120]),
+    .out_valid  (disc_wb_valid),
+    .out_rd     (disc_wb_rd),
+    .out_result (disc_result)
+  );
+
+  assign disc_wb_data = disc_result;
+
+  // CODE RESTART
+  logic [15:0] jump_need;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      jump_need[index] = (index < CHANNELS) && !ch_code_ready[index] &&
+                         (ch_ctrl[index][2:1] == ((index >= P) ? SOURCE_L5 : SOURCE_CA));
+    end
+  end
+
+  assign jump_cancel = d0_sel[jump_chan] && reg_write && (we_ctrl || we_code_chip || we_code_init || we_history);
+
+  code_jump #(
+    .CHANNELS (16)
+  ) u_code_jump (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .need         (jump_need),
+    .channel      (jump_chan),
+    .is_l5        (int'(jump_chan) >= P),
+    .chip         (ch_code_chip[jump_chan]),
+    .init         (ch_code_init[jump_chan]),
+    .history_chip (ch_history[jump_chan][0]),
+    .restarted    (ch_restarted[jump_chan]),
+    .cancel       (jump_cancel),
+    .done         (jump_done),
+    .state        (jump_state),
+    .take         (jump_take)
+  );
+
+endmodule

@@ -1,0 +1,318 @@
+// Registers and holds of one correlator channel.
+module corr_channel #(
+  parameter logic BAND = 1'b0,
+  parameter int   CODE_BITS = 21
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // D0 writes
+  input  logic         d0_sel,
+  input  logic         we_ctrl,
+  input  logic         we_carr_rate,
+  input  logic         we_carr_phase,
+  input  logic         we_code_rate,
+  input  logic         we_code_frac,
+  input  logic         we_code_chip,
+  input  logic         we_code_init,
+  input  logic         we_history,
+  input  logic         we_pointer,
+  input  logic [6:0]   ctrl_in,
+  input  logic [31:0]  carr_rate_in,
+  input  logic [31:0]  carr_phase_in,
+  input  logic [31:0]  code_rate_in,
+  input  logic [31:0]  code_frac_in,
+  input  logic [13:0]  code_chip_in,
+  input  logic [12:0]  code_init_in,
+  input  logic [7:0]   history_in,
+  input  logic [31:0]  pointer_in,
+  input  logic [2:0]   first_in,
+
+  // D0 holds and flags
+  input  logic         reg_write,        // the D0 write is a register write, not a despread
+  input  logic         pointer_jump,     // the pointer write is not a despread advance
+  input  logic         advanced,         // a despread moved the pointer on
+  input  logic         set_held_epoch,
+  input  logic         set_held_gap,
+  input  logic         clear_pending,
+  input  logic         run,
+  input  logic         toggle_slot,
+  input  logic         count_ignored,
+  input  logic         clear_restarted,
+  input  logic         primed,
+  input  logic         declare,          // a gap of the band is declared
+  input  logic         flush,            // the band's buffer was flushed
+  input  logic         code_done,        // the generator state is written
+
+  // D1, D2 and D4 writes
+  input  logic         d1_sel,
+  input  logic         we_last,
+  input  logic [3:0]   last_in,
+  input  logic         d2_sel,
+  input  logic         we_code_state,
+  input  logic [CODE_BITS-1:0] code_state_in,
+  input  logic         d4_sel,
+  input  logic         we_acc,
+  input  logic [239:0] acc_in,
+  input  logic         we_counts,
+  input  logic         acc_empty_in,
+  input  logic [15:0]  despreads_in,
+  input  logic [15:0]  dump_number_in,
+
+  // band
+  input  logic [31:0]  word_count,
+  input  logic         gap_valid,
+  input  logic [11:0]  end_lag,
+
+  // state
+  output logic [6:0]   ctrl,
+  output logic         enabled,
+  output logic [31:0]  carr_rate,
+  output logic [31:0]  carr_phase,
+  output logic [31:0]  code_rate,
+  output logic [31:0]  code_frac,
+  output logic [13:0]  code_chip,
+  output logic [12:0]  code_init,
+  output logic [7:0]   history,
+  output logic [31:0]  pointer,
+  output logic [2:0]   first,
+  output logic         held_epoch,
+  output logic         held_gap,
+  output logic         gap_pending,
+  output logic         gap_ahead,
+  output logic         restarted,
+  output logic         code_ready,
+  output logic         dump_slot,
+  output logic [15:0]  ignored,
+  output logic         available,        // the word at the pointer is written
+  output logic         pointer_settled,  // available is up to date
+  output logic [11:0]  lag,              // words behind the word count, for the release pointer
+  output logic [3:0]   last_samples,
+  output logic [26:0]  code_state,
+  output logic [239:0] acc,
+  output logic         acc_empty,
+  output logic [15:0]  despreads,
+  output logic [15:0]  dump_number
+);
+
+  // CONTEXT
+  // These registers take no reset. Each group is written under its own
+  // enable, which synthesis turns into a clock gate.
+  logic [5:0] ctrl_rest;
+
+  always_ff @(posedge clk) begin
+    if (d0_sel && we_ctrl) begin
+      ctrl_rest <= ctrl_in[6:1];
+    end
+    if (d0_sel && we_carr_rate) begin
+      carr_rate <= carr_rate_in;
+    end
+    if (d0_sel && we_carr_phase) begin
+      carr_phase <= carr_phase_in;
+    end
+    if (d0_sel && we_code_rate) begin
+      code_rate <= code_rate_in;
+    end
+    if (d0_sel && we_code_frac) begin
+      code_frac <= code_frac_in;
+    end
+    if (d0_sel && we_code_chip) begin
+      code_chip <= code_chip_in;
+    end
+    if (d0_sel && we_code_init) begin
+      code_init <= code_init_in;
+    end
+    if (d0_sel && we_history) begin
+      history <= history_in;
+    end
+    if (d0_sel && we_pointer) begin
+      pointer <= pointer_in;
+      first <= first_in;
+    end
+  end
+
+  // ENABLE
+  logic enable;
+  logic enable_rise;
+  logic enable_fall;
+  logic source_ok;
+
+  assign enable_rise = d0_sel && we_ctrl && ctrl_in[0] && !enable;
+  assign enable_fall = d0_sel && we_ctrl && !ctrl_in[0];
+  assign ctrl = {ctrl_rest, enable};
+  assign source_ok = BAND ? (ctrl_rest[1:0] == 2'd1) : ((ctrl_rest[1:0] == 2'd0) || (ctrl_rest[1:0] == 2'd2));
+  assign enabled = enable && source_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (d0_sel && we_ctrl) begin
+      enable <= ctrl_in[0];
+    end
+  end
+
+  // HOLDS
+  // A flush in the same cycle as corr.run holds the channel again.
+  logic code_changed;
+
+  assign code_changed = d0_sel && reg_write && (we_ctrl || we_code_chip || we_code_init || we_history);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_epoch <= 1'b0;
+      held_gap <= 1'b0;
+      gap_pending <= 1'b0;
+      gap_ahead <= 1'b0;
+      restarted <= 1'b0;
+      code_ready <= 1'b0;
+      dump_slot <= 1'b0;
+      ignored <= '0;
+    end else begin
+      if (d0_sel && set_held_epoch) begin
+        held_epoch <= 1'b1;
+      end
+      if (d0_sel && set_held_gap) begin
+        held_gap <= 1'b1;
+      end
+      if (d0_sel && clear_pending) begin
+        gap_pending <= 1'b0;
+      end
+      if (d0_sel && run) begin
+        held_epoch <= 1'b0;
+        if (held_gap) begin
+          held_gap <= 1'b0;
+          gap_pending <= 1'b0;
+          gap_ahead <= 1'b0;
+        end
+      end
+      if (enable_fall) begin
+        gap_ahead <= 1'b0;
+      end
+      if (declare && enabled) begin
+        gap_ahead <= 1'b1;
+      end
+      if (flush && enabled) begin
+        held_gap <= 1'b1;
+        if (!held_gap && !held_epoch) begin
+          gap_pending <= 1'b1;
+        end
+      end
+
+      if (d0_sel && toggle_slot) begin
+        dump_slot <= !dump_slot;
+      end
+
+      if (d0_sel && clear_restarted) begin
+        restarted <= 1'b0;
+      end
+      if (d0_sel && reg_write && we_code_chip) begin
+        restarted <= 1'b1;
+      end
+
+      if ((d0_sel && primed) || code_done) begin
+        code_ready <= 1'b1;
+      end
+      if (code_changed) begin
+        code_ready <= 1'b0;
+      end
+
+      if (enable_rise) begin
+        ignored <= '0;
+      end else if (d0_sel && count_ignored && (ignored != 16'hFFFF)) begin
+        ignored <= ignored + 16'd1;
+      end
+    end
+  end
+
+  // WORD AVAILABILITY
+  // Both flags are found for the pointer of this cycle and for the next
+  // word, so a despread in the next cycle can pick the right one.
+  logic [31:0] distance;
+  logic        ahead_one;
+  logic        ahead_two;
+  logic        avail_here;
+  logic        avail_next;
+  logic        moved;
+  logic        jumped;
+
+  assign distance = word_count - pointer;
+  assign ahead_one = !distance[31] && (distance != '0);
+  assign ahead_two = ahead_one && (distance != 32'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      avail_here <= 1'b0;
+      avail_next <= 1'b0;
+      moved <= 1'b0;
+      jumped <= 1'b1;
+      lag <= '0;
+    end else begin
+      avail_here <= ahead_one;
+      avail_next <= ahead_two;
+      moved <= d0_sel && we_pointer && advanced;
+      jumped <= d0_sel && we_pointer && pointer_jump;
+      if (!enabled) begin
+        lag <= '0;
+      end else if (held_gap && gap_valid) begin
+        lag <= end_lag;
+      end else if (distance[31]) begin
+        lag <= '0;
+      end else if (distance[31:12] != '0) begin
+        lag <= 12'hFFF;
+      end else begin
+        lag <= distance[11:0];
+      end
+    end
+  end
+
+  assign available = moved ? avail_next : avail_here;
+  assign pointer_settled = !jumped;
+
+  // D1 STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_samples <= '0;
+    end else if (enable_rise) begin
+      last_samples <= '0;
+    end else if (d1_sel && we_last) begin
+      last_samples <= last_in;
+    end
+  end
+
+  // D2 STATE
+  logic [CODE_BITS-1:0] code_bits;
+
+  always_ff @(posedge clk) begin
+    if (d2_sel && we_code_state) begin
+      code_bits <= code_state_in;
+    end
+  end
+
+  assign code_state = 27'(code_bits);
+
+  // D4 STATE
+  always_ff @(posedge clk) begin
+    if (d4_sel && we_acc) begin
+      acc <= acc_in;
+    end
+    if (d4_sel && we_counts) begin
+      despreads <= despreads_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_empty <= 1'b1;
+      dump_number <= '0;
+    end else begin
+      if (d4_sel && we_counts) begin
+        acc_empty <= acc_empty_in;
+        dump_number <= dump_number_in;
+      end
+      if (enable_rise) begin
+        acc_empty <= 1'b1;
+      end
+    end
+  end
+
+endmodule
