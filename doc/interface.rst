@@ -130,35 +130,52 @@ kind          cause
 1 overrun     The sample buffer was full when a word was completed. Words are dropped
               and counted until there is room again.
 2 stop        The sample domain was stopped (``smp_stop_ack`` high) on a request while
-              the crossing was open. The number of words lost is unknown and is given
-              as 0. The acknowledge that a sample reset holds high declares no stop
-              gap, since the flush gap covers it.
+              the crossing was open. The gap is declared on both bands. The number
+              of words lost is unknown and is given as 0. The acknowledge that a
+              sample reset holds high declares no stop gap, since the flush gap
+              covers it.
 3 flush       The sample buffers were flushed by ``smp_rst_n``. The words lost are
               unknown and given as 0.
 ============= ======================================================================
 
-The gap begins at the first word written after it. A stop that falls inside a
-word leaves that word with samples from both sides of the stop. Each band holds
-one declared gap at a time. A second gap is held back by the sample domain (its
-words are dropped and counted) until the core side has retired the first one,
-which happens when the band's release pointer passes the gap. The overrun record
-is sent as soon as the buffer has room again, and words completed while it
-waits are dropped and counted into the next record. A stop or flush that meets
-a declared gap is declared once that gap has retired, and a flush replaces a
-stop that is still waiting.
+A gap is placed before the first word written after it. A stop that falls inside
+a word leaves that word with samples from both sides of the stop. Each band
+holds one declared gap at a time. A second gap is held back by the sample domain
+(its words are dropped and counted) until the core side has retired the first
+one, which happens when the band's release pointer passes the gap. The overrun
+record is sent as soon as the buffer has room again, and words completed while
+it waits are dropped and counted into the next record. A stop or flush that
+meets a declared gap is declared once that gap has retired, and a flush replaces
+a stop that is still waiting.
 
 When a gap is declared, every enabled channel of its band is marked. A marked
 channel is held at the gap by the despread that would read the first lost word
 or a later word (the first word after the gap when none are lost). That
 despread dumps the partial integration with the gap bit set and writes rd. A
 despread that waits for a word while its band overruns or is stopped holds the
-channel in the same way. A flush holds every enabled channel at once, and the
-next despread of each dumps its partial integration (STATUS[3] until then). A
-channel held at its epoch is held at a flush with no dump. The gap retires once
-no enabled channel of the band is marked or held at it and the release pointer
-has reached it. A channel held by an overrun before the record has arrived is
-released only after STATUS shows the gap held, since ``corr.run`` moves it to
-the word after the declared gap.
+channel in the same way. For a stop this lasts only until the stop gap is
+declared. After that, an unmarked channel that waits at the gap, for example
+one released from it, stalls until the stream restarts.
+
+A flush holds every enabled channel at once, and the next despread of each
+dumps its partial integration (STATUS[3] until then). A channel that is already
+held, at its epoch or at a gap, stays held with no dump. A despread that holds
+the channel in the cycle of the flush counts as the earlier of the two, so a
+channel never gets more than one dump from a flush.
+
+The release pointer of a band is the lowest sample pointer of its enabled
+channels, where a channel held at a gap counts at the first word after the
+gap. The gap retires once no enabled channel of the band is marked or held at
+it and the release pointer has reached it. A channel held by an overrun before
+the record has arrived is released only after STATUS shows the gap held, since
+``corr.run`` moves it to the word after the declared gap.
+
+Until an overrun gap retires, the sample side drops every word. A channel
+released past the gap while another channel of the band is still held at it
+or marked for it therefore finds its next word unwritten with the band still
+overrunning, and it is held again with an empty gap dump. Firmware releases
+every channel of the band from the gap before it despreads any of them past
+the gap.
 
 A band with no enabled channel releases every word as it is written, so a
 channel must be enabled before the word at its SAMPLE_PTR is written.
@@ -207,8 +224,8 @@ type name           payload
 0x9  DMEM_DATA      the words read, address of the first in the header
 0xA  REPORT         written by the firmware; header and payload are the firmware's own
 0xB  GAP            word 0: {kind[31:28], band[24], lost words[23:0]}; word 1: word count
-                    at which the gap begins. The header address is 0, and records of
-                    both bands that are ready together leave L1 first
+                    of the first word after the gap. The header address is 0, and
+                    records of both bands that are ready together leave L1 first
 0xE  ERROR          word 0: error code; header address is that of the refused packet
 ==== ============== =====================================================================
 
@@ -271,24 +288,21 @@ Fields are numbered as in ``corr.wr`` and ``corr.rd``.
 field name        access contents
 ===== =========== ====== ================================================================
 0     CTRL        rw     [0] enable, [2:1] source (0 GPS C/A, 1 GPS L5, 2 memory code),
-                         [3] BOC(1,1) subcarrier (memory code only), [6:4] memory code
+                         [3] BOC(1,1) subcarrier (any source), [6:4] memory code
                          slot (0 to 3 in code memory 0, 4 to 7 in code memory 1)
 1     CARR_RATE   rw     carrier NCO increment per sample, 2^32 per cycle
 2     CARR_PHASE  rw     carrier phase of the next sample, 2^32 per cycle
 3     CODE_RATE   rw     code NCO increment per sample, 2^-32 chip, below 2^32
 4     CODE_FRAC   rw     fraction of the prompt code phase of the next sample, 2^-32 chip
-5     CODE_CHIP   rw     integer prompt chip of the next sample (0 to L-1). Writing it
-                         restarts the code at that chip: the generators take the
-                         states of chip CODE_CHIP, and while CODE_CHIP is 0 chip -1
-                         comes from HISTORY
+5     CODE_CHIP   rw     integer prompt chip of the next sample (0 to L-1). Writing N
+                         restarts the code generators at chip N
 6     CODE_INIT   rw     initial state of G2 (C/A, 10 bits) or XB (L5, 13 bits)
-7     HISTORY     rw     [7:0] the code chips -1 to -8 that a restart leaves in the
-                         history, bit 0 being chip -1
+7     HISTORY     rw     [0] chip -1 after a restart at chip 0, [7:1] stored but unused
 8     SAMPLE_PTR  rw     word count of the next word to despread; writing it sets the
                          first sample to 0
 9     STATUS      ro     [0] held at epoch, [1] held at gap, [2] enabled,
                          [3] gap dump pending rd, [7:4] first sample of the next despread,
-                         [31:16] despreads ignored while held (saturating)
+                         [31:16] despreads ignored (saturating)
 10    REMAIN      ro     chips left to the epoch: [31:16] L - 1 - CODE_CHIP,
                          [15:0] (2^16 - 1) - CODE_FRAC[31:16]
 ===== =========== ====== ================================================================
@@ -321,8 +335,41 @@ A despread takes the P samples of the word at the channel's sample pointer,
 from its first sample onwards, for the sample groups of P = 4. It stalls the core
 while that word has not been written, unless the band's stream is stopped or
 overrun, in which case the channel is held at a gap. A despread of a channel
-that is disabled or held changes no state but the ignored count, and writes no
-rd.
+that is disabled or held changes no state but the ignored count
+(STATUS[31:16]), and writes no rd. The exception is the despread that hands
+over a pending gap dump, which writes rd and is not counted. So after a flush
+that leaves a gap dump pending, every despread of the channel up to
+``corr.run`` is counted except the first, including one that would have
+reached the epoch.
+
+A despread with rd = x0 writes no register, but its dump is written as usual.
+
+Stalls
+~~~~~~
+
+Besides waiting for its sample word, a command can wait for the array in the
+cases below. These waits cost cycles and change no result.
+
+============== ==========================================================================
+waiting        condition
+============== ==========================================================================
+despread       after a write of CTRL, CODE_CHIP, CODE_INIT or HISTORY of the channel,
+               until its code is ready, which takes about 30 cycles for a shift-register
+               code and one for a memory code. Shift-register codes are prepared for one
+               channel at a time
+despread       one cycle after the channel's sample pointer is written by SAMPLE_PTR, by
+               a ``corr.run`` from a gap or by the fix-up of an epoch inside a word
+despread       while a dump of the same band is in its dump queue, which is 20 cycles
+               from the dumping despread. Ignored despreads do not wait
+any command    one cycle after a despread of the same channel that reaches the epoch
+any command    one more cycle, on every channel, when that epoch fell inside the word
+               (the fix-up of the phases and the pointer)
+any command    one cycle for each host access to a channel register
+``corr.wr``    while a despread of the channel is in the array pipeline (D1 to D4)
+============== ==========================================================================
+
+A host access to a channel register waits in the same two cases after an
+epoch, and a host write of CTRL waits like ``corr.wr``.
 
 Despread arithmetic
 -------------------
@@ -350,8 +397,10 @@ is +1 for chip 0 and -1 for chip 1. With BOC set, the value is inverted when
 the channel's 24-bit accumulators, which wrap.
 
 Chip indices are taken modulo L, so the taps near an epoch see the start of
-the next period. Indices -1 to -8 after a restart come from HISTORY until the
-generator has produced them.
+the next period and the early taps at chip 0 see the end of the previous one.
+Generators restarted at chip N give the chips of the code on both sides of N.
+After a restart at chip 0, chip -1 is taken from HISTORY[0] instead, until the
+first epoch. No tap reaches further back than chip -1.
 
 The shift-register codes follow IS-GPS-200 (C/A) and IS-GPS-705 (L5). Each
 register has stages 1 to n, bit i-1 of a state word being stage i. On each step
@@ -425,8 +474,8 @@ word contents
 11   [3:0] samples of that word in the integration, [11:8] channel, [16] gap
 12   carrier phase of the first sample after the integration
 13   code error and phase as written to rd
-14   dump sequence number of the channel (from 0 after reset)
-15   despreads that accumulated samples in the integration
+14   dump sequence number of the channel (from 0 after reset), 16 bits, zero-extended
+15   despreads that accumulated samples in the integration, 16 bits, zero-extended
 ==== ========================================================================
 
 A core load from a slot stalls while a dump to that slot is in the array
@@ -474,8 +523,8 @@ host and core write one channel register     both apply, the core's first
 pipeline                                     it, before those after it
 epoch and ``corr.run`` of the same channel   ``corr.run`` takes effect only once the despread
                                              that holds it has left D0
-two epochs on one band in close succession   the second despread stalls while the dump
-                                             queue is full; dumps are written in order
+two epochs on one band in close succession   the second despread waits for the first dump,
+                                             and dumps are written in order
 core load and dump on one slot               the load stalls until the dump is written
 program load while the core runs             refused, error 1
 code load into a memory in use               refused, error 3

@@ -152,10 +152,14 @@ module corr_channel #(
   end
 
   // HOLDS
-  // A flush in the same cycle as corr.run holds the channel again.
+  // A flush in the same cycle as corr.run holds the channel again. A flush
+  // in the same cycle as a despread that holds the channel owes no gap dump,
+  // since that despread has dumped at the gap or stopped at the epoch.
   logic code_changed;
+  logic holding;
 
   assign code_changed = d0_sel && reg_write && (we_ctrl || we_code_chip || we_code_init || we_history);
+  assign holding = d0_sel && (set_held_gap || set_held_epoch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +197,7 @@ module corr_channel #(
       end
       if (flush && enabled) begin
         held_gap <= 1'b1;
-        if (!held_gap && !held_epoch) begin
+        if (!held_gap && !held_epoch && !holding) begin
           gap_pending <= 1'b1;
         end
       end
