@@ -1,0 +1,709 @@
+// Five-stage RV32IM core that issues despread commands to the correlator array.
+module rv_core (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  output logic        running,
+  output logic        imem_rd_en,
+  output logic [8:0]  imem_rd_addr,
+  input  logic [31:0] imem_rd_data,
+  output logic        dmem_en,
+  output logic        dmem_we,
+  output logic [3:0]  dmem_wmask,
+  output logic [8:0]  dmem_addr,
+  output logic [31:0] dmem_wdata,
+  input  logic [31:0] dmem_rdata,
+  output logic [1:0]  csum_rd_en,
+  output logic [7:0]  csum_rd_addr,
+  input  logic [31:0] csum_l1_rd_data,
+  input  logic [31:0] csum_l5_rd_data,
+  output logic        csum_chk_valid,
+  output logic [8:0]  csum_chk_addr,
+  input  logic        csum_chk_stall,
+  output logic        mmio_valid,
+  output logic        mmio_we,
+  output logic [5:0]  mmio_addr,
+  output logic [31:0] mmio_wdata,
+  input  logic [31:0] mmio_rdata,
+  input  logic        mmio_stall,
+  output logic        cmd_valid,
+  output logic [1:0]  cmd_op,
+  output logic [3:0]  cmd_chan,
+  output logic [3:0]  cmd_field,
+  output logic [31:0] cmd_wdata,
+  output logic [4:0]  cmd_rd,
+  input  logic        cmd_stall,
+  input  logic        cmd_sets_rd,
+  input  logic [31:0] cmd_rdata,
+  input  logic        disc_wb_valid,
+  input  logic [4:0]  disc_wb_rd,
+  input  logic [31:0] disc_wb_data
+);
+
+  localparam logic [1:0] SIZE_WORD = 2'd2;
+  localparam logic [1:0] COMMAND_DESPREAD = 2'd0;
+
+  // RUN CONTROL
+  logic run_last;
+  logic start;
+  logic active;
+  logic halting;
+
+  // PIPELINE CONTROL
+  logic       hold_mem;
+  logic       hold_ex;
+  logic       hold_id;
+  logic       ex_wait;
+  logic       id_hazard;
+  logic       redirect;
+  logic [8:0] redirect_pc;
+  logic       ex_stop;
+
+  // FETCH
+  logic        fetch_valid;
+  logic [8:0]  fetch_pc;
+  logic [8:0]  next_pc;
+  logic        fetch_enable;
+  logic [31:0] fetch_word;
+
+  // DECODE
+  logic        id_valid;
+  logic [8:0]  id_pc;
+  logic [31:0] held_word;
+  logic        use_held_word;
+  logic [31:0] id_word;
+  logic [4:0]  id_rs1;
+  logic [4:0]  id_rs2;
+  logic [4:0]  id_rd;
+  logic        id_rs1_used;
+  logic        id_rs2_used;
+  logic        id_rd_write;
+  logic        id_rd_claim;
+  logic        id_late;
+  logic        id_a_is_reg;
+  logic        id_a_is_pc;
+  logic        id_b_is_imm;
+  logic [31:0] id_imm;
+  logic [3:0]  id_alu_op;
+  logic        id_branch;
+  logic [2:0]  id_branch_kind;
+  logic        id_predict;
+  logic [8:0]  id_jump_offset;
+  logic        id_jal;
+  logic        id_jalr;
+  logic        id_load;
+  logic        id_store;
+  logic [1:0]  id_size;
+  logic        id_load_unsigned;
+  logic        id_mul;
+  logic        id_div;
+  logic [1:0]  id_muldiv_op;
+  logic        id_custom;
+  logic [1:0]  id_custom_op;
+  logic        id_ecall;
+  logic [8:0]  id_target;
+  logic [8:0]  id_pc_next;
+  logic        predict_taken;
+  logic [31:0] register_data1;
+  logic [31:0] register_data2;
+  logic [31:0] id_value1;
+  logic [31:0] id_value2;
+  logic [31:0] id_operand1;
+  logic [31:0] busy_now;
+  logic        busy_conflict;
+  logic        late_conflict;
+  logic        claim_conflict;
+
+  // SCOREBOARD
+  logic [31:1] busy;
+  logic [31:0] busy_bits;
+  logic        set_busy;
+
+  // EXECUTE
+  logic        ex_valid;
+  logic [4:0]  ex_rd;
+  logic        ex_rd_write;
+  logic        ex_claim;
+  logic        ex_late;
+  logic [3:0]  ex_alu_op;
+  logic        ex_b_is_imm;
+  logic [31:0] ex_imm;
+  logic        ex_branch;
+  logic [2:0]  ex_branch_kind;
+  logic        ex_predicted;
+  logic [8:0]  ex_alt_pc;
+  logic        ex_jalr;
+  logic        ex_link;
+  logic [9:0]  ex_return;       // word address after a JAL or JALR
+  logic        ex_load;
+  logic        ex_store;
+  logic [1:0]  ex_size;
+  logic        ex_load_unsigned;
+  logic        ex_mul;
+  logic        ex_div;
+  logic [1:0]  ex_muldiv_op;
+  logic        ex_custom;
+  logic [1:0]  ex_custom_op;
+  logic        ex_ecall;
+  logic [31:0] ex_value1;
+  logic [31:0] ex_value2;
+  logic        ex_forward1_mem;
+  logic        ex_forward1_wb;
+  logic        ex_forward2_mem;
+  logic        ex_forward2_wb;
+  logic [31:0] operand1;
+  logic [31:0] operand2;
+  logic [31:0] alu_b;
+  logic [31:0] alu_result;
+  logic [31:0] address;
+  logic [31:0] mul_a;
+  logic [31:0] mul_b;
+  logic        branch_taken;
+  logic        in_dmem;
+  logic        in_csum;
+  logic        in_mmio;
+  logic        ex_access;
+  logic [1:0]  load_offset;
+  logic [31:0] store_data;
+  logic [3:0]  store_mask;
+  logic        dsp_waits;
+  logic        div_ready;
+  logic [31:0] div_result;
+  logic [31:0] ex_result;
+
+  // MEMORY
+  logic        mem_valid;
+  logic [4:0]  mem_rd;
+  logic        mem_rd_write;
+  logic [31:0] mem_result;
+  logic        mem_mmio;
+  logic        mem_store;
+  logic [5:0]  mem_word_addr;
+  logic        mem_from_dmem;
+  logic        mem_from_csum_l1;
+  logic        mem_from_csum_l5;
+  logic        mem_from_mmio;
+  logic        mem_from_command;
+  logic        mem_from_mul;
+  logic        mem_zero;
+  logic [1:0]  mem_offset;
+  logic [1:0]  mem_size;
+  logic        mem_load_unsigned;
+  logic        mem_ecall;
+  logic [31:0] mul_result;
+  logic [31:0] mem_value;
+
+  // WRITE-BACK
+  logic        wb_valid;
+  logic [4:0]  wb_rd;
+  logic        wb_rd_write;
+  logic [31:0] wb_result;
+  logic        wb_from_dmem;
+  logic        wb_from_csum_l1;
+  logic        wb_from_csum_l5;
+  logic [1:0]  wb_offset;
+  logic [1:0]  wb_size;
+  logic        wb_load_unsigned;
+  logic        wb_ecall;
+  logic [31:0] dmem_word;
+  logic [31:0] csum_l1_word;
+  logic [31:0] csum_l5_word;
+  logic [31:0] wb_word;
+  logic [31:0] wb_value;
+  logic        wb_write;
+
+  // RUN CONTROL
+  // A rise of run restarts at PC 0. ECALL and EBREAK halt the core on
+  // leaving WB, and it stays halted until run falls and rises again.
+  assign start = run && !run_last;
+  assign active = running && run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_last <= 1'b0;
+      running <= 1'b0;
+      halting <= 1'b0;
+    end else begin
+      run_last <= run;
+      if (!run)
+        running <= 1'b0;
+      else if (start)
+        running <= 1'b1;
+      else if (wb_valid && wb_ecall)
+        running <= 1'b0;
+      halting <= active && (halting || ex_stop);
+    end
+  end
+
+  // STALLS
+  // Each stage holds when a later one holds. hold_id also steers the fetch
+  // address, so every term is kept a few gates from a flop or an input.
+  assign hold_mem = mmio_valid && mmio_stall;
+  assign hold_ex = hold_mem || ex_wait;
+  assign hold_id = hold_ex || id_hazard;
+
+  // FETCH
+  // The next address goes to the macro before the edge, and its word is
+  // captured at the following edge with nothing in between. On a hold the
+  // same address is read again, so the word is there when ID moves on.
+  assign fetch_enable = active && !halting && !ex_stop;
+  assign imem_rd_en = start || fetch_enable;
+  assign predict_taken = id_valid && id_predict;
+
+  always_comb begin
+    if (redirect)
+      next_pc = redirect_pc;
+    else if (hold_id)
+      next_pc = fetch_pc;
+    else if (start)
+      next_pc = 9'd0;
+    else if (predict_taken)
+      next_pc = id_target;
+    else
+      next_pc = fetch_pc + 9'd1;
+  end
+
+  assign imem_rd_addr = next_pc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pc <= 9'd0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_pc <= next_pc;
+      fetch_valid <= imem_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_word <= imem_rd_data;
+  end
+
+  // DECODE
+  // fetch_word changes on every edge, so a word that must stay in ID is kept
+  // in held_word instead of gating the capture flop.
+  assign id_word = use_held_word ? held_word : fetch_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id_valid <= 1'b0;
+      use_held_word <= 1'b0;
+    end else begin
+      if (!active || redirect || ex_stop || halting)
+        id_valid <= 1'b0;
+      else if (!hold_id)
+        id_valid <= fetch_valid && !predict_taken;
+      use_held_word <= hold_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_id)
+      held_word <= id_word;
+    else
+      id_pc <= fetch_pc;
+  end
+
+  rv_decode u_decode (
+    .word          (id_word),
+    .rs1           (id_rs1),
+    .rs2           (id_rs2),
+    .rd            (id_rd),
+    .rs1_used      (id_rs1_used),
+    .rs2_used      (id_rs2_used),
+    .rd_write      (id_rd_write),
+    .rd_claim      (id_rd_claim),
+    .late_result   (id_late),
+    .a_is_reg      (id_a_is_reg),
+    .a_is_pc       (id_a_is_pc),
+    .b_is_imm      (id_b_is_imm),
+    .imm           (id_imm),
+    .alu_op        (id_alu_op),
+    .branch        (id_branch),
+    .branch_kind   (id_branch_kind),
+    .predict_taken (id_predict),
+    .jump_offset   (id_jump_offset),
+    .jal           (id_jal),
+    .jalr          (id_jalr),
+    .load          (id_load),
+    .store         (id_store),
+    .size          (id_size),
+    .load_unsigned (id_load_unsigned),
+    .mul           (id_mul),
+    .div           (id_div),
+    .muldiv_op     (id_muldiv_op),
+    .custom        (id_custom),
+    .custom_op     (id_custom_op),
+    .ecall         (id_ecall)
+  );
+
+  assign id_target = id_pc + id_jump_offset;
+  assign id_pc_next = id_pc + 9'd1;
+
+  // REGISTER READ
+  // Results written in this cycle, by WB or by the discriminator, are
+  // passed around the register file.
+  rv_regfile u_regfile (
+    .clk         (clk),
+    .read_addr1  (id_rs1),
+    .read_data1  (register_data1),
+    .read_addr2  (id_rs2),
+    .read_data2  (register_data2),
+    .write_en1   (wb_write),
+    .write_addr1 (wb_rd),
+    .write_data1 (wb_value),
+    .write_en2   (disc_wb_valid),
+    .write_addr2 (disc_wb_rd),
+    .write_data2 (disc_wb_data)
+  );
+
+  always_comb begin
+    if (disc_wb_valid && disc_wb_rd == id_rs1 && id_rs1 != 5'd0)
+      id_value1 = disc_wb_data;
+    else if (wb_write && wb_rd == id_rs1)
+      id_value1 = wb_value;
+    else
+      id_value1 = register_data1;
+
+    if (disc_wb_valid && disc_wb_rd == id_rs2 && id_rs2 != 5'd0)
+      id_value2 = disc_wb_data;
+    else if (wb_write && wb_rd == id_rs2)
+      id_value2 = wb_value;
+    else
+      id_value2 = register_data2;
+  end
+
+  assign id_operand1 = id_a_is_reg ? id_value1 : (id_a_is_pc ? {21'd0, id_pc, 2'b00} : 32'd0);
+
+  // HAZARDS
+  // A register waiting for a discriminator result is busy. The write in this
+  // cycle already counts as done, since it is passed around the file.
+  assign busy_bits = {busy, 1'b0};
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      busy_now[index] = busy_bits[index] && !(disc_wb_valid && disc_wb_rd == 5'(index));
+    end
+  end
+
+  assign busy_conflict = (id_rs1_used && busy_now[id_rs1])
+                      || (id_rs2_used && busy_now[id_rs2])
+                      || ((id_rd_write || id_rd_claim) && busy_now[id_rd]);
+
+  // Loads, MUL and corr.rd deliver at the end of MEM, one bubble for a
+  // dependent instruction directly behind.
+  assign late_conflict = ex_valid && ex_late && ex_rd_write
+                      && ((id_rs1_used && id_rs1 == ex_rd) || (id_rs2_used && id_rs2 == ex_rd));
+
+  // Whether a despread in EX marks its rd busy is known only when the array
+  // accepts it, so a reader or writer of that rd waits one cycle. A despread
+  // naming the same rd goes on, and waits in EX if the mark was set.
+  assign claim_conflict = ex_valid && ex_claim
+                       && ((id_rs1_used && id_rs1 == ex_rd)
+                        || (id_rs2_used && id_rs2 == ex_rd)
+                        || (id_rd_write && id_rd == ex_rd));
+
+  assign id_hazard = id_valid && (busy_conflict || late_conflict || claim_conflict);
+
+  // ID TO EX
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ex_valid <= 1'b0;
+    else if (!active)
+      ex_valid <= 1'b0;
+    else if (!hold_ex)
+      ex_valid <= id_valid && !hold_id && !redirect && !ex_stop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_ex) begin
+      ex_rd <= id_rd;
+      ex_rd_write <= id_rd_write;
+      ex_claim <= id_rd_claim;
+      ex_late <= id_late;
+      ex_alu_op <= id_alu_op;
+      ex_b_is_imm <= id_b_is_imm;
+      ex_imm <= id_imm;
+      ex_branch <= id_branch;
+      ex_branch_kind <= id_branch_kind;
+      ex_predicted <= id_predict;
+      ex_alt_pc <= id_predict ? id_pc_next : id_target;
+      ex_jalr <= id_jalr;
+      ex_link <= id_jal || id_jalr;
+      ex_return <= {1'b0, id_pc} + 10'd1;
+      ex_load <= id_load;
+      ex_store <= id_store;
+      ex_size <= id_size;
+      ex_load_unsigned <= id_load_unsigned;
+      ex_mul <= id_mul;
+      ex_div <= id_div;
+      ex_muldiv_op <= id_muldiv_op;
+      ex_custom <= id_custom;
+      ex_custom_op <= id_custom_op;
+      ex_ecall <= id_ecall;
+    end
+  end
+
+  // Forwarding is chosen in ID for the stages the producers will be in.
+  // While EX holds, the forwarded operands are taken in, because a producer
+  // can leave WB before the held instruction moves on.
+  always_ff @(posedge clk) begin
+    if (hold_ex) begin
+      ex_value1 <= operand1;
+      ex_value2 <= operand2;
+      ex_forward1_mem <= 1'b0;
+      ex_forward1_wb <= 1'b0;
+      ex_forward2_mem <= 1'b0;
+      ex_forward2_wb <= 1'b0;
+    end else begin
+      ex_value1 <= id_operand1;
+      ex_value2 <= id_value2;
+      ex_forward1_mem <= id_a_is_reg && ex_valid && ex_rd_write && ex_rd == id_rs1;
+      ex_forward1_wb <= id_a_is_reg && mem_valid && mem_rd_write && mem_rd == id_rs1;
+      ex_forward2_mem <= ex_valid && ex_rd_write && ex_rd == id_rs2;
+      ex_forward2_wb <= mem_valid && mem_rd_write && mem_rd == id_rs2;
+    end
+  end
+
+  // EXECUTE
+  assign operand1 = ex_forward1_mem ? mem_result : (ex_forward1_wb ? wb_value : ex_value1);
+  assign operand2 = ex_forward2_mem ? mem_result : (ex_forward2_wb ? wb_value : ex_value2);
+  assign alu_b = ex_b_is_imm ? ex_imm : operand2;
+
+  rv_alu u_alu (
+    .a      (operand1),
+    .b      (alu_b),
+    .op     (ex_alu_op),
+    .result (alu_result)
+  );
+
+  // Loads, stores and JALR have their own adder, whose immediate operand is
+  // a flop, so the address does not wait for the ALU operand multiplexer.
+  assign address = operand1 + ex_imm;
+
+  rv_branch u_branch (
+    .a     (operand1),
+    .b     (operand2),
+    .kind  (ex_branch_kind),
+    .taken (branch_taken)
+  );
+
+  // Every branch is resolved here. A JALR always redirects.
+  assign redirect = ex_valid && ((ex_branch && branch_taken != ex_predicted) || ex_jalr);
+  assign redirect_pc = ex_jalr ? address[10:2] : ex_alt_pc;
+  assign ex_stop = ex_valid && ex_ecall;
+
+  // ADDRESS MAP
+  assign in_dmem = address[31:28] == 4'h1 && address[27:11] == 17'd0;
+  assign in_csum = address[31:28] == 4'h2 && address[27:11] == 17'd0;
+  assign in_mmio = address[31:28] == 4'h3 && address[27:8] == 20'd0;
+  assign ex_access = ex_valid && active && (ex_load || ex_store);
+
+  // Misaligned accesses are aligned down to their size.
+  always_comb begin
+    case (ex_size)
+      2'd0: begin
+        load_offset = address[1:0];
+        store_mask = 4'b0001 << address[1:0];
+        store_data = {4{operand2[7:0]}};
+      end
+      2'd1: begin
+        load_offset = {address[1], 1'b0};
+        store_mask = address[1] ? 4'b1100 : 4'b0011;
+        store_data = {2{operand2[15:0]}};
+      end
+      default: begin
+        load_offset = 2'd0;
+        store_mask = 4'b1111;
+        store_data = operand2;
+      end
+    endcase
+  end
+
+  // DATA MEMORY
+  // Stores write at the edge that ends EX. A store held in EX writes the
+  // same word again, which is harmless.
+  assign dmem_en = ex_access && in_dmem;
+  assign dmem_we = ex_store;
+  assign dmem_wmask = store_mask;
+  assign dmem_addr = address[10:2];
+  assign dmem_wdata = store_data;
+
+  // COHERENT-SUM BUFFERS
+  // The buffer is not read while the array holds the load, so a dump being
+  // written never meets a read of the same word.
+  assign csum_chk_valid = ex_valid && active && ex_load && in_csum;
+  assign csum_chk_addr = address[10:2];
+  assign csum_rd_en[0] = csum_chk_valid && !csum_chk_stall && !address[10];
+  assign csum_rd_en[1] = csum_chk_valid && !csum_chk_stall && address[10];
+  assign csum_rd_addr = address[9:2];
+
+  // CORRELATOR COMMANDS
+  // A despread whose rd is still busy from the despread just ahead waits here.
+  assign dsp_waits = ex_claim && busy_bits[ex_rd];
+  assign cmd_valid = ex_valid && active && ex_custom && !dsp_waits && !hold_mem;
+  assign cmd_op = ex_custom_op;
+  assign cmd_chan = operand1[3:0];
+  assign cmd_field = operand1[11:8];
+  assign cmd_wdata = operand2;
+  assign cmd_rd = ex_rd;
+  assign set_busy = cmd_valid && !cmd_stall && ex_custom_op == COMMAND_DESPREAD && cmd_sets_rd && ex_claim;
+
+  // MULTIPLY AND DIVIDE
+  // The multiplier sees its operands only for MUL, which keeps its large
+  // input load off the forwarding nets and keeps it still otherwise.
+  assign mul_a = operand1 & {32{ex_mul}};
+  assign mul_b = operand2 & {32{ex_mul}};
+
+  rv_mul u_mul (
+    .clk    (clk),
+    .a      (mul_a),
+    .b      (mul_b),
+    .op     (ex_muldiv_op),
+    .result (mul_result)
+  );
+
+  rv_div u_div (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (ex_valid && ex_div && active),
+    .finish   (ex_valid && ex_div && !hold_ex),
+    .flush    (!active),
+    .dividend (operand1),
+    .divisor  (operand2),
+    .op       (ex_muldiv_op),
+    .ready    (div_ready),
+    .result   (div_result)
+  );
+
+  assign ex_wait = ex_valid && ((ex_div && !div_ready)
+                             || (csum_chk_valid && csum_chk_stall)
+                             || (ex_custom && (cmd_stall || dsp_waits)));
+
+  always_comb begin
+    if (ex_link)
+      ex_result = {20'd0, ex_return, 2'b00};
+    else if (ex_div)
+      ex_result = div_result;
+    else if (ex_store)
+      ex_result = store_data;
+    else
+      ex_result = alu_result;
+  end
+
+  // SCOREBOARD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      for (int index = 1; index < 32; index++) begin
+        if (set_busy && ex_rd == 5'(index))
+          busy[index] <= 1'b1;
+        else if (disc_wb_valid && disc_wb_rd == 5'(index))
+          busy[index] <= 1'b0;
+      end
+    end
+  end
+
+  // EX TO MEM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mem_valid <= 1'b0;
+    else if (!active)
+      mem_valid <= 1'b0;
+    else if (!hold_mem)
+      mem_valid <= ex_valid && !ex_wait;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_mem) begin
+      mem_rd <= ex_rd;
+      mem_rd_write <= ex_rd_write;
+      mem_result <= ex_result;
+      mem_mmio <= (ex_load || ex_store) && in_mmio;
+      mem_store <= ex_store;
+      mem_word_addr <= address[7:2];
+      mem_from_dmem <= ex_load && in_dmem;
+      mem_from_csum_l1 <= ex_load && in_csum && !address[10];
+      mem_from_csum_l5 <= ex_load && in_csum && address[10];
+      mem_from_mmio <= ex_load && in_mmio;
+      mem_from_command <= ex_custom;
+      mem_from_mul <= ex_mul;
+      mem_zero <= ex_load && !in_dmem && !in_csum && !in_mmio;
+      mem_offset <= ex_load ? load_offset : 2'd0;
+      mem_size <= ex_load ? ex_size : SIZE_WORD;
+      mem_load_unsigned <= ex_load_unsigned;
+      mem_ecall <= ex_ecall;
+    end
+  end
+
+  // MEMORY
+  assign mmio_valid = mem_valid && active && mem_mmio;
+  assign mmio_we = mem_store;
+  assign mmio_addr = mem_word_addr;
+  assign mmio_wdata = mem_result;
+
+  always_comb begin
+    if (mem_from_mmio)
+      mem_value = mmio_rdata;
+    else if (mem_from_command)
+      mem_value = cmd_rdata;
+    else if (mem_from_mul)
+      mem_value = mul_result;
+    else if (mem_zero)
+      mem_value = 32'd0;
+    else
+      mem_value = mem_result;
+  end
+
+  // MEM TO WB
+  // Macro read data are registered straight from the pins, on every edge.
+  always_ff @(posedge clk) begin
+    dmem_word <= dmem_rdata;
+    csum_l1_word <= csum_l1_rd_data;
+    csum_l5_word <= csum_l5_rd_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      wb_valid <= 1'b0;
+    else
+      wb_valid <= active && mem_valid && !hold_mem;
+  end
+
+  always_ff @(posedge clk) begin
+    wb_rd <= mem_rd;
+    wb_rd_write <= mem_rd_write;
+    wb_result <= mem_value;
+    wb_from_dmem <= mem_from_dmem;
+    wb_from_csum_l1 <= mem_from_csum_l1;
+    wb_from_csum_l5 <= mem_from_csum_l5;
+    wb_offset <= mem_offset;
+    wb_size <= mem_size;
+    wb_load_unsigned <= mem_load_unsigned;
+    wb_ecall <= mem_ecall;
+  end
+
+  // WRITE-BACK
+  always_comb begin
+    if (wb_from_dmem)
+      wb_word = dmem_word;
+    else if (wb_from_csum_l1)
+      wb_word = csum_l1_word;
+    else if (wb_from_csum_l5)
+      wb_word = csum_l5_word;
+    else
+      wb_word = wb_result;
+  end
+
+  rv_load u_load (
+    .word        (wb_word),
+    .offset      (wb_offset),
+    .size        (wb_size),
+    .zero_extend (wb_load_unsigned),
+    .value       (wb_value)
+  );
+
+  assign wb_write = wb_valid && wb_rd_write && active;
+
+endmodule
