@@ -10,9 +10,10 @@ Parameters
 ----------
 
 ``SAMPLES_PER_OP`` (P) is the number of samples that one despread instruction
-processes. Legal values are 4 and 8, and the block is built with P = 8. There
+processes. Legal values are 4 and 8, and the block is built with P = 4. There
 are 2P channels. Channels 0 to P-1 are on the L1 band and channels P to 2P-1
-are on the L5 band.
+are on the L5 band, so the built block has channels 0 to 3 on L1 and 4 to 7 on
+L5.
 
 Ports
 -----
@@ -331,8 +332,9 @@ instruction         opcode    funct3  effect
 The encodings use the R-type layout with funct7 zero. custom-0 is opcode
 0001011 and custom-1 is opcode 0101011.
 
-A despread takes the P samples of the word at the channel's sample pointer,
-from its first sample onwards, for the sample groups of P = 4. It stalls the core
+A despread takes the samples of the word at the channel's sample pointer from
+its first sample to the end of that sample's group of P (samples 0 to 3 or 4 to
+7 at P = 4), and the pointer moves on after the last group. It stalls the core
 while that word has not been written, unless the band's stream is stopped or
 overrun, in which case the channel is held at a gap. A despread of a channel
 that is disabled or held changes no state but the ignored count
@@ -431,8 +433,8 @@ sends the ten accumulators to the discriminator and to the band's dump queue,
 clears them and holds the channel. CODE_CHIP and CODE_FRAC then give the code
 phase of the first sample after the epoch, less L, and CARR_PHASE the carrier
 phase there. When the epoch falls inside the word, the sample pointer stays on
-it and the first sample is the one after the epoch, so the word is despread
-again after ``corr.run``. Otherwise the pointer moves on.
+it and the first sample is the one after the epoch, so the rest of the word is
+despread after ``corr.run``. Otherwise the pointer moves on.
 
 A channel held at an epoch or at a gap ignores despreads until ``corr.run``. A
 ``corr.run`` of a channel held at a gap moves its sample pointer to the first

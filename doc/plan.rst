@@ -32,8 +32,11 @@ Units
 
 P is ``SAMPLES_PER_OP``, the samples per despread, and there are 2P channels.
 P is 4 or 8, since it must divide the eight samples of a word, and it is set
-after the first synthesis to come nearest 37,000 cells. The cell counts below
-are for P = 8.
+after the first synthesis to come nearest 37,000 cells. That synthesis (Run
+r01, ``runs/r01_first_synthesis.rst``) counted 78,636 cells at P = 8 and
+62,946 at P = 4, so the block is built with P = 4. It has eight channels,
+0 to 3 on L1 and 4 to 7 on L5. The cell counts below are the estimates made
+before that run, for P = 8.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +172,7 @@ Despread pipeline
 
 The array pipeline runs beside the core's EX, MEM and WB stages.
 
-* D0 (in EX) reads the channel context through one 16:1 multiplexer,
+* D0 (in EX) reads the channel context through one 2P:1 multiplexer,
   advances the carrier and code NCOs and the code registers by P samples,
   and addresses the sample buffer and the code memory. The new context is
   written back at the end of D0.
@@ -251,8 +254,10 @@ available (13.333 less 0.4 uncertainty, 0.3 skew)    12.6
 margin                                                2.0
 =================================================== =======
 
-The accumulator add in D4 has the same shape with a 24-bit add, and its
-margin is about 0.5 ns larger.
+The table is for P = 8, the larger legal value. At the built P = 4 the
+multiplexer is 8:1, the add is phase plus 4 rate and the write data go to
+eight contexts, so the path is shorter. The accumulator add in D4 has the same
+shape with a 24-bit add, and its margin is about 0.5 ns larger.
 
 Two rules keep D0 to this budget:
 
@@ -261,10 +266,10 @@ Two rules keep D0 to this budget:
   it in ID until the value has reached one of those registers (one cycle
   behind an ALU result, two behind a load). ``cmd_chan``
   and ``cmd_op`` then come from the ID/EX register, with no forwarding
-  multiplexer in front of the 16:1 multiplexer. The firmware keeps the channel
-  register fixed inside an unrolled block, so this costs no cycle there, and
-  elsewhere it forms the operand of ``corr.rd``, ``corr.wr`` and ``corr.run``
-  one instruction ahead where it can.
+  multiplexer in front of the context multiplexer. The firmware keeps the
+  channel register fixed inside an unrolled block, so this costs no cycle
+  there, and elsewhere it forms the operand of ``corr.rd``, ``corr.wr`` and
+  ``corr.run`` one instruction ahead where it can.
 * The epoch test must not follow the fraction add. A code NCO that adds the
   fraction, carries into the chip count, compares it with L and subtracts L
   in series misses the cycle by about 3.5 ns before any wire. The context
@@ -303,34 +308,38 @@ Throughput
 ----------
 
 One integration of one channel is 32,736 samples, so 32,736/P despreads. With
-P = 8 that is 4,092 cycles when the epoch lies on a word boundary and 4,093
-otherwise. The bench reports ``integration_cycles`` for a channel with its
-epoch on a word boundary and zero code Doppler.
+the built P = 4 that is 8,184 cycles when the epoch lies on a boundary between
+groups of four samples, as every word boundary is, and 8,185 otherwise. The
+bench reports ``integration_cycles`` for a channel with its epoch on a word
+boundary and zero code Doppler.
 
 All 2P channels need 65,472 despreads a millisecond for any P. The firmware
-reads the words left before each epoch and enters an unrolled block of up to
-128 despreads at the matching offset, so passes end at the epoch and no
+counts the despreads left before each epoch and enters an unrolled block of up
+to 128 despreads at the matching offset, so passes end at the epoch and no
 despread is wasted in normal tracking.
 
 ============================================================= ===========
-millisecond load (P = 8)                                           cycles
+millisecond load (P = 4)                                           cycles
 ============================================================= ===========
-despreads (65,472) and boundary words despread twice (16)          65,490
-loop control, 512 passes of 3 cycles, backward branch taken         1,550
-block entry, 10 cycles a channel                                      160
-discriminator reads, loop filters and reports, 130 a channel        2,100
-buffer management                                                     500
-total                                                              69,800
+despreads (65,472) and groups repeated after an epoch (8)         65,480
+loop control, 512 passes of 3 cycles, backward branch taken         1,536
+block entry, 10 cycles a channel                                       80
+discriminator reads, loop filters and reports, 130 a channel        1,040
+buffer management, 64 rounds                                        1,000
+total                                                              69,136
 cycles in 1 ms at 75 MHz                                           75,000
-spare                                                         5,200 (7%)
+spare                                                         5,864 (8%)
 ============================================================= ===========
 
-The firmware's own count on its listing, in doc/firmware.rst, comes to about
-70,900 cycles (5.5% spare), mostly because its epoch handling takes more
-cycles than the 140 given here. With P = 4 the despreads and the loop control
-are the same, and the work that is done once a channel halves. E1
-channels have an epoch every 4 ms, which lowers the load further. The bench
-reports ``ms_cycles`` from the sustained workload.
+A block of 128 despreads covers 64 words at P = 4, and a block of 256 would
+not fit the instruction memory. The firmware therefore runs 64 rounds a
+millisecond, twice as many as at P = 8, and its buffer management doubles.
+With P = 8 the despreads and the loop control would be the same, and the work
+that is done once a channel would double. The firmware's own count on its
+listing, in doc/firmware.rst, comes to about 70,700 cycles (5.7% spare),
+mostly because its epoch handling takes about 200 cycles against the 140
+given here. E1 channels have an epoch every 4 ms, which lowers the load
+further. The bench reports ``ms_cycles`` from the sustained workload.
 
 Discriminator latency
 ---------------------

@@ -184,9 +184,9 @@ written. Within each case:
 ================ ==================================================================
 run              programs and setup
 ================ ==================================================================
-``workload``     workload, 16 channels (6 C/A, 2 BOC memory codes at four times the
-                 C/A chip rate, 8 L5) from one start word, one period, then the ID
-                 register. Channel 0 starts on chip 0 with no Doppler
+``workload``     workload, all 8 channels (2 C/A, 2 BOC memory codes at four times
+                 the C/A chip rate, 4 L5) from one start word, one period, then the
+                 ID register. Channel 0 starts on chip 0 with no Doppler
 ``isa``          isa, then CORE_CTRL, STATUS, ERRORS and the results read back
 ``host_config``  isa as the program that runs while loads are refused, one stop
 ``epochs``       epochs with four groups, each set up after the reports of the last

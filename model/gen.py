@@ -22,7 +22,9 @@ from .hexio import read_hex, read_image, write_hex
 
 COMMAND = "python3 -m model.gen"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SAMPLES_PER_OP = 8
+SAMPLES_PER_OP = 4
+CHANNELS = 2 * SAMPLES_PER_OP
+L5_FIRST = SAMPLES_PER_OP             # channels from here on are on L5
 
 
 @dataclass
@@ -254,18 +256,19 @@ def build_workload():
     memory = codes.SOURCE_MEMORY
     groups = Groups(0x5EED0002)
 
-    # Every channel from one start word, at the nominal chip rates. Channel 0
-    # has no Doppler and starts on chip 0 exactly, so its first epoch lies on
-    # a word boundary and gives integration_cycles.
+    # Every channel from one start word, at the nominal chip rates, with the
+    # memory codes on the last two L1 channels. Channel 0 has no Doppler and
+    # starts on chip 0 exactly, so its first epoch lies on a word boundary and
+    # gives integration_cycles.
     members = [Member(0, ca, 1, nominal_rate(ca, 0.0), 0.0, doppler=0.0, cn0=48.0, exact=True)]
-    for channel in range(1, 16):
+    for channel in range(1, CHANNELS):
         doppler = rng.uniform(-4000, 4000)
-        if channel < 6:
+        if channel < L5_FIRST - 2:
             source, code, boc = ca, channel + 1, False
-        elif channel < 8:
-            source, code, boc = memory, channel - 6, True
+        elif channel < L5_FIRST:
+            source, code, boc = memory, channel - (L5_FIRST - 2), True
         else:
-            source, code, boc = l5, channel - 7, False
+            source, code, boc = l5, channel - L5_FIRST + 1, False
         # The program needs integrations shorter than 8,192 words, so the
         # memory codes run at four times the C/A chip rate.
         rate = nominal_rate(source, doppler) * (4 if source == memory else 1)
@@ -334,10 +337,11 @@ def build_host_config():
     rx += channel_setup(3, ctrl_word(codes.SOURCE_MEMORY, 5, boc=True), settings, 0, 0x40000000)
     l5_settings = {"carr_rate": 0x1FFC0000, "carr_phase": 0x00000001, "code_rate": 0x50001111,
                    "code_frac": 0x7FFFFFFF, "code_chip": 0, "history": 0xA5}
-    rx += channel_setup(12, ctrl_word(codes.SOURCE_L5, enable=False), l5_settings,
+    l5_channel = L5_FIRST + 2
+    rx += channel_setup(l5_channel, ctrl_word(codes.SOURCE_L5, enable=False), l5_settings,
                         codes.l5_init(3), 0x12345678)
     rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * 3, 11)
-    rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * 12, 11)
+    rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * l5_channel, 11)
 
     # MEMORIES WHILE HALTED
     data = [rng.getrandbits(32) for _ in range(40)]
@@ -362,7 +366,7 @@ def build_host_config():
     # REFUSED AT ANY TIME
     rx += packets.packet(packets.CODE_LOAD, 0x200, [0x22222222] * 2)
     rx += read_request(packets.REG_RD, 0x0006, 1)
-    rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * 15 + 8, 9)
+    rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * (CHANNELS - 1) + 8, 9)
     rx += packets.packet(packets.REG_WR, 0x0004, [1, 2, 3])
     rx += packets.packet(0x0, 0x1234, [0x33333333] * 2)
     rx += packets.packet(packets.REG_DATA, 0x0000, [0x44444444])
@@ -401,14 +405,15 @@ def build_epochs():
 
     # Two and three epochs in consecutive despreads, on one band and on both.
     # Slot 0 is a BOC memory code whose fast rate crosses a 32-chip word of the
-    # code memory every four or five despreads.
+    # code memory every eight or nine despreads. A group is set up before the
+    # members of the one ahead of it are disabled, so the two share no channel.
     members = [
+        [Member(0, ca, 3, 0.90, 1023 - 380.1), Member(1, memory, 0, 0.90, 4092 - 410.8, True),
+         Member(2, ca, 4, 0.75, 1023 - 330.4)],
+        [Member(3, memory, 1, 0.30, 4092 - 150.2), Member(L5_FIRST, l5, 1, 0.95, 10230 - 450.5)],
         [Member(0, ca, 1, 0.90, 1023 - 420.3), Member(1, ca, 2, 0.85, 1023 - 395.6)],
-        [Member(2, ca, 3, 0.90, 1023 - 380.1), Member(3, memory, 0, 0.90, 4092 - 410.8, True),
-         Member(4, ca, 4, 0.75, 1023 - 330.4)],
-        [Member(5, memory, 1, 0.30, 4092 - 150.2), Member(8, l5, 1, 0.95, 10230 - 450.5)],
-        [Member(6, ca, 5, 0.60, 1023 - 260.9), Member(9, l5, 2, 0.90, 10230 - 400.2),
-         Member(10, l5, 3, 0.99, 10230 - 470.7)],
+        [Member(2, ca, 5, 0.60, 1023 - 260.9), Member(L5_FIRST + 1, l5, 2, 0.90, 10230 - 400.2),
+         Member(L5_FIRST + 2, l5, 3, 0.99, 10230 - 470.7)],
     ]
 
     # A band with no enabled channel releases every word at once, so each
@@ -436,7 +441,8 @@ def build_gaps():
                 Member(1, memory, 0, nominal_rate(ca, 500.0), 1000.2)], 64)
 
     # FLUSH
-    groups.add([Member(2, ca, 2, 0.5, 100.6), Member(8, codes.SOURCE_L5, 4, 0.5, 200.3)], 1200)
+    groups.add([Member(2, ca, 2, 0.5, 100.6),
+                Member(L5_FIRST, codes.SOURCE_L5, 4, 0.5, 200.3)], 1200)
 
     # LOADS FROM A SLOT BEING DUMPED
     start_c = 1300
@@ -446,7 +452,8 @@ def build_gaps():
     count = 8 * (start_c + 150)
     rx = load_program("gaps") + packets.packet(packets.CODE_LOAD, 0x000, groups.code_memory)
     rx += groups.setups[0]
-    rx += packets.packet(packets.MAILBOX, 0, [0, 1, 600, 600])
+    # Channel 0 is despread for 600 words after its release.
+    rx += packets.packet(packets.MAILBOX, 0, [0, 1, 600, 600 * 8 // SAMPLES_PER_OP])
     rx += start_core()
     stimulus = Stimulus(rx=rx, samples=groups.samples(count, 51), smp_start_ns=20000.0,
                         end_ns=20000.0 + count * block.SMP_PERIOD_NS + 200000.0)
@@ -468,13 +475,13 @@ def build_gaps():
     reads = len(stimulus.rx)
     stimulus.rx += read_request(packets.REG_RD, packets.REG_STATUS, 1)
 
-    # A sample reset flushes both buffers while channels 2 and 8 wait for
-    # words far ahead, and holds them at the flush gap.
+    # A sample reset flushes both buffers while channel 2 and the first L5
+    # channel wait for words far ahead, and holds them at the flush gap.
     reset = event_in_idle(stimulus, 8 * 1000, "smp_reset", 300.0)
     stimulus.rx_waits[reads] = (0, reset.time + reset.duration + 3000.0)
     stimulus.rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * 2 + 8, 3)
-    stimulus.rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * 8 + 8, 3)
-    stimulus.rx += disable(2) + disable(8)
+    stimulus.rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * L5_FIRST + 8, 3)
+    stimulus.rx += disable(2) + disable(L5_FIRST)
 
     stimulus.rx += load_program("dumpload")
     stimulus.rx += groups.setups[2]
@@ -487,12 +494,14 @@ def build_reset_host():
     ca = codes.SOURCE_CA
     l5 = codes.SOURCE_L5
     groups = Groups(0x5EED0006)
-    end = groups.add([Member(0, ca, 1, 0.8, 1023 - 300.4), Member(8, l5, 1, 0.9, 10230 - 280.7)], 64)
+    end = groups.add([Member(0, ca, 1, 0.8, 1023 - 300.4),
+                      Member(L5_FIRST, l5, 1, 0.9, 10230 - 280.7)], 64)
 
     # The second group starts before the reset and reaches its epochs well
     # after it, so the core despreads all through the reset.
-    groups.add([Member(1, ca, 2, 0.30, 1023 - 500.2), Member(9, l5, 2, 0.35, 10230 - 640.1),
-                Member(10, l5, 3, 0.40, 10230 - 700.3)], end + 48)
+    groups.add([Member(1, ca, 2, 0.30, 1023 - 500.2),
+                Member(L5_FIRST + 1, l5, 2, 0.35, 10230 - 640.1),
+                Member(L5_FIRST + 2, l5, 3, 0.40, 10230 - 700.3)], end + 48)
     count = 8 * (groups.ends[-1] + 64)
 
     rx = load_program("epochs") + packets.packet(packets.CODE_LOAD, 0x000, groups.code_memory)
@@ -501,13 +510,13 @@ def build_reset_host():
                         end_ns=20000.0 + count * block.SMP_PERIOD_NS + 100000.0)
     first = block.simulate(stimulus, Timing(), SAMPLES_PER_OP)
     stimulus.rx_waits[len(stimulus.rx)] = (len(first.tx), 0.0)
-    stimulus.rx += groups.setups[1] + disable(0) + disable(8)
+    stimulus.rx += groups.setups[1] + disable(0) + disable(L5_FIRST)
     stimulus.rx += packets.packet(packets.MAILBOX, 0, [groups.masks[1]])
 
-    # A write to channel 15 is cut after two of its four words. The received
-    # words take effect, and the packet is reported as error 5.
-    stimulus.rx += [packets.header(packets.REG_WR, 4, packets.REG_CHANNEL + 16 * 15 + 1),
-                    0x01234567, 0x89ABCDEF]
+    # A write to the last channel is cut after two of its four words. The
+    # received words take effect, and the packet is reported as error 5.
+    last_channel = packets.REG_CHANNEL + 16 * (CHANNELS - 1)
+    stimulus.rx += [packets.header(packets.REG_WR, 4, last_channel + 1), 0x01234567, 0x89ABCDEF]
     reset = Event(round(max(first.tx_times) + 12000.0, 3), "host_reset", 400.0)
     stimulus.events.append(reset)
     if word_time(stimulus, groups.ends[-1] - 20) < reset.time + 30000.0:
@@ -515,7 +524,7 @@ def build_reset_host():
 
     stimulus.rx_waits[len(stimulus.rx)] = (0, reset.time + reset.duration)
     stimulus.rx += read_request(packets.REG_RD, packets.REG_ID, 4)
-    stimulus.rx += read_request(packets.REG_RD, packets.REG_CHANNEL + 16 * 15 + 1, 2)
+    stimulus.rx += read_request(packets.REG_RD, last_channel + 1, 2)
     return Case("reset_host", stimulus)
 
 
@@ -543,16 +552,19 @@ def build_reset_core():
     l5 = codes.SOURCE_L5
     memory = codes.SOURCE_MEMORY
     groups = Groups(0x5EED0007)
-    first_members = [Member(0, ca, 1, 0.8, 1023 - 300.4), Member(8, l5, 1, 0.9, 10230 - 280.7)]
+    first_members = [Member(0, ca, 1, 0.8, 1023 - 300.4),
+                     Member(L5_FIRST, l5, 1, 0.9, 10230 - 280.7)]
     end = groups.add(first_members, 64)
-    second_members = [Member(1, ca, 2, 0.30, 1023 - 500.2), Member(9, l5, 2, 0.35, 10230 - 640.1)]
+    second_members = [Member(1, ca, 2, 0.30, 1023 - 500.2),
+                      Member(L5_FIRST + 1, l5, 2, 0.35, 10230 - 640.1)]
     groups.add(second_members, end + 48)
 
     # The reset falls on a word boundary of a long idle, so the first word
     # after it, count 0, starts with sample reset_sample.
     reset_word = end + 48 + 100
     reset_sample = 8 * reset_word
-    third_members = [Member(2, memory, 0, 0.6, 4092 - 400.9, True), Member(10, l5, 3, 0.5, 10230 - 300.2)]
+    third_members = [Member(2, memory, 0, 0.6, 4092 - 400.9, True),
+                     Member(L5_FIRST + 2, l5, 3, 0.5, 10230 - 300.2)]
     third_end = groups.add(third_members, 48, reset_sample)
     count = reset_sample + 8 * (third_end + 64)
     stimulus = epochs_start(groups, count, 71)
@@ -586,16 +598,18 @@ def build_reset_smp():
     # Three members first, so every result register of the program holds a
     # value when the flushed group reports.
     first_members = [Member(0, ca, 1, 0.8, 1023 - 300.4), Member(1, ca, 2, 0.7, 1023 - 280.1),
-                     Member(8, l5, 1, 0.9, 10230 - 280.7)]
+                     Member(L5_FIRST, l5, 1, 0.9, 10230 - 280.7)]
     end = groups.add(first_members, 64)
     second_start = end + 48
-    second_members = [Member(2, ca, 3, 0.30, 1023 - 500.2), Member(9, l5, 2, 0.35, 10230 - 640.1)]
+    second_members = [Member(2, ca, 3, 0.30, 1023 - 500.2),
+                      Member(L5_FIRST + 1, l5, 2, 0.35, 10230 - 640.1)]
     second_end = groups.add(second_members, second_start)
 
     # The sample reset falls five samples into a word, in the middle of the
     # second group. Its samples up to then are dumped as gap dumps.
     flush_word = second_start + 100
-    third_members = [Member(3, ca, 4, 0.6, 1023 - 350.5), Member(10, l5, 3, 0.5, 10230 - 300.2)]
+    third_members = [Member(3, ca, 4, 0.6, 1023 - 350.5),
+                     Member(L5_FIRST + 2, l5, 3, 0.5, 10230 - 300.2)]
     third_end = groups.add(third_members, flush_word + 48, 5)
     count = 5 + 8 * (third_end + 64)
     stimulus = epochs_start(groups, count, 81)
@@ -638,11 +652,11 @@ def restart_case(seed):
     # The second group lasts long enough for a core stop of 95 us, which
     # leaves the L1 buffer nearly full.
     before = [
-        [Member(0, ca, 1, 0.8, 1023 - 500.4), Member(8, l5, 1, 0.9, 10230 - 600.7)],
+        [Member(0, ca, 1, 0.8, 1023 - 500.4), Member(L5_FIRST, l5, 1, 0.9, 10230 - 600.7)],
         [Member(1, ca, 2, 0.2, 1023 - 760.2), Member(2, memory, 0, 0.2, 4092 - 770.5, True)],
-        [Member(3, ca, 3, 0.7, 1023 - 520.1), Member(9, l5, 2, 0.8, 10230 - 560.9),
-         Member(4, ca, 4, 0.6, 1023 - 430.3)],
-        [Member(5, memory, 1, 0.5, 4092 - 420.8), Member(10, l5, 3, 0.7, 10230 - 500.6)],
+        [Member(3, ca, 3, 0.7, 1023 - 520.1), Member(L5_FIRST + 1, l5, 2, 0.8, 10230 - 560.9),
+         Member(0, ca, 4, 0.6, 1023 - 430.3)],
+        [Member(1, memory, 1, 0.5, 4092 - 420.8), Member(L5_FIRST + 2, l5, 3, 0.7, 10230 - 500.6)],
     ]
     # The catch-up after the long core stop takes about ten instructions a
     # word, so the group after it starts later.
@@ -725,8 +739,8 @@ def restart_stimulus(stimulus, groups, before, rng):
     events += [stop, reset]
 
     after = [
-        [Member(6, ca, 5, 0.8, 1023 - 450.9), Member(11, l5, 4, 0.9, 10230 - 500.1)],
-        [Member(7, ca, 6, 0.7, 1023 - 400.2), Member(12, l5, 5, 0.6, 10230 - 350.4),
+        [Member(2, ca, 5, 0.8, 1023 - 450.9), Member(L5_FIRST + 3, l5, 4, 0.9, 10230 - 500.1)],
+        [Member(3, ca, 6, 0.7, 1023 - 400.2), Member(L5_FIRST, l5, 5, 0.6, 10230 - 350.4),
          Member(0, ca, 7, 0.5, 1023 - 300.7)],
     ]
     after_starts = [48]

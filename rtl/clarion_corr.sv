@@ -1,6 +1,6 @@
 // Top level of the Clarion-CORR correlator processor.
 module clarion_corr #(
-  parameter int SAMPLES_PER_OP = 8
+  parameter int SAMPLES_PER_OP = 4
 ) (
   input  logic        core_clk,
   input  logic        smp_clk,

@@ -1,0 +1,363 @@
+Firmware
+========
+
+The core runs one program at a time from its 512-word instruction memory. The
+programs are RISC-V assembly in ``fw/``, built for RV32IM with the Debian
+riscv64 binutils. The custom instructions are written with the ``.insn``
+directive and the encodings of doc/interface.rst, wrapped in macros of the
+same names (``corr.dsp`` and so on) in ``fw/clarion.inc``.
+
+============ ============ ===========================================================
+program      bench run    contents
+============ ============ ===========================================================
+workload     workload     sustained tracking of all eight channels, with reports and
+                          timing reports
+isa          isa          RV32IM instruction checks
+epochs       epochs       two or three epochs in consecutive despreads
+gaps         gaps         a channel held at its epoch while another meets an overrun
+dumpload     epochs       loads from a coherent-sum slot right after an epoch despread
+============ ============ ===========================================================
+
+Building
+--------
+
+``fw/build.sh`` assembles and links every ``fw/*.S`` in ``build/fw`` with the
+linker script ``fw/clarion.ld`` (instruction memory at 0, data memory at
+0x1000_0000, 2 KB each) and writes ``fw/images/NAME.hex``. An image holds one
+32-bit word a line after a first line that names its source. It fails when a
+program exceeds 512 words or has initialized data, since an image loads the
+instruction memory only. ``fw/build.sh check`` rebuilds into ``build/fw`` and
+fails when a committed image differs from its source. The workload takes 504
+of the 512 words, most of them the unrolled block.
+
+Every program clears or writes the data memory it reads, because the SRAM
+content after power-up is unknown.
+
+Workload
+--------
+
+Host setup
+~~~~~~~~~~
+
+The host configures every channel by REG_WR to the channel registers before it
+starts the core: CTRL with the enable bit, rates, phases, CODE_INIT, HISTORY
+and SAMPLE_PTR. All eight channels are enabled and share one SAMPLE_PTR, the
+start word S. The host then sends one MAILBOX word and sets CORE_CTRL.
+
+============ ============================================================
+mailbox word contents
+============ ============================================================
+0            periods to run, each of 64 rounds (4,096 words). 0 runs
+             without end, otherwise the program ends with ECALL
+============ ============================================================
+
+The firmware reads S from channel 0 and the rates of every channel, which
+become the bases of its loop filters. A few limits follow from the arithmetic:
+
+* CODE_CHIP is below L and CODE_RATE is at least 2^14.
+* An integration is shorter than 128 rounds (8,192 words).
+* The carrier loop pulls in from about 10 Hz of frequency error.
+
+Rounds and passes
+~~~~~~~~~~~~~~~~~
+
+With P = 4 a word takes two despreads, one for each group of four samples. The
+firmware therefore counts in despread positions, which number the despreads
+from word 0. A channel's position is twice its SAMPLE_PTR, plus one when its
+first sample (STATUS[7:4]) lies in the second group.
+
+The firmware works in rounds of 64 words, or 128 despreads. Round r covers the
+words S + 64 r to S + 64 r + 63 of both bands, and every channel starts and
+ends each round at its first position. At the start of a round the firmware
+polls the L1 and L5 word counts until both have passed the round's last word,
+so no despread stalls on a missing word. The sample buffer then holds at most
+about 120 words of the 512.
+
+A round runs one pass of 128 despreads for each channel, channels 0 to 7 in
+turn. The pass is an unrolled block of 128 ``corr.dsp t6, s1`` followed by the
+loop control, which increments the channel and branches back while it is below
+the next channel that has an epoch in this round. A block of 256 despreads for
+rounds of 128 words would not fit the instruction memory.
+
+For each channel we keep the position of its next epoch despread. An event
+table in data memory holds a 16-bit channel mask for each of 128 rounds, and
+each epoch sets the bit of its channel in the mask of the round that holds the
+next one. A round reads and clears its own mask. In the common round the mask
+is zero and the eight passes run with three cycles of loop control each.
+
+A channel with an epoch in the round gets two partial passes instead of one.
+The firmware enters the block at the offset that leaves exactly the despreads
+before the epoch despread, issues the epoch despread itself, handles the
+result, and enters the block again for the rest of the round. When the epoch
+falls inside a group of samples, the channel's next despread starts in that
+same group, so the rest of the round has one despread more. No despread is
+ignored in normal tracking.
+
+Epoch count
+~~~~~~~~~~~
+
+The number of despreads to the end of an integration is counted exactly, so
+that a pass never runs past the epoch. With f the first sample of the next
+despread within its group (STATUS[7:4] mod P), D the chips left to the epoch
+(L less CODE_CHIP), F the CODE_FRAC and R the CODE_RATE, the first sample after
+the K-th despread belongs to the next integration when
+
+   (P K - f) R + F >= D 2^32
+
+The epoch despread is the smallest such K. The firmware evaluates this with
+MUL and MULHU, starting from the count of the last full integration, and steps
+K up or down until it holds for K and fails for K - 1. Two evaluations are
+normal. Until a channel has finished one full integration, the first guess
+comes from a division on 2^-16 chip units.
+
+Loop filters
+~~~~~~~~~~~~
+
+Both loops run once per integration in integer arithmetic, with arithmetic
+shifts that round towards minus infinity.
+
+============ ===========================================================================
+loop         update
+============ ===========================================================================
+carrier      e = phase folded to +-pi/2 (bits [30:16] of rd, sign-extended), so data
+             bits do not disturb it. acc = acc + e. CARR_RATE = base + (acc >>> 9) +
+             (e >>> 4)
+code         CODE_RATE = base + aid + (code error >>> 6), where aid is the upper
+             word of the product (CARR_RATE - carrier base) x A, with
+             A = 2^32 / 1540 on L1 and 2^32 / 115 on L5
+============ ===========================================================================
+
+One unit of e is 2^-16 of a cycle and one unit of rate is 2^-32 of a cycle a
+sample, so a phase step over 1 ms is two rate units per unit of e. The carrier
+loop is of second order with a noise bandwidth of about 16 Hz and a damping of
+0.5. The code loop is of first order with carrier aiding and a bandwidth of
+about 2 Hz.
+
+Reports
+~~~~~~~
+
+Each epoch gives one tracking report, header 0xA007_00cc where cc is the
+channel.
+
+==== ==================================================================
+word contents
+==== ==================================================================
+0    stamp, dump word 10
+1    prompt I, dump word 4
+2    prompt Q, dump word 5
+3    discriminator result, as in rd
+4    new CARR_RATE
+5    new CODE_RATE
+6    despreads in the integration, dump word 15
+==== ==================================================================
+
+After every 64 rounds the firmware sends a timing report (address 0xFF00). Its
+period is 4,096 words, so word 0 is scaled by 1023/1024 to one millisecond of
+4,092 words. Waiting counts from the first failed poll of a round to the poll
+that succeeds. Word 1 is the largest discriminator latency of the period.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The budget is counted on the listing with these pipeline costs: one cycle an
+instruction, one more when a load or ``corr.rd`` result is used by the next
+instruction, one for a predicted backward branch, two for a taken forward
+branch, a backward branch that falls through or a JALR, one for a JAL, a
+multiply result one cycle later, 17 cycles for a divide and 15 cycles from an
+epoch despread to its rd result.
+
+Per epoch:
+
+===================================================== ======
+step                                                  cycles
+===================================================== ======
+lowest channel with an epoch, dispatch                20
+pass to the epoch despread, entry and exit            16
+epoch despread, latency measurement and gap check     28
+loop filters and new rates                            18
+report                                                16
+epoch count                                           53
+progress check and event table                        23
+rest of the round, entry and exit                     18
+extra count steps and lookups, on average             8
+total                                                 200
+===================================================== ======
+
+Per millisecond of samples (4,092 words a band):
+
+=========================================== ========= ====== ======
+work                                        count     each   cycles
+=========================================== ========= ====== ======
+despreads, with a repeated group per epoch  65,480    1      65,480
+full passes, loop control                   504       3      1,512
+rounds (poll, mask, gap check, round end)   64        33     2,112
+epochs                                      8         200    1,600
+timing report                               1         20     20
+total                                                        70,724
+=========================================== ========= ====== ======
+
+That leaves 4,276 cycles (5.7%) of the 75,000. Against the count for P = 8
+the despreads stay the same, the epochs halve and the rounds double, since a
+round is half as long. An epoch costs 9 cycles more than at P = 8, because
+the event table is updated by a subroutine call, which saves instruction
+memory, and the epoch count forms the despread position. The workload run
+measures 70,929 cycles on the RTL, 205 more than the count. Its one period
+also holds the first epoch of every channel, after which the count of the
+next integration is still estimated by division.
+
+Gaps
+~~~~
+
+A channel that reaches a declared gap is held there, with its partial
+integration dumped, and ignores the rest of its pass. Two checks find it. After
+each epoch despread the firmware reads the channel's STATUS, and at the end of
+each round it reads the block STATUS and, when a gap is held on either band,
+the STATUS of every channel. Each channel held at a gap gets a gap report at
+address 0x0010 plus the channel and is released.
+
+==== ==================================================================
+word contents
+==== ==================================================================
+0    stamp, dump word 10
+1    prompt I, dump word 4
+2    prompt Q, dump word 5
+3    discriminator result, dump word 13
+4    dump word 11, with the gap flag
+5    carrier phase, dump word 12
+6    despreads in the integration, dump word 15
+==== ==================================================================
+
+The NCOs stand still over a gap, so the next epoch moves by the despread
+positions that the release skips. That is none for a stop gap, the flushed
+words for a flush gap and the lost words for an overrun, two positions a word.
+The channel then finishes the round from its new position. The rates and loop filters are left as they were.
+
+Two limits follow:
+
+* A gap costs about 3,000 cycles beyond the waiting, half of them despreads
+  ignored after the hold. The sample buffer absorbs about two gaps closer than
+  0.5 ms, and more can overrun it.
+* A release that lands beyond the round (an overrun of more than the rest of
+  the round) takes the channel off the round grid, and the firmware disables
+  it.
+
+Discriminator latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The epoch despread is bracketed by two CYCLE loads::
+
+    lw    t1, CYCLE(gp)        # MEM while the despread is in EX
+    corr.dsp a5, s1
+    (seven loads of channel state)
+    mv    t2, a5               # waits in ID for rd
+    lw    t0, CYCLE(gp)
+
+Take the despread's EX cycle as cycle 0 and let rd be written in cycle L. The
+first load reads CYCLE in cycle 0. The ``mv`` can leave ID at the end of cycle L
+and reach EX in L + 1, and the second load is in MEM in cycle L + 3. The
+latency is therefore the difference of the two reads less 3. Without a wait
+the sequence takes 10 cycles, so the figure is exact from 7 cycles up and
+reads 7 below that. A core that lets ID see a register only in the cycle after
+its write-back reads one cycle high.
+
+Small programs
+--------------
+
+These programs also take their channel setup by REG_WR from the host, followed
+by MAILBOX words, and end with ECALL.
+
+isa
+~~~
+
+Every RV32I and M instruction, forwarding from each stage, load-use cases,
+multiply and divide results used at once, byte and half-word stores and loads
+at every offset, aligned-down misaligned loads, branches of every kind both
+ways in both directions, JAL and JALR with their links, divide by zero and the
+signed overflow, and CSR, FENCE and an unused custom-2 encoding as no-ops. Each
+result is stored to data memory as it is formed and the results leave at the
+end in reports of up to 24 words at address 0x1000 plus the number of the first
+result. Results are numbered in source order.
+
+epochs
+~~~~~~
+
+========= ===================================================================
+mailbox   contents
+========= ===================================================================
+0         number of groups
+1 on      a channel mask for each group. The lowest three channels of a
+          mask are its members
+========= ===================================================================
+
+The members of a group step together to the despread before their own epoch.
+While every member has despreads left, a loop issues one despread of each
+member a turn (5 cycles for three members, so 10 cycles a word against about
+18 core cycles for a word of samples). The members that are left then step one
+despread each in turn. Then their epoch despreads follow in consecutive
+instructions, in channel order, with rd a1 to a3. Each member gets a dump
+report and is released. A timing report at address 0xFF01 follows each group.
+Its one word is the cycle, counted from the first epoch despread in EX, in
+which the last rd of the group was written (the difference of two CYCLE reads
+less 3, as above). Two epochs on different bands should read 16, while epochs
+on one band also wait for the band's dump queue. Channels of later groups wait
+at the start word and hold the sample buffer, so every epoch of the run must
+lie within 400 words of it.
+
+gaps
+~~~~
+
+========= ===================================================================
+mailbox   contents
+========= ===================================================================
+0         channel A, to be held at its epoch
+1         channel B, on the same band, with its epoch far away
+2         wait W, in core cycles
+3         despreads N of A after its release
+========= ===================================================================
+
+A runs to its epoch and stays held, so the band's release pointer stays on its
+epoch word. B is then despread, one despread at a time, until its STATUS shows
+a hold. It
+meets the overrun and is held at the gap. A gap dump that is still pending is
+handed over by one more despread. Both dumps are reported. After W cycles A is
+released and despread N times, which lets the overrun end. After another W
+cycles B is released, and a report at address 0x0200 plus A gives STATUS and
+SAMPLE_PTR of A, then of B.
+
+The words lost in the overrun depend on when A is released, unless the sample
+stream pauses before that. A case therefore pauses the stream between B's hold
+and the end of the first wait, and makes W long enough for the gap record to
+arrive before B is released.
+
+dumpload
+~~~~~~~~
+
+========= ===================================================================
+mailbox   contents
+========= ===================================================================
+0         channel C
+1         CODE_CHIP for the second integration, below L
+========= ===================================================================
+
+C runs to its epoch, and the three loads right after the epoch despread read
+words 0, 15 and 13 of its new slot. They go out in a report at address 0x0100
+plus C with rd, followed by the dump report. The firmware then writes
+CODE_CHIP, so the second integration is short, and releases C. After the
+second epoch despread the loads read word 0 of the new slot, word 10 of the
+old slot and word 14 of the new slot, and the same two reports follow.
+
+Report addresses
+----------------
+
+================ ======== ================================================
+address          length   contents
+================ ======== ================================================
+channel          7        tracking report (workload)
+0x0010 + channel 7        gap report (workload)
+channel          17       rd and the 16 dump words (epochs, gaps, dumpload)
+0x0100 + channel 4        slot loads after an epoch despread (dumpload)
+0x0200 + channel 4        channel state after the releases (gaps)
+0x1000 + n       up to 24 results from number n (isa)
+0xFF00           2        timing report (workload)
+0xFF01           1        completion cycle of an epoch group (epochs)
+================ ======== ================================================
