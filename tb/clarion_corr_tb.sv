@@ -608,6 +608,21 @@ module clarion_corr_tb;
     end
   end
 
+  // A domain in reset holds its gate closed, so its acknowledge reads 1.
+  always @(negedge core_rst_n) begin
+    #1;
+    if (!core_stop_ack) begin
+      fail("core_stop_ack is 0 while core_rst_n is asserted");
+    end
+  end
+
+  always @(negedge smp_rst_n) begin
+    #1;
+    if (!smp_stop_ack) begin
+      fail("smp_stop_ack is 0 while smp_rst_n is asserted");
+    end
+  end
+
   // EVENTS
   int events_done = 0;
 
