@@ -133,8 +133,9 @@ signal              dir   meaning
 ``dmem_*``          out   loads and stores through port 0 of the data memory, address from EX
 ``csum_rd_*``       out   loads from a coherent-sum buffer through port 1, address from EX;
                           ``csum_rd_en[b]`` selects the band
-``csum_chk_*``      out   {band, word} of a coherent-sum load in EX; ``csum_chk_stall`` holds
-                          it in EX while a dump to that slot is pending
+``csum_chk_*``      out   {band, word} of a coherent-sum load in EX; with ``csum_chk_stall``
+                          the core turns the load away and fetches it again, so the load
+                          completes only after the dump to that slot is written
 ``mmio_*``          out   memory-mapped register access in MEM
 ``cmd_valid``       out   a custom instruction is in EX and not held by anything else
 ``cmd_op``          out   0 corr.dsp, 1 corr.wr, 2 corr.rd, 3 corr.run

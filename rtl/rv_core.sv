@@ -43,6 +43,20 @@ module rv_core (
   localparam logic [1:0] SIZE_WORD = 2'd2;
   localparam logic [1:0] COMMAND_DESPREAD = 2'd0;
 
+  // Tells whether (a + b)[31:low] equals match[31:low] without the carry
+  // chain. If the sum matches, the carry into each bit is known from the bit
+  // itself, so every bit is checked against its lower neighbour only.
+  function automatic logic sum_matches(input logic [31:0] a, input logic [31:0] b,
+                                       input logic [31:0] match, input int low,
+                                       input logic carry_low);
+    logic carry;
+    sum_matches = (a[low] ^ b[low] ^ match[low]) == carry_low;
+    for (int index = low + 1; index < 32; index++) begin
+      carry = (a[index - 1] == b[index - 1]) ? a[index - 1] : !match[index - 1];
+      sum_matches = sum_matches && ((a[index] ^ b[index] ^ match[index]) == carry);
+    end
+  endfunction
+
   // RUN CONTROL
   logic run_last;
   logic start;
@@ -88,7 +102,10 @@ module rv_core (
   logic        id_branch;
   logic [2:0]  id_branch_kind;
   logic        id_predict;
-  logic [8:0]  id_jump_offset;
+  logic        fetch_predict;
+  logic        held_predict;
+  logic [8:0]  fetch_target;
+  logic [8:0]  held_target;
   logic        id_jal;
   logic        id_jalr;
   logic        id_load;
@@ -113,6 +130,9 @@ module rv_core (
   logic        busy_conflict;
   logic        late_conflict;
   logic        claim_conflict;
+  logic        id_fast1;
+  logic        id_fast2;
+  logic        load_conflict;
 
   // SCOREBOARD
   logic [31:1] busy;
@@ -121,6 +141,7 @@ module rv_core (
 
   // EXECUTE
   logic        ex_valid;
+  logic [8:0]  ex_pc;
   logic [4:0]  ex_rd;
   logic        ex_rd_write;
   logic        ex_claim;
@@ -151,14 +172,25 @@ module rv_core (
   logic        ex_forward1_wb;
   logic        ex_forward2_mem;
   logic        ex_forward2_wb;
+  logic        ex_fast1_mem;
+  logic        ex_fast1_wb;
+  logic        ex_fast2_mem;
+  logic        ex_fast2_wb;
+  logic [7:0]  ex_command_value;   // rs1[11:8] and rs1[3:0] of a command
+  logic        ex_command_mem;
+  logic        ex_command_wb;
   logic [31:0] operand1;
   logic [31:0] operand2;
+  logic [31:0] fast1;
+  logic [31:0] fast2;
   logic [31:0] alu_b;
   logic [31:0] alu_result;
-  logic [31:0] address;
+  logic [11:0] address;
   logic [31:0] mul_a;
   logic [31:0] mul_b;
   logic        branch_taken;
+  logic        carry8;
+  logic        carry11;
   logic        in_dmem;
   logic        in_csum;
   logic        in_mmio;
@@ -166,15 +198,18 @@ module rv_core (
   logic [1:0]  load_offset;
   logic [31:0] store_data;
   logic [3:0]  store_mask;
+  logic        csum_retry;
   logic        dsp_waits;
   logic        div_ready;
   logic [31:0] div_result;
+  logic [31:0] other_result;
   logic [31:0] ex_result;
 
   // MEMORY
   logic        mem_valid;
   logic [4:0]  mem_rd;
   logic        mem_rd_write;
+  logic        mem_load;
   logic [31:0] mem_result;
   logic        mem_mmio;
   logic        mem_store;
@@ -201,6 +236,7 @@ module rv_core (
   logic        wb_from_dmem;
   logic        wb_from_csum_l1;
   logic        wb_from_csum_l5;
+  logic        wb_from_result;
   logic [1:0]  wb_offset;
   logic [1:0]  wb_size;
   logic        wb_load_unsigned;
@@ -321,8 +357,6 @@ module rv_core (
     .alu_op        (id_alu_op),
     .branch        (id_branch),
     .branch_kind   (id_branch_kind),
-    .predict_taken (id_predict),
-    .jump_offset   (id_jump_offset),
     .jal           (id_jal),
     .jalr          (id_jalr),
     .load          (id_load),
@@ -337,7 +371,25 @@ module rv_core (
     .ecall         (id_ecall)
   );
 
-  assign id_target = id_pc + id_jump_offset;
+  // PREDICTION
+  // Both candidate words get their own target adder, so the held-word select
+  // comes after the adders on the way to the fetch address.
+  rv_predict u_predict_fetch (
+    .word   (fetch_word),
+    .pc     (id_pc),
+    .taken  (fetch_predict),
+    .target (fetch_target)
+  );
+
+  rv_predict u_predict_held (
+    .word   (held_word),
+    .pc     (id_pc),
+    .taken  (held_predict),
+    .target (held_target)
+  );
+
+  assign id_predict = use_held_word ? held_predict : fetch_predict;
+  assign id_target = use_held_word ? held_target : fetch_target;
   assign id_pc_next = id_pc + 9'd1;
 
   // REGISTER READ
@@ -403,20 +455,40 @@ module rv_core (
                         || (id_rs2_used && id_rs2 == ex_rd)
                         || (id_rd_write && id_rd == ex_rd));
 
-  assign id_hazard = id_valid && (busy_conflict || late_conflict || claim_conflict);
+  // Addresses, branch operands, multiplier operands and the channel number
+  // feed the fetch address, the macros, the array and the multiplier tree.
+  // They are forwarded from flops only, so a load two instructions ahead,
+  // whose word is aligned in WB, costs such a reader one more cycle.
+  assign id_fast1 = id_load || id_store || id_jalr || id_branch || id_mul || id_custom;
+  assign id_fast2 = id_branch || id_mul;
+  assign load_conflict = mem_valid && mem_load && mem_rd_write
+                      && ((id_fast1 && id_rs1 == mem_rd) || (id_fast2 && id_rs2 == mem_rd));
+
+  assign id_hazard = id_valid && (busy_conflict || late_conflict || claim_conflict || load_conflict);
 
   // ID TO EX
+  // The fields that reach a write enable or the command code at the ports
+  // are reset with the valid bits, so those ports are known after reset.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ex_valid <= 1'b0;
-    else if (!active)
-      ex_valid <= 1'b0;
-    else if (!hold_ex)
-      ex_valid <= id_valid && !hold_id && !redirect && !ex_stop;
+      ex_store <= 1'b0;
+      ex_custom_op <= 2'd0;
+    end else begin
+      if (!active)
+        ex_valid <= 1'b0;
+      else if (!hold_ex)
+        ex_valid <= id_valid && !hold_id && !redirect && !ex_stop;
+      if (!hold_ex) begin
+        ex_store <= id_store;
+        ex_custom_op <= id_custom_op;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!hold_ex) begin
+      ex_pc <= id_pc;
       ex_rd <= id_rd;
       ex_rd_write <= id_rd_write;
       ex_claim <= id_rd_claim;
@@ -432,21 +504,22 @@ module rv_core (
       ex_link <= id_jal || id_jalr;
       ex_return <= {1'b0, id_pc} + 10'd1;
       ex_load <= id_load;
-      ex_store <= id_store;
       ex_size <= id_size;
       ex_load_unsigned <= id_load_unsigned;
       ex_mul <= id_mul;
       ex_div <= id_div;
       ex_muldiv_op <= id_muldiv_op;
       ex_custom <= id_custom;
-      ex_custom_op <= id_custom_op;
       ex_ecall <= id_ecall;
     end
   end
 
   // Forwarding is chosen in ID for the stages the producers will be in.
   // While EX holds, the forwarded operands are taken in, because a producer
-  // can leave WB before the held instruction moves on.
+  // can leave WB before the held instruction moves on. The fast operands
+  // have their own selects, which leave out the late producers that the
+  // hazards already keep away, so the two sets stay separate flops with
+  // half the load each.
   always_ff @(posedge clk) begin
     if (hold_ex) begin
       ex_value1 <= operand1;
@@ -455,6 +528,10 @@ module rv_core (
       ex_forward1_wb <= 1'b0;
       ex_forward2_mem <= 1'b0;
       ex_forward2_wb <= 1'b0;
+      ex_fast1_mem <= 1'b0;
+      ex_fast1_wb <= 1'b0;
+      ex_fast2_mem <= 1'b0;
+      ex_fast2_wb <= 1'b0;
     end else begin
       ex_value1 <= id_operand1;
       ex_value2 <= id_value2;
@@ -462,12 +539,32 @@ module rv_core (
       ex_forward1_wb <= id_a_is_reg && mem_valid && mem_rd_write && mem_rd == id_rs1;
       ex_forward2_mem <= ex_valid && ex_rd_write && ex_rd == id_rs2;
       ex_forward2_wb <= mem_valid && mem_rd_write && mem_rd == id_rs2;
+      ex_fast1_mem <= id_a_is_reg && ex_valid && ex_rd_write && !ex_late && ex_rd == id_rs1;
+      ex_fast1_wb <= id_a_is_reg && mem_valid && mem_rd_write && !mem_load && mem_rd == id_rs1;
+      ex_fast2_mem <= ex_valid && ex_rd_write && !ex_late && ex_rd == id_rs2;
+      ex_fast2_wb <= mem_valid && mem_rd_write && !mem_load && mem_rd == id_rs2;
+    end
+  end
+
+  // The channel and field of a command have their own small copy of the
+  // rs1 forwarding, so the array gets them a few gates after the edge.
+  always_ff @(posedge clk) begin
+    if (hold_ex) begin
+      ex_command_value <= {fast1[11:8], fast1[3:0]};
+      ex_command_mem <= 1'b0;
+      ex_command_wb <= 1'b0;
+    end else begin
+      ex_command_value <= {id_value1[11:8], id_value1[3:0]};
+      ex_command_mem <= id_custom && ex_valid && ex_rd_write && ex_rd == id_rs1;
+      ex_command_wb <= id_custom && mem_valid && mem_rd_write && mem_rd == id_rs1;
     end
   end
 
   // EXECUTE
   assign operand1 = ex_forward1_mem ? mem_result : (ex_forward1_wb ? wb_value : ex_value1);
   assign operand2 = ex_forward2_mem ? mem_result : (ex_forward2_wb ? wb_value : ex_value2);
+  assign fast1 = ex_fast1_mem ? mem_result : (ex_fast1_wb ? wb_result : ex_value1);
+  assign fast2 = ex_fast2_mem ? mem_result : (ex_fast2_wb ? wb_result : ex_value2);
   assign alu_b = ex_b_is_imm ? ex_imm : operand2;
 
   rv_alu u_alu (
@@ -478,25 +575,39 @@ module rv_core (
   );
 
   // Loads, stores and JALR have their own adder, whose immediate operand is
-  // a flop, so the address does not wait for the ALU operand multiplexer.
-  assign address = operand1 + ex_imm;
+  // a flop. Only the low 12 bits are formed, the regions being told apart below.
+  assign address = fast1[11:0] + ex_imm[11:0];
 
   rv_branch u_branch (
-    .a     (operand1),
-    .b     (operand2),
+    .a     (fast1),
+    .b     (fast2),
     .kind  (ex_branch_kind),
     .taken (branch_taken)
   );
 
-  // Every branch is resolved here. A JALR always redirects.
-  assign redirect = ex_valid && ((ex_branch && branch_taken != ex_predicted) || ex_jalr);
-  assign redirect_pc = ex_jalr ? address[10:2] : ex_alt_pc;
+  // Every branch is resolved here. A JALR always redirects, and so does a
+  // coherent-sum load that the array turns away, to be fetched again.
+  assign redirect = (ex_valid && ((ex_branch && branch_taken != ex_predicted) || ex_jalr)) || csum_retry;
+
+  always_comb begin
+    if (ex_load)
+      redirect_pc = ex_pc;
+    else if (ex_jalr)
+      redirect_pc = address[10:2];
+    else
+      redirect_pc = ex_alt_pc;
+  end
+
   assign ex_stop = ex_valid && ex_ecall;
 
   // ADDRESS MAP
-  assign in_dmem = address[31:28] == 4'h1 && address[27:11] == 17'd0;
-  assign in_csum = address[31:28] == 4'h2 && address[27:11] == 17'd0;
-  assign in_mmio = address[31:28] == 4'h3 && address[27:8] == 20'd0;
+  // The regions are told from the adder inputs and two low carries, which
+  // keeps the upper carry chain out of the chip selects and the stalls.
+  assign carry8 = address[8] ^ fast1[8] ^ ex_imm[8];
+  assign carry11 = address[11] ^ fast1[11] ^ ex_imm[11];
+  assign in_dmem = sum_matches(fast1, ex_imm, 32'h1000_0000, 11, carry11);
+  assign in_csum = sum_matches(fast1, ex_imm, 32'h2000_0000, 11, carry11);
+  assign in_mmio = sum_matches(fast1, ex_imm, 32'h3000_0000, 8, carry8);
   assign ex_access = ex_valid && active && (ex_load || ex_store);
 
   // Misaligned accesses are aligned down to their size.
@@ -530,9 +641,12 @@ module rv_core (
   assign dmem_wdata = store_data;
 
   // COHERENT-SUM BUFFERS
-  // The buffer is not read while the array holds the load, so a dump being
-  // written never meets a read of the same word.
+  // A load that the array stalls is dropped and fetched again rather than
+  // held in EX, so the stall reaches only the fetch address and a few valid
+  // flops. The buffer is not read on that try, so a dump being written never
+  // meets a read of the same word.
   assign csum_chk_valid = ex_valid && active && ex_load && in_csum;
+  assign csum_retry = csum_chk_valid && csum_chk_stall && !hold_mem;
   assign csum_chk_addr = address[10:2];
   assign csum_rd_en[0] = csum_chk_valid && !csum_chk_stall && !address[10];
   assign csum_rd_en[1] = csum_chk_valid && !csum_chk_stall && address[10];
@@ -543,8 +657,14 @@ module rv_core (
   assign dsp_waits = ex_claim && busy_bits[ex_rd];
   assign cmd_valid = ex_valid && active && ex_custom && !dsp_waits && !hold_mem;
   assign cmd_op = ex_custom_op;
-  assign cmd_chan = operand1[3:0];
-  assign cmd_field = operand1[11:8];
+  always_comb begin
+    if (ex_command_mem)
+      {cmd_field, cmd_chan} = {mem_result[11:8], mem_result[3:0]};
+    else if (ex_command_wb)
+      {cmd_field, cmd_chan} = {wb_result[11:8], wb_result[3:0]};
+    else
+      {cmd_field, cmd_chan} = ex_command_value;
+  end
   assign cmd_wdata = operand2;
   assign cmd_rd = ex_rd;
   assign set_busy = cmd_valid && !cmd_stall && ex_custom_op == COMMAND_DESPREAD && cmd_sets_rd && ex_claim;
@@ -552,8 +672,8 @@ module rv_core (
   // MULTIPLY AND DIVIDE
   // The multiplier sees its operands only for MUL, which keeps its large
   // input load off the forwarding nets and keeps it still otherwise.
-  assign mul_a = operand1 & {32{ex_mul}};
-  assign mul_b = operand2 & {32{ex_mul}};
+  assign mul_a = fast1 & {32{ex_mul}};
+  assign mul_b = fast2 & {32{ex_mul}};
 
   rv_mul u_mul (
     .clk    (clk),
@@ -576,20 +696,19 @@ module rv_core (
     .result   (div_result)
   );
 
-  assign ex_wait = ex_valid && ((ex_div && !div_ready)
-                             || (csum_chk_valid && csum_chk_stall)
-                             || (ex_custom && (cmd_stall || dsp_waits)));
+  assign ex_wait = ex_valid && ((ex_div && !div_ready) || (ex_custom && (cmd_stall || dsp_waits)));
 
+  // The ALU result, the latest, passes a single multiplexer.
   always_comb begin
     if (ex_link)
-      ex_result = {20'd0, ex_return, 2'b00};
+      other_result = {20'd0, ex_return, 2'b00};
     else if (ex_div)
-      ex_result = div_result;
-    else if (ex_store)
-      ex_result = store_data;
+      other_result = div_result;
     else
-      ex_result = alu_result;
+      other_result = store_data;
   end
+
+  assign ex_result = (ex_link || ex_div || ex_store) ? other_result : alu_result;
 
   // SCOREBOARD
   always_ff @(posedge clk or negedge rst_n) begin
@@ -607,21 +726,26 @@ module rv_core (
 
   // EX TO MEM
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       mem_valid <= 1'b0;
-    else if (!active)
-      mem_valid <= 1'b0;
-    else if (!hold_mem)
-      mem_valid <= ex_valid && !ex_wait;
+      mem_store <= 1'b0;
+    end else begin
+      if (!active)
+        mem_valid <= 1'b0;
+      else if (!hold_mem)
+        mem_valid <= ex_valid && !ex_wait && !csum_retry;
+      if (!hold_mem)
+        mem_store <= ex_store;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!hold_mem) begin
       mem_rd <= ex_rd;
       mem_rd_write <= ex_rd_write;
+      mem_load <= ex_load;
       mem_result <= ex_result;
       mem_mmio <= (ex_load || ex_store) && in_mmio;
-      mem_store <= ex_store;
       mem_word_addr <= address[7:2];
       mem_from_dmem <= ex_load && in_dmem;
       mem_from_csum_l1 <= ex_load && in_csum && !address[10];
@@ -678,6 +802,7 @@ module rv_core (
     wb_from_dmem <= mem_from_dmem;
     wb_from_csum_l1 <= mem_from_csum_l1;
     wb_from_csum_l5 <= mem_from_csum_l5;
+    wb_from_result <= !mem_from_dmem && !mem_from_csum_l1 && !mem_from_csum_l5;
     wb_offset <= mem_offset;
     wb_size <= mem_size;
     wb_load_unsigned <= mem_load_unsigned;
@@ -685,16 +810,12 @@ module rv_core (
   end
 
   // WRITE-BACK
-  always_comb begin
-    if (wb_from_dmem)
-      wb_word = dmem_word;
-    else if (wb_from_csum_l1)
-      wb_word = csum_l1_word;
-    else if (wb_from_csum_l5)
-      wb_word = csum_l5_word;
-    else
-      wb_word = wb_result;
-  end
+  // The selects are one-hot, so the word is a flat AND-OR rather than a
+  // priority chain in front of the alignment and the forwarding.
+  assign wb_word = ({32{wb_from_dmem}} & dmem_word)
+                 | ({32{wb_from_csum_l1}} & csum_l1_word)
+                 | ({32{wb_from_csum_l5}} & csum_l5_word)
+                 | ({32{wb_from_result}} & wb_result);
 
   rv_load u_load (
     .word        (wb_word),

@@ -16,8 +16,6 @@ module rv_decode (
   output logic [3:0]  alu_op,
   output logic        branch,
   output logic [2:0]  branch_kind,
-  output logic        predict_taken,
-  output logic [8:0]  jump_offset,    // word offset of JAL or branch target
   output logic        jal,
   output logic        jalr,
   output logic        load,
@@ -69,11 +67,6 @@ module rv_decode (
   assign imm_i = {{20{word[31]}}, word[31:20]};
   assign imm_s = {{20{word[31]}}, word[31:25], word[11:7]};
   assign imm_u = {word[31:12], 12'b0};
-
-  // Backward branches and every JAL are taken in ID. Only offset bits [10:2]
-  // reach the 512-word PC, so a target off the word grid is aligned down.
-  assign predict_taken = jal || (branch && word[31]);
-  assign jump_offset = jal ? word[30:22] : {word[30:25], word[11:9]};
 
   // CONTROL
   // Every field stays zero for an undefined encoding, which then runs as a

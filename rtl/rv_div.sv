@@ -12,8 +12,10 @@ module rv_div (
   output logic [31:0] result
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    MAGNITUDE,
+    TRIPLE,
     DIVIDE,
     DONE
   } state_t;
@@ -26,13 +28,10 @@ module rv_div (
   logic [33:0] divisor_triple;
   logic        negate_quotient;
   logic        negate_remainder;
+  logic        negative_divisor;
   logic        want_remainder;
   logic        divisor_zero;
   logic        signed_op;
-  logic        dividend_negative;
-  logic        divisor_negative;
-  logic [31:0] dividend_magnitude;
-  logic [31:0] divisor_magnitude;
   logic [33:0] partial;
   // Bits [33:32] of a trial difference are zero whenever its sign is clear.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -45,12 +44,7 @@ module rv_div (
   logic [31:0] magnitude;
   logic        negate;
 
-  // OPERANDS
   assign signed_op = !op[0];
-  assign dividend_negative = signed_op && dividend[31];
-  assign divisor_negative = signed_op && divisor[31];
-  assign dividend_magnitude = dividend_negative ? -dividend : dividend;
-  assign divisor_magnitude = divisor_negative ? -divisor : divisor;
 
   // DIGIT SELECTION
   // The partial remainder is below four divisors, so one of the three trial
@@ -87,8 +81,16 @@ module rv_div (
       case (state)
         IDLE: begin
           if (start)
-            state <= DIVIDE;
+            state <= MAGNITUDE;
           step <= 4'd0;
+        end
+
+        MAGNITUDE: begin
+          state <= TRIPLE;
+        end
+
+        TRIPLE: begin
+          state <= DIVIDE;
         end
 
         DIVIDE: begin
@@ -106,16 +108,25 @@ module rv_div (
   end
 
   // DATAPATH
+  // The operands are taken as they are, made positive in the next cycle and
+  // the triple divisor formed in the one after, one adder per cycle.
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
-      quotient <= dividend_magnitude;
+      quotient <= dividend;
       remainder <= 32'd0;
-      divisor_single <= divisor_magnitude;
-      divisor_triple <= {2'b00, divisor_magnitude} + {1'b0, divisor_magnitude, 1'b0};
-      negate_quotient <= dividend_negative != divisor_negative && divisor != 32'd0;
-      negate_remainder <= dividend_negative;
+      divisor_single <= divisor;
+      negate_quotient <= signed_op && (dividend[31] != divisor[31]) && divisor != 32'd0;
+      negate_remainder <= signed_op && dividend[31];
+      negative_divisor <= signed_op && divisor[31];
       want_remainder <= op[1];
       divisor_zero <= divisor == 32'd0;
+    end else if (state == MAGNITUDE) begin
+      if (negate_remainder)
+        quotient <= -quotient;
+      if (negative_divisor)
+        divisor_single <= -divisor_single;
+    end else if (state == TRIPLE) begin
+      divisor_triple <= {2'b00, divisor_single} + {1'b0, divisor_single, 1'b0};
     end else if (state == DIVIDE) begin
       quotient <= {quotient[29:0], digit};
       remainder <= remainder_next;

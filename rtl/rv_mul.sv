@@ -40,8 +40,7 @@ module rv_mul (
   logic [63:0] level4 [4];
   logic [63:0] level5 [3];
   logic [63:0] level6 [2];
-  logic [63:0] sum_row;
-  logic [63:0] carry_row;
+  logic [63:0] stage_row [4];
   logic        high_half;
   logic [63:0] product;
 
@@ -102,24 +101,27 @@ module rv_mul (
     assign level4[2 * group + 1] = add_carry(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
   end
 
-  assign level5[0] = add_sum(level4[0], level4[1], level4[2]);
-  assign level5[1] = add_carry(level4[0], level4[1], level4[2]);
-  assign level5[2] = level4[3];
-
-  assign level6[0] = add_sum(level5[0], level5[1], level5[2]);
-  assign level6[1] = add_carry(level5[0], level5[1], level5[2]);
-
   // STAGE REGISTER
-  // Captured on every edge without an enable. A MUL held in EX recomputes the
-  // same rows from its held operands, so the edge that moves it to MEM keeps them.
+  // Four rows are registered, which leaves the last two carry-save levels and
+  // the final add to MEM. They are captured on every edge without an enable.
+  // A MUL held in EX recomputes the same rows from its held operands, so the
+  // edge that moves it to MEM keeps them.
   always_ff @(posedge clk) begin
-    sum_row <= level6[0];
-    carry_row <= level6[1];
+    stage_row[0] <= level4[0];
+    stage_row[1] <= level4[1];
+    stage_row[2] <= level4[2];
+    stage_row[3] <= level4[3];
     high_half <= op != 2'b00;
   end
 
   // FINAL ADD
-  assign product = sum_row + carry_row;
+  assign level5[0] = add_sum(stage_row[0], stage_row[1], stage_row[2]);
+  assign level5[1] = add_carry(stage_row[0], stage_row[1], stage_row[2]);
+  assign level5[2] = stage_row[3];
+
+  assign level6[0] = add_sum(level5[0], level5[1], level5[2]);
+  assign level6[1] = add_carry(level5[0], level5[1], level5[2]);
+  assign product = level6[0] + level6[1];
   assign result = high_half ? product[63:32] : product[31:0];
 
 endmodule

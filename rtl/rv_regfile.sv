@@ -16,8 +16,8 @@ module rv_regfile (
   logic [31:1][31:0] registers;
 
   // STORAGE
-  // The two ports never name one register in one cycle while the scoreboard
-  // works, so the order between them only matters after a restart.
+  // The scoreboard keeps the two ports off one register in one cycle. The
+  // discriminator port still wins, so the file has a defined order.
   for (genvar index = 1; index < 32; index++) begin : g_register
     always_ff @(posedge clk) begin
       if (write_en2 && write_addr2 == index)
