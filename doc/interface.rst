@@ -79,7 +79,11 @@ Resets, stops and gaps
 ----------------------
 
 Each reset asserts asynchronously and releases through a two-stage synchronizer
-on the gated clock of its own domain. A reset clears the flops of its own domain
+on the gated clock of its own domain. In test mode (``test_mode`` at 1) every domain
+runs on ``scan_clk`` and each reset pin acts on its domain without the
+synchronizer. The host port stays closed while all three resets are asserted,
+and when they release together ``host_rx_ready`` rises within 9 ``scan_clk``
+edges. A reset clears the flops of its own domain
 only. A domain's flops are never cleared by the reset of another domain.
 
 Each crossing (host rx FIFO, host tx FIFO, L1 sample buffer, L5 sample buffer)
@@ -505,8 +509,9 @@ address       access  contents
 0x3000_001C   r       CYCLE: core clock cycles since reset
 ============= ======= ============================================================
 
-A store to TX_DATA with the FIFO full stalls the core. Loads and stores outside
-the map read 0 and are ignored. Misaligned addresses are aligned down. CSR
+A store to TX_DATA with the FIFO full stalls the core. A store to a register
+that is only read has no effect, and in particular pops no mailbox word. Loads
+and stores outside the map read 0 and are ignored. Misaligned addresses are aligned down. CSR
 instructions and FENCE execute as no-ops, and ECALL and EBREAK halt the core
 (CORE_CTRL[0] reads 0 afterwards). Other undefined encodings execute as no-ops.
 The report FIFO sends a report once all of its words are in the FIFO. A report

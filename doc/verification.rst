@@ -29,11 +29,15 @@ run             contents                                                        
 ``reset_host``  host reset alone in mid-traffic, a packet cut short (error 5)    R2
 ``host_config`` register, load and read-back packets, and the refused            R12
                 collisions of doc/interface.rst
-``isa``         RV32IM and the custom instructions, seen in firmware reports
+``isa``         RV32IM and the custom instructions, seen in firmware reports,
+                stores to read-only MMIO registers inside a report, and the
+                reset release in test mode
 ``epochs``      two and three epochs in consecutive despreads on one band and    R4, R7
                 on both, and a memory code crossing a 32-chip word boundary in
                 back-to-back despreads
-``gaps``        overrun and stop gaps, the second gap held back, gap dumps       R5
+``gaps``        overrun and stop gaps, the second gap held back, gap dumps, and  R5
+                overruns on both bands with the buffer pointers in their second
+                lap
 =============== ================================================================ ========
 
 Every run checks the port rules of doc/interface.rst at the ports.
@@ -187,11 +191,14 @@ run              programs and setup
 ``workload``     workload, all 8 channels (2 C/A, 2 BOC memory codes at four times
                  the C/A chip rate, 4 L5) from one start word, one period, then the
                  ID register. Channel 0 starts on chip 0 with no Doppler
-``isa``          isa, then CORE_CTRL, STATUS, ERRORS and the results read back
+``isa``          isa, then CORE_CTRL, STATUS, ERRORS and the results read back, then
+                 all resets asserted, ``test_mode`` set and the resets released
 ``host_config``  isa as the program that runs while loads are refused, one stop
 ``epochs``       epochs with four groups, each set up after the reports of the last
 ``gaps``         gaps with an idle stretch after the first dropped word, a sample
-                 reset, then dumpload
+                 reset, then dumpload, then gaps again on two L5 channels from word
+                 1560 with an L1 channel that is never despread. The samples end
+                 after the first dropped L5 word
 ``reset_host``   epochs, a register write cut after two of its four words
 ``reset_core``   epochs, a core reset inside a core stop while empty MAILBOX
                  headers wait in the rx FIFO, then a new setup from count 0

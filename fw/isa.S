@@ -446,6 +446,13 @@ send:
     or t0, t0, s2
     or t0, t0, s3
     sw t0, TX_DATA(gp)
+
+    # Stores of the header to read-only registers inside the report must
+    # change neither the report nor the mailbox.
+    sw t0, MB_DATA(gp)
+    sw t0, TX_FREE(gp)
+    sw t0, CYCLE(gp)
+
     sub s0, s0, s4
     add s2, s2, s4
 2:  lw t0, 0(s1)

@@ -310,7 +310,9 @@ def build_isa():
     stimulus.rx += read_request(packets.REG_RD, packets.REG_CORE_CTRL, 3)
     stimulus.rx += read_request(packets.DMEM_READ, 0x000, 10)
     stimulus.rx += read_request(packets.DMEM_READ, 0x100, results)
-    return Case("isa", stimulus)
+
+    # The bench then checks the reset release in test mode.
+    return Case("isa", stimulus, {"scan_release_check": 1})
 
 
 def build_host_config():
@@ -487,7 +489,51 @@ def build_gaps():
     stimulus.rx += groups.setups[2]
     stimulus.rx += packets.packet(packets.MAILBOX, 0, [3, restart_chip])
     stimulus.rx += start_core()
+    overrun_second_lap(stimulus, groups)
     return Case("gaps", stimulus)
+
+
+def overrun_second_lap(stimulus, groups):
+    """Overruns on both bands once the buffer pointers are in their second lap.
+
+    The flush at word 1000 restarts the 10-bit buffer pointers, so from word
+    1512 on every pointer is in its upper half. An L5 channel is held at its
+    epoch while a second one meets the overrun, as in the first part of the
+    run. An L1 channel that is never despread fills the L1 buffer a little
+    earlier. The samples end after the first dropped L5 word, so both lost
+    counts follow the samples alone.
+    """
+    ca = codes.SOURCE_CA
+    l5 = codes.SOURCE_L5
+    held = L5_FIRST + 1
+    overrun = L5_FIRST + 2
+    holder = 0
+    start = 1560
+    groups.add([Member(held, l5, 2, 0.90, 10230 - 300.4),
+                Member(overrun, l5, 3, nominal_rate(l5, -700.0), 2000.6)], start)
+    groups.add([Member(holder, ca, 5, 0.5, 400.3)], start + 10)
+
+    stimulus.rx_waits[len(stimulus.rx)] = (tx_words_after(stimulus), 0.0)
+    stimulus.rx += disable(3)
+    stimulus.rx += load_program("gaps")
+    stimulus.rx += groups.setups[3] + groups.setups[4]
+    stimulus.rx += packets.packet(packets.MAILBOX, 0, [held, overrun, 600, 100 * 8 // SAMPLES_PER_OP])
+    stimulus.rx += start_core()
+
+    count = 8 * (groups.ends[3] + 600)
+    stimulus.samples = groups.samples(count, 51)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 200000.0
+    first = block.simulate(stimulus, Timing(), SAMPLES_PER_OP)
+    l1_drops = [sample for sample in first.drops[0] if sample >= 8 * start]
+    if not first.drops[1] or not l1_drops or l1_drops[0] >= first.drops[1][0]:
+        raise CaseError("gaps: the L1 buffer must overrun before the L5 buffer in the second lap")
+    stimulus.samples = stimulus.samples[:first.drops[1][0] + 1]
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 200000.0
+
+    # The L1 record leaves once the holder is disabled.
+    stimulus.rx_waits[len(stimulus.rx)] = (tx_words_after(stimulus), 0.0)
+    stimulus.rx += read_request(packets.REG_RD, packets.REG_STATUS, 4)
+    stimulus.rx += disable(holder)
 
 
 def build_reset_host():

@@ -35,6 +35,7 @@ module clarion_corr_tb;
   localparam int RESET_SYNC_EDGES = 2;
   localparam int PEER_CLOSE_EDGES = 3;           // a peer reset reaches the port through sync_bit
   localparam realtime RESET_MIN_NS = 125.0;
+  localparam int SCAN_OPEN_EDGES = 9;
   localparam int ERRORS_SHOWN = 10;
   localparam logic [15:0] ID_HIGH = 16'hC022;
   localparam logic [15:0] TIMING_ADDRESS = 16'hFF00;
@@ -161,6 +162,7 @@ module clarion_corr_tb;
   realtime     timeout_ns = -1.0;
   int          tx_word_count = -1;
   int          integration_channel = -1;
+  bit          scan_release_check = 0;
 
   function automatic void split_words(input string line, ref string words [$]);
     string word = "";
@@ -273,6 +275,7 @@ module clarion_corr_tb;
         "timeout_ns":          timeout_ns = value;
         "tx_words":            tx_word_count = int'(value);
         "integration_channel": integration_channel = int'(value);
+        "scan_release_check":  scan_release_check = value != 0.0;
         default:               note($sformatf("params.txt: %s is not read by the bench", words[0]));
       endcase
     end
@@ -858,6 +861,9 @@ module clarion_corr_tb;
       // edges on a core reset, which it sees through a synchronizer. Flops whose
       // reset was low from the start take it on the first edge, so that edge
       // is not judged.
+      if (test_mode) begin
+        continue;
+      end
       closed = host_edges_seen > 1
                && (!host_rst_n || in_reset[HOST] || host_reset_in_core_stop
                    || ((!core_rst_n || in_reset[CORE]) && host_edges_since_reset > PEER_CLOSE_EDGES));
@@ -990,6 +996,41 @@ module clarion_corr_tb;
       $display("FIGURE epoch_group_cycles %0d", epoch_group_cycles_max);
     end
   endfunction
+
+  // TEST MODE RELEASE
+  // With every reset held, test_mode selects scan_clk and the three resets
+  // release together a quarter period after a scan_clk edge. Bypassed
+  // synchronizers let the host port open within SCAN_OPEN_EDGES edges.
+  task automatic check_scan_release();
+    int edges = 0;
+    host_rx_valid = 1'b0;
+    host_tx_ready = 1'b0;
+    core_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    test_mode = 1'b1;
+    repeat (4) begin
+      @(posedge scan_clk);
+    end
+    #(SCAN_PERIOD / 4.0);
+    if (host_rx_ready || host_tx_valid) begin
+      fail("host port open in test mode while every reset is asserted");
+    end
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    while (!host_rx_ready && edges <= SCAN_OPEN_EDGES) begin
+      @(posedge scan_clk);
+      #(0.1);
+      edges++;
+    end
+    note($sformatf("test mode: host_rx_ready rose %0d scan_clk edges after the reset release", edges));
+    if (!host_rx_ready) begin
+      fail($sformatf("test mode: host_rx_ready did not rise within %0d scan_clk edges of the reset release",
+                     SCAN_OPEN_EDGES));
+    end
+  endtask
 
   // RUN
   function automatic bit run_complete();
@@ -1125,6 +1166,9 @@ module clarion_corr_tb;
     #(SETTLE_TIME);
     if (packet_words.size() != 0) begin
       fail($sformatf("tx packet with header %08h left incomplete", packet_words[0]));
+    end
+    if (scan_release_check) begin
+      check_scan_release();
     end
     note($sformatf("%0d tx packets compared, %0d stops with %0d runt pulses, %0d resets, %0d host and core resets met by an rx word, %0d random samples in sample resets",
                    packets_seen[REPORTS] + packets_seen[GAPS] + packets_seen[OTHERS] + packets_seen[TIMING],
