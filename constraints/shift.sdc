@@ -1,0 +1,49 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.4 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode selects scan_clk at every clock multiplexer and opens every clock
+# gate through its test enable, so scan_clk reaches each flop through the
+# functional trees.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds the resets inactive while shifting, and test_mode routes
+# the pins straight to the reset nets.
+set_case_analysis 1 [get_ports {core_rst_n smp_rst_n host_rst_n}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# TESTER PORTS
+# Every port is timed at the pin against scan_clk. The functional clock pins
+# are deselected at their multiplexers and carry nothing in this mode.
+set tester_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {core_clk smp_clk host_clk}} {
+    lappend tester_inputs $port
+  }
+}
+set_input_delay -clock scan_clk -max 20.0 $tester_inputs
+set_input_delay -clock scan_clk -min 0.0 $tester_inputs
+set_output_delay -clock scan_clk -max 20.0 [all_outputs]
+set_output_delay -clock scan_clk -min 0.0 [all_outputs]

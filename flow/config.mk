@@ -1,0 +1,69 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = clarion_corr
+export DESIGN_NICKNAME = clarion_corr
+export PLATFORM = sky130hd
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# MACRO VIEWS
+# Run-time copies written by scripts/sram_views.py, see the Makefile.
+export SRAM_VIEWS = $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                         $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# CORNERS
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+# ABC buffers wide fanouts as serial chains of ten-load buffers, which put
+# 20 ns on the worst path after placement. The floorplan removes them and
+# repair_design builds proper trees.
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__dlclkp_4
+export CLOCK_GATE_MODULES = corr_channel*
+
+# FLOORPLAN
+# Until RTL freeze the core follows the synthesized area at 45%, counted as
+# doc/plan.rst counts it, at 2:1 with a 10 um margin. The die is then locked
+# as DIE_AREA and CORE_AREA.
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 10
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+
+# PLACEMENT
+# Left alone, the resizer buffers the ports with clkdlybuf4s15_1, a delay cell.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PLACE_DENSITY = 0.40
+# The placer's timing-driven passes each run a full repair_design inside
+# global placement, which took over 20 minutes a pass at 80,000 cells. The
+# placement is driven by wirelength and repaired once afterwards.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_place_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# RUNS
+export NUM_CORES ?= 8
