@@ -15,7 +15,7 @@ SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 all: place
 
-ci: fw-check cases-check function global-place check-floorplan early
+ci: fw-check cases-check function place check-floorplan early
 
 # FIRMWARE AND CASES
 fw:
@@ -62,8 +62,8 @@ finish: route
 	$(ORFS) finish
 
 # CHECKS
-# The placed database that the checks read; CI stops at global placement.
-CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+# The checks read the legalized placement, since keep-outs mean nothing before it.
+CHECK_DB ?= $(RESULTS)/3_place.odb
 
 check-floorplan:
 	PLACED_DB=$(CHECK_DB) SYNTH_STAT=$(REPORTS)/synth_stat.txt FLOW_CONFIG=flow/config.mk \
