@@ -11,11 +11,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish check-floorplan early image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish check-floorplan check-floorplan-faults early image clean-flow
 
 all: place
 
-ci: fw-check cases-check function place check-floorplan early
+ci: fw-check cases-check function place check-floorplan check-floorplan-faults early
 
 # FIRMWARE AND CASES
 fw:
@@ -67,6 +67,14 @@ CHECK_DB ?= $(RESULTS)/3_place.odb
 
 check-floorplan:
 	PLACED_DB=$(CHECK_DB) SYNTH_STAT=$(REPORTS)/synth_stat.txt FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on a placement with a rotated macro, a pin on the wrong
+# edge and a broken chain.
+check-floorplan-faults:
+	PLACED_DB=$(CHECK_DB) BAD_DB=$(WORK)/floorplan_faults.odb \
+	  openroad -exit -no_splash tests/cases/floorplan_faults.tcl
+	! PLACED_DB=$(WORK)/floorplan_faults.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 early:
