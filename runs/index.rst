@@ -10,4 +10,8 @@ run   commit   stage reached             WNS (ns)     TNS (ns)       hold (ns)  
 ===== ======== ========================= ============ ============== ========== ========== ===== ============== ==============================
 r01   f2536d6  synthesis, P = 8 and 4    n/a          n/a            n/a        n/a        n/a   3,018,862 /    P = 4
                                                                                                  2,803,172
+r02   78e429a  detailed placement, P = 8 -35.48       -103,161       +0.14      not read   n/a   3,211,225      the command path and the
+                                                                                                                adders must change
+r03   1e6be1e  detailed placement, P = 4 -24.12       -39,511        +0.06      not read   n/a   2,989,137      placed figures of record
+r04   78e429a  CI, global placement      n/a          n/a            n/a        n/a        n/a   n/a            CI checks on legal placement
 ===== ======== ========================= ============ ============== ========== ========== ===== ============== ==============================
