@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode selects the raw clocks at every root multiplexer, which also
+# Functional mode selects the raw clocks at every clock multiplexer, which also
 # keeps scan_clk off the trees, and the reset synchronizers drive the domains.
 set_case_analysis 0 [get_ports test_mode]
 # The scan flops take their D inputs and the synthesis clock gates follow

@@ -545,6 +545,11 @@ The macro sizes are from the LEF views of the PDK. The core of 5.71 mm2 gives
 621 rows of unithd sites. The die is recomputed from the first synthesis and
 locked at RTL freeze.
 
+Until then the flow sizes the core from the synthesized netlist. At P = 4 the
+netlist holds 61,661 cells in 0.68 mm2 besides the macros, so the core is
+3,508 by 1,752 um and the die 3,529 by 1,775 um (run r03). The macro rows keep
+their places from the west edge, and the extra width falls to the east end.
+
 The macros block met1 to met4 over almost their whole area, so every signal
 between the macro rows and the rest passes through a channel. Pins sit on all
 four faces of each macro (port 0 on two faces, port 1 on three), and every
