@@ -93,4 +93,6 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
-build/ is scratch space and is never committed.
+`make ci` took 34 minutes on a clean clone of commit 4509db4 with an
+empty HOME (wall time, most of it synthesis and placement). build/ is scratch
+space and is never committed.
