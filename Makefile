@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
 
 all: place
 
@@ -60,6 +60,31 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# HAND-OFF VIEWS
+# finish leaves the GDS, netlist, SPEF and SDC as 6_final.*. Each corner's
+# Liberty view is written in a session of its own, because with both corners
+# loaded the fast view takes the slow corner's clock-to-output delays.
+handoff: finish
+	$(ORFS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
+	ls -l $(addprefix $(RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc clarion_corr.lef clarion_corr_slow.lib clarion_corr_fast.lib)
+
+# SIGN-OFF
+# Rebuilds the design to GDS and the hand-off views, then runs signoff and the
+# project's own checks on the final database. Every check runs, and the target
+# fails if any of them failed.
+FINAL_DB = $(RESULTS)/6_final.odb
+
+signoff: handoff
+	status=0; \
+	signoff run signoff/clarion_corr.toml || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) clock-check CLOCK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \
+	$(MAKE) reset-sim DB=$(FINAL_DB) || status=1; \
+	$(MAKE) restart-check DB=$(FINAL_DB) || status=1; \
+	exit $$status
 
 # CHECKS
 # The checks read the legalized placement, since keep-outs mean nothing before it.

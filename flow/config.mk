@@ -96,6 +96,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # out and flow/post_global_route.tcl repairs with a 30% margin instead.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Global routing runs without its incremental repair while core_clk misses by
+# more than a nanosecond, to bound its run time. The repair after the tree is
+# the last one before routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Every antenna round after detailed routing reruns the router's early passes.
+# Run r07 spent about 150 minutes in such rounds for one violation, so two
+# rounds are allowed and what remains is reported.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISH
 export USE_FILL = 1
@@ -103,3 +111,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 # RUNS
 export NUM_CORES ?= 8
+# The stock per-stage timing reports are left out to save run time. Timing is
+# read from the project's reports and from signoff.
+export SKIP_REPORT_METRICS = 1

@@ -22,6 +22,14 @@ opt_clean
 opt_dff
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -min_net_size 1 $::env(CLOCK_GATE_MODULES)
 
+# ARITHMETIC BLOCKS
+# ABC maps a module against the delay of its own worst path and trades every
+# shorter path for area. Flat, the whole design's worst path set that bound,
+# so the CORDIC stages, divider steps and the multiplier were mapped about
+# 2.5 ns slower than alone. They keep their own module through ABC and are
+# flattened afterwards.
+setattr -mod -set keep_hierarchy 1 {cordic_stage$*} {divide_stage$*} {rv_mul$*}
+
 # COARSE
 synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
@@ -57,6 +65,8 @@ setundef -zero
 set abc_slow_args [list -script $abc_script {*}$slow_libs {*}$lib_dont_use_args \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)]
 abc {*}$abc_slow_args
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton \
