@@ -160,11 +160,11 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The budget is counted on the listing with these pipeline costs: one cycle an
-instruction, one more when a load or ``corr.rd`` result is used by the next
-instruction, one for a predicted backward branch, two for a taken forward
-branch, a backward branch that falls through or a JALR, one for a JAL, a
-multiply result one cycle later, 17 cycles for a divide and 16 cycles from an
-epoch despread to its rd result.
+instruction, two more when a load, ``corr.rd`` or multiply result is used by the
+next instruction and one more when it is used by the one after, one for a
+predicted backward branch, two for a taken forward branch, a backward branch
+that falls through or a JALR, one for a JAL, 17 cycles for a divide and 16
+cycles from an epoch despread to its rd result.
 
 Per epoch:
 
@@ -201,9 +201,13 @@ the despreads stay the same, the epochs halve and the rounds double, since a
 round is half as long. An epoch costs 9 cycles more than at P = 8, because
 the event table is updated by a subroutine call, which saves instruction
 memory, and the epoch count forms the despread position. The workload run
-measures 70,929 cycles on the RTL, 205 more than the count. Its one period
+measures 71,169 cycles on the RTL, 445 more than the count. Its one period
 also holds the first epoch of every channel, after which the count of the
-next integration is still estimated by division.
+next integration is still estimated by division. The table was counted with
+one cycle for a load result used by the next instruction. Since operands are
+forwarded at the end of ID, a load, ``corr.rd`` or multiply result costs one
+cycle more, which the workload run shows as 230 cycles a millisecond and the
+table does not yet include.
 
 Gaps
 ~~~~

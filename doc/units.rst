@@ -158,8 +158,10 @@ A command is accepted on a rising edge where ``cmd_valid`` is 1 and ``cmd_stall`
 is 0. Any instruction that reads or writes a busy register waits in ID. So does an
 instruction that reads or writes the rd of a corr.dsp in EX or accepted in one of
 the two cycles before, because the busy mark is not known until ``cmd_sets_rd``.
-A corr.rd result reaches WB like a load word, and a branch, address, multiplier
-or command operand that needs it two instructions later waits one cycle.
+Operands are forwarded at the end of ID, so every EX operand starts from a flop.
+A load, corr.rd or multiply result is ready in WB, which is too late for that,
+so the next instruction that reads it waits two cycles and the one after it
+waits one.
 
 Correlator array
 ----------------

@@ -282,7 +282,7 @@ module corr_array #(
   logic [3:0]   ch_last_samples [16];
   logic [26:0]  ch_code_state [16];
   logic [239:0] ch_acc [16];
-  logic         ch_acc_empty [16];
+  logic         ch_acc_empty_next [16];
   logic [15:0]  ch_despreads [16];
   logic [15:0]  ch_dump_number [16];
 
@@ -314,21 +314,19 @@ module corr_array #(
   logic [2:0]   bus_first;
   logic         flag_pointer_jump;
   logic         flag_advanced;
-  logic         flag_held_epoch;
   logic         flag_held_gap;
   logic         flag_clear_pending;
   logic         flag_run;
-  logic         flag_toggle_slot;
   logic         flag_ignored;
   logic         flag_primed;
   logic [CHANNELS-1:0] code_done;
+  logic         flag_stop;
+  logic         flag_dump_taken;
   logic         we_last;
   logic [3:0]   bus_last;
   logic         we_code_state;
   logic [26:0]  bus_code_state;
-  logic         we_acc;
   logic [239:0] bus_acc;
-  logic         we_counts;
   logic         bus_acc_empty;
   logic [15:0]  bus_despreads;
   logic [15:0]  bus_dump_number;
@@ -367,18 +365,17 @@ module corr_array #(
         .reg_write       (reg_write),
         .pointer_jump    (flag_pointer_jump),
         .advanced        (flag_advanced),
-        .set_held_epoch  (flag_held_epoch),
         .set_held_gap    (flag_held_gap),
         .clear_pending   (flag_clear_pending),
         .run             (flag_run),
-        .toggle_slot     (flag_toggle_slot),
         .count_ignored   (flag_ignored),
-        .clear_restarted (flag_held_epoch),
         .primed          (flag_primed),
         .declare         (gap_declare[BAND]),
         .flush           (gap_flush[BAND]),
         .code_done       (code_done[index]),
         .d1_sel          (d1_sel[index]),
+        .epoch_stop      (flag_stop),
+        .dump_taken      (flag_dump_taken),
         .we_last         (we_last),
         .last_in         (bus_last),
         .d2_sel          (d2_sel[index]),
@@ -419,7 +416,7 @@ module corr_array #(
         .last_samples    (ch_last_samples[index]),
         .code_state      (ch_code_state[index]),
         .acc             (ch_acc[index]),
-        .acc_empty       (ch_acc_empty[index]),
+        .acc_empty_next  (ch_acc_empty_next[index]),
         .despreads       (ch_despreads[index]),
         .dump_number     (ch_dump_number[index])
       );
@@ -450,7 +447,7 @@ module corr_array #(
       assign ch_last_samples[index] = '0;
       assign ch_code_state[index] = '0;
       assign ch_acc[index] = '0;
-      assign ch_acc_empty[index] = 1'b1;
+      assign ch_acc_empty_next[index] = 1'b1;
       assign ch_despreads[index] = '0;
       assign ch_dump_number[index] = '0;
     end
@@ -602,7 +599,6 @@ module corr_array #(
   logic [4:0]   d3_negate [P];
 
   logic         d4_valid;
-  logic         d4_acc;
   logic         d4_dump;
   logic [3:0]   d4_chan;
   logic         d4_band;
@@ -740,6 +736,8 @@ module corr_array #(
   // sample of the despread, so D0 starts its adds from registers.
   logic [6:0]  pick_ctrl;
   logic [2:0]  pick_first;
+  logic        first_forward;
+  logic [2:0]  rate_first;
   logic [31:0] pick_carr_rate;
   logic [31:0] pick_code_rate;
   logic [3:0]  pick_main;
@@ -765,7 +763,6 @@ module corr_array #(
   assign pick_first = (sel_forward && we_pointer) ? bus_first : ch_first[sel_chan];
   assign pick_carr_rate = (sel_forward && we_carr_rate) ? bus_carr_rate : ch_carr_rate[sel_chan];
   assign pick_code_rate = (sel_forward && we_code_rate) ? bus_code_rate : ch_code_rate[sel_chan];
-  assign {pick_main, pick_side, pick_minus} = multiple_terms(group_count(pick_first));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -812,6 +809,9 @@ module corr_array #(
 
   // D0 CONTEXT
   // The flags that change outside D0 are read from the channel in D0 itself.
+  // A dump of the same channel in D1 has not reached the epoch hold, the
+  // slot and the restart flag yet, so D0 applies it here.
+  logic        d1_same;
   logic        ctx_enabled;
   logic        ctx_held_epoch;
   logic        ctx_held_gap;
@@ -823,13 +823,14 @@ module corr_array #(
   logic        ctx_available;
   logic [1:0]  ctx_source;
 
+  assign d1_same = d1_chan == d0_chan;
   assign ctx_enabled = ch_enabled[d0_chan];
-  assign ctx_held_epoch = ch_held_epoch[d0_chan];
+  assign ctx_held_epoch = ch_held_epoch[d0_chan] || (d1_epoch && d1_same);
   assign ctx_held_gap = ch_held_gap[d0_chan];
-  assign ctx_gap_pending = ch_gap_pending[d0_chan];
+  assign ctx_gap_pending = ch_gap_pending[d0_chan] && !(d1_epoch && d1_same);
   assign ctx_gap_ahead = ch_gap_ahead[d0_chan];
-  assign ctx_restarted = ch_restarted[d0_chan];
-  assign ctx_dump_slot = ch_dump_slot[d0_chan];
+  assign ctx_restarted = ch_restarted[d0_chan] && !(d1_epoch && d1_same);
+  assign ctx_dump_slot = ch_dump_slot[d0_chan] ^ ((d1_epoch || d1_gap) && d1_same);
   assign ctx_ignored = ch_ignored[d0_chan];
   assign ctx_available = ch_available[d0_chan];
   assign ctx_source = ctx_ctrl[2:1];
@@ -844,7 +845,6 @@ module corr_array #(
   logic        at_gap;
   logic        normal;
   logic        epoch;
-  logic        dump;
   logic        before_gap;
   logic        before_resume;
   logic [31:0] resume;
@@ -973,7 +973,6 @@ module corr_array #(
   assign epoch = normal && reaches;
 
   assign pointer_next = ctx_pointer + {31'd0, word_done};
-  assign dump = op_dsp && (epoch || at_gap || gap_dump);
 
   // D0 SAMPLE PHASES
   // The phases of every sample of the group are added here beside the NCO
@@ -1047,6 +1046,16 @@ module corr_array #(
   assign we_pointer = (reg_write && (write_field == 4'd8)) || fix_valid || (op_dsp && normal) ||
                       (op_run && ctx_held_gap);
 
+  // A despread in D0 that does not advance leaves its channel held or
+  // disabled, so a despread of that channel right behind it is ignored and
+  // never uses its rate multiples. The multiples thus take the first sample
+  // from the write bus whenever D0 holds a despread, which keeps the gap and
+  // epoch tests of D0 out of this pick.
+  assign first_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd8)) ||
+                                         (op_run && ctx_held_gap));
+  assign rate_first = first_forward ? bus_first : ch_first[sel_chan];
+  assign {pick_main, pick_side, pick_minus} = multiple_terms(group_count(rate_first));
+
   assign bus_ctrl = write_data[6:0];
   assign bus_carr_rate = write_data;
   assign bus_code_rate = write_data;
@@ -1062,11 +1071,9 @@ module corr_array #(
 
   assign flag_pointer_jump = !op_dsp;
   assign flag_advanced = op_dsp && word_done;
-  assign flag_held_epoch = op_dsp && epoch;
   assign flag_held_gap = op_dsp && at_gap;
   assign flag_clear_pending = op_dsp && gap_dump;
   assign flag_run = op_run;
-  assign flag_toggle_slot = dump;
   assign flag_ignored = op_dsp && !live && !gap_dump;
   assign flag_primed = d0_prime;
 
@@ -1207,6 +1214,8 @@ module corr_array #(
   logic [3:0] last_samples;
 
   assign last_samples = ch_last_samples[d1_chan];
+  assign flag_stop = d1_epoch;
+  assign flag_dump_taken = d1_epoch || d1_gap;
   assign we_last = d1_acc || d1_gap;
   assign bus_last = (d1_epoch || d1_gap) ? 4'd0 : samples_in_word(last_samples, d1_first, d1_count);
 
@@ -1476,51 +1485,79 @@ module corr_array #(
   // The accumulators of the channel are picked here, from the write of D4
   // when that is to the same channel, and cleared when the channel has
   // dumped, so the add in D4 starts from a register. The pick is an AND-OR
-  // of decoded selects, which keeps the channel flops lightly loaded.
+  // of selects that are decided a cycle ahead, from the channel entering D3
+  // and the empty flag that channel will show. The selects of the sums are
+  // registered once for every tap, so that no flop drives more than one tap.
   logic [CHANNELS-1:0] d3_hit;
+  logic [3:0]   chan_next;
+  logic         counts_forward_next;
+  logic         acc_forward_next;
+  logic [CHANNELS-1:0] take_next;
+  logic [CHANNELS-1:0] number_next;
+  logic [CHANNELS:0] count_select;      // the top bit takes the write of D4
+  logic [CHANNELS:0] number_select;
   logic [239:0] acc_pick;
   logic [15:0]  despreads_pick;
   logic [15:0]  number_pick;
-  logic         empty_pick;
   logic [239:0] acc_base;
   logic [15:0]  despreads_base;
   logic [15:0]  number_base;
-  logic         acc_forward;
-  logic         counts_forward;
+
+  // D4 in the next cycle holds what D3 holds now.
+  assign chan_next = d2_valid ? d2_chan : d3_chan;
+  assign counts_forward_next = (d3_acc || d3_dump) && (d3_chan == chan_next);
+  assign acc_forward_next = d3_acc && !d3_dump && (d3_chan == chan_next);
 
   always_comb begin
-    acc_pick = '0;
-    despreads_pick = '0;
-    number_pick = '0;
-    empty_pick = 1'b0;
     for (int index = 0; index < CHANNELS; index++) begin
       d3_hit[index] = d3_chan == 4'(index);
-      acc_pick = acc_pick | ({240{d3_hit[index]}} & ch_acc[index]);
-      despreads_pick = despreads_pick | ({16{d3_hit[index]}} & ch_despreads[index]);
-      number_pick = number_pick | ({16{d3_hit[index]}} & ch_dump_number[index]);
-      empty_pick = empty_pick | (d3_hit[index] && ch_acc_empty[index]);
+      number_next[index] = !counts_forward_next && (chan_next == 4'(index));
+      take_next[index] = number_next[index] && !ch_acc_empty_next[index];
     end
-    if (counts_forward) begin
-      despreads_pick = bus_despreads;
-      number_pick = bus_dump_number;
-      empty_pick = bus_acc_empty;
+  end
+
+  for (genvar tap = 0; tap < 10; tap++) begin : g_acc_pick
+    logic [CHANNELS:0] select;
+    logic [23:0]       picked;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= {acc_forward_next, take_next};
     end
-    if (acc_forward) begin
-      acc_pick = bus_acc;
+
+    always_comb begin
+      picked = {24{select[CHANNELS]}} & bus_acc[24*tap +: 24];
+      for (int index = 0; index < CHANNELS; index++) begin
+        picked = picked | ({24{select[index]}} & ch_acc[index][24*tap +: 24]);
+      end
+    end
+
+    assign acc_pick[24*tap +: 24] = picked;
+  end
+
+  always_ff @(posedge clk) begin
+    count_select <= {acc_forward_next, take_next};
+    number_select <= {counts_forward_next, number_next};
+  end
+
+  always_comb begin
+    despreads_pick = {16{count_select[CHANNELS]}} & bus_despreads;
+    number_pick = {16{number_select[CHANNELS]}} & bus_dump_number;
+    for (int index = 0; index < CHANNELS; index++) begin
+      despreads_pick = despreads_pick | ({16{count_select[index]}} & ch_despreads[index]);
+      number_pick = number_pick | ({16{number_select[index]}} & ch_dump_number[index]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d4_valid <= 1'b0;
-      d4_acc <= 1'b0;
       d4_dump <= 1'b0;
       d4_capture <= '0;
       acc_write <= '0;
       counts_write <= '0;
     end else begin
       d4_valid <= d3_valid;
-      d4_acc <= d3_acc;
       d4_dump <= d3_dump;
       d4_capture <= {d3_dump && d3_band, d3_dump && !d3_band};
       for (int index = 0; index < CHANNELS; index++) begin
@@ -1544,8 +1581,8 @@ module corr_array #(
   end
 
   always_ff @(posedge clk) begin
-    acc_base <= empty_pick ? '0 : acc_pick;
-    despreads_base <= empty_pick ? '0 : despreads_pick;
+    acc_base <= acc_pick;
+    despreads_base <= despreads_pick;
     number_base <= number_pick;
   end
 
@@ -1565,14 +1602,10 @@ module corr_array #(
   assign dump_number_old = number_base;
   assign despreads_total = despreads_base + {15'd0, d4_counted};
 
-  assign we_acc = d4_acc;
-  assign we_counts = d4_acc || d4_dump;
   assign bus_acc = acc_new;
   assign bus_acc_empty = d4_dump;
   assign bus_despreads = despreads_total;
   assign bus_dump_number = d4_dump ? (dump_number_old + 16'd1) : dump_number_old;
-  assign acc_forward = we_acc && (d4_chan == d3_chan);
-  assign counts_forward = we_counts && (d4_chan == d3_chan);
 
   // DUMP QUEUES
   logic [3:0]   queue_slot [2];
@@ -1583,8 +1616,8 @@ module corr_array #(
   logic [31:0]  dump_phase;
   logic [31:0]  disc_result;
 
-  // The queue is marked busy from D0 and takes the contents of the dump in
-  // D1, from registers.
+  // The queue takes the contents of the dump in D1, from registers, and is
+  // busy from that cycle on.
   assign dump_last_word = d1_epoch ? d1_pointer : ((d1_first == '0) ? (d1_pointer - 32'd1) : d1_pointer);
   assign dump_phase = d1_epoch ? d1_phase_next : d1_carr_phase;
 
@@ -1594,7 +1627,6 @@ module corr_array #(
     ) u_queue (
       .clk           (clk),
       .rst_n         (rst_n),
-      .reserve       (dump && (d0_band == 1'(band))),
       .store         ((d1_epoch || d1_gap) && (d1_band == 1'(band))),
       .channel       (d1_chan),
       .slot          (d1_slot),

@@ -32,13 +32,10 @@ module corr_channel #(
   input  logic         reg_write,        // the D0 write is a register write, not a despread
   input  logic         pointer_jump,     // the pointer write is not a despread advance
   input  logic         advanced,         // a despread moved the pointer on
-  input  logic         set_held_epoch,
   input  logic         set_held_gap,
   input  logic         clear_pending,
   input  logic         run,
-  input  logic         toggle_slot,
   input  logic         count_ignored,
-  input  logic         clear_restarted,
   input  logic         primed,
   input  logic         declare,          // a gap of the band is declared
   input  logic         flush,            // the band's buffer was flushed
@@ -46,6 +43,8 @@ module corr_channel #(
 
   // D1, D2 and D4 writes
   input  logic         d1_sel,
+  input  logic         epoch_stop,       // the despread in D1 stopped at the epoch
+  input  logic         dump_taken,       // the despread in D1 dumps
   input  logic         we_last,
   input  logic [3:0]   last_in,
   input  logic         d2_sel,
@@ -90,7 +89,7 @@ module corr_channel #(
   output logic [3:0]   last_samples,
   output logic [26:0]  code_state,
   output logic [239:0] acc,
-  output logic         acc_empty,
+  output logic         acc_empty_next,   // the accumulators are cleared, as of the next cycle
   output logic [15:0]  despreads,
   output logic [15:0]  dump_number
 );
@@ -155,11 +154,19 @@ module corr_channel #(
   // A flush in the same cycle as corr.run holds the channel again. A flush
   // in the same cycle as a despread that holds the channel owes no gap dump,
   // since that despread has dumped at the gap or stopped at the epoch.
+  //
+  // The epoch hold, the dump slot and the restart flag change when the
+  // despread is in D1, from registers, because the epoch test closes late
+  // in D0. A flush beside an epoch in D0 thus sets gap_pending for one
+  // cycle, and the stop in D1 clears it again. The array corrects what D0
+  // reads of these flags in that cycle.
   logic code_changed;
   logic holding;
+  logic stopping;
 
   assign code_changed = d0_sel && reg_write && (we_ctrl || we_code_chip || we_code_init || we_history);
-  assign holding = d0_sel && (set_held_gap || set_held_epoch);
+  assign holding = d0_sel && set_held_gap;
+  assign stopping = d1_sel && epoch_stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,8 +179,9 @@ module corr_channel #(
       dump_slot <= 1'b0;
       ignored <= '0;
     end else begin
-      if (d0_sel && set_held_epoch) begin
+      if (stopping) begin
         held_epoch <= 1'b1;
+        gap_pending <= 1'b0;
       end
       if (d0_sel && set_held_gap) begin
         held_gap <= 1'b1;
@@ -197,16 +205,16 @@ module corr_channel #(
       end
       if (flush && enabled) begin
         held_gap <= 1'b1;
-        if (!held_gap && !held_epoch && !holding) begin
+        if (!held_gap && !held_epoch && !holding && !stopping) begin
           gap_pending <= 1'b1;
         end
       end
 
-      if (d0_sel && toggle_slot) begin
+      if (d1_sel && dump_taken) begin
         dump_slot <= !dump_slot;
       end
 
-      if (d0_sel && clear_restarted) begin
+      if (stopping) begin
         restarted <= 1'b0;
       end
       if (d0_sel && reg_write && we_code_chip) begin
@@ -302,6 +310,8 @@ module corr_channel #(
   assign code_state = 27'(code_bits);
 
   // D4 STATE
+  logic acc_empty;
+
   always_ff @(posedge clk) begin
     if (acc_write) begin
       acc <= acc_in;
@@ -325,5 +335,7 @@ module corr_channel #(
       end
     end
   end
+
+  assign acc_empty_next = enable_rise ? 1'b1 : (counts_write ? acc_empty_in : acc_empty);
 
 endmodule

@@ -4,7 +4,6 @@ module dump_queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         reserve,       // D0 of a dumping despread
   input  logic         store,         // D1
   input  logic [3:0]   channel,
   input  logic         slot,
@@ -41,6 +40,7 @@ module dump_queue #(
   logic [15:0] held_despreads;
   logic [3:0]  index;
   logic [3:0]  word;
+  logic        busy_held;
 
   // CONTENTS
   always_ff @(posedge clk) begin
@@ -69,12 +69,12 @@ module dump_queue #(
   // discriminator presents its result.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      busy_held <= 1'b0;
       wr_en <= 1'b0;
       index <= '0;
     end else begin
-      if (reserve) begin
-        busy <= 1'b1;
+      if (store) begin
+        busy_held <= 1'b1;
       end
       if (capture) begin
         wr_en <= 1'b1;
@@ -83,11 +83,16 @@ module dump_queue #(
         index <= index + 4'd1;
         if (index == 4'd15) begin
           wr_en <= 1'b0;
-          busy <= 1'b0;
+          busy_held <= 1'b0;
         end
       end
     end
   end
+
+  // The queue shows busy from the cycle in which its dump is in D1, as the
+  // stall needs. Taking that from the D1 registers keeps the late dump
+  // decision of D0 away from this flop.
+  assign busy = busy_held || store;
 
   always_comb begin
     case (index)

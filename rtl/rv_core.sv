@@ -67,6 +67,7 @@ module rv_core (
   logic       hold_mem;
   logic       hold_ex;
   logic       hold_id;
+  logic       hold_fetch;
   logic       ex_wait;
   logic       id_hazard;
   logic       redirect;
@@ -85,12 +86,11 @@ module rv_core (
   logic [8:0]  id_pc;
   logic [31:0] held_word;
   logic        use_held_word;
+  logic        use_fetch_word;   // inverse copy of use_held_word
   logic [31:0] id_word;
   logic [4:0]  id_rs1;
   logic [4:0]  id_rs2;
   logic [4:0]  id_rd;
-  logic        id_rs1_used;
-  logic        id_rs2_used;
   logic        id_rd_write;
   logic        id_rd_claim;
   logic        id_late;
@@ -125,14 +125,15 @@ module rv_core (
   logic [31:0] register_data2;
   logic [31:0] id_value1;
   logic [31:0] id_value2;
-  logic [31:0] id_operand1;
+  logic        id_forward1_ex;
+  logic        id_forward1_mem;
+  logic        id_forward2_ex;
+  logic        id_forward2_mem;
+  logic [31:0] id_forward1;
+  logic [31:0] id_forward2;
+  logic [1:0][31:0] candidate_word;   // fetch_word, held_word
+  logic [1:0]  candidate_hazard;
   logic [31:0] busy_now;
-  logic        busy_conflict;
-  logic        late_conflict;
-  logic        claim_conflict;
-  logic        id_fast1;
-  logic        id_fast2;
-  logic        load_conflict;
 
   // SCOREBOARD
   logic [31:1] busy;
@@ -153,8 +154,8 @@ module rv_core (
   logic        ex_claim;
   logic        ex_late;
   logic [3:0]  ex_alu_op;
-  logic        ex_b_is_imm;
-  logic [31:0] ex_imm;
+  logic [11:0] ex_offset;       // immediate of a load, store or JALR
+  logic [31:0] offset;
   logic        ex_branch;
   logic [2:0]  ex_branch_kind;
   logic        ex_predicted;
@@ -172,28 +173,12 @@ module rv_core (
   logic        ex_custom;
   logic [1:0]  ex_custom_op;
   logic        ex_ecall;
-  logic [31:0] ex_value1;
-  logic [31:0] ex_value2;
-  logic        ex_forward1_mem;
-  logic        ex_forward1_wb;
-  logic        ex_forward2_mem;
-  logic        ex_forward2_wb;
-  logic        ex_fast1_mem;
-  logic        ex_fast1_wb;
-  logic        ex_fast2_mem;
-  logic        ex_fast2_wb;
-  logic [7:0]  ex_command_value;   // rs1[11:8] and rs1[3:0] of a command
-  logic        ex_command_mem;
-  logic        ex_command_wb;
-  logic [31:0] operand1;
-  logic [31:0] operand2;
-  logic [31:0] fast1;
-  logic [31:0] fast2;
-  logic [31:0] alu_b;
+  logic [31:0] ex_value1;       // rs1
+  logic [31:0] ex_value2;       // rs2
+  logic [31:0] ex_alu_a;
+  logic [31:0] ex_alu_b;
   logic [31:0] alu_result;
   logic [11:0] address;
-  logic [31:0] mul_a;
-  logic [31:0] mul_b;
   logic        branch_taken;
   logic        carry8;
   logic        carry11;
@@ -215,7 +200,7 @@ module rv_core (
   logic        mem_valid;
   logic [4:0]  mem_rd;
   logic        mem_rd_write;
-  logic        mem_late_word;   // a load or corr.rd, whose word arrives in WB
+  logic        mem_late;        // a load, MUL or corr.rd
   logic [31:0] mem_result;
   logic        mem_mmio;
   logic        mem_store;
@@ -279,11 +264,16 @@ module rv_core (
   end
 
   // STALLS
-  // Each stage holds when a later one holds. hold_id also steers the fetch
+  // Each stage holds when a later one holds. The holds also steer the fetch
   // address, so every term is kept a few gates from a flop or an input.
   assign hold_mem = mmio_valid && mmio_stall;
   assign hold_ex = hold_mem || ex_wait;
   assign hold_id = hold_ex || id_hazard;
+
+  // The fetch address has its own copy of hold_id without the run term, which
+  // keeps it off the enable net of the EX flops. The two differ only while the
+  // core is stopped, when nothing is fetched.
+  assign hold_fetch = (mem_valid && mem_mmio && mmio_stall) || ex_wait || id_hazard;
 
   // FETCH
   // The next address goes to the macro before the edge, and its word is
@@ -296,7 +286,7 @@ module rv_core (
   always_comb begin
     if (redirect)
       next_pc = redirect_pc;
-    else if (hold_id)
+    else if (hold_fetch)
       next_pc = fetch_pc;
     else if (start)
       next_pc = 9'd0;
@@ -331,29 +321,34 @@ module rv_core (
     if (!rst_n) begin
       id_valid <= 1'b0;
       use_held_word <= 1'b0;
+      use_fetch_word <= 1'b1;
     end else begin
       if (!active || redirect || ex_stop || halting)
         id_valid <= 1'b0;
       else if (!hold_id)
         id_valid <= fetch_valid && !predict_taken;
       use_held_word <= hold_id;
+      use_fetch_word <= !hold_id;
     end
   end
 
+  // held_word is read only in the cycle after a hold, when it must equal the
+  // word that was in ID, so it takes id_word on every edge and keeps the 32
+  // enables off hold_id.
   always_ff @(posedge clk) begin
-    if (hold_id)
-      held_word <= id_word;
-    else
+    held_word <= id_word;
+    if (!hold_id)
       id_pc <= fetch_pc;
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   rv_decode u_decode (
     .word          (id_word),
     .rs1           (id_rs1),
     .rs2           (id_rs2),
     .rd            (id_rd),
-    .rs1_used      (id_rs1_used),
-    .rs2_used      (id_rs2_used),
+    .rs1_used      (),
+    .rs2_used      (),
     .rd_write      (id_rd_write),
     .rd_claim      (id_rd_claim),
     .late_result   (id_late),
@@ -377,10 +372,14 @@ module rv_core (
     .custom_op     (id_custom_op),
     .ecall         (id_ecall)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // PREDICTION
   // Both candidate words get their own target adder, so the held-word select
-  // comes after the adders on the way to the fetch address.
+  // comes after the adders on the way to the fetch address. This select and
+  // the hazard select take use_fetch_word, whose only loads they are, because
+  // use_held_word drives the whole of id_word. The copy is kept inverted so
+  // that synthesis does not merge the two flops.
   rv_predict u_predict_fetch (
     .word   (fetch_word),
     .pc     (id_pc),
@@ -395,8 +394,8 @@ module rv_core (
     .target (held_target)
   );
 
-  assign id_predict = use_held_word ? held_predict : fetch_predict;
-  assign id_target = use_held_word ? held_target : fetch_target;
+  assign id_predict = use_fetch_word ? fetch_predict : held_predict;
+  assign id_target = use_fetch_word ? fetch_target : held_target;
   assign id_pc_next = id_pc + 9'd1;
 
   // REGISTER READ
@@ -432,9 +431,13 @@ module rv_core (
       id_value2 = register_data2;
   end
 
-  assign id_operand1 = id_a_is_reg ? id_value1 : (id_a_is_pc ? {21'd0, id_pc, 2'b00} : 32'd0);
-
   // HAZARDS
+  // The register fields of id_word reach a thousand read-mux loads, so the
+  // hazards are found for both candidate words from their own decoders and
+  // selected last. Only the selected one can be the word in ID.
+  assign candidate_word[0] = fetch_word;
+  assign candidate_word[1] = held_word;
+
   // A register waiting for a discriminator result is busy. The write in this
   // cycle already counts as done, since it is passed around the file.
   assign busy_bits = {busy, 1'b0};
@@ -444,15 +447,6 @@ module rv_core (
       busy_now[index] = busy_bits[index] && !(disc_wb_valid && disc_wb_rd == 5'(index));
     end
   end
-
-  assign busy_conflict = (id_rs1_used && busy_now[id_rs1])
-                      || (id_rs2_used && busy_now[id_rs2])
-                      || ((id_rd_write || id_rd_claim) && busy_now[id_rd]);
-
-  // Loads, MUL and corr.rd deliver at the end of MEM, one bubble for a
-  // dependent instruction directly behind.
-  assign late_conflict = ex_valid && ex_late && ex_rd_write
-                      && ((id_rs1_used && id_rs1 == ex_rd) || (id_rs2_used && id_rs2 == ex_rd));
 
   // Whether a despread marks its rd busy is known only when it is in the
   // array's D1, two cycles after it was accepted, so a reader or writer of
@@ -466,21 +460,75 @@ module rv_core (
     end
   end
 
-  assign claim_conflict = (id_rs1_used && claimed[id_rs1])
-                       || (id_rs2_used && claimed[id_rs2])
-                       || (id_rd_write && claimed[id_rd]);
+  for (genvar source = 0; source < 2; source++) begin : g_hazard
+    logic [4:0] rs1;
+    logic [4:0] rs2;
+    logic [4:0] rd;
+    logic       rs1_used;
+    logic       rs2_used;
+    logic       rd_write;
+    logic       rd_claim;
+    logic       busy_conflict;
+    logic       late_conflict;
+    logic       claim_conflict;
+    logic       load_conflict;
 
-  // Addresses, branch operands, multiplier operands and the channel number
-  // feed the fetch address, the macros, the array and the multiplier tree.
-  // They are forwarded from flops only, so a load two instructions ahead,
-  // whose word is aligned in WB, or a corr.rd two ahead, costs such a reader
-  // one more cycle.
-  assign id_fast1 = id_load || id_store || id_jalr || id_branch || id_mul || id_custom;
-  assign id_fast2 = id_branch || id_mul;
-  assign load_conflict = mem_valid && mem_late_word && mem_rd_write
-                      && ((id_fast1 && id_rs1 == mem_rd) || (id_fast2 && id_rs2 == mem_rd));
+    /* verilator lint_off PINCONNECTEMPTY */
+    rv_decode u_decode (
+      .word          (candidate_word[source]),
+      .rs1           (rs1),
+      .rs2           (rs2),
+      .rd            (rd),
+      .rs1_used      (rs1_used),
+      .rs2_used      (rs2_used),
+      .rd_write      (rd_write),
+      .rd_claim      (rd_claim),
+      .late_result   (),
+      .a_is_reg      (),
+      .a_is_pc       (),
+      .b_is_imm      (),
+      .imm           (),
+      .alu_op        (),
+      .branch        (),
+      .branch_kind   (),
+      .jal           (),
+      .jalr          (),
+      .load          (),
+      .store         (),
+      .size          (),
+      .load_unsigned (),
+      .mul           (),
+      .div           (),
+      .muldiv_op     (),
+      .custom        (),
+      .custom_op     (),
+      .ecall         ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-  assign id_hazard = id_valid && (busy_conflict || late_conflict || claim_conflict || load_conflict);
+    assign busy_conflict = (rs1_used && busy_now[rs1])
+                        || (rs2_used && busy_now[rs2])
+                        || ((rd_write || rd_claim) && busy_now[rd]);
+
+    // Loads, MUL and corr.rd deliver at the end of MEM, one bubble for a
+    // dependent instruction directly behind.
+    assign late_conflict = ex_valid && ex_late && ex_rd_write
+                        && ((rs1_used && rs1 == ex_rd) || (rs2_used && rs2 == ex_rd));
+
+    assign claim_conflict = (rs1_used && claimed[rs1])
+                         || (rs2_used && claimed[rs2])
+                         || (rd_write && claimed[rd]);
+
+    // Operands are forwarded at the end of ID, where a load or corr.rd word,
+    // aligned in WB, and a product, formed in MEM, come too late. A reader
+    // two instructions behind such a producer waits one more cycle.
+    assign load_conflict = mem_valid && mem_late && mem_rd_write
+                        && ((rs1_used && rs1 == mem_rd) || (rs2_used && rs2 == mem_rd));
+
+    assign candidate_hazard[source] = busy_conflict || late_conflict || claim_conflict || load_conflict;
+  end
+
+  assign id_hazard = id_valid && (use_fetch_word ? candidate_hazard[0] : candidate_hazard[1]);
 
   // ID TO EX
   // The fields that reach a write enable or the command code at the ports
@@ -510,15 +558,13 @@ module rv_core (
       ex_claim <= id_rd_claim;
       ex_late <= id_late;
       ex_alu_op <= id_alu_op;
-      ex_b_is_imm <= id_b_is_imm;
-      ex_imm <= id_imm;
+      ex_offset <= id_imm[11:0];
       ex_branch <= id_branch;
       ex_branch_kind <= id_branch_kind;
       ex_predicted <= id_predict;
       ex_alt_pc <= id_predict ? id_pc_next : id_target;
       ex_jalr <= id_jalr;
       ex_link <= id_jal || id_jalr;
-      ex_return <= {1'b0, id_pc} + 10'd1;
       ex_load <= id_load;
       ex_size <= id_size;
       ex_load_unsigned <= id_load_unsigned;
@@ -530,73 +576,70 @@ module rv_core (
     end
   end
 
-  // Forwarding is chosen in ID for the stages the producers will be in.
-  // While EX holds, the forwarded operands are taken in, because a producer
-  // can leave WB before the held instruction moves on. The fast operands
-  // have their own selects, which leave out the late producers that the
-  // hazards already keep away, so the two sets stay separate flops with
-  // half the load each.
-  always_ff @(posedge clk) begin
-    if (hold_ex) begin
-      ex_value1 <= operand1;
-      ex_value2 <= operand2;
-      ex_forward1_mem <= 1'b0;
-      ex_forward1_wb <= 1'b0;
-      ex_forward2_mem <= 1'b0;
-      ex_forward2_wb <= 1'b0;
-      ex_fast1_mem <= 1'b0;
-      ex_fast1_wb <= 1'b0;
-      ex_fast2_mem <= 1'b0;
-      ex_fast2_wb <= 1'b0;
-    end else begin
-      ex_value1 <= id_operand1;
-      ex_value2 <= id_value2;
-      ex_forward1_mem <= id_a_is_reg && ex_valid && ex_rd_write && ex_rd == id_rs1;
-      ex_forward1_wb <= id_a_is_reg && mem_valid && mem_rd_write && mem_rd == id_rs1;
-      ex_forward2_mem <= ex_valid && ex_rd_write && ex_rd == id_rs2;
-      ex_forward2_wb <= mem_valid && mem_rd_write && mem_rd == id_rs2;
-      ex_fast1_mem <= id_a_is_reg && ex_valid && ex_rd_write && !ex_late && ex_rd == id_rs1;
-      ex_fast1_wb <= id_a_is_reg && mem_valid && mem_rd_write && !mem_late_word && mem_rd == id_rs1;
-      ex_fast2_mem <= ex_valid && ex_rd_write && !ex_late && ex_rd == id_rs2;
-      ex_fast2_wb <= mem_valid && mem_rd_write && !mem_late_word && mem_rd == id_rs2;
-    end
+  // FORWARDING
+  // Every operand of EX is a flop. Results are forwarded into them at the
+  // end of ID, from the instruction in EX and from the MEM register, so no
+  // forwarding multiplexer sits in EX. A producer is final on the edge that
+  // moves ID on, so the operands simply hold while EX holds. Late results are
+  // kept away by the hazards.
+  assign id_forward1_ex = ex_valid && ex_rd_write && !ex_late && ex_rd == id_rs1;
+  assign id_forward1_mem = mem_valid && mem_rd_write && !mem_late && mem_rd == id_rs1;
+  assign id_forward2_ex = ex_valid && ex_rd_write && !ex_late && ex_rd == id_rs2;
+  assign id_forward2_mem = mem_valid && mem_rd_write && !mem_late && mem_rd == id_rs2;
+
+  always_comb begin
+    if (id_forward1_ex)
+      id_forward1 = ex_result;
+    else if (id_forward1_mem)
+      id_forward1 = mem_result;
+    else
+      id_forward1 = id_value1;
+
+    if (id_forward2_ex)
+      id_forward2 = ex_result;
+    else if (id_forward2_mem)
+      id_forward2 = mem_result;
+    else
+      id_forward2 = id_value2;
   end
 
-  // The channel and field of a command have their own small copy of the
-  // rs1 forwarding, so the array gets them a few gates after the edge.
+  // The ALU has its own pair, with the PC and the immediate already chosen.
   always_ff @(posedge clk) begin
-    if (hold_ex) begin
-      ex_command_value <= {fast1[11:8], fast1[3:0]};
-      ex_command_mem <= 1'b0;
-      ex_command_wb <= 1'b0;
-    end else begin
-      ex_command_value <= {id_value1[11:8], id_value1[3:0]};
-      ex_command_mem <= id_custom && ex_valid && ex_rd_write && ex_rd == id_rs1;
-      ex_command_wb <= id_custom && mem_valid && mem_rd_write && mem_rd == id_rs1;
+    if (!hold_ex) begin
+      ex_value1 <= id_forward1;
+      ex_value2 <= id_forward2;
+
+      if (id_a_is_reg)
+        ex_alu_a <= id_forward1;
+      else if (id_a_is_pc)
+        ex_alu_a <= {21'd0, id_pc, 2'b00};
+      else
+        ex_alu_a <= 32'd0;
+
+      if (id_b_is_imm)
+        ex_alu_b <= id_imm;
+      else
+        ex_alu_b <= id_forward2;
     end
   end
 
   // EXECUTE
-  assign operand1 = ex_forward1_mem ? mem_result : (ex_forward1_wb ? wb_value : ex_value1);
-  assign operand2 = ex_forward2_mem ? mem_result : (ex_forward2_wb ? wb_value : ex_value2);
-  assign fast1 = ex_fast1_mem ? mem_result : (ex_fast1_wb ? wb_result : ex_value1);
-  assign fast2 = ex_fast2_mem ? mem_result : (ex_fast2_wb ? wb_result : ex_value2);
-  assign alu_b = ex_b_is_imm ? ex_imm : operand2;
-
   rv_alu u_alu (
-    .a      (operand1),
-    .b      (alu_b),
+    .a      (ex_alu_a),
+    .b      (ex_alu_b),
     .op     (ex_alu_op),
     .result (alu_result)
   );
 
-  // Loads, stores and JALR have their own adder, whose immediate operand is
-  // a flop. Only the low 12 bits are formed, the regions being told apart below.
-  assign address = fast1[11:0] + ex_imm[11:0];
+  // Loads, stores and JALR have their own adder. Their immediates are
+  // sign-extended from 12 bits, so only those bits are kept, and only the low
+  // 12 bits of the sum are formed. The regions are told apart below.
+  assign offset = {{20{ex_offset[11]}}, ex_offset};
+  assign address = ex_value1[11:0] + ex_offset;
 
   rv_branch u_branch (
-    .a     (fast1),
-    .b     (fast2),
+    .a     (ex_value1),
+    .b     (ex_value2),
     .kind  (ex_branch_kind),
     .taken (branch_taken)
   );
@@ -619,11 +662,11 @@ module rv_core (
   // ADDRESS MAP
   // The regions are told from the adder inputs and two low carries, which
   // keeps the upper carry chain out of the chip selects and the stalls.
-  assign carry8 = address[8] ^ fast1[8] ^ ex_imm[8];
-  assign carry11 = address[11] ^ fast1[11] ^ ex_imm[11];
-  assign in_dmem = sum_matches(fast1, ex_imm, 32'h1000_0000, 11, carry11);
-  assign in_csum = sum_matches(fast1, ex_imm, 32'h2000_0000, 11, carry11);
-  assign in_mmio = sum_matches(fast1, ex_imm, 32'h3000_0000, 8, carry8);
+  assign carry8 = address[8] ^ ex_value1[8] ^ offset[8];
+  assign carry11 = address[11] ^ ex_value1[11] ^ offset[11];
+  assign in_dmem = sum_matches(ex_value1, offset, 32'h1000_0000, 11, carry11);
+  assign in_csum = sum_matches(ex_value1, offset, 32'h2000_0000, 11, carry11);
+  assign in_mmio = sum_matches(ex_value1, offset, 32'h3000_0000, 8, carry8);
   assign ex_access = ex_valid && active && (ex_load || ex_store);
 
   // Misaligned accesses are aligned down to their size.
@@ -632,17 +675,17 @@ module rv_core (
       2'd0: begin
         load_offset = address[1:0];
         store_mask = 4'b0001 << address[1:0];
-        store_data = {4{operand2[7:0]}};
+        store_data = {4{ex_value2[7:0]}};
       end
       2'd1: begin
         load_offset = {address[1], 1'b0};
         store_mask = address[1] ? 4'b1100 : 4'b0011;
-        store_data = {2{operand2[15:0]}};
+        store_data = {2{ex_value2[15:0]}};
       end
       default: begin
         load_offset = 2'd0;
         store_mask = 4'b1111;
-        store_data = operand2;
+        store_data = ex_value2;
       end
     endcase
   end
@@ -673,30 +716,20 @@ module rv_core (
   assign dsp_waits = ex_claim && busy_bits[ex_rd];
   assign cmd_valid = ex_valid && active && ex_custom && !dsp_waits && !hold_mem;
   assign cmd_op = ex_custom_op;
-  always_comb begin
-    if (ex_command_mem)
-      {cmd_field, cmd_chan} = {mem_result[11:8], mem_result[3:0]};
-    else if (ex_command_wb)
-      {cmd_field, cmd_chan} = {wb_result[11:8], wb_result[3:0]};
-    else
-      {cmd_field, cmd_chan} = ex_command_value;
-  end
-  assign cmd_wdata = operand2;
+  assign cmd_field = ex_value1[11:8];
+  assign cmd_chan = ex_value1[3:0];
+  assign cmd_wdata = ex_value2;
   assign cmd_rd = ex_rd;
   assign claim_accept = cmd_valid && !cmd_stall && ex_custom_op == COMMAND_DESPREAD && ex_claim;
   assign set_busy = claim_d1 && cmd_sets_rd;
 
   // MULTIPLY AND DIVIDE
-  // The multiplier sees its operands only for MUL, which keeps its large
-  // input load off the forwarding nets and keeps it still otherwise.
-  assign mul_a = fast1 & {32{ex_mul}};
-  assign mul_b = fast2 & {32{ex_mul}};
-
   rv_mul u_mul (
     .clk    (clk),
-    .a      (mul_a),
-    .b      (mul_b),
-    .op     (ex_muldiv_op),
+    .load   (id_mul && !hold_ex),
+    .a      (id_forward1),
+    .b      (id_forward2),
+    .op     (id_muldiv_op),
     .result (mul_result)
   );
 
@@ -706,8 +739,8 @@ module rv_core (
     .start    (ex_valid && ex_div && active),
     .finish   (ex_valid && ex_div && !hold_ex),
     .flush    (!active),
-    .dividend (operand1),
-    .divisor  (operand2),
+    .dividend (ex_value1),
+    .divisor  (ex_value2),
     .op       (ex_muldiv_op),
     .ready    (div_ready),
     .result   (div_result)
@@ -716,16 +749,9 @@ module rv_core (
   assign ex_wait = ex_valid && ((ex_div && !div_ready) || (ex_custom && (cmd_stall || dsp_waits)));
 
   // The ALU result, the latest, passes a single multiplexer.
-  always_comb begin
-    if (ex_link)
-      other_result = {20'd0, ex_return, 2'b00};
-    else if (ex_div)
-      other_result = div_result;
-    else
-      other_result = store_data;
-  end
-
-  assign ex_result = (ex_link || ex_div || ex_store) ? other_result : alu_result;
+  assign ex_return = {1'b0, ex_pc} + 10'd1;
+  assign other_result = ex_link ? {20'd0, ex_return, 2'b00} : div_result;
+  assign ex_result = (ex_link || ex_div) ? other_result : alu_result;
 
   // SCOREBOARD
   // The rd of an accepted despread follows it through the array's D0 and
@@ -759,6 +785,10 @@ module rv_core (
   end
 
   // EX TO MEM
+  // Store data go to their own register rather than through mem_result,
+  // which leaves the ALU out of the write data path and keeps the forwarding
+  // register near the core. No store writes rd, so mem_result need not
+  // carry them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_valid <= 1'b0;
@@ -777,8 +807,9 @@ module rv_core (
     if (!hold_mem) begin
       mem_rd <= ex_rd;
       mem_rd_write <= ex_rd_write;
-      mem_late_word <= ex_load || ex_custom;
+      mem_late <= ex_late;
       mem_result <= ex_result;
+      mmio_wdata <= store_data;
       mem_mmio <= (ex_load || ex_store) && in_mmio;
       mem_word_addr <= address[7:2];
       mem_from_dmem <= ex_load && in_dmem;
@@ -799,7 +830,6 @@ module rv_core (
   assign mmio_valid = mem_valid && active && mem_mmio;
   assign mmio_we = mem_store;
   assign mmio_addr = mem_word_addr;
-  assign mmio_wdata = mem_result;
 
   always_comb begin
     if (mem_from_mmio)

@@ -1,9 +1,10 @@
-// Two-stage radix-4 Booth multiplier for MUL, MULH, MULHSU and MULHU.
+// Radix-4 Booth multiplier for MUL, MULH, MULHSU and MULHU, from the end of ID to the end of MEM.
 module rv_mul (
   input  logic        clk,
+  input  logic        load,      // a MUL moves from ID to EX
   input  logic [31:0] a,
   input  logic [31:0] b,
-  input  logic [1:0]  op,        // funct3[1:0] of the instruction in EX
+  input  logic [1:0]  op,        // funct3[1:0] of the MUL in ID
   output logic [31:0] result     // for the instruction in MEM
 );
 
@@ -30,9 +31,15 @@ module rv_mul (
 
   logic        a_signed;
   logic        b_signed;
-  logic [32:0] multiplicand;
   logic [34:0] multiplier;       // {sign, sign, b, 0}
+  logic [DIGITS-1:0] next_negative;
+  logic [DIGITS-1:0] next_one;
+  logic [DIGITS-1:0] next_two;
+  logic [32:0] multiplicand;
   logic [DIGITS-1:0] negative;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic        wants_high;
   logic [63:0] level0 [18];
   logic [63:0] level1 [12];
   logic [63:0] level2 [8];
@@ -44,27 +51,42 @@ module rv_mul (
   logic        high_half;
   logic [63:0] product;
 
-  // OPERANDS
+  // BOOTH RECODING
+  // The digits are recoded in ID and registered with the multiplicand, so
+  // in EX every row select is a flop. The registers load only for MUL,
+  // which keeps the tree still otherwise.
   assign a_signed = op == 2'b01 || op == 2'b10;
   assign b_signed = op == 2'b01;
-  assign multiplicand = {a_signed && a[31], a};
   assign multiplier = {{2{b_signed && b[31]}}, b, 1'b0};
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_recode
+    logic [2:0] group;
+
+    assign group = multiplier[2 * digit +: 3];
+    assign next_negative[digit] = group[2];
+    assign next_one[digit] = group[1] ^ group[0];
+    assign next_two[digit] = group == 3'b100 || group == 3'b011;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      multiplicand <= {a_signed && a[31], a};
+      negative <= next_negative;
+      one <= next_one;
+      two <= next_two;
+      wants_high <= op != 2'b00;
+    end
+  end
 
   // PARTIAL PRODUCTS
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic [2:0]  group;
-    logic        one;
-    logic        two;
     logic [33:0] magnitude;
     logic [33:0] partial;
     logic [63:0] row;
 
-    assign group = multiplier[2 * digit +: 3];
-    assign negative[digit] = group[2];
-    assign one = group[1] ^ group[0];
-    assign two = group == 3'b100 || group == 3'b011;
-    assign magnitude = one ? {multiplicand[32], multiplicand} : (two ? {multiplicand, 1'b0} : 34'd0);
-    assign partial = magnitude ^ {34{group[2]}};
+    assign magnitude = one[digit] ? {multiplicand[32], multiplicand}
+                     : (two[digit] ? {multiplicand, 1'b0} : 34'd0);
+    assign partial = magnitude ^ {34{negative[digit]}};
     assign row = 64'({!partial[33], partial[32:0]}) << (2 * digit);
 
     // The +1 of a negative digit sits in the two free bits below the next row.
@@ -102,16 +124,15 @@ module rv_mul (
   end
 
   // STAGE REGISTER
-  // Four rows are registered, which leaves the last two carry-save levels and
-  // the final add to MEM. They are captured on every edge without an enable.
-  // A MUL held in EX recomputes the same rows from its held operands, so the
-  // edge that moves it to MEM keeps them.
+  // Four rows are registered, which leaves the last two carry-save levels
+  // and the final add to MEM. They are captured on every edge without an
+  // enable. A MUL held in EX recomputes the same rows from its held operands,
+  // so the edge that moves it to MEM keeps them.
   always_ff @(posedge clk) begin
-    stage_row[0] <= level4[0];
-    stage_row[1] <= level4[1];
-    stage_row[2] <= level4[2];
-    stage_row[3] <= level4[3];
-    high_half <= op != 2'b00;
+    for (int row = 0; row < 4; row++) begin
+      stage_row[row] <= level4[row];
+    end
+    high_half <= wants_high;
   end
 
   // FINAL ADD

@@ -6,40 +6,44 @@ module wipe_off (
   output logic [5:0] q_out
 );
 
-  logic signed [2:0] i_value;
-  logic signed [2:0] q_value;
-  logic signed [2:0] cosine;
-  logic signed [2:0] sine;
-  logic signed [5:0] i_cos;
-  logic signed [5:0] q_sin;
-  logic signed [5:0] q_cos;
-  logic signed [5:0] i_sin;
+  // The results are looked up from the seven input bits. Written as
+  // products, they would be built as full multipliers and adders, which
+  // took most of the cycle.
+  function automatic int level(input logic sign, input logic magnitude);
+    level = magnitude ? 3 : 1;
+    if (sign) begin
+      level = -level;
+    end
+  endfunction
 
-  // SAMPLE VALUES
-  assign i_value = nibble[1] ? (nibble[0] ? -3'sd3 : -3'sd1) : (nibble[0] ? 3'sd3 : 3'sd1);
-  assign q_value = nibble[3] ? (nibble[2] ? -3'sd3 : -3'sd1) : (nibble[2] ? 3'sd3 : 3'sd1);
-
-  // REPLICA
-  always_comb begin
-    case (angle)
-      3'd0:    begin cosine = 3'sd3;  sine = 3'sd1;  end
-      3'd1:    begin cosine = 3'sd1;  sine = 3'sd3;  end
-      3'd2:    begin cosine = -3'sd1; sine = 3'sd3;  end
-      3'd3:    begin cosine = -3'sd3; sine = 3'sd1;  end
-      3'd4:    begin cosine = -3'sd3; sine = -3'sd1; end
-      3'd5:    begin cosine = -3'sd1; sine = -3'sd3; end
-      3'd6:    begin cosine = 3'sd1;  sine = -3'sd3; end
-      default: begin cosine = 3'sd3;  sine = -3'sd1; end
+  function automatic logic [11:0] rotated(input logic [2:0] phase, input logic [3:0] sample);
+    int i_value;
+    int q_value;
+    int cosine;
+    int sine;
+    i_value = level(sample[1], sample[0]);
+    q_value = level(sample[3], sample[2]);
+    case (phase)
+      3'd0:    begin cosine = 3;  sine = 1;  end
+      3'd1:    begin cosine = 1;  sine = 3;  end
+      3'd2:    begin cosine = -1; sine = 3;  end
+      3'd3:    begin cosine = -3; sine = 1;  end
+      3'd4:    begin cosine = -3; sine = -1; end
+      3'd5:    begin cosine = -1; sine = -3; end
+      3'd6:    begin cosine = 1;  sine = -3; end
+      default: begin cosine = 3;  sine = -1; end
     endcase
-  end
+    rotated = {6'(q_value * cosine - i_value * sine), 6'(i_value * cosine + q_value * sine)};
+  endfunction
 
-  // PRODUCTS
-  assign i_cos = 6'(i_value) * 6'(cosine);
-  assign q_sin = 6'(q_value) * 6'(sine);
-  assign q_cos = 6'(q_value) * 6'(cosine);
-  assign i_sin = 6'(i_value) * 6'(sine);
+  function automatic logic [1535:0] rotation_table();
+    for (int index = 0; index < 128; index++) begin
+      rotation_table[12*index +: 12] = rotated(3'(index >> 4), 4'(index));
+    end
+  endfunction
 
-  assign i_out = i_cos + q_sin;
-  assign q_out = q_cos - i_sin;
+  localparam logic [1535:0] ROTATION = rotation_table();
+
+  assign {q_out, i_out} = ROTATION[12*{angle, nibble} +: 12];
 
 endmodule
