@@ -173,8 +173,11 @@ Despread pipeline
 The array pipeline starts in the core's EX stage and runs beside MEM and WB.
 
 * In EX the array picks the context of the command's channel through one
-  2P:1 multiplexer and registers it. A field that D0 or the fix-up writes in
-  the same cycle is taken from the write bus instead, and the rate multiples
+  2P:1 multiplexer and registers it on every edge. While D0 holds a despread
+  of the same channel, the NCO phases, the chip index, the pointer and the
+  first sample are taken from its write bus, as is any other field that D0
+  or the fix-up writes in that cycle. A despread behind one that leaves its
+  channel held is ignored, so it never uses these values. The rate multiples
   of the despread are formed from its first sample.
 * D0 advances the carrier and code NCOs and the code registers by P samples,
   adds the phases of every sample of the group and addresses the sample

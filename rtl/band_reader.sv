@@ -125,35 +125,68 @@ module band_reader #(
 
   assign wr_ptr_seen = gray_prefix[4];
 
-  // A count plus the words seen in this cycle. The low bits are the count
-  // less the old pointer plus the new one, and the carry into bit 10 follows
-  // from the sign of that sum and the pointer compare, so the upper bits only
-  // pick between the count and its increment.
-  function automatic logic [31:0] advance(input logic [31:0] count, input logic [9:0] seen,
-                                          input logic [9:0] last);
-    logic [11:0] low;
-    logic        carry;
-    low = {2'b00, count[9:0]} - {2'b00, last} + {2'b00, seen};
-    carry = !low[11] && (low[10] || (seen < last));
-    advance = {carry ? (count[31:10] + 22'd1) : count[31:10], low[9:0]};
+  // The low count bits run exactly base ahead of the pointer, so the new low
+  // bits are the pointer plus base. The upper bits step when the pointer
+  // passes the position where the low bits roll over. The compares take the
+  // pointer in Gray code: at the highest bit where it differs from the
+  // position, the pointer is below exactly when the position has a 1 there,
+  // so the decode stays off the carry.
+  function automatic logic reaches(input logic [9:0] pointer_gray, input logic [9:0] position);
+    logic [9:0] differs;
+    logic [9:0] same_above;
+    differs = pointer_gray ^ position ^ (position >> 1);
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      same_above[bit_index] = (differs >> (bit_index + 1)) == '0;
+    end
+    reaches = (differs & same_above & position) == '0;
   endfunction
 
-  // The record is registered on every edge before it is used. It changed
-  // with the request, at least two edges before req_seen shows the request,
-  // so the copy taken on the edge that sets req_seen is already steady.
+  function automatic logic passes(input logic [9:0] rollover, input logic [9:0] seen_gray,
+                                  input logic [9:0] last);
+    logic from_last;
+    logic to_seen;
+    from_last = last < rollover;
+    to_seen = reaches(seen_gray, rollover);
+    passes = reaches(seen_gray, last) ? (from_last && to_seen) : (from_last || to_seen);
+  endfunction
+
+  // The record is taken on the edge that sets req_seen, with the synchronized
+  // request as its load enable. It changed with the request, at least two
+  // edges before req_seen shows the request, so the copy is steady.
   logic [23:0] record_held;
 
   always_ff @(posedge clk) begin
-    record_held <= gap_record;
+    if (req_sync != req_seen) begin
+      record_held <= gap_record;
+    end
   end
 
   logic [31:0] count_seen;
   logic [31:0] count_recorded;
   logic [31:0] count_lost;
+  logic [31:0] count_lost_wrap;
+  logic [9:0]  rollover;                // pointer at which the low count bits reach zero
+  logic [9:0]  rollover_lost;
 
+  assign rollover_lost = rollover - record_held[9:0];
   assign count_lost = word_count + {8'd0, record_held};
-  assign count_seen = advance(word_count, wr_ptr_seen, wr_ptr);
-  assign count_recorded = advance(count_lost, wr_ptr_seen, wr_ptr);
+  assign count_lost_wrap = word_count + {8'd0, record_held} + 32'd1024;
+
+  // The upper bits are picked by gates rather than a mux, since synthesis
+  // folds a mux between a sum and its increment into an adder behind the
+  // select.
+  logic [21:0] step_seen;
+  logic [21:0] step_recorded;
+
+  assign step_seen = {22{passes(rollover, wr_gray_seen, wr_ptr)}};
+  assign step_recorded = {22{passes(rollover_lost, wr_gray_seen, wr_ptr)}};
+
+  assign count_seen[9:0] = wr_ptr_seen + base;
+  assign count_seen[31:10] = (step_seen & (word_count[31:10] + 22'd1)) |
+                             (~step_seen & word_count[31:10]);
+  assign count_recorded[9:0] = wr_ptr_seen - rollover_lost;
+  assign count_recorded[31:10] = (step_recorded & count_lost_wrap[31:10]) |
+                                 (~step_recorded & count_lost[31:10]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,6 +195,7 @@ module band_reader #(
       wr_ptr_last <= '0;
       wr_ptr_older <= '0;
       base <= '0;
+      rollover <= '0;
       open_last <= 1'b0;
       stopped_last <= 1'b0;
       req_seen <= 1'b0;
@@ -174,12 +208,14 @@ module band_reader #(
       if (clear) begin
         wr_ptr <= '0;
         base <= word_count[9:0];
+        rollover <= 10'd0 - word_count[9:0];
       end else if (open) begin
         word_count <= count_seen;
         wr_ptr <= wr_ptr_seen;
         if (take_record) begin
           word_count <= count_recorded;
           base <= base + record_held[9:0];
+          rollover <= rollover_lost;
         end
       end
     end

@@ -511,6 +511,8 @@ module corr_array #(
   logic         d1_valid;
   logic         d1_acc;
   logic         d1_epoch;
+  logic         d1_epoch_n;      // inverted copies for the core's stalls
+  logic         d1_dump_n;
   logic         d1_gap;
   logic         d1_prime;
   logic [3:0]   d1_chan;
@@ -693,13 +695,16 @@ module corr_array #(
   // the mark.
   assign dump_ahead = d0_could_dump && !same_chan &&
                       ((d0_band == cmd_band) || ((cmd_rd != '0) && (d0_rd == cmd_rd)));
-  assign result_ahead = (d1_epoch || d1_gap) && d1_rd_write && (d1_rd == cmd_rd);
+  assign result_ahead = !d1_dump_n && d1_rd_write && (d1_rd == cmd_rd);
 
   // Every command waits while an epoch despread is in D1, because the fix-up
   // may take the write buses in the next cycle. A corr.wr waits for
   // despreads of its channel in D1 to D4, since enabling a channel restarts
   // state that D1 and D4 write.
-  assign cmd_stall = host_slot || d1_epoch ||
+  // The core's stalls read inverted copies of the D1 dump flags, which
+  // synthesis keeps apart from the originals, so that flops with no other
+  // loads start the path to the fetch address.
+  assign cmd_stall = host_slot || !d1_epoch_n ||
                      (d0_despread && same_chan && (cmd_op != OP_DSP)) ||
                      ((cmd_op == OP_DSP) && ((d0_changes && same_chan) || despread_blocked[cmd_chan] ||
                                              dump_ahead || result_ahead)) ||
@@ -710,11 +715,11 @@ module corr_array #(
   // The channel's context is picked in EX and registered for D0. A field that
   // D0 or the fix-up writes in the same cycle is taken from the write bus, so
   // a despread right behind one of its own channel starts from the new phases.
-  // The registers load whenever a command or host access is offered, which
-  // keeps the stall out of their enable.
+  // The registers load on every edge, and D0 looks at them only behind a
+  // command or host access. An enable from the core's valid would fan out
+  // from the run flop to every context bit.
   logic        prime;
   logic        sel_live;
-  logic        sel_load;
   logic [3:0]  sel_chan;
   logic        sel_forward;
   logic [3:0]  target;
@@ -737,7 +742,9 @@ module corr_array #(
   logic [6:0]  pick_ctrl;
   logic [2:0]  pick_first;
   logic        first_forward;
-  logic [2:0]  rate_first;
+  logic        phase_forward;
+  logic        frac_forward;
+  logic        chip_forward;
   logic [31:0] pick_carr_rate;
   logic [31:0] pick_code_rate;
   logic [3:0]  pick_main;
@@ -757,10 +764,8 @@ module corr_array #(
                  (ch_ctrl[cmd_chan][2:1] == SOURCE_MEMORY);
 
   assign sel_chan = host_slot ? host_chan : cmd_chan;
-  assign sel_load = cmd_valid || host_slot;
   assign sel_forward = d0_active && (target == sel_chan);
   assign pick_ctrl = (sel_forward && we_ctrl) ? bus_ctrl : ch_ctrl[sel_chan];
-  assign pick_first = (sel_forward && we_pointer) ? bus_first : ch_first[sel_chan];
   assign pick_carr_rate = (sel_forward && we_carr_rate) ? bus_carr_rate : ch_carr_rate[sel_chan];
   assign pick_code_rate = (sel_forward && we_code_rate) ? bus_code_rate : ch_code_rate[sel_chan];
 
@@ -777,34 +782,32 @@ module corr_array #(
   end
 
   always_ff @(posedge clk) begin
-    if (sel_load) begin
-      d0_op <= cmd_op;
-      d0_chan <= sel_chan;
-      d0_ok <= int'(sel_chan) < CHANNELS;
-      d0_band <= int'(sel_chan) >= P;
-      d0_field <= host_slot ? host_field : cmd_field;
-      d0_wdata <= host_slot ? host_ch_wdata : cmd_wdata;
-      d0_rd <= cmd_rd;
-      d0_host_we <= host_ch_we;
-      d0_lost <= !word_ready[sel_chan] && (overrun[int'(sel_chan) >= P] || stop_open[int'(sel_chan) >= P]);
-      d0_near <= (sel_forward && we_code_chip) ? (!op_dsp || near_wide) : near_channel[sel_chan];
-      ctx_ctrl <= pick_ctrl;
-      ctx_length <= code_length(pick_ctrl[2:1]);
-      ctx_carr_rate <= pick_carr_rate;
-      ctx_carr_phase <= (sel_forward && we_carr_phase) ? bus_carr_phase : ch_carr_phase[sel_chan];
-      ctx_code_rate <= pick_code_rate;
-      ctx_code_frac <= (sel_forward && we_code_frac) ? bus_code_frac : ch_code_frac[sel_chan];
-      ctx_code_chip <= (sel_forward && we_code_chip) ? bus_code_chip : ch_code_chip[sel_chan];
-      ctx_code_init <= (sel_forward && we_code_init) ? bus_code_init : ch_code_init[sel_chan];
-      ctx_history <= (sel_forward && we_history) ? bus_history : ch_history[sel_chan];
-      ctx_pointer <= (sel_forward && we_pointer) ? bus_pointer : ch_pointer[sel_chan];
-      ctx_first <= pick_first;
-      carr_main <= 32'(scaled(pick_carr_rate, pick_main));
-      carr_side <= 32'(scaled(pick_carr_rate, pick_side)) ^ {32{pick_minus}};
-      code_main <= scaled(pick_code_rate, pick_main);
-      code_side <= scaled(pick_code_rate, pick_side) ^ {36{pick_minus}};
-      side_minus <= pick_minus;
-    end
+    d0_op <= cmd_op;
+    d0_chan <= sel_chan;
+    d0_ok <= int'(sel_chan) < CHANNELS;
+    d0_band <= int'(sel_chan) >= P;
+    d0_field <= host_slot ? host_field : cmd_field;
+    d0_wdata <= host_slot ? host_ch_wdata : cmd_wdata;
+    d0_rd <= cmd_rd;
+    d0_host_we <= host_ch_we;
+    d0_lost <= !word_ready[sel_chan] && (overrun[int'(sel_chan) >= P] || stop_open[int'(sel_chan) >= P]);
+    d0_near <= chip_forward ? (!op_dsp || near_wide) : near_channel[sel_chan];
+    ctx_ctrl <= pick_ctrl;
+    ctx_length <= code_length(pick_ctrl[2:1]);
+    ctx_carr_rate <= pick_carr_rate;
+    ctx_carr_phase <= phase_forward ? bus_carr_phase : ch_carr_phase[sel_chan];
+    ctx_code_rate <= pick_code_rate;
+    ctx_code_frac <= frac_forward ? bus_code_frac : ch_code_frac[sel_chan];
+    ctx_code_chip <= chip_forward ? bus_code_chip : ch_code_chip[sel_chan];
+    ctx_code_init <= (sel_forward && we_code_init) ? bus_code_init : ch_code_init[sel_chan];
+    ctx_history <= (sel_forward && we_history) ? bus_history : ch_history[sel_chan];
+    ctx_pointer <= first_forward ? bus_pointer : ch_pointer[sel_chan];
+    ctx_first <= pick_first;
+    carr_main <= 32'(scaled(pick_carr_rate, pick_main));
+    carr_side <= 32'(scaled(pick_carr_rate, pick_side)) ^ {32{pick_minus}};
+    code_main <= scaled(pick_code_rate, pick_main);
+    code_side <= scaled(pick_code_rate, pick_side) ^ {36{pick_minus}};
+    side_minus <= pick_minus;
   end
 
   // D0 CONTEXT
@@ -915,7 +918,8 @@ module corr_array #(
   logic [13:0] chip_wrapped;
   logic [9:0]  chip_high_up;
   logic [9:0]  wrapped_high_up;
-  logic [13:0] chip_next;
+  logic [13:0] chip_other;
+  logic [2:0]  chip_pick;
   logic [3:0]  advance_by [3];
   logic [2:0]  reaches_by;
   logic [13:0] chip_next_by [3];
@@ -968,8 +972,6 @@ module corr_array #(
   assign advance = ({4{carry_is[0]}} & advance_by[0]) | ({4{carry_is[1]}} & advance_by[1]) |
                    ({4{carry_is[2]}} & advance_by[2]);
   assign reaches = |(carry_is & reaches_by);
-  assign chip_next = ({14{carry_is[0]}} & chip_next_by[0]) | ({14{carry_is[1]}} & chip_next_by[1]) |
-                     ({14{carry_is[2]}} & chip_next_by[2]);
   assign epoch = normal && reaches;
 
   assign pointer_next = ctx_pointer + {31'd0, word_done};
@@ -1048,13 +1050,17 @@ module corr_array #(
 
   // A despread in D0 that does not advance leaves its channel held or
   // disabled, so a despread of that channel right behind it is ignored and
-  // never uses its rate multiples. The multiples thus take the first sample
-  // from the write bus whenever D0 holds a despread, which keeps the gap and
-  // epoch tests of D0 out of this pick.
+  // uses none of the fields it selects, and other commands and host accesses
+  // of the channel wait. The select thus takes the NCO fields, the pointer
+  // and the first sample from the write bus whenever D0 holds a despread,
+  // which keeps the gap and epoch tests of D0 out of the select.
+  assign phase_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd2)));
+  assign frac_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd4)));
+  assign chip_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd5)));
   assign first_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd8)) ||
                                          (op_run && ctx_held_gap));
-  assign rate_first = first_forward ? bus_first : ch_first[sel_chan];
-  assign {pick_main, pick_side, pick_minus} = multiple_terms(group_count(rate_first));
+  assign pick_first = first_forward ? bus_first : ch_first[sel_chan];
+  assign {pick_main, pick_side, pick_minus} = multiple_terms(group_count(pick_first));
 
   assign bus_ctrl = write_data[6:0];
   assign bus_carr_rate = write_data;
@@ -1063,7 +1069,15 @@ module corr_array #(
   assign bus_history = write_data[7:0];
   assign bus_carr_phase = fix_valid ? fix_carr_phase : op_dsp ? carr_phase_next : write_data;
   assign bus_code_frac = fix_valid ? fix_code_frac : op_dsp ? frac_sum[31:0] : write_data;
-  assign bus_code_chip = fix_valid ? fix_code_chip : op_dsp ? chip_next : write_data[13:0];
+
+  // The carry of the fraction picks the chip bus last, right in front of
+  // the channels. Writes other than a despread take the first term, since
+  // the fraction is unknown before it is written.
+  assign chip_other = fix_valid ? fix_code_chip : op_dsp ? chip_next_by[0] : write_data[13:0];
+  assign chip_pick = (op_dsp && !fix_valid) ? carry_is : 3'b001;
+  assign bus_code_chip = ({14{chip_pick[0]}} & chip_other) | ({14{chip_pick[1]}} & chip_next_by[1]) |
+                         ({14{chip_pick[2]}} & chip_next_by[2]);
+
   assign bus_pointer = fix_valid ? fix_pointer : op_dsp ? pointer_next :
                        (op_run && before_resume) ? resume :
                        op_run ? ctx_pointer : write_data;
@@ -1128,12 +1142,16 @@ module corr_array #(
       d1_valid <= 1'b0;
       d1_acc <= 1'b0;
       d1_epoch <= 1'b0;
+      d1_epoch_n <= 1'b1;
+      d1_dump_n <= 1'b1;
       d1_gap <= 1'b0;
       d1_prime <= 1'b0;
     end else begin
       d1_valid <= d1_enter;
       d1_acc <= op_dsp && normal;
       d1_epoch <= op_dsp && epoch;
+      d1_epoch_n <= !(op_dsp && epoch);
+      d1_dump_n <= !(op_dsp && (epoch || at_gap || gap_dump));
       d1_gap <= op_dsp && (at_gap || gap_dump);
       d1_prime <= d0_prime;
     end
@@ -1628,6 +1646,7 @@ module corr_array #(
       .clk           (clk),
       .rst_n         (rst_n),
       .store         ((d1_epoch || d1_gap) && (d1_band == 1'(band))),
+      .store_stall   (!d1_dump_n && (d1_band == 1'(band))),
       .channel       (d1_chan),
       .slot          (d1_slot),
       .gap           (d1_gap),
@@ -1663,12 +1682,12 @@ module corr_array #(
   logic [3:0] d0_slot_index;
   logic [3:0] d1_slot_index;
 
-  assign d0_slot_index = 4'({d0_chan[LOW_BITS-1:0], ctx_dump_slot});
+  assign d0_slot_index = 4'({d0_chan[LOW_BITS-1:0], ch_dump_slot[d0_chan] ^ (!d1_dump_n && d1_same)});
   assign d1_slot_index = 4'({d1_chan[LOW_BITS-1:0], d1_slot});
   assign csum_chk_stall = csum_chk_valid &&
                           ((dump_busy[csum_chk_addr[8]] &&
                             (csum_chk_addr[7:4] == queue_slot[csum_chk_addr[8]])) ||
-                           ((d1_epoch || d1_gap) && (d1_band == csum_chk_addr[8]) &&
+                           (!d1_dump_n && (d1_band == csum_chk_addr[8]) &&
                             (csum_chk_addr[7:4] == d1_slot_index)) ||
                            (d0_despread && (d0_band == csum_chk_addr[8]) &&
                             (csum_chk_addr[7:4] == d0_slot_index)));
@@ -1703,7 +1722,11 @@ module corr_array #(
     end
   end
 
-  assign jump_cancel = d0_sel[jump_chan] && reg_write && (we_ctrl || we_code_chip || we_code_init || we_history);
+  // Register writes and despreads never share D0, so the cancel decodes the
+  // field and leaves the despread's epoch and gap tests out of the restart.
+  assign jump_cancel = d0_sel[jump_chan] && reg_write &&
+                       ((write_field == 4'd0) || (write_field == 4'd5) || (write_field == 4'd6) ||
+                        (write_field == 4'd7) || fix_valid);
 
   code_jump #(
     .CHANNELS (16)

@@ -5,6 +5,7 @@ module dump_queue #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         store,         // D1
+  input  logic         store_stall,   // store, from a flop that feeds the stalls only
   input  logic [3:0]   channel,
   input  logic         slot,
   input  logic         gap,
@@ -91,8 +92,9 @@ module dump_queue #(
 
   // The queue shows busy from the cycle in which its dump is in D1, as the
   // stall needs. Taking that from the D1 registers keeps the late dump
-  // decision of D0 away from this flop.
-  assign busy = busy_held || store;
+  // decision of D0 away from this flop, and a copy of the store flag keeps
+  // the loads of D1 off the path to the core.
+  assign busy = busy_held || store_stall;
 
   always_comb begin
     case (index)
