@@ -52,7 +52,16 @@ global-place: floorplan
 place: floorplan
 	$(ORFS) place
 
+# The shift-mode hold repair runs between the tree step and its copy, in a
+# session of its own with the shift constraints (flow/shift_hold.tcl). It
+# rewrites 4_1_cts.odb, so a stamp tells whether it has run on this tree.
+SHIFT_STAMP := $(RESULTS)/4_2_shift_hold.stamp
+
 cts: place
+	$(ORFS) $(RESULTS)/4_1_cts.odb
+	test $(SHIFT_STAMP) -nt $(RESULTS)/4_1_cts.odb || { \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	  touch $(SHIFT_STAMP); }
 	$(ORFS) cts
 
 route: cts

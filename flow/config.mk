@@ -76,6 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_TREE_SDC = $(FUNC_SDC)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # Setup repair stops after this many repair iterations, and in every stage
 # works on the worst 10% of the failing endpoints only.

@@ -244,3 +244,8 @@ repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+
+# SUPPLIES
+# The trunk, tap, scan feed, reset and repair buffers of this stage were
+# created without supply connections.
+global_connect

@@ -10,3 +10,6 @@ foreach net [[ord::get_db_block] getNets] {
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Diodes and jumpers join the supplies like every other cell.
+global_connect
