@@ -6,8 +6,12 @@ NUM_CORES ?= 8
 WORK := $(abspath $(BUILD))
 RESULTS := $(WORK)/results/sky130hd/clarion_corr/base
 REPORTS := $(WORK)/reports/sky130hd/clarion_corr/base
+# The platform sets KLAYOUT_TECH_FILE after the design's settings are read, so
+# the run-time copy with the fill layers is named here.
+KLAYOUT_LYT := $(WORK)/views/sky130hd.lyt
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  KLAYOUT_TECH_FILE=$(KLAYOUT_LYT)
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -35,10 +39,13 @@ function:
 	signoff run signoff/clarion_corr.toml --only lock,design,bench,coverage,mutants --out $(abspath build/signoff_function)
 
 # STAGES
-views: $(SRAM_VIEWS)
+views: $(SRAM_VIEWS) $(KLAYOUT_LYT)
 
 $(SRAM_VIEWS): scripts/sram_views.py
 	python3 scripts/sram_views.py --pdk-root $(PDK_ROOT) --out $(WORK)/views
+
+$(KLAYOUT_LYT): scripts/fill_layers.py
+	python3 scripts/fill_layers.py --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --out $@
 
 synth: views
 	$(ORFS) synth
