@@ -279,7 +279,9 @@ at every offset, aligned-down misaligned loads, loads and stores with negative
 offsets (one from a base beyond the data memory), branches of every kind both
 ways in both directions, JAL and JALR with their links, JALs with odd and even
 word offsets that wait in ID behind a divide, divide by zero and the
-signed overflow, and CSR, FENCE and an unused custom-2 encoding as no-ops. Each
+signed overflow, CSR, FENCE and an unused custom-2 encoding as no-ops, and a
+``corr.rd`` of CODE_CHIP and of REMAIN right behind a ``corr.wr`` of CODE_CHIP
+to the same channel, which reads the written chip from the array's write bus. Each
 result is stored to data memory as it is formed and the results leave at the
 end in reports of up to 24 words at address 0x1000 plus the number of the first
 result. Results are numbered in source order.

@@ -34,7 +34,8 @@ run             contents                                                        
 ``isa``         RV32IM and the custom instructions, seen in firmware reports,
                 loads and stores with negative offsets, JALs waiting in ID
                 behind a divide, stores to read-only MMIO registers inside a
-                report, and the reset release in test mode
+                report, a ``corr.rd`` of CODE_CHIP right behind its
+                ``corr.wr``, and the reset release in test mode
 ``epochs``      two and three epochs in consecutive despreads on one band and    R4, R7
                 on both, a memory code crossing a 32-chip word boundary in
                 back-to-back despreads, and a code error whose E + L exceeds

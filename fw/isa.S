@@ -470,6 +470,30 @@ after_target:
     .insn r 0x5b, 0, 0, a0, s0, s1
     result a0
 
+# CHANNEL READ BEHIND WRITE
+    # Channel 1 stays disabled on a memory code, so its writes start no code
+    # jump. Each corr.rd follows a corr.wr of its channel with no bubble, and
+    # the chip written before differs, so the read sees the write only if the
+    # array takes CODE_CHIP from the write bus.
+    li s6, 1
+    field t0, s6, CTRL
+    li t1, 4
+    corr.wr t0, t1
+    field t0, s6, CODE_FRAC
+    corr.wr t0, s1
+    field a1, s6, CODE_CHIP
+    field a2, s6, REMAIN
+    li t1, 1234
+    corr.wr a1, t1
+    li t1, 2345
+    corr.wr a1, t1
+    corr.rd a0, a1
+    result a0
+    li t1, 3456
+    corr.wr a1, t1
+    corr.rd a0, a2
+    result a0
+
 # REPORTS
     li s0, results
     addi s1, tp, RESULTS
