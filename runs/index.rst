@@ -19,5 +19,10 @@ r05   be69f88  detailed placement, P = 4 -20.96       -23,114        not read   
 r06   aaa61eb  detailed placement, P = 4 -20.44       -25,053        not read   not read   n/a    2,776,826      D0 must be rebuilt in RTL
 r07   be69f88  detailed route, on r05    n/a          n/a            +0.047     0          0      n/a            own clock trunk; met1 shorts
 r08   832a9e0  route stopped in pass 2   -4.19        -3,081         +0.05      0          n/a    2,836,493      command register at the array
-r09   30cd2ad  route stopped in pass 3   -3.41        -1,458         +0.05      0          10,386 2,847,514      figures of record
+r09   30cd2ad  GDS, signoff in groups    -5.44        -2,657         -3.50      0          0      2,847,514      first routed database; flow
+                                                                          (shift)                                         fixes for the sign-off misses
+r10   bd8be45  stopped in placement      n/a          n/a            n/a        n/a        n/a    n/a            nothing: RTL of r11 was ready
+r11   8e09b70  detailed placement, P = 4 -1.33        -344           not read   not read   n/a    2,875,956      arithmetic alone in ABC,
+                                                                                                                 setup repair at placement
+r12   9466999  detailed placement, P = 4 -0.74        -70.3          not read   not read   n/a    2,933,040      placed within about 5%; routing
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
