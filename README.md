@@ -141,4 +141,5 @@ an empty HOME, most of it synthesis and placement; setup repair after
 placement adds about 2 minutes since run r11. build/ is scratch
 space and is never committed. The design is flat, so no flat-timing script
 across levels is needed. Only SIGNOFF PASS from `signoff` counts as signed
-off; `make handoff` has not yet been run on a final database.
+off. The steps of `make handoff` were run on the final database of run r09
+and wrote its LEF and a slow and a fast Liberty view.
