@@ -787,6 +787,18 @@ local driver and tap takes 0.3 to 0.4 ns with its load. A channel gate and a
 leaf then add about 0.8 ns. The figures of each run are in its record under
 runs/.
 
+The leaves are formed by location, so a leaf can serve flops far apart. In
+the routed run r09 one leaf drove 33 flops up to 574 um away, among them the
+data memory's capture flops at the south edge, and the clock pins of 1,786
+flops saw more than 150 ps of slew at tt. Leaves need a bound on their span,
+and the capture flops at each macro need leaves of their own.
+
+Shift mode is repaired apart. Its constraints time every input from the pin
+against scan_clk, and the inputs reach their first flops ahead of the
+scan_clk tree. flow/shift_hold.tcl reads the tree database with the shift
+constraints alone, buffers test_mode and scan_en with their constants lifted,
+repairs hold and writes the database back before the tree stage's copy.
+
 Power grid
 ----------
 
