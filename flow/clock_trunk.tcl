@@ -111,11 +111,31 @@ proc patches {loads size} {
     for {set row 0} {$row < $rows} {incr row} {
       set group [lrange $members [expr {round($row * $per_row)}] [expr {round(($row + 1) * $per_row) - 1}]]
       if {[llength $group] > 0} {
-        lappend groups $group
+        lappend groups {*}[split_wide $group]
       }
     }
   }
   return $groups
+}
+
+# Where the loads are sparse, a patch reaches far. In run r09 one leaf drove
+# flops 574 um apart and their clock pins saw 418 ps of slew at tt, so a
+# patch wider or taller than the limit is halved at the median of its longer
+# side until it fits.
+set ::leaf_span [expr {120 * $dbu}]
+
+proc split_wide {group} {
+  set xs [lmap load $group {lindex $load 0}]
+  set ys [lmap load $group {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $group] < 2 || max($width, $height) <= $::leaf_span} {
+    return [list $group]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]]] [split_wide [lrange $sorted $half end]]]
 }
 
 proc centre_of {group} {

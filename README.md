@@ -136,9 +136,8 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
-The last CI run of a landing took 63 minutes (3,773 s) on a clean clone with
-an empty HOME, most of it synthesis and placement; setup repair after
-placement adds about 2 minutes since run r11. build/ is scratch
+`.ci/run` took 49 minutes on a clean clone of commit 1412c00 with an empty
+HOME and 4 threads (NUM_CORES=4), most of it synthesis and placement. build/ is scratch
 space and is never committed. The design is flat, so no flat-timing script
 across levels is needed. Only SIGNOFF PASS from `signoff` counts as signed
 off. The steps of `make handoff` were run on the final database of run r09
