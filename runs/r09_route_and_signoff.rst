@@ -60,6 +60,9 @@ constrained     pass
 corners,        pass
 parasitics
 goals           open    ``macro_area_um2`` needs the layout group in the same run
+lvs             pass    after the GDS was streamed again with the fill on the kit's
+                        fill layers; the first GDS had it on 5/28 to 13/28
+drc             pass    on the same GDS, 72 minutes; signoff did not check density
 =============== ======= ==========================================================
 
 Routed setup is 2 ns worse than the estimate after the tree (-3.41 ns), as
@@ -81,5 +84,7 @@ Fixes that followed
   session with the shift constraints (commit 9466999). On this run's tree
   database it inserted 29 buffers on the test nets and 247 hold buffers, and
   shift hold went from -3.67 ns to +0.05 ns at placement parasitics.
+- scripts/fill_layers.py gives the flow a layer map with the fill layers
+  (commit 6fae190). r09's GDS, streamed again with it, passed DRC and LVS.
 - Not yet addressed: the two antenna nets, the clock pin slew at the leaves,
   insertion delay and skew, and the unmatched registers of the rtl check.

@@ -17,10 +17,10 @@ in doc/images/placed.png.
 
 **The block is not signed off.** The function is complete and passes its
 bench, coverage and mutant bars. Run r09 was routed to a GDS and judged by a
-`signoff run` of every check, made in groups with `--only`. It misses setup
-by 5.4 ns after routing and has open items in crossings, grid, antennas,
-electrical limits, clock slew, DRC and LVS, each with its cause in
-signoff/pending. The current RTL (commit 9466999, run r12) places at -0.74 ns,
+`signoff run` of every check, made in groups with `--only`. DRC and LVS are
+clean. It misses setup by 5.4 ns after routing and has open items in
+crossings, grid, antennas, electrical limits and clock slew, each with its
+cause in signoff/pending. The current RTL (commit 9466999, run r12) places at -0.74 ns,
 within about 5% of the period, and its tree and route were not finished when
 these figures were written.
 
@@ -53,7 +53,7 @@ are the runs of record; bench, coverage and mutant figures are from commit
 | utilization at the floorplan | 45% | 45.1% (checked in every CI run) | `make check-floorplan` |
 | power on the workload | none set | 142.7 mW, routed r09 (SRAMs at the 5 mW assumed) | signoff power |
 | IR drop | at most 3% | not measured: 4,208 cells of r09 on no supply net | signoff ir |
-| routing, DRC, LVS | clean | router 0 violations; LVS found the fill on wrong layers (fixed in the flow since); DRC not finished | signoff routing, drc, lvs, run r09 |
+| routing, DRC, LVS | clean | pass on run r09: router 0 violations, the kit's DRC deck and LVS clean once the GDS carried its fill on the kit's fill layers (density not checked by signoff, SRAMs as black boxes) | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate.
@@ -90,11 +90,10 @@ Open (each is also a row in signoff/pending or a weakness below):
 * Sign-off items of run r09 with fixes in the flow or RTL since, not yet
   judged on a routed run: the gap record's crossing (now loaded under the
   synchronized request), the supply pins of cells added after the floorplan,
-  the slew of the test nets and shift-mode hold (flow/shift_hold.tcl), and the
-  fill layers in the GDS (scripts/fill_layers.py).
+  and the slew of the test nets and shift-mode hold (flow/shift_hold.tcl).
 * Sign-off items without a fix yet: two antenna nets after two repair rounds,
-  clock pin slew at the leaves (418 ps at tt against 150 ps), 170 registers
-  that the rtl check cannot match, and the kit's DRC, whose run had not ended.
+  clock pin slew at the leaves (418 ps at tt against 150 ps) and 170 registers
+  that the rtl check cannot match.
 * The clock trees miss insertion delay on core_clk (5.17 ns routed against
   4.0) and on scan_clk in shift mode (4.64 ns against 3.0), and skew on both.
 * runs/signoff.csv is not written, since the sign-off run was made in groups.
