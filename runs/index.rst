@@ -25,4 +25,9 @@ r10   bd8be45  stopped in placement      n/a          n/a            n/a        
 r11   8e09b70  detailed placement, P = 4 -1.33        -344           not read   not read   n/a    2,875,956      arithmetic alone in ABC,
                                                                                                                  setup repair at placement
 r12   9466999  detailed placement, P = 4 -0.74        -70.3          not read   not read   n/a    2,933,040      placed within about 5%; routing
+r13   9466999  clock tree on r12 place    -0.61        -41.7          +0.050     n/a        n/a    2,933,040      leaf span 120 um: slew met,
+                                                                                                                 insertion +1.1 ns
+r14   9466999  clock tree on r12 place    -0.46        -29.4          +0.051     n/a        n/a    2,933,040      span on tap leaves: little gain
+r15   9466999  clock tree on r12 place    -0.41        -17.8          +0.050     n/a        n/a    2,933,040      span on every leaf: skew 1.16 ns;
+                                                                                                                 no span kept
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
