@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
 
 all: place
 
@@ -76,6 +76,11 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# ECO
+# Joins cells that a routed database left on no supply net, in place.
+eco-supplies:
+	ECO_DB=$(RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_supplies.tcl
 
 # HAND-OFF VIEWS
 # finish leaves the GDS, netlist, SPEF and SDC as 6_final.*. Each corner's
