@@ -287,6 +287,15 @@ class Netlist:
             net = instance.net("A")
 
     # SCAN CHAINS
+    def _buffered_from(self, net):
+        """The net that drives this one through buffers only."""
+        net = self.find(net)
+        while True:
+            instance, _ = self.driver(net)
+            if instance is None or not BUFFER.fullmatch(instance.cell):
+                return net
+            net = self.find(instance.net("A"))
+
     def _follow(self, net):
         """Scan inputs and output ports that the net reaches through buffers and inverters."""
         inputs = []
@@ -306,7 +315,8 @@ class Netlist:
                     stack.append((self.find(instance.net("X")), inverted))
                 elif pin == "A" and INVERTER.fullmatch(instance.cell):
                     stack.append((self.find(instance.net("Y")), not inverted))
-                elif pin == "A" and OUTPUT_GATE.fullmatch(instance.cell) and self.find(instance.net("B")) == self.find("test_mode"):
+                elif pin in ("A", "B") and OUTPUT_GATE.fullmatch(instance.cell) and \
+                        self._buffered_from(instance.net("B" if pin == "A" else "A")) == self.find("test_mode"):
                     stack.append((self.find(instance.net("X")), inverted))
         return inputs, ports
 
