@@ -24,7 +24,8 @@ r09   30cd2ad  GDS, signoff in groups    -5.44        -2,657         -3.50      
 r10   bd8be45  stopped in placement      n/a          n/a            n/a        n/a        n/a    n/a            nothing: RTL of r11 was ready
 r11   8e09b70  detailed placement, P = 4 -1.33        -344           not read   not read   n/a    2,875,956      arithmetic alone in ABC,
                                                                                                                  setup repair at placement
-r12   9466999  detailed placement, P = 4 -0.74        -70.3          not read   not read   n/a    2,933,040      placed within about 5%; routing
+r12   9466999  GDS, signoff in groups    -3.53        -640           -0.22      0          0      2,933,040      placed within about 5%: -0.74 ns
+                                                                          (shift)                                         (placed); routed figures here
 r13   9466999  clock tree on r12 place    -0.61        -41.7          +0.050     n/a        n/a    2,933,040      leaf span 120 um: slew met,
                                                                                                                  insertion +1.1 ns
 r14   9466999  clock tree on r12 place    -0.46        -29.4          +0.051     n/a        n/a    2,933,040      span on tap leaves: little gain

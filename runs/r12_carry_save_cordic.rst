@@ -2,8 +2,9 @@ Run r12: carry-save CORDIC, operands from flops, shift-mode hold
 =================================================================
 
 Run r12 is commit 9466999. It ran ``make place`` with 4 threads in 35
-minutes, then goes on through the tree, the shift-mode hold stage and routing
-with 8 threads.
+minutes, then the tree (18 minutes), the shift-mode hold stage (80 seconds),
+global routing (20 minutes), detailed routing with two antenna rounds (96
+minutes), fill, the final stage and the GDS with 8 threads.
 
 Changes since run r11
 ---------------------
@@ -48,3 +49,61 @@ word into the ALU operand registers (-0.72 ns), the discriminator's early and
 late magnitudes (-0.67 ns) and the command registers into the core's fetch
 address (-0.59 ns). The cell count rose another 7,300, mostly in the wider
 carry-save stages, for 2% more area.
+
+After the tree
+--------------
+
+The tree stage's setup repair ended at -0.41 ns (TNS -18 ns), against -3.41 ns
+in run r09. The shift-mode hold stage inserted 27 buffers on the test nets and
+256 hold buffers, and took shift-mode hold from -3.71 ns to +0.05 ns at
+placement parasitics.
+
+Routed and signed off
+---------------------
+
+Detailed routing reached no violations; the antenna rounds found 71 and then
+7 violations. The GDS was streamed again with the fill layers of
+scripts/fill_layers.py, and ``make eco-supplies`` joined 1,058 tree cells that
+were still on no supply net (global_connect skips dont_touch cells). The
+signoff run of every check was made in groups with ``--only``:
+
+=============== ======= ==========================================================
+check           result  figure or cause
+=============== ======= ==========================================================
+lock, design,   pass    gatesim on both netlists from three random starts and all
+bench, gatesim          ones
+size, equiv,    pass    crossings pass with the gap record loaded under the
+structure,              synchronized request
+crossings
+rtl             open    170 of 14,924 registers reported with next states that
+                        differ from the RTL, as in r09
+placement,      pass    die 3,630.5 by 1,825.3 um, 49.7% utilization after the
+macros, routing         tree and repairs, 5,960 mm of wire
+grid            pass    after ``make eco-supplies`` (4,232 supply pins on no net
+                        before it)
+antenna         open    1 net, scan_feed_west_net on met3 (10,174 against 5,785)
+power           pass    145.3 mW on the workload, 68.5 mW of it in the SRAMs
+ir              open    not read when this record was written
+electrical      open    2,448 pins over 1.5 ns of slew at ss, 374 over their
+                        capacitance
+slack           open    setup -3.53 ns at ss (1,110 endpoints, TNS -640 ns);
+                        shift hold -0.15 to -0.22 ns (up to 45 endpoints)
+clocks          open    clock pin slew at tt up to 597 ps against 150 ps
+sdc, corners,   pass
+parasitics,
+constrained,
+exceptions
+drc, lvs        open    not finished when this record was written
+=============== ======= ==========================================================
+
+The project's own scripts on the final netlist: scan shift 8 of 8 chains
+(once the walk passed the buffered test_mode input of the scan output
+gates), four-state reset 0 of 12 control outputs unknown, restart in 6
+cycles with no short pulse, and the clock check core_clk 5.09 ns insertion
+and 0.85 ns skew, scan_clk 4.60 and 1.45 ns, smp_clk 2.63 and 0.40 ns, host_clk
+1.63 and 0.09 ns.
+
+Routed setup is 3.1 ns worse than after the tree. Global routing runs without
+its incremental repair, so nothing repairs the routed wires, and the worst
+paths are again the core's held-word select into the multiplier's operand
+register and the operand registers of EX.

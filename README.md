@@ -11,24 +11,22 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed design of run r09 (commit 30cd2ad,
-runs/r09_route_and_signoff.rst). The placement of the current RTL, run r12, is
-in doc/images/placed.png.
+The picture is the routed design of run r12 (commit 9466999,
+runs/r12_carry_save_cordic.rst), and doc/images/placed.png is its placement.
 
 **The block is not signed off.** The function is complete and passes its
-bench, coverage and mutant bars. Run r09 was routed to a GDS and judged by a
-`signoff run` of every check, made in groups with `--only`. DRC and LVS are
-clean. It misses setup by 5.4 ns after routing and has open items in
-crossings, grid, antennas, electrical limits and clock slew, each with its
-cause in signoff/pending. The current RTL (commit 9466999, run r12) places at -0.74 ns,
-within about 5% of the period, and its tree and route were not finished when
-these figures were written.
+bench, coverage and mutant bars. Run r12, the current RTL, is placed within
+about 5% of the period, routed to a GDS with no router violations and judged
+by a `signoff run` of every check, made in groups with `--only`. Routed, it
+misses setup by 3.5 ns, and electrical limits, clock pin slew, one antenna
+net, the rtl check and shift-mode hold by 0.2 ns are open, each with its
+cause in signoff/pending. Its DRC and LVS had not finished; the GDS of run
+r09 passed both.
 
 ## Targets and results
 
-Each figure names its run. Runs r09 (commit 30cd2ad) and r12 (commit 9466999)
-are the runs of record; bench, coverage and mutant figures are from commit
-7bfdd46.
+Each figure names its run. Run r12 (commit 9466999) is the run of record, and
+bench, coverage and mutant figures are from commit 7bfdd46.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -37,23 +35,24 @@ are the runs of record; bench, coverage and mutant figures are from commit
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 71,169 | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench and the routed netlist of run r09) | bench restart run, `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | shortest pulse 50.0% of the period, none short (routed r09) | `make restart-check` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench and the routed netlist of run r12) | bench restart run, `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r12) | `make restart-check` |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30 | signoff mutants |
 | mutants caught, control logic | at least 14 of 20 | 19 of 20 | signoff mutants |
 | line and branch coverage of the RTL | at least 90% | 97.65% and 94.30% | signoff coverage |
-| cells | about 37,000 | 97,961 at P = 4 (run r12); 82,429 (run r09) | synthesis, signoff size |
-| core_clk setup at ss, placed | about -0.67 ns (5% of the period) | -0.74 ns, TNS -70 ns (flow's repair reads -0.68 ns), run r12 | placement parasitics, project constraints |
-| core_clk setup at ss, routed | slack at least 0 | -5.44 ns, TNS -2,657 ns, run r09 | signoff slack |
-| hold, every mode and corner | slack at least 0 | func met at ss, tt and ff; shift -3.50 ns at ss (run r09, before the shift-mode hold stage) | signoff slack |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 5.17, smp_clk 2.62, host_clk 1.68, scan_clk (shift) 4.64 ns, routed r09 | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | 1.01, 0.48, 0.10 and 1.30 ns, routed r09 | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r09 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 14,273 flops, routed r09 | `make scan-shift` |
+| cells | about 37,000 | 97,961 at P = 4 (run r12) | synthesis, signoff size |
+| core_clk setup at ss, placed | about -0.67 ns (5% of the period) | -0.74 ns, TNS -70 ns (the flow's repair reads -0.68 ns), run r12 | placement parasitics, project constraints |
+| core_clk setup at ss, after the tree | slack at least 0 | -0.41 ns, TNS -18 ns, run r12 | the tree stage's repair |
+| core_clk setup at ss, routed | slack at least 0 | -3.53 ns, TNS -640 ns, run r12 (r09: -5.44 ns) | signoff slack |
+| hold, every mode and corner | slack at least 0 | func met at ss, tt and ff; shift -0.15 ns at ss, -0.22 ns at tt, -0.18 ns at ff (r09: -3.50 ns), run r12 | signoff slack |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 5.09, smp_clk 2.63, host_clk 1.63, scan_clk (shift) 4.60 ns, routed r12 | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | 0.85, 0.40, 0.09 and 1.45 ns, routed r12 | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r12 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r12 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.1% (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 142.7 mW, routed r09 (SRAMs at the 5 mW assumed) | signoff power |
-| IR drop | at most 3% | not measured: 4,208 cells of r09 on no supply net | signoff ir |
-| routing, DRC, LVS | clean | pass on run r09: router 0 violations, the kit's DRC deck and LVS clean once the GDS carried its fill on the kit's fill layers (density not checked by signoff, SRAMs as black boxes) | signoff routing, drc, lvs |
+| power on the workload | none set | 145.3 mW, routed r12, of it 68.5 mW in the SRAMs (typical-only views, an estimate) and 24.9 mW in the clock tree | signoff power |
+| IR drop | at most 3% | not read: r09 had cells on no supply net, and r12's check after its supply ECO had not ended | signoff ir |
+| routing, DRC, LVS | clean | routing passes on r12; DRC and LVS pass on r09 once its GDS carried the fill on the kit's fill layers (density not checked by signoff, SRAMs as black boxes); r12's had not ended | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate.
@@ -75,29 +74,34 @@ Closed:
   divider steps and multiplier are mapped alone in ABC, setup is repaired
   after placement, and the RTL changes of runs r11 and r12 took the placed
   slack from -9.22 ns (r09, before repair) to -0.74 ns.
-* A routed database, GDS and sign-off run of every check (run r09), and the
-  project's own checks on its final netlist: scan shift, four-state reset and
-  restart pass.
+* Routed databases, GDS and sign-off runs of every check (runs r09 and r12),
+  and the project's own checks on r12's final netlist: scan shift, four-state
+  reset and restart pass. Crossings, equivalence, structure, gatesim,
+  placement, macros, routing, power, sdc, constrained, exceptions, corners and
+  parasitics pass on r12.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the scan shift, the
   four-state reset simulation and the restart check.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Routed timing. Run r09 misses setup by 5.44 ns after routing. Run r12
-  carries the RTL and flow changes since, and its tree and route are the next
-  figures.
-* Sign-off items of run r09 with fixes in the flow or RTL since, not yet
-  judged on a routed run: the gap record's crossing (now loaded under the
-  synchronized request), the supply pins of cells added after the floorplan,
-  and the slew of the test nets and shift-mode hold (flow/shift_hold.tcl).
-* Sign-off items without a fix yet: two antenna nets after two repair rounds,
-  clock pin slew at the leaves (418 ps at tt against 150 ps) and 170 registers
-  that the rtl check cannot match.
-* The clock trees miss insertion delay on core_clk (5.17 ns routed against
-  4.0) and on scan_clk in shift mode (4.64 ns against 3.0), and skew on both.
-* runs/signoff.csv is not written, since the sign-off run was made in groups.
-  RTL freeze is not declared.
+* Routed timing. Run r12 misses setup by 3.53 ns after routing, against
+  -0.41 ns after the tree, worst from the core's held-word select into the
+  multiplier's operand register. Global routing runs without its incremental
+  repair, so the routed wires meet no repair at all.
+* Sign-off items of run r12 without a fix yet: slew and capacitance on the
+  scan path into the data memory's capture flops and on the SRAM outputs,
+  clock pin slew at the leaves (597 ps at tt against 150 ps), one antenna net
+  after two repair rounds, shift-mode hold by 0.2 ns on the write pointer's
+  synchronizer, and 170 registers that the rtl check reports as differing.
+  The grid item of r12 passed after `make eco-supplies`, and the flow now
+  releases the tree's cells before its last global_connect.
+* The clock trees miss insertion delay on core_clk (5.09 ns routed against
+  4.0) and on scan_clk in shift mode (4.60 ns against 3.0), and scan_clk skew.
+  Runs r13 to r15 tried bounding the leaf span and kept none of it.
+* runs/signoff.csv is not written, since the sign-off runs were made in
+  groups. RTL freeze is not declared, because routed timing still needs
+  RTL changes.
 * The cell count is 2.6 times the requirements' estimate of about 37,000. The
   locked plan of 74,000 cells is twice that estimate, so signoff's size check
   passes, and a goal of 55,500 cells in signoff/clarion_corr.toml holds the
