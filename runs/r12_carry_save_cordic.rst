@@ -83,7 +83,8 @@ grid            pass    after ``make eco-supplies`` (4,232 supply pins on no net
                         before it)
 antenna         open    1 net, scan_feed_west_net on met3 (10,174 against 5,785)
 power           pass    145.3 mW on the workload, 68.5 mW of it in the SRAMs
-ir              open    not read when this record was written
+ir              pass    0.55% on VSS and 0.54% on VDD, at u_dmem, fed at the 132
+                        met5 pin shapes of each rail
 electrical      open    2,448 pins over 1.5 ns of slew at ss, 374 over their
                         capacitance
 slack           open    setup -3.53 ns at ss (1,110 endpoints, TNS -640 ns);

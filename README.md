@@ -51,7 +51,7 @@ bench, coverage and mutant figures are from commit 7bfdd46.
 | scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r12 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.1% (checked in every CI run) | `make check-floorplan` |
 | power on the workload | none set | 145.3 mW, routed r12, of it 68.5 mW in the SRAMs (typical-only views, an estimate) and 24.9 mW in the clock tree | signoff power |
-| IR drop | at most 3% | not read: r09 had cells on no supply net, and r12's check after its supply ECO had not ended | signoff ir |
+| IR drop | at most 3% per rail | 0.55% on VSS and 0.54% on VDD (10.0 and 9.7 mV at u_dmem), routed r12 after its supply ECO, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
 | routing, DRC, LVS | clean | routing passes on r12; DRC and LVS pass on r09 once its GDS carried the fill on the kit's fill layers (density not checked by signoff, SRAMs as black boxes); r12's had not ended | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
