@@ -94,7 +94,8 @@ sdc, corners,   pass
 parasitics,
 constrained,
 exceptions
-drc, lvs        open    not finished when this record was written
+lvs             pass    42 minutes, SRAMs as black boxes
+drc             open    not finished when this record was written
 =============== ======= ==========================================================
 
 The project's own scripts on the final netlist: scan shift 8 of 8 chains

@@ -20,8 +20,8 @@ about 5% of the period, routed to a GDS with no router violations and judged
 by a `signoff run` of every check, made in groups with `--only`. Routed, it
 misses setup by 3.5 ns, and electrical limits, clock pin slew, one antenna
 net, the rtl check and shift-mode hold by 0.2 ns are open, each with its
-cause in signoff/pending. Its DRC and LVS had not finished; the GDS of run
-r09 passed both.
+cause in signoff/pending. Its LVS passes, and its DRC had not finished; the
+GDS of run r09 passed DRC.
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ bench, coverage and mutant figures are from commit 7bfdd46.
 | utilization at the floorplan | 45% | 45.1% (checked in every CI run) | `make check-floorplan` |
 | power on the workload | none set | 145.3 mW, routed r12, of it 68.5 mW in the SRAMs (typical-only views, an estimate) and 24.9 mW in the clock tree | signoff power |
 | IR drop | at most 3% per rail | 0.55% on VSS and 0.54% on VDD (10.0 and 9.7 mV at u_dmem), routed r12 after its supply ECO, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| routing, DRC, LVS | clean | routing passes on r12; DRC and LVS pass on r09 once its GDS carried the fill on the kit's fill layers (density not checked by signoff, SRAMs as black boxes); r12's had not ended | signoff routing, drc, lvs |
+| routing, DRC, LVS | clean | routing and LVS pass on r12 (SRAMs as black boxes); DRC passes on r09 once its GDS carried the fill on the kit's fill layers (density not checked by signoff), and r12's DRC had not ended | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate.
