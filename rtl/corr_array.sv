@@ -536,7 +536,7 @@ module corr_array #(
   logic [31:0]  d1_carr_rate;
   logic [31:0]  d1_code_frac;
   logic [31:0]  d1_code_rate;
-  logic [P-1:0] d1_in_count;     // the sample lies in the despread
+  logic [P-1:1] d1_in_count;     // the sample lies in the despread
   logic [13:0]  d1_wrapped;      // CODE_CHIP - L
   logic [2:0]   d1_angle [P];
   logic [4:0]   d1_half [P];      // code phase [35:31] of each sample
@@ -1166,7 +1166,7 @@ module corr_array #(
       d1_first <= ctx_first;
       d1_count <= count;
       d1_wrapped <= chip_wrapped;
-      for (int sample = 0; sample < P; sample++) begin
+      for (int sample = 1; sample < P; sample++) begin
         d1_in_count[sample] <= 4'(sample) < count;
       end
       d1_to_epoch <= to_epoch;
@@ -1203,8 +1203,10 @@ module corr_array #(
   logic [3:0]   epoch_advance;
   logic [13:0]  epoch_chip;
 
+  // A despread counts at least one sample, so sample 0 always lies in it.
   always_comb begin
-    for (int sample = 0; sample < P; sample++) begin
+    reached[0] = d1_epoch && ({1'b0, d1_half[0][3:0]} >= {d1_to_epoch, 1'b0});
+    for (int sample = 1; sample < P; sample++) begin
       reached[sample] = d1_epoch && d1_in_count[sample] &&
                         ({1'b0, d1_half[sample][3:0]} >= {d1_to_epoch, 1'b0});
     end
