@@ -566,10 +566,16 @@ The macro sizes are from the LEF views of the PDK. The core of 5.71 mm2 gives
 621 rows of unithd sites. The die is recomputed from the first synthesis and
 locked at RTL freeze.
 
-Until then the flow sizes the core from the synthesized netlist. At P = 4 the
-netlist holds 61,661 cells in 0.68 mm2 besides the macros, so the core is
-3,508 by 1,752 um and the die 3,529 by 1,775 um (run r03). The macro rows keep
-their places from the west edge, and the extra width falls to the east end.
+Until then the flow sized the core from the synthesized netlist. At P = 4 the
+first netlist held 61,661 cells in 0.68 mm2 besides the macros, so the core
+was 3,508 by 1,752 um and the die 3,529 by 1,775 um (run r03). The macro rows
+keep their places from the west edge, and the extra width falls to the east
+end.
+
+At RTL freeze the outline is locked where the netlist of run r12 put it
+(97,961 cells, 2.93 mm2 with the macros, 45.1%). flow/config.mk sets the die
+to 3,630.5 by 1,825.25 um and the core from (10.12, 10.88) to (3,620.2,
+1,814.24) um, which gives the same 663 rows and pin places as the sizing did.
 
 The macros block met1 to met4 over almost their whole area, so every signal
 between the macro rows and the rest passes through a channel. Pins sit on all

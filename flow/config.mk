@@ -42,12 +42,11 @@ export CLOCK_GATE_CELL = sky130_fd_sc_hd__dlclkp_4
 export CLOCK_GATE_MODULES = corr_channel*
 
 # FLOORPLAN
-# Until RTL freeze the core follows the synthesized area at 45%, counted as
-# doc/plan.rst counts it, at 2:1 with a 10 um margin. The die is then locked
-# as DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 10
+# The outline was sized from the synthesized area at 45%, counted as
+# doc/plan.rst counts it, at 2:1 with a 10 um margin, and is fixed at RTL
+# freeze with the rows where that sizing put them (run r12).
+export DIE_AREA = 0 0 3630.5 1825.25
+export CORE_AREA = 10.12 10.88 3620.2 1814.24
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
