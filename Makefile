@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
 
 all: place
 
@@ -74,7 +74,23 @@ cts: place
 route: cts
 	$(ORFS) route
 
-finish: route
+# The routed database is repaired with extracted wires, shift-mode hold first
+# and then everything else, and the changed nets are routed again (flow/eco_*,
+# see doc/plan.rst). The last step rewrites 5_route.odb, whose state before
+# the repair stays in 5_3_fillcell.odb, so a stamp tells whether the repair
+# has run on it.
+ECO_STAMP := $(RESULTS)/5_4_eco.stamp
+
+eco: route
+	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || { \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract ECO_MODE=shift && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_func_extract ECO_MODE=func && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func ECO_MODE=func && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route && \
+	  touch $(ECO_STAMP); }
+
+finish: eco
 	$(ORFS) finish
 
 # ECO

@@ -805,6 +805,34 @@ scan_clk tree. flow/shift_hold.tcl reads the tree database with the shift
 constraints alone, buffers test_mode and scan_en with their constants lifted,
 repairs hold and writes the database back before the tree stage's copy.
 
+Routed repair
+-------------
+
+Global routing runs without its incremental repair, so the routed wires met no
+repair before run r16, and in run r12 they took setup from -0.41 ns after the
+tree to -3.53 ns. Drivers that placement had sized for short wires met long
+detours (an o21ai_0 with 30 fF and 1.6 ns of slew on the worst path).
+
+flow/eco_timing.tcl repairs the routed database in two sessions, since a
+session holds one set of constraints. Each reads wires that
+flow/eco_extract.tcl extracted beforehand with the kit's OpenRCX rules, the
+maximum rules for the slow corner and the minimum rules for the fast one. The
+extraction has a session of its own because the extractor rewrites the wires
+that it reads, and the router rejects them afterwards (DRT-1010).
+
+* The shift session repairs slew and capacitance with test_mode and scan_en
+  lifted, then shift-mode hold with a 0.1 ns margin.
+* The func session routes every net globally, so that the incremental router
+  has routes to start from, then repairs slew, capacitance, setup with a
+  0.1 ns margin and hold with 0.05 ns.
+* flow/eco_route.tcl routes the changed nets in detail, with every net that
+  has a pin within six sites or a row of a changed cell, since a new neighbor
+  can leave an old wire's pin without an access point (DRT-1231). It repairs
+  antennas and places the fill cells again.
+
+In both repair sessions the cells that kept their master are locked while the
+new and resized ones are legalized.
+
 Power grid
 ----------
 

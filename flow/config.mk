@@ -96,9 +96,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # out and flow/post_global_route.tcl repairs with a 30% margin instead.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Global routing runs without its incremental repair while core_clk misses by
-# more than a nanosecond, to bound its run time. The repair after the tree is
-# the last one before routing.
+# Global routing runs without its incremental repair, to bound its run time.
+# The repair after the tree is the last one before routing, and the routed
+# database is repaired with extracted wires afterwards (make eco).
 export SKIP_INCREMENTAL_REPAIR = 1
 # Every antenna round after detailed routing reruns the router's early passes.
 # Run r07 spent about 150 minutes in such rounds for one violation, so two

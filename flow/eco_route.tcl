@@ -1,0 +1,100 @@
+# The changed nets of flow/eco_timing.tcl are routed in a session of their
+# own, which can start again from 5_4_eco_func_placed.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_func_placed.odb 5_4_eco_func.sdc
+set block [ord::get_db_block]
+
+# PIN ACCESS
+# A cell placed or resized beside a routed pin can leave that pin without an
+# access point for its old wire, and the router then stops (DRT-1231 on an
+# untouched reset pin in run r16). Every net with a pin within six sites of a
+# changed cell, or a row above or below it, is routed again.
+set margin_x [expr {6 * [[lindex [$block getRows] 0] getSpacing]}]
+set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
+set changed_insts {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set changed_insts [[$iterm getInst] getName] 1
+  }
+}
+set boxes {}
+dict for {name _} $changed_insts {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+
+# Cells are binned by row band, so that each box is tested against its own
+# rows only.
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box yMin] / $margin_y}] $inst
+}
+set released 0
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  for {set band [expr {$y1 / $margin_y - 1}]} {$band <= $y2 / $margin_y} {incr band} {
+    if {![dict exists $bins $band]} {
+      continue
+    }
+    foreach inst [dict get $bins $band] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr released
+        }
+      }
+    }
+  }
+}
+utl::info FLW 972 "ECO routing: [dict size $changed_insts] changed cells, $released more nets routed again beside them."
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# repair_antennas leaves a net alone once it has diodes (GRT-0243), and in
+# run r12 scan_feed_west kept the diodes of global routing while its met3 side
+# ratio read 10,174 against 5,785. Such a net loses its diodes before each
+# round, so that the repair sizes them again for the routed wires.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  set report $::env(REPORTS_DIR)/5_4_eco_antennas_$rounds.log
+  check_antennas -report_file $report
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  close $stream
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
