@@ -66,27 +66,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# repair_antennas leaves a net alone once it has diodes (GRT-0243), and in
-# run r12 scan_feed_west kept the diodes of global routing while its met3 side
-# ratio read 10,174 against 5,785. Such a net loses its diodes before each
-# round, so that the repair sizes them again for the routed wires.
+# As in the flow's routing step. repair_antennas leaves alone a net that has
+# diodes already (GRT-0243), which kept scan_feed_west over its met3 ratio in
+# run r12. Removing such a net's diodes before a round made repair_antennas
+# crash on the removed cells (run r16), so the net is left to the report.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  set report $::env(REPORTS_DIR)/5_4_eco_antennas_$rounds.log
-  check_antennas -report_file $report
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if {![regexp {^Net: (\S+)} $line -> net_name]} {
-      continue
-    }
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-        odb::dbInst_destroy $inst
-      }
-    }
-  }
-  close $stream
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
