@@ -20,15 +20,17 @@ r06   aaa61eb  detailed placement, P = 4 -20.44       -25,053        not read   
 r07   be69f88  detailed route, on r05    n/a          n/a            +0.047     0          0      n/a            own clock trunk; met1 shorts
 r08   832a9e0  route stopped in pass 2   -4.19        -3,081         +0.05      0          n/a    2,836,493      command register at the array
 r09   30cd2ad  GDS, signoff in groups    -5.44        -2,657         -3.50      0          0      2,847,514      first routed database; flow
-                                                                          (shift)                                         fixes for the sign-off misses
+                                                                     (shift)                                     fixes for the sign-off misses
 r10   bd8be45  stopped in placement      n/a          n/a            n/a        n/a        n/a    n/a            nothing: RTL of r11 was ready
 r11   8e09b70  detailed placement, P = 4 -1.33        -344           not read   not read   n/a    2,875,956      arithmetic alone in ABC,
                                                                                                                  setup repair at placement
 r12   9466999  GDS, signoff in groups    -3.53        -640           -0.22      0          0      2,933,040      placed within about 5%: -0.74 ns
-                                                                          (shift)                                         (placed); routed figures here
-r13   9466999  clock tree on r12 place    -0.61        -41.7          +0.050     n/a        n/a    2,933,040      leaf span 120 um: slew met,
+                                                                     (shift)                                     (placed); routed figures here
+r13   9466999  clock tree on r12 place   -0.61        -41.7          +0.050     n/a        n/a    2,933,040      leaf span 120 um: slew met,
                                                                                                                  insertion +1.1 ns
-r14   9466999  clock tree on r12 place    -0.46        -29.4          +0.051     n/a        n/a    2,933,040      span on tap leaves: little gain
-r15   9466999  clock tree on r12 place    -0.41        -17.8          +0.050     n/a        n/a    2,933,040      span on every leaf: skew 1.16 ns;
+r14   9466999  clock tree on r12 place   -0.46        -29.4          +0.051     n/a        n/a    2,933,040      span on tap leaves: little gain
+r15   9466999  clock tree on r12 place   -0.41        -17.8          +0.050     n/a        n/a    2,933,040      span on every leaf: skew 1.16 ns;
                                                                                                                  no span kept
+r16   7bd08f0  GDS, whole signoff run    -2.26        -219           -0.25      0          0      2,933,040      routed repair: setup and
+               (ECO on r12)                                          (shift)                                     slew improved, not closed
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
