@@ -90,8 +90,9 @@ scan_clk insertion, skew (ns)       4.60, 1.45         4.64, 1.51
 =================================== ================== ==================
 
 Power, grid, gatesim, equivalence, crossings, placement, macros, corners,
-sdc and the rest passed. The run's DRC, LVS, IR, rtl and routing checks had
-not ended when this record was written.
+sdc, routing and LVS passed, IR drop read 0.55% on VSS and 0.54% on VDD, and
+the rtl check proved the final netlist against the frozen RTL (7 of 7
+items). The run's DRC had not ended when this record was written.
 
 The repair fell short of its own figure (+0.04 ns) for three reasons, read
 from the worst path::
