@@ -92,7 +92,9 @@ scan_clk insertion, skew (ns)       4.60, 1.45         4.64, 1.51
 Power, grid, gatesim, equivalence, crossings, placement, macros, corners,
 sdc, routing and LVS passed, IR drop read 0.55% on VSS and 0.54% on VDD, and
 the rtl check proved the final netlist against the frozen RTL (7 of 7
-items). The run's DRC had not ended when this record was written.
+items). DRC passed in 81 minutes. The verdict was SIGNOFF OPEN, with
+antenna, slack, clocks, electrical and the cell-count goal open, and the run
+wrote runs/signoff.csv (power 145.3 mW, 5,960 mm of wire).
 
 The repair fell short of its own figure (+0.04 ns) for three reasons, read
 from the worst path::

@@ -21,9 +21,9 @@ run`: setup misses by 2.26 ns at ss (3.53 ns in r12), shift-mode hold by
 0.25 ns on two endpoints, 187 pins exceed 1.5 ns of slew, 60 nets
 break an antenna rule because r16 routed its repair without the antenna
 rounds, and the clock trees miss insertion delay, skew and leaf slew. Each
-miss stands in signoff/pending with its cause. Run r16 passes LVS, IR drop, routing and the rtl
-check. Its DRC had not ended when this was written, and run r12's whole run
-passed DRC.
+miss stands in signoff/pending with its cause. Run r16 passes DRC, LVS, IR drop, routing and the
+rtl check, and its whole run ends SIGNOFF OPEN: 24 checks pass, and antenna,
+slack, clocks, electrical and the cell-count goal are open.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -60,16 +60,16 @@ figures are from commit 741b1d7.
 | control outputs known after reset | none unknown | 0 of 12 unknown, routed r16 | `make reset-sim` (Icarus) |
 | scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r16 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.1% (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 145.3 mW, routed r12, of it 68.5 mW in the SRAMs (typical-only views, an estimate) and 24.9 mW in the clock tree | signoff power |
+| power on the workload | none set | 145.3 mW, routed r16 (r12: of 145.3 mW, 68.5 mW in the SRAMs on typical-only views, an estimate, and 24.9 mW in the clock tree) | signoff power |
 | IR drop | at most 3% per rail | 0.55% on VSS and 0.54% on VDD (10.0 and 9.7 mV), routed r16 after its supply ECO, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
 | antennas | none | 60 nets, run r16 without the antenna rounds (r12: 1 net after two rounds) | signoff antenna |
-| routing, DRC, LVS | clean | routing and LVS pass on r16 (SRAMs as black boxes); DRC passes on r12 (density not checked by signoff), and r16's DRC had not ended when this was written | signoff routing, drc, lvs |
+| routing, DRC, LVS | clean | routing, DRC and LVS pass on r16 (SRAMs as black boxes; density not checked by signoff) | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the whole run's log on run r16 (runs/signoff.csv holds the figures of
-run r12's whole run, written by `signoff run --record`):
+From the whole run's log on run r16 (runs/signoff.csv holds its figures,
+written by `signoff run --record`):
 
 ```
 PASS  equiv        6 of 6 items passed, 337 s
@@ -89,7 +89,8 @@ PASS  rtl          7 of 7 items passed, 2300 s
 PASS  ir           2 of 2 items passed, 2474 s
 PASS  routing      6 of 6 items passed, 2710 s
 PASS  lvs          11 of 11 items passed, 2861 s
-(drc still running)
+PASS  drc          3 of 3 items passed, 4857 s
+SIGNOFF OPEN clarion_corr (not signed off): 24 passed; open: antenna, slack, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
 ## Closed and open
@@ -114,7 +115,8 @@ Closed:
   hold misses from 45 endpoints to 2. The rtl check proves the final netlist
   against the RTL since the in-count constant of commit 741b1d7.
 * Whole `signoff run --record` runs on the routed databases of runs r12 and
-  r16, and the project's own checks on their final netlists.
+  r16 (r16: SIGNOFF OPEN, DRC, LVS, IR and rtl pass), and the project's own
+  checks on their final netlists.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the scan shift, the
   four-state reset simulation and the restart check.
