@@ -111,3 +111,10 @@ max = 20
 [[goal]]
 figure = "bench_max_restart_cycles"
 max = 8
+
+# OUTLINE
+# Die of 3,630.5 by 1,825.25 um, sized at 45% utilization and 2:1 and frozen with the RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 6620000
+max = 6627000

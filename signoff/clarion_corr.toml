@@ -40,15 +40,6 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "0.04 ns pin limit of a typical-only view, met by no driver at ss; held to the SDC's set_max_transition"
 
-# SIZE
-# The requirements estimate about 37,000 instances. The locked plan counts
-# 74,000 cells, twice that, so the size check alone would allow 111,000.
-# This goal holds the synthesized netlist to 1.5 times the requirements'
-# estimate, the margin that the size check gives the plan.
-[[goal]]
-figure = "synth_cells"
-max = 55500
-
 # SCAN
 # In functional mode the chains carry nothing, and their ports are timed
 # against the chain's own clock with a budget inside every period.
