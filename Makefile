@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults unit-size image clean-flow
 
 all: place
 
@@ -59,34 +59,38 @@ global-place: floorplan
 place: floorplan
 	$(ORFS) place
 
-# The shift-mode hold repair runs between the tree step and its copy, in a
-# session of its own with the shift constraints (flow/shift_hold.tcl). It
-# rewrites 4_1_cts.odb, so a stamp tells whether it has run on this tree.
-SHIFT_STAMP := $(RESULTS)/4_2_shift_hold.stamp
+# Setup and hold are repaired in a session of their own with the func and
+# shift constraints loaded together (flow/repair_modes.tcl), after the tree
+# step and again after global routing. Each rewrites its stage's database,
+# so a stamp tells whether it has run on it.
+CTS_STAMP := $(RESULTS)/4_2_repair_modes.stamp
+GRT_STAMP := $(RESULTS)/5_1_repair_modes.stamp
 
 cts: place
 	$(ORFS) $(RESULTS)/4_1_cts.odb
-	test $(SHIFT_STAMP) -nt $(RESULTS)/4_1_cts.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
-	  touch $(SHIFT_STAMP); }
+	test $(CTS_STAMP) -nt $(RESULTS)/4_1_cts.odb || { \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_modes.tcl RUN_LOG_NAME_STEM=4_2_repair_modes REPAIR_STAGE=cts && \
+	  touch $(CTS_STAMP); }
 	$(ORFS) cts
 
 route: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	test $(GRT_STAMP) -nt $(RESULTS)/5_1_grt.odb || { \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_modes.tcl RUN_LOG_NAME_STEM=5_1_repair_modes REPAIR_STAGE=grt && \
+	  touch $(GRT_STAMP); }
 	$(ORFS) route
 
-# The routed database is repaired with extracted wires, shift-mode hold first
-# and then everything else, and the changed nets are routed again (flow/eco_*,
-# see doc/plan.rst). The last step rewrites 5_route.odb, whose state before
-# the repair stays in 5_3_fillcell.odb, so a stamp tells whether the repair
-# has run on it.
+# The routed database is repaired with extracted wires, with both modes
+# loaded, and the changed nets are routed again (flow/eco_*, see
+# doc/plan.rst). The last step rewrites 5_route.odb, whose state before the
+# repair stays in 5_3_fillcell.odb, so a stamp tells whether the repair has
+# run on it.
 ECO_STAMP := $(RESULTS)/5_4_eco.stamp
 
 eco: route
 	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract ECO_MODE=shift && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_func_extract ECO_MODE=func && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func ECO_MODE=func && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route && \
 	  touch $(ECO_STAMP); }
 
@@ -212,6 +216,14 @@ restart-check-faults: $(NETLIST)
 	$(FAULTS) gate-and --domain core $(NETLIST) $(SIM_WORK)/gate_and.v
 	$(GATE_SIM) restart --netlist $(SIM_WORK)/gate_and.v --work $(SIM_WORK)/gate_and; test $$? -eq 1
 	grep -q "^FAIL core root gate: high pulse" $(SIM_WORK)/gate_and/report.txt
+
+# UNIT SIZE
+# ORFS's synth_preamble.tcl would read a period file that only the flow's synth
+# target writes, so its period variable is emptied and the script gives ABC the
+# period itself.
+unit-size: synth
+	$(ORFS) FLOW_VARIANT=unit_size SDC_FILE_CLOCK_PERIOD= UNIT_FLAT_STAT=$(REPORTS)/synth_stat.txt \
+	  run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/scripts/unit_size.tcl"
 
 image:
 	QT_QPA_PLATFORM=offscreen PLACED_DB=$(RESULTS)/3_place.odb IMAGE=$(WORK)/clarion_corr_place.png \

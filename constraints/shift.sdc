@@ -35,15 +35,35 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
 # TESTER PORTS
-# Every port is timed at the pin against scan_clk. The functional clock pins
-# are deselected at their multiplexers and carry nothing in this mode.
+# Every synchronous port is timed against scan_clk as the chip's tester
+# network delivers it, which is balanced to the block's mean scan_clk arrival,
+# as the functional ports are in func mode. The functional clock pins are
+# deselected at their multiplexers and carry nothing in this mode.
+set tester_side [at_mean_arrival scan_clk]
+set async_inputs [get_ports {core_stop_req smp_stop_req}]
+set async_outputs [get_ports {core_stop_ack smp_stop_ack}]
 set tester_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {core_clk smp_clk host_clk}} {
+  if {[get_name $port] ni {core_clk smp_clk host_clk core_stop_req smp_stop_req}} {
     lappend tester_inputs $port
   }
 }
-set_input_delay -clock scan_clk -max 20.0 $tester_inputs
-set_input_delay -clock scan_clk -min 0.0 $tester_inputs
-set_output_delay -clock scan_clk -max 20.0 [all_outputs]
-set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+set tester_outputs {}
+foreach port [all_outputs] {
+  if {[get_name $port] ni {core_stop_ack smp_stop_ack}} {
+    lappend tester_outputs $port
+  }
+}
+set_input_delay {*}$tester_side -max 20.0 $tester_inputs
+set_input_delay {*}$tester_side -min 0.0 $tester_inputs
+set_output_delay {*}$tester_side -max 20.0 $tester_outputs
+set_output_delay {*}$tester_side -min 0.0 $tester_outputs
+
+# ASYNCHRONOUS PORTS
+# The stop requests reach only two-stage synchronizers, and the acknowledges
+# are read through the requester's own synchronizer, in this mode as in func
+# mode. They keep the functional bound on the net.
+set_max_delay 6.0 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs ;# an outside event has no hold relation to scan_clk
+set_max_delay 6.0 -ignore_clock_latency -to $async_outputs
+set_false_path -hold -to $async_outputs ;# the requester samples them asynchronously

@@ -77,11 +77,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_TREE_SDC = $(FUNC_SDC)
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup repair stops after this many repair iterations, and in every stage
-# works on the worst 10% of the failing endpoints only.
+# The setup repair at placement runs with ideal clocks ahead of the tree and
+# stops after this many iterations. The repairs after the tree and after
+# global routing run to the end.
 export SETUP_REPAIR_ITERATIONS = 300
-export TNS_END_PERCENT = 10
-export SKIP_LAST_GASP = 1
 # Hold is signed off with 50 ps of uncertainty already in the constraints.
 # The repair aims 50 ps further, since the routed clock differs from the
 # placement estimate it is repaired against.
@@ -92,14 +91,12 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# The flow's own antenna repair runs without a ratio margin, so it is left
-# out and flow/post_global_route.tcl repairs with a 30% margin instead.
-export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Global routing runs without its incremental repair, to bound its run time.
-# The repair after the tree is the last one before routing, and the routed
-# database is repaired with extracted wires afterwards (make eco).
+# The flow's own repair after global routing sees the func constraints alone,
+# so it is left out, and flow/repair_modes.tcl repairs on the global routes
+# with both modes loaded. The antenna repair (flow/post_global_route.tcl)
+# follows it there, since the flow's own runs without a ratio margin.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 # Every antenna round after detailed routing reruns the router's early passes.
 # Run r07 spent about 150 minutes in such rounds for one violation, so two
 # rounds are allowed and what remains is reported.

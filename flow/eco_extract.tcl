@@ -3,14 +3,12 @@
 # paths that the detailed router rejects (DRT-1010). Each corner gets the
 # kit's OpenRCX rules for its own extreme, the maximum rules for the slow
 # corner and the minimum rules for the fast one.
-set mode $::env(ECO_MODE)
-set input [dict get {shift 5_route func 5_4_eco_shift} $mode]
-read_db $::env(RESULTS_DIR)/$input.odb
+read_db $::env(RESULTS_DIR)/5_route.odb
 source [file join [file dirname [info script]] pre_final_report.tcl]
 
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
 foreach {corner rules} {slow max fast min} {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(RESULTS_DIR)/5_4_eco_${mode}_$corner.spef
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }

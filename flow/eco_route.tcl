@@ -1,7 +1,9 @@
 # The changed nets of flow/eco_timing.tcl are routed in a session of their
-# own, which can start again from 5_4_eco_func_placed.odb.
+# own, which can start again from 5_4_eco_placed.odb.
+set ::clock_tree_built 1
+file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/5_4_eco.sdc
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_func_placed.odb 5_4_eco_func.sdc
+load_design 5_4_eco_placed.odb 5_4_eco.sdc
 set block [ord::get_db_block]
 
 # PIN ACCESS

@@ -1,15 +1,9 @@
-# The routed database is repaired with extracted wires in one session a mode,
-# since a session holds one set of constraints. The shift session repairs
-# hold and leaves its changed nets unrouted. The func session repairs slew,
-# capacitance, setup and hold and routes the changed nets globally, and
-# flow/eco_route.tcl routes them in detail. Only new and resized cells move.
-set mode $::env(ECO_MODE)
-set stage [dict get {shift {5_route 5_4_eco_shift} func {5_4_eco_shift 5_route}} $mode]
-set sdc [dict get [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
-set ::clock_tree_built 1
-file copy -force $sdc $::env(RESULTS_DIR)/5_4_eco_$mode.sdc
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design [lindex $stage 0].odb 5_4_eco_$mode.sdc
+# The routed database is repaired with extracted wires, with the func and
+# shift constraints loaded together, and the changed nets are routed
+# globally. flow/eco_route.tcl routes them in detail. Only new and resized
+# cells move.
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
 # A clock net that shares its name with a cell cannot be read back from SPEF,
@@ -17,23 +11,19 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] pre_final_report.tcl]
 
 # GLOBAL ROUTES
-# The incremental global router needs routes of its own to start from, so the
-# func session routes every net globally first. Wires already in the database
-# stay, and the nets left unrouted by the shift session get guides. The global
-# router drops the parasitics that STA holds, so they are read after it.
+# The incremental global router needs routes of its own to start from, so
+# every net is routed globally first. Wires already in the database stay.
+# The global router drops the parasitics that STA holds, so the scenes and
+# their extracted wires (flow/eco_extract.tcl) come after it.
 source [file join [file dirname [info script]] pre_global_route.tcl]
 remove_fillers
-if {$mode eq "func"} {
-  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-}
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-# EXTRACTED WIRES
-# From flow/eco_extract.tcl, run on the same database.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_${mode}_$corner.spef
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set scene_spef [dict create \
+  slow $::env(RESULTS_DIR)/5_4_eco_slow.spef fast $::env(RESULTS_DIR)/5_4_eco_fast.spef]
+source [file join [file dirname [info script]] modes.tcl]
+source $::env(PLATFORM_DIR)/setRC.tcl
+report_scenes extracted
 
 # Pins of every signal net, with the master and place of each cell, so that
 # the nets that the repair changes can be found afterwards.
@@ -60,19 +50,21 @@ foreach inst [$block getInsts] {
 set before [net_pins $block]
 
 # REPAIR
-if {$mode eq "func"} {
-  global_route -start_incremental
-  repair_design -verbose
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
-} else {
-  # test_mode and scan_en are held constant by the shift constraints, and
-  # their nets are repaired with the constants lifted, as after the tree.
+# test_mode and scan_en are constant in both modes, and their nets are
+# repaired with the constants lifted, as after the tree.
+global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -verbose
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
-  repair_timing -hold -hold_margin 0.1 -verbose
 }
+repair_design -verbose
+set_mode func
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_mode shift
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+report_scenes repaired
 
 # PLACEMENT
 # Cells that kept their master are locked, so that legalization moves only
@@ -110,14 +102,9 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-utl::info FLW 971 "ECO $mode: $added cells added, $changed nets to route again."
-
-if {$mode eq "shift"} {
-  orfs_write_db $::env(RESULTS_DIR)/[lindex $stage 1].odb
-  exit
-}
+utl::info FLW 973 "ECO: $added cells added, $changed nets to route again."
 
 # GLOBAL ROUTES OF THE CHANGED NETS
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repaired.rpt
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

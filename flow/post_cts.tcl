@@ -235,13 +235,6 @@ if {[llength $reset_buffers] > 0} {
 }
 estimate_parasitics -placement
 repair_design_helper
-
-# REPAIR
-# Setup repair is bounded, so a netlist far from closure cannot hold the run
-# for hours. Hold is repaired in full at the fast corner.
-estimate_parasitics -placement
-repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

@@ -7,3 +7,5 @@ tapcell \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::plan_keepout \
   -halo_width_y $::plan_keepout
+
+source [file join [file dirname [info script]] sram_buffers.tcl]

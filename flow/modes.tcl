@@ -1,0 +1,79 @@
+# SCENES
+# SDC commands go to the mode of the newest scene, so both modes are read
+# before any scene is defined. The port delays then count from a register
+# that the lone default scene finds nearest the mean clock arrival, and each
+# scene times them from that register's own arrival. The helpers of sdc.tcl
+# refuse a second reference-pin delay on a port for the whole session, so
+# their record starts afresh with each mode.
+proc library_name {file} {
+  set channel [open $file]
+  set head [read $channel 4096]
+  close $channel
+  if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $head -> name]} {
+    utl::error FLW 971 "No library name in $file."
+  }
+  return $name
+}
+foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
+  read_liberty $lib
+}
+set slow_libs [lmap lib $::env(SLOW_LIB_FILES) {library_name $lib}]
+set fast_libs [lmap lib $::env(FAST_LIB_FILES) {library_name $lib}]
+set ::clock_tree_built 1
+set modes [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+dict for {mode sdc} $modes {
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc -mode $mode $sdc
+}
+# A session on a routed database names its extracted wires in scene_spef,
+# one file for each corner.
+dict for {mode sdc} $modes {
+  foreach corner {slow fast} {
+    set spef {}
+    if {[info exists ::scene_spef]} {
+      set spef [list -spef [dict get $::scene_spef $corner]]
+    }
+    define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] {*}$spef
+  }
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc report_scenes {label} {
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    utl::info FLW 970 [format "%s %s: setup %.3f ns, hold %.3f ns" $label $scene \
+      [expr {min($setup, 1e-6) * 1e9}] [expr {min($hold, 1e-6) * 1e9}]]
+  }
+  report_tns -digits 3
+}
+
+# KEPT BUFFERS
+# The port buffers and the SRAM output buffers must survive every repair.
+# The setup repair removes buffers that it finds in the way, and four scan_out
+# ports lost theirs in the routed repair of run r16.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sram_out_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 972 "$kept port and SRAM output buffers kept from the repair."
