@@ -27,7 +27,7 @@ linker script ``fw/clarion.ld`` (instruction memory at 0, data memory at
 32-bit word a line after a first line that names its source. It fails when a
 program exceeds 512 words or has initialized data, since an image loads the
 instruction memory only. ``fw/build.sh check`` rebuilds into ``build/fw`` and
-fails when a committed image differs from its source. The workload takes 504
+fails when a committed image differs from its source. The workload takes 509
 of the 512 words, most of them the unrolled block.
 
 Every program clears or writes the data memory it reads, because the SRAM
@@ -171,7 +171,7 @@ Per epoch:
 ===================================================== ======
 step                                                  cycles
 ===================================================== ======
-lowest channel with an epoch, dispatch                20
+lowest channel with an epoch, dispatch                40
 pass to the epoch despread, entry and exit            16
 epoch despread, latency measurement and gap check     28
 loop filters and new rates                            18
@@ -180,7 +180,7 @@ epoch count                                           53
 progress check and event table                        23
 rest of the round, entry and exit                     18
 extra count steps and lookups, on average             8
-total                                                 200
+total                                                 220
 ===================================================== ======
 
 Per millisecond of samples (4,092 words a band):
@@ -191,23 +191,25 @@ work                                        count     each   cycles
 despreads, with a repeated group per epoch  65,480    1      65,480
 full passes, loop control                   504       3      1,512
 rounds (poll, mask, gap check, round end)   64        33     2,112
-epochs                                      8         200    1,600
+epochs                                      8         220    1,760
 timing report                               1         20     20
-total                                                        70,724
+total                                                        70,884
 =========================================== ========= ====== ======
 
-That leaves 4,276 cycles (5.7%) of the 75,000. Against the count for P = 8
+That leaves 4,116 cycles (5.5%) of the 75,000. Against the count for P = 8
 the despreads stay the same, the epochs halve and the rounds double, since a
-round is half as long. An epoch costs 9 cycles more than at P = 8, because
-the event table is updated by a subroutine call, which saves instruction
-memory, and the epoch count forms the despread position. The workload run
-measures 71,169 cycles on the RTL, 445 more than the count. Its one period
-also holds the first epoch of every channel, after which the count of the
-next integration is still estimated by division. The table was counted with
-one cycle for a load result used by the next instruction. Since operands are
-forwarded at the end of ID, a load, ``corr.rd`` or multiply result costs one
-cycle more, which the workload run shows as 230 cycles a millisecond and the
-table does not yet include.
+round is half as long. An epoch costs 29 cycles more than at P = 8, because
+the event table is updated by a subroutine call and the lowest channel with
+an epoch is found by a search from the current channel, both of which save
+instruction memory, and the epoch count forms the despread position. The
+dispatch also checks whether the channel rejoins after a gap. The first
+period of the workload run, which has no gap, measures 71,371 cycles on the
+RTL, 487 more than the count. It also holds the first epoch of every
+channel, after which the count of the next integration is still estimated by
+division. The table was counted with one cycle for a load result used by the
+next instruction. Since operands are forwarded at the end of ID, a load,
+``corr.rd`` or multiply result costs one cycle more, which the table does not
+include. The cost of gaps follows below.
 
 Gaps
 ~~~~
@@ -216,34 +218,76 @@ A channel that reaches a declared gap is held there, with its partial
 integration dumped, and ignores the rest of its pass. Two checks find it. After
 each epoch despread the firmware reads the channel's STATUS, and at the end of
 each round it reads the block STATUS and, when a gap is held on either band,
-the STATUS of every channel. Each channel held at a gap gets a gap report at
-address 0x0010 plus the channel and is released.
+the STATUS of every channel. Each channel held at a gap is then taken through
+these steps:
 
-==== ==================================================================
-word contents
-==== ==================================================================
-0    stamp, dump word 10
-1    prompt I, dump word 4
-2    prompt Q, dump word 5
-3    discriminator result, dump word 13
-4    dump word 11, with the gap flag
-5    carrier phase, dump word 12
-6    despreads in the integration, dump word 15
-==== ==================================================================
+1. One despread hands over a gap dump that is still pending. A flush that
+   comes after the channel's last despread of the round leaves one, and a
+   channel without one ignores the despread.
+2. ``corr.run`` releases the channel, which moves it to the first word after
+   the gap.
+3. The NCOs stand still over a gap, so the firmware moves them on by the n
+   samples that the release skips. CARR_PHASE advances by n x CARR_RATE, and
+   the code phase (CODE_CHIP and CODE_FRAC) by n x CODE_RATE, modulo L. The
+   next sample of a channel is 8 x SAMPLE_PTR + STATUS[7:4], read before and
+   after the release. The replica then stays on the signal as if the skipped
+   samples had been despread, and the next epoch keeps its position. An epoch
+   that fell among the skipped samples is replaced by the next one, counted
+   from an estimate.
+4. A gap report goes out at address 0x0010 plus the channel. It holds the 16
+   words of the gap dump in their order (doc/interface.rst, Epochs and
+   dumps), with the gap flag in word 11.
+5. The channel rejoins the rounds at its new position.
 
-The NCOs stand still over a gap, so the next epoch moves by the despread
-positions that the release skips. That is none for a stop gap, the flushed
-words for a flush gap and the lost words for an overrun, two positions a word.
-The channel then finishes the round from its new position. The rates and loop filters are left as they were.
+The release skips no samples for a stop gap, the flushed words for a flush gap
+and the lost words for an overrun. The rates and loop filters are left as they
+were, and the gap dump does not enter the loops.
 
-Two limits follow:
+A channel whose new position lies in the current round finishes the round from
+there. After an overrun of more words than the round has left, the position
+lies in a later round, and the channel sits out every round before that one.
+Its bit in the event table then marks the next round instead of its epoch.
+In each of those rounds the epoch path finds the channel's position ahead of
+the round start, moves the bit on by one round and skips the channel's pass.
+In the round that holds the position, the channel runs from there to the end
+of the round and its epoch bit is set again. The position is kept in the
+channel's state, and every epoch moves it up to the channel's current
+position, so the signed compare with the round start stays within range.
 
-* A gap costs about 3,000 cycles beyond the waiting, half of them despreads
-  ignored after the hold. The sample buffer absorbs about two gaps closer than
-  0.5 ms, and more can overrun it.
-* A release that lands beyond the round (an overrun of more than the rest of
-  the round) takes the channel off the round grid, and the firmware disables
-  it.
+The workload run meets one gap in each period after the first:
+
+====== =========================================== ===============
+period gap                                         cycles (RTL)
+====== =========================================== ===============
+1      none                                        71,371
+2      flush, 42 words into a round                73,294
+3      overrun of 230 words during a core stop     72,347
+4      stop of the sample clock                    73,317
+====== =========================================== ===============
+
+A gap in the middle of a round costs up to about 2,000 cycles. The reports,
+releases and NCO updates of the eight channels take more than half of it, and
+a channel held in the middle of its pass despreads the rest of the round
+twice, first ignored after the hold and then again from its new position.
+The 3,600 cycles spare in a
+millisecond therefore pay for one gap. A second gap within the same
+millisecond takes the load just past 75,000 cycles, and the core falls
+behind the samples by the excess. The sample buffer has room for about 390
+words of backlog, or about 7,000 cycles, so a burst of about three more gaps
+can pass before it overruns and declares another gap.
+
+Two further limits apply:
+
+* A stop gap gives no lost words, and samples that arrive while
+  ``smp_rst_n`` is asserted are dropped without a count. The NCOs therefore
+  do not move over the time that the front end was stopped or the sample
+  domain was in reset. The code moves by about one chip a microsecond on C/A
+  and ten on L5, so only short stops and resets leave the replica within the
+  early and late taps. After a longer one the host must set the channel up
+  again.
+* A code phase that lands on chip 0 restarts the generator there, and chip -1
+  then comes from HISTORY, which holds the value that the host wrote. The
+  late taps can be wrong for that one chip.
 
 Discriminator latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +411,7 @@ Report addresses
 address          length   contents
 ================ ======== ================================================
 channel          7        tracking report (workload)
-0x0010 + channel 7        gap report (workload)
+0x0010 + channel 16       gap report (workload)
 channel          17       rd and the 16 dump words (epochs, gaps, dumpload)
 0x0100 + channel 4        slot loads after an epoch despread (dumpload)
 0x0200 + channel 5        channel state and code wait flag (gaps)

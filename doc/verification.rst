@@ -17,8 +17,11 @@ of the design review that a run covers are listed with it.
 =============== ================================================================ ========
 run             contents                                                         findings
 =============== ================================================================ ========
-``workload``    sustained tracking on every channel over several milliseconds,   R3, R6,
-                with timing reports, the ID register and the power activity      R10
+``workload``    sustained tracking on every channel over four milliseconds,      R3, R6,
+                with timing reports, the ID register and the power activity,     R10
+                then a flush, an overrun and a stop gap, one a millisecond.
+                Every channel must send a tracking report after the last gap
+                record (``resume_channels`` in params.txt)
 ``restart``     randomized stops of both clocks in both orders, one during a     R1, R6,
                 stalled despread and a half-packed word, resets during stops,    R14, R15
                 runt pulses, a nearly full sample buffer, at most 50,000 core
@@ -194,8 +197,16 @@ written. Within each case:
 run              programs and setup
 ================ ==================================================================
 ``workload``     workload, all 8 channels (2 C/A, 2 BOC memory codes at four times
-                 the C/A chip rate, 4 L5) from one start word, one period, then the
-                 ID register. Channel 0 starts on chip 0 with no Doppler
+                 the C/A chip rate, 4 L5) from one start word, four periods, then
+                 the ID register. Channel 0 starts on chip 0 with no Doppler. The
+                 first period has no gap, and each later one meets one gap while
+                 the program polls for a round's words, after an idle stretch in
+                 which the slowest variant catches up: a sample reset, a core
+                 stop during which both buffers overrun by 230 words, and a stop
+                 of the sample clock. ``tests/model_check.py`` checks that every
+                 channel reports after the last gap and that each integration
+                 of 1,000 despreads or more after a gap keeps at least 0.4 of
+                 the prompt magnitude a despread that the channel had before
 ``isa``          isa, then CORE_CTRL, STATUS, ERRORS and the results read back, then
                  all resets asserted, ``test_mode`` set and the resets released
 ``host_config``  isa as the program that runs while loads are refused, one stop

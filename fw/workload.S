@@ -9,11 +9,11 @@
     .equ ST_LENGTH,       20
     .equ ST_AID,          24
     .equ ST_COUNT,        28            # despreads in the running integration
-    .equ ST_SIZE,         32
+    .equ ST_RESUME,       32            # position after the last gap or epoch
+    .equ ST_SHIFT,        6             # 64 bytes a channel
 
 # DATA MEMORY
     .equ EVENTS,          0x200         # 128 halfword channel masks, one a round
-    .equ LOWEST_BIT,      0x300         # 32-byte de Bruijn table
 
 # ROUNDS
     .equ ROUND_WORDS,     64
@@ -29,10 +29,14 @@
 
 # REPORTS
     .equ TRACK_REPORT,    REPORT | (7 << 16)
-    .equ GAP_REPORT,      REPORT | (7 << 16) | 0x10
+    .equ GAP_REPORT,      REPORT | (16 << 16) | 0x10
 
-    .equ DE_BRUIJN,       0x077cb531
     .equ LATENCY_OVERHEAD, 3
+
+# The instruction memory is 2 KB, so a code address fits one addi immediate.
+.macro code_address rd, label
+    addi \rd, zero, %lo(\label)
+.endm
 
     .text
     .globl _start
@@ -40,20 +44,10 @@ _start:
     li gp, MMIO
     li tp, DMEM
 
-    # LOWEST SET BIT TABLE
-    li t0, DE_BRUIJN
-    li t1, 0
-    li t3, CHANNELS
-1:  sll t2, t0, t1
-    srli t2, t2, 27
-    add t2, t2, tp
-    sb t1, LOWEST_BIT(t2)
-    addi t1, t1, 1
-    bne t1, t3, 1b
-
-    # CLEAR EVENT TABLE
-    addi t0, tp, EVENTS
-    addi t1, t0, 256
+    # CLEAR CHANNEL STATE AND EVENT TABLE
+    # A count of 0 makes the first epoch count start from an estimate.
+    mv t0, tp
+    addi t1, tp, EVENTS + 256
 1:  sw zero, 0(t0)
     addi t0, t0, 4
     bne t0, t1, 1b
@@ -77,7 +71,6 @@ setup:
     field t0, a0, CARR_RATE
     corr.rd t1, t0
     sw t1, ST_CARR_BASE(a6)
-    sw zero, ST_CARR_ACC(a6)
     field t0, a0, CODE_RATE
     corr.rd t1, t0
     sw t1, ST_CODE_BASE(a6)
@@ -90,14 +83,11 @@ setup:
     jal epoch_word
     mv s6, a1                         # start of the first round
     sw a4, ST_EPOCH(a6)
+    sw a1, ST_RESUME(a6)
     jal toggle
 
-    # The first integration can be short, so the count of a full one is
-    # first estimated by division.
-    sw zero, ST_COUNT(a6)
-
     addi a0, a0, 1
-    addi a6, a6, ST_SIZE
+    addi a6, a6, 1 << ST_SHIFT
     li t0, CHANNELS
     bne a0, t0, setup
 
@@ -107,9 +97,9 @@ setup:
     li s10, PERIOD_ROUNDS             # rounds left in the period
     li s8, 0                          # waiting cycles of the period
     li s9, 0                          # largest latency of the period
-    la a7, block_end
+    code_address a7, block_end
     addi s3, a7, 12                   # return from a pass
-    la sp, next_stop                  # where the epoch path goes on
+    code_address sp, next_stop        # where the epoch path goes on
     lw s7, CYCLE(gp)                  # start of the period
 
 # ROUND LOOP
@@ -194,8 +184,17 @@ epoch:
     addi t0, s4, -1
     and s4, s4, t0
     addi s2, s1, 1
-    slli a6, s1, 5
+    slli a6, s1, ST_SHIFT
     add a6, a6, tp
+
+    # A channel whose position lies at or past the round start has left a
+    # gap and rejoins from there. Every epoch moves ST_RESUME up, so the
+    # signed compare never meets a position more than 128 rounds old.
+    lw a1, ST_RESUME(a6)
+    lw a4, ST_EPOCH(a6)
+    mv a0, s1
+    sub t0, a1, s0
+    bgez t0, rejoin
     mv a1, s0
 
     # Passes return through s3 with s1 one past the channel.
@@ -276,11 +275,11 @@ epoch_pass:
     sw t5, TX_DATA(gp)
 
     # NEXT EPOCH
-    mv a0, s1
     lw a3, ST_COUNT(a6)
     jal epoch_word
     sw a3, ST_COUNT(a6)
     sw a4, ST_EPOCH(a6)
+    sw a1, ST_RESUME(a6)
 
     # A disabled channel makes no progress and is dropped from the schedule,
     # to avoid looping on one round forever.
@@ -292,77 +291,110 @@ epoch_pass:
 place:
     sub t0, a4, s0
     addi t0, t0, -ROUND_DESPREADS
-    bgez t0, 1f
-    j epoch_pass
-1:  jal toggle
+    bltz t0, epoch_pass
+    jal toggle
     addi t0, s0, ROUND_DESPREADS
     sub t0, t0, a1
     slli t0, t0, 2
     sub t0, a7, t0
     jalr s3, 0(t0)
+next_pass:
     addi s3, a7, 12
     jr sp
 
 drop:
     addi s1, s1, 1
-    addi s3, a7, 12
-    jr sp
+    j next_pass
 
 # GAP HOLD OF CHANNEL s1
+# A flush that comes after the channel's last despread of the round leaves its
+# gap dump pending, and the first despread here hands it over. Without a
+# pending dump the held channel ignores that despread.
 gap:
     addi s2, s1, 1
     mv a0, s1
+    corr.dsp zero, s1
+
+    # The channel is placed again below, so an epoch of a later round is
+    # taken off the event table first.
+    lw a4, ST_EPOCH(a6)
+    sub t0, a4, s0
+    addi t0, t0, -ROUND_DESPREADS
+    bltz t0, 1f
+    jal toggle
+
+    # RELEASE
+1:  jal locate
+    mv t3, a2
+    corr.run s1
+    jal locate
+    sw a1, ST_RESUME(a6)
+    sub t3, a2, t3                    # samples that the release skips
+    beqz t3, report
+
+    # The NCOs stand still over the gap. Both are moved on by the skipped
+    # samples, so the replica stays on the signal as if they had been despread.
+    field t0, s1, CARR_RATE
+    corr.rd t1, t0
+    field t0, s1, CARR_PHASE
+    corr.rd t2, t0
+    mul t1, t1, t3
+    add t2, t2, t1
+    corr.wr t0, t2
+    field t0, s1, CODE_RATE
+    corr.rd t1, t0
+    field t0, s1, CODE_FRAC
+    corr.rd t2, t0
+    mul t4, t1, t3
+    mulhu t1, t1, t3
+    add t4, t2, t4
+    sltu t2, t4, t2
+    corr.wr t0, t4
+    add t1, t1, t2
+    field t0, s1, CODE_CHIP
+    corr.rd t2, t0
+    add t1, t1, t2
+    lw a2, ST_LENGTH(a6)
+    remu t1, t1, a2
+    corr.wr t0, t1
+
+    # An epoch inside the skipped samples has passed, so the count starts
+    # again from an estimate.
+    sub t0, a4, a1
+    bgez t0, report
+    li a3, 0
+    jal epoch_word
+    sw a4, ST_EPOCH(a6)
+
+    # The report goes out while a restarted code generator gets ready.
+report:
     lw t0, ST_DUMP(a6)
     xori t1, t0, DUMP_SLOT
     sw t1, ST_DUMP(a6)
     li t1, GAP_REPORT
     or t1, t1, s1
     sw t1, TX_DATA(gp)
-    lw t1, DUMP_STAMP(t0)
+    addi t2, t0, DUMP_SLOT
+1:  lw t1, 0(t0)
+    lw t4, 4(t0)
+    addi t0, t0, 8
     sw t1, TX_DATA(gp)
-    lw t1, DUMP_IP(t0)
-    sw t1, TX_DATA(gp)
-    lw t1, DUMP_QP(t0)
-    sw t1, TX_DATA(gp)
-    lw t1, DUMP_RESULT(t0)
-    sw t1, TX_DATA(gp)
-    lw t1, DUMP_INFO(t0)
-    sw t1, TX_DATA(gp)
-    lw t1, DUMP_PHASE(t0)
-    sw t1, TX_DATA(gp)
-    lw t1, DUMP_DESPREADS(t0)
-    sw t1, TX_DATA(gp)
-    jal locate
-    mv t3, a1
-    corr.run s1
-    jal locate
+    sw t4, TX_DATA(gp)
+    bne t0, t2, 1b
 
-    # The NCOs stand still over the gap, so the epoch moves by the despreads
-    # that the release skips. An epoch of a later round is taken off the
-    # event table first, because place flips its bit on again.
-    lw a4, ST_EPOCH(a6)
-    sub t1, a4, s0
-    addi t1, t1, -ROUND_DESPREADS
-    bltz t1, 1f
-    jal toggle
-1:  sub t3, a1, t3
-    beqz t3, place
-    add a4, a4, t3
-    sw a4, ST_EPOCH(a6)
-
-    # A channel that leaves the gap outside this round (after an overrun)
-    # is off the round grid, so it is disabled.
+    # A channel that leaves the gap beyond this round sits out each round
+    # before its own, with its event bit in the next round's mask. The bit
+    # brings it back here from the epoch path.
+rejoin:
     sub t0, a1, s0
-    sltiu t0, t0, ROUND_DESPREADS + 1
-    bnez t0, place
-    field t0, s1, CTRL
-    corr.rd t1, t0
-    andi t1, t1, -2
-    corr.wr t0, t1
+    addi t0, t0, -ROUND_DESPREADS - 1
+    bltz t0, place
+    addi a4, s0, ROUND_DESPREADS
+    jal toggle
     j drop
 
 gap_scan:
-    la sp, scan
+    code_address sp, scan
     li s1, 0
 scan:
     li t0, CHANNELS
@@ -373,10 +405,10 @@ scan:
     addi s1, s1, 1
     beqz t1, scan
     addi s1, s1, -1
-    slli a6, s1, 5
+    slli a6, s1, ST_SHIFT
     add a6, a6, tp
     j gap
-1:  la sp, next_stop
+1:  code_address sp, next_stop
     j round_end
 
 # FLIP CHANNEL a0 IN THE MASK OF THE ROUND THAT HOLDS POSITION a4
@@ -393,27 +425,27 @@ toggle:
     sh t1, EVENTS(t0)
     ret
 
-# DESPREAD POSITION OF CHANNEL s1 INTO a1
+# NEXT SAMPLE OF CHANNEL s1 INTO a2, ITS DESPREAD POSITION INTO a1
 locate:
     field t0, s1, SAMPLE_PTR
-    corr.rd a1, t0
+    corr.rd a2, t0
     field t0, s1, CHAN_STATUS
     corr.rd t1, t0
-    slli a1, a1, WORD_SHIFT
-    srli t1, t1, 4 + SAMPLE_SHIFT
-    andi t1, t1, 15 >> SAMPLE_SHIFT
-    add a1, a1, t1
+    slli a2, a2, 3
+    srli t1, t1, 4
+    andi t1, t1, 15
+    add a2, a2, t1
+    srli a1, a2, SAMPLE_SHIFT
     ret
 
 # LOWEST CHANNEL WITH AN EPOCH
+# The bits below s1 are already cleared.
 lowest:
-    neg t0, s4
-    and t0, t0, s4
-    li t1, DE_BRUIJN
-    mul t0, t0, t1
-    srli t0, t0, 27
-    add t0, t0, tp
-    lbu s2, LOWEST_BIT(t0)
-    j passes
+    mv s2, s1
+1:  srl t0, s4, s2
+    andi t0, t0, 1
+    bnez t0, passes
+    addi s2, s2, 1
+    j 1b
 
     .include "epoch_word.inc"

@@ -265,6 +265,35 @@ def tx_words_after(stimulus, until=None):
 
 
 # RUNS
+def overrun_in_idle(stimulus, word, lost, lead, idle):
+    """A core stop while the program polls before `word`, until both buffers overrun.
+
+    The program waits with every channel at the start of the round, so the
+    buffers fill from there and drop `lost` words after their 512. The stream
+    then pauses for `idle` edges, long enough for the gap to retire at every
+    variant's pace, since words that arrive before would join the overrun.
+    """
+    stimulus.smp_idle[8 * word] = stimulus.smp_idle.get(8 * word, 0) + lead
+    start = round_start(word)
+    resume = start + block.BUFFER_WORDS + lost
+    stop = word_time(stimulus, word - 1) + (lead - 20) * block.SMP_PERIOD_NS
+    stimulus.smp_idle[8 * resume] = stimulus.smp_idle.get(8 * resume, 0) + idle
+    end = word_time(stimulus, resume - 1) + 20 * block.SMP_PERIOD_NS
+    event = Event(round(stop, 3), "core_stop", round(end - stop, 3))
+    stimulus.events.append(event)
+    return event
+
+
+WORKLOAD_START = 384                   # start word of every channel
+ROUND_WORDS = 64                       # words of a round of the workload program
+PERIOD_WORDS = 4096                    # words of a period of its timing report
+CATCH_UP_EDGES = 2500                  # idle edges that let the slowest variant reach the poll
+
+
+def round_start(word):
+    return word - (word - WORKLOAD_START) % ROUND_WORDS
+
+
 def build_workload():
     rng = random.Random(0x5EED0001)
     ca = codes.SOURCE_CA
@@ -291,23 +320,35 @@ def build_workload():
         phase = rng.uniform(0, codes.CODE_LENGTH[source])
         members.append(Member(channel, source, code, rate, phase, boc, doppler=doppler,
                               cn0=rng.uniform(44, 50)))
-    start_word = 384
-    groups.add(members, start_word)
-    count = 8 * (start_word + 4500)
+    groups.add(members, WORKLOAD_START)
+    periods = 4
+    count = 8 * (WORKLOAD_START + periods * PERIOD_WORDS + 300)
 
     rx = load_program("workload") + packets.packet(packets.CODE_LOAD, 0x000, groups.code_memory)
     rx += groups.setups[0]
-    rx += packets.packet(packets.MAILBOX, 0, [1]) + start_core()
-    smp_start = 2000.0
-    stimulus = Stimulus(rx=rx, samples=groups.samples(count, 11), smp_start_ns=smp_start,
-                        end_ns=smp_start + count * block.SMP_PERIOD_NS + 100000.0)
+    rx += packets.packet(packets.MAILBOX, 0, [periods]) + start_core()
+    stimulus = Stimulus(rx=rx, samples=groups.samples(count, 11), smp_start_ns=2000.0)
 
-    # The ID register is read after the timing report, so the bench, which
-    # ends once every compared packet is in, sees the report first.
+    # GAPS
+    # The first period runs without a gap and each later one meets one gap,
+    # in the middle of a round, while the program polls for the round's words.
+    # Every channel then stands at the round start whatever the core's pace.
+    # The flush falls 42 words into its round and on the epoch of channel 5,
+    # so the release skips that epoch. The overrun drops 230 words, so every
+    # channel leaves the gap three rounds ahead and channel 6 skips its epoch.
+    event_in_idle(stimulus, 8 * 4842, "smp_reset", 400.0, lead=CATCH_UP_EDGES)
+    overrun_in_idle(stimulus, 10130, 230, CATCH_UP_EDGES, 7000)
+    event_in_idle(stimulus, 8 * 12760, "smp_stop", 800.0, lead=CATCH_UP_EDGES)
+    stimulus.events.sort(key=lambda event: event.time)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+
+    # The ID register is read after the last timing report, so the bench,
+    # which ends once every compared packet is in, sees the report first.
     stimulus.rx_waits[len(stimulus.rx)] = (tx_words_after(stimulus), 0.0)
     stimulus.rx += read_request(packets.REG_RD, packets.REG_ID, 1)
     variants = [Timing(cpi=1.1), Timing(cpi=0.8, rx_spacing=2.5)]
-    return Case("workload", stimulus, {"integration_channel": 0}, variants)
+    params = {"integration_channel": 0, "resume_channels": CHANNELS}
+    return Case("workload", stimulus, params, variants)
 
 
 def read_request(kind, address, count):

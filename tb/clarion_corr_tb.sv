@@ -162,6 +162,7 @@ module clarion_corr_tb;
   realtime     timeout_ns = -1.0;
   int          tx_word_count = -1;
   int          integration_channel = -1;
+  int          resume_channels = 0;
   bit          scan_release_check = 0;
 
   function automatic void split_words(input string line, ref string words [$]);
@@ -275,6 +276,7 @@ module clarion_corr_tb;
         "timeout_ns":          timeout_ns = value;
         "tx_words":            tx_word_count = int'(value);
         "integration_channel": integration_channel = int'(value);
+        "resume_channels":     resume_channels = int'(value);
         "scan_release_check":  scan_release_check = value != 0.0;
         default:               note($sformatf("params.txt: %s is not read by the bench", words[0]));
       endcase
@@ -809,6 +811,7 @@ module clarion_corr_tb;
   function automatic void take_packet();
     int stream = stream_of(packet_words[0]);
     read_figures();
+    count_tracking();
     compare_packet(stream);
     packets_seen[stream]++;
   endfunction
@@ -997,6 +1000,44 @@ module clarion_corr_tb;
     end
   endfunction
 
+  // TRACKING AFTER THE LAST GAP
+  // Tracking reports of the workload program (address = channel, 7 words)
+  // are counted from the last gap record on. Every channel below
+  // resume_channels must send one.
+  int gap_records = 0;
+  int reports_after_gap [16] = '{default: 0};
+
+  function automatic void count_tracking();
+    logic [3:0]  kind = packet_words[0][31:28];
+    logic [15:0] address = packet_words[0][15:0];
+    int          length = packet_words.size() - 1;
+
+    if (kind == 4'hB) begin
+      gap_records++;
+      reports_after_gap = '{default: 0};
+    end else if (kind == 4'hA && address < 16'd16 && length == 7) begin
+      reports_after_gap[address]++;
+    end
+  endfunction
+
+  function automatic void check_tracking();
+    string counts = "";
+    if (resume_channels <= 0) begin
+      return;
+    end
+    if (gap_records == 0) begin
+      fail("no gap record came, so the return to tracking after a gap is not shown");
+      return;
+    end
+    for (int channel = 0; channel < resume_channels && channel < 16; channel++) begin
+      counts = {counts, $sformatf(" %0d", reports_after_gap[channel])};
+      if (reports_after_gap[channel] == 0) begin
+        fail($sformatf("channel %0d sent no tracking report after the last of %0d gap records", channel, gap_records));
+      end
+    end
+    note($sformatf("tracking reports of each channel after the last of %0d gap records:%s", gap_records, counts));
+  endfunction
+
   // TEST MODE RELEASE
   // With every reset held, test_mode selects scan_clk and the three resets
   // release together a quarter period after a scan_clk edge. Bypassed
@@ -1167,6 +1208,7 @@ module clarion_corr_tb;
     if (packet_words.size() != 0) begin
       fail($sformatf("tx packet with header %08h left incomplete", packet_words[0]));
     end
+    check_tracking();
     if (scan_release_check) begin
       check_scan_release();
     end

@@ -114,6 +114,52 @@ def check_packet_split():
     assert streams["gap"] == [words[3:]]
 
 
+# WORKLOAD GAPS
+def signed(word):
+    return word - (1 << 32) if word >> 31 else word
+
+
+def check_workload_tracking():
+    """Every channel of the workload case tracks again after its gaps.
+
+    Each channel sends a tracking report after the last gap record. Every
+    integration of at least 1,000 despreads that starts after the channel's
+    first gap keeps at least 0.4 of the best prompt magnitude a despread that
+    the channel reached before that gap, so a replica left behind by a gap
+    fails. A gap report (address 0x10 plus the channel) covers the
+    integration that its gap cut.
+    """
+    channels = 8
+    band_gaps = [0, 0]
+    reported = [False] * channels
+    integrations = []               # channel, gaps before its start, despreads, magnitude
+    path = os.path.join(ROOT, "tests/cases/workload/tx.hex")
+    for item in packets.split(read_hex(path)):
+        kind, length, address = packets.fields(item[0])
+        words = [signed(word) for word in item[1:]]
+        if kind == packets.GAP:
+            band_gaps[(item[1] >> 24) & 1] += 1
+            reported = [False] * channels
+        elif kind == packets.REPORT and address < 0x10 and length == 7:
+            reported[address] = True
+            integrations.append((address, band_gaps[address // 4], words[6], math.hypot(words[1], words[2])))
+        elif kind == packets.REPORT and 0x10 <= address < 0x10 + channels and length == 16:
+            channel = address - 0x10
+            integrations.append((channel, band_gaps[channel // 4] - 1, words[15], math.hypot(words[4], words[5])))
+    assert min(band_gaps) > 0, "the workload case holds no gap on one of the bands"
+    silent = [channel for channel in range(channels) if not reported[channel]]
+    assert not silent, f"channels {silent} send no tracking report after the last gap"
+    for channel in range(channels):
+        before = [size / count for index, gaps, count, size in integrations
+                  if index == channel and gaps == 0 and count >= 500]
+        assert before, f"channel {channel} has no integration of 500 despreads before its first gap"
+        for index, gaps, count, size in integrations:
+            if index == channel and gaps > 0 and count >= 1000:
+                ratio = size / count / max(before)
+                assert ratio >= 0.4, (f"channel {channel}: an integration of {count} despreads after "
+                                      f"gap {gaps} keeps {ratio:.2f} of the prompt magnitude before")
+
+
 # CASES
 def check_cases():
     """The committed cases are what the model writes from the current firmware."""
@@ -133,6 +179,7 @@ CHECKS = [
     check_division_reach,
     check_divide_corners,
     check_packet_split,
+    check_workload_tracking,
     check_cases,
 ]
 
