@@ -57,11 +57,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 # PLACEMENT
 # Left alone, the resizer buffers the ports with clkdlybuf4s15_1, a delay cell.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+# At the platform's 0.60 the placed setup was -0.41 ns with 1,168 failing
+# endpoints, against -0.37 ns and 866 at 0.40 (run r17).
 export PLACE_DENSITY = 0.40
-# The placer's timing-driven passes each run a full repair_design inside
-# global placement, which took over 20 minutes a pass at 80,000 cells. The
-# placement is driven by wirelength and repaired once afterwards.
-export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_place_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl

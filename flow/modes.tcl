@@ -53,18 +53,20 @@ proc report_scenes {label} {
 }
 
 # KEPT BUFFERS
-# The port buffers and the SRAM output buffers must survive every repair.
-# The setup repair removes buffers that it finds in the way, and four scan_out
-# ports lost theirs in the routed repair of run r16.
+# The output port buffers and the SRAM output buffers must survive every
+# repair. The setup repair removes buffers that it finds in the way, and four
+# scan_out ports lost theirs in the routed repair of run r16. The short net
+# from each SRAM pin is kept too, since the resizer stops on a net whose only
+# load it may not touch.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
       incr kept
     }
@@ -73,7 +75,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sram_out_* [$inst getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm A] getNet] setDoNotTouch 1
     incr kept
   }
 }
-utl::info FLW 972 "$kept port and SRAM output buffers kept from the repair."
+utl::info FLW 972 "$kept output port and SRAM output buffers kept from the repair."

@@ -64,13 +64,11 @@ foreach inst [$block getInsts] {
 # A register whose output feeds only the data input of another register of
 # its domain shifts into that register too, so the pair stays adjacent. This
 # keeps every synchronizer's first stage followed by its second stage and
-# never at the end of a chain.
-set next [dict create]
-set has_previous [dict create]
-dict for {inst info} $flops {
-  set net [[$inst findITerm Q] getNet]
+# never at the end of a chain. The timing-driven placer may already have put
+# a buffer between the two, so single-load buffers are followed.
+proc sole_load {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
+    return ""
   }
   set loads {}
   foreach iterm [$net getITerms] {
@@ -79,9 +77,23 @@ dict for {inst info} $flops {
     }
   }
   if {[llength $loads] != 1} {
-    continue
+    return ""
   }
   set load [lindex $loads 0]
+  set inst [$load getInst]
+  if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+    return [sole_load [[$inst findITerm X] getNet]]
+  }
+  return $load
+}
+
+set next [dict create]
+set has_previous [dict create]
+dict for {inst info} $flops {
+  set load [sole_load [[$inst findITerm Q] getNet]]
+  if {$load eq ""} {
+    continue
+  }
   set target [$load getInst]
   if {[[$load getMTerm] getName] ne "D" || ![dict exists $flops $target] || $target eq $inst} {
     continue
@@ -255,13 +267,18 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
 
   set registers {}
   foreach segment [dict get $chains $index] {
-    foreach inst $segment {
+    foreach inst $segment following [lrange $segment 1 end] {
       [$inst findITerm SCD] connect $net
       set output [$inst findITerm Q]
       set net [$output getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_q_[llength $registers]_$index"]
         $output connect $net
+      }
+      # Behind a placement buffer the pair shifts from the buffer's output,
+      # so the first stage still drives one cell.
+      if {$following ne "" && [dict exists $next $inst] && [dict get $next $inst] eq $following} {
+        set net [[$following findITerm D] getNet]
       }
       lappend registers $inst
     }
