@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults unit-size image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -216,6 +216,13 @@ restart-check-faults: $(NETLIST)
 	$(FAULTS) gate-and --domain core $(NETLIST) $(SIM_WORK)/gate_and.v
 	$(GATE_SIM) restart --netlist $(SIM_WORK)/gate_and.v --work $(SIM_WORK)/gate_and; test $$? -eq 1
 	grep -q "^FAIL core root gate: high pulse" $(SIM_WORK)/gate_and/report.txt
+
+# FORMAL
+# The carry-save CORDIC stage against the ripple-carry stage it replaced, for
+# every FIRST that the discriminator uses, and a damaged copy that must fail.
+# The old stage comes from the git history, so a shallow clone fails here.
+cordic-proof:
+	python3 scripts/formal/cordic_proof.py --work $(abspath build/formal/cordic)
 
 # UNIT SIZE
 # ORFS's synth_preamble.tcl would read a period file that only the flow's synth

@@ -228,3 +228,118 @@ run              programs and setup
 ``restart``      epochs with stops drawn from a seed, a core reset inside a core
                  stop, then epochs again from count 0
 ================ ==================================================================
+
+CORDIC stage equivalence
+------------------------
+
+Since commit c2bd6b0, ``cordic_stage`` forms its second iteration in
+carry-save form from the operands of the first. The discriminator instantiates
+it eight times with FIRST = 2 x stage (0 to 14), and that wiring has not changed
+since before c2bd6b0. ``make cordic-proof`` proves the stage equal to the
+ripple-carry stage it replaced, the one in c2bd6b0's parent 8e09b70, for each
+of the eight values.
+
+``scripts/formal/cordic_proof.py`` takes the old stage from the history with
+``git show`` and renames its module into ``build/formal/cordic``, so the target
+needs the full history and fails in a shallow clone. For each FIRST, two
+wrappers fix the parameter on both stages and
+``scripts/formal/cordic_miter.tcl`` has Yosys (read_slang) build a miter of
+them. Both stages register x, y and z on one clock with no reset or enable, so
+the script checks that these are the only registers and replaces each by a
+wire. The miter then compares the next states for all 2^70 input values, and
+ABC's ``iprove`` decides it. Each value is reported as proved, failed (ABC
+found differing outputs) or undecided (no answer within 1,200 s, or a tool that
+stopped without one). The target exits with 1 unless all eight are proved.
+
+The script also writes a damaged copy of the new stage into the build folder,
+in which one of the y candidates loses the carry out of the shifted-off bits.
+Its proof at FIRST = 6 must fail, or the target fails.
+
+On the frozen RTL, ``make cordic-proof`` took 4 minutes with four jobs.
+
+===== ======== =======
+FIRST result   seconds
+===== ======== =======
+0     proved   19
+2     proved   245
+4     proved   202
+6     proved   195
+8     proved   173
+10    proved   25
+12    proved   9
+14    proved   6
+===== ======== =======
+
+The damaged copy failed in 2 s. The run times depend on the shape of the
+miter. Without Yosys' ``aigmap`` before the BLIF is written, the proof of
+FIRST = 2 was still undecided after 1,200 s. The proof covers the RTL of the
+stage only. The netlist is compared with the RTL by signoff's equiv
+and rtl checks.
+
+Surviving mutants
+-----------------
+
+``signoff run signoff/clarion_corr.toml --only mutants`` on the frozen RTL and
+the bench of commit c092315 catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
+``mutants/mutants.csv`` in its output folder names each mutant's change, and
+``mutants/runs/NUMBER.log.cmd`` repeats its last run with
+``+signoff_mutant=NUMBER``. Signoff's own proof that a mutant changes no
+output did not finish for the three survivors below. We find each of them
+equivalent at the ports by a written argument. None of them is a formal
+proof.
+
+====== ==================== ========================================== =======================
+mutant place                change                                     finding
+====== ==================== ========================================== =======================
+13     rtl/code_gen.sv:81   ``ahead_init[restart_offset]`` stuck at 1  equivalent at P = 4,
+                            for window chip 7                          written argument
+18     rtl/sync_bit.sv:13   ``u_sync_alive.q`` of the host side of the equivalent, written
+                            tx FIFO is never reset                     argument and a probe
+105    rtl/code_jump.sv:218 ``history_held`` is never loaded in LOAD   equivalent, written
+                                                                       argument
+====== ==================== ========================================== =======================
+
+Mutant 13 changes chip 7 of the shift-register window (``lfsr_window[7]``,
+CODE_CHIP + 6) when the period wraps inside the window. That chip reaches a
+port only through a tap whose window index is 7 or through the chip -1 bit of
+the next state when ``advance`` is 7. With P = 4, a despread spans samples 0
+to 3 of its group, and CODE_RATE and CODE_FRAC are below 2^32, so the code
+phase of every sample is below 4 x 2^32 and its half-chip offset
+(``d2_half``) is at most 7. The tap position ``d2_half + 4 - tap`` is then at
+most 11, so no tap reads beyond window chip 5. ``advance`` is at most 4, and
+the advance of an epoch inside the despread is at most 3. Both registers are
+loaded whenever ``d1_valid`` is set and are used only in the cycle after such
+a load, so an older value never reaches a tap or a state. At P = 8 the window
+chip would be in use, but the block is built only at P = 4.
+
+Mutant 18 lets the second flop of that synchronizer keep clocking while the
+host domain is in reset. Its first stage is still reset, so the flop reads 0
+from the first host root edge inside the reset, and until then nothing reads
+it, because ``alive`` and ``ack`` of that side are held at 0. In functional mode
+``host_clk`` always runs and a reset lasts at least 125 ns, so the mutant
+changes nothing. In test mode the host root is ``scan_clk``. When it is held
+through a reset of both the core and host domains, the host side of the tx
+FIFO still sees its peer alive on the first edge after the release, and its
+``ack`` rises one edge late. When the core side is released at about the same
+time, it waits for that ``ack``, so the host side's ``rd_open`` rises one edge
+late while the FIFO is still empty. That signal is not a port. We
+simulated ``async_fifo`` with and without the mutation in Icarus, with a writer
+that offers a word on every core edge and a reader that is always ready, over
+58 release offsets in each of four cases (one clock or two, both resets or the
+host reset alone). ``rd_valid``, ``rd_data``, ``wr_ready`` and ``wr_open`` were
+equal in every run. The late ``rd_open`` showed only in the one-clock case
+with both resets, when the core reset was released within 7 ns of the clock's
+restart. The probe is not in the repository.
+
+Mutant 105 never loads ``history_held``, which ``code_jump`` puts into the
+chip -1 bit of the state it computes when its ``history_use`` is set (the
+channel was restarted at chip 0). ``code_gen`` reads that bit only when its
+own ``history_use`` is 0, and takes HISTORY[0] from the channel otherwise. The
+first despread that uses the new state sees the same restart flag and chip 0,
+because a write to CTRL, CODE_CHIP, CODE_INIT or HISTORY after the jump has
+loaded cancels the jump or asks for a new one, a despread of the channel is
+held while its code state is not ready, and only an epoch of a despread clears
+the restart flag. That despread writes the chip -1 bit of the next state from
+``lfsr_window[advance]``, which is HISTORY[0] when ``advance`` is 0 and a
+chip of registers A and B otherwise. The stale bit is thus overwritten before
+anything reads it.
