@@ -3,7 +3,8 @@
 # globally. flow/eco_route.tcl routes them in detail. Only new and resized
 # cells move.
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+set session_db $::env(RESULTS_DIR)/5_route.odb
+read_db $session_db
 set block [ord::get_db_block]
 
 # A clock net that shares its name with a cell cannot be read back from SPEF,

@@ -1,10 +1,9 @@
 # SCENES
 # SDC commands go to the mode of the newest scene, so both modes are read
-# before any scene is defined. The port delays then count from a register
-# that the lone default scene finds nearest the mean clock arrival, and each
-# scene times them from that register's own arrival. The helpers of sdc.tcl
-# refuse a second reference-pin delay on a port for the whole session, so
-# their record starts afresh with each mode.
+# before any scene is defined. The port delays of sdc.tcl count from a
+# register's measured clock arrival, which needs a session of one mode, so
+# each mode's constraints are first written out resolved by
+# flow/resolve_sdc.tcl, on the database of this session.
 proc library_name {file} {
   set channel [open $file]
   set head [read $channel 4096]
@@ -21,11 +20,14 @@ set slow_libs [lmap lib $::env(SLOW_LIB_FILES) {library_name $lib}]
 set fast_libs [lmap lib $::env(FAST_LIB_FILES) {library_name $lib}]
 set ::clock_tree_built 1
 set modes [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+set ::env(RESOLVE_DB) $::session_db
 dict for {mode sdc} $modes {
-  if {[namespace exists ::clock_arrival]} {
-    set ::clock_arrival::referenced {}
-  }
-  read_sdc -mode $mode $sdc
+  set ::env(RESOLVE_SDC) $sdc
+  set ::env(RESOLVE_OUT) $::env(RESULTS_DIR)/resolved_$mode.sdc
+  file delete -force $::env(RESOLVE_OUT)
+  exec openroad -exit -no_splash -threads 1 [file join [file dirname [info script]] resolve_sdc.tcl] \
+    > $::env(RESULTS_DIR)/resolved_$mode.log 2>@1
+  read_sdc -mode $mode $::env(RESOLVE_OUT)
 }
 # A session on a routed database names its extracted wires in scene_spef,
 # one file for each corner.
@@ -55,9 +57,9 @@ proc report_scenes {label} {
 # KEPT BUFFERS
 # The output port buffers and the SRAM output buffers must survive every
 # repair. The setup repair removes buffers that it finds in the way, and four
-# scan_out ports lost theirs in the routed repair of run r16. The short net
-# from each SRAM pin is kept too, since the resizer stops on a net whose only
-# load it may not touch.
+# scan_out ports lost theirs in the routed repair of run r16. The net into
+# each kept buffer is kept too, since the resizer stops on a net whose only
+# load it may not touch (RSZ-3006).
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -68,6 +70,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
+      [[$inst findITerm A] getNet] setDoNotTouch 1
       incr kept
     }
   }

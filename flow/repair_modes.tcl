@@ -5,7 +5,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set stage $::env(REPAIR_STAGE)
 set database [dict get {cts 4_1_cts.odb grt 5_1_grt.odb} $stage]
-read_db $::env(RESULTS_DIR)/$database
+set session_db $::env(RESULTS_DIR)/$database
+read_db $session_db
 
 source [file join [file dirname [info script]] modes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
