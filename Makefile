@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -110,6 +110,11 @@ handoff: finish
 	$(ORFS) CORNERS=slow do-generate_abstract
 	$(ORFS) CORNERS=fast do-generate_abstract
 	ls -l $(addprefix $(RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc clarion_corr.lef clarion_corr_slow.lib clarion_corr_fast.lib)
+
+# Pin table of doc/integration.rst, on the database named by DB. The
+# command is not echoed, so the output is the table alone.
+pin-table:
+	@DB=$(DB) openroad -exit -no_splash scripts/pin_table.tcl
 
 # SIGN-OFF
 # Rebuilds the design to GDS and the hand-off views, then runs signoff and the
