@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -172,6 +172,28 @@ clock-check-faults:
 	  openroad -exit -no_splash scripts/check_clocks.tcl > $(WORK)/clock_faults.log
 	grep "^PASS\|^FAIL\|^check_clocks" $(WORK)/clock_faults.log
 	grep -q "^FAIL  core_clk skew" $(WORK)/clock_faults.log
+
+# Delay of every stage on the way to the farthest tap and to the latest and
+# earliest sinks, for core_clk in func mode and scan_clk in shift mode, at ss
+# and tt, with each leaf's span and load and the clock pin slew.
+STAGE_DB ?= $(CLOCK_DB)
+STAGE_OUT ?= $(WORK)/clock_stages
+SS_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(WORK)/views/*.lib)
+TT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(wildcard $(WORK)/views/*.lib)
+
+clock-stages:
+	mkdir -p $(STAGE_OUT)
+	status=0; \
+	for corner in ss tt; do \
+	  for mode in func shift; do \
+	    LIBS="$$(test $$corner = ss && echo '$(SS_LIBS)' || echo '$(TT_LIBS)')" CORNER=$$corner MODE=$$mode \
+	      SDC=constraints/$$mode.sdc STAGE_DB=$(STAGE_DB) LEAF_REPORT=$(STAGE_OUT)/leaves_$$mode.txt \
+	      SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	      openroad -threads 1 -exit -no_splash scripts/clock_stages.tcl > $(STAGE_OUT)/$${mode}_$$corner.log || status=1; \
+	    grep "^FAIL\|^INFO  .*sinks\|^INFO  clock pin\|^clock_stages" $(STAGE_OUT)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
 
 early:
 	signoff run signoff/clarion_corr.toml --early $(CHECK_DB)

@@ -735,134 +735,122 @@ scan_clk    0.85 mm to B, then       core sinks as above, and the not a reset do
 Clock trees
 -----------
 
-The core tree is a designed trunk. From the root cells at the corner pin it
-runs through the southwest zone and the strip to B, and from B along the
-middle of the strip to both ends, with taps north into the array and the
-north row's channels and south to the core, the discriminator and the south
-row. The trunk is clkinv_16 pairs with segments of about 1 mm on met3, about
-0.31 ns/mm at ss with the derate and the tap loads. Stock clkbuf_16 repeaters
-give about 0.65 ns/mm over the same length. The stage figures below are
-slow-corner Liberty delays with the platform's met3 resistance and
-capacitance, for the cells named.
+The core tree starts at the core_clk pin in the southwest corner, passes B,
+where scan_clk joins it through the second multiplexer, and fans out from B
+along the middle of the strip to every core sink. Both modes share the tree
+below B, so their budgets meet there:
 
-In shift mode every flop must see scan_clk within 3.0 ns and 0.6 ns. Through
-the whole core tree from a corner pin that is out of reach.
+* In func mode core_clk must reach every flop within 4.0 ns of its pin. The
+  root cells and the 2.2 mm trunk may take 2.1 ns to the output of the
+  multiplexer at B, which leaves 1.9 ns from B to every flop.
+* In shift mode scan_clk must reach every flop within 3.0 ns of its pin. The
+  feed from the pin in the middle of the south edge may take 1.1 ns to the
+  same output, which again leaves 1.9 ns below B.
 
-=================================================== ======== ========
-scan_clk stage (ss, 5% derate)                       corner   chosen
-                                                     pin      design
-=================================================== ======== ========
-pin buffer and feed to B, 0.85 mm                              0.46
-root: NAND2 multiplexer, gate, root clkbuf_16         0.91
-trunk from the corner pin, 4.25 mm                    1.42
-NAND2 multiplexer and clkbuf_16 at B                           0.65
-trunk from B to the farthest tap, 2.1 mm                       0.64
-leaves: clkbuf_16, clkbuf_8, clkbuf_8 to 24 flops     1.04     1.04
-insertion                                             3.37     2.79
-limit                                                 3.0      3.0
-=================================================== ======== ========
+scan_clk enters at the middle of the south edge because from a corner pin it
+would pass the root cells and 4.25 mm of trunk before the far taps. The
+sample, host and raw-clock branches of scan_clk are delayed in shift mode to
+the arrival of the core sinks, so they add nothing to its insertion delay as
+long as they arrive earlier.
 
-Kept at the corner, a tree under 3.0 ns reaches (3.0 - 0.91 - 1.04) / 0.33,
-about 3.2 mm of trunk. The far sinks lie 3.6 to 4.3 mm away, so the tree
-misses by 0.18 to 0.4 ns, and a shallow leaf at the far end still leaves
-almost no margin for the tree's own skew. We therefore move scan_clk from the
-southwest corner to the middle of the south edge, in the channel between
-u_imem and u_dmem (x = 1,373 um), and let it join the core tree at B through a
-second clock multiplexer placed after the core gate. The same multiplexer
-carries core_clk in functional mode.
+Run r17 measured the tree that flow/clock_trunk.tcl then built (``make
+clock-stages`` on its 4_cts.odb, placement parasitics, 5% derate). The table
+follows the farthest tap, core_tap_113 at 2.14 mm east of B, to its latest
+flop. Each stage is a cell delay and the wire to the next cell.
 
-=================================================== =========
-core_clk stage (ss, 5% derate)                        ns
-=================================================== =========
-root: NAND2 multiplexer, gate, root clkbuf_16         0.91
-trunk from the corner to B, 2.18 mm                   0.66
-NAND2 multiplexer and clkbuf_16 at B                  0.64
-trunk from B to the farthest tap, 2.1 mm              0.64
-leaves                                                1.04
-insertion                                             3.89
-limit                                                 4.0
-=================================================== =========
+======================================================= ======= ======= =======
+stage, run r17                                          ss (ns) tt (ns) budget
+======================================================= ======= ======= =======
+core_clk pin and root multiplexer (two NAND2)           0.32    0.17
+root gate, sdlclkp_4                                    0.46    0.24
+trunk, two clkinv_16 over 2.2 mm                        0.75    0.46
+multiplexer at B                                        0.54    0.30
+corner to B                                             2.06    1.17    2.1
+scan_clk pin, clkbuf_8 and clkbuf_16 over 0.85 mm       0.88    0.52
+multiplexer at B                                        0.57    0.32
+scan pin to B                                           1.45    0.84    1.1
+spine, two express and one local clkinv_16              1.19    0.72
+tap, clkinv_8 driving 16 channel gates (209 fF)         0.44    0.27
+channel gate, sdlclkp_4                                 0.45    0.22
+leaf, clkbuf_16 driving 10 flops                        0.31    0.18
+B to the flop, without alignment                        2.39    1.39    1.9
+alignment delay cells ahead of the tap                  1.43    0.82
+======================================================= ======= ======= =======
 
-The core tree keeps 0.11 ns of margin, the least of the clock budgets, and
-scan_clk keeps 0.21 ns on the core sinks. The macro clock pins at 2.15 mm from
-B sit on a single leaf buffer and arrive about 0.7 ns earlier than the
-farthest flops.
-
-The other trees take scan_clk from the same pin.
-
-* smp_clk has its own multiplexer after its gate, at the root by the smp_clk
-  pin. The feed from the scan pin is 2.77 mm, so scan_clk reaches the sample
-  flops in about 2.83 ns and the port 0 clock of u_sbuf_l5 in about 2.64 ns.
-  That is the smallest margin of the shift mode. In functional mode the tree
-  is about 2.3 ns.
-* host_clk takes scan_clk at its root multiplexer, 1.07 mm from the scan pin,
-  and its flops arrive at about 2.5 ns. In functional mode the tree is about
-  1.8 ns.
-* The few flops on the raw core and sample clocks take scan_clk at the root
-  multiplexers, through delay cells on their scan branches.
-
-All shift-mode arrivals then lie between about 2.3 and 2.85 ns, within the
-0.6 ns skew limit. The clock script reports both modes after every tree build.
+The stages below B take 0.3 to 0.45 ns each at ss with the loads they carry.
+The spine needs 1.19 ns for 2.1 mm, where the plan had allowed 0.64 ns, and
+its last local driver carries 48 taps (330 fF). The farthest flop is 2.39 ns
+below B against 1.9 ns. The alignment then pads every tap to the latest one,
+core_tap_25, whose channel gate sat at the centre of flops up to 1 mm apart
+and drove their leaves through 324 fF in 1.57 ns. The latest flop thus
+arrives 4.36 ns after B. The scan feed misses its 1.1 ns by 0.35 ns, mostly
+in a clkbuf_8 (0.33 ns) that all three scan branches share. The corner to B
+is within its budget.
 
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-The core tree is built by flow/clock_trunk.tcl down to its leaves before the
-tree builder runs. We first gave the tree builder one net for each tap, as
-planned, but it put three or four buffer levels below each tap and built
-up to four more below the 240-flop accumulator gates, so the east end and
-the gated flops arrived 1.5 ns after the rest. The levels are now these:
+flow/clock_trunk.tcl builds the core and sample trees down to their leaves
+before the tree builder runs, and the tree builder makes only the host tree.
+Since run r19 every level is bounded in load, because in runs r17 and r18 the
+loads rather than the number of stages made the tree slow. The core tree has
+these levels:
 
-=================== ====================================================
+=================== ==========================================================
 level               cells and placement
-=================== ====================================================
-root                NAND2 multiplexer and sdlclkp_4 gate at the core_clk
-                    pin
-trunk               two clkinv_16, one beside the gate and one halfway
-                    along the 2.2 mm to B
-trunk multiplexer   u_core_mux_trunk at B
-spine               an express chain of clkinv_16 every 900 um west and
-                    east of B, and a clkinv_16 at B and at each point that
-                    drives the 900 um of spine around it
-taps                about 80 on the spine, one for 150 sinks or for 8
-                    channel gates, clkbuf_16 where the spine carries the
-                    true clock and clkinv_8 where it carries the inverse
-leaves              clkbuf_16 at the centre of 24 or fewer sinks, and one
-                    beside each SRAM clock pin
-channel gates       moved to the centre of their flops, each driving its
-                    own leaves; the eight accumulator gates are copied once
-                    for every 24 of their flops
-=================== ====================================================
+=================== ==========================================================
+root                NAND2 multiplexer and sdlclkp_4 gate at the core_clk pin
+trunk               two clkinv_16, one beside the gate and one halfway along
+                    the 2.2 mm to B
+multiplexer at B    u_core_mux_trunk
+side                clkinv_16 beside B for each side of the spine
+express             clkinv_16 beside B, each driving the wire to four or
+                    fewer segments of its side
+segment             clkinv_16 at the median of ten or fewer consecutive taps
+tap                 clkinv_8 on the middle line of the strip, for six or
+                    fewer leaves or eight or fewer channel gates in one half
+                    of a column
+leaf                clkbuf_16 at the centre of 24 or fewer sinks within
+                    120 um, and one for each SRAM clock pin
+channel gate        a copy for every six or fewer of a gate's flops within
+                    80 um, at their centre, driving them without a leaf
+=================== ==========================================================
 
-Below the spine every core flop thus sits behind two cells, its tap and its
-leaf, and a gated flop behind three.
+Below B every core flop sits behind four inverters and then one leaf or one
+channel gate. A dlclkp_4 meets 150 ps of clock pin slew at tt with about
+35 fF, which is why a gate copy takes six flops at most. The sample tree has
+a clkinv_16 beside its root multiplexer, clkbuf_16 area drivers for five
+drivers each, clkinv_8 drivers for six leaves within 400 um and leaves as
+above. The scan_clk pin drives three clkbuf_16, one to B, one west to the
+core and host roots, and one ahead of two clkinv_16 to the sample roots.
+
 After the tree is built, flow/post_cts.tcl times it at ss and puts delay
 cells in front of each tap until the midrange of the tap's sinks meets that
 of the latest tap. The same step in shift mode delays the scan branches to
-the host root and to the raw-clock flops of both roots. The sample tree is
-built the same way, with one clkbuf_16 beside its root multiplexer driving
-clkbuf_16 drivers for groups of four leaves, since the tree builder spread
-the smp_capture flops over 1.9 ns. Only the host tree is left to the tree
-builder.
+the sample and host roots and to the raw-clock flops. Setup and hold are then
+repaired with both modes loaded (flow/repair_modes.tcl).
 
-The measured tree misses the budget east of B. The clock reaches B at 2.08 ns,
-a little ahead of the stage table, but from B to the output of the farthest
-tap takes 1.4 ns where the table allows 0.64 ns, because every express stage,
-local driver and tap takes 0.3 to 0.4 ns with its load. A channel gate and a
-leaf then add about 0.8 ns. The figures of each run are in its record under
-runs/.
+==================================== ============= ============= ==========
+figure (ss, placement parasitics)    run r17       run r20       limit
+==================================== ============= ============= ==========
+core_clk insertion, skew             6.42, 1.69    4.61, 0.59    4.0, 0.8
+scan_clk insertion, skew (shift)     5.81, 1.69    3.70, 0.597   3.0, 0.6
+smp_clk insertion, skew              3.68, 0.32    2.79, 0.37    3.0, 0.6
+host_clk insertion, skew             1.79, 0.12    1.81, 0.12    3.0, 0.6
+clock pin slew at tt, worst          144 ps        143 ps        150 ps
+==================================== ============= ============= ==========
 
-The leaves are formed by location, so a leaf can serve flops far apart. In
-the routed run r09 one leaf drove 33 flops up to 574 um away, among them the
-data memory's capture flops at the south edge, and the clock pins of 1,786
-flops saw more than 150 ps of slew at tt. Leaves need a bound on their span,
-and the capture flops at each macro need leaves of their own.
-
-Shift mode is repaired apart. Its constraints time every input from the pin
-against scan_clk, and the inputs reach their first flops ahead of the
-scan_clk tree. flow/shift_hold.tcl reads the tree database with the shift
-constraints alone, buffers test_mode and scan_en with their constants lifted,
-repairs hold and writes the database back before the tree stage's copy.
+Run r20 is the tree stage alone on the placement of run r17. Its tree still
+misses both insertion limits, because the latest flops, behind channel gates
+at the east end, sit about 2.4 ns below B before alignment, against 1.9 ns.
+On their way the express stage takes 0.65 ns with 0.6 pF, the segment
+0.48 ns, the tap 0.40 ns and the gate 0.53 ns. Even the farthest tap's flops
+sit 1.93 ns below B before alignment. Tree-only sessions found no level whose removal or resizing
+gains more than about 0.1 ns, and B moved to the middle of the core sinks
+trades the east side against the trunk and the scan feed. A tree with these
+cells therefore needs the far core sinks closer to B to meet 4.0 ns and
+3.0 ns. Nothing of run r20 has been routed, so its clock pin slew with routed
+wires is not known.
 
 Routed repair
 -------------

@@ -6,11 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inverter [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set feed_driver [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-# Tap cells with a small input, so the eighty of them add little to the
-# spine, and enough drive for ten leaves.
-set tap_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set tap_inverter [$db findMaster sky130_fd_sc_hd__clkinv_8]
+# Taps and sample drivers have a small input, so that a segment driver
+# carries ten of them, and the drive for six leaves.
+set small_inverter [$db findMaster sky130_fd_sc_hd__clkinv_8]
 
 proc add_stage {master name input_net x y} {
   set block [ord::get_db_block]
@@ -87,9 +85,9 @@ proc place_group {cells x y} {
 }
 
 # Compact patches of about size loads each, cut from columns of the loads'
-# bounding box. An SRAM clock pin is a patch of its own. Each load is a list
-# {x y iterm}.
-proc patches {loads size} {
+# bounding box, and none wider or taller than span. An SRAM clock pin is a
+# patch of its own. Each load is a list {x y iterm}.
+proc patches {loads size span} {
   set groups {}
   set flops {}
   foreach load $loads {
@@ -111,7 +109,7 @@ proc patches {loads size} {
     for {set row 0} {$row < $rows} {incr row} {
       set group [lrange $members [expr {round($row * $per_row)}] [expr {round(($row + 1) * $per_row) - 1}]]
       if {[llength $group] > 0} {
-        lappend groups {*}[split_wide $group]
+        lappend groups {*}[split_wide $group $span]
       }
     }
   }
@@ -120,22 +118,20 @@ proc patches {loads size} {
 
 # Where the loads are sparse, a patch reaches far. In run r09 one leaf drove
 # flops 574 um apart and their clock pins saw 418 ps of slew at tt, so a
-# patch wider or taller than the limit is halved at the median of its longer
+# patch wider or taller than the span is halved at the median of its longer
 # side until it fits.
-set ::leaf_span [expr {120 * $dbu}]
-
-proc split_wide {group} {
+proc split_wide {group span} {
   set xs [lmap load $group {lindex $load 0}]
   set ys [lmap load $group {lindex $load 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $group] < 2 || max($width, $height) <= $::leaf_span} {
+  if {[llength $group] < 2 || max($width, $height) <= $span} {
     return [list $group]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $group]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]]] [split_wide [lrange $sorted $half end]]]
+  return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]] $span] [split_wide [lrange $sorted $half end] $span]]
 }
 
 proc centre_of {group} {
@@ -150,9 +146,9 @@ proc centre_of {group} {
 
 # A leaf buffer at the centre of each patch, driven from net. The loads are
 # already disconnected.
-proc build_leaves {master net loads prefix size} {
+proc build_leaves {master net loads prefix size span} {
   set index 0
-  foreach group [patches $loads $size] {
+  foreach group [patches $loads $size $span] {
     set leaf_net [add_stage $master ${prefix}_$index $net {*}[centre_of $group]]
     foreach load $group {
       [lindex $load 2] connect $leaf_net
@@ -254,17 +250,15 @@ $mux_input connect $net
 place_group [cells_of u_clk_rst.u_core_mux_trunk] [expr {$branch_x - 8 * $dbu}] $branch_y
 
 # TAPS
-# The core sinks are split into columns of equal count along the strip, and
-# each column into a north and a south group. The channel clock gates get
-# taps of their own, which drive the gates directly, since the flops behind
-# a gate arrive one gate delay later than flops on the same branch. Each
-# group gets a tap on the spine at its median x, so the spine carries no
-# stubs, and each tap of ordinary sinks drives clkbuf_16 leaves of 24 or
-# fewer sinks.
-# The tree builder, given these taps, put three or four levels below each
-# and missed the 4.0 ns limit by over a nanosecond at the east end.
-set tap_size 150
+# The core sinks and the channel gates are split into columns of equal count
+# along the strip, and each column into a north and a south half, with a tap
+# on the middle line at the median x of each half. The tree builder, given
+# such taps, put three or four levels below each and missed the 4.0 ns limit
+# by over a nanosecond at the east end.
+set tap_size 6
 set gate_tap_size 8
+set leaf_size 24
+set leaf_span [expr {120 * $dbu}]
 set core_net [$block findNet core_gclk]
 set sinks {}
 set gates {}
@@ -277,12 +271,13 @@ foreach iterm [loads_of $core_net] {
 }
 
 # GATE CLONES
-# The 240 flops of each accumulator gate spread over up to a millimetre, and
-# a tree below one gate put them 1.5 ns behind the rest. Such a gate is
-# copied once for every 24 of its flops, each copy at the centre of its
-# flops and sharing the gate's enables, so that it needs no tree of its own.
-# Every other gate moves to the centre of its flops.
-set leaf_size 24
+# Each channel gate drives its flops without a leaf, so a gated flop sits
+# one gate below its tap, as an ungated flop sits one leaf below its tap.
+# A dlclkp_4 meets 150 ps of clock pin slew at tt with about 35 fF, so a gate
+# with more than six flops is copied for every six of them, each copy at
+# the centre of its flops and sharing the gate's enables.
+set gate_size 6
+set gate_span [expr {80 * $dbu}]
 set clones 0
 foreach sink $gates {
   set gate [[lindex $sink 2] getInst]
@@ -291,11 +286,7 @@ foreach sink $gates {
   foreach iterm [loads_of $gate_net] {
     lappend flops [concat [pin_location $iterm] [list $iterm]]
   }
-  if {[llength $flops] <= 2 * $leaf_size} {
-    move_to $gate {*}[centre_of $flops]
-    continue
-  }
-  set parts [patches $flops $leaf_size]
+  set parts [patches $flops $gate_size $gate_span]
   move_to $gate {*}[centre_of [lindex $parts 0]]
   foreach group [lrange $parts 1 end] {
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$clones]
@@ -337,14 +328,6 @@ proc tap_groups {sinks size split_y} {
         lappend south $sink
       }
     }
-    # A half with few sinks joins the other half of its column.
-    if {[llength $north] < $size / 5} {
-      set south [concat $south $north]
-      set north {}
-    } elseif {[llength $south] < $size / 5} {
-      set north [concat $north $south]
-      set south {}
-    }
     foreach group [list $north $south] {
       if {[llength $group] > 0} {
         set xs [lsort -integer [lmap sink $group {lindex $sink 0}]]
@@ -355,79 +338,81 @@ proc tap_groups {sinks size split_y} {
   return $groups
 }
 
-set taps [lsort -integer -index 0 [concat [tap_groups $sinks $tap_size $branch_y] [tap_groups $gates $gate_tap_size $branch_y]]]
-
-# GATED LEAVES
-# Each channel gate drives a clkbuf_16 leaf for every 24 or fewer of its
-# flops, so every gated flop sits one gate and one leaf below its tap.
-set gate_leaves 0
-foreach sink $gates {
-  set gate [[lindex $sink 2] getInst]
-  set gate_net [[$gate findITerm GCLK] getNet]
-  set flops {}
-  foreach iterm [loads_of $gate_net] {
-    lappend flops [concat [pin_location $iterm] [list $iterm]]
-    $iterm disconnect
-  }
-  incr gate_leaves [build_leaves $buffer $gate_net $flops gate_leaf_[$gate getName] $leaf_size]
+# FLOP LEAVES
+# The ungated sinks are cut into leaves first, and the taps are formed from
+# the leaves, so that no tap drives more than six of them. In run r17 taps
+# formed from 150 sinks drove up to 24 leaves and 470 fF.
+set leaf_inputs [odb::dbNet_create $block core_leaf_inputs]
+set located {}
+foreach sink $sinks {
+  [lindex $sink 2] disconnect
+  lappend located $sink
 }
+set tap_leaves [build_leaves $buffer $leaf_inputs $located core_leaf $leaf_size $leaf_span]
+set leaves {}
+foreach iterm [loads_of $leaf_inputs] {
+  lappend leaves [concat [pin_location $iterm] [list $iterm]]
+  $iterm disconnect
+}
+odb::dbNet_destroy $leaf_inputs
+
+set taps [lsort -integer -index 0 [concat [tap_groups $leaves $tap_size $branch_y] [tap_groups $gates $gate_tap_size $branch_y]]]
 
 # SPINE
-# From B the spine runs west and east along the middle of the strip. An
-# express chain of clkinv_16 stages, about 900 um apart, carries the clock to
-# each point, and at each point a clkinv_16 of its own drives the local
-# segment of about 900 um around it, with its taps. The taps thus load no
-# express stage, which brought the far ends earlier than one chain with the
-# taps on it. A tap takes the clock with a clkbuf_16 where its
-# segment carries the true clock and with a clkinv_8 where it carries the
-# inverse.
-set segment_length [expr {900 * $dbu}]
+# From B the spine runs west and east along the middle of the strip in
+# segments of ten or fewer consecutive taps, each driven by a clkinv_16 at
+# the median of its taps. Express stages beside B each drive the wire to four
+# or fewer consecutive segments, where in run r17 a chain of express stages
+# put three loaded clkinv_16 between B and the far segments. The multiplexer
+# at B drives only one clkinv_16 for each side, which drives that side's
+# express stages, because a nand2_8 loaded with six express stages took
+# 0.59 ns.
+set segment_taps 10
+set express_segments 4
 set spine_stages 0
 set tap_nets {}
-set tap_leaves 0
-set local_nets [dict create]
-dict set local_nets 0 [add_stage $inverter clk_spine_local_0 $core_net $branch_x $branch_y]
 foreach side {west east} {
   set direction [expr {$side eq "west" ? -1 : 1}]
-  set far 0
+  set side_taps {}
   foreach tap $taps {
     if {($side eq "west") == ([lindex $tap 0] < $branch_x)} {
-      set far [expr {max($far, abs([lindex $tap 0] - $branch_x))}]
+      lappend side_taps $tap
     }
   }
-  set points [expr {int(ceil(($far - $segment_length / 2.0) / $segment_length))}]
-  set net $core_net
-  for {set point 1} {$point <= $points} {incr point} {
-    set x [expr {$branch_x + $direction * ($point - 1) * $segment_length}]
-    set net [add_stage $inverter clk_spine_${side}_$point $net $x $branch_y]
-    set x [expr {$branch_x + $direction * $point * $segment_length}]
-    dict set local_nets [expr {$direction * $point}] [add_stage $inverter clk_spine_local_${side}_$point $net $x $branch_y]
-    incr spine_stages 2
+  if {[llength $side_taps] == 0} {
+    continue
   }
-}
+  set side_taps [lsort -integer -index 0 $side_taps]
+  if {$side eq "west"} {
+    set side_taps [lreverse $side_taps]
+  }
+  set side_net [add_stage $inverter clk_spine_$side $core_net [expr {$branch_x + $direction * 6 * $dbu}] $branch_y]
+  incr spine_stages
+  set count [expr {int(ceil([llength $side_taps] / double($segment_taps)))}]
+  set per_segment [expr {double([llength $side_taps]) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index % $express_segments == 0} {
+      set express_net [add_stage $inverter clk_spine_${side}_express_[expr {$index / $express_segments}] $side_net \
+        [expr {$branch_x + $direction * (12 + 6 * $index / $express_segments) * $dbu}] $branch_y]
+      incr spine_stages
+    }
+    set members [lrange $side_taps [expr {round($index * $per_segment)}] [expr {round(($index + 1) * $per_segment) - 1}]]
+    set x [lindex $members [expr {[llength $members] / 2}] 0]
+    set segment_net [add_stage $inverter clk_spine_${side}_segment_$index $express_net $x $branch_y]
+    incr spine_stages
 
-foreach tap $taps {
-  lassign $tap x loads
-  set point [expr {round(double($x - $branch_x) / $segment_length)}]
-  set name core_tap_[llength $tap_nets]
-  # Express stages and local drivers both invert, so the local segment of
-  # point k carries the true clock when k is odd.
-  set master [expr {abs($point) % 2 == 1 ? $tap_buffer : $tap_inverter}]
-  set tap_net [add_stage $master $name [dict get $local_nets $point] $x $branch_y]
-  lappend tap_nets $name
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  if {[regexp {__s?dlclkp_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    foreach iterm $loads {
-      $iterm connect $tap_net
+    # The side stage, the express stages and the segment drivers all
+    # invert, so the segments carry the inverse clock and every tap inverts.
+    foreach tap $members {
+      lassign $tap tap_x loads
+      set name core_tap_[llength $tap_nets]
+      set tap_net [add_stage $small_inverter $name $segment_net $tap_x $branch_y]
+      lappend tap_nets $name
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
     }
-  } else {
-    set located {}
-    foreach iterm $loads {
-      lappend located [concat [pin_location $iterm] [list $iterm]]
-    }
-    incr tap_leaves [build_leaves $buffer $tap_net $located ${name}_leaf $leaf_size]
   }
 }
 
@@ -435,8 +420,11 @@ foreach tap $taps {
 # The placer buffered scan_clk as data, since the functional constraints
 # give it no clock. Those buffers are replaced by a feed from the pin: one
 # branch up to the trunk multiplexer at B, one west along the south edge to
-# the core and host roots, and a two-stage clkinv_16 branch to the sample
-# roots at the west edge.
+# the core and host roots, and one to the sample roots at the west edge, a
+# clkbuf_16 ahead of two clkinv_16. The pin drives a clkbuf_16 for each
+# branch and nothing else. In run r17 a clkbuf_8 shared by the branches took
+# 0.33 ns of the shift budget, and in run r18 a clkinv_16 on the pin made the
+# port itself take 0.22 ns.
 set feed_loads {}
 set old_cells {}
 set port_net [[$block findBTerm scan_clk] getNet]
@@ -480,10 +468,10 @@ $port_net setSigType CLOCK
 
 lassign [port_location scan_clk] scan_x scan_y
 set scan_y [expr {[$core yMin] + 4 * $dbu}]
-set feed [add_stage $feed_driver scan_feed $port_net $scan_x $scan_y]
-set to_branch [add_stage $buffer scan_feed_branch $feed [expr {$scan_x + 8 * $dbu}] $scan_y]
-set to_west [add_stage $buffer scan_feed_west $feed [expr {$scan_x - 8 * $dbu}] $scan_y]
-set north [add_stage $inverter scan_feed_north_0 $feed [expr {$scan_x - 16 * $dbu}] $scan_y]
+set to_branch [add_stage $buffer scan_feed_branch $port_net [expr {$scan_x + 8 * $dbu}] $scan_y]
+set to_west [add_stage $buffer scan_feed_west $port_net [expr {$scan_x - 8 * $dbu}] $scan_y]
+set north [add_stage $buffer scan_feed_north $port_net [expr {$scan_x - 16 * $dbu}] $scan_y]
+set north [add_stage $inverter scan_feed_north_0 $north [expr {$scan_x - 24 * $dbu}] $scan_y]
 set north [add_stage $inverter scan_feed_north_1 $north [expr {($scan_x + $root_x) / 2}] [expr {($scan_y + $smp_y) / 2}]]
 foreach iterm $feed_loads {
   switch -glob -- [[$iterm getInst] getName] {
@@ -497,26 +485,42 @@ foreach iterm $feed_loads {
 # SAMPLE TREE
 # The tree builder put the flops of smp_capture up to 1.9 ns apart, so the
 # sample tree is built like the core leaves: clkbuf_16 leaves of 24 or fewer
-# sinks, driven in groups of four by clkbuf_16 drivers, which one clkbuf_16
-# beside the root multiplexer drives.
+# sinks, clkinv_8 drivers for six or fewer leaves within 400 um, clkbuf_16
+# area drivers for five or fewer drivers, each at the centre of its drivers,
+# and one clkinv_16 beside the root multiplexer. In run r17 a clkbuf_16 at
+# the root drove forty drivers and 1.2 pF in 1.4 ns.
+# A level of drivers between net and its loads, one for each patch.
+proc regroup {master net prefix size span} {
+  set block [ord::get_db_block]
+  set inputs [odb::dbNet_create $block ${prefix}_inputs]
+  set loads {}
+  foreach iterm [loads_of $net] {
+    lappend loads [concat [pin_location $iterm] [list $iterm]]
+    $iterm disconnect
+  }
+  set count [build_leaves $master $inputs $loads $prefix $size $span]
+  foreach iterm [loads_of $inputs] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $inputs
+  return $count
+}
+
 set sample_net [$block findNet smp_gclk]
-set loads {}
-foreach iterm [loads_of $sample_net] {
-  lappend loads [concat [pin_location $iterm] [list $iterm]]
-  $iterm disconnect
-}
-set leaf_inputs [odb::dbNet_create $block smp_leaf_inputs]
-set sample_leaves [build_leaves $buffer $leaf_inputs $loads smp_leaf $leaf_size]
-set leaves {}
-foreach iterm [loads_of $leaf_inputs] {
-  lappend leaves [concat [pin_location $iterm] [list $iterm]]
-  $iterm disconnect
-}
-odb::dbNet_destroy $leaf_inputs
+set sample_leaves [regroup $buffer $sample_net smp_leaf $leaf_size $leaf_span]
+regroup $small_inverter $sample_net smp_drive 6 [expr {400 * $dbu}]
+regroup $buffer $sample_net smp_drive_area 5 [expr {10000 * $dbu}]
 set root_inst [driver_of $sample_net]
 lassign [$root_inst getLocation] root_x root_y
-set drive_net [add_stage $buffer smp_drive $sample_net [expr {$root_x + 10 * $dbu}] $root_y]
-build_leaves $buffer $drive_net $leaves smp_drive 4
+set loads [loads_of $sample_net]
+foreach iterm $loads {
+  $iterm disconnect
+}
+set drive_net [add_stage $inverter smp_drive_root $sample_net [expr {$root_x + 10 * $dbu}] $root_y]
+foreach iterm $loads {
+  $iterm connect $drive_net
+}
 $sample_net setSigType CLOCK
 
 # FIXED STAGES
@@ -527,7 +531,7 @@ $sample_net setSigType CLOCK
 # which put the sample root multiplexer 900 um from its pin.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_trunk|clk_spine|core_tap|scan_feed|gate_leaf|smp_leaf|smp_drive)} [$inst getName]]} {
+  if {[regexp {^(clk_trunk|clk_spine|core_tap|core_leaf|scan_feed|smp_leaf|smp_drive)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
@@ -545,5 +549,5 @@ foreach net [$block getNets] {
 # The core and sample trees are complete down to their leaves, so only the
 # root of the host tree is given to the tree builder.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets host_gclk]
-utl::info FLW 953 "Core tree: $spine_stages spine stages, [llength $tap_nets] taps, $tap_leaves tap leaves, [llength $gates] channel gates ($clones of them copies) with $gate_leaves leaves."
+utl::info FLW 953 "Core tree: $spine_stages spine stages, [llength $tap_nets] taps, $tap_leaves tap leaves, [llength $gates] channel gates ($clones of them copies)."
 utl::info FLW 954 "Sample tree: $sample_leaves leaves."

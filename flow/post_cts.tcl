@@ -59,9 +59,11 @@ proc midrange {range} {
   return [expr {([lindex $range 0] + [lindex $range 1]) / 2.0}]
 }
 
-# Delay cells are tried one at a time in front of an input pin, and the one
-# that brings the midrange of the sinks closest to the target is kept, until
-# no cell brings it closer.
+# Delay cells are tried one at a time in front of an input pin, longest
+# first, and the one that brings the midrange of the sinks closest to the
+# target is kept, until the sinks are within 50 ps of the target or no cell
+# brings them closer. Once a cell falls short of the target the shorter ones
+# are not tried, which saves most of the timing updates.
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1
   sky130_fd_sc_hd__clkdlybuf4s25_1
@@ -83,7 +85,7 @@ proc delay_input {pin_name sinks target cells prefix} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set error [expr {$target - [midrange [arrival_range $sinks]]}]
   set kept {}
-  while {[llength $kept] < 8} {
+  while {[llength $kept] < 8 && $error > 0.05} {
     set best ""
     foreach cell $cells {
       insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name ${prefix}_[llength $kept]
@@ -93,6 +95,9 @@ proc delay_input {pin_name sinks target cells prefix} {
       if {abs($trial) < abs($error)} {
         set error $trial
         set best $cell
+      }
+      if {$trial >= 0} {
+        break
       }
     }
     if {$best eq ""} {
