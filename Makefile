@@ -2,6 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 BUILD ?= build/flow
 NUM_CORES ?= 8
+# Placement, the tree and routing give a different result at another thread
+# count, so each stage runs at the count of the run of record (r21).
+PLACE_CORES := 6
+TREE_CORES := 8
+ROUTE_CORES := 10
 
 WORK := $(abspath $(BUILD))
 RESULTS := $(WORK)/results/sky130hd/clarion_corr/base
@@ -54,10 +59,10 @@ floorplan: synth
 	$(ORFS) floorplan
 
 global-place: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) NUM_CORES=$(PLACE_CORES) $(RESULTS)/3_3_place_gp.odb
 
 place: floorplan
-	$(ORFS) place
+	$(ORFS) NUM_CORES=$(PLACE_CORES) place
 
 # Setup and hold are repaired in a session of their own with the func and
 # shift constraints loaded together (flow/repair_modes.tcl), after the tree
@@ -67,18 +72,18 @@ CTS_STAMP := $(RESULTS)/4_2_repair_modes.stamp
 GRT_STAMP := $(RESULTS)/5_1_repair_modes.stamp
 
 cts: place
-	$(ORFS) $(RESULTS)/4_1_cts.odb
+	$(ORFS) NUM_CORES=$(TREE_CORES) $(RESULTS)/4_1_cts.odb
 	test $(CTS_STAMP) -nt $(RESULTS)/4_1_cts.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_modes.tcl RUN_LOG_NAME_STEM=4_2_repair_modes REPAIR_STAGE=cts && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_modes.tcl RUN_LOG_NAME_STEM=4_2_repair_modes REPAIR_STAGE=cts NUM_CORES=$(TREE_CORES) && \
 	  touch $(CTS_STAMP); }
-	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(TREE_CORES) cts
 
 route: cts
-	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(RESULTS)/5_1_grt.odb
 	test $(GRT_STAMP) -nt $(RESULTS)/5_1_grt.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_modes.tcl RUN_LOG_NAME_STEM=5_1_repair_modes REPAIR_STAGE=grt && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_modes.tcl RUN_LOG_NAME_STEM=5_1_repair_modes REPAIR_STAGE=grt NUM_CORES=$(ROUTE_CORES) && \
 	  touch $(GRT_STAMP); }
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # The routed database is repaired with extracted wires, with both modes
 # loaded, and the changed nets are routed again (flow/eco_*, see
@@ -89,13 +94,13 @@ ECO_STAMP := $(RESULTS)/5_4_eco.stamp
 
 eco: route
 	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route NUM_CORES=$(ROUTE_CORES) && \
 	  touch $(ECO_STAMP); }
 
 finish: eco
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # ECO
 # Joins cells that a routed database left on no supply net, in place.
