@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -108,13 +108,32 @@ eco-supplies:
 	ECO_DB=$(RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_supplies.tcl
 
 # HAND-OFF VIEWS
-# finish leaves the GDS, netlist, SPEF and SDC as 6_final.*. Each corner's
-# Liberty view is written in a session of its own, because with both corners
-# loaded the fast view takes the slow corner's clock-to-output delays.
+# Everything comes from the final database into $(HANDOFF): the netlists,
+# abstract and parasitics (flow/handoff_views.tcl), each mode's constraints
+# written out resolved (flow/resolve_sdc.tcl), and a Liberty view for each
+# corner and mode in a session of its own (flow/handoff_liberty.tcl).
+HANDOFF := $(RESULTS)/handoff
+SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
+SRAM_LIBS = $(wildcard $(WORK)/views/*.lib)
+HANDOFF_ENV = RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+
 handoff: finish
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
-	ls -l $(addprefix $(RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc clarion_corr.lef clarion_corr_slow.lib clarion_corr_fast.lib)
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) openroad -exit -no_splash flow/handoff_views.tcl > $(HANDOFF)/views.log
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) RESOLVE_DB=$(RESULTS)/6_final.odb RESOLVE_SDC=constraints/$$mode.sdc \
+	    RESOLVE_OUT=$(HANDOFF)/clarion_corr_$$mode.sdc SLOW_LIB_FILES="$(SC_LIB)__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	    openroad -exit -no_splash flow/resolve_sdc.tcl > $(HANDOFF)/sdc_$$mode.log || exit 1; \
+	done
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  for mode in func shift; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$${corner%%_*} HANDOFF_MODE=$$mode \
+	      HANDOFF_LIBS="$(SC_LIB)__$$corner.lib $(SRAM_LIBS)" \
+	      openroad -exit -no_splash flow/handoff_liberty.tcl > $(HANDOFF)/lib_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # Pin table of doc/integration.rst, on the database named by DB. The
 # command is not echoed, so the output is the table alone.
@@ -199,6 +218,14 @@ clock-stages:
 	  done; \
 	done; \
 	exit $$status
+
+# Setup slack in func mode through every hold buffer, against the margin that
+# the repairs keep (0 ns), on CLOCK_DB with placement parasitics or with the
+# slow SPEF named by HOLD_SPEF.
+hold-cells:
+	CHECK_DB=$(CLOCK_DB) LIBS="$(SS_LIBS)" SDC=constraints/func.sdc MARGIN=0.0 \
+	  SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(if $(HOLD_SPEF),SPEF=$(HOLD_SPEF)) \
+	  openroad -exit -no_splash scripts/hold_cells.tcl
 
 early:
 	signoff run signoff/clarion_corr.toml --early $(CHECK_DB)

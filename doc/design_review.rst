@@ -212,5 +212,7 @@ review of the plan. Each fix is now part of doc/plan.rst.
      - scan_clk moves to the middle of the south edge, between u_imem and
        u_dmem, and joins the core tree at its central branch point through a
        multiplexer after the core gate. The plan derives 2.79 ns for scan_clk
-       and 3.89 ns for core_clk.
+       and 3.89 ns for core_clk. Run r21's tree reaches 3.67 ns for scan_clk
+       and 4.54 ns for core_clk on placement parasitics (runs r18 to r20), so
+       the finding stays open with that figure in signoff/pending.
      - clock script in shift mode, and the clocks check of signoff

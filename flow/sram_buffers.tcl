@@ -11,8 +11,7 @@ set buffer_cell sky130_fd_sc_hd__buf_8
 set buffer_master [[ord::get_db] findMaster $buffer_cell]
 set buffer_width [$buffer_master getWidth]
 
-# Occupied spans per row, from the taps already placed. A row must reach
-# 20 um past the pin on both sides.
+# Occupied spans per row, from the taps already placed.
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 array set taken {}
@@ -24,29 +23,20 @@ foreach inst [$block getInsts] {
   lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 
-proc row_below {rows top x} {
+# The row nearest to edge on the side away from the macro (below or above)
+# that reaches 20 um past x on both sides.
+proc facing_row {rows edge x side} {
   set best ""
+  set best_gap 0
   foreach row $rows {
     set box [$row getBBox]
     if {[$box xMin] + 20000 > $x || [$box xMax] - 20000 < $x} {
       continue
     }
-    if {[$box yMax] <= $top && ($best eq "" || [$box yMax] > [[$best getBBox] yMax])} {
+    set gap [expr {$side eq "below" ? $edge - [$box yMax] : [$box yMin] - $edge}]
+    if {$gap >= 0 && ($best eq "" || $gap < $best_gap)} {
       set best $row
-    }
-  }
-  return $best
-}
-
-proc row_above {rows bottom x} {
-  set best ""
-  foreach row $rows {
-    set box [$row getBBox]
-    if {[$box xMin] + 20000 > $x || [$box xMax] - 20000 < $x} {
-      continue
-    }
-    if {[$box yMin] >= $bottom && ($best eq "" || [$box yMin] < [[$best getBBox] yMin])} {
-      set best $row
+      set best_gap $gap
     }
   }
   return $best
@@ -99,9 +89,9 @@ foreach inst [$block getInsts] {
     set pin [$iterm getBBox]
     set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
     if {[$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax]} {
-      set row [row_below $rows [expr {[$macro_box yMin] - $keepout}] $center]
+      set row [facing_row $rows [expr {[$macro_box yMin] - $keepout}] $center below]
     } else {
-      set row [row_above $rows [expr {[$macro_box yMax] + $keepout}] $center]
+      set row [facing_row $rows [expr {[$macro_box yMax] + $keepout}] $center above]
     }
     if {$row eq ""} {
       utl::error FLW 912 "No row faces [$inst getName]/[[$iterm getMTerm] getName]."

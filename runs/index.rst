@@ -33,10 +33,16 @@ r15   9466999  clock tree on r12 place   -0.41        -17.8          +0.050     
                                                                                                                  no span kept
 r16   7bd08f0  GDS, whole signoff run    -2.26        -219           -0.25      0          0      2,933,040      routed repair: setup and
                (ECO on r12)                                          (shift)                                     slew improved, not closed
+r17   6430466  global route; detailed    +0.031       0.000          +0.052     0          n/a    3,184,942      timing-driven placement;
+               route stopped             (global                                                                 port delays resolved per
+                                         routes)                                                                 mode before two-mode repair
 r18   54bc413  clock tree on r17 place   not read     not read       not read   n/a        n/a    3,254,655      gates drive their flops:
                                                                                                                  core 5.10 ns, skew met
 r19   54bc413  clock tree on r17 place   not read     not read       not read   n/a        n/a    3,252,835      loads bounded at every level:
                                                                                                                  core 4.61 ns, slew met
 r20   54bc413  clock tree on r17 place   not read     not read       not read   n/a        n/a    3,252,845      light scan pin: scan 3.70 ns;
                                                                                                                  tree kept, limits missed
+r21   f380b76  detailed route            +0.098       0.000          +0.050     0          n/a    3,150,367      two-mode repair met setup
+                                         (global                                                                 and hold on global routes;
+                                         routes)                                                                 tree misses insertion
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

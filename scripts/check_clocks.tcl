@@ -26,28 +26,8 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  # The clock scripts name each net after the cell that drives it, and SPEF
-  # reads such a net's nodes as that cell's pins and drops them. The nets are
-  # renamed in this session only, ahead of the extraction.
-  foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename "[$net getName]_net"
-    }
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_clocks_[pid].spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+source [file join [file dirname [info script]] routed_wires.tcl]
+if {$routed_wires} {
   puts "INFO  parasitics extracted from the routed wires"
 } else {
   source $::env(SET_RC)

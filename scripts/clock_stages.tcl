@@ -22,25 +22,8 @@ foreach lib $::env(LIBS) {
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename "[$net getName]_net"
-    }
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_stages_[pid].spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+source [file join [file dirname [info script]] routed_wires.tcl]
+if {$routed_wires} {
   set wires "extracted wires"
 } else {
   source $::env(SET_RC)

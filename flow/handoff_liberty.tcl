@@ -1,0 +1,25 @@
+# A timing view of the final block for one corner and one mode. With several
+# corners loaded, a written view takes the slow corner's clock-to-output
+# delays at the fast one, so each view has a session to itself.
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set out $::env(HANDOFF_DIR)
+read_db $::env(RESULTS_DIR)/6_final.odb
+source [file join [file dirname [info script]] pre_final_report.tcl]
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_sdc $out/clarion_corr_$mode.sdc
+read_spef $out/clarion_corr_[dict get {ss slow tt typical ff fast} $corner].spef
+set name clarion_corr_${mode}_$corner
+write_timing_model -library_name $name -cell_name clarion_corr $out/$name.lib
+
+# The SRAM arcs rest on typical-only views with a 10% derate, so the view
+# says so at its head.
+set channel [open $out/$name.lib]
+set text [read $channel]
+close $channel
+set channel [open $out/$name.lib w]
+puts $channel "/* SRAM timing inside this view is an estimate from typical-only SRAM views with a 10% derate. */"
+puts -nonewline $channel $text
+close $channel

@@ -1,0 +1,109 @@
+Run r21: timing-driven placement, the new tree and two-mode repair to GDS
+========================================================================
+
+Run r21 is the run of record. It ran the committed flow of commit f380b76
+from synthesis to GDS with 6 threads for placement, 8 for the tree and 10
+for routing, the routed repair and the final stage, as the Makefile now pins
+them. Its changes since run r16:
+
+* Every timing repair after the tree loads the func and shift constraints
+  together as two modes at both corners (flow/repair_modes.tcl, with each
+  mode's port delays resolved in a session of its own by
+  flow/resolve_sdc.tcl). It replaces the shift-mode hold session, which
+  repaired apart from func and put the hold buffer on r16's worst path.
+* The repair after global routing is back, on global-route parasitics with
+  the platform's layer RC, ahead of the antenna repair.
+* Placement is timing-driven (run r17), and the core tree is the design of
+  run r20.
+* shift.sdc treats the stop requests and acknowledges as asynchronous, as
+  func.sdc does, and times the tester ports from the mean scan_clk arrival.
+* Each SRAM output with loads has a buf_8 in the row facing its pin, and the
+  output port buffers and SRAM buffers are kept from every repair.
+* The routed repair (make eco) is one two-mode session.
+
+Placement and tree
+------------------
+
+Global placement took 1,437 s, repair_design 95 s and detailed placement
+with its setup repair 165 s. Setup met at placement (+0.001 ns at ss, no
+failing endpoint), and check-floorplan passed.
+
+The tree stage took 802 s. flow/repair_modes.tcl then repaired with
+placement parasitics, inserting 36 buffers, resizing 16 cells and adding 157
+hold buffers:
+
+============ =================== ===================
+scene        before              after
+============ =================== ===================
+func_slow    -0.549 / -2.562     +0.023 / +0.293
+func_fast    +5.166 / -1.050     +5.172 / +0.051
+shift_slow   +4.011 / -0.128     +4.011 / +0.308
+shift_fast   +5.237 / -0.178     +5.237 / +0.050
+============ =================== ===================
+
+Figures are setup / hold worst slack in ns. The func hold misses before the
+repair were the sample inputs, which are timed from the smp_clk pin and
+captured 2.9 ns later. ``make clock-check`` on 4_cts.odb::
+
+  FAIL  core_clk insertion delay 4.544 ns (at most 4.0)
+  PASS  core_clk skew 0.581 ns (at most 0.8)
+  PASS  smp_clk insertion delay 2.933 ns (at most 3.0)
+  PASS  smp_clk skew 0.474 ns (at most 0.6)
+  PASS  host_clk insertion delay 1.695 ns (at most 3.0)
+  PASS  host_clk skew 0.087 ns (at most 0.6)
+  FAIL  scan_clk insertion delay 3.666 ns (at most 3.0)
+  PASS  scan_clk skew 0.581 ns (at most 0.6)
+
+Global routing
+--------------
+
+Global routing took 8 minutes 26 seconds and ended with no overflow (38% of
+the derated resources). On its parasitics func setup read -1.298 ns, and the
+two-mode repair took it to +0.098 ns with 0.1 ns of margin, inserting 48
+buffers, resizing 111 cells and adding 43 hold buffers. Hold stayed met in
+both modes (worst +0.050 ns at the fast corner).
+
+============ =================== ===================
+scene        before              after
+============ =================== ===================
+func_slow    -1.298 / +0.208     +0.098 / +0.350
+func_fast    +4.761 / -0.012     +4.761 / +0.050
+shift_slow   +4.175 / +0.208     +4.175 / +0.350
+shift_fast   +5.323 / -0.012     +5.323 / +0.050
+============ =================== ===================
+
+The antenna repair that follows found 2,120 violations at its 30% margin and
+ended with 22 after five rounds and 345 diodes. check_antennas then reported
+3 nets. Which nets made up the first count was not read.
+
+Detailed routing
+----------------
+
+Detailed routing started at 13:17 with 10 threads and was still running
+when this record was written: 54,534 violations after the first pass,
+24,734 after the second and 21,097 after the third. The antenna rounds, the
+routed repair (make eco), the final stage, the GDS and the signoff run follow
+it, and their figures will be added here.
+
+Both modes in every repair
+--------------------------
+
+Every hold buffer of this run was inserted by a two-mode session, in which
+the resizer accepts a hold fix only where the setup of both modes keeps its
+margin. ``make hold-cells`` checks the result in func mode alone, with the
+func constraints as signoff reads them. On 4_cts.odb::
+
+  PASS  157 hold buffers, worst setup slack 7.084 ns at hold19165/X (at least 0.000)
+
+With a margin of 10 ns the same check fails, as it must. Shift-mode hold on
+core_stop_req into its synchronizer, which missed by 0.25 ns in run r16, is
+no longer timed: the request is asynchronous in shift mode as in func mode,
+and only its set_max_delay bound remains.
+
+Not checked
+-----------
+
+* Nothing of this run has been judged by signoff yet.
+* The clock figures are placement estimates. The routed tree is judged by
+  ``make clock-check`` on 6_final.odb once it exists.
+* ``make handoff`` has not run on this run's final database.
