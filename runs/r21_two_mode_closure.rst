@@ -1,5 +1,5 @@
 Run r21: timing-driven placement, the new tree and two-mode repair to GDS
-========================================================================
+=========================================================================
 
 Run r21 is the run of record. It ran the committed flow of commit f380b76
 from synthesis to GDS with 6 threads for placement, 8 for the tree and 10
