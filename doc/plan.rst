@@ -639,8 +639,11 @@ does not grow with the channel count. The channel contexts themselves take
 The macros block met1 to met4 over almost their whole area, so every signal
 between the macro rows and the rest passes through a channel. Pins sit on all
 four faces of each macro (port 0 on two faces, port 1 on three), and every
-face with pins keeps a 60 um channel under a soft blockage. The long side
-runs east to west. Coordinates are in um from the southwest corner of the
+face with pins keeps a 60 um channel under a soft blockage. Every SRAM output
+that has loads drives a buf_8 placed in the first row outside the 5 um
+keep-out, facing its pin (flow/sram_buffers.tcl, 288 buffers), because the
+typical-only views allow 27.6 fF on an output and a route across the channel
+reached 212 fF in run r16. The long side runs east to west. Coordinates are in um from the southwest corner of the
 core, which lies 10 um inside the die.
 
 .. list-table::
@@ -852,33 +855,44 @@ cells therefore needs the far core sinks closer to B to meet 4.0 ns and
 3.0 ns. Nothing of run r20 has been routed, so its clock pin slew with routed
 wires is not known.
 
-Routed repair
--------------
+Timing repair in both modes
+---------------------------
 
-Global routing runs without its incremental repair, so the routed wires met no
-repair before run r16, and in run r12 they took setup from -0.41 ns after the
-tree to -3.53 ns. Drivers that placement had sized for short wires met long
-detours (an o21ai_0 with 30 fF and 1.6 ns of slew on the worst path).
+The func and shift modes share every flop, so a repair in one can break the
+other. Run r16 repaired shift-mode hold in a session of its own, and the hold
+buffer that it put on a shared net became the worst func setup path
+(-2.26 ns). Every repair after the tree therefore loads both modes, each at
+the slow and the fast corner, as four scenes of one session
+(flow/repair_modes.tcl and flow/modes.tcl). Setup is repaired first, and hold
+then only where the setup of both modes keeps its margin, which the resizer
+checks for each fix. We chose two modes in one session over one merged
+constraint set with both clocks on the multiplexers, because the merged set
+would time paths that neither mode has and differ from what signoff judges.
 
-flow/eco_timing.tcl repairs the routed database in two sessions, since a
-session holds one set of constraints. Each reads wires that
-flow/eco_extract.tcl extracted beforehand with the kit's OpenRCX rules, the
-maximum rules for the slow corner and the minimum rules for the fast one. The
-extraction has a session of its own because the extractor rewrites the wires
-that it reads, and the router rejects them afterwards (DRT-1010).
+* After the tree, with placement parasitics, setup to 0 ns and hold to
+  0.05 ns beyond the constraints' own uncertainty.
+* After global routing, on the global routes with the platform's layer RC,
+  setup to 0.1 ns, since the detailed routes differ from the global ones. The
+  flow's own repair at this point sees the func mode alone and is switched
+  off (SKIP_INCREMENTAL_REPAIR). Detailed routing starts from here.
+* On the routed database (make eco), with extracted wires. flow/eco_extract.tcl
+  extracts them beforehand with the kit's OpenRCX rules, the maximum rules for
+  the slow corner and the minimum rules for the fast one, in a session of its
+  own because the extractor rewrites the wires it reads and the router then
+  rejects them (DRT-1010). flow/eco_timing.tcl repairs setup with 0.1 ns and
+  hold with 0.05 ns, and flow/eco_route.tcl routes the changed nets in
+  detail, with every net that has a pin within six sites or a row of a
+  changed cell, since a new neighbor can leave an old wire's pin without an
+  access point (DRT-1231). It runs the flow's antenna rounds and places the
+  fill again. Cells that kept their master are locked while the new and
+  resized ones are legalized.
 
-* The shift session repairs slew and capacitance with test_mode and scan_en
-  lifted, then shift-mode hold with a 0.1 ns margin.
-* The func session routes every net globally, so that the incremental router
-  has routes to start from, then repairs slew, capacitance, setup with a
-  0.1 ns margin and hold with 0.05 ns.
-* flow/eco_route.tcl routes the changed nets in detail, with every net that
-  has a pin within six sites or a row of a changed cell, since a new neighbor
-  can leave an old wire's pin without an access point (DRT-1231). It repairs
-  antennas and places the fill cells again.
-
-In both repair sessions the cells that kept their master are locked while the
-new and resized ones are legalized.
+The port delays of both SDC files count from a register near the mean clock
+arrival, which sdc.tcl measures with one mode loaded. Each mode's constraints
+are therefore written out resolved on the session's own database by
+flow/resolve_sdc.tcl, and the two-mode session reads those. The output port
+buffers and the SRAM output buffers are kept from every repair, with the net
+into each.
 
 Power grid
 ----------
