@@ -79,11 +79,14 @@ ended with 22 after five rounds and 345 diodes. check_antennas then reported
 Detailed routing
 ----------------
 
-Detailed routing started at 13:17 with 10 threads and was still running
-when this record was written: 54,534 violations after the first pass,
-24,734 after the second and 21,097 after the third. The antenna rounds, the
-routed repair (make eco), the final stage, the GDS and the signoff run follow
-it, and their figures will be added here.
+Detailed routing took 71 minutes with 10 threads to no violation: 54,534
+after the first pass, 24,734 after the second, 21,097 after the third, 19
+after the sixth and none after the seventh. The routed wires are 6,325 mm
+(met1 2,034, met2 2,273, met3 1,582 and met4 436 mm) with 866,382 vias. The
+global router's antenna count on those wires was 129 at its 30% margin, and
+the first of the flow's two antenna rounds was running when this record was
+written. The routed repair (make eco), the final stage, the GDS and the
+signoff run follow, and their figures will be added here.
 
 Both modes in every repair
 --------------------------
