@@ -83,10 +83,13 @@ Detailed routing took 71 minutes with 10 threads to no violation: 54,534
 after the first pass, 24,734 after the second, 21,097 after the third, 19
 after the sixth and none after the seventh. The routed wires are 6,325 mm
 (met1 2,034, met2 2,273, met3 1,582 and met4 436 mm) with 866,382 vias. The
-global router's antenna count on those wires was 129 at its 30% margin, and
-the first of the flow's two antenna rounds was running when this record was
-written. The routed repair (make eco), the final stage, the GDS and the
-signoff run follow, and their figures will be added here.
+global router's antenna count on those wires was 129 at its 30% margin. The
+flow's first antenna round left 24 nets and the second 10 (drt_antennas.log:
+net11084, dmem_addr[4] and eight more repair nets), about 34 minutes for the
+two. scan_feed_west, which run r12 left with a violation that repair_antennas
+skips, is not among them. The routed repair (make eco) started at 14:57, and
+its figures, the final stage, the GDS and the signoff run will be added
+here.
 
 Both modes in every repair
 --------------------------
