@@ -30,12 +30,18 @@ dict for {mode sdc} $modes {
   read_sdc -mode $mode $::env(RESOLVE_OUT)
 }
 # A session on a routed database names its extracted wires in scene_spef,
-# one file for each corner.
+# one file for each corner. A scene takes parasitics by the name that
+# read_spef gave them, not by file.
+if {[info exists ::scene_spef]} {
+  dict for {corner file} $::scene_spef {
+    read_spef -name $corner $file
+  }
+}
 dict for {mode sdc} $modes {
   foreach corner {slow fast} {
     set spef {}
     if {[info exists ::scene_spef]} {
-      set spef [list -spef [dict get $::scene_spef $corner]]
+      set spef [list -spef $corner]
     }
     define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] {*}$spef
   }
