@@ -87,9 +87,35 @@ global router's antenna count on those wires was 129 at its 30% margin. The
 flow's first antenna round left 24 nets and the second 10 (drt_antennas.log:
 net11084, dmem_addr[4] and eight more repair nets), about 34 minutes for the
 two. scan_feed_west, which run r12 left with a violation that repair_antennas
-skips, is not among them. The routed repair (make eco) started at 14:57, and
-its figures, the final stage, the GDS and the signoff run will be added
-here.
+skips, is not among them. 
+
+Routed repair
+-------------
+
+The first try of make eco stopped at once: define_scene takes parasitics by
+the name that read_spef gave them, not by file (STA-1558). With that fixed,
+flow/eco_timing.tcl read the extracted wires of the routed database in both
+modes:
+
+============ =================== ===================
+scene        extracted           repaired
+============ =================== ===================
+func_slow    -0.532 / +0.319     +0.102 / +0.319
+func_fast    +5.095 / +0.036     +5.095 / +0.051
+shift_slow   +4.239 / +0.100     +4.239 / +0.319
+shift_fast   +5.382 / -0.060     +5.382 / +0.051
+============ =================== ===================
+
+Figures are setup / hold worst slack in ns with the project's constraints,
+as the two-mode session reads them. Routed setup was -0.53 ns on 30
+endpoints (TNS -2.98 ns), against -3.53 ns in run r12 and -2.26 ns after
+r16's repair. The repair inserted 9 buffers, resized 21 cells and added 52
+hold buffers: 61 cells added and 178 nets to route again. The routing step
+released 18,605 more nets beside the 2,207 cells on those nets, fewer than
+the 55,018 of run r16 but still far more than the change, and their new
+wires are not timed by the repair.
+
+The final stage, the GDS and the signoff run will be added here.
 
 Both modes in every repair
 --------------------------

@@ -56,8 +56,8 @@ are from commit 54bc413, whose firmware resumes after gaps.
 | cells | about 37,000 (estimate) | 97,267 synthesized at P = 4, the frozen RTL (run r21); by unit in doc/plan.rst | synthesis, `make unit-size` |
 | core_clk setup at ss, placed | slack at least 0 | +0.001 ns, no failing endpoint, run r21 | placement parasitics |
 | setup at ss after the tree and on global routes | slack at least 0 | +0.023 ns after the tree, +0.098 ns on global routes (from -1.298 ns), run r21 | flow/repair_modes.tcl, both modes |
-| core_clk setup at ss, routed | slack at least 0 | run r21 not yet routed to a signoff run; r16: -2.26 ns, 546 endpoints, TNS -219 ns | signoff slack |
-| hold, every mode and corner | slack at least 0 | met in both modes at both corners on global routes, worst +0.050 ns, run r21; r16 routed: shift -0.25 ns at tt on 2 endpoints | flow/repair_modes.tcl, signoff slack |
+| core_clk setup at ss, routed | slack at least 0 | run r21 with extracted wires, before its routed repair: -0.53 ns on 30 endpoints (TNS -2.98 ns), +0.10 ns after it on the repair's own estimate; not yet judged by signoff (r16: -2.26 ns, 546 endpoints) | flow/eco_timing.tcl, signoff slack |
+| hold, every mode and corner | slack at least 0 | run r21 with extracted wires: func +0.036 ns, shift -0.060 ns at ff before its routed repair, +0.051 ns in both after it on the repair's own estimate; r16 routed: shift -0.25 ns at tt on 2 endpoints | flow/eco_timing.tcl, signoff slack |
 | slew and capacitance | the kit's limits, 1.5 ns slew | r16: 187 pins over 1.5 ns at ss and 48 over their capacitance (r21 has a buffer at every SRAM output) | signoff electrical |
 | clock pin slew | 150 ps | 144 ps at tt, no pin over 150 ps, run r21 after the tree, placement estimate (r16 routed: 634 ps on 2,030 pins) | `make clock-stages`, signoff clocks |
 | insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.54, smp_clk 2.93, host_clk 1.70, scan_clk (shift) 3.67 ns, run r21 after the tree, placement estimate (r16 routed: 5.10, 2.61, 1.63, 4.64) | `make clock-check` |
@@ -129,9 +129,14 @@ Closed:
 Open (each is also a row in signoff/pending or a weakness below):
 
 * Run r21 routed to no DRC violation in 71 minutes, and its two antenna
-  rounds left 10 nets. Its routed repair (make eco), GDS and signoff run had
-  not finished at the time of this commit, so every routed figure above is
-  from run r16, which predates the two-mode repair and the new tree.
+  rounds left 10 nets. With extracted wires it missed setup by 0.53 ns on 30
+  endpoints, and its routed repair (make eco) was routing 61 new cells when
+  this was committed. Its GDS and signoff run have not been made, so the
+  signoff figures above are from run r16, which predates the two-mode repair
+  and the new tree.
+* The routed repair still routes again every net beside the changed cells
+  (18,605 nets for 61 new cells in run r21), and their new wires are not
+  timed by the repair.
 * The clock trees miss insertion delay on core_clk (4.54 ns against 4.0) and
   on scan_clk in shift mode (3.67 ns against 3.0) after three recorded tree
   designs (runs r18 to r20). The far core sinks sit about 2.4 ns of tree
