@@ -58,6 +58,7 @@ are from commit 54bc413, whose firmware resumes after gaps.
 | setup at ss after the tree and on global routes | slack at least 0 | +0.023 ns after the tree, +0.098 ns on global routes (from -1.298 ns), run r21 | flow/repair_modes.tcl, both modes |
 | core_clk setup at ss, routed | slack at least 0 | run r21 with extracted wires, before its routed repair: -0.53 ns on 30 endpoints (TNS -2.98 ns), +0.10 ns after it on the repair's own estimate; not yet judged by signoff (r16: -2.26 ns, 546 endpoints) | flow/eco_timing.tcl, signoff slack |
 | hold, every mode and corner | slack at least 0 | run r21 with extracted wires: func +0.036 ns, shift -0.060 ns at ff before its routed repair, +0.051 ns in both after it on the repair's own estimate; r16 routed: shift -0.25 ns at tt on 2 endpoints | flow/eco_timing.tcl, signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r21 routed, extracted wires, before its routed repair: recovery +5.32 ns at ss and +10.14 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[0]) | OpenSTA, func constraints, path group asynchronous |
 | slew and capacitance | the kit's limits, 1.5 ns slew | r16: 187 pins over 1.5 ns at ss and 48 over their capacitance (r21 has a buffer at every SRAM output) | signoff electrical |
 | clock pin slew | 150 ps | 144 ps at tt, no pin over 150 ps, run r21 after the tree, placement estimate (r16 routed: 634 ps on 2,030 pins) | `make clock-stages`, signoff clocks |
 | insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.54, smp_clk 2.93, host_clk 1.70, scan_clk (shift) 3.67 ns, run r21 after the tree, placement estimate (r16 routed: 5.10, 2.61, 1.63, 4.64) | `make clock-check` |
