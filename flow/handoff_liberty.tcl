@@ -1,6 +1,7 @@
-# A timing view of the final block for one corner and one mode. With several
-# corners loaded, a written view takes the slow corner's clock-to-output
-# delays at the fast one, so each view has a session to itself.
+# FINAL DATABASE
+# With several corners loaded, a written view takes the slow corner's
+# clock-to-output delays at the fast one, so each corner and mode has a
+# session to itself.
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_DIR)

@@ -1,6 +1,4 @@
-# Netlists, abstract and parasitics of the final database for chip
-# integration. Each corner's Liberty view comes from flow/handoff_liberty.tcl
-# in a session of its own.
+# FINAL DATABASE
 read_db $::env(RESULTS_DIR)/6_final.odb
 source [file join [file dirname [info script]] pre_final_report.tcl]
 set out $::env(HANDOFF_DIR)

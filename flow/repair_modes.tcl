@@ -1,7 +1,6 @@
-# Timing repair with the func and shift constraints loaded together as two
-# modes, each at the slow and the fast corner, so that no repair in one mode
-# breaks the other. REPAIR_STAGE is cts (placement parasitics, 4_1_cts.odb)
-# or grt (global routes, 5_1_grt.odb).
+# DATABASE
+# REPAIR_STAGE is cts (4_1_cts.odb, placement parasitics) or grt (5_1_grt.odb,
+# global routes).
 source $::env(SCRIPTS_DIR)/util.tcl
 set stage $::env(REPAIR_STAGE)
 set database [dict get {cts 4_1_cts.odb grt 5_1_grt.odb} $stage]

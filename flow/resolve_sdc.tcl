@@ -1,6 +1,6 @@
-# Writes a mode's constraints with every port delay resolved to its
-# reference pin, for a session that loads both modes. The helpers of sdc.tcl
-# measure clock arrivals, which they can only do with one mode loaded.
+# RESOLVED CONSTRAINTS
+# The helpers of sdc.tcl measure clock arrivals, which they can only do with
+# one mode loaded, so a two-mode session reads each mode as written here.
 read_db $::env(RESOLVE_DB)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib

@@ -1,6 +1,4 @@
-# Setup slack in one mode through every hold buffer, which must keep the
-# margin that the repair was given. A hold buffer is named hold* by the
-# resizer.
+# DATABASE
 read_db $::env(CHECK_DB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -15,6 +13,8 @@ if {[info exists ::env(SPEF)]} {
 }
 set margin $::env(MARGIN)
 
+# HOLD BUFFERS
+# The resizer names every hold buffer hold*.
 set count 0
 set worst 1e30
 set worst_pin ""

@@ -1,5 +1,4 @@
-# Extracts the wires of a routed database into the session and sets
-# routed_wires to 1, or leaves a placed database alone with routed_wires 0.
+# ROUTED WIRES
 set block [ord::get_db_block]
 set routed_wires 0
 foreach net [$block getNets] {
