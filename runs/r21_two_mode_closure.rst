@@ -115,7 +115,10 @@ released 18,605 more nets beside the 2,207 cells on those nets, fewer than
 the 55,018 of run r16 but still far more than the change, and their new
 wires are not timed by the repair.
 
-The final stage, the GDS and the signoff run will be added here.
+Routing the repair took 21 minutes to no violation (31,030 after the first
+pass), and check_antennas then found 26 nets, more than the 10 before the
+repair, since 18,605 nets were routed again. The flow's two antenna rounds
+followed. The final stage, the GDS and the signoff run will be added here.
 
 Both modes in every repair
 --------------------------
