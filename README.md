@@ -68,7 +68,7 @@ are from commit 54bc413, whose firmware resumes after gaps.
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
 | power on the workload | none set | 145.3 mW, routed r16 (r12: 68.5 mW in the SRAMs on typical-only views, an estimate, and 24.9 mW in the clock tree) | signoff power |
 | IR drop | at most 3% per rail | 0.55% on VSS and 0.54% on VDD (10.0 and 9.7 mV), routed r16, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | run r21: 3 nets after the global-route repair (2,120 before it), 10 after detailed routing and its two antenna rounds, before the routed repair; r16 routed: 60 nets without the antenna rounds | check_antennas, signoff antenna |
+| antennas | none | run r21: 3 nets after the global-route repair (2,120 before it), 10 after detailed routing and its two antenna rounds, and 3 after the routed repair and its own two rounds; r16 routed: 60 nets without the antenna rounds | check_antennas, signoff antenna |
 | routing, DRC, LVS | clean | r21: global routing without overflow, detailed routing to 0 violations; routing, DRC and LVS pass on r16 (SRAMs as black boxes; density not checked by signoff) | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
@@ -129,12 +129,12 @@ Closed:
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Run r21 routed to no DRC violation in 71 minutes, and its two antenna
-  rounds left 10 nets. With extracted wires it missed setup by 0.53 ns on 30
-  endpoints, and its routed repair (make eco) was routing 61 new cells when
-  this was committed. Its GDS and signoff run have not been made, so the
-  signoff figures above are from run r16, which predates the two-mode repair
-  and the new tree.
+* Run r21 routed to no DRC violation in 71 minutes. With extracted wires it
+  missed setup by 0.53 ns on 30 endpoints, and its routed repair (make eco)
+  added 61 cells, routed them to no violation and left 3 antenna nets. Its
+  final stage and GDS were running at this commit and no signoff run of it
+  has been made, so the signoff figures above are from run r16, which
+  predates the two-mode repair and the new tree.
 * The routed repair still routes again every net beside the changed cells
   (18,605 nets for 61 new cells in run r21), and their new wires are not
   timed by the repair.
