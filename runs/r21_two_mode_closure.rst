@@ -119,8 +119,8 @@ Routing the repair took 21 minutes to no violation (31,030 after the first
 pass), and check_antennas then found 26 nets, more than the 10 before the
 repair, since 18,605 nets were routed again. The flow's two antenna rounds
 left 3 nets, the first as well as the second. The final stage and the GDS
-were running when this record was last written, and no signoff run of r21
-has been made.
+were done at 16:45, and no signoff run of r21 has been made. The layout
+picture in doc/images/routed.png is this final database.
 
 Both modes in every repair
 --------------------------

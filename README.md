@@ -11,10 +11,10 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed design of run r16 (runs/r16_routed_repair.rst), the
-last run that reached a whole signoff run. Run r21 (runs/r21_two_mode_closure.rst)
-is the run of the current flow, and its figures are in the table below as far
-as it has got.
+The picture is the final database of run r21 (runs/r21_two_mode_closure.rst),
+the run of the current flow, after its routed repair and fill. Its figures are
+in the table below as far as they were read. Run r16 is the last run that
+reached a whole signoff run.
 
 **The block is not signed off.** The function is complete and passes its
 bench, coverage and mutant bars, and the RTL is frozen. The flow now repairs
@@ -132,8 +132,8 @@ Open (each is also a row in signoff/pending or a weakness below):
 * Run r21 routed to no DRC violation in 71 minutes. With extracted wires it
   missed setup by 0.53 ns on 30 endpoints, and its routed repair (make eco)
   added 61 cells, routed them to no violation and left 3 antenna nets. Its
-  final stage and GDS were running at this commit and no signoff run of it
-  has been made, so the signoff figures above are from run r16, which
+  final stage and GDS are done (6_final.odb and 6_final.gds), and no signoff
+  run of it has been made, so the signoff figures above are from run r16, which
   predates the two-mode repair and the new tree.
 * The routed repair still routes again every net beside the changed cells
   (18,605 nets for 61 new cells in run r21), and their new wires are not
