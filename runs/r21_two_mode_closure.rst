@@ -119,8 +119,23 @@ Routing the repair took 21 minutes to no violation (31,030 after the first
 pass), and check_antennas then found 26 nets, more than the 10 before the
 repair, since 18,605 nets were routed again. The flow's two antenna rounds
 left 3 nets, the first as well as the second. The final stage and the GDS
-were done at 16:45, and no signoff run of r21 has been made. The layout
-picture in doc/images/routed.png is this final database.
+were done at 16:45. The layout picture in doc/images/routed.png is this
+final database. ``make clock-check`` on it, with extracted wires:
+
+=========== ===================== =====================
+clock       after the tree        final database
+=========== ===================== =====================
+core_clk    4.544 / 0.581         4.505 / 0.717
+smp_clk     2.933 / 0.474         2.698 / 0.528
+host_clk    1.695 / 0.087         1.545 / 0.065
+scan_clk    3.666 / 0.581         3.800 / 1.160
+=========== ===================== =====================
+
+Figures are insertion / skew in ns at ss. scan_clk's skew in shift mode
+misses 0.6 ns with routed wires, which the placement estimate did not show.
+signoff's antenna check on the final database found 3 nets, each into an
+SRAM input pin (u_csum_l1 din0[7], u_sbuf_l5 addr0[4] and one more). No other
+signoff check of r21 had finished when this record was written.
 
 Both modes in every repair
 --------------------------

@@ -61,14 +61,14 @@ are from commit 54bc413, whose firmware resumes after gaps.
 | recovery and removal on every asynchronous reset pin | slack at least 0 | run r21 routed, extracted wires, before its routed repair: recovery +5.32 ns at ss and +10.14 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[0]) | OpenSTA, func constraints, path group asynchronous |
 | slew and capacitance | the kit's limits, 1.5 ns slew | r16: 187 pins over 1.5 ns at ss and 48 over their capacitance (r21 has a buffer at every SRAM output) | signoff electrical |
 | clock pin slew | 150 ps | 144 ps at tt, no pin over 150 ps, run r21 after the tree, placement estimate (r16 routed: 634 ps on 2,030 pins) | `make clock-stages`, signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.54, smp_clk 2.93, host_clk 1.70, scan_clk (shift) 3.67 ns, run r21 after the tree, placement estimate (r16 routed: 5.10, 2.61, 1.63, 4.64) | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | 0.58, 0.47, 0.09 and 0.58 ns, run r21 after the tree (r16 routed: 0.87, 0.40, 0.09, 1.51) | `make clock-check` |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.51, smp_clk 2.70, host_clk 1.55, scan_clk (shift) 3.80 ns, run r21 final database with extracted wires (after the tree: 4.54, 2.93, 1.70, 3.67) | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | core_clk 0.72, smp_clk 0.53, host_clk 0.07 ns met; scan_clk 1.16 ns in shift mode missed, run r21 final database with extracted wires (0.58 after the tree) | `make clock-check` |
 | control outputs known after reset | none unknown | 0 of 12 unknown, routed r16 | `make reset-sim` (Icarus) |
 | scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r16 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
 | power on the workload | none set | 145.3 mW, routed r16 (r12: 68.5 mW in the SRAMs on typical-only views, an estimate, and 24.9 mW in the clock tree) | signoff power |
 | IR drop | at most 3% per rail | 0.55% on VSS and 0.54% on VDD (10.0 and 9.7 mV), routed r16, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | run r21: 3 nets after the global-route repair (2,120 before it), 10 after detailed routing and its two antenna rounds, and 3 after the routed repair and its own two rounds; r16 routed: 60 nets without the antenna rounds | check_antennas, signoff antenna |
+| antennas | none | signoff on run r21's final database: 3 nets, into SRAM input pins (u_csum_l1 din0[7] on met4, u_sbuf_l5 addr0[4] on met3 and one more); run r21: 3 nets after the global-route repair (2,120 before it), 10 after detailed routing and its two antenna rounds, and 3 after the routed repair and its own two rounds; r16 routed: 60 nets without the antenna rounds | check_antennas, signoff antenna |
 | routing, DRC, LVS | clean | r21: global routing without overflow, detailed routing to 0 violations; routing, DRC and LVS pass on r16 (SRAMs as black boxes; density not checked by signoff) | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
