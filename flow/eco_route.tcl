@@ -10,59 +10,63 @@ set block [ord::get_db_block]
 # A cell placed or resized beside a routed pin can leave that pin without an
 # access point for its old wire, and the router then stops (DRT-1231 on an
 # untouched reset pin in run r16). Every net with a pin within six sites of a
-# changed cell, or a row above or below it, is routed again.
+# new, resized or moved cell (5_4_eco_changed.txt from flow/eco_timing.tcl),
+# or a row above or below it, is routed again. Run r21 took the cells on
+# every changed net instead, 2,207 of them, and routed 18,605 more nets.
 set margin_x [expr {6 * [[lindex [$block getRows] 0] getSpacing]}]
 set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set changed_insts {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    dict set changed_insts [[$iterm getInst] getName] 1
-  }
-}
-set boxes {}
-dict for {name _} $changed_insts {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
-}
-
-# Cells are binned by row band, so that each box is tested against its own
-# rows only.
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box yMin] / $margin_y}] $inst
-}
-set released 0
-foreach box $boxes {
-  lassign $box x1 y1 x2 y2
-  for {set band [expr {$y1 / $margin_y - 1}]} {$band <= $y2 / $margin_y} {incr band} {
-    if {![dict exists $bins $band]} {
-      continue
+set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
+set changed_insts [lsearch -all -inline -not -exact [split [read $stream] \n] {}]
+close $stream
+proc release_beside {block names margin_x margin_y} {
+  set boxes {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 974 "Changed cell $name is not in the database."
     }
-    foreach inst [dict get $bins $band] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+      [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+  }
+
+  # Cells are binned by row band, so that each box is tested against its own
+  # rows only.
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box yMin] / $margin_y}] $inst
+  }
+  set released 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set band [expr {$y1 / $margin_y - 1}]} {$band <= $y2 / $margin_y} {incr band} {
+      if {![dict exists $bins $band]} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+      foreach inst [dict get $bins $band] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} {
           continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr released
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+          }
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr released
+          }
         }
       }
     }
   }
+  return $released
 }
-utl::info FLW 972 "ECO routing: [dict size $changed_insts] changed cells, $released more nets routed again beside them."
+set released [release_beside $block $changed_insts $margin_x $margin_y]
+utl::info FLW 972 "ECO routing: [llength $changed_insts] changed cells, $released more nets routed again beside them."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args

@@ -45,8 +45,10 @@ proc net_pins {block} {
 }
 
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 set before [net_pins $block]
 
@@ -54,6 +56,16 @@ set before [net_pins $block]
 # test_mode and scan_en are constant in both modes, and their nets are
 # repaired with the constants lifted, as after the tree.
 global_route -start_incremental
+
+# SRAM INPUT ANTENNAS
+# Nets into SRAM input pins that the routing step's antenna rounds left over
+# the limit get a buffer at the pin (flow/macro_antennas.tcl), ahead of the
+# repair, so that the repair times it.
+source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] macro_antennas.tcl]
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_before.log
+buffer_macro_pins [macro_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antennas_before.log] eco
+
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -84,6 +96,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Cells that are new, resized or moved, for flow/eco_route.tcl, which routes
+# again the nets beside them.
+set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
+      || [dict get $locations $name] ne [$inst getLocation]} {
+    puts $stream $name
+  }
+}
+close $stream
 
 set after [net_pins $block]
 set changed 0
