@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -91,13 +91,32 @@ route: cts
 # repair stays in 5_3_fillcell.odb, so a stamp tells whether the repair has
 # run on it.
 ECO_STAMP := $(RESULTS)/5_4_eco.stamp
+LOGS := $(WORK)/logs/sky130hd/clarion_corr/base
+
+# The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231, run r22). Each such pin is listed in 5_4_eco_access.txt,
+# whose nets flow/eco_route.tcl then routes again, and the routing starts
+# again from 5_4_eco_placed.odb, at most six times. Any other failure stops.
+ECO_ACCESS := $(RESULTS)/5_4_eco_access.txt
 
 eco: route
 	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || { \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route NUM_CORES=$(ROUTE_CORES) && \
-	  touch $(ECO_STAMP); }
+	  $(MAKE) --no-print-directory eco-route; }
+
+eco-route:
+	: > $(ECO_ACCESS)
+	for attempt in 1 2 3 4 5 6; do \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); then \
+	    touch $(ECO_STAMP); exit 0; \
+	  fi; \
+	  sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(LOGS)/5_6_eco_route_$$attempt.log > $(ECO_ACCESS).new; \
+	  test -s $(ECO_ACCESS).new || exit 1; \
+	  cat $(ECO_ACCESS).new >> $(ECO_ACCESS); \
+	done; \
+	exit 1
 
 finish: eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish

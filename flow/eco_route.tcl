@@ -66,7 +66,31 @@ proc release_beside {block names margin_x margin_y} {
   return $released
 }
 set released [release_beside $block $changed_insts $margin_x $margin_y]
-utl::info FLW 972 "ECO routing: [llength $changed_insts] changed cells, $released more nets routed again beside them."
+
+# Pins that stopped an earlier try with DRT-1231 (5_4_eco_access.txt, see
+# the Makefile's eco-route): their nets, and the nets beside their cells,
+# are routed again too.
+set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+set access_insts {}
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  foreach pin_name [lsearch -all -inline -not -exact [split [read $stream] \n] {}] {
+    set cut [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 975 "No cell for the pin $pin_name of 5_4_eco_access.txt."
+    }
+    set wire [[[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+    lappend access_insts [$inst getName]
+  }
+  close $stream
+  incr released [release_beside $block $access_insts $margin_x $margin_y]
+}
+utl::info FLW 972 "ECO routing: [llength $changed_insts] changed cells and [llength $access_insts] cells of pins without access, $released more nets routed again beside them."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
