@@ -99,20 +99,30 @@ LOGS := $(WORK)/logs/sky130hd/clarion_corr/base
 # again from 5_4_eco_placed.odb, at most six times. Any other failure stops.
 ECO_ACCESS := $(RESULTS)/5_4_eco_access.txt
 
-eco: route
-	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing NUM_CORES=$(ROUTE_CORES) && \
-	  $(MAKE) --no-print-directory eco-route; }
+# The repair sees the wires of the cells that it adds only as wire-load
+# estimates (EST-0027), so its buffers can still miss slew on extracted
+# wires: run r21 left 714 pins over 1.5 ns at ss, 199 of them behind one
+# scan_en buffer that its repair had added. A second round extracts the
+# first round's wires and repairs them.
+ECO_ROUNDS := 2
 
+eco: route
+	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$round NUM_CORES=$(ROUTE_CORES) && \
+	  $(MAKE) --no-print-directory eco-route ECO_ROUND=$$round || exit 1; \
+	done
+
+ECO_ROUND ?= 1
 eco-route:
 	: > $(ECO_ACCESS)
 	for attempt in 1 2 3 4 5 6; do \
-	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); then \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$(ECO_ROUND)_$$attempt NUM_CORES=$(ROUTE_CORES); then \
 	    touch $(ECO_STAMP); exit 0; \
 	  fi; \
 	  sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(LOGS)/5_6_eco_route_$$attempt.log > $(ECO_ACCESS).new; \
+	    $(LOGS)/5_6_eco_route_$(ECO_ROUND)_$$attempt.log > $(ECO_ACCESS).new; \
 	  test -s $(ECO_ACCESS).new || exit 1; \
 	  cat $(ECO_ACCESS).new >> $(ECO_ACCESS); \
 	done; \

@@ -35,11 +35,14 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
 # TESTER PORTS
-# Every synchronous port is timed against scan_clk as the chip's tester
-# network delivers it, which is balanced to the block's mean scan_clk arrival,
-# as the functional ports are in func mode. The functional clock pins are
-# deselected at their multiplexers and carry nothing in this mode.
-set tester_side [at_mean_arrival scan_clk]
+# Every synchronous port is timed at the pin against scan_clk, with 20 ns of
+# the 50 ns period outside the block on either side, as the port limits of
+# shift mode set them (signoff/clarion_corr.limits.toml). The tester drives
+# and samples at the pins, so the block's own scan_clk insertion delay counts
+# against its input hold, and input paths carry that delay. The functional
+# clock pins are deselected at their multiplexers and carry nothing in this
+# mode.
+set tester_side [list -clock scan_clk]
 set async_inputs [get_ports {core_stop_req smp_stop_req}]
 set async_outputs [get_ports {core_stop_ack smp_stop_ack}]
 set tester_inputs {}
