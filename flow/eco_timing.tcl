@@ -66,6 +66,18 @@ source [file join [file dirname [info script]] macro_antennas.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_before.log
 buffer_macro_pins [macro_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antennas_before.log] eco
 
+# SCAN PORT BUFFERS
+# A scan port that meets logic rather than a buffer gets one here
+# (flow/port_buffers.tcl); the scan stitch now adds them, so this finds
+# nothing on a database built since. They are kept from this repair, as
+# the other port buffers are.
+source [file join [file dirname [info script]] port_buffers.tcl]
+foreach pattern {scan_in* scan_out*} {
+  foreach buffer [buffer_ports_named $pattern sky130_fd_sc_hd__buf_4] {
+    $buffer setDoNotTouch 1
+  }
+}
+
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {test_mode scan_en}]

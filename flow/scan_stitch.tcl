@@ -310,6 +310,12 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
 }
 close $report
 
+# The floorplan buffered the ports before the chains existed, so each scan
+# port gets its buffer here (flow/port_buffers.tcl).
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_ports_named {scan_in*} sky130_fd_sc_hd__buf_4
+buffer_ports_named {scan_out*} sky130_fd_sc_hd__buf_4
+
 # SCAN ENABLE TREE
 # Leaf buffers each take a run of neighbours in chain order, then the clock
 # gates by location, and a second level and a root buffer close the tree.
