@@ -175,9 +175,12 @@ pin-table:
 # fails if any of them failed.
 FINAL_DB = $(RESULTS)/6_final.odb
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: handoff
 	status=0; \
-	signoff run signoff/clarion_corr.toml || status=1; \
+	signoff run signoff/clarion_corr.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-check CLOCK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \
