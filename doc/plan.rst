@@ -875,17 +875,26 @@ would time paths that neither mode has and differ from what signoff judges.
   setup to 0.1 ns, since the detailed routes differ from the global ones. The
   flow's own repair at this point sees the func mode alone and is switched
   off (SKIP_INCREMENTAL_REPAIR). Detailed routing starts from here.
-* On the routed database (make eco), with extracted wires. flow/eco_extract.tcl
-  extracts them beforehand with the kit's OpenRCX rules, the maximum rules for
-  the slow corner and the minimum rules for the fast one, in a session of its
-  own because the extractor rewrites the wires it reads and the router then
-  rejects them (DRT-1010). flow/eco_timing.tcl repairs setup with 0.1 ns and
-  hold with 0.05 ns, and flow/eco_route.tcl routes the changed nets in
-  detail, with every net that has a pin within six sites or a row of a
-  changed cell, since a new neighbor can leave an old wire's pin without an
-  access point (DRT-1231). It runs the flow's antenna rounds and places the
-  fill again. Cells that kept their master are locked while the new and
-  resized ones are legalized.
+* On the routed database (make eco), with extracted wires, in two rounds.
+  flow/eco_extract.tcl extracts them beforehand with the kit's OpenRCX rules,
+  the maximum rules for the slow corner and the minimum rules for the fast
+  one, in a session of its own because the extractor rewrites the wires it
+  reads and the router then rejects them (DRT-1010). flow/eco_timing.tcl
+  first puts a buffer at each SRAM input pin whose net the routing step's
+  antenna rounds left over the limit, and at each scan port that meets logic
+  rather than a buffer, then repairs slew and capacitance, setup with 0.1 ns
+  and hold with 0.05 ns. Cells that kept their master are locked while the
+  new and resized ones are legalized, and the new, resized and moved cells
+  are listed. flow/eco_route.tcl routes again the changed nets and every net
+  with a pin within six sites or a row of a listed cell, since a new
+  neighbor can leave an old wire's pin without an access point (DRT-1231).
+  Where the router still stops on such a pin, as on an untouched reset pin
+  in run r22, make eco-route lists it, routes its net and its cell's
+  neighbors again and starts the routing again, at most six times. The step
+  runs the flow's antenna rounds and places the fill again. The repair sees
+  the wires of its own new cells only as wire-load estimates (EST-0027), so
+  the second round extracts the first round's wires and repairs what they
+  show.
 
 The port delays of both SDC files count from a register near the mean clock
 arrival, which sdc.tcl measures with one mode loaded. Each mode's constraints
