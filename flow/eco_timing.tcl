@@ -69,13 +69,15 @@ buffer_macro_pins [macro_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antennas_befor
 # SCAN PORT BUFFERS
 # A scan port that meets logic rather than a buffer gets one here
 # (flow/port_buffers.tcl); the scan stitch now adds them, so this finds
-# nothing on a database built since. They are kept from this repair, as
-# the other port buffers are.
+# nothing on a database built since. The output port buffers are kept from
+# this repair, as the others are (flow/modes.tcl). An input port buffer is
+# left free: the hold repair must be able to put delay in front of it, and a
+# kept one made it stop (RSZ-3009 on scan_in[2], run r23).
 source [file join [file dirname [info script]] port_buffers.tcl]
-foreach pattern {scan_in* scan_out*} {
-  foreach buffer [buffer_ports_named $pattern sky130_fd_sc_hd__buf_4] {
-    $buffer setDoNotTouch 1
-  }
+buffer_ports_named scan_in* sky130_fd_sc_hd__buf_4
+foreach buffer [buffer_ports_named scan_out* sky130_fd_sc_hd__buf_4] {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
 
 foreach mode {func shift} {
