@@ -253,6 +253,27 @@ proc remove_tie {net} {
 
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
 set test_mode_net [[$block findBTerm test_mode] getNet]
+
+# PORT BUFFERS
+# The floorplan buffered the ports before the chains existed, and run r21
+# had scan_in[2] on an SCD pin and three scan outputs on their AND gates
+# (signoff electrical). Each scan port gets a buffer at the port, made here
+# in the database as the gates are; insert_buffer in this hook leaves the
+# placer's parasitics inconsistent (EST-0104).
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+proc port_buffer {block master name input port} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm X] connect $output
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < [llength $chain_domains]} {incr index} {
   if {![dict exists $chains $index]} {
@@ -264,6 +285,7 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $port connect $net
   }
+  set net [port_buffer $block $port_buffer_master "scan_in_buffer_$index" $net $port]
 
   set registers {}
   foreach segment [dict get $chains $index] {
@@ -297,7 +319,7 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
   [$gate findITerm B] connect $test_mode_net
   set net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm X] connect $net
-  $port connect $net
+  $port connect [port_buffer $block $port_buffer_master "scan_out_buffer_$index" $net $port]
   set last_box [[lindex $registers end] getBBox]
   $gate setLocation [$last_box xMin] [$last_box yMin]
   $gate setPlacementStatus PLACED
@@ -309,12 +331,6 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
   utl::info FLW 945 "Scan chain $index ([lindex $chain_domains $index]): [llength $registers] registers."
 }
 close $report
-
-# The floorplan buffered the ports before the chains existed, so each scan
-# port gets its buffer here (flow/port_buffers.tcl).
-source [file join [file dirname [info script]] port_buffers.tcl]
-buffer_ports_named {scan_in*} sky130_fd_sc_hd__buf_4
-buffer_ports_named {scan_out*} sky130_fd_sc_hd__buf_4
 
 # SCAN ENABLE TREE
 # Leaf buffers each take a run of neighbours in chain order, then the clock
