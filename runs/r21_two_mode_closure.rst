@@ -152,10 +152,53 @@ core_stop_req into its synchronizer, which missed by 0.25 ns in run r16, is
 no longer timed: the request is asynchronous in shift mode as in func mode,
 and only its set_max_delay bound remains.
 
+Signoff run of the final database
+---------------------------------
+
+A whole ``signoff run signoff/clarion_corr.toml -j 6`` on the final database
+(commit 01a760d, not recorded) took 101 minutes, DRC the last check. Its
+verdict was SIGNOFF FAIL::
+
+  OPEN  antenna      0 of 1 items passed, 1516 s
+  OPEN  electrical   12 of 19 items passed, 2214 s
+          fail slew/func/ss_100C_1v60: 757 pins over; worst place16624/A 2.434 ns (at most 1.5)
+          fail capacitance/func/ss_100C_1v60: 17 pins over; worst wire19380/X 133.3 fF (at most 81.49)
+          fail slew/func/tt_025C_1v80: 8 pins over; worst _142553__clone_943/SCE 1.503 ns (at most 1.5)
+          fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[2], scan_out[0], scan_out[6], scan_out[7]
+  OPEN  slack        41 of 42 items passed, 2223 s
+          fail setup/func/ss_100C_1v60: -0.67291 ns (at least 0), u_rv_core.use_held_word$_DFF_PN0_/Q to u_rv_core.u_mul.two[3]$_DFFE_PP_/D; 10 of 36754 endpoints miss, by 2.12 ns in all
+  FAIL  clocks       16 of 17 items passed, 2635 s
+          fail pending/*: nothing fails under the pending row clarion_corr:clocks: remove the row
+  FAIL  sdc          21 of 23 items passed, 2635 s
+          fail input_delay/shift: host_rx_data[0], host_rx_data[10], host_rx_data[11] and 48 more: [3.282, 23.28] ns against the pin edge at ss_100C_1v60 (min at most 0, max at least 20)
+          fail output_delay/shift: host_rx_ready, host_tx_data[0], host_tx_data[10] and 39 more: [-3.282, 16.72] ns against the pin edge at ss_100C_1v60 (min at most 0, max at least 20)
+  PASS  ir, lvs, routing, drc, power, gatesim, crossings, equiv and the rest
+  FAIL  record       16 of 24 items passed (runs/signoff.csv still holds run r16)
+
+What each line showed, and what was done:
+
+* antenna: the same 3 nets into SRAM input pins that the flow's own check
+  left (net10712, net16678, net17243). The routed repair now buffers such
+  pins (run r22).
+* electrical: 740 of the 757 slew misses are clock gate test enables (SCE)
+  on one scan_en net of 199 loads behind a buf_16 that the routed repair had
+  inserted, and the worst is a repair buffer (wire19380) on a long wire. The
+  repair split these nets while it saw the new wires only as wire-load
+  estimates (EST-0027). The four scan ports lost their buffers to the scan
+  stitch, which joins them after the floorplan has buffered the ports.
+* slack: only func setup at ss misses, on 10 endpoints; the repair's own
+  estimate had been +0.10 ns. The worst path goes from use_held_word through
+  an o311ai_0 with a 1.33 ns slew into the multiplier's operand register, on
+  wires that the repair's routing had laid again and never timed.
+* clocks: clock pin slew and the rest pass with routed wires, so the pending
+  row went.
+* sdc: in shift mode the locked port limits count the budgets from the
+  scan_clk pin, and shift.sdc had moved them to the mean scan_clk arrival in
+  this run's commit. That was wrong; shift.sdc times them at the pin again.
+
 Not checked
 -----------
 
-* Nothing of this run has been judged by signoff yet.
-* The clock figures are placement estimates. The routed tree is judged by
-  ``make clock-check`` on 6_final.odb once it exists.
 * ``make handoff`` has not run on this run's final database.
+* The gate-level simulations (scan shift, reset, restart) have not run on
+  this run's final database.
