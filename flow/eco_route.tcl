@@ -109,7 +109,16 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # FILL AND SUPPLIES
+# global_connect skips cells marked dont_touch, and the repair keeps the
+# output port buffers so: in run r23 the three new scan_out buffers were left
+# on no supply net. No repair follows, so the marks go first, as after
+# global routing (flow/post_global_route.tcl).
 filler_placement $::env(FILL_CELLS)
 check_placement
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
