@@ -171,11 +171,11 @@ than 45% of the period and every unknown clock value.
      - 6.667 and 15.274 ns (50%)
      - 0
      - pass
-   * - routed netlist of run r21
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+   * - final routed database of run r23 (6_final.odb)
+     - 6
+     - 6.667 and 15.274 ns (50%)
+     - 0
+     - pass
 
 The placed run took 17 s to compile and 18 s to simulate, with 324 core and
 124 sample pulses at each monitor. ``make restart-check-faults`` on the same
@@ -185,8 +185,12 @@ enable, and the check then failed as it must::
    FAIL core root gate: high pulse of 5.667 ns from 254.346 ns, a full one is 6.667 ns
    FAIL core root gate: high pulse of 1.000 ns from 866.710 ns, a full one is 6.667 ns
 
-The routed figures will come from ``make restart-check DB=6_final.odb`` on
-the final database of run r21.
+On the final database of run r23 (runs/r22_r23_routed_repair.rst), ``make
+restart-check DB=6_final.odb`` took 14 s to compile and 23 s to simulate,
+with the same pulse counts. Every restart with reset ran from raw edge 6,
+and without reset from edge 4. The routed netlist holds the clock trees,
+the hold and repair buffers and the scan port buffers, none of which
+changed the result.
 
 A netlist run checks the logic of the clock and reset path, and not its
 electrical behaviour. Note the following limits:
@@ -201,5 +205,5 @@ electrical behaviour. Note the following limits:
 * The pulse bench drives no samples or host traffic. The bit-exact restart
   run on netlists is signoff's gatesim check, which repeats every bench run,
   ``restart`` included, on the synthesized and the final netlist with
-  zero-delay cells. It passed 18 of 18 items on run r16, and the figure of
-  run r21 is to be filled.
+  zero-delay cells. It passed 18 of 18 items on run r16 and on the final
+  database of run r21 (signoff's whole run of that database).
