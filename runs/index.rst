@@ -42,7 +42,16 @@ r19   54bc413  clock tree on r17 place   not read     not read       not read   
                                                                                                                  core 4.61 ns, slew met
 r20   54bc413  clock tree on r17 place   not read     not read       not read   n/a        n/a    3,252,845      light scan pin: scan 3.70 ns;
                                                                                                                  tree kept, limits missed
-r21   f380b76  detailed route            +0.098       0.000          +0.050     0          n/a    3,150,367      two-mode repair met setup
-                                         (global                                                                 and hold on global routes;
-                                         routes)                                                                 tree misses insertion
+r21   f380b76  GDS, whole signoff run    -0.673       -2.12          +0.041     0          0      3,150,367      signoff: 3 SRAM antenna
+               (not recorded)                                                                                    nets, scan_en slew, shift
+                                                                                                                 ports off the pin limits
+r22   4313c71  routed repair, round 1,   -0.636       not read       not read   n/a        0      n/a            narrow release (964 nets),
+               on r21's routes           (extracted                                                              SRAM pin buffers end 3
+                                         after it)                                                               antenna nets; 2 rounds
+r23   d5cb770  GDS, whole signoff run    -0.864       -1.90          +0.052     0          0      3,251,586      scan input hold cells on
+               (round 2 on r22)                                                                                  wire-load estimates miss
+                                                                                                                 setup; sdc and clocks pass
+r24   536457a  detailed route            +0.081       0.000          +0.050     0          n/a    3,082,567      pin-timed shift ports
+                                         (global                                                                 repaired after the tree;
+                                         routes)                                                                 clean clone to routing
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

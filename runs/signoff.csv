@@ -3,21 +3,21 @@ clarion_corr,bench_channels,8
 clarion_corr,bench_discriminator_cycles,16
 clarion_corr,bench_epoch_group_cycles,39
 clarion_corr,bench_integration_cycles,8184
-clarion_corr,bench_ms_cycles,71169
+clarion_corr,bench_ms_cycles,73317
 clarion_corr,bench_restart_cycles,6
 clarion_corr,bench_samples_per_instruction,4
-clarion_corr,cell_area_um2,1.08263e+06
+clarion_corr,cell_area_um2,1.09287e+06
 clarion_corr,channels_per_lane,2
 clarion_corr,core_area_um2,6.51027e+06
 clarion_corr,die_area_um2,6.62657e+06
-clarion_corr,excepted_endpoints,434
-clarion_corr,exceptions,15
-clarion_corr,hold_slack_ns,-0.254083
+clarion_corr,excepted_endpoints,626
+clarion_corr,exceptions,19
+clarion_corr,hold_slack_ns,0.051707
 clarion_corr,integration_samples,32736
 clarion_corr,max_delays_ns,19.333
 clarion_corr,period_ns,13.333
-clarion_corr,power_mw,145.341
-clarion_corr,setup_slack_ns,-2.2579
-clarion_corr,synth_cells,97953
-clarion_corr,timed_endpoints,73097
-clarion_corr,wire_length_um,5.96023e+06
+clarion_corr,power_mw,155.509
+clarion_corr,setup_slack_ns,-0.863764
+clarion_corr,synth_cells,97259
+clarion_corr,timed_endpoints,75309
+clarion_corr,wire_length_um,6.32857e+06

@@ -11,22 +11,22 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r21 (runs/r21_two_mode_closure.rst),
-the run of the current flow, after its routed repair and fill. Its figures are
-in the table below as far as they were read. Run r16 is the last run that
-reached a whole signoff run.
+The picture is the final database of run r23 (runs/r22_r23_routed_repair.rst):
+the placement, tree and routing of run r21 with the current flow's routed
+repair, in two rounds. Its whole signoff run, at commit d5cb770 and recorded
+in runs/signoff.csv, gives the routed figures below. Run r24
+(runs/r24_clean_checkout.rst) is the current flow from a clean clone; it
+placed with +0.022 ns of setup and met setup and hold on the global routes,
+and was in detailed routing when this was written, with no signoff run yet.
 
-**The block is not signed off.** The function is complete and passes its
-bench, coverage and mutant bars, and the RTL is frozen. The flow now repairs
-the func and shift modes together after the tree and again on the global
-routes, and run r21 met setup and hold in both modes there: +0.098 ns of setup
-at ss on global-route parasitics, hold met at every corner in both modes.
-The new core tree misses its insertion limits (core_clk 4.54 ns against 4.0,
-scan_clk 3.67 ns against 3.0, placement estimate) and meets skew and clock pin
-slew. Run r21 has not yet reached a whole signoff run, so its routed figures
-are not signed off. The last whole run (r16, older flow) ended SIGNOFF OPEN
-on antenna, slack, clocks and electrical, with DRC, LVS, IR drop and the rtl
-check passing. Each open item stands in signoff/pending.
+**The block is not signed off.** Signoff on run r23 ends SIGNOFF OPEN on
+three checks: setup misses by 0.86 ns at ss on 6 func-mode paths from the
+scan inputs, 753 pins exceed 1.5 ns of slew at ss, and one antenna net is
+left. DRC, LVS, routing, IR drop, power, the clock checks, the port budgets
+of both modes and every other signoff check pass. The project's clock check
+misses insertion delay on core_clk (4.50 ns against 4.0) and on scan_clk
+(3.78 ns against 3.0), and scan_clk skew in shift mode (1.14 ns against 0.6).
+Each open item stands in signoff/pending with its cause.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -34,12 +34,12 @@ flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r21 is the run of the current flow (commit
-f380b76, frozen RTL), and run r16 the last one with a whole signoff run: run
-r12's routed database (RTL of commit 9466999, which differs from the frozen
-RTL only in a register that synthesis had already tied to a constant)
-repaired by `make eco` at commit 7bd08f0. Bench, coverage and mutant figures
-are from commit 54bc413, whose firmware resumes after gaps.
+Each figure names its run. Run r23 is run r21's routed database (commit
+f380b76 through detailed routing, frozen RTL) with the routed repair of
+commits 85c5f89 and d5cb770, and its signoff run is at commit d5cb770. Run
+r24 is commit 8bcdfc0 from a clean clone, resumed at commit 536457a from
+global placement. Bench, coverage and mutant figures are from r23's signoff
+run.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -48,55 +48,53 @@ are from commit 54bc413, whose firmware resumes after gaps.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlist of run r16) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r16) | `make restart-check` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlist of run r23) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r23) | `make restart-check` |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30, the other two argued equivalent at the ports (doc/verification.rst) | signoff mutants |
 | mutants caught, control logic | at least 14 of 20 | 19 of 20 | signoff mutants |
 | line and branch coverage of the RTL | at least 90% | 97.65% and 94.30% | signoff coverage |
 | cells | about 37,000 (estimate) | 97,267 synthesized at P = 4, the frozen RTL (run r21); by unit in doc/plan.rst | synthesis, `make unit-size` |
-| core_clk setup at ss, placed | slack at least 0 | +0.001 ns, no failing endpoint, run r21 | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | +0.023 ns after the tree, +0.098 ns on global routes (from -1.298 ns), run r21 | flow/repair_modes.tcl, both modes |
-| core_clk setup at ss, routed | slack at least 0 | run r21 with extracted wires, before its routed repair: -0.53 ns on 30 endpoints (TNS -2.98 ns), +0.10 ns after it on the repair's own estimate; not yet judged by signoff (r16: -2.26 ns, 546 endpoints) | flow/eco_timing.tcl, signoff slack |
-| hold, every mode and corner | slack at least 0 | run r21 with extracted wires: func +0.036 ns, shift -0.060 ns at ff before its routed repair, +0.051 ns in both after it on the repair's own estimate; r16 routed: shift -0.25 ns at tt on 2 endpoints | flow/eco_timing.tcl, signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r21 routed, extracted wires, before its routed repair: recovery +5.32 ns at ss and +10.14 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[0]) | OpenSTA, func constraints, path group asynchronous |
-| slew and capacitance | the kit's limits, 1.5 ns slew | r16: 187 pins over 1.5 ns at ss and 48 over their capacitance (r21 has a buffer at every SRAM output) | signoff electrical |
-| clock pin slew | 150 ps | 144 ps at tt, no pin over 150 ps, run r21 after the tree, placement estimate (r16 routed: 634 ps on 2,030 pins) | `make clock-stages`, signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.51, smp_clk 2.70, host_clk 1.55, scan_clk (shift) 3.80 ns, run r21 final database with extracted wires (after the tree: 4.54, 2.93, 1.70, 3.67) | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | core_clk 0.72, smp_clk 0.53, host_clk 0.07 ns met; scan_clk 1.16 ns in shift mode missed, run r21 final database with extracted wires (0.58 after the tree) | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r16 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r16 | `make scan-shift` |
+| setup at ss, placed | slack at least 0 | +0.022 ns, no failing endpoint, run r24 (r21: +0.001 ns) | placement parasitics |
+| setup at ss after the tree and on global routes | slack at least 0 | run r24: 0.000 ns after the tree with 283 hold buffers for the pin-timed shift ports, +0.081 ns on global routes (from -1.476 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | run r23: -0.864 ns on 6 endpoints, func-mode paths from the scan inputs through the delay cells of the routed shift hold repair; r21's worst path (use_held_word, -0.673 ns) meets | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r23: +0.052 ns at ff in both modes, +0.322 ns at ss | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r23: recovery +5.33 ns at ss and +10.14 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[1]) | signoff slack, path group asynchronous |
+| slew and capacitance | the kit's limits, 1.5 ns slew | run r23: 753 pins over 1.5 ns at ss (740 are clock gate test enables on one scan_en net of 199 loads) and 20 over their capacitance; every port meets a buffer | signoff electrical |
+| clock pin slew | 150 ps | met with routed wires, runs r21 and r23 | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.50, smp_clk 2.69, host_clk 1.55, scan_clk (shift) 3.78 ns, run r23 final database with extracted wires (r24 after the tree: 4.55, 2.94, 1.72, 3.67) | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | core_clk 0.71, smp_clk 0.52, host_clk 0.07 ns met; scan_clk 1.14 ns in shift mode missed, run r23 final database (0.52 after the tree in r24) | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r23 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r23 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 145.3 mW, routed r16 (r12: 68.5 mW in the SRAMs on typical-only views, an estimate, and 24.9 mW in the clock tree) | signoff power |
-| IR drop | at most 3% per rail | 0.55% on VSS and 0.54% on VDD (10.0 and 9.7 mV), routed r16, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | signoff on run r21's final database: 3 nets, into SRAM input pins (u_csum_l1 din0[7] on met4, u_sbuf_l5 addr0[4] on met3 and one more); run r21: 3 nets after the global-route repair (2,120 before it), 10 after detailed routing and its two antenna rounds, and 3 after the routed repair and its own two rounds; r16 routed: 60 nets without the antenna rounds | check_antennas, signoff antenna |
-| routing, DRC, LVS | clean | r21: global routing without overflow, detailed routing to 0 violations; routing, DRC and LVS pass on r16 (SRAMs as black boxes; density not checked by signoff) | signoff routing, drc, lvs |
+| power on the workload | none set | 155.5 mW, run r23 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.9 mW in the clock tree) | signoff power |
+| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.8 mV), run r23, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | run r23: 1 net, scan_in[2]'s port net on met3 into its first hold cell; no SRAM input net left (r21: 3) | signoff antenna |
+| routing, DRC, LVS | clean | run r23: routing (0 opens, shorts or rule violations), DRC (236 KLayout rules) and LVS (629,929 instances, 113,513 nets) pass; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the whole run's log on run r16 (runs/signoff.csv holds its figures,
-written by `signoff run --record`):
+From the whole signoff run's log on run r23 (runs/signoff.csv holds its
+figures, written by `signoff run --record`):
 
 ```
-PASS  equiv        6 of 6 items passed, 337 s
-PASS  placement    4 of 4 items passed, 460 s
-OPEN  antenna      0 of 1 items passed, 464 s
-PASS  gatesim      18 of 18 items passed, 781 s
-PASS  crossings    8 of 8 items passed, 989 s
-PASS  grid         7 of 7 items passed, 1161 s
-OPEN  electrical   10 of 19 items passed, 1479 s
-        fail slew/func/ss_100C_1v60: 187 pins over; worst _100614_/A2 2.461 ns (at most 1.5), _100613_/Y 2.453 ns (at most 1.498)
-OPEN  slack        39 of 42 items passed, 1496 s
-        fail setup/func/ss_100C_1v60: -2.2579 ns (at least 0), u_rv_core.use_held_word$_DFF_PN0_/Q to u_rv_core.ex_alu_a[5]$_DFFE_PN_/D; 546 of 35646 endpoints miss, by 218.9 ns in all
-PASS  corners      12 of 12 items passed, 1506 s
-PASS  power        6 of 6 items passed, 1515 s
-OPEN  clocks       14 of 16 items passed, 1915 s
-PASS  rtl          7 of 7 items passed, 2300 s
-PASS  ir           2 of 2 items passed, 2474 s
-PASS  routing      6 of 6 items passed, 2710 s
-PASS  lvs          11 of 11 items passed, 2861 s
-PASS  drc          3 of 3 items passed, 4857 s
-SIGNOFF OPEN clarion_corr (not signed off): 24 passed; open: antenna, slack, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+OPEN  electrical   11 of 19 items passed, 1844 s
+        fail slew/func/ss_100C_1v60: 753 pins over; worst wire17259/A 2.403 ns (at most 1.5), hold19565/X 2.4 ns (at most 1.499)
+        fail capacitance/func/ss_100C_1v60: 20 pins over; worst hold19565/X 162.1 fF (at most 100.7), place13174/X 241.9 fF (at most 198.7)
+        fail slew/func/tt_025C_1v80: 2 pins over; worst hold19565/X 1.523 ns (at most 1.495), wire17259/A 1.526 ns (at most 1.5)
+        (the same four in shift mode)
+OPEN  slack        41 of 42 items passed, 1858 s
+        fail setup/func/ss_100C_1v60: -0.86376 ns (at least 0), scan_in[0] to u_clk_rst.u_core_rst_sync.first$_DFF_PN0_/SCD; 6 of 36754 endpoints miss, by 1.897 ns in all
+OPEN  antenna      0 of 1 items passed, 2108 s
+        fail nets: 1 nets break an antenna rule: scan_in_2_port_net_19434 on met3 at hold19450/A (ratio 8092.83, at most 6781.76)
+PASS  clocks       16 of 16 items passed, 2441 s
+PASS  sdc          23 of 23 items passed, 2442 s
+PASS  power        6 of 6 items passed, 2475 s
+PASS  lvs          11 of 11 items passed, 3361 s
+PASS  routing      6 of 6 items passed, 3585 s
+PASS  ir           2 of 2 items passed, 3690 s
+PASS  drc          3 of 3 items passed, 5523 s
+SIGNOFF OPEN clarion_corr (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
 ## Closed and open
@@ -105,46 +103,66 @@ Closed:
 
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
-  restart results (doc/restart.rst).
+  restart results (doc/restart.rst), with the routed figures of runs r21 and
+  r23.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
   commit 741b1d7. The planned size is the measured 97,267 cells, broken down
   by unit in doc/plan.rst.
 * Python reference model (model/), firmware (fw/), nine generated bench cases
-  (tests/cases/) and the self-checking bench (tb/). `signoff run ... --only
-  lock,design,bench,coverage,mutants` passes, with 97.65% line and 94.30%
-  branch coverage. The workload firmware resumes every channel after a
-  declared gap, and the bench fails if it does not.
+  (tests/cases/) and the self-checking bench (tb/). signoff's bench, coverage,
+  mutants, equivalence and gate-level simulation checks pass. The workload
+  firmware resumes every channel after a declared gap, and the bench fails if
+  it does not.
 * The carry-save CORDIC stage is proved equal to the stage it replaced for all
   eight shift values (`make cordic-proof`, about 4 minutes).
-* Constraints for the func and shift modes (constraints/), and the flow from
-  synthesis through the project's floorplan, pin, macro, SRAM output buffer,
-  power grid, scan, clock tree, reset tree, two-mode repair, routing and
-  routed-repair scripts (flow/).
-* Setup and hold met in both modes at placement, after the tree and on the
-  global routes (run r21). Every repair after the tree loads both modes.
+* Constraints for the func and shift modes (constraints/), which pass
+  signoff's sdc check: shift-mode ports are timed at the scan_clk pin, as the
+  port limits set them.
+* The flow from synthesis through the project's floorplan, pin, macro, SRAM
+  output buffer, power grid, scan (with a buffer at every scan port), clock
+  tree, reset tree, two-mode repair, routing and two-round routed repair
+  scripts (flow/), to GDS and the hand-off views (`make handoff` ran on run
+  r23's final database).
+* DRC, LVS, routing, IR drop, power, clock pin slew, crossings and the port
+  budgets pass signoff on run r23.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
-  restart check and report, and the pin table.
+  restart check and report, and the pin table. On run r23's final database
+  the scan shift, the reset simulation and the restart check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Run r21 routed to no DRC violation in 71 minutes. With extracted wires it
-  missed setup by 0.53 ns on 30 endpoints, and its routed repair (make eco)
-  added 61 cells, routed them to no violation and left 3 antenna nets. Its
-  final stage and GDS are done (6_final.odb and 6_final.gds), and no signoff
-  run of it has been made, so the signoff figures above are from run r16, which
-  predates the two-mode repair and the new tree.
-* The routed repair still routes again every net beside the changed cells
-  (18,605 nets for 61 new cells in run r21), and their new wires are not
-  timed by the repair.
-* The clock trees miss insertion delay on core_clk (4.54 ns against 4.0) and
-  on scan_clk in shift mode (3.67 ns against 3.0) after three recorded tree
-  designs (runs r18 to r20). The far core sinks sit about 2.4 ns of tree
-  below the central branch point, where both budgets allow 1.9 ns.
-* `make signoff` has not been run end to end from a clean checkout. Its
-  stages take about five hours with the pinned thread counts, and runs r12,
-  r16 and r21 ran them one by one.
+* Routed setup, run r23: -0.864 ns at ss on 6 func-mode paths from the scan
+  inputs into their first flops. The routed repair's shift hold fix put delay
+  cells on them that it saw only as wire-load estimates (EST-0027), and they
+  drive long wires. In the current flow that hold is repaired after the tree
+  with placement parasitics (run r24: 283 hold buffers, func setup kept at
+  0), which leaves the routed repair little of it; no routed run has shown
+  this yet.
+* Slew and capacitance, run r23: 753 pins over 1.5 ns at ss, 740 of them
+  clock gate test enables on one scan_en net of 199 loads behind a buffer of
+  the routed repair, and 20 pins over their capacitance. The routed repair
+  cannot see the wires of the cells that it adds, and its second round fixed
+  2 of 70 nets.
+* Antennas, run r23: one net, scan_in[2]'s port net into its first hold
+  cell.
+* The clock trees miss insertion delay on core_clk (4.50 ns against 4.0) and
+  on scan_clk in shift mode (3.78 ns against 3.0) after three recorded tree
+  designs (runs r18 to r20): the far core sinks sit about 2.4 ns of tree
+  below the central branch point, where both budgets allow 1.9 ns. scan_clk
+  skew in shift mode is 1.14 ns against 0.6 with routed wires, because the
+  routed sample tree is about 0.5 ns faster than the placement estimate that
+  the tree stage balanced the scan branches to.
+* `make signoff` has not run end to end from a clean checkout. Run r24
+  started as one; its first try stopped in global placement on a flow fault,
+  since fixed, and it went on from there in the same clone. It was in
+  detailed routing when this was written; a whole run takes about six hours
+  with the pinned thread counts.
+* Runs r22 and r23 start from run r21's routed database, whose repair after
+  the tree used the shift constraints of that commit (ports at the mean
+  scan_clk arrival); their figures are those of a repaired r21, not of a
+  clean run of the current flow.
 * The cell count is 2.6 times the requirements' estimate of about 37,000
   instances. The locked plan of 74,000 cells is twice that estimate, so
   signoff's size check passes.
@@ -172,12 +190,13 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 57 minutes on a clean clone of commit f380b76 with an empty HOME and 4 threads, before placement was pinned at 6 |
-| `make place` | synthesis, floorplan and placement into build/flow (about 35 minutes) |
-| `make cts` | the clock and reset trees and the two-mode repair (about 25 minutes) |
+| `make place` | synthesis, floorplan and placement into build/flow (about 45 minutes in run r24) |
+| `make cts` | the clock and reset trees and the two-mode repair (about 21 minutes in r24) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (about 2 hours) |
-| `make eco finish` | the two-mode repair with extracted wires and the routing of what it changed, fill, 6_final.odb and the GDS |
-| `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/clarion_corr.toml`, the floorplan check, the clock check on the routed database and the three gate-level simulations; it fails if any of them fails |
+| `make eco` | the routed repair in two rounds, each extracting the wires, repairing both modes and routing what changed (about 1 hour a round in runs r22 and r23); `make eco-route` is its routing step, which starts again on a pin without an access point |
+| `make finish` | fill, 6_final.odb and the GDS (about 10 minutes) |
+| `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (about 15 minutes on run r23) |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record`), the floorplan check, the clock check on the routed database and the three gate-level simulations; it fails if any of them fails |
 | `make clock-check`, `make clock-stages` | insertion delay and skew of every clock at ss in both modes, and the delay of every tree stage with leaf spans and clock pin slew, on 4_cts.odb or the database named by CLOCK_DB or STAGE_DB; `make clock-check-faults` shows the check failing on a damaged tree |
 | `make hold-cells` | func setup slack through every hold buffer against the repairs' margin |
 | `make scan-shift`, `make reset-sim`, `make restart-check` | the gate-level simulations, on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist |
@@ -189,5 +208,11 @@ Placement, the tree and routing run at 6, 8 and 10 threads whatever
 NUM_CORES says, because their results depend on the thread count. build/ is
 scratch space and is never committed. The design is flat, so no flat-timing
 script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
-signed off. `make handoff` has not yet run on a final database of the
-current flow.
+signed off.
+
+Hand-off views of run r23 (`make handoff` on its final database, none
+committed): clarion_corr.v and clarion_corr_power.v (netlists without and
+with supplies), clarion_corr.lef, clarion_corr_slow, _typical and _fast.spef,
+clarion_corr_func.sdc and clarion_corr_shift.sdc (resolved, standing alone),
+and clarion_corr_MODE_CORNER.lib for func and shift at ss, tt and ff, whose
+SRAM arcs are marked as estimates, with 6_final.gds and 6_final.odb.
