@@ -35,8 +35,10 @@ flow/config.mk.
 ## Targets and results
 
 Each figure names its run. Run r23 is run r21's routed database (commit
-f380b76 through detailed routing, frozen RTL) with the routed repair of
-commits 85c5f89 and d5cb770, and its signoff run is at commit d5cb770. Run
+f380b76 through detailed routing, frozen RTL) with the routed repair's first
+round at commits 51cf9a5 and 4313c71 (run r22) and its second at commit
+85c5f89, the supplies joined as commit d5cb770 does; its signoff run is at
+commit d5cb770. Run
 r24 is commit 8bcdfc0 from a clean clone, resumed at commit 536457a from
 global placement. Bench, coverage and mutant figures are from r23's signoff
 run.
