@@ -153,7 +153,13 @@ The project's own scripts on 6_final.odb:
   shift mode the earliest sink is a sample-domain flop at 2.640 ns and the
   latest a core flop at 3.784 ns: the routed sample tree is about 0.5 ns
   faster than its placement estimate, by which the tree stage balanced the
-  scan branches (scan_clk to sample: 3.198 to 3.672 ns estimated).
+  scan branches (scan_clk to sample: 3.198 to 3.672 ns estimated). A
+  session of its own on this database, with the resolved shift constraints
+  and the slow SPEF of the hand-off, gave these shift-mode arrivals at ss by
+  domain: core flops 3.163 to 3.996 ns, sample flops 2.731 to 3.391 ns, host
+  flops 3.214 to 3.291 ns. The core tree alone therefore spreads more than
+  the 0.6 ns that shift mode allows, so balancing the scan branches again
+  would not be enough; the core tree's routed spread must shrink as well.
 * ``make scan-shift``: 8 of 8 chains pass, 14,531 flops (vvp 483 s).
 * ``make reset-sim``: 0 of 12 control outputs unknown, pass.
 * ``make restart-check``: restart by raw edge 6, no short gated pulse, pass.
