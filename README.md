@@ -153,9 +153,10 @@ Open (each is also a row in signoff/pending or a weakness below):
   on scan_clk in shift mode (3.78 ns against 3.0) after three recorded tree
   designs (runs r18 to r20): the far core sinks sit about 2.4 ns of tree
   below the central branch point, where both budgets allow 1.9 ns. scan_clk
-  skew in shift mode is 1.14 ns against 0.6 with routed wires, because the
-  routed sample tree is about 0.5 ns faster than the placement estimate that
-  the tree stage balanced the scan branches to.
+  skew in shift mode is 1.14 ns against 0.6 with routed wires: the core tree
+  alone spreads 0.71 ns once routed, and the routed sample tree is about
+  0.5 ns faster than the placement estimate that the tree stage balanced the
+  scan branches to.
 * `make signoff` has not run end to end from a clean checkout. Run r24
   started as one; its first try stopped in global placement on a flow fault,
   since fixed, and it went on from there in the same clone. It was in
