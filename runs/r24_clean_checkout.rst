@@ -82,6 +82,40 @@ the limit to 8, in five rounds with 12,028 diodes.
 Detailed routing
 ----------------
 
-Detailed routing started at 21:08 and was running when this record was
-written. Nothing of this run has yet been judged by signoff, and the routed
-repair, the final stage and the hand-off views have not run.
+Detailed routing took 91 minutes with its antenna rounds (10 threads): 53,761
+violations after the first pass, none at the end. check_antennas then found
+19 nets, the first round inserted 122 diodes, and 6 nets were left after both
+rounds: five into SRAM input pins (u_csum_l1 din0[1] and din0[3], u_dmem
+addr1[8], u_csum_l5 din0[9], u_sbuf_l5 din0[30]) and the input of the
+scan_clk delay cell of the host branch. The routed repair buffers such SRAM
+pins.
+
+Routed repair
+-------------
+
+The clone was fast-forwarded again, to commit 9361a90, whose routed repair
+is the committed one (two rounds, the scan port and supply fixes of runs
+r22 and r23); only scripts of that stage and documents changed. With the routed wires extracted, before the repair:
+
+============ =================== ===================
+scene        extracted           repaired (estimate)
+============ =================== ===================
+func_slow    -0.315 / +0.157     +0.115 / +0.308
+func_fast    +5.116 / -0.031     +5.116 / +0.050
+shift_slow   +4.226 / +0.089     +4.226 / +0.308
+shift_fast   +5.380 / -0.065     +5.380 / +0.050
+============ =================== ===================
+
+Figures are setup / hold worst slack in ns. Routed setup before the repair
+is -0.315 ns (r21: -0.532 ns), and the tester inputs, whose hold the repair
+after the tree had fixed, miss nothing at ss. The first round buffered the
+5 SRAM input pins and added 67 cells in all, 185 nets to route again. It
+also gave all 8 scan inputs another buf_4: the stitch's port buffers now sit
+behind the hold cells of the tree-stage repair, and the routed repair's test
+counts only buf and clkbuf cells as port buffers, where signoff also takes a
+delay cell (r23's port buffer item passed with a hold cell at scan_in[0]).
+The test is stricter than it need be; the 8 buffers are timed by the repair.
+
+The rest of ``make eco`` was running when this record was written. Nothing
+of this run has yet been judged by signoff, and the final stage and the
+hand-off views have not run.
