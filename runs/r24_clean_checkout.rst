@@ -116,6 +116,26 @@ counts only buf and clkbuf cells as port buffers, where signoff also takes a
 delay cell (r23's port buffer item passed with a hold cell at scan_in[0]).
 The test is stricter than it need be; the 8 buffers are timed by the repair.
 
-The rest of ``make eco`` was running when this record was written. Nothing
-of this run has yet been judged by signoff, and the final stage and the
-hand-off views have not run.
+The first round's routing released 1,021 nets beside 85 changed cells, found
+an access point for every pin, and reached no violation; check_antennas found
+5 nets, one round inserted 10 diodes, and none was left. The round took 32
+minutes from extraction to the routed database.
+
+The second round extracted the first round's wires:
+
+============ =================== ===================
+scene        extracted           repaired (estimate)
+============ =================== ===================
+func_slow    +0.001 / +0.299     +0.150 / +0.299
+func_fast    +5.113 / +0.049     +5.113 / +0.049
+shift_slow   +4.224 / +0.299     +4.224 / +0.299
+shift_fast   +5.379 / +0.049     +5.379 / +0.049
+============ =================== ===================
+
+So after one round, with the project's own extraction (OpenRCX, the kit's
+rules), setup and hold are met in both modes at both corners, and the flow's
+antenna check finds no net. repair_design still found 56 slew and 16
+capacitance misses on the extracted wires and inserted 1 buffer for them, as
+in r23. The second round added 2 cells and routes 19 nets again; it was
+running when this record was written. Nothing of this run has yet been
+judged by signoff, and the final stage and the hand-off views have not run.

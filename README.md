@@ -18,8 +18,10 @@ in runs/signoff.csv, gives the routed figures below. Run r24
 (runs/r24_clean_checkout.rst) is the current flow from a clean clone: it
 placed with +0.022 ns of setup, met setup and hold on the global routes and
 routed to no violation; with its routed wires extracted, setup was -0.315 ns
-and hold -0.065 ns at ff before its routed repair, which was running when
-this was written. It has no signoff run yet.
+and hold -0.065 ns at ff before its routed repair, and +0.001 ns and
++0.049 ns after the repair's first round, with no antenna net left by the
+flow's check. Its second round was running when this was written, and it has
+no signoff run yet, so these are the project's own figures.
 
 **The block is not signed off.** Signoff on run r23 ends SIGNOFF OPEN on
 three checks: setup misses by 0.86 ns at ss on 6 func-mode paths from the
@@ -60,7 +62,7 @@ run.
 | cells | about 37,000 (estimate) | 97,267 synthesized at P = 4, the frozen RTL (run r21); by unit in doc/plan.rst | synthesis, `make unit-size` |
 | setup at ss, placed | slack at least 0 | +0.022 ns, no failing endpoint, run r24 (r21: +0.001 ns) | placement parasitics |
 | setup at ss after the tree and on global routes | slack at least 0 | run r24: 0.000 ns after the tree with 283 hold buffers for the pin-timed shift ports, +0.081 ns on global routes (from -1.476 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r24 with extracted wires before its routed repair: -0.315 ns (flow/eco_timing.tcl); run r23: -0.864 ns on 6 endpoints, func-mode paths from the scan inputs through the delay cells of the routed shift hold repair; r21's worst path (use_held_word, -0.673 ns) meets | signoff slack |
+| setup at ss, routed | slack at least 0 | run r24 with extracted wires: -0.315 ns before its routed repair and +0.001 ns after its first round, hold +0.049 ns at ff (flow/eco_timing.tcl, not yet judged by signoff); run r23: -0.864 ns on 6 endpoints, func-mode paths from the scan inputs through the delay cells of the routed shift hold repair; r21's worst path (use_held_word, -0.673 ns) meets | signoff slack |
 | hold, every mode and corner | slack at least 0 | run r23: +0.052 ns at ff in both modes, +0.322 ns at ss | signoff slack |
 | recovery and removal on every asynchronous reset pin | slack at least 0 | run r23: recovery +5.33 ns at ss and +10.14 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[1]) | signoff slack, path group asynchronous |
 | slew and capacitance | the kit's limits, 1.5 ns slew | run r23: 753 pins over 1.5 ns at ss (740 are clock gate test enables on one scan_en net of 199 loads) and 20 over their capacitance; every port meets a buffer | signoff electrical |
