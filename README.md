@@ -144,8 +144,9 @@ Open (each is also a row in signoff/pending or a weakness below):
   cells on them that it saw only as wire-load estimates (EST-0027), and they
   drive long wires. In the current flow that hold is repaired after the tree
   with placement parasitics (run r24: 283 hold buffers, func setup kept at
-  0), which leaves the routed repair little of it; no routed run has shown
-  this yet.
+  0), and run r24's routed wires, extracted by the project, then meet setup
+  (+0.001 ns) and hold (+0.049 ns) after one routed-repair round; signoff has
+  not yet judged them.
 * Slew and capacitance, run r23: 753 pins over 1.5 ns at ss, 740 of them
   clock gate test enables on one scan_en net of 199 loads behind a buffer of
   the routed repair, and 20 pins over their capacitance. The routed repair
