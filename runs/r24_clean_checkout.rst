@@ -136,6 +136,75 @@ So after one round, with the project's own extraction (OpenRCX, the kit's
 rules), setup and hold are met in both modes at both corners, and the flow's
 antenna check finds no net. repair_design still found 56 slew and 16
 capacitance misses on the extracted wires and inserted 1 buffer for them, as
-in r23. The second round added 2 cells and routes 19 nets again; it was
-running when this record was written. Nothing of this run has yet been
-judged by signoff, and the final stage and the hand-off views have not run.
+in r23. The second round added 2 cells and routed 19 nets again. The second round routed its 19 nets to no violation with no antenna net
+left, 21 minutes from extraction to the routed database; the two rounds
+took 57 minutes. The final stage took 10 minutes.
+
+Signoff run of the final database
+---------------------------------
+
+``signoff run signoff/clarion_corr.toml -j 12 --record`` in the clone at
+commit 9361a90, to be recorded in runs/signoff.csv at its end. DRC, its last check, was still
+running when this record was written, so the run had no verdict yet and
+runs/signoff.csv still holds run r23's figures. Every other check had
+printed::
+
+  FAIL  antenna      1 of 2 items passed, 437 s
+          fail pending/*: nothing fails under the pending row clarion_corr:antenna: remove the row
+  OPEN  electrical   9 of 19 items passed, 1168 s
+          fail slew/func/ss_100C_1v60: 979 pins over; worst scan_out_buffer_5/A 5.564 ns (at most 1.5), scan_out_gate_5/X 5.363 ns (at most 1.5)
+          fail capacitance/func/ss_100C_1v60: 12 pins over; worst disc_wb_data[30]$_DFF_P_/Q 220 fF (at most 194.1), host_ch_rdata[12]$_DFFE_PP_/Q 130.5 fF (at most 107.1)
+          (the same misses in shift mode, and fewer at tt and ff)
+  FAIL  slack        42 of 43 items passed, 1180 s
+          fail pending/*: nothing fails under the pending row clarion_corr:slack: remove the row
+  PASS  power        6 of 6 items passed, 1205 s
+  PASS  clocks       16 of 16 items passed, 1438 s
+  PASS  sdc          23 of 23 items passed, 1438 s
+  PASS  rtl          7 of 7 items passed, 1815 s
+  PASS  ir           2 of 2 items passed, 2129 s
+  PASS  routing      6 of 6 items passed, 2447 s
+  PASS  lvs          11 of 11 items passed, 2509 s
+
+Worst slack per path group in ns, from signoff's reports (func mode; shift
+mode has only scan_clk):
+
+=================== ============ ============ ============ ============
+group               setup ss     setup ff     hold ss      hold ff
+=================== ============ ============ ============ ============
+core_clk            +0.159       +5.109       +0.296       +0.049
+smp_clk             +12.986      +16.148      +0.560       +0.111
+host_clk            +1.758       +6.819       +0.707       +0.170
+recovery, removal   +4.886       +9.982       +0.359       +0.106
+scan_clk (shift)    +19.154      n/a          +0.296       +0.049
+=================== ============ ============ ============ ============
+
+Setup and hold now pass in every mode and corner, so signoff asks for the
+slack pending row to go: the first routed run whose timing signoff passes.
+It comes from the flow's order of work, not from the routed repair alone:
+the tester inputs' hold was repaired after the tree with placement
+parasitics, the global routes met setup, and one routed-repair round on
+extracted wires closed the rest.
+
+The antenna and slack lines fail only because their pending rows had
+nothing left to excuse; both rows are gone. What the open line shows:
+
+* electrical: 979 pins over 1.5 ns of slew at ss and 12 to 16 over their
+  capacitance. Of the 938 distinct cell pins at ss in func mode, 292 are
+  antenna diodes and 8 scan output pins on the scan_out nets: the stitch
+  places each test_mode AND gate at its chain's last register and now the
+  buffer at the port, and the net between them is kept from every repair
+  as the input of an output port buffer, so nothing buffers a wire across
+  the die (scan_out_gate_5/X: 684 fF, 5.56 ns). The fix is to place the gate
+  beside its port buffer, so that the long wire is the last register's
+  output, which the repairs may buffer. 593 are clock gate test enables on
+  the scan_en nets (up to 1.92 ns), and about 45 are other nets up to
+  1.83 ns, which the routed repair's repair_design leaves (56 found on its
+  extracted wires, 1 buffer inserted).
+
+The project's own scripts on 6_final.odb: ``make clock-check`` core_clk
+4.452 / 0.706 ns, smp_clk 2.660 / 0.351, host_clk 1.571 / 0.090, scan_clk
+3.739 / 1.009 (insertion / skew at ss; core_clk and scan_clk insertion and
+scan_clk skew fail, as in r21 and r23); ``make scan-shift`` 8 of 8 chains;
+``make reset-sim`` 0 of 12 control outputs unknown; ``make restart-check``
+restart by raw edge 6 with no short gated pulse. ``make handoff`` has not run
+on this database.

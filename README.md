@@ -11,26 +11,16 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r23 (runs/r22_r23_routed_repair.rst):
-the placement, tree and routing of run r21 with the current flow's routed
-repair, in two rounds. Its whole signoff run, at commit d5cb770 and recorded
-in runs/signoff.csv, gives the routed figures below. Run r24
-(runs/r24_clean_checkout.rst) is the current flow from a clean clone: it
-placed with +0.022 ns of setup, met setup and hold on the global routes and
-routed to no violation; with its routed wires extracted, setup was -0.315 ns
-and hold -0.065 ns at ff before its routed repair, and +0.001 ns and
-+0.049 ns after the repair's first round, with no antenna net left by the
-flow's check. Its second round was running when this was written, and it has
-no signoff run yet, so these are the project's own figures.
+The picture is the final database of run r24 (runs/r24_clean_checkout.rst),
+the run of record: the current flow from a clean clone, at commit 8bcdfc0
+resumed at 536457a after a flow fault in global placement, with the routed
+repair of commit 9361a90. Its whole signoff run in that clone gives the
+routed figures below; its DRC had not finished when this was written, so
+runs/signoff.csv still holds run r23's figures. Run r23
+(runs/r22_r23_routed_repair.rst), run r21's routes with two routed-repair
+rounds, is the run before it.
 
-**The block is not signed off.** Signoff on run r23 ends SIGNOFF OPEN on
-three checks: setup misses by 0.86 ns at ss on 6 func-mode paths from the
-scan inputs, 753 pins exceed 1.5 ns of slew at ss, and one antenna net is
-left. DRC, LVS, routing, IR drop, power, the clock checks, the port budgets
-of both modes and every other signoff check pass. The project's clock check
-misses insertion delay on core_clk (4.50 ns against 4.0) and on scan_clk
-(3.78 ns against 3.0), and scan_clk skew in shift mode (1.14 ns against 0.6).
-Each open item stands in signoff/pending with its cause.
+**The block is not signed off.** Signoff on run r24 had printed every check but DRC when this was written: slack and antennas pass (their pending rows are gone), and one check is open, electrical, with 979 pins over 1.5 ns of slew at ss (593 clock gate test enables on the scan_en nets and 300 pins on the scan_out nets, whose AND gate drives a kept net across the die) and 12 to 16 over their capacitance. LVS, routing, IR drop, power, the clock checks, the port budgets of both modes and every other check pass. The project's clock check misses insertion delay on core_clk (4.45 ns against 4.0) and on scan_clk (3.74 ns against 3.0), and scan_clk skew in shift mode (1.01 ns against 0.6). Each open item stands in signoff/pending with its cause.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -38,14 +28,11 @@ flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r23 is run r21's routed database (commit
-f380b76 through detailed routing, frozen RTL) with the routed repair's first
-round at commits 51cf9a5 and 4313c71 (run r22) and its second at commit
-85c5f89, the supplies joined as commit d5cb770 does; its signoff run is at
-commit d5cb770. Run
-r24 is commit 8bcdfc0 from a clean clone, resumed at commit 536457a from
-global placement. Bench, coverage and mutant figures are from r23's signoff
-run.
+Each figure names its run. Run r24 is the run of record (commit 8bcdfc0
+from a clean clone, resumed at commit 536457a from global placement, routed
+repair of commit 9361a90, signoff in that clone); run r23 is run r21's routed
+database with two routed-repair rounds (signoff at commit d5cb770). Bench,
+coverage and mutant figures are from r24's signoff run.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -54,53 +41,51 @@ run.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlist of run r23) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r23) | `make restart-check` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r23 and r24) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r23 and r24) | `make restart-check` |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30, the other two argued equivalent at the ports (doc/verification.rst) | signoff mutants |
 | mutants caught, control logic | at least 14 of 20 | 19 of 20 | signoff mutants |
 | line and branch coverage of the RTL | at least 90% | 97.65% and 94.30% | signoff coverage |
 | cells | about 37,000 (estimate) | 97,267 synthesized at P = 4, the frozen RTL (run r21); by unit in doc/plan.rst | synthesis, `make unit-size` |
 | setup at ss, placed | slack at least 0 | +0.022 ns, no failing endpoint, run r24 (r21: +0.001 ns) | placement parasitics |
 | setup at ss after the tree and on global routes | slack at least 0 | run r24: 0.000 ns after the tree with 283 hold buffers for the pin-timed shift ports, +0.081 ns on global routes (from -1.476 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r24 with extracted wires: -0.315 ns before its routed repair and +0.001 ns after its first round, hold +0.049 ns at ff (flow/eco_timing.tcl, not yet judged by signoff); run r23: -0.864 ns on 6 endpoints, func-mode paths from the scan inputs through the delay cells of the routed shift hold repair; r21's worst path (use_held_word, -0.673 ns) meets | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r23: +0.052 ns at ff in both modes, +0.322 ns at ss | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r23: recovery +5.33 ns at ss and +10.14 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[1]) | signoff slack, path group asynchronous |
-| slew and capacitance | the kit's limits, 1.5 ns slew | run r23: 753 pins over 1.5 ns at ss (740 are clock gate test enables on one scan_en net of 199 loads) and 20 over their capacitance; every port meets a buffer | signoff electrical |
-| clock pin slew | 150 ps | met with routed wires, runs r21 and r23 | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.50, smp_clk 2.69, host_clk 1.55, scan_clk (shift) 3.78 ns, run r23 final database with extracted wires (r24 after the tree: 4.55, 2.94, 1.72, 3.67) | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | core_clk 0.71, smp_clk 0.52, host_clk 0.07 ns met; scan_clk 1.14 ns in shift mode missed, run r23 final database (0.52 after the tree in r24) | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r23 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r23 | `make scan-shift` |
+| setup at ss, routed | slack at least 0 | run r24: +0.159 ns (worst u_rv_core.u_mul.one[9]); -0.315 ns before its routed repair, with the project's extraction; run r23: -0.864 ns on 6 scan-input paths | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r24: +0.049 ns at ff in both modes, +0.296 ns at ss | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r24: recovery +4.89 ns at ss and +9.98 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[3]) | signoff slack, path group asynchronous |
+| slew and capacitance | the kit's limits, 1.5 ns slew | run r24: 979 pins over 1.5 ns at ss (593 clock gate test enables on the scan_en nets, 300 on the scan_out nets, whose AND gate drives a kept net across the die: 684 fF, 5.56 ns), 12 to 16 over their capacitance; every port meets a buffer (r23: 753 pins) | signoff electrical |
+| clock pin slew | 150 ps | met with routed wires, runs r21, r23 and r24 | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.45, smp_clk 2.66, host_clk 1.57, scan_clk (shift) 3.74 ns, run r24 final database with extracted wires (r23: 4.50, 2.69, 1.55, 3.78) | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | core_clk 0.71, smp_clk 0.35, host_clk 0.09 ns met; scan_clk 1.01 ns in shift mode missed, run r24 final database (r23: 1.14) | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r23 and r24 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r23 and r24 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 155.5 mW, run r23 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.9 mW in the clock tree) | signoff power |
-| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.8 mV), run r23, fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | run r23: 1 net, scan_in[2]'s port net on met3 into its first hold cell; no SRAM input net left (r21: 3) | signoff antenna |
-| routing, DRC, LVS | clean | run r23: routing (0 opens, shorts or rule violations), DRC (236 KLayout rules) and LVS (629,929 instances, 113,513 nets) pass; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| power on the workload | none set | run r24: signoff power passes; its figures come with the run's end. Run r23: 155.5 mW (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.9 mW in the clock tree) | signoff power |
+| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.8 mV), run r24 (the same in r23), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | run r24: none (signoff antenna, 0 nets); r23: 1 net; r21: 3 nets into SRAM input pins | signoff antenna |
+| routing, DRC, LVS | clean | run r24: routing (0 opens, shorts or rule violations) and LVS pass; its DRC had not finished when this was written (run r23: routing, DRC with 236 KLayout rules and LVS pass); SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the whole signoff run's log on run r23 (runs/signoff.csv holds its
-figures, written by `signoff run --record`):
+From the whole signoff run's log on run r24, every check but DRC, which
+was still running (runs/signoff.csv still holds run r23's figures):
 
 ```
-OPEN  electrical   11 of 19 items passed, 1844 s
-        fail slew/func/ss_100C_1v60: 753 pins over; worst wire17259/A 2.403 ns (at most 1.5), hold19565/X 2.4 ns (at most 1.499)
-        fail capacitance/func/ss_100C_1v60: 20 pins over; worst hold19565/X 162.1 fF (at most 100.7), place13174/X 241.9 fF (at most 198.7)
-        fail slew/func/tt_025C_1v80: 2 pins over; worst hold19565/X 1.523 ns (at most 1.495), wire17259/A 1.526 ns (at most 1.5)
-        (the same four in shift mode)
-OPEN  slack        41 of 42 items passed, 1858 s
-        fail setup/func/ss_100C_1v60: -0.86376 ns (at least 0), scan_in[0] to u_clk_rst.u_core_rst_sync.first$_DFF_PN0_/SCD; 6 of 36754 endpoints miss, by 1.897 ns in all
-OPEN  antenna      0 of 1 items passed, 2108 s
-        fail nets: 1 nets break an antenna rule: scan_in_2_port_net_19434 on met3 at hold19450/A (ratio 8092.83, at most 6781.76)
-PASS  clocks       16 of 16 items passed, 2441 s
-PASS  sdc          23 of 23 items passed, 2442 s
-PASS  power        6 of 6 items passed, 2475 s
-PASS  lvs          11 of 11 items passed, 3361 s
-PASS  routing      6 of 6 items passed, 3585 s
-PASS  ir           2 of 2 items passed, 3690 s
-PASS  drc          3 of 3 items passed, 5523 s
-SIGNOFF OPEN clarion_corr (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+FAIL  antenna      1 of 2 items passed, 437 s
+        fail pending/*: nothing fails under the pending row clarion_corr:antenna: remove the row
+OPEN  electrical   9 of 19 items passed, 1168 s
+        fail slew/func/ss_100C_1v60: 979 pins over; worst scan_out_buffer_5/A 5.564 ns (at most 1.5), scan_out_gate_5/X 5.363 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 12 pins over; worst disc_wb_data[30]$_DFF_P_/Q 220 fF (at most 194.1), host_ch_rdata[12]$_DFFE_PP_/Q 130.5 fF (at most 107.1)
+        (the same misses in shift mode, and fewer at tt and ff)
+FAIL  slack        42 of 43 items passed, 1180 s
+        fail pending/*: nothing fails under the pending row clarion_corr:slack: remove the row
+PASS  power        6 of 6 items passed, 1205 s
+PASS  clocks       16 of 16 items passed, 1438 s
+PASS  sdc          23 of 23 items passed, 1438 s
+PASS  rtl          7 of 7 items passed, 1815 s
+PASS  ir           2 of 2 items passed, 2129 s
+PASS  routing      6 of 6 items passed, 2447 s
+PASS  lvs          11 of 11 items passed, 2509 s
 ```
 
 ## Closed and open
@@ -130,30 +115,27 @@ Closed:
   scripts (flow/), to GDS and the hand-off views (`make handoff` ran on run
   r23's final database).
 * DRC, LVS, routing, IR drop, power, clock pin slew, crossings and the port
-  budgets pass signoff on run r23.
+  budgets pass signoff on run r23; on run r24 all of them but DRC, which had
+  not finished, pass, and setup, hold and antennas too.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
-  restart check and report, and the pin table. On run r23's final database
-  the scan shift, the reset simulation and the restart check pass.
+  restart check and report, and the pin table. On the final databases of
+  runs r23 and r24 the scan shift, the reset simulation and the restart
+  check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Routed setup, run r23: -0.864 ns at ss on 6 func-mode paths from the scan
-  inputs into their first flops. The routed repair's shift hold fix put delay
-  cells on them that it saw only as wire-load estimates (EST-0027), and they
-  drive long wires. In the current flow that hold is repaired after the tree
-  with placement parasitics (run r24: 283 hold buffers, func setup kept at
-  0), and run r24's routed wires, extracted by the project, then meet setup
-  (+0.001 ns) and hold (+0.049 ns) after one routed-repair round; signoff has
-  not yet judged them.
-* Slew and capacitance, run r23: 753 pins over 1.5 ns at ss, 740 of them
-  clock gate test enables on one scan_en net of 199 loads behind a buffer of
-  the routed repair, and 20 pins over their capacitance. The routed repair
-  cannot see the wires of the cells that it adds, and its second round fixed
-  2 of 70 nets.
-* Antennas, run r23: one net, scan_in[2]'s port net into its first hold
-  cell.
+* Slew and capacitance, run r24: 979 pins over 1.5 ns at ss. 593 are clock
+  gate test enables on the scan_en nets; 300 sit on the scan_out nets, where
+  the stitch puts each test_mode AND gate at its chain's last register and
+  the port buffer at the port, and the net between them is kept from every
+  repair (next: place the gate beside its port buffer); about 45 others are
+  nets that the routed repair cannot see well, since it takes the wires of
+  the cells that it adds as wire-load estimates (EST-0027).
+* Routed setup and hold pass signoff in run r24 (+0.159 ns and +0.049 ns),
+  and no antenna net is left; in run r23, the repaired r21 routes, they
+  still missed (-0.864 ns on 6 scan-input paths, one antenna net).
 * The clock trees miss insertion delay on core_clk (4.50 ns against 4.0) and
   on scan_clk in shift mode (3.78 ns against 3.0) after three recorded tree
   designs (runs r18 to r20): the far core sinks sit about 2.4 ns of tree
@@ -162,12 +144,12 @@ Open (each is also a row in signoff/pending or a weakness below):
   alone spreads 0.71 ns once routed, and the routed sample tree is about
   0.5 ns faster than the placement estimate that the tree stage balanced the
   scan branches to.
-* `make signoff` has not run end to end from a clean checkout. Run r24
-  started as one; its first try stopped in global placement on a flow fault,
-  since fixed, and it went on from there in the same clone, taking the
-  routed repair of commit 9361a90. Its routed repair was running when this
-  was written; a whole run takes about six and a half hours with the pinned
-  thread counts.
+* `make signoff` has not run end to end from a clean checkout in one piece.
+  Run r24 started as one; its first try stopped in global placement on a
+  flow fault, since fixed, and it went on from there in the same clone,
+  taking the routed repair of commit 9361a90, to GDS and a whole signoff
+  run. A whole run takes about six and a half hours with the pinned thread
+  counts.
 * Runs r22 and r23 start from run r21's routed database, whose repair after
   the tree used the shift constraints of that commit (ports at the mean
   scan_clk arrival); their figures are those of a repaired r21, not of a
