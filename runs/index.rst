@@ -51,7 +51,7 @@ r22   4313c71  routed repair, round 1,   -0.636       not read       not read   
 r23   d5cb770  GDS, whole signoff run    -0.864       -1.90          +0.052     0          0      3,251,586      scan input hold cells on
                (round 2 on r22)                                                                                  wire-load estimates miss
                                                                                                                  setup; sdc and clocks pass
-r24   536457a  GDS, whole signoff run    +0.159       0.000          +0.049     0          n/a    3,082,567      setup, hold, antennas pass
-               (DRC unfinished at                                                                                signoff; electrical open
-               writing)                                                                                          (scan_out, scan_en slew)
+r24   536457a  GDS, whole signoff run    +0.159       0.000          +0.049     0          0      3,082,567      setup, hold, antennas pass
+                                                                                                                 signoff; electrical open
+                                                                                                                 (scan_out, scan_en slew)
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

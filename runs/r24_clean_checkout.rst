@@ -144,10 +144,7 @@ Signoff run of the final database
 ---------------------------------
 
 ``signoff run signoff/clarion_corr.toml -j 12 --record`` in the clone at
-commit 9361a90, to be recorded in runs/signoff.csv at its end. DRC, its last check, was still
-running when this record was written, so the run had no verdict yet and
-runs/signoff.csv still holds run r23's figures. Every other check had
-printed::
+commit 9361a90, recorded in runs/signoff.csv. It took 78 minutes, DRC the last check::
 
   FAIL  antenna      1 of 2 items passed, 437 s
           fail pending/*: nothing fails under the pending row clarion_corr:antenna: remove the row
@@ -164,6 +161,8 @@ printed::
   PASS  ir           2 of 2 items passed, 2129 s
   PASS  routing      6 of 6 items passed, 2447 s
   PASS  lvs          11 of 11 items passed, 2509 s
+  PASS  drc          3 of 3 items passed, 4681 s
+  SIGNOFF FAIL clarion_corr (not signed off): 25 passed; failed: antenna, slack; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Worst slack per path group in ns, from signoff's reports (func mode; shift
 mode has only scan_clk):
@@ -185,8 +184,10 @@ the tester inputs' hold was repaired after the tree with placement
 parasitics, the global routes met setup, and one routed-repair round on
 extracted wires closed the rest.
 
-The antenna and slack lines fail only because their pending rows had
-nothing left to excuse; both rows are gone. What the open line shows:
+The antenna and slack lines fail only because the clone's signoff/pending
+still held their rows, with nothing left to excuse; both rows are gone from
+signoff/pending. Workload power is 155.3 mW (67.4 mW in the SRAMs, an
+estimate, and 37.7 mW in the clock tree), IR drop 0.56%. What the open line shows:
 
 * electrical: 979 pins over 1.5 ns of slew at ss and 12 to 16 over their
   capacitance. Of the 938 distinct cell pins at ss in func mode, 292 are

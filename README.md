@@ -14,13 +14,12 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 The picture is the final database of run r24 (runs/r24_clean_checkout.rst),
 the run of record: the current flow from a clean clone, at commit 8bcdfc0
 resumed at 536457a after a flow fault in global placement, with the routed
-repair of commit 9361a90. Its whole signoff run in that clone gives the
-routed figures below; its DRC had not finished when this was written, so
-runs/signoff.csv still holds run r23's figures. Run r23
+repair of commit 9361a90. Its whole signoff run in that clone, recorded in
+runs/signoff.csv, gives the routed figures below. Run r23
 (runs/r22_r23_routed_repair.rst), run r21's routes with two routed-repair
 rounds, is the run before it.
 
-**The block is not signed off.** Signoff on run r24 had printed every check but DRC when this was written: slack and antennas pass (their pending rows are gone), and one check is open, electrical, with 979 pins over 1.5 ns of slew at ss (593 clock gate test enables on the scan_en nets and 300 pins on the scan_out nets, whose AND gate drives a kept net across the die) and 12 to 16 over their capacitance. LVS, routing, IR drop, power, the clock checks, the port budgets of both modes and every other check pass. The project's clock check misses insertion delay on core_clk (4.45 ns against 4.0) and on scan_clk (3.74 ns against 3.0), and scan_clk skew in shift mode (1.01 ns against 0.6). Each open item stands in signoff/pending with its cause.
+**The block is not signed off.** Signoff on run r24 ended SIGNOFF FAIL, and the two failing lines were only the pending rows of slack and antenna, which its checkout still held and which signoff asked to remove: setup, hold and antennas pass, and those rows are gone. One check is open, electrical, with 979 pins over 1.5 ns of slew at ss (593 clock gate test enables on the scan_en nets and 300 pins on the scan_out nets, whose AND gate drives a kept net across the die) and 12 to 16 over their capacitance. DRC, LVS, routing, IR drop, power, the clock checks, the port budgets of both modes and every other check pass. The project's clock check misses insertion delay on core_clk (4.45 ns against 4.0) and on scan_clk (3.74 ns against 3.0), and scan_clk skew in shift mode (1.01 ns against 0.6). Each open item stands in signoff/pending with its cause.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -59,16 +58,16 @@ coverage and mutant figures are from r24's signoff run.
 | control outputs known after reset | none unknown | 0 of 12 unknown, routed r23 and r24 | `make reset-sim` (Icarus) |
 | scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r23 and r24 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | run r24: signoff power passes; its figures come with the run's end. Run r23: 155.5 mW (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.9 mW in the clock tree) | signoff power |
+| power on the workload | none set | 155.3 mW, run r24 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.7 mW in the clock tree; r23: 155.5 mW) | signoff power |
 | IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.8 mV), run r24 (the same in r23), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
 | antennas | none | run r24: none (signoff antenna, 0 nets); r23: 1 net; r21: 3 nets into SRAM input pins | signoff antenna |
-| routing, DRC, LVS | clean | run r24: routing (0 opens, shorts or rule violations) and LVS pass; its DRC had not finished when this was written (run r23: routing, DRC with 236 KLayout rules and LVS pass); SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| routing, DRC, LVS | clean | run r24: routing (0 opens, shorts or rule violations), DRC (236 KLayout rules) and LVS pass, as in r23; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the whole signoff run's log on run r24, every check but DRC, which
-was still running (runs/signoff.csv still holds run r23's figures):
+From the whole signoff run's log on run r24 (runs/signoff.csv holds its
+figures, written by `signoff run --record`):
 
 ```
 FAIL  antenna      1 of 2 items passed, 437 s
@@ -86,6 +85,8 @@ PASS  rtl          7 of 7 items passed, 1815 s
 PASS  ir           2 of 2 items passed, 2129 s
 PASS  routing      6 of 6 items passed, 2447 s
 PASS  lvs          11 of 11 items passed, 2509 s
+PASS  drc          3 of 3 items passed, 4681 s
+SIGNOFF FAIL clarion_corr (not signed off): 25 passed; failed: antenna, slack; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 ## Closed and open
@@ -115,8 +116,8 @@ Closed:
   scripts (flow/), to GDS and the hand-off views (`make handoff` ran on run
   r23's final database).
 * DRC, LVS, routing, IR drop, power, clock pin slew, crossings and the port
-  budgets pass signoff on run r23; on run r24 all of them but DRC, which had
-  not finished, pass, and setup, hold and antennas too.
+  budgets pass signoff on runs r23 and r24, and on run r24 setup, hold and
+  antennas too.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
