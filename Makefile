@@ -3,10 +3,12 @@ export PDK_ROOT ?= /opt/pdk
 BUILD ?= build/flow
 NUM_CORES ?= 8
 # Placement, the tree and routing give a different result at another thread
-# count, so each stage runs at the count of the run of record (r21).
+# count, so each stage runs at a fixed count: that of runs r21 to r24 for
+# placement and the tree, and 12 for routing from run r25 on, which leaves
+# three cores for the checks that run beside it.
 PLACE_CORES := 6
 TREE_CORES := 8
-ROUTE_CORES := 10
+ROUTE_CORES := 12
 
 WORK := $(abspath $(BUILD))
 RESULTS := $(WORK)/results/sky130hd/clarion_corr/base
@@ -20,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff signoff-tool own-checks check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -170,17 +172,23 @@ pin-table:
 	@DB=$(DB) openroad -exit -no_splash scripts/pin_table.tcl
 
 # SIGN-OFF
-# Rebuilds the design to GDS and the hand-off views, then runs signoff and the
-# project's own checks on the final database. Every check runs, and the target
-# fails if any of them failed.
+# Rebuilds the design to GDS, then runs signoff, the project's own checks on
+# the final database and the hand-off views side by side (each target's
+# output is printed when it ends). Every check runs, and the target fails if
+# any of them failed.
 FINAL_DB = $(RESULTS)/6_final.odb
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: handoff
+signoff: finish
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-tool own-checks handoff
+
+signoff-tool:
+	signoff run signoff/clarion_corr.toml $(SIGNOFF_ARGS)
+
+own-checks:
 	status=0; \
-	signoff run signoff/clarion_corr.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-check CLOCK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \

@@ -311,6 +311,47 @@ foreach iterm [loads_of $core_net] {
   }
 }
 
+# GATE TEST ENABLES
+# The copies share their gate's test enable net, so a scan_en leaf of the
+# scan stitch, built for 32 loads, reached up to 199 gates, which the repairs
+# then drove from chains of buf_16 across 800 um: in run r24 signoff found
+# 593 test enable pins over 1.5 ns of slew at ss (up to 1.92 ns). Where a net
+# feeds more than enable_size gate test enables, they are cut into patches
+# of at most that many, each behind a buf_4 on the net at its centre.
+set enable_size 16
+set enable_span [expr {150 * $dbu}]
+set enable_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set enable_nets [dict create]
+foreach gate $gates {
+  set sce [[[lindex $gate 2] getInst] findITerm SCE]
+  if {$sce eq "NULL" || [$sce getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend enable_nets [[$sce getNet] getName] [concat [pin_location $sce] [list $sce]]
+}
+set enable_leaves 0
+dict for {name enables} $enable_nets {
+  if {[llength $enables] <= $enable_size} {
+    continue
+  }
+  set net [$block findNet $name]
+  foreach enable $enables {
+    [lindex $enable 2] disconnect
+  }
+  foreach group [patches $enables $enable_size $enable_span] {
+    set leaf [odb::dbInst_create $block $enable_master scan_en_gates_$enable_leaves]
+    set leaf_net [odb::dbNet_create $block scan_en_gates_$enable_leaves]
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    foreach enable $group {
+      [lindex $enable 2] connect $leaf_net
+    }
+    move_to $leaf {*}[centre_of $group]
+    incr enable_leaves
+  }
+}
+utl::info FLW 955 "Gate test enables: $enable_leaves leaves of at most $enable_size."
+
 proc tap_groups {sinks size split_y} {
   set sinks [lsort -integer -index 0 $sinks]
   set columns [expr {max(1, round([llength $sinks] / (2.0 * $size)))}]

@@ -79,6 +79,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # stops after this many iterations. The repairs after the tree and after
 # global routing run to the end.
 export SETUP_REPAIR_ITERATIONS = 300
+# The repairs before detailed routing see wires estimated from placement or
+# global routes, without the antenna diodes that come later. On run r24's
+# final database, at the pins that signoff found over 1.5 ns at ss, the
+# extracted slew was on average 1.31 times the placement estimate (SRAM pins
+# aside, 638 pins), so repair_design aims 30% under the slew limit and 20%
+# under each capacitance limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 # Hold is signed off with 50 ps of uncertainty already in the constraints.
 # The repair aims 50 ps further, since the routed clock differs from the
 # placement estimate it is repaired against.

@@ -314,14 +314,18 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
     $port disconnect
     remove_tie $old
   }
+  # The gate sits beside the port buffer. The net between them is kept from
+  # every repair with the output port buffer (flow/modes.tcl), and with the
+  # gate at the chain's last register it crossed the die unbuffered: in run
+  # r24, scan_out_gate_5/X drove 684 fF with 5.56 ns of slew at ss. The long
+  # wire is now the one from the last register, which the repairs buffer.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode_net
   set net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm X] connect $net
   $port connect [port_buffer $block $port_buffer_master "scan_out_buffer_$index" $net $port]
-  set last_box [[lindex $registers end] getBBox]
-  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setLocation {*}[[$block findInst "scan_out_buffer_$index"] getLocation]
   $gate setPlacementStatus PLACED
 
   puts $report "chain $index [lindex $chain_domains $index] [llength $registers]"
