@@ -896,6 +896,24 @@ would time paths that neither mode has and differ from what signoff judges.
   the second round extracts the first round's wires and repairs what they
   show.
 
+Slew and capacitance are repaired against estimated wires until the
+routed repair, and the routed repair cannot buffer a long net well, since it
+sees its new wires only as wire-load estimates. On run r24's final database,
+at the pins that signoff found over 1.5 ns at ss, the extracted slew was on
+average 1.31 times the placement estimate and reached 2.8 times at the SRAM
+port 0 pins, which face the die edge so that their wires go round the
+macro. From run r25 on, every repair_design before routing therefore aims
+30% under the slew limit and 20% under each capacitance limit (SLEW_MARGIN
+and CAP_MARGIN in flow/config.mk), and the flow's copy of the SRAM views
+gives every SRAM data and control input a 0.75 ns limit of its own
+(scripts/sram_views.py), which signoff does not use. Two structures of
+run r24 had also put nets beyond any repair: each scan_out AND gate sat at
+its chain's last register with a kept net across the die to its port
+buffer, and now sits beside the port buffer (flow/scan_stitch.tcl); and the
+copies of each channel gate shared the gate's test enable, so one scan_en
+leaf reached up to 199 gates, which are now cut into leaves of at most 16
+(flow/clock_trunk.tcl).
+
 The port delays of both SDC files count from a register near the mean clock
 arrival, which sdc.tcl measures with one mode loaded. Each mode's constraints
 are therefore written out resolved on the session's own database by
