@@ -95,12 +95,17 @@ report_scenes repaired
 
 # PLACEMENT
 # Cells that kept their master are locked, so that legalization moves only
-# the new and resized ones.
+# the new and resized ones. Tie cells stay free: legalization keeps a locked
+# cell's padding clear of nothing, and in run r25 it put new cells against
+# three tie cells, whose one-site padding (flow/pre_place_padding.tcl) the
+# placement check then failed (DPL-0033). A tie cell that moves is listed
+# with the changed cells below.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" \
+      && ![string match *__conb_* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
