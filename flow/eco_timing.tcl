@@ -85,6 +85,19 @@ foreach mode {func shift} {
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
 repair_design -verbose
+# What repair_design leaves within 10% of the slew limit on extracted wires
+# gets a repeater halfway along (flow/macro_antennas.tcl). The margin covers
+# the via resistance that signoff's extraction adds and this one leaves out.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition 1.35 [current_design]
+}
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_5_eco_slew.rpt
+repeat_long_wires $::env(REPORTS_DIR)/5_5_eco_slew.rpt sky130_fd_sc_hd__buf_8 eco
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition 1.5 [current_design]
+}
 set_mode func
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift

@@ -65,3 +65,77 @@ proc buffer_macro_pins {pins tag} {
   utl::info FLW 983 "Buffered [llength $pins] SRAM input pins over antenna limits."
   return $created
 }
+
+# LONG WIRES
+# repair_design judges a fix by its own wire estimate, which on the routed
+# database is a wire-load model for every wire that it adds (EST-0027), so a
+# long wire that the extracted wires put over the slew limit can stay: in
+# run r25 net20267, a buf_16 driving three scan enable pins 2 mm away, kept
+# 1.88 ns at ss through both rounds. Each net with a load pin over the limit
+# in the report gets a buffer halfway between its driver and those loads,
+# which then drives them, so each half carries about a quarter of the wire's
+# RC delay. Placement of the new cells is left to the caller.
+proc slew_violators {report} {
+  set pins {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc repeat_long_wires {report cell tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach name [slew_violators $report] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 991 "Slew report names an unknown pin $name."
+    }
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    dict lappend by_net [$net getName] [list $iterm $pin]
+  }
+  set created {}
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[[lindex $load 0] getInst] getLocation] lx ly
+      incr x $lx
+      incr y $ly
+    }
+    set x [expr {($dx + $x / double([llength $loads])) / 2.0 / $dbu}]
+    set y [expr {($dy + $y / double([llength $loads])) / 2.0 / $dbu}]
+    set name "repeater_${tag}_[llength $created]_"
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {lindex $load 1}] \
+      -buffer_name $name -net_name "${name}_net" -location [list $x $y]]
+    lappend created [sta::sta_to_db_inst $buffer]
+  }
+  utl::info FLW 992 "[llength $created] long wires over the slew limit given a repeater."
+  return $created
+}
