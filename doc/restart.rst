@@ -176,6 +176,11 @@ than 45% of the period and every unknown clock value.
      - 6.667 and 15.274 ns (50%)
      - 0
      - pass
+   * - final routed database of run r25 (6_final.odb)
+     - 6
+     - 6.667 and 15.274 ns (50%)
+     - 0
+     - pass
 
 The placed run took 17 s to compile and 18 s to simulate, with 324 core and
 124 sample pulses at each monitor. ``make restart-check-faults`` on the same
@@ -190,7 +195,9 @@ restart-check DB=6_final.odb`` took 14 s to compile and 23 s to simulate,
 with the same pulse counts. Every restart with reset ran from raw edge 6,
 and without reset from edge 4. The routed netlist holds the clock trees,
 the hold and repair buffers and the scan port buffers, none of which
-changed the result.
+changed the result. On the final database of run r25 (runs/r25_electrical.rst),
+``make restart-check``, run by its ``make signoff``, took 11 s to compile
+and 15 s to simulate, with the same pulse counts and the same edges.
 
 A netlist run checks the logic of the clock and reset path, and not its
 electrical behaviour. Note the following limits:

@@ -54,4 +54,7 @@ r23   d5cb770  GDS, whole signoff run    -0.864       -1.90          +0.052     
 r24   536457a  GDS, whole signoff run    +0.159       0.000          +0.049     0          0      3,082,567      setup, hold, antennas pass
                                                                                                                  signoff; electrical open
                                                                                                                  (scan_out, scan_en slew)
+r25   0658d80  GDS, whole signoff run    +0.174       0.000          +0.050     0          0      not read       27 checks pass; electrical:
+               (routed repair 3c5c68f)                                                                           3 slew pins left of 979
+                                                                                                                 (scan_out, scan_en fixed)
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

@@ -11,15 +11,13 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r24 (runs/r24_clean_checkout.rst),
-the run of record: the current flow from a clean clone, at commit 8bcdfc0
-resumed at 536457a after a flow fault in global placement, with the routed
-repair of commit 9361a90. Its whole signoff run in that clone, recorded in
-runs/signoff.csv, gives the routed figures below. Run r23
-(runs/r22_r23_routed_repair.rst), run r21's routes with two routed-repair
-rounds, is the run before it.
+The picture is the final database of run r25 (runs/r25_electrical.rst), the
+run of record: `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone
+of commit 0658d80, which stopped once in the routed repair and went on in
+the same clone at commit 3c5c68f. Its whole signoff run, recorded in
+runs/signoff.csv, gives the routed figures below.
 
-**The block is not signed off.** Signoff on run r24 ended SIGNOFF FAIL, and the two failing lines were only the pending rows of slack and antenna, which its checkout still held and which signoff asked to remove: setup, hold and antennas pass, and those rows are gone. One check is open, electrical, with 979 pins over 1.5 ns of slew at ss (593 clock gate test enables on the scan_en nets and 300 pins on the scan_out nets, whose AND gate drives a kept net across the die) and 12 to 16 over their capacitance. DRC, LVS, routing, IR drop, power, the clock checks, the port budgets of both modes and every other check pass. The project's clock check misses insertion delay on core_clk (4.45 ns against 4.0) and on scan_clk (3.74 ns against 3.0), and scan_clk skew in shift mode (1.01 ns against 0.6). Each open item stands in signoff/pending with its cause.
+**The block is not signed off.** Signoff on run r25 ends SIGNOFF OPEN: 27 checks pass, and the one open check is electrical, with 3 pins over 1.5 ns of slew at ss in both modes (the scan enable pins of three host flops at 1.88 ns, on one wire 2 mm long); no pin is over its capacitance. Setup, hold, recovery and removal in both modes, antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks and the port budgets pass (r24: 979 slew pins). The project's clock check misses insertion delay on core_clk (4.65 ns against 4.0) and on scan_clk (3.90 ns against 3.0), and skew on core_clk (0.85 ns against 0.8) and on scan_clk in shift mode (1.31 ns against 0.6). Each open item stands in signoff/pending with its cause.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -27,11 +25,10 @@ flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r24 is the run of record (commit 8bcdfc0
-from a clean clone, resumed at commit 536457a from global placement, routed
-repair of commit 9361a90, signoff in that clone); run r23 is run r21's routed
-database with two routed-repair rounds (signoff at commit d5cb770). Bench,
-coverage and mutant figures are from r24's signoff run.
+Each figure names its run. Run r25 is the run of record (a clean clone of
+commit 0658d80, routed repair from commit 3c5c68f, signoff in that clone).
+Run r24 (commit 536457a, routed repair of 9361a90) is the run before it.
+Bench, coverage and mutant figures are from r25's signoff run.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -40,53 +37,67 @@ coverage and mutant figures are from r24's signoff run.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r23 and r24) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r23 and r24) | `make restart-check` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r24 and r25) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r24 and r25) | `make restart-check` |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30, the other two argued equivalent at the ports (doc/verification.rst) | signoff mutants |
 | mutants caught, control logic | at least 14 of 20 | 19 of 20 | signoff mutants |
 | line and branch coverage of the RTL | at least 90% | 97.65% and 94.30% | signoff coverage |
-| cells | about 37,000 (estimate) | 97,267 synthesized at P = 4, the frozen RTL (run r21); by unit in doc/plan.rst | synthesis, `make unit-size` |
-| setup at ss, placed | slack at least 0 | +0.022 ns, no failing endpoint, run r24 (r21: +0.001 ns) | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | run r24: 0.000 ns after the tree with 283 hold buffers for the pin-timed shift ports, +0.081 ns on global routes (from -1.476 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r24: +0.159 ns (worst u_rv_core.u_mul.one[9]); -0.315 ns before its routed repair, with the project's extraction; run r23: -0.864 ns on 6 scan-input paths | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r24: +0.049 ns at ff in both modes, +0.296 ns at ss | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r24: recovery +4.89 ns at ss and +9.98 ns at ff (worst u_corr_array.g_band[0].u_reader.rel_ptr[0]), removal +0.36 ns at ss and +0.11 ns at ff (worst u_smp_capture.g_band[0].lost[3]) | signoff slack, path group asynchronous |
-| slew and capacitance | the kit's limits, 1.5 ns slew | run r24: 979 pins over 1.5 ns at ss (593 clock gate test enables on the scan_en nets, 300 on the scan_out nets, whose AND gate drives a kept net across the die: 684 fF, 5.56 ns), 12 to 16 over their capacitance; every port meets a buffer (r23: 753 pins) | signoff electrical |
-| clock pin slew | 150 ps | met with routed wires, runs r21, r23 and r24 | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.45, smp_clk 2.66, host_clk 1.57, scan_clk (shift) 3.74 ns, run r24 final database with extracted wires (r23: 4.50, 2.69, 1.55, 3.78) | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | core_clk 0.71, smp_clk 0.35, host_clk 0.09 ns met; scan_clk 1.01 ns in shift mode missed, run r24 final database (r23: 1.14) | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r23 and r24 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r23 and r24 | `make scan-shift` |
+| cells | about 37,000 (estimate) | 97,259 synthesized at P = 4, the frozen RTL (run r25); by unit in doc/plan.rst | synthesis, `make unit-size` |
+| setup at ss, placed | slack at least 0 | +0.004 ns, no failing endpoint, run r25 (r24: +0.022 ns) | placement parasitics |
+| setup at ss after the tree and on global routes | slack at least 0 | run r25: +0.033 ns after the tree with 295 hold buffers, +0.069 ns on global routes (from -1.228 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | run r25: +0.174 ns (worst u_rv_core.fetch_pc[8]); -0.237 ns before its routed repair, with the project's extraction (r24: +0.159 ns) | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r25: +0.050 ns at ff in both modes, +0.312 ns at ss (r24: +0.049 ns) | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r25: recovery +6.52 ns at ss and +10.47 ns at ff (worst u_corr_array.g_band[0].u_reader.wr_ptr[1]), removal +0.73 ns at ss and +0.21 ns at ff (worst u_corr_array.g_channel[2].g_used.u_channel.avail_after) | signoff slack, path group asynchronous |
+| slew and capacitance | the kit's limits, 1.5 ns slew | run r25: 3 pins over 1.5 ns at ss in func and shift mode (the same SCE pins of three host flops, 1.88 ns, on one repair buffer's wire 2 mm long), none at tt or ff, none over capacitance; every port meets a buffer (r24: 979 pins over 1.5 ns, 12 to 16 over capacitance) | signoff electrical |
+| clock pin slew | 150 ps | met with routed wires, runs r24 and r25 (worst 141.6 ps in r25) | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.65, smp_clk 2.63, host_clk 1.54, scan_clk (shift) 3.90 ns, run r25 final database with extracted wires (r24: 4.45, 2.66, 1.57, 3.74) | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | smp_clk 0.48 and host_clk 0.06 ns met; core_clk 0.85 and scan_clk 1.31 ns in shift mode missed, run r25 final database (r24: 0.71, 0.35, 0.09, 1.01) | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r24 and r25 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r24 and r25 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 155.3 mW, run r24 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.7 mW in the clock tree; r23: 155.5 mW) | signoff power |
-| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.8 mV), run r24 (the same in r23), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | run r24: none (signoff antenna, 0 nets); r23: 1 net; r21: 3 nets into SRAM input pins | signoff antenna |
-| routing, DRC, LVS | clean | run r24: routing (0 opens, shorts or rule violations), DRC (236 KLayout rules) and LVS pass, as in r23; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| power on the workload | none set | 154.9 mW, run r25 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.2 mW in the clock tree; r24: 155.3 mW) | signoff power |
+| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.75 mV), run r25 (r24: 10.1 and 9.8 mV), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | run r25: none (signoff antenna, 0 nets; the routing step left 8, the routed repair's first round 1 and its second none) | signoff antenna |
+| routing, DRC, LVS | clean | run r25: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r24; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the whole signoff run's log on run r24 (runs/signoff.csv holds its
+From the whole signoff run's log on run r25 (runs/signoff.csv holds its
 figures, written by `signoff run --record`):
 
 ```
-FAIL  antenna      1 of 2 items passed, 437 s
-        fail pending/*: nothing fails under the pending row clarion_corr:antenna: remove the row
-OPEN  electrical   9 of 19 items passed, 1168 s
-        fail slew/func/ss_100C_1v60: 979 pins over; worst scan_out_buffer_5/A 5.564 ns (at most 1.5), scan_out_gate_5/X 5.363 ns (at most 1.5)
-        fail capacitance/func/ss_100C_1v60: 12 pins over; worst disc_wb_data[30]$_DFF_P_/Q 220 fF (at most 194.1), host_ch_rdata[12]$_DFFE_PP_/Q 130.5 fF (at most 107.1)
-        (the same misses in shift mode, and fewer at tt and ff)
-FAIL  slack        42 of 43 items passed, 1180 s
-        fail pending/*: nothing fails under the pending row clarion_corr:slack: remove the row
-PASS  power        6 of 6 items passed, 1205 s
-PASS  clocks       16 of 16 items passed, 1438 s
-PASS  sdc          23 of 23 items passed, 1438 s
-PASS  rtl          7 of 7 items passed, 1815 s
-PASS  ir           2 of 2 items passed, 2129 s
-PASS  routing      6 of 6 items passed, 2447 s
-PASS  lvs          11 of 11 items passed, 2509 s
-PASS  drc          3 of 3 items passed, 4681 s
-SIGNOFF FAIL clarion_corr (not signed off): 25 passed; failed: antenna, slack; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+PASS  design       14 of 14 items passed, 4 s
+PASS  size         2 of 2 items passed, 32 s
+PASS  bench        15 of 15 items passed, 38 s
+PASS  coverage     3 of 3 items passed, 49 s
+PASS  structure    6 of 6 items passed, 82 s
+PASS  equiv        6 of 6 items passed, 241 s
+PASS  antenna      1 of 1 items passed, 402 s
+PASS  mutants      2 of 2 items passed, 696 s
+PASS  gatesim      18 of 18 items passed, 810 s
+PASS  placement    4 of 4 items passed, 848 s
+PASS  parasitics   3 of 3 items passed, 1130 s
+OPEN  electrical   17 of 19 items passed, 1133 s
+        fail slew/func/ss_100C_1v60: 3 pins over; worst u_host_port.u_rx_fifo.entry[13][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5), u_host_port.u_rx_fifo.entry[15][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5) [open: ...]
+        fail slew/shift/ss_100C_1v60: 3 pins over; worst u_host_port.u_rx_fifo.entry[13][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5), u_host_port.u_rx_fifo.entry[15][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5) [open: ...]
+PASS  slack        42 of 42 items passed, 1146 s
+PASS  corners      12 of 12 items passed, 1156 s
+PASS  grid         7 of 7 items passed, 1166 s
+PASS  crossings    8 of 8 items passed, 1284 s
+PASS  constrained  19 of 19 items passed, 1450 s
+PASS  exceptions   3 of 3 items passed, 1450 s
+PASS  clocks       16 of 16 items passed, 1450 s
+PASS  sdc          23 of 23 items passed, 1450 s
+PASS  macros       11 of 11 items passed, 1458 s
+PASS  power        6 of 6 items passed, 1512 s
+PASS  rtl          7 of 7 items passed, 1832 s
+PASS  routing      6 of 6 items passed, 2305 s
+PASS  ir           2 of 2 items passed, 2386 s
+PASS  lvs          11 of 11 items passed, 2439 s
+PASS  drc          3 of 3 items passed, 4459 s
+PASS  goals        10 of 10 items passed, 0 s
+SIGNOFF OPEN clarion_corr (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 ## Closed and open
@@ -95,8 +106,8 @@ Closed:
 
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
-  restart results (doc/restart.rst), with the routed figures of runs r21 and
-  r23.
+  restart results (doc/restart.rst), with the routed figures of runs r21,
+  r23 and r25.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
   commit 741b1d7. The planned size is the measured 97,267 cells, broken down
   by unit in doc/plan.rst.
@@ -111,50 +122,45 @@ Closed:
   signoff's sdc check: shift-mode ports are timed at the scan_clk pin, as the
   port limits set them.
 * The flow from synthesis through the project's floorplan, pin, macro, SRAM
-  output buffer, power grid, scan (with a buffer at every scan port), clock
-  tree, reset tree, two-mode repair, routing and two-round routed repair
-  scripts (flow/), to GDS and the hand-off views (`make handoff` ran on run
-  r23's final database).
-* DRC, LVS, routing, IR drop, power, clock pin slew, crossings and the port
-  budgets pass signoff on runs r23 and r24, and on run r24 setup, hold and
-  antennas too.
+  output buffer, power grid, scan (with a buffer at every scan port and each
+  scan output gate beside it), clock tree (with the clock gates' test
+  enables in leaves of 16), reset tree, two-mode repair with slew and
+  capacitance margins, routing and two-round routed repair scripts (flow/),
+  to GDS and the hand-off views (`make handoff` ran in run r25's
+  `make signoff`).
+* Signoff on run r25 passes every check but electrical: slack (setup +0.174 ns at ss, hold +0.050 ns at ff, both modes), antenna, DRC, LVS, routing, IR drop, power, clocks, sdc, crossings, equivalence, gate-level simulation and the rest, 27 checks in all.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
   restart check and report, and the pin table. On the final databases of
-  runs r23 and r24 the scan shift, the reset simulation and the restart
-  check pass.
+  runs r24 and r25 the floorplan check, the scan shift, the reset simulation
+  and the restart check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Slew and capacitance, run r24: 979 pins over 1.5 ns at ss. 593 are clock
-  gate test enables on the scan_en nets; 300 sit on the scan_out nets, where
-  the stitch puts each test_mode AND gate at its chain's last register and
-  the port buffer at the port, and the net between them is kept from every
-  repair (next: place the gate beside its port buffer); about 45 others are
-  nets that the routed repair cannot see well, since it takes the wires of
-  the cells that it adds as wire-load estimates (EST-0027).
-* Routed setup and hold pass signoff in run r24 (+0.159 ns and +0.049 ns),
-  and no antenna net is left; in run r23, the repaired r21 routes, they
-  still missed (-0.864 ns on 6 scan-input paths, one antenna net).
-* The clock trees miss insertion delay on core_clk (4.50 ns against 4.0) and
-  on scan_clk in shift mode (3.78 ns against 3.0) after three recorded tree
+* Slew, run r25: 3 pins over 1.5 ns at ss in both modes, the scan enable
+  pins of three host flops (1.88 ns) on net20267, which a buf_16 that the
+  repair on the global routes added drives over 2 mm. The repair after
+  global routing saw it under the 1.05 ns it aims for; the routed repair
+  found it on its extracted wires (one of 13 slew misses) and, seeing its
+  own new wires only as wire-load estimates (EST-0027), left it. Commit
+  c29159e adds to the routed repair a repeater halfway along each net that
+  its extracted wires leave within 10% of the limit; run r25 did not run it.
+* Run r26 (runs/r26_long_wire_repeaters.rst) copies run r25 and runs a third routed-repair round with the repeater step, then a whole signoff run; its result is recorded there once the run ends.
+* The clock trees miss insertion delay on core_clk (4.65 ns against 4.0) and
+  on scan_clk in shift mode (3.90 ns against 3.0) after three recorded tree
   designs (runs r18 to r20): the far core sinks sit about 2.4 ns of tree
-  below the central branch point, where both budgets allow 1.9 ns. scan_clk
-  skew in shift mode is 1.14 ns against 0.6 with routed wires: the core tree
-  alone spreads 0.71 ns once routed, and the routed sample tree is about
-  0.5 ns faster than the placement estimate that the tree stage balanced the
-  scan branches to.
+  below the central branch point, where both budgets allow 1.9 ns. Skew
+  misses on core_clk (0.85 ns against 0.8, r24: 0.71) and on scan_clk in
+  shift mode (1.31 ns against 0.6): the core tree alone spreads more than
+  shift mode allows once routed, and the routed sample tree is faster than
+  the placement estimate that the tree stage balanced the scan branches to.
 * `make signoff` has not run end to end from a clean checkout in one piece.
-  Run r24 started as one; its first try stopped in global placement on a
-  flow fault, since fixed, and it went on from there in the same clone,
-  taking the routed repair of commit 9361a90, to GDS and a whole signoff
-  run. A whole run takes about six and a half hours with the pinned thread
-  counts.
-* Runs r22 and r23 start from run r21's routed database, whose repair after
-  the tree used the shift constraints of that commit (ports at the mean
-  scan_clk arrival); their figures are those of a repaired r21, not of a
-  clean run of the current flow.
+  Run r25 started as one and stopped in the routed repair on a placement
+  check of three tie cells, since fixed (commit 3c5c68f); it went on from
+  there in the same clone. The whole run took about four hours of flow and
+  75 minutes of signoff with the pinned thread counts (6, 8 and
+  12).
 * The cell count is 2.6 times the requirements' estimate of about 37,000
   instances. The locked plan of 74,000 cells is twice that estimate, so
   signoff's size check passes.
@@ -170,7 +176,9 @@ Open (each is also a row in signoff/pending or a weakness below):
   * the scan walk's pass through a buffered test_mode input of the scan
     output gates has not been shown failing on a damaged netlist of its own;
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
-    the hand-off SDC is the resolved copy that `make handoff` writes.
+    the hand-off SDC is the resolved copy that `make handoff` writes;
+  * the routed repair's repeater step (commit c29159e) has run only on run
+    r25's routed database (run r26), not in a whole run.
 
 ## Using the repository
 
@@ -182,13 +190,13 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 57 minutes on a clean clone of commit f380b76 with an empty HOME and 4 threads, before placement was pinned at 6 |
-| `make place` | synthesis, floorplan and placement into build/flow (about 45 minutes in run r24) |
-| `make cts` | the clock and reset trees and the two-mode repair (about 21 minutes in r24) |
-| `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (about 2 hours) |
-| `make eco` | the routed repair in two rounds, each extracting the wires, repairing both modes and routing what changed (about 1 hour a round in runs r22 and r23); `make eco-route` is its routing step, which starts again on a pin without an access point |
+| `make place` | synthesis, floorplan and placement into build/flow (32 minutes in run r25) |
+| `make cts` | the clock and reset trees and the two-mode repair (16 minutes in r25) |
+| `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (about 1 hour 30 minutes in r25) |
+| `make eco` | the routed repair in two rounds, each extracting the wires, repairing both modes and routing what changed (76 minutes for both rounds in run r25, with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
 | `make finish` | fill, 6_final.odb and the GDS (about 10 minutes) |
-| `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (about 15 minutes on run r23) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record`), the floorplan check, the clock check on the routed database and the three gate-level simulations; it fails if any of them fails |
+| `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (about 10 minutes in run r25) |
+| `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
 | `make clock-check`, `make clock-stages` | insertion delay and skew of every clock at ss in both modes, and the delay of every tree stage with leaf spans and clock pin slew, on 4_cts.odb or the database named by CLOCK_DB or STAGE_DB; `make clock-check-faults` shows the check failing on a damaged tree |
 | `make hold-cells` | func setup slack through every hold buffer against the repairs' margin |
 | `make scan-shift`, `make reset-sim`, `make restart-check` | the gate-level simulations, on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist |
@@ -196,15 +204,16 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
-Placement, the tree and routing run at 6, 8 and 10 threads whatever
+Placement, the tree and routing run at 6, 8 and 12 threads whatever
 NUM_CORES says, because their results depend on the thread count. build/ is
 scratch space and is never committed. The design is flat, so no flat-timing
 script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
-Hand-off views of run r23 (`make handoff` on its final database, none
-committed): clarion_corr.v and clarion_corr_power.v (netlists without and
-with supplies), clarion_corr.lef, clarion_corr_slow, _typical and _fast.spef,
-clarion_corr_func.sdc and clarion_corr_shift.sdc (resolved, standing alone),
-and clarion_corr_MODE_CORNER.lib for func and shift at ss, tt and ff, whose
-SRAM arcs are marked as estimates, with 6_final.gds and 6_final.odb.
+Hand-off views of run r25 (written by `make handoff` within its `make
+signoff`, none committed): clarion_corr.v and clarion_corr_power.v
+(netlists without and with supplies), clarion_corr.lef,
+clarion_corr_slow, _typical and _fast.spef, clarion_corr_func.sdc and
+clarion_corr_shift.sdc (resolved, standing alone), and
+clarion_corr_MODE_CORNER.lib for func and shift at ss, tt and ff, whose SRAM
+arcs are marked as estimates, with 6_final.gds and 6_final.odb.
