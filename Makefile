@@ -305,6 +305,9 @@ scan-shift-faults: $(NETLIST)
 	$(FAULTS) scan-swap --chain 5 $(NETLIST) $(SIM_WORK)/scan_swap.v
 	$(GATE_SIM) scan-shift --netlist $(SIM_WORK)/scan_swap.v --work $(SIM_WORK)/scan_swap; test $$? -eq 1
 	grep -q "^FAIL [0-9]* scan flops are on no chain" $(SIM_WORK)/scan_swap/report.txt
+	$(FAULTS) gate-enable --chain 6 $(NETLIST) $(SIM_WORK)/gate_enable.v
+	$(GATE_SIM) scan-shift --netlist $(SIM_WORK)/gate_enable.v --work $(SIM_WORK)/gate_enable; test $$? -eq 1
+	grep -q "^FAIL chain 6 breaks" $(SIM_WORK)/gate_enable/report.txt
 
 reset-sim-faults: $(NETLIST)
 	$(FAULTS) reset-tie --output host_tx_valid $(NETLIST) $(SIM_WORK)/reset_tie.v

@@ -48,5 +48,9 @@ round put a diode on each, and none was left. The final stage followed.
 Signoff run of the final database
 ---------------------------------
 
-The whole signoff run of r26's final database had not ended when this
-record was written; its verdict goes here when it has.
+The whole signoff run of r26's final database did not end: the session
+that ran it stopped while its checks ran, and the run's folder, with the
+final database, was not kept. Run r26 has no signoff verdict, and its
+figures above are the flow's own (extraction and check_antennas), not
+signoff's. Run r27 (runs/r27_clean.rst) runs the same flow, with the
+repeater step in its routed repair, from a clean clone of commit c537130.

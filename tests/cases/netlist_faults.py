@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
-from gate_netlist import Netlist  # noqa: E402
+from gate_netlist import BUFFER, OUTPUT_GATE, Netlist  # noqa: E402
 
 
 def walked_chain(netlist, index):
@@ -57,9 +57,34 @@ def gate_and(netlist, args):
     return {gate: netlist.statement(gate, cell=cell, pins=pins)}, f"{gate.name} ({gate.cell}) replaced by {cell}"
 
 
+# SCAN OUTPUT GATE ENABLED BY SCAN_EN
+# The walk passes a scan output gate only where its other input comes from
+# test_mode through buffers. Here the gate of the chain's scan output is
+# enabled by scan_en instead, which a shift simulation alone does not see,
+# since scan_en is high while the chain shifts.
+def gate_enable(netlist, args):
+    net = f"scan_out[{args.chain}]"
+    while True:
+        instance, pin = netlist.driver(net)
+        if instance is None:
+            sys.exit(f"scan_out[{args.chain}] of {netlist.path} reaches no scan output gate")
+        if OUTPUT_GATE.fullmatch(instance.cell):
+            break
+        if not BUFFER.fullmatch(instance.cell):
+            sys.exit(f"scan_out[{args.chain}] of {netlist.path} is driven by {instance.cell}, not a scan output gate")
+        net = instance.net("A")
+    test_mode = netlist.find("test_mode")
+    enable = [pin for pin in ("A", "B") if netlist._buffered_from(instance.net(pin)) == test_mode]
+    if len(enable) != 1:
+        sys.exit(f"{instance.name} has {len(enable)} inputs from test_mode")
+    pins = dict(instance.pins, **{enable[0]: ["scan_en"]})
+    return {instance: netlist.statement(instance, pins=pins)}, \
+        f"{enable[0]} of {instance.name}, the scan output gate of chain {args.chain}, moved from test_mode to scan_en"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["scan-cut", "scan-swap", "reset-tie", "gate-and"])
+    parser.add_argument("fault", choices=["scan-cut", "scan-swap", "gate-enable", "reset-tie", "gate-and"])
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("damaged", type=pathlib.Path)
     parser.add_argument("--chain", type=int, default=0)
@@ -67,7 +92,7 @@ def main():
     parser.add_argument("--domain", choices=["core", "smp"], default="core")
     args = parser.parse_args()
 
-    faults = {"scan-cut": scan_cut, "scan-swap": scan_swap, "reset-tie": reset_tie, "gate-and": gate_and}
+    faults = {"scan-cut": scan_cut, "scan-swap": scan_swap, "gate-enable": gate_enable, "reset-tie": reset_tie, "gate-and": gate_and}
     netlist = Netlist(args.netlist)
     replacements, description = faults[args.fault](netlist, args)
     args.damaged.parent.mkdir(parents=True, exist_ok=True)

@@ -173,8 +173,6 @@ Open (each is also a row in signoff/pending or a weakness below):
     (doc/firmware.rst);
   * mutants 13, 18 and 105 change nothing at the ports by written argument,
     not by proof (doc/verification.rst);
-  * the scan walk's pass through a buffered test_mode input of the scan
-    output gates has not been shown failing on a damaged netlist of its own;
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
     the hand-off SDC is the resolved copy that `make handoff` writes;
   * the routed repair's repeater step (commit c29159e) has run only on run
@@ -199,7 +197,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
 | `make clock-check`, `make clock-stages` | insertion delay and skew of every clock at ss in both modes, and the delay of every tree stage with leaf spans and clock pin slew, on 4_cts.odb or the database named by CLOCK_DB or STAGE_DB; `make clock-check-faults` shows the check failing on a damaged tree |
 | `make hold-cells` | func setup slack through every hold buffer against the repairs' margin |
-| `make scan-shift`, `make reset-sim`, `make restart-check` | the gate-level simulations, on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist |
+| `make scan-shift`, `make reset-sim`, `make restart-check` | the gate-level simulations, on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist (`make scan-shift-faults`: a scan input left open, two links swapped, and a scan output gate enabled by scan_en in place of test_mode, which the shift simulation alone passes and the walk fails; 8 minutes on the placed database of commit c537130) |
 | `make unit-size`, `make cordic-proof`, `make pin-table` | cells and area by unit, the CORDIC stage proof, and the pin table of doc/integration.rst |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
