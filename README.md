@@ -187,7 +187,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 57 minutes on a clean clone of commit f380b76 with an empty HOME and 4 threads, before placement was pinned at 6 |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on a clean clone of commit c537130 with an empty HOME (`.ci/run`, placement at its pinned 6 threads, beside run r27's tree stage) |
 | `make place` | synthesis, floorplan and placement into build/flow (32 minutes in run r25) |
 | `make cts` | the clock and reset trees and the two-mode repair (16 minutes in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (about 1 hour 30 minutes in r25) |
