@@ -213,6 +213,7 @@ review of the plan. Each fix is now part of doc/plan.rst.
        u_dmem, and joins the core tree at its central branch point through a
        multiplexer after the core gate. The plan derives 2.79 ns for scan_clk
        and 3.89 ns for core_clk. Run r21's tree reaches 3.67 ns for scan_clk
-       and 4.54 ns for core_clk on placement parasitics (runs r18 to r20), so
-       the finding stays open with that figure in signoff/pending.
+       and 4.54 ns for core_clk on placement parasitics (runs r18 to r20),
+       and the routed run r27 3.90 and 4.65 ns with extracted wires, so the
+       finding stays open with that figure in signoff/pending.
      - clock script in shift mode, and the clocks check of signoff

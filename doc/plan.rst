@@ -914,6 +914,16 @@ copies of each channel gate shared the gate's test enable, so one scan_en
 leaf reached up to 199 gates, which are now cut into leaves of at most 16
 (flow/clock_trunk.tcl).
 
+A net that the repair on the global routes buffered can still come out over
+the limit once extracted (run r25: a buf_16 driving three scan enable pins
+2 mm away at 1.88 ns at ss). From run r27 on, the routed repair lists the
+pins that its extracted wires leave over 1.35 ns, 10% under the limit for
+the via resistance that signoff's extraction adds, and puts a buf_8 halfway
+between the driver and those loads (repeat_long_wires in
+flow/macro_antennas.tcl, called by flow/eco_timing.tcl). In run r27 it gave
+3 nets a repeater in its first round and none in its second, and signoff
+found no pin over its slew or capacitance limit.
+
 The port delays of both SDC files count from a register near the mean clock
 arrival, which sdc.tcl measures with one mode loaded. Each mode's constraints
 are therefore written out resolved on the session's own database by

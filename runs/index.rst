@@ -57,4 +57,10 @@ r24   536457a  GDS, whole signoff run    +0.159       0.000          +0.049     
 r25   0658d80  GDS, whole signoff run    +0.174       0.000          +0.050     0          0      not read       27 checks pass; electrical:
                (routed repair 3c5c68f)                                                                           3 slew pins left of 979
                                                                                                                  (scan_out, scan_en fixed)
+r26   c29159e  routed repair round 3,    +0.176       0.000          +0.051     0          n/a    not read       3 repeaters, antennas 2 to 0;
+               on r25 (not clean)        (extracted                                                              signoff did not end: no
+                                         before it)                                                              verdict
+r27   c537130  GDS, clean make signoff   +0.177       0.000          +0.051     0          0      not read       one piece; SIGNOFF PASS at
+               in one piece                                                                                      1d65adc (stale pending row
+                                                                                                                 removed); clocks pending
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

@@ -11,13 +11,14 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r25 (runs/r25_electrical.rst), the
+The picture is the final database of run r27 (runs/r27_clean.rst), the
 run of record: `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone
-of commit 0658d80, which stopped once in the routed repair and went on in
-the same clone at commit 3c5c68f. Its whole signoff run, recorded in
-runs/signoff.csv, gives the routed figures below.
+of commit c537130, in one piece from RTL to GDS, signoff, the project's own
+checks and the hand-off views (1 hour 49 minutes of flow and 38 minutes of
+signoff). Its signoff run, recorded in runs/signoff.csv, gives the routed
+figures below.
 
-**The block is not signed off.** Signoff on run r25 ends SIGNOFF OPEN: 27 checks pass, and the one open check is electrical, with 3 pins over 1.5 ns of slew at ss in both modes (the scan enable pins of three host flops at 1.88 ns, on one wire 2 mm long); no pin is over its capacitance. Setup, hold, recovery and removal in both modes, antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks and the port budgets pass (r24: 979 slew pins). The project's clock check misses insertion delay on core_clk (4.65 ns against 4.0) and on scan_clk (3.90 ns against 3.0), and skew on core_clk (0.85 ns against 0.8) and on scan_clk in shift mode (1.31 ns against 0.6). Each open item stands in signoff/pending with its cause.
+**Signoff: SIGNOFF PASS on run r27.** `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc passes all 29 checks that apply: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. Two limits of the requirements that signoff does not judge are missed, and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -25,10 +26,11 @@ flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r25 is the run of record (a clean clone of
-commit 0658d80, routed repair from commit 3c5c68f, signoff in that clone).
-Run r24 (commit 536457a, routed repair of 9361a90) is the run before it.
-Bench, coverage and mutant figures are from r25's signoff run.
+Each figure names its run. Run r27 is the run of record (a clean clone of
+commit c537130, `make signoff` in one piece). Run r25 (a clean clone of
+commit 0658d80, routed repair from commit 3c5c68f) is the run before it;
+up to the routed repair it gave the same figures step by step. Bench,
+coverage and mutant figures are from r27's signoff run.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -37,67 +39,73 @@ Bench, coverage and mutant figures are from r25's signoff run.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r24 and r25) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r24 and r25) | `make restart-check` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r25 and r27) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r25 and r27) | `make restart-check` |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30, the other two argued equivalent at the ports (doc/verification.rst) | signoff mutants |
 | mutants caught, control logic | at least 14 of 20 | 19 of 20 | signoff mutants |
 | line and branch coverage of the RTL | at least 90% | 97.65% and 94.30% | signoff coverage |
-| cells | about 37,000 (estimate) | 97,259 synthesized at P = 4, the frozen RTL (run r25); by unit in doc/plan.rst | synthesis, `make unit-size` |
-| setup at ss, placed | slack at least 0 | +0.004 ns, no failing endpoint, run r25 (r24: +0.022 ns) | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | run r25: +0.033 ns after the tree with 295 hold buffers, +0.069 ns on global routes (from -1.228 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r25: +0.174 ns (worst u_rv_core.fetch_pc[8]); -0.237 ns before its routed repair, with the project's extraction (r24: +0.159 ns) | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r25: +0.050 ns at ff in both modes, +0.312 ns at ss (r24: +0.049 ns) | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r25: recovery +6.52 ns at ss and +10.47 ns at ff (worst u_corr_array.g_band[0].u_reader.wr_ptr[1]), removal +0.73 ns at ss and +0.21 ns at ff (worst u_corr_array.g_channel[2].g_used.u_channel.avail_after) | signoff slack, path group asynchronous |
-| slew and capacitance | the kit's limits, 1.5 ns slew | run r25: 3 pins over 1.5 ns at ss in func and shift mode (the same SCE pins of three host flops, 1.88 ns, on one repair buffer's wire 2 mm long), none at tt or ff, none over capacitance; every port meets a buffer (r24: 979 pins over 1.5 ns, 12 to 16 over capacitance) | signoff electrical |
-| clock pin slew | 150 ps | met with routed wires, runs r24 and r25 (worst 141.6 ps in r25) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.65, smp_clk 2.63, host_clk 1.54, scan_clk (shift) 3.90 ns, run r25 final database with extracted wires (r24: 4.45, 2.66, 1.57, 3.74) | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | smp_clk 0.48 and host_clk 0.06 ns met; core_clk 0.85 and scan_clk 1.31 ns in shift mode missed, run r25 final database (r24: 0.71, 0.35, 0.09, 1.01) | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r24 and r25 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r24 and r25 | `make scan-shift` |
+| cells | about 37,000 (estimate) | 97,259 synthesized at P = 4, the frozen RTL (run r27); by unit in doc/plan.rst | synthesis, `make unit-size` |
+| setup at ss, placed | slack at least 0 | +0.004 ns, no failing endpoint, runs r25 and r27 | placement parasitics |
+| setup at ss after the tree and on global routes | slack at least 0 | runs r25 and r27: +0.033 ns after the tree with 295 hold buffers, +0.069 ns on global routes (from -1.228 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | run r27: +0.177 ns (worst u_rv_core.fetch_pc[8]); -0.237 ns before its routed repair, with the project's extraction (r25: +0.174 ns) | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r27: +0.051 ns at ff in both modes, +0.343 ns at ss (r25: +0.050 ns) | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r27: recovery +6.52 ns at ss and +10.47 ns at ff (worst u_corr_array.g_band[0].u_reader.wr_ptr[1]), removal +0.73 ns at ss and +0.21 ns at ff (worst u_corr_array.g_channel[2].g_used.u_channel.avail_after); the reset ports into their synchronizers (set_max_delay) +4.89 ns at ss and +5.56 ns at ff | signoff slack, path groups asynchronous and path |
+| slew and capacitance | the kit's limits, 1.5 ns slew | run r27: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.91 ns at ss, at an SRAM address pin); every port meets a buffer (r25: 3 pins over 1.5 ns at ss; r24: 979) | signoff electrical |
+| clock pin slew | 150 ps | met with routed wires, runs r25 and r27 (worst 141.5 ps in r27) | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.65, smp_clk 2.64, host_clk 1.53, scan_clk (shift) 3.90 ns, run r27 final database with extracted wires (r25: 4.65, 2.63, 1.54, 3.90) | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | smp_clk 0.48 and host_clk 0.06 ns met; core_clk 0.85 and scan_clk 1.22 ns in shift mode missed, run r27 final database (r25: 0.85, 0.48, 0.06, 1.31) | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r25 and r27 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r25 and r27 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 154.9 mW, run r25 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.2 mW in the clock tree; r24: 155.3 mW) | signoff power |
-| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.75 mV), run r25 (r24: 10.1 and 9.8 mV), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | run r25: none (signoff antenna, 0 nets; the routing step left 8, the routed repair's first round 1 and its second none) | signoff antenna |
-| routing, DRC, LVS | clean | run r25: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r24; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| power on the workload | none set | 154.9 mW, run r27 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.2 mW in the clock tree; r25: 154.9 mW) | signoff power |
+| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.75 mV), run r27 (r25: the same), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | run r27: none (signoff antenna, 0 nets; the routing step left 8, the routed repair's first round 1 and its second none) | signoff antenna |
+| routing, DRC, LVS | clean | run r27: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r25; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the whole signoff run's log on run r25 (runs/signoff.csv holds its
-figures, written by `signoff run --record`):
+From the log of `signoff run signoff/clarion_corr.toml -j 6` on run r27's
+final database at commit 1d65adc (runs/signoff.csv holds the figures that
+run r27's `make signoff` wrote with `--record`, and this run's record check
+compared them):
 
 ```
-PASS  design       14 of 14 items passed, 4 s
-PASS  size         2 of 2 items passed, 32 s
-PASS  bench        15 of 15 items passed, 38 s
-PASS  coverage     3 of 3 items passed, 49 s
-PASS  structure    6 of 6 items passed, 82 s
-PASS  equiv        6 of 6 items passed, 241 s
-PASS  antenna      1 of 1 items passed, 402 s
-PASS  mutants      2 of 2 items passed, 696 s
-PASS  gatesim      18 of 18 items passed, 810 s
-PASS  placement    4 of 4 items passed, 848 s
-PASS  parasitics   3 of 3 items passed, 1130 s
-OPEN  electrical   17 of 19 items passed, 1133 s
-        fail slew/func/ss_100C_1v60: 3 pins over; worst u_host_port.u_rx_fifo.entry[13][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5), u_host_port.u_rx_fifo.entry[15][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5) [open: ...]
-        fail slew/shift/ss_100C_1v60: 3 pins over; worst u_host_port.u_rx_fifo.entry[13][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5), u_host_port.u_rx_fifo.entry[15][8]$_DFFE_PP_/SCE 1.883 ns (at most 1.5) [open: ...]
-PASS  slack        42 of 42 items passed, 1146 s
-PASS  corners      12 of 12 items passed, 1156 s
-PASS  grid         7 of 7 items passed, 1166 s
-PASS  crossings    8 of 8 items passed, 1284 s
-PASS  constrained  19 of 19 items passed, 1450 s
-PASS  exceptions   3 of 3 items passed, 1450 s
-PASS  clocks       16 of 16 items passed, 1450 s
-PASS  sdc          23 of 23 items passed, 1450 s
-PASS  macros       11 of 11 items passed, 1458 s
-PASS  power        6 of 6 items passed, 1512 s
-PASS  rtl          7 of 7 items passed, 1832 s
-PASS  routing      6 of 6 items passed, 2305 s
-PASS  ir           2 of 2 items passed, 2386 s
-PASS  lvs          11 of 11 items passed, 2439 s
-PASS  drc          3 of 3 items passed, 4459 s
+N/A   rebuilt      no [[rebuilt]] view is listed
+N/A   frozen       the configuration freezes nothing
+N/A   lock         there is no ../shared/lock, so nothing was compared
+PASS  design       14 of 14 items passed, 2 s
+PASS  size         2 of 2 items passed, 23 s
+PASS  structure    6 of 6 items passed, 61 s
+PASS  bench        15 of 15 items passed, 79 s
+PASS  equiv        6 of 6 items passed, 167 s
+PASS  coverage     3 of 3 items passed, 167 s
+PASS  grid         7 of 7 items passed, 728 s
+PASS  placement    4 of 4 items passed, 808 s
+PASS  crossings    8 of 8 items passed, 818 s
+PASS  antenna      1 of 1 items passed, 915 s
+PASS  gatesim      18 of 18 items passed, 985 s
+PASS  power        6 of 6 items passed, 1023 s
+PASS  parasitics   3 of 3 items passed, 1032 s
+PASS  electrical   19 of 19 items passed, 1033 s
+PASS  corners      12 of 12 items passed, 1034 s
+PASS  slack        42 of 42 items passed, 1034 s
+PASS  exceptions   3 of 3 items passed, 1233 s
+PASS  constrained  19 of 19 items passed, 1233 s
+PASS  clocks       16 of 16 items passed, 1233 s
+PASS  sdc          23 of 23 items passed, 1233 s
+PASS  macros       11 of 11 items passed, 1242 s
+PASS  ir           2 of 2 items passed, 1492 s
+PASS  mutants      2 of 2 items passed, 1499 s
+PASS  lvs          11 of 11 items passed, 1524 s
+PASS  rtl          7 of 7 items passed, 1690 s
+PASS  routing      6 of 6 items passed, 1700 s
+PASS  drc          3 of 3 items passed, 2523 s
+N/A   levels       no macro is a hardened block with a gds and no netlist
 PASS  goals        10 of 10 items passed, 0 s
-SIGNOFF OPEN clarion_corr (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+N/A   faults       no [[fault]] is listed for this run
+PASS  record       24 of 24 items passed, 0 s
+SIGNOFF PASS clarion_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 ```
 
 ## Closed and open
@@ -107,7 +115,7 @@ Closed:
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
   restart results (doc/restart.rst), with the routed figures of runs r21,
-  r23 and r25.
+  r23, r25 and r27.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
   commit 741b1d7. The planned size is the measured 97,267 cells, broken down
   by unit in doc/plan.rst.
@@ -126,41 +134,41 @@ Closed:
   scan output gate beside it), clock tree (with the clock gates' test
   enables in leaves of 16), reset tree, two-mode repair with slew and
   capacitance margins, routing and two-round routed repair scripts (flow/),
-  to GDS and the hand-off views (`make handoff` ran in run r25's
-  `make signoff`).
-* Signoff on run r25 passes every check but electrical: slack (setup +0.174 ns at ss, hold +0.050 ns at ff, both modes), antenna, DRC, LVS, routing, IR drop, power, clocks, sdc, crossings, equivalence, gate-level simulation and the rest, 27 checks in all.
+  to GDS and the hand-off views (`make handoff` ran in run r27's
+  `make signoff`). The routed repair gives a repeater to each long wire
+  that its extracted wires leave near the slew limit (3 in run r27).
+* `make signoff` from a clean checkout in one piece: run r27, on a clean
+  clone of commit c537130 with an empty build folder, 1 hour 49 minutes of
+  flow and 38 minutes of signoff at the pinned thread counts (6, 8 and 12).
+* SIGNOFF PASS on run r27's final database (commit 1d65adc): slack (setup
+  +0.177 ns at ss, hold +0.051 ns at ff, both modes), electrical (no pin
+  over a limit; run r25 had 3 slew pins, run r24 979), antenna, DRC, LVS,
+  routing, IR drop, power, clocks, sdc, crossings, equivalence, gate-level
+  simulation, record and the rest, 29 checks in all.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
   restart check and report, and the pin table. On the final databases of
-  runs r24 and r25 the floorplan check, the scan shift, the reset simulation
+  runs r25 and r27 the floorplan check, the scan shift, the reset simulation
   and the restart check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Slew, run r25: 3 pins over 1.5 ns at ss in both modes, the scan enable
-  pins of three host flops (1.88 ns) on net20267, which a buf_16 that the
-  repair on the global routes added drives over 2 mm. The repair after
-  global routing saw it under the 1.05 ns it aims for; the routed repair
-  found it on its extracted wires (one of 13 slew misses) and, seeing its
-  own new wires only as wire-load estimates (EST-0027), left it. Commit
-  c29159e adds to the routed repair a repeater halfway along each net that
-  its extracted wires leave within 10% of the limit; run r25 did not run it.
-* Run r26 (runs/r26_long_wire_repeaters.rst) copies run r25 and runs a third routed-repair round with the repeater step, then a whole signoff run; its result is recorded there once the run ends.
 * The clock trees miss insertion delay on core_clk (4.65 ns against 4.0) and
   on scan_clk in shift mode (3.90 ns against 3.0) after three recorded tree
   designs (runs r18 to r20): the far core sinks sit about 2.4 ns of tree
   below the central branch point, where both budgets allow 1.9 ns. Skew
   misses on core_clk (0.85 ns against 0.8, r24: 0.71) and on scan_clk in
-  shift mode (1.31 ns against 0.6): the core tree alone spreads more than
-  shift mode allows once routed, and the routed sample tree is faster than
-  the placement estimate that the tree stage balanced the scan branches to.
-* `make signoff` has not run end to end from a clean checkout in one piece.
-  Run r25 started as one and stopped in the routed repair on a placement
-  check of three tie cells, since fixed (commit 3c5c68f); it went on from
-  there in the same clone. The whole run took about four hours of flow and
-  75 minutes of signoff with the pinned thread counts (6, 8 and
-  12).
+  shift mode (1.22 ns against 0.6, run r27): the core tree alone spreads
+  more than shift mode allows once routed, and the routed sample tree is
+  faster than the placement estimate that the tree stage balanced the scan
+  branches to. These are limits of the requirements that signoff does not
+  judge; the chip's tree must balance to the measured figures
+  (doc/integration.rst). `make signoff` exits with status 2 for them, after
+  writing every result.
+* Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
+  on a copy of run r25, has no signoff verdict: its signoff run did not end
+  and its folder was not kept. Run r27 ran the same flow whole.
 * The cell count is 2.6 times the requirements' estimate of about 37,000
   instances. The locked plan of 74,000 cells is twice that estimate, so
   signoff's size check passes.
@@ -174,9 +182,7 @@ Open (each is also a row in signoff/pending or a weakness below):
   * mutants 13, 18 and 105 change nothing at the ports by written argument,
     not by proof (doc/verification.rst);
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
-    the hand-off SDC is the resolved copy that `make handoff` writes;
-  * the routed repair's repeater step (commit c29159e) has run only on run
-    r25's routed database (run r26), not in a whole run.
+    the hand-off SDC is the resolved copy that `make handoff` writes.
 
 ## Using the repository
 
@@ -188,12 +194,12 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on a clean clone of commit c537130 with an empty HOME (`.ci/run`, placement at its pinned 6 threads, beside run r27's tree stage) |
-| `make place` | synthesis, floorplan and placement into build/flow (32 minutes in run r25) |
-| `make cts` | the clock and reset trees and the two-mode repair (16 minutes in r25) |
-| `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (about 1 hour 30 minutes in r25) |
-| `make eco` | the routed repair in two rounds, each extracting the wires, repairing both modes and routing what changed (76 minutes for both rounds in run r25, with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
-| `make finish` | fill, 6_final.odb and the GDS (about 10 minutes) |
-| `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (about 10 minutes in run r25) |
+| `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
+| `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
+| `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
+| `make eco` | the routed repair in two rounds, each extracting the wires, repairing both modes and routing what changed (39 minutes for both rounds in run r27, 76 in run r25, each with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
+| `make finish` | fill, 6_final.odb and the GDS (7 minutes in r27, 10 in r25) |
+| `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (8 minutes in run r27) |
 | `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
 | `make clock-check`, `make clock-stages` | insertion delay and skew of every clock at ss in both modes, and the delay of every tree stage with leaf spans and clock pin slew, on 4_cts.odb or the database named by CLOCK_DB or STAGE_DB; `make clock-check-faults` shows the check failing on a damaged tree |
 | `make hold-cells` | func setup slack through every hold buffer against the repairs' margin |
@@ -208,7 +214,7 @@ scratch space and is never committed. The design is flat, so no flat-timing
 script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
-Hand-off views of run r25 (written by `make handoff` within its `make
+Hand-off views of run r27 (written by `make handoff` within its `make
 signoff`, none committed): clarion_corr.v and clarion_corr_power.v
 (netlists without and with supplies), clarion_corr.lef,
 clarion_corr_slow, _typical and _fast.spef, clarion_corr_func.sdc and
