@@ -63,4 +63,6 @@ r26   c29159e  routed repair round 3,    +0.176       0.000          +0.051     
 r27   c537130  GDS, clean make signoff   +0.177       0.000          +0.051     0          0      not read       one piece; SIGNOFF PASS at
                in one piece                                                                                      1d65adc (stale pending row
                                                                                                                  removed); clocks pending
+r27   1d65adc  signoff --release on      +0.177       0.000          +0.051     0          0      not read       release 1.0: SIGNOFF PASS,
+               r27's final database                                                                              29 checks
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

@@ -184,3 +184,23 @@ the working checkout's ``signoff run --only lock`` compares it and passes. A
 the kernel's out-of-memory killer after 18 minutes (its python3 held
 15 GB; both runs together passed 47 GB), with every check that had ended
 passing. It is not a verdict; the release run was started again alone.
+
+Release run
+-----------
+
+``signoff run signoff/clarion_corr.toml --release -j 12``, alone, in the
+same clone at commit 1d65adc on the same final database, took 39 minutes
+(DRC the last check, 2,315 s) and ended::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed, 2315 s
+  PASS  record       24 of 24 items passed, 0 s
+  (every other check passes)
+  SIGNOFF PASS clarion_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its report.json marks the run as a release with no check left out. This
+is the verdict of release 1.0 (tag v1.0). The release bars do not cover
+the clock insertion delay and skew limits that the project's clock check
+misses; release 1.0 carries them as open items in signoff/pending and the
+README.
