@@ -18,7 +18,7 @@ checks and the hand-off views (1 hour 49 minutes of flow and 38 minutes of
 signoff). Its signoff run, recorded in runs/signoff.csv, gives the routed
 figures below.
 
-**Release 1.0 (tag v1.0): SIGNOFF PASS on run r27, also with `--release`.** `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. Two limits of the requirements that signoff does not judge are missed, and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
+**Release 1.0 (tag v1.0): SIGNOFF PASS on run r27, also with `--release`.** `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. The clock insertion delay and skew limits of the requirements, which signoff does not judge, are missed on two clocks and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -193,7 +193,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on a clean clone of commit c537130 with an empty HOME (`.ci/run`, placement at its pinned 6 threads, beside run r27's tree stage) |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27) and 0219bec with an empty HOME (`.ci/run`, placement at its pinned 6 threads) |
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
