@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff signoff-tool own-checks check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff signoff-tool own-checks check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages clock-wires hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -258,6 +258,14 @@ clock-stages:
 	  done; \
 	done; \
 	exit $$status
+
+# Routed wire by layer of every trunk, spine and scan feed net, on WIRE_DB
+# (the final database by default). A report: it fails only when a net has no
+# wire or none is found.
+WIRE_DB ?= $(FINAL_DB)
+
+clock-wires:
+	WIRE_DB=$(WIRE_DB) openroad -exit -no_splash scripts/clock_wires.tcl
 
 # Setup slack in func mode through every hold buffer, against the margin that
 # the repairs keep (0 ns), on CLOCK_DB with placement parasitics or with the
