@@ -1,7 +1,8 @@
 # Routed wire of each trunk, spine and scan feed net of the clock trees, by
-# layer, on the routed database named by WIRE_DB. These nets drive no register, so the global route
-# keeps them on met3 and met4 (flow/pre_global_route.tcl), and wire on met1 or
-# met2 beyond the pin access shows a route that left those layers. A report,
+# layer, on the routed database named by WIRE_DB. These nets drive no
+# register, so the global route keeps them on met3 and met4
+# (flow/pre_global_route.tcl), and wire on met1 or met2 beyond the pin access
+# shows a route that left those layers. A report,
 # not a check: it fails only when a net has no routed wire (as on 4_cts.odb)
 # or no net is found.
 read_db $::env(WIRE_DB)
