@@ -14,19 +14,6 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# LAYERS
-# The incremental global routes and the antenna repair of this session keep
-# the layer adjustments and the clock layers (met3 and met4 for clock nets
-# that drive no register) of the flow's global route. Without them, in run
-# r27, the nets that this session routed again took the default layers: the
-# east express clock net clk_spine_east_express_4 had 368 um of met1 and 272
-# um of met2 in its routed wire, where a fresh global route of the same tree
-# gives it met1 and met2 only at its pins, and its wire took 0.52 ns at ss
-# against 0.12 ns estimated.
-if {$stage eq "grt"} {
-  source [file join [file dirname [info script]] pre_global_route.tcl]
-}
-
 proc estimate {} {
   if {$::stage eq "cts"} {
     estimate_parasitics -placement
