@@ -65,4 +65,11 @@ r27   c537130  GDS, clean make signoff   +0.177       0.000          +0.051     
                                                                                                                  removed); clocks pending
 r27   1d65adc  signoff --release on      +0.177       0.000          +0.051     0          0      not read       release 1.0: SIGNOFF PASS,
                r27's final database                                                                              29 checks
+r28   eb509c8  routed repair, clean      -0.237       not read       -0.029     0          0      not read       same as r27 step by step:
+               clone (stopped); timing                                                                           layer settings in the repair
+               extracted, before repair                                                                          session change nothing
+r29   b07e553  detailed route, on r27    +0.102       not read       +0.050     0          0      not read       router with no clock: core
+               tree (global route hook                                                                           skew 0.838 ns (r27 0.851),
+               not committed); timing                                                                            express met1 stays
+               on global routes
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

@@ -1,0 +1,134 @@
+Runs r28 and r29: clock trunk and spine wires on met1 and met2
+===============================================================
+
+Cause
+-----
+
+On run r27's final database ``make clock-stages`` gives the routed delay of
+every stage to the latest core_clk sink (ss, extracted wires). The east
+express stage ``clk_spine_east_express_4`` drives four segment inverters
+between 1.8 and 2.1 mm east of B::
+
+  spine      clk_spine_east             clkinv_16   0.312   0.013      6    249.8    2.155
+  spine      clk_spine_east_express_4   clkinv_16   0.298   0.520      4    611.0    2.973
+
+Its wire takes 0.520 ns. On the tree stage's placement estimate, where a
+clock net that drives no register is a met3 wire, the farthest express
+stage's wire takes 0.115 ns. ``make clock-wires`` (scripts/clock_wires.tcl,
+new) gives the routed layers of every trunk, spine and scan feed net. On run
+r27's final database 3,288 of their 24,998 um of wire lie on met1 and met2:
+
+=============================== ======= ======= ======= ======= =====
+net                             met1    met2    met3    met4    pins
+=============================== ======= ======= ======= ======= =====
+clk_spine_east_express_4        368     272     1,626   104     5
+clk_spine_east_express_5        0       265     2,131   425     3
+clk_trunk_1                     195     14      922     0       2
+scan_feed_branch                47      317     30      581     2
+clk_spine_east_express_0        5       14      569     0       5
+=============================== ======= ======= ======= ======= =====
+
+Lengths are in um. met1 and met2 have 0.89 ohm/um in the platform's RC
+table, met3 and met4 0.157 ohm/um, so 640 um of met1 and met2 weigh as much
+as 3.6 mm of met3. flow/pre_global_route.tcl sets ``set_routing_layers
+-clock met3-met4``, which should hold these nets off met1 and met2 except at
+their pins. The segment nets have 40 to 80 um of met1 and met2 each, which
+is their pin access at ten or eleven pins.
+
+Run r28: the layer settings in the repair session
+-------------------------------------------------
+
+flow/repair_modes.tcl routes again, after its repairs, the nets whose pins
+moved, in a session of its own that did not source
+flow/pre_global_route.tcl. Commit eb509c8 sourced it there, and run r28 ran
+``make signoff`` on a clean clone of that commit. It gave the same figures
+as run r27 step by step: the same tree, the same repair on the global routes
+(setup -1.228 ns before and +0.069 ns after at ss), the same antenna rounds,
+the same wire length per layer after detailed routing and the same first
+extraction of the routed repair (setup -0.237 ns at ss). The guides of
+``clk_spine_east_express_4`` in 5_1_grt.odb were equal to run r27's (538 um
+of met1 and 426 um of met2). Commit b07e553 reverts the change, and run r28
+was stopped in its routed repair, since it repeated run r27.
+
+Global route sessions on run r27's tree
+---------------------------------------
+
+The flow's own global route step, run again on a copy of run r27's tree
+database (4_cts.odb) with the committed flow, gave the same guides as run
+r27, so the met1 comes from that step and not from the repair session. Three
+sessions then ran ``pin_access`` and ``global_route -congestion_iterations
+30`` on the same 4_cts.odb with the layer settings of
+flow/pre_global_route.tcl, each loading something else:
+
+=========================================== ======= ======= ======= ======= =============
+loaded besides the database                 met1    met2    met3    met4    clock nets
+=========================================== ======= ======= ======= ======= =============
+nothing                                     62      196     2,089   648     0
+Liberty views, no constraints               524     172     1,768   337     0
+Liberty views and 4_cts.sdc (as the flow)   538     426     1,724   117     2,940
+=========================================== ======= ======= ======= ======= =============
+
+The figures are the guide lengths in um of ``clk_spine_east_express_4``, and
+the last column is the router's count of clock nets (GRT-0019). With no
+Liberty view loaded the router keeps the net on met3 and met4 apart from its
+pin access. With the Liberty views loaded it gives the net long runs of met1,
+with or without clocks. Why the Liberty views change the layer range of this
+net was not found: its loads are the inputs of four clkinv_16, none a
+register clock pin, and ``clk_spine_east_express_5`` (two such loads) kept
+to met3 and met4 in run r29 below. Constraining the layers of these nets by
+another means (a non-default rule, routing them ahead of the rest, or
+placing their drivers so that each wire is shorter) is left to the next
+tree design.
+
+Run r29: the global route with the clocks removed
+-------------------------------------------------
+
+Run r29 started from a copy of run r27's tree database and ran ``make
+route`` in a clone of commit b07e553 whose global route step had a hook of
+its own, not committed: it sourced flow/pre_global_route.tcl and wrapped
+``global_route``, so that the router ran with every clock deleted and
+4_cts.sdc was read again after it. The first try stopped inside the router
+with ORD-2018, raised by the timer while it seeded the input delays that
+have a reference pin (the port budgets), so the second try added
+``-critical_nets_percentage 0``: no net is routed as timing-critical, as
+when no clock is defined, and the second try ran through.
+
+The router found no clock net. ``clk_spine_east_express_5`` kept to 18 um
+of met1 and 18 um of met2 guides (r27: 38 and 417) and ``clk_trunk_1`` had
+210 um of met1 (r27: 311), but ``clk_spine_east_express_4`` still had 537 um
+of met1 and 351 um of met2. The repair on the global routes ended at setup
++0.102 ns and hold +0.343 ns at ss (r27: +0.069 and +0.343 ns), hold +0.050
+ns at ff in both modes.
+
+Detailed routing then ended with no violation and 9 antenna nets after its
+two rounds (r27: 8). ``make clock-wires`` and ``make clock-check`` on the
+5_2_route.odb of both runs, before any routed repair:
+
+=========================================== ============== ==============
+figure (ss, extracted wires)                run r27        run r29
+=========================================== ============== ==============
+trunk, spine and feed wire on met1 and met2 3,281 um       3,053 um
+of it, clk_spine_east_express_4             368 / 272 um   377 / 188 um
+core_clk insertion delay, skew              4.648, 0.851   4.643, 0.838
+scan_clk insertion delay, skew (shift)      3.899, 1.312   3.880, 1.307
+smp_clk insertion delay, skew               2.628, 0.476   2.634, 0.484
+host_clk insertion delay, skew              1.535, 0.057   1.535, 0.053
+=========================================== ============== ==============
+
+Limits: 4.0 and 0.8 ns for core_clk, 3.0 and 0.6 ns for the others. The
+latest core_clk sink is behind ``clk_spine_east_express_4`` in both runs,
+whose wire kept its met1, so run r29 moved the figures by 5 to 19 ps. Even
+a clean met3 route would not close the limits. On run r27's final database
+the routed express stage takes 0.818 ns (0.298 ns cell and 0.520 ns wire),
+input to the next inverter's input; the placement estimate on run r27's
+4_cts.odb gives 0.63 to 0.66 ns for the same stage (its larger estimated
+load slows the cell). Its sinks would gain about 0.2 ns, and core_clk would
+stay near 4.45 ns of insertion delay against 4.0.
+
+What was not run
+----------------
+
+Run r29 stopped after detailed routing: it had no routed repair, no final
+stage and no signoff run, and its figures are from the project's own
+extraction (scripts/check_clocks.tcl). Run r27 stays the run of record and
+the flow on main is that of run r27.

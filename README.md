@@ -162,8 +162,14 @@ Open (each is also a row in signoff/pending or a weakness below):
   shift mode (1.22 ns against 0.6, run r27): the core tree alone spreads
   more than shift mode allows once routed, and the routed sample tree is
   faster than the placement estimate that the tree stage balanced the scan
-  branches to. These are limits of the requirements that signoff does not
-  judge; the chip's tree must balance to the measured figures
+  branches to. Part of the east branch's delay is routing: its express
+  clock wire has 640 um of met1 and met2 once routed (0.52 ns of wire at
+  ss, `make clock-wires`), although the global route is told to keep such
+  nets on met3 and met4. Run r29 routed run r27's tree with no clock
+  defined for the router and moved the clock figures by at most 19 ps, the
+  wire keeping its met1 (runs/r28_r29_clock_wires.rst); a met3 route would
+  gain about 0.2 ns, not the 0.65 ns that core_clk misses by. These are
+  limits of the requirements that signoff does not judge; the chip's tree must balance to the measured figures
   (doc/integration.rst). `make signoff` exits with status 2 for them, after
   writing every result.
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
@@ -202,6 +208,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (8 minutes in run r27) |
 | `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
 | `make clock-check`, `make clock-stages` | insertion delay and skew of every clock at ss in both modes, and the delay of every tree stage with leaf spans and clock pin slew, on 4_cts.odb or the database named by CLOCK_DB or STAGE_DB; `make clock-check-faults` shows the check failing on a damaged tree |
+| `make clock-wires` | the routed wire by layer of every trunk, spine and scan feed net of the clock trees, on WIRE_DB (6_final.odb by default); a report, which fails on a database without wires |
 | `make hold-cells` | func setup slack through every hold buffer against the repairs' margin |
 | `make scan-shift`, `make reset-sim`, `make restart-check` | the gate-level simulations, on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist (`make scan-shift-faults`: a scan input left open, two links swapped, and a scan output gate enabled by scan_en in place of test_mode, which the shift simulation alone passes and the walk fails; 8 minutes on the placed database of commit c537130) |
 | `make unit-size`, `make cordic-proof`, `make pin-table` | cells and area by unit, the CORDIC stage proof, and the pin table of doc/integration.rst |
