@@ -18,7 +18,7 @@ checks and the hand-off views (1 hour 49 minutes of flow and 38 minutes of
 signoff). Its signoff run, recorded in runs/signoff.csv, gives the routed
 figures below.
 
-**Release 1.0 (tag v1.0): SIGNOFF PASS on run r27, also with `--release`.** `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. The clock insertion delay and skew limits of the requirements, which signoff does not judge, are missed on two clocks and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
+**Release 1.0 (tag v1.0): SIGNOFF PASS on run r27, also with `--release`.** `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. The block is therefore signed off by signoff, but it does not meet every limit of the requirements: the clock insertion delay and skew limits, which signoff does not judge, are missed on two clocks and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
