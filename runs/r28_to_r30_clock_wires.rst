@@ -1,5 +1,5 @@
-Runs r28 and r29: clock trunk and spine wires on met1 and met2
-===============================================================
+Runs r28 to r30: clock trunk and spine wires on met1 and met2
+=============================================================
 
 Cause
 -----
@@ -75,10 +75,8 @@ pin access. With the Liberty views loaded it gives the net long runs of met1,
 with or without clocks. Why the Liberty views change the layer range of this
 net was not found: its loads are the inputs of four clkinv_16, none a
 register clock pin, and ``clk_spine_east_express_5`` (two such loads) kept
-to met3 and met4 in run r29 below. Constraining the layers of these nets by
-another means (a non-default rule, routing them ahead of the rest, or
-placing their drivers so that each wire is shorter) is left to the next
-tree design.
+to met3 and met4 in run r29 below. Run r30 below gives these nets a
+non-default rule instead.
 
 Run r29: the global route with the clocks removed
 -------------------------------------------------
@@ -125,10 +123,57 @@ input to the next inverter's input; the placement estimate on run r27's
 load slows the cell). Its sinks would gain about 0.2 ns, and core_clk would
 stay near 4.45 ns of insertion delay against 4.0.
 
+Run r30: a wire rule on the trunk, spine and feed nets
+------------------------------------------------------
+
+Run r30 started, like run r29, from a copy of run r27's tree database and
+ran ``make route``, in a clone of commit 8a28e77 whose global route step
+sourced flow/pre_global_route.tcl and then gave the 45 trunk, spine and
+scan feed nets a non-default rule of double width and double spacing on
+met3 and met4 (``create_ndr``, ``assign_ndr``). The clocks stayed loaded. A
+session of the same global route on run r27's tree with the Liberty views
+and no constraints had first kept ``clk_spine_east_express_4`` to 30 um of
+met1 and 30 um of met2 guides with this rule. Commit d0fae67 puts the same
+step in the flow as flow/global_route_step.tcl, which differs from run
+r30's only in its comments and in the number of its error message.
+
+The router found 2,940 clock nets, as in run r27, and gave
+``clk_spine_east_express_4`` 30 um of met1, 30 um of met2, 2,156 um of met3
+and 376 um of met4 guides. It ended with no overflow and 8,407,650 um of
+wire (r27: 8,396,368 um). The repair on the global routes went from setup
+-1.260 ns to +0.092 ns at ss (r27: -1.228 to +0.069 ns), with hold +0.340 ns
+at ss and +0.050 ns at ff in both modes. Detailed routing ended with no
+violation and 7 antenna nets after its two rounds (r27: 8).
+
+On the 5_2_route.odb of each run, before any routed repair (ss, extracted
+wires; ``make clock-check`` and ``make clock-wires``):
+
+=========================================== ============== ==============
+figure                                      run r27        run r30
+=========================================== ============== ==============
+trunk, spine and feed wire on met1 and met2 3,281 um       2,244 um
+of it, clk_spine_east_express_4             368 / 272 um   54 / 13 um
+core_clk insertion delay, skew              4.648, 0.851   4.256, 0.634
+scan_clk insertion delay, skew (shift)      3.899, 1.312   3.522, 0.941
+smp_clk insertion delay, skew               2.628, 0.476   2.634, 0.491
+host_clk insertion delay, skew              1.535, 0.057   1.538, 0.066
+=========================================== ============== ==============
+
+core_clk skew meets its limit of 0.8 ns there, and the other three misses
+shrink by 0.37 to 0.39 ns: core_clk insertion delay still misses 4.0 ns by
+0.26 ns, and scan_clk misses 3.0 ns by 0.52 ns and 0.6 ns of skew by
+0.34 ns. Of the remaining 2,244 um on met1 and met2, 1,825 um belong to
+the 28 segment nets, which drive ten or eleven taps each over short
+distances, and no other net has more than 74 um.
+
 What was not run
 ----------------
 
-Run r29 stopped after detailed routing: it had no routed repair, no final
-stage and no signoff run, and its figures are from the project's own
-extraction (scripts/check_clocks.tcl). Run r27 stays the run of record and
-the flow on main is that of run r27.
+Runs r29 and r30 stopped after detailed routing: they had no routed
+repair, no final stage and no signoff run, and their figures are from the
+project's own extraction (scripts/check_clocks.tcl). In run r27 the routed
+repair left the clock figures as they were after detailed routing
+(core_clk 4.648 and 0.851 ns before it, 4.648 and 0.852 ns after), but
+that run r30 keeps its figures through the routed repair is not shown. Run
+r27 stays the run of record: the flow on main from commit d0fae67 on has
+not been through a clean ``make signoff``.

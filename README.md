@@ -162,14 +162,19 @@ Open (each is also a row in signoff/pending or a weakness below):
   shift mode (1.22 ns against 0.6, run r27): the core tree alone spreads
   more than shift mode allows once routed, and the routed sample tree is
   faster than the placement estimate that the tree stage balanced the scan
-  branches to. Part of the east branch's delay is routing: its express
-  clock wire has 640 um of met1 and met2 once routed (0.52 ns of wire at
-  ss, `make clock-wires`), although the global route is told to keep such
-  nets on met3 and met4. Run r29 routed run r27's tree with no clock
-  defined for the router and moved the clock figures by at most 19 ps, the
-  wire keeping its met1 (runs/r28_r29_clock_wires.rst); a met3 route would
-  gain about 0.2 ns, not the 0.65 ns that core_clk misses by. These are
-  limits of the requirements that signoff does not judge; the chip's tree must balance to the measured figures
+  branches to. Part of the delay was routing: the global route gave the
+  trunk, spine and scan feed nets long runs of met1 and met2 although it is
+  told to keep clock nets that drive no register on met3 and met4 (the east
+  express wire had 640 um there, 0.52 ns of wire at ss; `make
+  clock-wires`). Since commit d0fae67 the flow gives those nets a rule of
+  double width and spacing on met3 and met4. Run r30 routed run r27's tree
+  with it: before the routed repair core_clk skew fell to 0.634 ns (meets
+  0.8) and its insertion delay to 4.256 ns, scan_clk to 3.522 ns and
+  0.941 ns in shift mode (runs/r28_to_r30_clock_wires.rst). Run r30 had no
+  routed repair or signoff run, so run r27 stays the run of record and the
+  figures above are r27's; the flow on main has not yet been through a
+  clean `make signoff`. These are limits of the requirements that signoff
+  does not judge; the chip's tree must balance to the measured figures
   (doc/integration.rst). `make signoff` exits with status 2 for them, after
   writing every result.
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
