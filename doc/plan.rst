@@ -855,6 +855,18 @@ cells therefore needs the far core sinks closer to B to meet 4.0 ns and
 3.0 ns. Nothing of run r20 has been routed, so its clock pin slew with routed
 wires is not known.
 
+The trunk, spine and scan feed nets drive no register, and the global route
+is told to keep such clock nets on met3 and met4. It gave them long runs of
+met1 and met2 all the same: in run r27 the east express wire had 368 um of
+met1 and 272 um of met2 and took 0.52 ns of wire at ss. Since commit
+d0fae67 the global route step (flow/global_route_step.tcl) gives those 45
+nets a rule of double width and spacing on met3 and met4, which keeps them
+to their pin access on the lower layers. Run r30 routed run r27's tree with
+the rule: after detailed routing core_clk had 4.256 ns of insertion delay
+and 0.634 ns of skew, and scan_clk 3.522 and 0.941 ns in shift mode (r27:
+4.648 and 0.851, 3.899 and 1.312 ns). Run r30 had no routed repair and no
+signoff run (runs/r28_to_r30_clock_wires.rst).
+
 Timing repair in both modes
 ---------------------------
 
