@@ -858,14 +858,15 @@ wires is not known.
 The trunk, spine and scan feed nets drive no register, and the global route
 is told to keep such clock nets on met3 and met4. It gave them long runs of
 met1 and met2 all the same: in run r27 the east express wire had 368 um of
-met1 and 272 um of met2 and took 0.52 ns of wire at ss. Since commit
-d0fae67 the global route step (flow/global_route_step.tcl) gives those 45
-nets a rule of double width and spacing on met3 and met4, which keeps them
-to their pin access on the lower layers. Run r30 routed run r27's tree with
-the rule: after detailed routing core_clk had 4.256 ns of insertion delay
-and 0.634 ns of skew, and scan_clk 3.522 and 0.941 ns in shift mode (r27:
-4.648 and 0.851, 3.899 and 1.312 ns). Run r30 had no routed repair and no
-signoff run (runs/r28_to_r30_clock_wires.rst).
+met1 and 272 um of met2 and took 0.52 ns of wire at ss. Run r30 routed
+run r27's tree with a rule of double width and spacing on met3 and met4
+for those 45 nets, which kept them to their pin access on the lower layers:
+after detailed routing core_clk had 4.256 ns of insertion delay and 0.634
+ns of skew, and scan_clk 3.522 and 0.941 ns in shift mode (r27: 4.648 and
+0.851, 3.899 and 1.312 ns). The routed repair's rerouting then took the
+nets back onto met1 and met2 (core_clk skew 1.094 ns), and its second round
+stopped with RSZ-0074, so the flow does not give the rule yet
+(runs/r28_to_r30_clock_wires.rst).
 
 Timing repair in both modes
 ---------------------------

@@ -72,8 +72,9 @@ r29   b07e553  detailed route, on r27    +0.102       not read       +0.050     
                tree (global route hook                                                                           skew 0.838 ns (r27 0.851),
                not committed); timing                                                                            express met1 stays
                on global routes
-r30   8a28e77  detailed route, on r27    +0.092       not read       +0.050     0          0      not read       clock wire rule (d0fae67):
-               tree, wire rule on trunk                                                                          core skew 0.634 ns (r27
-               and spine nets; timing                                                                            0.851), insertion 4.256 ns
-               on global routes                                                                                  (4.648); no routed repair
+r30   8a28e77  routed repair round 2 on  -0.020       not read       -0.167     0          0      not read       clock wire rule: routed core
+               r27 tree, wire rule on                                                                            skew 0.634 ns (r27 0.851);
+               trunk and spine nets;                                                                             repair reroute undid it and
+               stopped at RSZ-0074;                                                                              stopped: rule not on main
+               timing extracted
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

@@ -133,9 +133,10 @@ scan feed nets a non-default rule of double width and double spacing on
 met3 and met4 (``create_ndr``, ``assign_ndr``). The clocks stayed loaded. A
 session of the same global route on run r27's tree with the Liberty views
 and no constraints had first kept ``clk_spine_east_express_4`` to 30 um of
-met1 and 30 um of met2 guides with this rule. Commit d0fae67 puts the same
-step in the flow as flow/global_route_step.tcl, which differs from run
-r30's only in its comments and in the number of its error message.
+met1 and 30 um of met2 guides with this rule. Commit d0fae67 put the same
+step in the flow as flow/global_route_step.tcl (differing from run r30's
+only in its comments and the number of its error message), and commit
+e2869a1 takes it out again, for the routed repair below.
 
 The router found 2,940 clock nets, as in run r27, and gave
 ``clk_spine_east_express_4`` 30 um of met1, 30 um of met2, 2,156 um of met3
@@ -166,14 +167,44 @@ shrink by 0.37 to 0.39 ns: core_clk insertion delay still misses 4.0 ns by
 the 28 segment nets, which drive ten or eleven taps each over short
 distances, and no other net has more than 74 um.
 
+Routed repair of run r30
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` then ran on run r30. Its first round extracted setup -0.244
+ns at ss and hold -0.049 ns at ff (r27: -0.237 and -0.029 ns), gave 2 long
+wires a repeater, and its routing step, after one restart on a pin without
+access as in run r27, routed 54 changed cells and 536 nets beside them
+again. The second round then extracted setup -0.020 ns and hold -0.095 ns
+at ss, and hold -0.167 ns at ff (r27: +0.179, +0.341 and +0.050 ns). The
+worst hold path at ff runs from u_corr_array.ch_acc[3705] (clock at 1.052
+ns) to the scan input of u_corr_array.acc_base[107] (clock at 1.512 ns).
+The second round's repair_timing then stopped with ``[ERROR RSZ-0074]
+Failed to build tree from global routes for pin 'place10738/X' and net
+'net10737'``, so run r30 has no final database.
+
+On the 5_route.odb that the first round wrote:
+
+=========================================== ============== ==============
+figure (ss, extracted wires)                r30 routed     r30 after the
+                                                           first round
+=========================================== ============== ==============
+trunk, spine and feed wire on met1 and met2 2,244 um       5,591 um
+of it, clk_spine_east_express_4             54 / 13 um     281 / 39 um
+core_clk insertion delay, skew              4.256, 0.634   3.879, 1.094
+scan_clk insertion delay, skew (shift)      3.522, 0.941   3.503, 1.173
+=========================================== ============== ==============
+
+The round's routing step releases the wires of every net with a pin
+beside a changed cell, and the trunk and spine nets pass many such cells:
+their new wires went back onto met1 and met2, and the earliest core_clk
+sink moved from 3.622 to 2.786 ns. The rule is therefore not on main: the
+routed repair must first keep the ruled nets' wires (or route them again
+with the rule), and the RSZ-0074 stop must be understood, before the rule
+can go into a clean ``make signoff``.
+
 What was not run
 ----------------
 
-Runs r29 and r30 stopped after detailed routing: they had no routed
-repair, no final stage and no signoff run, and their figures are from the
-project's own extraction (scripts/check_clocks.tcl). In run r27 the routed
-repair left the clock figures as they were after detailed routing
-(core_clk 4.648 and 0.851 ns before it, 4.648 and 0.852 ns after), but
-that run r30 keeps its figures through the routed repair is not shown. Run
-r27 stays the run of record: the flow on main from commit d0fae67 on has
-not been through a clean ``make signoff``.
+Runs r29 and r30 had no final stage and no signoff run, and their figures
+are from the project's own extraction (scripts/check_clocks.tcl). Run r27
+stays the run of record, and the flow on main is run r27's.

@@ -166,15 +166,15 @@ Open (each is also a row in signoff/pending or a weakness below):
   trunk, spine and scan feed nets long runs of met1 and met2 although it is
   told to keep clock nets that drive no register on met3 and met4 (the east
   express wire had 640 um there, 0.52 ns of wire at ss; `make
-  clock-wires`). Since commit d0fae67 the flow gives those nets a rule of
-  double width and spacing on met3 and met4. Run r30 routed run r27's tree
-  with it: before the routed repair core_clk skew fell to 0.634 ns (meets
-  0.8) and its insertion delay to 4.256 ns, scan_clk to 3.522 ns and
-  0.941 ns in shift mode (runs/r28_to_r30_clock_wires.rst). Run r30 had no
-  routed repair or signoff run, so run r27 stays the run of record and the
-  figures above are r27's; the flow on main has not yet been through a
-  clean `make signoff`. These are limits of the requirements that signoff
-  does not judge; the chip's tree must balance to the measured figures
+  clock-wires`). In run r30 a rule of double width and spacing on met3
+  and met4 for those nets routed run r27's tree to core_clk skew 0.634 ns
+  (meets 0.8) and insertion delay 4.256 ns, scan_clk 3.522 and 0.941 ns in
+  shift mode, before the routed repair. The routed repair's rerouting then
+  put the nets back on met1 and met2 (core_clk skew 1.094 ns) and its second
+  round stopped with RSZ-0074, so the rule is not in the flow
+  (runs/r28_to_r30_clock_wires.rst). These are limits of the requirements
+  that signoff does not judge; the chip's tree must balance to the measured
+  figures
   (doc/integration.rst). `make signoff` exits with status 2 for them, after
   writing every result.
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
@@ -204,7 +204,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 beside a routed repair (`.ci/run`, placement at its pinned 6 threads) |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair (`.ci/run`, placement at its pinned 6 threads) |
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
