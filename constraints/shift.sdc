@@ -70,3 +70,10 @@ set_max_delay 6.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs ;# an outside event has no hold relation to scan_clk
 set_max_delay 6.0 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs ;# the requester samples them asynchronously
+
+# ROOT GATE
+# The core root gate is clocked by core_clk straight from its pin, which
+# carries no clock in this mode, and the trunk multiplexer deselects the
+# gate's output. Its enable still comes from a raw-clock flop on scan_clk,
+# so that path is bounded by one core_clk period rather than left open.
+set_max_delay 13.333 -to [get_pins u_clk_rst.u_core_gate.u_cell/GATE] ;# the gate's clock is absent in this mode

@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 # new, resized or moved cell (5_4_eco_changed.txt from flow/eco_timing.tcl),
 # or a row above or below it, is routed again. Run r21 took the cells on
 # every changed net instead, 2,207 of them, and routed 18,605 more nets.
+# The ruled clock nets keep their wires, since flow/eco_timing.tcl keeps new
+# cells clear of their pins. Released with the rest in run r30, they came
+# back on met1 and met2 and core_clk skew rose from 0.634 to 1.094 ns.
 set margin_x [expr {6 * [[lindex [$block getRows] 0] getSpacing]}]
 set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
 set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
@@ -51,7 +54,7 @@ proc release_beside {block names margin_x margin_y} {
         }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial]} {
+          if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
             continue
           }
           set wire [$net getWire]

@@ -80,6 +80,13 @@ foreach buffer [buffer_ports_named scan_out* sky130_fd_sc_hd__buf_4] {
   [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
 
+# CLOCK ALIGNMENT
+# The tree stage aligned the taps and the scan branches on estimated wires,
+# and the routed groups drift apart (run r27, shift mode: the sample group's
+# earliest clock pin at 2.68 ns against the latest core pin at 3.90 ns).
+# flow/eco_align.tcl aligns them again on the extracted wires.
+source [file join [file dirname [info script]] eco_align.tcl]
+
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -114,6 +121,27 @@ report_scenes repaired
 # placement check then failed (DPL-0033). A tie cell that moves is listed
 # with the changed cells below.
 set locked {}
+
+# Cells on the ruled clock nets keep three sites clear on either side in
+# their rows while the new cells are legalized, so that no new neighbour
+# takes the access of a ruled net's pin and its wire stays as routed.
+set keep [expr {3 * [[lindex [$block getRows] 0] getSpacing]}]
+set ruled_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      dict set ruled_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set keep_out {}
+dict for {name inst} $ruled_cells {
+  set box [$inst getBBox]
+  lappend keep_out [odb::dbBlockage_create $block [expr {[$box xMin] - $keep}] [$box yMin] \
+    [expr {[$box xMax] + $keep}] [$box yMax]]
+}
+utl::info FLW 985 "[llength $keep_out] cells on ruled clock nets kept clear during legalization."
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
@@ -126,6 +154,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $keep_out {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 
@@ -164,4 +195,5 @@ utl::info FLW 973 "ECO: $added cells added, $changed nets to route again."
 # GLOBAL ROUTES OF THE CHANGED NETS
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repaired.rpt
+hold_clock_tree [clock_tree_cells] 0
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
