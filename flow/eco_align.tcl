@@ -111,6 +111,28 @@ proc align_input {pin_name sinks target prefix} {
   return [list $removed $added $error]
 }
 
+# A pin's arrival property is the latest over every scene, so the clocks of
+# the other mode are moved a microsecond early while one mode is timed.
+set ::mode_clocks [dict create func {core_clk smp_clk host_clk} shift {scan_clk}]
+
+proc time_mode {mode} {
+  dict for {other clocks} $::mode_clocks {
+    set_mode $other
+    if {$other eq $mode} {
+      unset_clock_latency -source [get_clocks $clocks]
+    } else {
+      set_clock_latency -source -1000.0 [get_clocks $clocks]
+    }
+  }
+}
+
+proc time_both_modes {} {
+  dict for {mode clocks} $::mode_clocks {
+    set_mode $mode
+    unset_clock_latency -source [get_clocks $clocks]
+  }
+}
+
 # Index of this step's cell names, one more than any earlier round's.
 set align_round 1
 foreach inst [[ord::get_db_block] getInsts] {
@@ -124,9 +146,9 @@ hold_clock_tree $tree_cells 1
 utl::info FLW 980 "[llength $tree_cells] clock tree cells kept from the repair."
 
 # CORE TAPS
-# Func mode at ss. A tap with no delay cells sets the target, taps that
+# Func mode, at ss as the latest arrival. A tap with no delay cells sets the target, taps that
 # arrive later lose delay cells, and every tap is then padded to the latest.
-set_scene func_slow
+time_mode func
 set core_groups [core_tap_groups]
 set pins [group_pins $core_groups]
 set target -1e9
@@ -153,11 +175,11 @@ dict for {tap sinks} $pins {
 }
 
 # SHIFT BRANCHES
-# Shift mode at ss. The delay on the scan_clk inputs of the multiplexers
+# Shift mode, at ss. The delay on the scan_clk inputs of the multiplexers
 # acts in shift mode alone, since test_mode = 0 blocks those inputs. Late
 # groups lose delay cells first, towards the core group, and every group is
 # then padded to the latest.
-set_scene shift_slow
+time_mode shift
 set pins [group_pins [shift_groups $core_groups]]
 set target [midrange [arrival_range [dict get $pins core]]]
 dict for {group pin} $::shift_branches {
@@ -175,4 +197,4 @@ dict for {group pin} $::shift_branches {
   utl::info FLW 984 [format "scan_clk to %s: %.3f to %.3f ns, %d delay cells out, %d in, %.3f ns from the target" \
     $group {*}$before $removed $added $error]
 }
-set_scene func_slow
+time_both_modes

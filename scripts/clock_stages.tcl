@@ -43,12 +43,12 @@ set labels {
   {^u_clk_rst\.u_core_mux_trunk\.}            {branch multiplexer at B}
   {^clk_spine_[a-z]+_segment_}                {spine segment}
   {^clk_spine_}                               {spine}
-  {^core_tap_[0-9]+_delay_}                   {tap alignment delay}
+  {^core_tap_[0-9]+_(delay|align[0-9]+)_}     {tap alignment delay}
   {^core_tap_[0-9]+$}                         {tap}
   {(^|_)leaf_}                                {leaf}
   {^smp_drive}                                {sample driver}
   {^scan_feed}                                {scan feed}
-  {^scan_delay_}                              {shift balance delay}
+  {^scan_(delay_|[a-z_]+_align[0-9]+_)}       {shift balance delay}
   {_delay_[0-9]+$}                            {macro pin delay}
   {^clkbuf_[0-9]+_}                           {tree builder buffer}
 }
@@ -340,6 +340,44 @@ report_path "Earliest $clock sink" $earliest($clock) $clock
 foreach other {smp_clk host_clk} {
   if {$mode eq "func" && [info exists latest($other)]} {
     report_path "Latest $other sink" $latest($other) $other
+  }
+}
+
+# SHIFT GROUPS
+# scan_clk reaches the core tree at B and the sample, host and raw-clock
+# flops through multiplexers of their own. The shift balance only adds
+# delay, so the latest group sets the insertion delay and each group is
+# followed to its latest and earliest sink.
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] .. flow clock_align.tcl]
+  set members [dict create]
+  dict for {iterm group} [shift_groups [core_tap_groups]] {
+    if {[dict exists $sink_pins $iterm]} {
+      dict lappend members $group $iterm
+    }
+  }
+  foreach group [dict keys $::shift_branches] {
+    if {![dict exists $members $group]} {
+      fail "the $group group of scan_clk has no sinks"
+      continue
+    }
+    set low 1e9
+    set high -1e9
+    foreach iterm [dict get $members $group] {
+      set value [arrival $iterm rise]
+      if {$value < $low} {
+        set low $value
+        set group_earliest $iterm
+      }
+      if {$value > $high} {
+        set high $value
+        set group_latest $iterm
+      }
+    }
+    puts [format "INFO  group %s: %d sinks, %.3f to %.3f ns, spread %.3f ns, midrange %.3f ns" $group \
+      [llength [dict get $members $group]] $low $high [expr {$high - $low}] [expr {($low + $high) / 2}]]
+    report_path "Latest sink of the $group group" $group_latest $clock
+    report_path "Earliest sink of the $group group" $group_earliest $clock
   }
 }
 
