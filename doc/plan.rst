@@ -407,13 +407,19 @@ Hold uncertainty is 50 ps on every clock. The three functional clocks are
 asynchronous to one another. The modes are functional (``test_mode`` 0) and
 scan shift (``test_mode`` 1, ``scan_en`` 1).
 
-The core_clk and smp_clk roots are each a clock multiplexer (scan_clk when
-``test_mode`` is 1) followed by a latch-based clock gate
+The core_clk and smp_clk roots each have a latch-based clock gate
 (sky130_fd_sc_hd__sdlclkp) with its test enable tied to ``test_mode``, placed
-by the domain's clock pin. host_clk always runs and has the multiplexer only.
-In shift mode scan_clk also enters the core tree below its gate, at the
-central branch point B, and the sample tree below its gate, as the clock tree
-section derives.
+by the domain's clock pin, and a clock multiplexer (scan_clk when
+``test_mode`` is 1) for the few raw-clock flops that control the gate. The
+smp_clk gate sits behind its multiplexer. The core_clk gate takes core_clk
+straight from the pin, because in shift mode the multiplexer at B deselects
+the gate's output and scan_clk is needed at the root only by the raw-clock
+flops, so the root multiplexer stays off the core_clk tree (review item
+R21). In shift mode the gate then has no clock, and constraints/shift.sdc
+bounds its enable by one core_clk period. host_clk always runs and has the
+multiplexer only. In shift mode scan_clk also enters the core tree below its
+gate, at the central branch point B, and the sample tree below its gate, as
+the clock tree section derives.
 
 The clock multiplexer is built from two NAND2 stages (nand2_4 into nand2_8),
 about 0.25 ns at ss, instead of the kit's mux2, which takes about 0.6 ns and

@@ -109,7 +109,17 @@ set_mode func
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift
 set_case_analysis 1 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# When every net still holds its wire, repair_timing estimates the nets it
+# changes from global routes, which the global router does not make for
+# wired nets, and its buffering moves stop on the first such net (RSZ-0074
+# in the second round of run r30, where nothing had been added before the
+# repair). Such a round sizes and swaps pins only.
+set setup_moves {}
+if {[design_is_routed]} {
+  set setup_moves {-skip_buffering -skip_buffer_removal}
+  utl::info FLW 986 "Every net is wired, so the setup repair neither adds nor removes buffers."
+}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_moves
 repair_timing -hold -hold_margin 0.05 -verbose
 report_scenes repaired
 
