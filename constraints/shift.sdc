@@ -72,8 +72,7 @@ set_max_delay 6.0 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs ;# the requester samples them asynchronously
 
 # ROOT GATE
-# The core root gate is clocked by core_clk straight from its pin, which
-# carries no clock in this mode, and the trunk multiplexer deselects the
-# gate's output. Its enable still comes from a raw-clock flop on scan_clk,
-# so that path is bounded by one core_clk period rather than left open.
-set_max_delay 13.333 -to [get_pins u_clk_rst.u_core_gate.u_cell/GATE] ;# the gate's clock is absent in this mode
+# core_clk drives only the core root gate in this mode, and the trunk
+# multiplexer deselects the gate's output, so the pin is held low for timing
+# and shifting does not depend on it. The gate's enable then has no check.
+set_case_analysis 0 [get_ports core_clk]

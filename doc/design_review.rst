@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. The table
 keeps the result, one row for each fault found. R16 to R21 come from a second
-review of the plan. Each fix is now part of doc/plan.rst.
+review of the plan, and R22 to R26 from a review of the clock changes of
+release 1.1. Each fix is now part of doc/plan.rst.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,53 @@ review of the plan. Each fix is now part of doc/plan.rst.
        and the routed run r27 3.90 and 4.65 ns with extracted wires, so the
        finding stays open with that figure in signoff/pending.
      - clock script in shift mode, and the clocks check of signoff
+   * - R22
+     - In shift mode scan_clk reaches the sample flops over about 2.77 mm of
+       feed to the sample root at the west edge and up to 1.14 mm of sample
+       tree (routed run r23: 2.73 to 3.39 ns). The shift balance only adds
+       delay, so once the core group is faster the sample group sets the
+       insertion delay of scan_clk, and no change at B shortens it.
+     - serious
+     - Each group of scan_clk sinks (core, sample, host, raw) is followed
+       from the scan_clk pin on its own, and the routed alignment takes
+       shift-only delay out of a late group before any group is padded.
+       SAMPLE_FIX
+     - ``make clock-stages`` in shift mode, per group, and the clock check
+       on the routed database
+   * - R23
+     - A channel-gate copy fed from a segment net instead of a tap sees seven
+       inversions from the pin, so its flops clock on the falling edge and the
+       one-cycle accumulator adds get half a period.
+     - serious
+     - Stages below B keep an even inversion count, and the "one stage
+       fewer" candidate is dropped. The tree below B is unchanged in
+       release 1.1.
+     - polarity check of ``make clock-check`` on every flop
+   * - R24
+     - A scan_clk pin moved east to stay below a moved B lands under u_dmem,
+       which blocks met1 to met4, so the feed detours about 0.75 mm round the
+       macro (about +0.3 ns).
+     - serious
+     - The pin moves only within a channel of the south macro row. Neither B
+       nor the scan_clk pin moved in release 1.1.
+     - floorplan check (pin sides and channels), stage report of the scan
+       feed
+   * - R25
+     - A 0.15 ns margin on every limit at the tree stage asks for scan_clk
+       skew of 0.45 ns while the shared core group alone was planned near
+       0.5 ns, so no design could be routed.
+     - serious
+     - The tree stage aims at group spreads of about 0.40 ns with aligned
+       midranges, skew is judged on the routed database after the alignment
+       step, and the margin applies to insertion delay only.
+     - clock check on the routed database after the alignment step
+   * - R26
+     - One clock wire RC fitted to the 45 ruled nets is also applied to about
+       2,900 unruled leaf, tap and gate nets, and the tree stage of run r21
+       misjudged the sample group by 0.3 to 0.5 ns against routed run r23.
+     - serious
+     - Predicted and routed arrival ranges are compared for every group in
+       both modes, and skew is set on extracted wires by the routed
+       alignment rather than by the estimate.
+     - run record of run r31 (predicted against routed arrival ranges)
+

@@ -58,7 +58,8 @@ proc hold_clock_tree {cells flag} {
 
 # DELAY CHAINS
 # Delay cells in front of an input pin, nearest the pin first. The tree
-# stage names them *_delay_N and this step *_alignK_N.
+# stage names them *_delay_N and scan_delay_GROUP_N, this step *_alignK_N,
+# and insert_buffer appends a number to each name.
 proc delay_chain {pin_name} {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set chain {}
@@ -68,7 +69,7 @@ proc delay_chain {pin_name} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {_(delay|align[0-9]+)_[0-9]+$} [$inst getName]] \
+    if {![regexp {(_delay_|^scan_delay_[a-z_]+_|_align[0-9]+_)[0-9]+$} [$inst getName]] \
         || ![regexp {__clkdlybuf|__clkbuf_(2|8)$} [[$inst getMaster] getName]]} {
       break
     }
@@ -78,46 +79,79 @@ proc delay_chain {pin_name} {
   return $chain
 }
 
-# A group of sinks is moved to its target at one input pin. Delay cells of
-# the chain in front of it are taken out, nearest first, while that brings a
-# late group closer, and an early group gets delay cells added as in the
-# tree stage. Each cell's own delay is read from its pins, so no trial is
-# needed to take one out.
+# A group of sinks is moved to its target at one input pin. While a late
+# group stays more than 50 ps late, the delay cell of the chain in front of
+# it nearest the pin is given a shorter master or taken out, whichever comes
+# closest, and an early group gets delay cells added as in the tree stage.
+# A cell's own delay is read from its pins, so no trial is needed to take
+# one out.
 proc align_input {pin_name sinks target prefix} {
   set error [expr {$target - [midrange [arrival_range $sinks]]}]
   set removed 0
-  foreach inst [delay_chain $pin_name] {
-    if {$error >= -0.05} {
-      break
+  set resized 0
+
+  # remove_buffers refuses a buffer whose load is kept (RSZ-0097), so the
+  # load and the whole chain are released while the chain is worked on.
+  set load [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+  set load_held [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  set chain [delay_chain $pin_name]
+  hold_clock_tree $chain 0
+  set kept {}
+  set closest 0
+  foreach inst $chain {
+    if {$closest || $error >= -0.05} {
+      lappend kept $inst
+      continue
     }
-    set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] \
-      - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
-    if {abs($error + $delay) >= abs($error)} {
-      break
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set best $master
+    set best_error $error
+    foreach cell [lrange $::delay_cells [expr {[lsearch $::delay_cells $master] + 1}] end] {
+      replace_cell [get_cells $name] $cell
+      set trial [expr {$target - [midrange [arrival_range $sinks]]}]
+      if {abs($trial) < abs($best_error)} {
+        set best $cell
+        set best_error $trial
+      }
     }
-    set cell [get_cells -quiet [$inst getName]]
-    if {[llength $cell] != 1} {
-      utl::error FLW 981 "Delay cell [$inst getName] not found by the timer."
+    replace_cell [get_cells $name] $master
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {abs($error + $delay) < abs($best_error)} {
+      remove_buffers [get_cells $name]
+      if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        utl::error FLW 987 "Delay cell $name was not removed."
+      }
+      incr removed
+    } elseif {$best ne $master} {
+      replace_cell [get_cells $name] $best
+      lappend kept $inst
+      incr resized
+    } else {
+      lappend kept $inst
+      set closest 1
     }
-    hold_clock_tree [list $inst] 0
-    remove_buffers $cell
     set error [expr {$target - [midrange [arrival_range $sinks]]}]
-    incr removed
   }
+  hold_clock_tree $kept 1
+  $load setDoNotTouch $load_held
   set added 0
   if {$error > 0.05} {
     lassign [delay_input $pin_name $sinks $target $::delay_cells $prefix] added error
   }
-  return [list $removed $added $error]
+  return [list [expr {$removed + $resized}] $added $error]
 }
 
 # A pin's arrival property is the latest over every scene, so the clocks of
 # the other mode are moved a microsecond early while one mode is timed.
+# set_mode leaves the command mode as it is in this OpenROAD, so each mode
+# is reached through its slow scene.
 set ::mode_clocks [dict create func {core_clk smp_clk host_clk} shift {scan_clk}]
 
 proc time_mode {mode} {
   dict for {other clocks} $::mode_clocks {
-    set_mode $other
+    sta::set_cmd_scene [sta::find_scene ${other}_slow]
     if {$other eq $mode} {
       unset_clock_latency -source [get_clocks $clocks]
     } else {
@@ -128,7 +162,7 @@ proc time_mode {mode} {
 
 proc time_both_modes {} {
   dict for {mode clocks} $::mode_clocks {
-    set_mode $mode
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
     unset_clock_latency -source [get_clocks $clocks]
   }
 }
@@ -146,8 +180,10 @@ hold_clock_tree $tree_cells 1
 utl::info FLW 980 "[llength $tree_cells] clock tree cells kept from the repair."
 
 # CORE TAPS
-# Func mode, at ss as the latest arrival. A tap with no delay cells sets the target, taps that
-# arrive later lose delay cells, and every tap is then padded to the latest.
+# Func mode, at ss as the latest arrival. The latest tap with no delay cells
+# sets the target, taps that arrive later have delay cells shortened or
+# taken out, and every tap is then padded to the latest. Where every tap has
+# delay cells, none is shortened.
 time_mode func
 set core_groups [core_tap_groups]
 set pins [group_pins $core_groups]
@@ -158,9 +194,9 @@ dict for {tap sinks} $pins {
   }
 }
 dict for {tap sinks} $pins {
-  if {[midrange [arrival_range $sinks]] > $target + 0.05} {
+  if {$target > -1e9 && [midrange [arrival_range $sinks]] > $target + 0.05} {
     lassign [align_input $tap/A $sinks $target ${tap}_align$align_round] removed added error
-    utl::info FLW 982 [format "%s: %d delay cells out, %d in, %.3f ns from %.3f ns" $tap $removed $added $error $target]
+    utl::info FLW 982 [format "%s: %d delay cells shortened or out, %d in, %.3f ns from %.3f ns" $tap $removed $added $error $target]
   }
 }
 set target 0.0
@@ -170,21 +206,27 @@ dict for {tap sinks} $pins {
 dict for {tap sinks} $pins {
   set before [arrival_range $sinks]
   lassign [align_input $tap/A $sinks $target ${tap}_align$align_round] removed added error
-  utl::info FLW 983 [format "%s: %.3f to %.3f ns, %d delay cells out, %d in, %.3f ns from the target" \
+  utl::info FLW 983 [format "%s: %.3f to %.3f ns, %d delay cells shortened or out, %d in, %.3f ns from the target" \
     $tap {*}$before $removed $added $error]
 }
 
 # SHIFT BRANCHES
 # Shift mode, at ss. The delay on the scan_clk inputs of the multiplexers
-# acts in shift mode alone, since test_mode = 0 blocks those inputs. Late
-# groups lose delay cells first, towards the core group, and every group is
-# then padded to the latest.
+# acts in shift mode alone, since test_mode = 0 blocks those inputs. As for
+# the taps, a group with no delay cells sets the target, later groups lose
+# delay cells, and every group is then padded to the latest.
 time_mode shift
 set pins [group_pins [shift_groups $core_groups]]
-set target [midrange [arrival_range [dict get $pins core]]]
+set target -1e9
 dict for {group pin} $::shift_branches {
-  if {$group ne "core"} {
+  if {[llength [delay_chain $pin]] == 0} {
+    set target [expr {max($target, [midrange [arrival_range [dict get $pins $group]]])}]
+  }
+}
+dict for {group pin} $::shift_branches {
+  if {$target > -1e9 && [midrange [arrival_range [dict get $pins $group]]] > $target + 0.05} {
     lassign [align_input $pin [dict get $pins $group] $target scan_${group}_align$align_round] removed added error
+    utl::info FLW 984 [format "scan_clk to %s: %d delay cells shortened or out, %d in, %.3f ns from %.3f ns" $group $removed $added $error $target]
   }
 }
 set target 0.0
@@ -194,7 +236,7 @@ dict for {group sinks} $pins {
 dict for {group pin} $::shift_branches {
   set before [arrival_range [dict get $pins $group]]
   lassign [align_input $pin [dict get $pins $group] $target scan_${group}_align$align_round] removed added error
-  utl::info FLW 984 [format "scan_clk to %s: %.3f to %.3f ns, %d delay cells out, %d in, %.3f ns from the target" \
+  utl::info FLW 984 [format "scan_clk to %s: %.3f to %.3f ns, %d delay cells shortened or out, %d in, %.3f ns from the target" \
     $group {*}$before $removed $added $error]
 }
 time_both_modes

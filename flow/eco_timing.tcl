@@ -131,16 +131,27 @@ report_scenes repaired
 # placement check then failed (DPL-0033). A tie cell that moves is listed
 # with the changed cells below.
 set locked {}
-
-# Cells on the ruled clock nets keep three sites clear on either side in
-# their rows while the new cells are legalized, so that no new neighbour
-# takes the access of a ruled net's pin and its wire stays as routed.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED" \
+      && ![string match *__conb_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# Unchanged cells on the ruled clock nets (locked, or held by the tree
+# stage) keep three sites clear on either side in their rows while the new
+# cells are legalized, so that no new neighbour takes the access of a ruled
+# net's pin and its wire stays as routed.
 set keep [expr {3 * [[lindex [$block getRows] 0] getSpacing]}]
 set ruled_cells [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     foreach iterm [$net getITerms] {
-      dict set ruled_cells [[$iterm getInst] getName] [$iterm getInst]
+      if {[[$iterm getInst] getPlacementStatus] ne "PLACED"} {
+        dict set ruled_cells [[$iterm getInst] getName] [$iterm getInst]
+      }
     }
   }
 }
@@ -152,15 +163,6 @@ dict for {name inst} $ruled_cells {
 }
 utl::info FLW 985 "[llength $keep_out] cells on ruled clock nets kept clear during legalization."
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED" \
-      && ![string match *__conb_* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
