@@ -864,15 +864,37 @@ wires is not known.
 The trunk, spine and scan feed nets drive no register, and the global route
 is told to keep such clock nets on met3 and met4. It gave them long runs of
 met1 and met2 all the same: in run r27 the east express wire had 368 um of
-met1 and 272 um of met2 and took 0.52 ns of wire at ss. Run r30 routed
-run r27's tree with a rule of double width and spacing on met3 and met4
-for those 45 nets, which kept them to their pin access on the lower layers:
-after detailed routing core_clk had 4.256 ns of insertion delay and 0.634
-ns of skew, and scan_clk 3.522 and 0.941 ns in shift mode (r27: 4.648 and
-0.851, 3.899 and 1.312 ns). The routed repair's rerouting then took the
-nets back onto met1 and met2 (core_clk skew 1.094 ns), and its second round
-stopped with RSZ-0074, so the flow does not give the rule yet
-(runs/r28_to_r30_clock_wires.rst).
+met1 and 272 um of met2 and took 0.52 ns of wire at ss. The global route
+step (flow/global_route_step.tcl) therefore gives those 45 nets a rule of
+double width and spacing on met3 and met4, which kept them to their pin
+access on the lower layers in run r30 (runs/r28_to_r30_clock_wires.rst).
+The routed repair keeps their wires: its routing step releases no ruled
+net, and while it legalizes new cells every unchanged cell on a ruled net
+keeps three sites clear on either side in its row, so that no pin loses the
+access of its wire.
+
+Alignment on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage aligns the taps and the scan branches on placement
+estimates, and the routed groups drift apart from there (run r27, shift
+mode: the earliest sample pin 1.22 ns ahead of the latest core pin). Each
+round of the routed repair therefore aligns them again on its extracted
+wires before the data repair (flow/eco_align.tcl):
+
+* In func mode at ss the latest tap without delay cells sets the target.
+  A tap that arrives more than 50 ps later has the delay cell nearest its
+  input given a shorter master or taken out, whichever brings its midrange
+  closest, and every tap is then padded to the latest midrange with delay
+  cells as at the tree stage.
+* In shift mode the same is done for the sink groups of scan_clk (core,
+  sample, host and the two raw-clock groups) at the scan_clk inputs of their
+  multiplexers. Those inputs are blocked by test_mode = 0, so this delay
+  acts in shift mode alone.
+
+The resizer's timer reports the latest arrival over every scene, so each
+mode is timed with the other mode's clocks moved 1 us early. The clock tree
+buffers and their nets are kept from the data repair that follows.
 
 Timing repair in both modes
 ---------------------------

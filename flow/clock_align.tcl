@@ -157,3 +157,57 @@ proc shift_groups {core_groups} {
   }
   return $groups
 }
+
+# CLOCK TREE CELLS
+# Buffers, inverters and delay cells that carry a clock, found from the
+# clock pins through every cell that passes a clock and through the clock
+# multiplexers. The routed repair keeps them and their nets from its data
+# repair, and releases them again before the database is written, so that
+# the antenna rounds of flow/eco_route.tcl can reach the nets.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set seen [dict create]
+  set pending {}
+  foreach port {core_clk smp_clk host_clk scan_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set multiplexer [string match u_clk_rst.*_mux_*.u_nand_* [$inst getName]]
+      if {![passes_clock $inst] && !$multiplexer} {
+        continue
+      }
+      if {[regexp {__(clk)?(buf|inv)_|__clkdlybuf|__dly(gate|metal)} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc hold_clock_tree {cells flag} {
+  foreach inst $cells {
+    $inst setDoNotTouch $flag
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        [$iterm getNet] setDoNotTouch $flag
+      }
+    }
+  }
+}

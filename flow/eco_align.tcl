@@ -1,60 +1,23 @@
-# Sourced by flow/eco_timing.tcl once the extracted wires are read, ahead of
-# the data repair.
+# Taps and scan branches aligned on the extracted wires of the routed
+# database, in a session of its own ahead of the data repair. The global
+# router is not started here: in run r31 its incremental update stopped on a
+# resized delay cell whose wired net no longer reached the new pin position
+# (GRT-0703). The changed nets lose their wires, and flow/eco_timing.tcl
+# routes them globally with every other unwired net.
+source $::env(SCRIPTS_DIR)/util.tcl
+set session_db $::env(RESULTS_DIR)/5_route.odb
+read_db $session_db
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] pre_final_report.tcl]
+set scene_spef [dict create \
+  slow $::env(RESULTS_DIR)/5_4_eco_slow.spef fast $::env(RESULTS_DIR)/5_4_eco_fast.spef]
+source [file join [file dirname [info script]] modes.tcl]
+source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] clock_align.tcl]
-
-# CLOCK TREE CELLS
-# Buffers, inverters and delay cells that carry a clock, found from the
-# clock pins through every cell that passes a clock and through the clock
-# multiplexers. They and their nets are kept from the data repair, and
-# released again before the database is written, so that the antenna rounds
-# of flow/eco_route.tcl can reach the nets.
-proc clock_tree_cells {} {
-  set block [ord::get_db_block]
-  set cells {}
-  set seen [dict create]
-  set pending {}
-  foreach port {core_clk smp_clk host_clk scan_clk} {
-    lappend pending [[$block findBTerm $port] getNet]
-  }
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set multiplexer [string match u_clk_rst.*_mux_*.u_nand_* [$inst getName]]
-      if {![passes_clock $inst] && !$multiplexer} {
-        continue
-      }
-      if {[regexp {__(clk)?(buf|inv)_|__clkdlybuf|__dly(gate|metal)} [[$inst getMaster] getName]]} {
-        lappend cells $inst
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return [lsort -unique $cells]
-}
-
-proc hold_clock_tree {cells flag} {
-  foreach inst $cells {
-    $inst setDoNotTouch $flag
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        [$iterm getNet] setDoNotTouch $flag
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] eco_place.tcl]
+report_scenes extracted
+set state [cell_state $block]
+set before [net_pins $block]
 
 # DELAY CHAINS
 # Delay cells in front of an input pin, nearest the pin first. The tree
@@ -175,10 +138,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set tree_cells [clock_tree_cells]
-hold_clock_tree $tree_cells 1
-utl::info FLW 980 "[llength $tree_cells] clock tree cells kept from the repair."
-
 # CORE TAPS
 # Func mode, at ss as the latest arrival. The latest tap with no delay cells
 # sets the target, taps that arrive later have delay cells shortened or
@@ -240,3 +199,14 @@ dict for {group pin} $::shift_branches {
     $group {*}$before $removed $added $error]
 }
 time_both_modes
+report_scenes aligned
+
+# PLACEMENT AND WIRES
+legalize_changed $block $state
+set stream [open $::env(RESULTS_DIR)/5_4_eco_aligned.txt w]
+puts $stream [join [changed_cells $block $state] \n]
+close $stream
+set changed [release_changed_nets $block $before]
+utl::info FLW 988 "Alignment: [llength [changed_cells $block $state]] cells new, resized or moved, $changed nets to route again."
+hold_clock_tree [clock_tree_cells] 0
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

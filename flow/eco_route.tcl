@@ -18,9 +18,14 @@ set block [ord::get_db_block]
 # back on met1 and met2 and core_clk skew rose from 0.634 to 1.094 ns.
 set margin_x [expr {6 * [[lindex [$block getRows] 0] getSpacing]}]
 set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
-set changed_insts [lsearch -all -inline -not -exact [split [read $stream] \n] {}]
-close $stream
+# The cells that flow/eco_align.tcl changed count as changed too.
+set changed_insts {}
+foreach list {5_4_eco_aligned.txt 5_4_eco_changed.txt} {
+  set stream [open $::env(RESULTS_DIR)/$list]
+  lappend changed_insts {*}[lsearch -all -inline -not -exact [split [read $stream] \n] {}]
+  close $stream
+}
+set changed_insts [lsort -unique $changed_insts]
 proc release_beside {block names margin_x margin_y} {
   set boxes {}
   foreach name $names {

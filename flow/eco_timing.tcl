@@ -26,30 +26,8 @@ source [file join [file dirname [info script]] modes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 report_scenes extracted
 
-# Pins of every signal net, with the master and place of each cell, so that
-# the nets that the repair changes can be found afterwards.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
+source [file join [file dirname [info script]] eco_place.tcl]
+set state [cell_state $block]
 set before [net_pins $block]
 
 # REPAIR
@@ -80,12 +58,13 @@ foreach buffer [buffer_ports_named scan_out* sky130_fd_sc_hd__buf_4] {
   [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
 
-# CLOCK ALIGNMENT
-# The tree stage aligned the taps and the scan branches on estimated wires,
-# and the routed groups drift apart (run r27, shift mode: the sample group's
-# earliest clock pin at 2.68 ns against the latest core pin at 3.90 ns).
-# flow/eco_align.tcl aligns them again on the extracted wires.
-source [file join [file dirname [info script]] eco_align.tcl]
+# CLOCK TREE
+# The tree was aligned on extracted wires by flow/eco_align.tcl. Its
+# buffers and their nets are kept from this repair.
+source [file join [file dirname [info script]] clock_align.tcl]
+set tree_cells [clock_tree_cells]
+hold_clock_tree $tree_cells 1
+utl::info FLW 980 "[llength $tree_cells] clock tree cells kept from the repair."
 
 foreach mode {func shift} {
   set_mode $mode
@@ -124,81 +103,18 @@ repair_timing -hold -hold_margin 0.05 -verbose
 report_scenes repaired
 
 # PLACEMENT
-# Cells that kept their master are locked, so that legalization moves only
-# the new and resized ones. Tie cells stay free: legalization keeps a locked
-# cell's padding clear of nothing, and in run r25 it put new cells against
-# three tie cells, whose one-site padding (flow/pre_place_padding.tcl) the
-# placement check then failed (DPL-0033). A tie cell that moves is listed
-# with the changed cells below.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED" \
-      && ![string match *__conb_* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# Unchanged cells on the ruled clock nets (locked, or held by the tree
-# stage) keep three sites clear on either side in their rows while the new
-# cells are legalized, so that no new neighbour takes the access of a ruled
-# net's pin and its wire stays as routed.
-set keep [expr {3 * [[lindex [$block getRows] 0] getSpacing]}]
-set ruled_cells [dict create]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getPlacementStatus] ne "PLACED"} {
-        dict set ruled_cells [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-}
-set keep_out {}
-dict for {name inst} $ruled_cells {
-  set box [$inst getBBox]
-  lappend keep_out [odb::dbBlockage_create $block [expr {[$box xMin] - $keep}] [$box yMin] \
-    [expr {[$box xMax] + $keep}] [$box yMax]]
-}
-utl::info FLW 985 "[llength $keep_out] cells on ruled clock nets kept clear during legalization."
-
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach blockage $keep_out {
-  odb::dbBlockage_destroy $blockage
-}
-check_placement -verbose
+legalize_changed $block $state
 
 # Cells that are new, resized or moved, for flow/eco_route.tcl, which routes
 # again the nets beside them.
 set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
-      || [dict get $locations $name] ne [$inst getLocation]} {
-    puts $stream $name
-  }
-}
+puts $stream [join [changed_cells $block $state] \n]
 close $stream
 
-set after [net_pins $block]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  incr changed
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set changed [release_changed_nets $block $before]
 set added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
+  if {![dict exists $state [$inst getName]]} {
     incr added
   }
 }
