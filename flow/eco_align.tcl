@@ -9,6 +9,11 @@ set session_db $::env(RESULTS_DIR)/5_route.odb
 read_db $session_db
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] pre_final_report.tcl]
+
+# The fill leaves no site for a new or resized cell. flow/eco_route.tcl
+# places it again.
+remove_fillers
+
 set scene_spef [dict create \
   slow $::env(RESULTS_DIR)/5_4_eco_slow.spef fast $::env(RESULTS_DIR)/5_4_eco_fast.spef]
 source [file join [file dirname [info script]] modes.tcl]

@@ -1,0 +1,104 @@
+Run r31: clock trees for release 1.1
+====================================
+
+Run r31 is ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean clone
+of commit 4ab0368 with an empty build folder and an empty HOME, started at
+07:24 on this machine. It carries four changes to the clock trees:
+
+* The core root gate takes core_clk straight from the pin, and the root
+  multiplexer only feeds the three raw-clock flops (rtl/clk_rst_ctrl.sv).
+  In shift mode constraints/shift.sdc holds core_clk low, since its only
+  load is then the gate, whose output the multiplexer at B deselects.
+* The global route step gives the 45 trunk, spine and scan feed nets a rule
+  of double width and spacing on met3 and met4 (flow/global_route_step.tcl,
+  as in run r30).
+* The routed repair keeps the wires of the ruled nets: its routing step
+  releases no ruled net, and its legalization keeps three sites clear on
+  either side of every unchanged cell on a ruled net.
+* Each round of the routed repair aligns the core taps (func mode) and the
+  scan_clk groups (shift mode) on its extracted wires before the data repair
+  (flow/eco_align.tcl).
+
+The routed repair stopped twice on the way and the clone was brought
+forward to the fixing commit each time, between stages, without rebuilding
+anything that had already run:
+
+* Before the routed repair, the clone moved to commit 338d249, which
+  differs in flow/eco_align.tcl, flow/eco_timing.tcl and
+  constraints/shift.sdc. The shift.sdc of commit 4ab0368 bounded the root
+  gate's enable with a set_max_delay and left core_clk as an input without
+  a delay in shift mode, which ``signoff run --early`` rejected in CI
+  (constrained: 1 input without set_input_delay). The two-mode repairs
+  after the tree and on the global routes ran with that file. Neither
+  version constrains a path that those repairs changed, but that they would
+  have given the same result was not shown.
+* The first round of the routed repair then stopped inside the alignment
+  with ``[ERROR GRT-0703] No segment was found in the routing that connects
+  to the pin position``. The alignment ran inside the repair session, after
+  ``global_route -start_incremental``, and the global router's incremental
+  update failed on a net whose delay cell had been given a shorter master.
+  Commit bc6db42 moves the alignment into a session of its own without the
+  global router, takes the wires off the nets that it changes and lets the
+  repair session route them globally with every other unwired net. The run
+  went on from the routed repair at 10:10 with that commit.
+
+Tree stage and routed tree
+--------------------------
+
+``make clock-stages`` and ``make clock-check`` on the tree database
+(4_cts.odb, placement estimate with the tree stage's clock wire RC) and on
+the routed database before the repair (5_3_fillcell.odb, extracted wires),
+at ss:
+
+=================================== ===================== =====================
+group                               tree stage (estimate) routed, before repair
+=================================== ===================== =====================
+core_clk, func mode                 3.731 to 4.307 ns     3.339 to 3.992 ns
+smp_clk                             2.588 to 3.045 ns     2.305 to 2.727 ns
+host_clk                            1.792 to 1.980 ns     1.610 to 1.778 ns
+scan_clk, core group                3.319 to 3.895 ns     3.052 to 3.706 ns
+scan_clk, sample group              3.321 to 3.778 ns     2.708 to 3.130 ns
+scan_clk, host group                3.601 to 3.789 ns     3.258 to 3.426 ns
+scan_clk, raw core flops            3.651 ns              3.450 ns
+scan_clk, raw sample flops          3.714 ns              3.284 ns
+=================================== ===================== =====================
+
+The estimate is pessimistic everywhere, by 0.2 to 0.3 ns on the core group
+and by 0.61 to 0.65 ns on the sample group, so the shift balance of the
+tree stage, which took the sample group as the latest in shift mode and
+gave the core branch a clkbuf_8 (0.34 ns) to match it, leaves the routed
+sample group 0.46 ns early. This is the misjudgement of review item R26,
+and the routed alignment is there to correct it.
+
+The routed stages of the latest core_clk sink before the repair:
+
+======================================== ======== ========================
+stage                                    ss (ns)  tree stage estimate (ns)
+======================================== ======== ========================
+core_clk pin (driving cell)              0.075    0.085
+root gate, sdlclkp_4                     0.459    0.468
+trunk, two clkinv_16                     0.558    0.748
+multiplexer at B (nand2_4, nand2_8)      0.427    0.457
+spine, side and express clkinv_16        0.789    0.831
+segment clkinv_16                        0.221    0.237
+tap alignment delay, clkdlybuf4s18_1     0.591    0.603
+tap, clkinv_8                            0.358    0.372
+channel gate, sdlclkp_4                  0.514    0.506
+B to the pin                             2.473    2.548
+total                                    3.992    4.307
+======================================== ======== ========================
+
+Against run r27's routed tree (root multiplexer 0.32 ns, 4.648 ns in all)
+the root gate now follows the pin directly, and the ruled trunk takes
+0.56 ns. The latest sink is not behind the farthest tap: it sits behind a
+tap that the tree stage padded to the latest midrange and whose channel
+gates spread its sinks.
+
+``make clock-wires`` on the same database: the 45 ruled nets (the rule
+takes every net named clk_trunk*, clk_spine* or scan_feed*, the 28 segment
+nets among them) have 24,229 um of wire, 2,154 um of it on met1 and met2.
+The 28 segment nets hold 1,775 um of that, 50 to 85 um each at ten or
+eleven pins, which is their pin access, and on every path that the stage
+report follows a segment wire takes 0 to 2 ps at ss. No other ruled net
+has more than 81 um on met1 and met2 (scan_feed_west, 50 pins), and the
+east express wire that had 640 um there in run r27 has 6 um.
