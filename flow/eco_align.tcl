@@ -21,8 +21,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] clock_align.tcl]
 source [file join [file dirname [info script]] eco_place.tcl]
 report_scenes extracted
-set state [cell_state $block]
-set before [net_pins $block]
+set cells_before [cell_state $block]
+set nets_before [net_pins $block]
 
 # DELAY CHAINS
 # Delay cells in front of an input pin, nearest the pin first. The tree
@@ -207,11 +207,11 @@ time_both_modes
 report_scenes aligned
 
 # PLACEMENT AND WIRES
-legalize_changed $block $state
+legalize_changed $block $cells_before
 set stream [open $::env(RESULTS_DIR)/5_4_eco_aligned.txt w]
-puts $stream [join [changed_cells $block $state] \n]
+puts $stream [join [changed_cells $block $cells_before] \n]
 close $stream
-set changed [release_changed_nets $block $before]
-utl::info FLW 988 "Alignment: [llength [changed_cells $block $state]] cells new, resized or moved, $changed nets to route again."
+set changed [release_changed_nets $block $nets_before]
+utl::info FLW 988 "Alignment: [llength [changed_cells $block $cells_before]] cells new, resized or moved, $changed nets to route again."
 hold_clock_tree [clock_tree_cells] 0
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
