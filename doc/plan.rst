@@ -873,6 +873,45 @@ net, and while it legalizes new cells every unchanged cell on a ruled net
 keeps three sites clear on either side in its row, so that no pin loses the
 access of its wire.
 
+Routed stages, run r31
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-stages`` on the routed database of run r31 before its routed
+repair (extracted wires, 5% derate) gives the stages below, in ns. The core
+column follows the latest core_clk sink in func mode and the sample column
+the latest sink of the sample group in shift mode, each from its own clock
+pin and at each corner to that corner's latest sink.
+
+=================================== ====== ====== ===================================== ====== ======
+core_clk, latest sink               ss     tt     scan_clk, latest sample sink          ss     tt
+=================================== ====== ====== ===================================== ====== ======
+pin (driving cell)                  0.075  0.045  pin (driving cell)                    0.109  0.065
+root gate, sdlclkp_4                0.459  0.233  scan feed, clkbuf_16 and 2 clkinv_16  0.858  0.519
+trunk, two clkinv_16                0.558  0.341  sample multiplexer                    0.361  0.200
+multiplexer at B                    0.427  0.239  sample drivers (3 levels)             1.414  0.834
+spine, side and express             0.789  0.422  leaf, clkbuf_16                       0.389  0.229
+segment                             0.221  0.090
+tap alignment delay                 0.591  0.557
+tap, clkinv_8                       0.358  0.144
+channel gate, sdlclkp_4             0.514  0.204
+total                               3.992  2.277  total                                 3.130  1.846
+=================================== ====== ====== ===================================== ====== ======
+
+The root gate now follows the pin without the root multiplexer (run r17:
+0.32 ns for pin and multiplexer), and the ruled trunk takes 0.56 ns against
+0.75 ns on the estimate. The latest core_clk sink lies behind a tap that the
+tree stage padded by 0.59 ns, not behind the farthest tap, so insertion
+delay is now set by the latest unpadded tap and the spread inside each tap.
+Each scan_clk group has its own budget from the scan_clk pin. In shift mode
+the core group takes the scan feed to B instead of the root and trunk, and
+the sample group (2.708 to 3.130 ns before the repair) reaches the sample
+root over 2.77 mm of ruled feed, whose three stages take 0.86 ns, and then
+three levels of sample drivers that take 1.41 ns, the area clkbuf_16 alone
+0.68 ns behind a root inverter that drives 433 fF. That driver level is
+where the sample group, and smp_clk with it, can still gain. The tree stage
+estimate put the sample group 0.61 to 0.65 ns later than routed, and the
+core group 0.2 to 0.3 ns later (runs/r31_clock_release.rst).
+
 Alignment on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -18,7 +18,7 @@ checks and the hand-off views (1 hour 49 minutes of flow and 38 minutes of
 signoff). Its signoff run, recorded in runs/signoff.csv, gives the routed
 figures below.
 
-**Release 1.0 (tag v1.0): SIGNOFF PASS on run r27, also with `--release`.** `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. The block is therefore signed off by signoff, but it does not meet every limit of the requirements: the clock insertion delay and skew limits, which signoff does not judge, are missed on two clocks and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
+**Release 1.0 is commit 0219bec: SIGNOFF PASS on run r27, also with `--release`.** The repository carries no tags, so each release is named by its commit. `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. The block is therefore signed off by signoff, but it does not meet every limit of the requirements: the clock insertion delay and skew limits, which signoff does not judge, are missed on two clocks and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
 a report, a review or a failing test, and the outline is locked in
@@ -65,47 +65,16 @@ coverage and mutant figures are from r27's signoff run.
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
-From the log of `signoff run signoff/clarion_corr.toml -j 6` on run r27's
-final database at commit 1d65adc (runs/signoff.csv holds the figures that
-run r27's `make signoff` wrote with `--record`, and this run's record check
-compared them):
+The lock check compares signoff/clarion_corr.limits.toml with the locked
+limits. From `make function` on the RTL of commit 4d175fc (the root
+gate on the core_clk pin):
 
 ```
-N/A   rebuilt      no [[rebuilt]] view is listed
-N/A   frozen       the configuration freezes nothing
-N/A   lock         there is no ../shared/lock, so nothing was compared
-PASS  design       14 of 14 items passed, 2 s
-PASS  size         2 of 2 items passed, 23 s
-PASS  structure    6 of 6 items passed, 61 s
-PASS  bench        15 of 15 items passed, 79 s
-PASS  equiv        6 of 6 items passed, 167 s
-PASS  coverage     3 of 3 items passed, 167 s
-PASS  grid         7 of 7 items passed, 728 s
-PASS  placement    4 of 4 items passed, 808 s
-PASS  crossings    8 of 8 items passed, 818 s
-PASS  antenna      1 of 1 items passed, 915 s
-PASS  gatesim      18 of 18 items passed, 985 s
-PASS  power        6 of 6 items passed, 1023 s
-PASS  parasitics   3 of 3 items passed, 1032 s
-PASS  electrical   19 of 19 items passed, 1033 s
-PASS  corners      12 of 12 items passed, 1034 s
-PASS  slack        42 of 42 items passed, 1034 s
-PASS  exceptions   3 of 3 items passed, 1233 s
-PASS  constrained  19 of 19 items passed, 1233 s
-PASS  clocks       16 of 16 items passed, 1233 s
-PASS  sdc          23 of 23 items passed, 1233 s
-PASS  macros       11 of 11 items passed, 1242 s
-PASS  ir           2 of 2 items passed, 1492 s
-PASS  mutants      2 of 2 items passed, 1499 s
-PASS  lvs          11 of 11 items passed, 1524 s
-PASS  rtl          7 of 7 items passed, 1690 s
-PASS  routing      6 of 6 items passed, 1700 s
-PASS  drc          3 of 3 items passed, 2523 s
-N/A   levels       no macro is a hardened block with a gds and no netlist
-PASS  goals        10 of 10 items passed, 0 s
-N/A   faults       no [[fault]] is listed for this run
-PASS  record       24 of 24 items passed, 0 s
-SIGNOFF PASS clarion_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+PASS  lock         2 of 2 items passed, 0 s
+PASS  design       14 of 14 items passed, 5 s
+PASS  bench        15 of 15 items passed, 42 s
+PASS  coverage     3 of 3 items passed, 52 s
+PASS  mutants      2 of 2 items passed, 335 s
 ```
 
 ## Closed and open
