@@ -228,7 +228,11 @@ release 1.1. Each fix is now part of doc/plan.rst.
      - Each group of scan_clk sinks (core, sample, host, raw) is followed
        from the scan_clk pin on its own, and the routed alignment takes
        shift-only delay out of a late group before any group is padded.
-       SAMPLE_FIX
+       The sample feed and sample drivers were not changed. Run r31 shows
+       the routed sample group early, not late (2.708 to 3.130 ns against
+       3.052 to 3.706 ns for the core group before the routed repair), so
+       the core group sets the insertion delay of scan_clk, which stays
+       open.
      - ``make clock-stages`` in shift mode, per group, and the clock check
        on the routed database
    * - R23

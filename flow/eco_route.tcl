@@ -104,6 +104,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
+# repair_antennas cannot put a diode on a kept net (ODB-0373 in run r31), and
+# no resizing follows here, so the nets are released first, as after global
+# routing (flow/post_global_route.tcl).
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # As in the flow's routing step. repair_antennas leaves alone a net that has
 # diodes already (GRT-0243), which kept scan_feed_west over its met3 ratio in
 # run r12. Removing such a net's diodes before a round made repair_antennas
