@@ -12,22 +12,39 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 ![routed layout](doc/images/routed.png)
 
 The picture is the final database of run r27 (runs/r27_clean.rst), the
-run of record: `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone
-of commit c537130, in one piece from RTL to GDS, signoff, the project's own
-checks and the hand-off views (1 hour 49 minutes of flow and 38 minutes of
-signoff). Its signoff run, recorded in runs/signoff.csv, gives the routed
-figures below.
+run of release 1.0.
 
-**Release 1.0 is commit 0219bec: SIGNOFF PASS on run r27, also with `--release`.** The repository carries no tags, so each release is named by its commit. `signoff run signoff/clarion_corr.toml --release` on run r27's final database at commit 1d65adc ended SIGNOFF PASS with 29 checks passing (runs/r27_clean.rst). `signoff run signoff/clarion_corr.toml` on run r27's final database at commit 1d65adc also passes all 29 checks that apply without `--release`: setup, hold, recovery and removal in both modes at every corner, electrical (no pin over its slew, capacitance or fanout limit), antennas, DRC, LVS, routing, IR drop, power, signoff's clock checks, the port budgets and the recorded figures. The `make signoff` of run r27 itself (commit c537130) ended SIGNOFF FAIL on one item only: the pending row that run r25 had left for electrical, which signoff rejects once nothing fails under it. Commit 1d65adc removes that row, and the verdict on the same database followed. The block is therefore signed off by signoff, but it does not meet every limit of the requirements: the clock insertion delay and skew limits, which signoff does not judge, are missed on two clocks and stand open in signoff/pending with their cause: the project's clock check measures insertion delay of 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in shift mode (limit 3.0), and skew of 0.85 ns on core_clk (limit 0.8) and 1.22 ns on scan_clk in shift mode (limit 0.6).
+**Release 1.0 is commit 0219bec** (run r27, SIGNOFF PASS with 29 checks, also
+with `--release`; runs/r27_clean.rst). The repository carries no tags, so
+each release is named by its commit. Release 1.0 is signed off by signoff but
+misses four clock limits of the requirements, which signoff does not judge:
+insertion delay 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in
+shift mode (limit 3.0), skew 0.85 ns on core_clk (limit 0.8) and 1.22 ns on
+scan_clk in shift mode (limit 0.6). It stays buildable from its commit.
 
-RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason from
-a report, a review or a failing test, and the outline is locked in
+**Release 1.1 is not made yet.** Its clean run, run r31
+(runs/r31_clock_release.rst), changes the clock trees: the core root gate
+on the core_clk pin, a wire rule on the trunk, spine and scan feed nets that
+the routed repair now keeps, and an alignment of the taps and scan_clk
+groups on the extracted wires of each routed-repair round. Routed, before
+its repair, run r31 meets core_clk (3.992 ns insertion delay, 0.653 ns
+skew), smp_clk and host_clk, and misses scan_clk in shift mode (3.706 and
+0.998 ns). Its routed repair and signoff run are still going, and the
+routed repair stopped three times on the way, each time on a fault of the
+new steps that a later commit fixed (see its record), so run r31 is not a
+clean run of one commit from start to end. Until a run gives SIGNOFF PASS
+with the clock figures measured on its final database, release 1.0 is the
+release and its figures stand in the table below.
+
+The RTL was frozen at commit 741b1d7. The one change since, the core root
+gate on the core_clk pin (commit bec293b), has its reason in review item
+R21 and the stage table of doc/plan.rst. The outline is locked in
 flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r27 is the run of record (a clean clone of
-commit c537130, `make signoff` in one piece). Run r25 (a clean clone of
+Each figure names its run. Run r27, the run of release 1.0, is the run of
+record (a clean clone of commit c537130, `make signoff` in one piece). Run r25 (a clean clone of
 commit 0658d80, routed repair from commit 3c5c68f) is the run before it;
 up to the routed repair it gave the same figures step by step. Bench,
 coverage and mutant figures are from r27's signoff run.
@@ -52,8 +69,8 @@ coverage and mutant figures are from r27's signoff run.
 | recovery and removal on every asynchronous reset pin | slack at least 0 | run r27: recovery +6.52 ns at ss and +10.47 ns at ff (worst u_corr_array.g_band[0].u_reader.wr_ptr[1]), removal +0.73 ns at ss and +0.21 ns at ff (worst u_corr_array.g_channel[2].g_used.u_channel.avail_after); the reset ports into their synchronizers (set_max_delay) +4.89 ns at ss and +5.56 ns at ff | signoff slack, path groups asynchronous and path |
 | slew and capacitance | the kit's limits, 1.5 ns slew | run r27: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.91 ns at ss, at an SRAM address pin); every port meets a buffer (r25: 3 pins over 1.5 ns at ss; r24: 979) | signoff electrical |
 | clock pin slew | 150 ps | met with routed wires, runs r25 and r27 (worst 141.5 ps in r27) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | core_clk 4.65, smp_clk 2.64, host_clk 1.53, scan_clk (shift) 3.90 ns, run r27 final database with extracted wires (r25: 4.65, 2.63, 1.54, 3.90) | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | smp_clk 0.48 and host_clk 0.06 ns met; core_clk 0.85 and scan_clk 1.22 ns in shift mode missed, run r27 final database (r25: 0.85, 0.48, 0.06, 1.31) | `make clock-check` |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.0 (run r27 final database): core_clk 4.65, smp_clk 2.64, host_clk 1.53, scan_clk (shift) 3.90 ns; run r31 routed, before its routed repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.0 (run r27): core_clk 0.85, smp_clk 0.48, host_clk 0.06, scan_clk (shift) 1.22 ns; run r31 routed, before its routed repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
 | control outputs known after reset | none unknown | 0 of 12 unknown, routed r25 and r27 | `make reset-sim` (Icarus) |
 | scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r25 and r27 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
