@@ -215,8 +215,12 @@ release 1.1. Each fix is now part of doc/plan.rst.
        multiplexer after the core gate. The plan derives 2.79 ns for scan_clk
        and 3.89 ns for core_clk. Run r21's tree reaches 3.67 ns for scan_clk
        and 4.54 ns for core_clk on placement parasitics (runs r18 to r20),
-       and the routed run r27 3.90 and 4.65 ns with extracted wires, so the
-       finding stays open with that figure in signoff/pending.
+       and the routed run r27 3.90 and 4.65 ns with extracted wires. For
+       release 1.1 the core root gate takes core_clk from its pin and the
+       trunk, spine and feed nets keep a wire rule, and run r31 reaches 3.99
+       ns for core_clk and 3.71 ns for scan_clk when routed, before its
+       routed repair. scan_clk stays open in signoff/pending with that
+       figure.
      - clock script in shift mode, and the clocks check of signoff
    * - R22
      - In shift mode scan_clk reaches the sample flops over about 2.77 mm of
