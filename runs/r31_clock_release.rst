@@ -102,3 +102,52 @@ eleven pins, which is their pin access, and on every path that the stage
 report follows a segment wire takes 0 to 2 ps at ss. No other ruled net
 has more than 81 um on met1 and met2 (scan_feed_west, 50 pins), and the
 east express wire that had 640 um there in run r27 has 6 um.
+
+Routed repair
+-------------
+
+The first round's alignment (flow/eco_align.tcl) took 3.752 ns, the
+midrange of the latest tap without delay cells, as the target in func mode,
+shortened or took out 115 delay cells of taps that arrived later, and then
+padded every tap to the latest midrange with 261 cells. In shift mode it
+took the core branch's clkbuf_8 out and padded the sample, host and raw
+groups. Each tap ends within 0.17 ns of its target, not within the 50 ps
+aimed at: a delay cell is 0.27 to 0.6 ns at ss, and a trial insertion
+takes the extracted wires off the nets it touches, so the timer sees the
+rest of a segment without its wire. The second round shortened nothing and
+added 299 cells.
+
+``make clock-check`` and ``make clock-wires`` on the database after the
+first round (5_route.odb of round 1, extracted wires, ss):
+
+============================ ===================== =====================
+figure                       before the repair     after round 1
+============================ ===================== =====================
+core_clk insertion, skew     3.992, 0.653 ns       4.224, 0.541 ns
+smp_clk insertion, skew      2.727, 0.422 ns       2.727, 0.423 ns
+host_clk insertion, skew     1.778, 0.168 ns       1.779, 0.168 ns
+scan_clk insertion, skew     3.706, 0.998 ns       3.997, 0.605 ns
+ruled wire on met1 and met2  2,154 um              4,822 um
+============================ ===================== =====================
+
+Skew fell on both clocks, as intended, but insertion delay rose by 0.23 to
+0.29 ns, for two reasons:
+
+* Every group is padded to the latest midrange, and the latest is a tap
+  that could not be trimmed closer than the size of one delay cell. The
+  target is therefore up to 0.17 ns above the latest unpadded tap, and a
+  second round pads again from the new latest, so the insertion delay
+  climbs with each round. A target bounded by the latest unpadded tap, with
+  finer steps than whole delay cells, would hold it, and was not tried.
+* The trunk and express nets lost their wires although the routing step no
+  longer releases them: clk_spine_east_express_3 went from 5 to 641 um of
+  met1 and met2, clk_trunk_1 from 10 to 103 um. The detailed router rips up
+  and reroutes neighbouring wires while it clears violations round the
+  changed nets, ruled nets included, and the rule holds the layer choice of
+  the global route only. Holding those wires needs them taken out of the
+  router's reach (as special nets, for example), which the flow does not
+  do yet.
+
+Hold after the first round's routing was -0.157 ns at ss and -0.171 ns at
+ff on the extracted wires, which the second round repaired (+0.026 ns at ff
+after its alignment).
