@@ -149,5 +149,5 @@ Skew fell on both clocks, as intended, but insertion delay rose by 0.23 to
   do yet.
 
 Hold after the first round's routing was -0.157 ns at ss and -0.171 ns at
-ff on the extracted wires, which the second round repaired (+0.026 ns at ff
-after its alignment).
+ff on the extracted wires. The second round's alignment alone brought it to
++0.026 ns at ff, before its repair.

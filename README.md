@@ -140,28 +140,22 @@ Closed:
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* The clock trees miss insertion delay on core_clk (4.65 ns against 4.0) and
-  on scan_clk in shift mode (3.90 ns against 3.0) after three recorded tree
-  designs (runs r18 to r20): the far core sinks sit about 2.4 ns of tree
-  below the central branch point, where both budgets allow 1.9 ns. Skew
-  misses on core_clk (0.85 ns against 0.8, r24: 0.71) and on scan_clk in
-  shift mode (1.22 ns against 0.6, run r27): the core tree alone spreads
-  more than shift mode allows once routed, and the routed sample tree is
-  faster than the placement estimate that the tree stage balanced the scan
-  branches to. Part of the delay was routing: the global route gave the
-  trunk, spine and scan feed nets long runs of met1 and met2 although it is
-  told to keep clock nets that drive no register on met3 and met4 (the east
-  express wire had 640 um there, 0.52 ns of wire at ss; `make
-  clock-wires`). In run r30 a rule of double width and spacing on met3
-  and met4 for those nets routed run r27's tree to core_clk skew 0.634 ns
-  (meets 0.8) and insertion delay 4.256 ns, scan_clk 3.522 and 0.941 ns in
-  shift mode, before the routed repair. The routed repair's rerouting then
-  put the nets back on met1 and met2 (core_clk skew 1.094 ns) and its second
-  round stopped with RSZ-0074, so the rule is not in the flow
-  (runs/r28_to_r30_clock_wires.rst). These are limits of the requirements
-  that signoff does not judge; the chip's tree must balance to the measured
-  figures
-  (doc/integration.rst). `make signoff` exits with status 2 for them, after
+* The clock limits of the requirements, which signoff does not judge.
+  Release 1.0 misses insertion delay on core_clk (4.65 ns against 4.0) and
+  scan_clk in shift mode (3.90 ns against 3.0), and skew on both (0.85
+  against 0.8, 1.22 against 0.6). Run r31 gives the core root gate the
+  core_clk pin and keeps a wire rule on the trunk, spine and feed nets:
+  routed, before its repair, core_clk meets both limits (3.99 and 0.65 ns)
+  and scan_clk misses both (3.71 and 1.00 ns). Its routed repair then aligns
+  the groups on extracted wires, which brought skew to 0.54 ns on core_clk
+  and 0.605 ns on scan_clk after the first round but raised insertion
+  delay to 4.22 and 4.00 ns, because every group is padded to the latest
+  midrange and the detailed router reroutes ruled nets beside changed cells
+  onto met1 and met2 (runs/r31_clock_release.rst). scan_clk's insertion
+  delay is set by the core group, which shares the 2.47 ns of tree below B
+  with core_clk after 0.8 ns of scan feed and multiplexer, so it needs a
+  shorter tree below B, not only a shorter feed. These rows stand in
+  signoff/pending, and `make signoff` exits with status 2 for them, after
   writing every result.
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
   on a copy of run r25, has no signoff verdict: its signoff run did not end
@@ -180,6 +174,14 @@ Open (each is also a row in signoff/pending or a weakness below):
     not by proof (doc/verification.rst);
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
     the hand-off SDC is the resolved copy that `make handoff` writes.
+  * `set_mode` leaves the timer's command mode unchanged in this OpenROAD
+    (found while writing flow/eco_align.tcl, which reaches each mode
+    through its scene instead), so the per-mode case analysis of the test
+    nets in flow/repair_modes.tcl and flow/eco_timing.tcl, and the 1.35 ns
+    repeater limit of the routed repair, act on the shift mode only;
+  * the tree stage's placement estimate puts the sample group 0.6 ns later
+    than routed (run r31), so the shift balance of the tree stage is wrong by
+    that much until the routed alignment corrects it.
 
 ## Using the repository
 
