@@ -215,12 +215,12 @@ release 1.1. Each fix is now part of doc/plan.rst.
        multiplexer after the core gate. The plan derives 2.79 ns for scan_clk
        and 3.89 ns for core_clk. Run r21's tree reaches 3.67 ns for scan_clk
        and 4.54 ns for core_clk on placement parasitics (runs r18 to r20),
-       and the routed run r27 3.90 and 4.65 ns with extracted wires. For
-       release 1.1 the core root gate takes core_clk from its pin and the
-       trunk, spine and feed nets keep a wire rule, and run r31 reaches 3.99
-       ns for core_clk and 3.71 ns for scan_clk when routed, before its
-       routed repair. scan_clk stays open in signoff/pending with that
-       figure.
+       and the routed run r27 3.90 and 4.65 ns with extracted wires. Run
+       r31 tried the core root gate on the core_clk pin and a wire rule on
+       the trunk, spine and feed nets and reached 3.99 ns for core_clk and
+       3.71 ns for scan_clk when routed, before its routed repair, which
+       then stopped, so neither change is in the flow. The finding stays
+       open in signoff/pending.
      - clock script in shift mode, and the clocks check of signoff
    * - R22
      - In shift mode scan_clk reaches the sample flops over about 2.77 mm of
@@ -230,9 +230,10 @@ release 1.1. Each fix is now part of doc/plan.rst.
        insertion delay of scan_clk, and no change at B shortens it.
      - serious
      - Each group of scan_clk sinks (core, sample, host, raw) is followed
-       from the scan_clk pin on its own, and the routed alignment takes
-       shift-only delay out of a late group before any group is padded.
-       The sample feed and sample drivers were not changed. Run r31 shows
+       from the scan_clk pin on its own (``make clock-stages``). Run r31
+       tried a routed alignment that takes shift-only delay out of a late
+       group before any group is padded, which is not in the flow since the
+       run stopped. The sample feed and drivers were not changed. Run r31 shows
        the routed sample group early, not late (2.708 to 3.130 ns against
        3.052 to 3.706 ns for the core group before the routed repair), so
        the core group sets the insertion delay of scan_clk, which stays
@@ -245,8 +246,7 @@ release 1.1. Each fix is now part of doc/plan.rst.
        one-cycle accumulator adds get half a period.
      - serious
      - Stages below B keep an even inversion count, and the "one stage
-       fewer" candidate is dropped. The tree below B is unchanged in
-       release 1.1.
+       fewer" candidate is dropped. The tree below B was not changed.
      - polarity check of ``make clock-check`` on every flop
    * - R24
      - A scan_clk pin moved east to stay below a moved B lands under u_dmem,
@@ -254,7 +254,7 @@ release 1.1. Each fix is now part of doc/plan.rst.
        macro (about +0.3 ns).
      - serious
      - The pin moves only within a channel of the south macro row. Neither B
-       nor the scan_clk pin moved in release 1.1.
+       nor the scan_clk pin was moved.
      - floorplan check (pin sides and channels), stage report of the scan
        feed
    * - R25
@@ -263,16 +263,21 @@ release 1.1. Each fix is now part of doc/plan.rst.
        0.5 ns, so no design could be routed.
      - serious
      - The tree stage aims at group spreads of about 0.40 ns with aligned
-       midranges, skew is judged on the routed database after the alignment
-       step, and the margin applies to insertion delay only.
-     - clock check on the routed database after the alignment step
+       midranges, skew is judged on the routed database, and the margin
+       applies to insertion delay only. Run r31's routed alignment brought
+       skew to 0.54 ns (core_clk) and 0.605 ns (scan_clk) after one round
+       but raised insertion delay, and the run stopped in its second round,
+       so it is not in the flow and the finding stays open.
+     - clock check on run r31's routed databases before and after the first
+       alignment round
    * - R26
      - One clock wire RC fitted to the 45 ruled nets is also applied to about
        2,900 unruled leaf, tap and gate nets, and the tree stage of run r21
        misjudged the sample group by 0.3 to 0.5 ns against routed run r23.
      - serious
      - Predicted and routed arrival ranges are compared for every group in
-       both modes, and skew is set on extracted wires by the routed
-       alignment rather than by the estimate.
+       both modes. Run r31 found the estimate late by 0.2 to 0.3 ns on the
+       core group and 0.61 to 0.65 ns on the sample group. Setting skew on
+       extracted wires instead was tried in run r31 and is not in the flow.
      - run record of run r31 (predicted against routed arrival ranges)
 

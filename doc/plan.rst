@@ -407,19 +407,13 @@ Hold uncertainty is 50 ps on every clock. The three functional clocks are
 asynchronous to one another. The modes are functional (``test_mode`` 0) and
 scan shift (``test_mode`` 1, ``scan_en`` 1).
 
-The core_clk and smp_clk roots each have a latch-based clock gate
+The core_clk and smp_clk roots are each a clock multiplexer (scan_clk when
+``test_mode`` is 1) followed by a latch-based clock gate
 (sky130_fd_sc_hd__sdlclkp) with its test enable tied to ``test_mode``, placed
-by the domain's clock pin, and a clock multiplexer (scan_clk when
-``test_mode`` is 1) for the few raw-clock flops that control the gate. The
-smp_clk gate sits behind its multiplexer. The core_clk gate takes core_clk
-straight from the pin, because in shift mode the multiplexer at B deselects
-the gate's output and scan_clk is needed at the root only by the raw-clock
-flops, so the root multiplexer stays off the core_clk tree (review item
-R21). In shift mode the gate then has no clock, and constraints/shift.sdc
-bounds its enable by one core_clk period. host_clk always runs and has the
-multiplexer only. In shift mode scan_clk also enters the core tree below its
-gate, at the central branch point B, and the sample tree below its gate, as
-the clock tree section derives.
+by the domain's clock pin. host_clk always runs and has the multiplexer only.
+In shift mode scan_clk also enters the core tree below its gate, at the
+central branch point B, and the sample tree below its gate, as the clock tree
+section derives.
 
 The clock multiplexer is built from two NAND2 stages (nand2_4 into nand2_8),
 about 0.25 ns at ss, instead of the kit's mux2, which takes about 0.6 ns and
@@ -864,17 +858,27 @@ wires is not known.
 The trunk, spine and scan feed nets drive no register, and the global route
 is told to keep such clock nets on met3 and met4. It gave them long runs of
 met1 and met2 all the same: in run r27 the east express wire had 368 um of
-met1 and 272 um of met2 and took 0.52 ns of wire at ss. The global route
-step (flow/global_route_step.tcl) therefore gives those 45 nets a rule of
-double width and spacing on met3 and met4, which kept them to their pin
-access on the lower layers in run r30 (runs/r28_to_r30_clock_wires.rst).
-The routed repair keeps their wires: its routing step releases no ruled
-net, and while it legalizes new cells every unchanged cell on a ruled net
-keeps three sites clear on either side in its row, so that no pin loses the
-access of its wire.
+met1 and 272 um of met2 and took 0.52 ns of wire at ss. Run r30 routed
+run r27's tree with a rule of double width and spacing on met3 and met4
+for those 45 nets, which kept them to their pin access on the lower layers:
+after detailed routing core_clk had 4.256 ns of insertion delay and 0.634
+ns of skew, and scan_clk 3.522 and 0.941 ns in shift mode (r27: 4.648 and
+0.851, 3.899 and 1.312 ns). The routed repair's rerouting then took the
+nets back onto met1 and met2 (core_clk skew 1.094 ns), and its second round
+stopped with RSZ-0074, so the flow does not give the rule yet
+(runs/r28_to_r30_clock_wires.rst).
 
-Routed stages, run r31
-~~~~~~~~~~~~~~~~~~~~~~
+Trial of run r31
+~~~~~~~~~~~~~~~~
+
+Run r31 (runs/r31_clock_release.rst) tried four changes together: the core
+root gate fed from the core_clk pin with the root multiplexer left to the
+raw-clock flops, the wire rule of run r30 on the trunk, spine and feed nets,
+a routed repair that keeps those wires, and an alignment of the taps and
+scan_clk groups on the extracted wires of each routed-repair round. Its
+second routed-repair round stopped in detailed routing, so none of the four
+is in the flow, and the tree described above is the one built. The run gave
+these routed figures.
 
 ``make clock-stages`` on the routed database of run r31 before its routed
 repair (extracted wires, 5% derate) gives the stages below, in ns. The core
@@ -897,43 +901,28 @@ channel gate, sdlclkp_4             0.514  0.204
 total                               3.992  2.277  total                                 3.130  1.846
 =================================== ====== ====== ===================================== ====== ======
 
-The root gate now follows the pin without the root multiplexer (run r17:
-0.32 ns for pin and multiplexer), and the ruled trunk takes 0.56 ns against
-0.75 ns on the estimate. The latest core_clk sink lies behind a tap that the
-tree stage padded by 0.59 ns, not behind the farthest tap, so insertion
-delay is now set by the latest unpadded tap and the spread inside each tap.
-Each scan_clk group has its own budget from the scan_clk pin. In shift mode
-the core group takes the scan feed to B instead of the root and trunk, and
-the sample group (2.708 to 3.130 ns before the repair) reaches the sample
-root over 2.77 mm of ruled feed, whose three stages take 0.86 ns, and then
-three levels of sample drivers that take 1.41 ns, the area clkbuf_16 alone
-0.68 ns behind a root inverter that drives 433 fF. That driver level is
-where the sample group, and smp_clk with it, can still gain. The tree stage
-estimate put the sample group 0.61 to 0.65 ns later than routed, and the
-core group 0.2 to 0.3 ns later (runs/r31_clock_release.rst).
+With the root gate on the pin (run r17: 0.32 ns for pin and multiplexer)
+and the ruled trunk at 0.56 ns against 0.75 ns on the estimate, core_clk
+met both limits before the routed repair. Its latest sink lies behind a tap
+that the tree stage padded by 0.59 ns, not behind the farthest tap, so
+insertion delay is set by the latest unpadded tap and the spread inside each
+tap. Each scan_clk group has its own budget from the scan_clk pin. The core
+group takes the scan feed (0.43 ns), a shift balance cell (0.31 ns) and the
+multiplexer at B (0.38 ns) and then the 2.47 ns of tree below B that it
+shares with core_clk, which sets the insertion delay of scan_clk at 3.71 ns.
+The sample group (2.71 to 3.13 ns) reaches the sample root over 2.77 mm of
+feed in 0.86 ns and then three levels of sample drivers in 1.41 ns, the area
+clkbuf_16 alone 0.68 ns behind a root inverter that drives 433 fF. The tree
+stage estimate put the sample group 0.61 to 0.65 ns later than routed and
+the core group 0.2 to 0.3 ns later, so its shift balance delayed the wrong
+branch.
 
-Alignment on extracted wires
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The tree stage aligns the taps and the scan branches on placement
-estimates, and the routed groups drift apart from there (run r27, shift
-mode: the earliest sample pin 1.22 ns ahead of the latest core pin). Each
-round of the routed repair therefore aligns them again on its extracted
-wires before the data repair (flow/eco_align.tcl):
-
-* In func mode at ss the latest tap without delay cells sets the target.
-  A tap that arrives more than 50 ps later has the delay cell nearest its
-  input given a shorter master or taken out, whichever brings its midrange
-  closest, and every tap is then padded to the latest midrange with delay
-  cells as at the tree stage.
-* In shift mode the same is done for the sink groups of scan_clk (core,
-  sample, host and the two raw-clock groups) at the scan_clk inputs of their
-  multiplexers. Those inputs are blocked by test_mode = 0, so this delay
-  acts in shift mode alone.
-
-The resizer's timer reports the latest arrival over every scene, so each
-mode is timed with the other mode's clocks moved 1 us early. The clock tree
-buffers and their nets are kept from the data repair that follows.
+The alignment on extracted wires lowered skew (core_clk 0.54 ns, scan_clk
+0.605 ns after the first round) but raised insertion delay by 0.23 to 0.29
+ns, because every group is padded to the latest midrange in whole delay
+cells and the detailed router reroutes ruled nets beside the changed cells
+onto met1 and met2. A scan_clk within 3.0 ns needs a shorter tree below B,
+since the core group alone reaches 3.7 ns.
 
 Timing repair in both modes
 ---------------------------

@@ -96,7 +96,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_step.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # The flow's own repair after global routing sees the func constraints alone,
 # so it is left out, and flow/repair_modes.tcl repairs on the global routes
 # with both modes loaded. The antenna repair (flow/post_global_route.tcl)

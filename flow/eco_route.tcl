@@ -13,19 +13,11 @@ set block [ord::get_db_block]
 # new, resized or moved cell (5_4_eco_changed.txt from flow/eco_timing.tcl),
 # or a row above or below it, is routed again. Run r21 took the cells on
 # every changed net instead, 2,207 of them, and routed 18,605 more nets.
-# The ruled clock nets keep their wires, since flow/eco_timing.tcl keeps new
-# cells clear of their pins. Released with the rest in run r30, they came
-# back on met1 and met2 and core_clk skew rose from 0.634 to 1.094 ns.
 set margin_x [expr {6 * [[lindex [$block getRows] 0] getSpacing]}]
 set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
-# The cells that flow/eco_align.tcl changed count as changed too.
-set changed_insts {}
-foreach list {5_4_eco_aligned.txt 5_4_eco_changed.txt} {
-  set stream [open $::env(RESULTS_DIR)/$list]
-  lappend changed_insts {*}[lsearch -all -inline -not -exact [split [read $stream] \n] {}]
-  close $stream
-}
-set changed_insts [lsort -unique $changed_insts]
+set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
+set changed_insts [lsearch -all -inline -not -exact [split [read $stream] \n] {}]
+close $stream
 proc release_beside {block names margin_x margin_y} {
   set boxes {}
   foreach name $names {
@@ -59,7 +51,7 @@ proc release_beside {block names margin_x margin_y} {
         }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+          if {$net eq "NULL" || [$net isSpecial]} {
             continue
           }
           set wire [$net getWire]
@@ -104,15 +96,6 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# repair_antennas cannot put a diode on a kept net (ODB-0373 in run r31), and
-# no resizing follows here, so the nets are released first, as after global
-# routing (flow/post_global_route.tcl).
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
-
 # As in the flow's routing step. repair_antennas leaves alone a net that has
 # diodes already (GRT-0243), which kept scan_feed_west over its met3 ratio in
 # run r12. Removing such a net's diodes before a round made repair_antennas

@@ -26,8 +26,30 @@ source [file join [file dirname [info script]] modes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 report_scenes extracted
 
-source [file join [file dirname [info script]] eco_place.tcl]
-set state [cell_state $block]
+# Pins of every signal net, with the master and place of each cell, so that
+# the nets that the repair changes can be found afterwards.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
 set before [net_pins $block]
 
 # REPAIR
@@ -58,14 +80,6 @@ foreach buffer [buffer_ports_named scan_out* sky130_fd_sc_hd__buf_4] {
   [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
 
-# CLOCK TREE
-# The tree was aligned on extracted wires by flow/eco_align.tcl. Its
-# buffers and their nets are kept from this repair.
-source [file join [file dirname [info script]] clock_align.tcl]
-set tree_cells [clock_tree_cells]
-hold_clock_tree $tree_cells 1
-utl::info FLW 980 "[llength $tree_cells] clock tree cells kept from the repair."
-
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -88,33 +102,60 @@ set_mode func
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift
 set_case_analysis 1 [get_ports {test_mode scan_en}]
-# When every net still holds its wire, repair_timing estimates the nets it
-# changes from global routes, which the global router does not make for
-# wired nets, and its buffering moves stop on the first such net (RSZ-0074
-# in the second round of run r30, where nothing had been added before the
-# repair). Such a round sizes and swaps pins only.
-set setup_moves {}
-if {[design_is_routed]} {
-  set setup_moves {-skip_buffering -skip_buffer_removal}
-  utl::info FLW 986 "Every net is wired, so the setup repair neither adds nor removes buffers."
-}
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_moves
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 report_scenes repaired
 
 # PLACEMENT
-legalize_changed $block $state
+# Cells that kept their master are locked, so that legalization moves only
+# the new and resized ones. Tie cells stay free: legalization keeps a locked
+# cell's padding clear of nothing, and in run r25 it put new cells against
+# three tie cells, whose one-site padding (flow/pre_place_padding.tcl) the
+# placement check then failed (DPL-0033). A tie cell that moves is listed
+# with the changed cells below.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED" \
+      && ![string match *__conb_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # Cells that are new, resized or moved, for flow/eco_route.tcl, which routes
 # again the nets beside them.
 set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
-puts $stream [join [changed_cells $block $state] \n]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
+      || [dict get $locations $name] ne [$inst getLocation]} {
+    puts $stream $name
+  }
+}
 close $stream
 
-set changed [release_changed_nets $block $before]
+set after [net_pins $block]
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $state [$inst getName]]} {
+  if {![dict exists $masters [$inst getName]]} {
     incr added
   }
 }
@@ -123,5 +164,4 @@ utl::info FLW 973 "ECO: $added cells added, $changed nets to route again."
 # GLOBAL ROUTES OF THE CHANGED NETS
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repaired.rpt
-hold_clock_tree [clock_tree_cells] 0
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

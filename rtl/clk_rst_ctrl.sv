@@ -73,11 +73,8 @@ module clk_rst_ctrl (
     end
   end
 
-  // The root gate takes core_clk straight from the pin, because in shift mode
-  // the trunk multiplexer deselects its output and only the raw-clock flops
-  // need scan_clk. The root multiplexer then stays off the core_clk tree.
   clock_gate u_core_gate (
-    .clk         (core_clk),
+    .clk         (core_mclk),
     .enable      (core_gate_en),
     .test_enable (test_mode),
     .gclk        (core_gate_clk)

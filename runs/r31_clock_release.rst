@@ -151,3 +151,71 @@ Skew fell on both clocks, as intended, but insertion delay rose by 0.23 to
 Hold after the first round's routing was -0.157 ns at ss and -0.171 ns at
 ff on the extracted wires. The second round's alignment alone brought it to
 +0.026 ns at ff, before its repair.
+
+Second round and stop
+---------------------
+
+The second round extracted setup +0.079 ns and hold -0.171 ns at ff, and its
+repair ended at setup +0.119 ns at ss and hold +0.050 ns at ff in both
+modes with 193 cells added. Its routing step then stopped, after one restart
+on a pin without access (DRT-1231 on an untouched reset pin, as in earlier
+runs), in the router's own check at the end:
+
+::
+
+   Error: clk_trunk_0_net 2 pin not visited #guides = 37
+   Error: clk_trunk_1_net 1 pin not visited #guides = 139
+   Error: checkConnectivity break, net clk_spine_west_express_0_net
+   [ERROR DRT-0206] checkConnectivity error.
+
+The trunk and express nets had kept their wires, since the routing step no
+longer releases a ruled net, but the router had ripped up parts of them
+while it rerouted the nets beside them, as in the first round, and this
+time left them open. Run r31 therefore has no final database and no
+signoff run, and the project's own checks on a final database were not run.
+
+Outcome
+-------
+
+Keeping a ruled net's wire while the router works beside it does not hold:
+the router moves such wires anyway, onto met1 and met2 in the first round
+and into an open net in the second. A flow that keeps these wires must take
+them out of the router's reach, and the padding of the alignment must be
+bounded, before the four changes can be judged by a whole run. Neither was
+done in the time left, and a third try of run r31 could not have reached a
+signoff verdict before this record was due. Release 1.1 is therefore not
+made, and main keeps the flow, RTL and constraints of release 1.0 (commit
+0219bec): commit bec293b and those after it that carried the changes are
+reverted. Kept from the run are the shift groups of ``make clock-stages``,
+the tree stage's alignment procedures in flow/clock_align.tcl (the same
+steps as before), the findings below and the review rows R22 to R26.
+
+* With the root gate on the core_clk pin, core_clk was routed at 3.99 ns
+  before the repair, 0.26 ns under run r30 (run r27's tree with the same
+  wire rule). The trees of the two runs were built apart, so not all of the
+  difference is the root gate. shift.sdc must then hold core_clk low
+  in shift mode (``signoff run --early`` passed constrained, exceptions and
+  sdc that way on the placed database of commit 4ab0368).
+* The routed repair's RSZ-0074 of run r30 comes from repair_timing itself:
+  on a database in which every net still holds its wire it estimates the
+  nets that it changes from global routes, and the global router makes none
+  for wired nets. A round that adds nothing before repair_timing therefore
+  stops there. Run r31 guarded against it by sizing only in such a round;
+  the guard is not in release 1.0's flow, which never met the condition.
+* ``set_mode`` does not change the timer's command mode in this OpenROAD
+  (``sta::set_cmd_scene`` does), which the flow's per-mode commands in
+  flow/repair_modes.tcl and flow/eco_timing.tcl rely on.
+* repair_antennas stops on a kept net (ODB-0373), so the routed repair's
+  routing step must release kept nets before its antenna rounds if a later
+  step keeps nets.
+
+What was not run
+----------------
+
+Run r31 has no final database, so no signoff run, hand-off views, scan
+shift, reset simulation or restart check were made on it. The flow on main
+was not run again after the reverts: it is the flow of release 1.0, which
+run r27 built, except that the tree stage's procedures now live in
+flow/clock_align.tcl, with the same steps in the same order. The CI flow
+through placement passed on commit bc6db42 (34 minutes on a clean clone
+with an empty HOME, beside run r31).

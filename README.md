@@ -22,24 +22,25 @@ insertion delay 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in
 shift mode (limit 3.0), skew 0.85 ns on core_clk (limit 0.8) and 1.22 ns on
 scan_clk in shift mode (limit 0.6). It stays buildable from its commit.
 
-**Release 1.1 is not made yet.** Its clean run, run r31
-(runs/r31_clock_release.rst), changes the clock trees: the core root gate
-on the core_clk pin, a wire rule on the trunk, spine and scan feed nets that
-the routed repair now keeps, and an alignment of the taps and scan_clk
-groups on the extracted wires of each routed-repair round. Routed, before
-its repair, run r31 meets core_clk (3.992 ns insertion delay, 0.653 ns
-skew), smp_clk and host_clk, and misses scan_clk in shift mode (3.706 and
-0.998 ns). Its routed repair and signoff run are still going, and the
-routed repair stopped three times on the way, each time on a fault of the
-new steps that a later commit fixed (see its record), so run r31 is not a
-clean run of one commit from start to end. Until a run gives SIGNOFF PASS
-with the clock figures measured on its final database, release 1.0 is the
-release and its figures stand in the table below.
+**Release 1.1 is not made.** Its run, run r31
+(runs/r31_clock_release.rst), tried four changes to the clock trees
+together: the core root gate on the core_clk pin, a wire rule on the trunk,
+spine and scan feed nets, a routed repair that keeps those wires, and an
+alignment of the taps and scan_clk groups on the extracted wires of each
+routed-repair round. Routed, before its repair, it met core_clk (3.99 ns
+insertion delay, 0.65 ns skew), smp_clk and host_clk, and missed scan_clk in
+shift mode (3.71 and 1.00 ns). The alignment's first round lowered skew to
+0.54 ns (core_clk) and 0.605 ns (scan_clk) but raised insertion delay to
+4.22 and 4.00 ns, and the second round stopped in detailed routing
+(DRT-0206) because the router had broken the trunk wires that the repair
+kept. The run has no final database and no signoff verdict, so main keeps
+the flow, RTL and constraints of release 1.0, and the record gives the
+findings and what a next attempt must change.
 
-The RTL was frozen at commit 741b1d7. The one change since, the core root
-gate on the core_clk pin (commit bec293b), has its reason in review item
-R21 and the stage table of doc/plan.rst. The outline is locked in
-flow/config.mk.
+RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason
+from a report, a review or a failing test (run r31's root gate change had
+one, review item R21, and was reverted with the run), and the outline is
+locked in flow/config.mk.
 
 ## Targets and results
 
@@ -69,8 +70,8 @@ coverage and mutant figures are from r27's signoff run.
 | recovery and removal on every asynchronous reset pin | slack at least 0 | run r27: recovery +6.52 ns at ss and +10.47 ns at ff (worst u_corr_array.g_band[0].u_reader.wr_ptr[1]), removal +0.73 ns at ss and +0.21 ns at ff (worst u_corr_array.g_channel[2].g_used.u_channel.avail_after); the reset ports into their synchronizers (set_max_delay) +4.89 ns at ss and +5.56 ns at ff | signoff slack, path groups asynchronous and path |
 | slew and capacitance | the kit's limits, 1.5 ns slew | run r27: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.91 ns at ss, at an SRAM address pin); every port meets a buffer (r25: 3 pins over 1.5 ns at ss; r24: 979) | signoff electrical |
 | clock pin slew | 150 ps | met with routed wires, runs r25 and r27 (worst 141.5 ps in r27) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.0 (run r27 final database): core_clk 4.65, smp_clk 2.64, host_clk 1.53, scan_clk (shift) 3.90 ns; run r31 routed, before its routed repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.0 (run r27): core_clk 0.85, smp_clk 0.48, host_clk 0.06, scan_clk (shift) 1.22 ns; run r31 routed, before its routed repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.0 (run r27 final database): core_clk 4.65, smp_clk 2.64, host_clk 1.53, scan_clk (shift) 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.0 (run r27): core_clk 0.85, smp_clk 0.48, host_clk 0.06, scan_clk (shift) 1.22 ns; run r31 (a trial, not in the flow) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
 | control outputs known after reset | none unknown | 0 of 12 unknown, routed r25 and r27 | `make reset-sim` (Icarus) |
 | scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r25 and r27 | `make scan-shift` |
 | utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
@@ -143,20 +144,17 @@ Open (each is also a row in signoff/pending or a weakness below):
 * The clock limits of the requirements, which signoff does not judge.
   Release 1.0 misses insertion delay on core_clk (4.65 ns against 4.0) and
   scan_clk in shift mode (3.90 ns against 3.0), and skew on both (0.85
-  against 0.8, 1.22 against 0.6). Run r31 gives the core root gate the
-  core_clk pin and keeps a wire rule on the trunk, spine and feed nets:
-  routed, before its repair, core_clk meets both limits (3.99 and 0.65 ns)
-  and scan_clk misses both (3.71 and 1.00 ns). Its routed repair then aligns
-  the groups on extracted wires, which brought skew to 0.54 ns on core_clk
-  and 0.605 ns on scan_clk after the first round but raised insertion
-  delay to 4.22 and 4.00 ns, because every group is padded to the latest
-  midrange and the detailed router reroutes ruled nets beside changed cells
-  onto met1 and met2 (runs/r31_clock_release.rst). scan_clk's insertion
-  delay is set by the core group, which shares the 2.47 ns of tree below B
-  with core_clk after 0.8 ns of scan feed and multiplexer, so it needs a
-  shorter tree below B, not only a shorter feed. These rows stand in
-  signoff/pending, and `make signoff` exits with status 2 for them, after
-  writing every result.
+  against 0.8, 1.22 against 0.6). Run r31 (above) showed that the root gate
+  on the pin and kept ruled wires bring core_clk within both limits when
+  routed, that the detailed router does not keep a ruled wire beside the
+  nets it reroutes, and that padding every group to the latest midrange
+  raises insertion delay. scan_clk's insertion delay is set by the core
+  group, which reaches B after 0.8 ns of scan feed and multiplexer and then
+  shares 2.47 ns of tree with core_clk, so it needs a shorter tree below B
+  as well. These rows stand in signoff/pending, and `make signoff` exits
+  with status 2 for them, after writing every result.
+* Run r31 has no final database and no signoff verdict
+  (runs/r31_clock_release.rst).
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
   on a copy of run r25, has no signoff verdict: its signoff run did not end
   and its folder was not kept. Run r27 ran the same flow whole.
@@ -175,13 +173,13 @@ Open (each is also a row in signoff/pending or a weakness below):
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
     the hand-off SDC is the resolved copy that `make handoff` writes.
   * `set_mode` leaves the timer's command mode unchanged in this OpenROAD
-    (found while writing flow/eco_align.tcl, which reaches each mode
-    through its scene instead), so the per-mode case analysis of the test
-    nets in flow/repair_modes.tcl and flow/eco_timing.tcl, and the 1.35 ns
-    repeater limit of the routed repair, act on the shift mode only;
+    (`sta::set_cmd_scene` changes it; seen in run r31), so the per-mode case
+    analysis of the test nets in flow/repair_modes.tcl and
+    flow/eco_timing.tcl, and the 1.35 ns repeater limit of the routed
+    repair, act on the shift mode only;
   * the tree stage's placement estimate puts the sample group 0.6 ns later
-    than routed (run r31), so the shift balance of the tree stage is wrong by
-    that much until the routed alignment corrects it.
+    than routed (run r31), so the shift balance of the tree stage delays
+    the wrong branch in shift mode.
 
 ## Using the repository
 
