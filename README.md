@@ -206,6 +206,14 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
+Run times depend on the machine. Run r27's `make signoff` took 1 hour 49
+minutes of flow and 38 minutes of signoff; a repeat of it on a slower
+machine took 5 hours 28 minutes (4 hours 6 minutes of flow, 82 minutes of
+DRC alone), and run r31 took 2 hours 29 minutes from a clean clone to the
+routed database (38 minutes of placement, 16 of the tree, 1 hour 35 of
+routing). The times in the table above are run r27's unless they say
+otherwise.
+
 Placement, the tree and routing run at 6, 8 and 12 threads whatever
 NUM_CORES says, because their results depend on the thread count. build/ is
 scratch space and is never committed. The design is flat, so no flat-timing
