@@ -93,7 +93,7 @@ pointers on its own clock and acknowledges. A side that leaves reset waits for
 that acknowledgement, then clears its pointers and opens. A reset pulse must be
 at least 125 ns long. So a word in a FIFO
 when either side resets is discarded, and no port accepts a transfer while the
-logic behind it is in reset or its peer is in reset or stopped. A port sees the
+logic behind it or its peer is in reset. A port sees the
 reset of its peer through a two-stage synchronizer, so it may still take a
 transfer on the first three edges of its own clock after the peer's reset
 asserts. That word is discarded with the FIFO.
@@ -120,7 +120,11 @@ is asserted, and for three raw cycles after, its gate is closed and its
 acknowledge reads 1, so that a reset falling during a stop lets no runt pulse
 through. The stopped domain
 keeps every flop as it was, so a stalled despread, a half-received packet or a
-half-packed sample word resumes after the restart. The requester may stop the
+half-packed sample word resumes after the restart. A port stays open while its
+peer is stopped, so a FIFO whose reader is stopped fills to its depth. While
+core_clk is stopped, host_rx takes up to 16 words, which take effect after the
+restart, and the sample buffers fill as doc/integration.rst (Resets and stops)
+describes. The requester may stop the
 clock only after the acknowledge, and withdraws the request only once its clock
 is stable again. The first edge behind the gate after a restart is a full pulse.
 A domain restarted with its reset asserted runs within 8 of its own cycles of
@@ -143,7 +147,9 @@ kind          cause
               unknown and given as 0.
 ============= ======================================================================
 
-A gap is placed before the first word written after it. A stop that falls inside
+A gap is placed before the first word written after it. A stop gap lies at the
+word count that the core side has seen when it sees ``smp_stop_ack``, so up to
+two words completed before the stop can follow it. A stop that falls inside
 a word leaves that word with samples from both sides of the stop. Each band
 holds one declared gap at a time. A second gap is held back by the sample domain
 (its words are dropped and counted) until the core side has retired the first
@@ -234,12 +240,15 @@ type name           payload
 0xE  ERROR          word 0: error code; header address is that of the refused packet
 ==== ============== =====================================================================
 
-REG_RD and DMEM_READ packets are a header only. The GAP header is
+REG_RD and DMEM_READ packets are a header only, and one of length 0 at an
+address of its target is answered by a header alone. The GAP header is
 {0xB, length 2, address 0}. A refused packet has its payload consumed and
 dropped, and an ERROR packet is sent. For IMEM_LOAD and DMEM_LOAD the running
 core is checked before the address range, and for CODE_LOAD the address comes
 first. CODE_LOAD checks the memory in use on every word, so if a channel is
 enabled in the middle of a packet the remaining words are refused with error 3.
+A CODE_LOAD refused at its header drops its whole payload, even if the memory
+becomes free during the packet.
 Words of a packet cut short by a host reset that arrived before the cut have
 already been applied.
 
@@ -249,8 +258,8 @@ code refused request
 1    IMEM_LOAD while the core runs
 2    DMEM_LOAD or DMEM_READ while the core runs
 3    CODE_LOAD into a memory that an enabled channel reads
-4    unknown packet type, or an address beyond the target
-5    packet cut short by a host reset
+4    unknown packet type, or a word of the range beyond the target
+5    packet cut short by a host reset, also one that was being refused
 6    MAILBOX word with the mailbox full (the word is dropped, the rest kept, and
      one ERROR packet follows the packet)
 ==== =====================================================================
@@ -263,6 +272,7 @@ Registers
 ---------
 
 Register addresses are word addresses in the REG_WR and REG_RD space.
+Addresses 0x0006 to 0x00FF and the channels from 2P up lie beyond the map.
 
 =========== ======== ======================================================
 address     access   contents
@@ -272,7 +282,8 @@ address     access   contents
                      from a halted state; writing 0 halts it
 0x0002      ro       STATUS: [0] core running, [1] L1 stream open, [2] L5
                      stream open, [3] L1 gap held, [4] L5 gap held
-0x0003      ro       ERRORS: number of refused packets
+0x0003      ro       ERRORS: packets that ended with an error code, one
+                     count each
 0x0004      ro       L1 word count (next word to be written)
 0x0005      ro       L5 word count
 0x0100 +    rw       channel register ``field`` of channel ``ch``: address
@@ -302,7 +313,8 @@ field name        access contents
 5     CODE_CHIP   rw     integer prompt chip of the next sample (0 to L-1). Writing N
                          restarts the code generators at chip N
 6     CODE_INIT   rw     initial state of G2 (C/A, 10 bits) or XB (L5, 13 bits)
-7     HISTORY     rw     [0] chip -1 after a restart at chip 0, [7:1] stored but unused
+7     HISTORY     rw     [0] chip -1 after a write of CODE_CHIP = 0, [7:1] stored but
+                         unused
 8     SAMPLE_PTR  rw     word count of the next word to despread; writing it sets the
                          first sample to 0
 9     STATUS      ro     [0] held at epoch, [1] held at gap, [2] enabled,
@@ -312,14 +324,17 @@ field name        access contents
                          [15:0] (2^16 - 1) - CODE_FRAC[31:16]
 ===== =========== ====== ================================================================
 
+Fields 11 to 15 read 0 and ignore writes.
+
 L is 1,023 for C/A, 10,230 for L5 and 4,092 for memory codes. L1 channels take
 source 0 or 2, L5 channels source 1. Other combinations are held disabled.
 
 Setting the enable bit clears the accumulators, the ignored count and the
 despread and sample counts of the integration, since none of them has a reset.
+A CTRL write that keeps an enabled channel enabled clears none of them.
 
-A write to any field of a channel other than STATUS clears its epoch and gap
-holds only through ``corr.run``.
+A write to any field of a channel, CTRL included, keeps its epoch and gap holds
+and a pending gap dump (STATUS[3]). Only ``corr.run`` clears the holds.
 
 Custom instructions
 -------------------
@@ -350,6 +365,9 @@ reached the epoch.
 
 A despread with rd = x0 writes no register, but its dump is written as usual.
 
+An instruction that names a channel from 2P to 15 changes nothing and writes
+no rd, and a ``corr.rd`` of such a channel reads 0.
+
 Stalls
 ~~~~~~
 
@@ -361,8 +379,8 @@ waiting        condition
 ============== ==========================================================================
 despread       after a write of CTRL, CODE_CHIP, CODE_INIT or HISTORY of the channel,
                until its code is ready, which takes about 30 cycles for a shift-register
-               code and three for a memory code. Shift-register codes are prepared for
-               one channel at a time
+               code. Shift-register codes are prepared for one channel at a time. For a
+               memory code, the first despread after the write waits two cycles
 despread       the cycle after a ``corr.wr``, a ``corr.run`` or a host write of the same
                channel was taken
 despread       two cycles after the channel's sample pointer is written by SAMPLE_PTR or
@@ -415,8 +433,9 @@ the channel's 24-bit accumulators, which wrap.
 Chip indices are taken modulo L, so the taps near an epoch see the start of
 the next period and the early taps at chip 0 see the end of the previous one.
 Generators restarted at chip N give the chips of the code on both sides of N.
-After a restart at chip 0, chip -1 is taken from HISTORY[0] instead, until the
-first epoch. No tap reaches further back than chip -1.
+After a write of CODE_CHIP = 0, chip -1 is taken from HISTORY[0] instead, until
+the first epoch. A write of CTRL, CODE_INIT or HISTORY restarts the generators
+but does not start this. No tap reaches further back than chip -1.
 
 The shift-register codes follow IS-GPS-200 (C/A) and IS-GPS-705 (L5). Each
 register has stages 1 to n, bit i-1 of a state word being stage i. On each step
@@ -452,7 +471,8 @@ despread after ``corr.run``. Otherwise the pointer moves on.
 
 A channel held at an epoch or at a gap ignores despreads until ``corr.run``. A
 ``corr.run`` of a channel held at a gap moves its sample pointer to the first
-word after the gap.
+word after the gap, or leaves it where it is if SAMPLE_PTR was written past
+that word.
 
 The discriminator writes rd with {phase[31:16], code error[15:0]}.
 
@@ -486,7 +506,8 @@ used in turn from slot 0 after ``core_rst_n``. Channel c of the band uses words
 word contents
 ==== ========================================================================
 0-9  IVE, QVE, IE, QE, IP, QP, IL, QL, IVL, QVL, sign-extended to 32 bits
-10   word count of the word that holds the last sample of the integration
+10   word count of the word that holds the last sample of the integration, free
+     in a dump without samples
 11   [3:0] samples of that word in the integration, [11:8] channel, [16] gap
 12   carrier phase of the first sample after the integration
 13   code error and phase as written to rd
@@ -521,7 +542,9 @@ address       access  contents
 
 A store to TX_DATA with the FIFO full stalls the core. A store to a register
 that is only read has no effect, and in particular pops no mailbox word. Loads
-and stores outside the map read 0 and are ignored. Misaligned addresses are aligned down. CSR
+and stores outside the map read 0 and are ignored. Misaligned addresses are
+aligned down, and a jump or a taken branch to an address with bit 1 set
+continues at the word below. CSR
 instructions and FENCE execute as no-ops, and ECALL and EBREAK halt the core
 (CORE_CTRL[0] reads 0 afterwards). Other undefined encodings execute as no-ops.
 The report FIFO sends a report once all of its words are in the FIFO. A report
