@@ -163,8 +163,9 @@ The budget is counted on the listing with these pipeline costs: one cycle an
 instruction, two more when a load, ``corr.rd`` or multiply result is used by the
 next instruction and one more when it is used by the one after, one for a
 predicted backward branch, two for a taken forward branch, a backward branch
-that falls through or a JALR, one for a JAL, 17 cycles for a divide and 16
-cycles from an epoch despread to its rd result.
+that falls through or a JALR, one for a JAL, 19 more for a divide (DIV, DIVU, REM
+and REMU hold EX for 20 cycles whatever the operands) and 16 cycles from an
+epoch despread to its rd result.
 
 Per epoch:
 
