@@ -498,7 +498,8 @@ cycle as the fall of ``alive``, through a different synchronizer, and Y could
 take a word that was never written.
 
 A side accepts no transfer until it has seen its peer out of reset, so a
-stopped or resetting peer keeps the port closed. A reset of one domain alone
+resetting peer keeps the port closed. A stopped peer leaves it open, and a FIFO
+whose reader is stopped fills to its depth. A reset of one domain alone
 has the effects that doc/interface.rst lists for it.
 
 Gaps
@@ -532,8 +533,9 @@ Three rules keep a gap from hanging the core or pinning the buffer:
   set, or the crossing is closed, such a despread ends the channel's
   integration as at an epoch, with the gap flag in its dump, and holds the
   channel at the gap instead of stalling. A channel that has taken no sample
-  since its last dump is held without a new dump. This matters when a
-  channel held at its epoch pins the release pointer and the buffer fills.
+  since its last dump gets an empty dump (word 11 [3:0] = 0), and rd is
+  written as well. This matters when a channel held at its epoch pins the
+  release pointer and the buffer fills.
   Another channel waiting at the write pointer would otherwise stall the core,
   and the firmware could never reach the ``corr.run`` that frees the buffer.
 * Channels held at a gap do not count towards the release pointer. After a
