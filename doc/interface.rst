@@ -132,8 +132,8 @@ kinds.
 ============= ======================================================================
 kind          cause
 ============= ======================================================================
-1 overrun     The sample buffer was full when a word was completed. Words are dropped
-              and counted until there is room again.
+1 overrun     The sample buffer was full when a word was completed. The word is
+              dropped and counted.
 2 stop        The sample domain was stopped (``smp_stop_ack`` high) on a request while
               the crossing was open. The gap is declared on both bands. The number
               of words lost is unknown and is given as 0. The acknowledge that a
@@ -144,23 +144,64 @@ kind          cause
 ============= ======================================================================
 
 A gap is placed before the first word written after it. A stop that falls inside
-a word leaves that word with samples from both sides of the stop. Each band
-holds one declared gap at a time. A second gap is held back by the sample domain
-(its words are dropped and counted) until the core side has retired the first
-one, which happens when the band's release pointer passes the gap. The overrun
-record is sent as soon as the buffer has room again, and words completed while
-it waits are dropped and counted into the next record. A stop or flush that
-meets a declared gap is declared once that gap has retired, and a flush replaces
-a stop that is still waiting.
+a word leaves that word with samples from both sides of the stop.
+
+The sample side finds the overruns and stops of each band and sends them to the
+core side one gap at a time. A gap opens when a word is dropped, or on the last
+sample edge before the root gate closes for a stop, so a stop is found even
+while ``core_clk`` is stopped. While a gap is open, no word is written. Every
+word completed is dropped and counted into the gap, and further stops join it.
+Dropped words and stops with no word written between them therefore form one
+gap, and several stops with no word written between them lie at one count. The
+gap is sent once the buffer has room, the core side has acknowledged the
+previous gap and every word written before the gap is visible to the core side.
+The word completed in the cycle of sending is the first word after the gap.
+
+The core side declares a gap it has received when its band holds no declared
+gap and the band's record queue in the packet engine has room. On the
+declaration it advances the band's word count by the lost words, acknowledges
+the gap and pushes its first record into the queue. A gap gives an overrun
+record {1, band, lost} when words were lost and then a stop record {2, band, 0}
+when a stop joined it, both with the word count after the lost words. The
+second record is pushed on the next edge at which the queue has room, and no
+other gap of the band is declared before it. A stop that meets an overrun that
+is still dropping words is therefore placed after those words. A stop of
+``smp_clk`` that begins and ends while ``core_clk`` is stopped is declared
+after ``core_clk`` restarts.
+
+While a gap waits for its acknowledgement, the sample side goes on writing
+words as the buffer has room, but the write pointer that the core side sees
+stays at the gap. After the acknowledgement it catches up by one word a cycle.
+So no word is lost while a gap waits, and the core side sees no word after a
+gap before the gap is declared. An overrun gives exactly one overrun record,
+sent when the buffer has room again. A second record follows only when the
+buffer fills again, or a stop comes, after words have been written behind the
+first gap. Such a gap is declared once the first gap has retired.
+
+A flush is placed after every word completed before ``smp_rst_n`` asserted.
+The sample side keeps a count of completed words that the core side reads
+after the reset, so words that were dropped into a gap not yet declared, or
+written behind a gap that waits, are counted as lost. The flush is declared
+one cycle after the core side sees the crossing close. It replaces a declared
+gap of the band, advances the word count by the lost words and pushes an
+overrun record {1, band, lost} when words were lost and then the flush record,
+both with the word count after the lost words. A gap that has not been
+declared is dropped with its stops, since the flush covers it. So an overrun
+that is still dropping words counts as a declared gap for a stop or a flush
+that meets it, and both bands' flush records lie at the same count. Records
+that wait for room in the queue when a further flush comes are merged with
+it. They then give the later word count, and the overrun record gives the
+words lost at both flushes.
 
 When a gap is declared, every enabled channel of its band is marked. A marked
 channel is held at the gap by the despread that would read the first lost word
 or a later word (the first word after the gap when none are lost). That
 despread dumps the partial integration with the gap bit set and writes rd. A
-despread that waits for a word while its band overruns or is stopped holds the
-channel in the same way. For a stop this lasts only until the stop gap is
-declared. After that, an unmarked channel that waits at the gap, for example
-one released from it, stalls until the stream restarts.
+despread that waits for a word while its band has a gap that is open or not yet
+declared holds the channel in the same way. An unmarked channel that waits for
+a word in any other case, for example one released from a declared stop gap
+while ``smp_clk`` is stopped or from a flush gap while the sample side is still
+in reset, stalls until the word is written.
 
 A flush holds every enabled channel at once, and the next despread of each
 dumps its partial integration (STATUS[3] until then). A channel that is already
@@ -171,23 +212,22 @@ channel never gets more than one dump from a flush.
 The release pointer of a band is the lowest sample pointer of its enabled
 channels, where a channel held at a gap counts at the first word after the
 gap. The gap retires once no enabled channel of the band is marked or held at
-it and the release pointer has reached it. A channel held by an overrun before
-the record has arrived is released only after STATUS shows the gap held, since
-``corr.run`` moves it to the word after the declared gap.
+it and the release pointer has reached it. Its records need not have left the
+block. A channel held at a gap before the gap has been declared is released
+only after STATUS shows the gap held, since ``corr.run`` moves it to the word
+after the declared gap.
 
-Until an overrun gap retires, the sample side drops every word. A channel
-released past the gap while another channel of the band is still held at it
-or marked for it therefore finds its next word unwritten with the band still
-overrunning, and it is held again with an empty gap dump. Firmware releases
-every channel of the band from the gap before it despreads any of them past
-the gap.
+A channel released past a declared gap while another channel of the band is
+still held at it or marked for it can reach the band's next gap before that gap
+is declared. It is then held there, and the first gap retires only once it has
+been released again. Firmware therefore releases every channel of the band from
+the gap before it despreads any of them past the gap.
 
 A band with no enabled channel releases every word as it is written, so a
 channel must be enabled before the word at its SAMPLE_PTR is written.
 
-A gap record leaves on the host stream as a report (type 0xB) in the next
-packet slot. The core domain advances the band's word count by the lost words
-of an overrun.
+Each band's record queue holds 8 records. A gap record is complete when it is
+pushed and leaves on the host stream as a GAP packet (type 0xB).
 
 Host packets
 ------------
