@@ -12,27 +12,26 @@ module band_reader #(
   output logic        side_ack,
   input  logic        gap_req,
   output logic        gap_ack,
-  input  logic [23:0] gap_record,      // lost words of an overrun
-  input  logic        overrun_in,      // the sample side is dropping words or holding a record
-  input  logic        stopped,         // smp_stopped, already synchronized
-  output logic        stop_open,       // stopped, and no stop gap declared since it stopped
+  input  logic [24:0] gap_record,      // stop joined, lost words
+  input  logic        overrun_in,      // the sample side has a gap open
+  input  logic [23:0] words_gray,      // words completed since the crossing opened
   input  logic        channels_busy,   // an enabled channel is ahead of or held at the gap
   input  logic [11:0] max_lag,         // words behind of the slowest enabled channel
   output logic [31:0] word_count,
   output logic [9:0]  base,            // buffer pointer of a count is count - base
   output logic [9:0]  base_early,      // the same for counts before an overrun gap
   output logic        stream_open,
-  output logic        overrun,         // words are being lost or a record is held
+  output logic        overrun,         // a gap is open or not yet declared
   output logic        gap_valid,
   output logic [31:0] gap_begin,
   output logic [31:0] gap_end,
   output logic [11:0] end_lag,         // words from the gap end to the word count
   output logic        declare,         // a gap is declared on this edge
   output logic        flush,           // the crossing closed, so every enabled channel is held
-  output logic        report_valid,
-  output logic [31:0] report_word0,
-  output logic [31:0] report_word1,
-  input  logic        report_take
+  output logic        record_push,
+  output logic [31:0] record_word0,
+  output logic [31:0] record_word1,
+  input  logic        record_room
 );
 
   localparam logic [1:0] KIND_OVERRUN = 2'd1;
@@ -73,7 +72,8 @@ module band_reader #(
     .q     (req_sync)
   );
 
-  logic overrun_sync;
+  logic        overrun_sync;
+  logic [23:0] words_seen_gray;
 
   sync_bit u_overrun_sync (
     .clk   (clk),
@@ -82,21 +82,28 @@ module band_reader #(
     .q     (overrun_sync)
   );
 
+  sync_gray #(
+    .WIDTH (24)
+  ) u_words_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (words_gray),
+    .q     (words_seen_gray)
+  );
+
   assign stream_open = open;
 
   // GAP STATE
   logic [1:0]  gap_kind;
   logic [23:0] gap_lost;
   logic [9:0]  gap_pointer;
-  logic        ack_owed;
-  logic        report_pending;
-  logic        waiting;
-  logic [1:0]  waiting_kind;
-  logic [31:0] waiting_count;
-  logic        record_ready;
+  logic        pending;
   logic        take_record;
   logic        flush_event;
-  logic        stop_event;
+  logic        settle;
+  logic [23:0] flush_lost;
+  logic [31:0] count_flushed;
+  logic        owed;
   logic        passed;
   logic        retire;
 
@@ -110,7 +117,6 @@ module band_reader #(
   logic [9:0] rel_ptr;
   logic [9:0] rel_next;
   logic       open_last;
-  logic       stopped_last;
   logic [1:0] lag_age;
 
   // The Gray code is decoded by a prefix tree of four levels, since a chain
@@ -153,7 +159,7 @@ module band_reader #(
   // The record is taken on the edge that sets req_seen, with the synchronized
   // request as its load enable. It changed with the request, at least two
   // edges before req_seen shows the request, so the copy is steady.
-  logic [23:0] record_held;
+  logic [24:0] record_held;
 
   always_ff @(posedge clk) begin
     if (req_sync != req_seen) begin
@@ -169,8 +175,8 @@ module band_reader #(
   logic [9:0]  rollover_lost;
 
   assign rollover_lost = rollover - record_held[9:0];
-  assign count_lost = word_count + {8'd0, record_held};
-  assign count_lost_wrap = word_count + {8'd0, record_held} + 32'd1024;
+  assign count_lost = word_count + {8'd0, record_held[23:0]};
+  assign count_lost_wrap = word_count + {8'd0, record_held[23:0]} + 32'd1024;
 
   // The upper bits are picked by gates rather than a mux, since synthesis
   // folds a mux between a sum and its increment into an adder behind the
@@ -197,18 +203,17 @@ module band_reader #(
       base <= '0;
       rollover <= '0;
       open_last <= 1'b0;
-      stopped_last <= 1'b0;
       req_seen <= 1'b0;
     end else begin
       open_last <= open;
-      stopped_last <= stopped;
       req_seen <= req_sync;
       wr_ptr_last <= wr_ptr;
       wr_ptr_older <= wr_ptr_last;
       if (clear) begin
         wr_ptr <= '0;
-        base <= word_count[9:0];
-        rollover <= 10'd0 - word_count[9:0];
+        word_count <= count_flushed;
+        base <= count_flushed[9:0];
+        rollover <= 10'd0 - count_flushed[9:0];
       end else if (open) begin
         word_count <= count_seen;
         wr_ptr <= wr_ptr_seen;
@@ -282,19 +287,60 @@ module band_reader #(
     end
   end
 
-  // GAP SLOT
-  // Gaps are placed at the count that includes the words seen in this cycle.
-  // A stop that began while the crossing was closed broke no open stream.
-  logic [31:0] count_now;
+  // FLUSH COUNT
+  // The peer counts every word it completes while open, and that count is
+  // read one cycle after the crossing closes, when its last change has
+  // passed the synchronizer. Words that were dropped or written behind a
+  // waiting gap are missing from the word count, so they are lost at the flush.
+  logic [23:0] words_base;              // word count when the peer's count restarted
+  logic [23:0] words_seen;
+  logic [23:0] words_prefix [6];
 
-  assign count_now = open ? count_seen : word_count;
+  assign words_prefix[0] = words_seen_gray;
+
+  for (genvar level = 0; level < 5; level++) begin : g_words
+    assign words_prefix[level+1] = words_prefix[level] ^ (words_prefix[level] >> (1 << level));
+  end
+
+  assign words_seen = words_prefix[5];
+  assign flush_lost = words_seen + words_base - word_count[23:0];
+  assign count_flushed = settle ? word_count + {8'd0, flush_lost} : word_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 1'b0;
+      words_base <= '0;
+    end else begin
+      settle <= flush_event;
+      if (settle) begin
+        words_base <= count_flushed[23:0];
+      end
+    end
+  end
+
+  // GAP SLOT
+  // A gap of the peer is declared once the band holds none and the record
+  // queue has room. Its first record goes out on the next edge, and a
+  // second one waits for room, so no other gap is declared before it. The
+  // channels are marked on the edge after the declaration, so the gap
+  // cannot retire in that cycle.
+  logic [23:0] lost_now;
+  logic        stop_now;
+  logic        owed_overrun;
+  logic        owed_stop;
+  logic        owed_flush;
+  logic [23:0] owed_lost;
+  logic [31:0] owed_count;
+
+  assign lost_now = record_held[23:0];
+  assign stop_now = record_held[24];
   assign flush_event = open_last && !open;
-  assign stop_event = stopped && !stopped_last && open;
-  assign record_ready = open && (req_seen != gap_ack) && !ack_owed;
-  assign take_record = record_ready && !gap_valid && !waiting && !flush_event && !stop_event;
+  assign pending = open && (req_seen != gap_ack);
+  assign owed = owed_overrun || owed_stop || owed_flush;
+  assign take_record = pending && !gap_valid && !owed && record_room && !settle;
   assign passed = (wr_ptr - rel_ptr) <= (wr_ptr - gap_pointer);
-  assign retire = gap_valid && !report_pending && !channels_busy && passed;
-  assign flush = flush_event;
+  assign retire = gap_valid && !declare && !channels_busy && passed;
+  assign flush = settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,91 +351,89 @@ module band_reader #(
       gap_end <= '0;
       gap_pointer <= '0;
       gap_ack <= 1'b0;
-      ack_owed <= 1'b0;
-      report_pending <= 1'b0;
-      waiting <= 1'b0;
-      waiting_kind <= '0;
-      waiting_count <= '0;
       declare <= 1'b0;
     end else begin
       declare <= 1'b0;
 
-      if (report_take) begin
-        report_pending <= 1'b0;
-      end
-
       if (retire) begin
         gap_valid <= 1'b0;
-        if (ack_owed) begin
-          gap_ack <= !gap_ack;
-          ack_owed <= 1'b0;
-        end
       end
 
-      // Stops and flushes wait while a gap is held. A flush replaces a
-      // waiting stop, since it holds every channel anyway.
-      if (flush_event || stop_event) begin
-        if (gap_valid || waiting) begin
-          if (flush_event || !waiting) begin
-            waiting <= 1'b1;
-            waiting_kind <= flush_event ? KIND_FLUSH : KIND_STOP;
-            waiting_count <= count_now;
-          end
-        end else begin
-          gap_valid <= 1'b1;
-          gap_kind <= flush_event ? KIND_FLUSH : KIND_STOP;
-          gap_lost <= '0;
-          gap_begin <= count_now;
-          gap_end <= count_now;
-          gap_pointer <= flush_event ? 10'd0 : wr_ptr_seen;
-          report_pending <= 1'b1;
-          declare <= 1'b1;
-        end
-      end else if (!gap_valid && waiting) begin
-        waiting <= 1'b0;
+      // A flush replaces a declared gap, since it holds every channel.
+      if (settle) begin
         gap_valid <= 1'b1;
-        gap_kind <= waiting_kind;
+        gap_kind <= KIND_FLUSH;
         gap_lost <= '0;
-        gap_begin <= waiting_count;
-        gap_end <= waiting_count;
-        gap_pointer <= waiting_count[9:0] - base;
-        report_pending <= 1'b1;
+        gap_begin <= word_count;
+        gap_end <= count_flushed;
+        gap_pointer <= '0;
         declare <= 1'b1;
       end else if (take_record) begin
         gap_valid <= 1'b1;
-        gap_kind <= KIND_OVERRUN;
-        gap_lost <= record_held;
-        gap_begin <= count_now;
+        gap_kind <= (lost_now != '0) ? KIND_OVERRUN : KIND_STOP;
+        gap_lost <= lost_now;
+        gap_begin <= count_seen;
         gap_end <= count_recorded;
         gap_pointer <= wr_ptr_seen;
-        ack_owed <= 1'b1;
-        report_pending <= 1'b1;
+        gap_ack <= !gap_ack;
         declare <= 1'b1;
       end
 
-      // The peer restarts its request and acknowledge with the crossing.
+      // The peer restarts its request with the crossing.
       if (clear) begin
         gap_ack <= 1'b0;
-        ack_owed <= 1'b0;
       end
     end
   end
 
-  // The synchronized flag still shows a retired record for a few cycles
-  // after the acknowledge, while the next word is on its way.
-  logic overrun_retired;
+  // RECORDS
+  // Records leave in the order overrun, stop, flush. Records still waiting
+  // for room when a flush comes take its count, and the lost words add up.
+  logic [1:0] push_kind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overrun_retired <= 1'b0;
-    end else if (retire && ack_owed) begin
-      overrun_retired <= 1'b1;
-    end else if (!overrun_sync || take_record || clear) begin
-      overrun_retired <= 1'b0;
+      owed_overrun <= 1'b0;
+      owed_stop <= 1'b0;
+      owed_flush <= 1'b0;
+      owed_lost <= '0;
+      owed_count <= '0;
+    end else begin
+      if (record_push) begin
+        if (owed_overrun) begin
+          owed_overrun <= 1'b0;
+        end else if (owed_stop) begin
+          owed_stop <= 1'b0;
+        end else begin
+          owed_flush <= 1'b0;
+        end
+      end
+
+      if (settle) begin
+        owed_flush <= 1'b1;
+        owed_count <= count_flushed;
+        if (flush_lost != '0) begin
+          owed_overrun <= 1'b1;
+          owed_lost <= (owed_overrun && !record_push) ? owed_lost + flush_lost : flush_lost;
+        end
+      end else if (take_record) begin
+        owed_overrun <= lost_now != '0;
+        owed_stop <= stop_now;
+        owed_lost <= lost_now;
+        owed_count <= count_recorded;
+      end
     end
   end
 
-  assign overrun = overrun_sync && !overrun_retired;
+  assign push_kind = owed_overrun ? KIND_OVERRUN : owed_stop ? KIND_STOP : KIND_FLUSH;
+  assign record_push = owed && record_room;
+  assign record_word0 = {2'b00, push_kind, 3'b000, BAND, (push_kind == KIND_OVERRUN) ? owed_lost : 24'd0};
+  assign record_word1 = owed_count;
+
+  // HOLDS
+  // A word that is missing behind an open or undeclared gap holds the
+  // channel that waits for it.
+  assign overrun = open && (overrun_sync || pending);
 
   // Words written before an overrun gap keep their place in the buffer.
   assign base_early = (gap_valid && (gap_kind == KIND_OVERRUN)) ? (base - gap_lost[9:0]) : base;
@@ -399,26 +443,5 @@ module band_reader #(
 
   assign end_distance = word_count - gap_end;
   assign end_lag = (end_distance[31:12] != '0) ? 12'hFFF : end_distance[11:0];
-
-  // A declared stop gap holds the channels, and one that has passed it waits
-  // for the stream to restart.
-  logic stop_covered;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stop_covered <= 1'b0;
-    end else if (!stopped) begin
-      stop_covered <= 1'b0;
-    end else if (declare && (gap_kind == KIND_STOP)) begin
-      stop_covered <= 1'b1;
-    end
-  end
-
-  assign stop_open = stopped && !stop_covered;
-
-  // REPORT
-  assign report_valid = report_pending;
-  assign report_word0 = {2'b00, gap_kind, 3'b000, BAND, gap_lost};
-  assign report_word1 = gap_end;
 
 endmodule

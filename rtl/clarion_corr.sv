@@ -36,6 +36,7 @@ module clarion_corr #(
   logic core_rst_sync_n;
   logic smp_rst_sync_n;
   logic host_rst_sync_n;
+  logic smp_stopping;
 
   clk_rst_ctrl u_clk_rst (
     .core_clk        (core_clk),
@@ -50,6 +51,7 @@ module clarion_corr #(
     .core_stop_ack   (core_stop_ack),
     .smp_stop_req    (smp_stop_req),
     .smp_stop_ack    (smp_stop_ack),
+    .smp_stopping    (smp_stopping),
     .core_gclk       (core_gclk),
     .smp_gclk        (smp_gclk),
     .host_gclk       (host_gclk),
@@ -81,12 +83,15 @@ module clarion_corr #(
   logic [31:0] l1_gap_record;
   logic [31:0] l5_gap_record;
   logic [1:0]  smp_overrun;
+  logic [23:0] l1_words_gray;
+  logic [23:0] l5_words_gray;
 
   smp_capture u_smp_capture (
     .clk             (smp_gclk),
     .rst_n           (smp_rst_sync_n),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
+    .stopping        (smp_stopping),
     .l1_wr_en        (sbuf_l1_wr_en),
     .l1_wr_addr      (sbuf_l1_wr_addr),
     .l1_wr_data      (sbuf_l1_wr_data),
@@ -105,7 +110,9 @@ module clarion_corr #(
     .gap_ack         (gap_ack),
     .l1_gap_record   (l1_gap_record),
     .l5_gap_record   (l5_gap_record),
-    .overrun         (smp_overrun)
+    .overrun         (smp_overrun),
+    .l1_words_gray   (l1_words_gray),
+    .l5_words_gray   (l5_words_gray)
   );
 
   // HOST PORT
@@ -169,9 +176,64 @@ module clarion_corr #(
   logic [31:0] gap_rpt_word0;
   logic [31:0] gap_rpt_word1;
   logic        gap_rpt_ready;
+  logic [1:0]        gap_record_push;
+  logic [1:0][31:0]  gap_record_word0;
+  logic [1:0][31:0]  gap_record_word1;
+  logic [1:0]        gap_record_room;
   logic [31:0] l1_word_count;
   logic [31:0] l5_word_count;
   logic [3:0]  band_status;
+
+  // GAP RECORD QUEUES
+  // Eight records a band, offered to the packet engine one band at a time
+  // with L1 first. The band on offer changes only while its queue is empty,
+  // so a packet never mixes two records.
+  logic [1:0][7:0][57:0] record_entry;
+  logic [1:0][3:0]       record_head;
+  logic [1:0][3:0]       record_tail;
+  logic [1:0]            record_any;
+  logic                  record_band;
+
+  for (genvar band = 0; band < 2; band++) begin : g_record_queue
+    assign record_any[band] = record_head[band] != record_tail[band];
+    assign gap_record_room[band] = (record_tail[band] - record_head[band]) < 4'd8;
+
+    always_ff @(posedge core_gclk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        record_head[band] <= '0;
+        record_tail[band] <= '0;
+      end else begin
+        if (gap_record_push[band]) begin
+          record_tail[band] <= record_tail[band] + 4'd1;
+        end
+        if (gap_rpt_ready && (record_band == 1'(band))) begin
+          record_head[band] <= record_head[band] + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge core_gclk) begin
+      if (gap_record_push[band]) begin
+        record_entry[band][record_tail[band][2:0]] <= {gap_record_word0[band][29:28], gap_record_word0[band][23:0],
+                                                       gap_record_word1[band]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      record_band <= 1'b0;
+    end else if (!record_any[record_band]) begin
+      record_band <= !record_any[0] && record_any[1];
+    end
+  end
+
+  logic [57:0] record_out;
+
+  assign record_out = record_entry[record_band][record_head[record_band][2:0]];
+  assign gap_rpt_valid = record_any[record_band];
+  assign gap_rpt_word0 = {2'b00, record_out[57:56], 3'b000, record_band, record_out[55:32]};
+  assign gap_rpt_word1 = record_out[31:0];
 
   pkt_engine #(
     .SAMPLES_PER_OP (SAMPLES_PER_OP)
@@ -366,11 +428,12 @@ module clarion_corr #(
     .l1_gap_record   (l1_gap_record),
     .l5_gap_record   (l5_gap_record),
     .smp_overrun     (smp_overrun),
-    .smp_stopped     (smp_stop_ack),
-    .gap_rpt_valid   (gap_rpt_valid),
-    .gap_rpt_word0   (gap_rpt_word0),
-    .gap_rpt_word1   (gap_rpt_word1),
-    .gap_rpt_ready   (gap_rpt_ready),
+    .l1_words_gray   (l1_words_gray),
+    .l5_words_gray   (l5_words_gray),
+    .gap_record_push  (gap_record_push),
+    .gap_record_word0 (gap_record_word0),
+    .gap_record_word1 (gap_record_word1),
+    .gap_record_room  (gap_record_room),
     .l1_word_count   (l1_word_count),
     .l5_word_count   (l5_word_count),
     .band_status     (band_status)

@@ -12,6 +12,7 @@ module clk_rst_ctrl (
   output logic core_stop_ack,
   input  logic smp_stop_req,
   output logic smp_stop_ack,
+  output logic smp_stopping,     // the next smp_gclk edge is the last before a stop
   output logic core_gclk,
   output logic smp_gclk,
   output logic host_gclk,
@@ -113,6 +114,11 @@ module clk_rst_ctrl (
       smp_stop_ack <= !smp_gate_en;
     end
   end
+
+  // The sample side reads this on the edge that the gate still passes, so
+  // it sees every stop on its own clock even while core_clk is stopped. A
+  // reset clears the gate enable, so the acknowledge of a reset is no stop.
+  assign smp_stopping = smp_gate_en && smp_stop_sync;
 
   clock_gate u_smp_gate (
     .clk         (smp_mclk),

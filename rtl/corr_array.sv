@@ -63,17 +63,18 @@ module corr_array #(
   input  logic [1:0]  gap_req,
   output logic [1:0]  gap_ack,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] l1_gap_record,   // only the lost words are used
+  input  logic [31:0] l1_gap_record,   // only the stop flag and the lost words are used
   input  logic [31:0] l5_gap_record,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]  smp_overrun,
-  input  logic        smp_stopped,
+  input  logic [23:0] l1_words_gray,
+  input  logic [23:0] l5_words_gray,
 
-  // gap reports and status
-  output logic        gap_rpt_valid,
-  output logic [31:0] gap_rpt_word0,
-  output logic [31:0] gap_rpt_word1,
-  input  logic        gap_rpt_ready,
+  // gap records and status
+  output logic [1:0]        gap_record_push,
+  output logic [1:0][31:0]  gap_record_word0,
+  output logic [1:0][31:0]  gap_record_word1,
+  input  logic [1:0]        gap_record_room,
   output logic [31:0] l1_word_count,
   output logic [31:0] l5_word_count,
   output logic [3:0]  band_status
@@ -155,40 +156,30 @@ module corr_array #(
   endfunction
 
   // SAMPLE BUFFER CROSSINGS
-  logic        stopped;
   logic [31:0] word_count [2];
   logic [9:0]  buffer_base [2];
   logic [9:0]  buffer_base_early [2];
   logic [1:0]  stream_open;
   logic [1:0]  overrun;
-  logic [1:0]  stop_open;
   logic [1:0]  gap_valid;
   logic [31:0] gap_begin [2];
   logic [31:0] gap_end [2];
   logic [11:0] end_lag [2];
   logic [1:0]  gap_declare;
   logic [1:0]  gap_flush;
-  logic [1:0]  report_valid;
-  logic [31:0] report_word0 [2];
-  logic [31:0] report_word1 [2];
-  logic [1:0]  report_take;
   logic [1:0]  channels_busy;
   logic [11:0] max_lag [2];
   logic [9:0]  wr_ptr_gray [2];
   logic [9:0]  rel_ptr_gray [2];
-  logic [23:0] record_lost [2];
-
-  sync_bit u_stopped_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (smp_stopped),
-    .q     (stopped)
-  );
+  logic [24:0] record_in [2];
+  logic [23:0] words_gray [2];
 
   assign wr_ptr_gray[0] = l1_wr_ptr_gray;
   assign wr_ptr_gray[1] = l5_wr_ptr_gray;
-  assign record_lost[0] = l1_gap_record[23:0];
-  assign record_lost[1] = l5_gap_record[23:0];
+  assign record_in[0] = l1_gap_record[24:0];
+  assign record_in[1] = l5_gap_record[24:0];
+  assign words_gray[0] = l1_words_gray;
+  assign words_gray[1] = l5_words_gray;
   assign l1_rel_ptr_gray = rel_ptr_gray[0];
   assign l5_rel_ptr_gray = rel_ptr_gray[1];
 
@@ -206,10 +197,9 @@ module corr_array #(
       .side_ack      (side_ack[band]),
       .gap_req       (gap_req[band]),
       .gap_ack       (gap_ack[band]),
-      .gap_record    (record_lost[band]),
+      .gap_record    (record_in[band]),
       .overrun_in    (smp_overrun[band]),
-      .stopped       (stopped),
-      .stop_open     (stop_open[band]),
+      .words_gray    (words_gray[band]),
       .channels_busy (channels_busy[band]),
       .max_lag       (max_lag[band]),
       .word_count    (word_count[band]),
@@ -223,35 +213,16 @@ module corr_array #(
       .end_lag       (end_lag[band]),
       .declare       (gap_declare[band]),
       .flush         (gap_flush[band]),
-      .report_valid  (report_valid[band]),
-      .report_word0  (report_word0[band]),
-      .report_word1  (report_word1[band]),
-      .report_take   (report_take[band])
+      .record_push   (gap_record_push[band]),
+      .record_word0  (gap_record_word0[band]),
+      .record_word1  (gap_record_word1[band]),
+      .record_room   (gap_record_room[band])
     );
   end
 
   assign l1_word_count = word_count[0];
   assign l5_word_count = word_count[1];
   assign band_status = {gap_valid[1], gap_valid[0], stream_open[1], stream_open[0]};
-
-  // Gap reports go out one at a time, L1 first when both wait. The band on
-  // offer changes only while it has nothing to send, so a packet never mixes
-  // two records.
-  logic report_band;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      report_band <= 1'b0;
-    end else if (!report_valid[report_band]) begin
-      report_band <= !report_valid[0] && report_valid[1];
-    end
-  end
-
-  assign gap_rpt_valid = report_valid[report_band];
-  assign gap_rpt_word0 = report_word0[report_band];
-  assign gap_rpt_word1 = report_word1[report_band];
-  assign report_take[0] = gap_rpt_ready && !report_band;
-  assign report_take[1] = gap_rpt_ready && report_band;
 
   // CHANNEL STATE
   // Arrays have sixteen entries so that any cmd_chan indexes them, and the
@@ -675,8 +646,7 @@ module corr_array #(
       live = ch_enabled[index] && !ch_held_epoch[index] && !ch_held_gap[index];
       word_ready[index] = (d0_advancing && (d0_chan == 4'(index))) ? ch_available_next[index] :
                                                                      ch_available[index];
-      word_wait = !word_ready[index] && !overrun[band] && !stop_open[band] &&
-                  !(ch_gap_ahead[index] && gap_valid[band]);
+      word_wait = !word_ready[index] && !overrun[band] && !(ch_gap_ahead[index] && gap_valid[band]);
       despread_blocked[index] = (live && (!ch_code_ready[index] || !ch_settled[index] || word_wait ||
                                           dump_busy[band])) ||
                                 (ch_enabled[index] && ch_held_gap[index] && ch_gap_pending[index] &&
@@ -790,7 +760,7 @@ module corr_array #(
     d0_wdata <= host_slot ? host_ch_wdata : cmd_wdata;
     d0_rd <= cmd_rd;
     d0_host_we <= host_ch_we;
-    d0_lost <= !word_ready[sel_chan] && (overrun[int'(sel_chan) >= P] || stop_open[int'(sel_chan) >= P]);
+    d0_lost <= !word_ready[sel_chan] && overrun[int'(sel_chan) >= P];
     d0_near <= chip_forward ? (!op_dsp || near_wide) : near_channel[sel_chan];
     ctx_ctrl <= pick_ctrl;
     ctx_length <= code_length(pick_ctrl[2:1]);
@@ -887,7 +857,7 @@ module corr_array #(
 
   assign before_gap = (!d0_band && band_before_gap[0]) || (d0_band && band_before_gap[1]);
   assign past_gap = ctx_gap_ahead && gap_valid[d0_band] && !before_gap;
-  assign word_lost = !ctx_available && (overrun[d0_band] || stop_open[d0_band] || d0_lost);
+  assign word_lost = !ctx_available && (overrun[d0_band] || d0_lost);
   assign at_gap = live && (past_gap || word_lost);
   assign normal = live && !at_gap;
 
@@ -898,8 +868,7 @@ module corr_array #(
   // can dump, so the test takes the near flag of the select instead of the
   // code add. Behind a despread of the same channel the flag allows for its
   // advance of up to P chips.
-  assign d0_could_dump = op_dsp && (gap_dump || (live && (d0_near || ctx_gap_ahead || overrun[d0_band] ||
-                                                          stop_open[d0_band])));
+  assign d0_could_dump = op_dsp && (gap_dump || (live && (d0_near || ctx_gap_ahead || overrun[d0_band])));
 
   // D0 NCO
   // The NCO advance and the chip count close in this cycle, and the select

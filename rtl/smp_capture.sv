@@ -4,6 +4,7 @@ module smp_capture (
   input  logic        rst_n,
   input  logic [7:0]  smp_data,
   input  logic        smp_valid,
+  input  logic        stopping,        // last edge before the root gate closes for a stop
   output logic        l1_wr_en,
   output logic [8:0]  l1_wr_addr,
   output logic [31:0] l1_wr_data,
@@ -22,10 +23,10 @@ module smp_capture (
   input  logic [1:0]  gap_ack,
   output logic [31:0] l1_gap_record,
   output logic [31:0] l5_gap_record,
-  output logic [1:0]  overrun
+  output logic [1:0]  overrun,         // a gap is open
+  output logic [23:0] l1_words_gray,
+  output logic [23:0] l5_words_gray
 );
-
-  localparam logic [3:0] GAP_OVERRUN = 4'd1;
 
   // INPUT REGISTERS
   logic [7:0] sample;
@@ -108,6 +109,7 @@ module smp_capture (
   logic [1:0][31:0] wr_data;
   logic [1:0][9:0]  wr_ptr_gray;
   logic [1:0][31:0] gap_record;
+  logic [1:0][23:0] words_gray;
 
   assign band_word[0] = l1_word;
   assign band_word[1] = l5_word;
@@ -118,15 +120,21 @@ module smp_capture (
     logic [9:0]  rel_gray_sync;
     logic [9:0]  rel_ptr;
     logic [9:0]  wr_ptr;
-    logic [9:0]  wr_ptr_done;
+    logic [9:0]  shown;                 // write pointer shown to the core side
     logic        full;
     logic        ack_seen;
     logic        waiting;
-    logic        dropping;
+    logic        caught_up;
+    logic        stop_here;
+    logic        gap_open;
+    logic        stop_joined;
     logic [23:0] lost;
     logic [23:0] lost_next;
     logic        issue;
     logic        write;
+    logic        drop;
+    logic [23:0] words;
+    logic [23:0] words_next;
 
     sync_gray #(
       .WIDTH (10)
@@ -151,13 +159,18 @@ module smp_capture (
     // Full against the last release pointer seen, which never runs ahead of the core.
     assign full = (wr_ptr[9] != rel_ptr[9]) && (wr_ptr[8:0] == rel_ptr[8:0]);
     assign waiting = gap_req[band] != ack_seen;
+    assign caught_up = shown == wr_ptr;
+    assign stop_here = open[band] && stopping;
 
-    // An overrun record is issued once there is room again, and a word that
-    // completes in the same cycle is counted into it. No word is written while
-    // the record waits, so the gap sits exactly at the write pointer.
-    assign issue = open[band] && dropping && !waiting && !full;
-    assign write = open[band] && word_done && !dropping && !waiting && !full;
+    // An open gap takes every completed word and every stop until it is
+    // sent. It is sent once the core side has taken the last one, the
+    // buffer has room and the core side sees every word written before it.
+    // The word completed while it is sent is the first word after it.
+    assign issue = open[band] && !waiting && !full && caught_up && (gap_open || (stop_here && !word_done));
+    assign write = open[band] && word_done && !full && (!gap_open || issue);
+    assign drop = open[band] && word_done && !write;
     assign lost_next = (lost == 24'hFFFFFF) ? lost : lost + 24'd1;
+    assign words_next = words + 24'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -172,50 +185,68 @@ module smp_capture (
       wr_data[band] <= band_word[band];
     end
 
-    // Pointers and the gap request are cleared on this clock only, while the
-    // crossing is closed. The published Gray pointer trails the write by one
-    // cycle, so the macro has finished the write before the core can see it.
+    // Pointers, the word total and the gap request are cleared on this
+    // clock only, while the crossing is closed, so a sample reset leaves
+    // them for the core side to read. The shown pointer trails the write by
+    // one cycle, so the macro has finished the write before the core can see
+    // it. While a gap waits, it stays at the gap, and afterwards it catches
+    // up one word a cycle to keep its Gray code to one changing bit.
     always_ff @(posedge clk) begin
       if (clear[band]) begin
         wr_ptr <= '0;
-        wr_ptr_done <= '0;
+        shown <= '0;
         wr_ptr_gray[band] <= '0;
         gap_req[band] <= 1'b0;
+        words <= '0;
+        words_gray[band] <= '0;
       end else begin
         if (write) begin
           wr_ptr <= wr_ptr + 10'd1;
         end
-        wr_ptr_done <= wr_ptr;
-        wr_ptr_gray[band] <= wr_ptr_done ^ (wr_ptr_done >> 1);
+        if (!waiting && !caught_up) begin
+          shown <= shown + 10'd1;
+        end
+        wr_ptr_gray[band] <= shown ^ (shown >> 1);
         if (issue) begin
           gap_req[band] <= !gap_req[band];
+        end
+        if (write || drop) begin
+          words <= words_next;
+          words_gray[band] <= words_next ^ (words_next >> 1);
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (issue) begin
-        gap_record[band] <= {GAP_OVERRUN, 4'b0, word_done ? lost_next : lost};
+        gap_record[band] <= {7'd0, stop_joined || stop_here, lost};
       end
     end
 
-    // DROP COUNT
+    // OPEN GAP
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        dropping <= 1'b0;
+        gap_open <= 1'b0;
+        stop_joined <= 1'b0;
         lost <= '0;
-        overrun[band] <= 1'b0;
+      end else if (clear[band] || issue) begin
+        gap_open <= 1'b0;
+        stop_joined <= 1'b0;
+        lost <= '0;
       end else begin
-        if (clear[band] || issue) begin
-          dropping <= 1'b0;
-          lost <= '0;
-        end else if (open[band] && word_done && (dropping || waiting || full)) begin
-          dropping <= 1'b1;
+        if (drop || stop_here) begin
+          gap_open <= 1'b1;
+        end
+        if (stop_here) begin
+          stop_joined <= 1'b1;
+        end
+        if (drop) begin
           lost <= lost_next;
         end
-        overrun[band] <= open[band] && (dropping || waiting);
       end
     end
+
+    assign overrun[band] = gap_open;
   end
 
   // OUTPUTS
@@ -229,5 +260,7 @@ module smp_capture (
   assign l5_wr_ptr_gray = wr_ptr_gray[1];
   assign l1_gap_record = gap_record[0];
   assign l5_gap_record = gap_record[1];
+  assign l1_words_gray = words_gray[0];
+  assign l5_words_gray = words_gray[1];
 
 endmodule

@@ -69,11 +69,12 @@ reason = "stop requests from outside, each into a two-stage synchronizer on the 
 scheme = "synchroniser"
 from = [
   "l1_rel_ptr_gray",
+  "l1_words_gray",
   "l1_wr_ptr_gray",
   "l5_rel_ptr_gray",
+  "l5_words_gray",
   "l5_wr_ptr_gray",
   "smp_side_alive",
-  "smp_stop_ack",
   "u_corr_array.g_band[*].u_reader.gap_ack",
   "u_corr_array.g_band[*].u_reader.gap_req",
   "u_corr_array.g_band[*].u_reader.overrun_in",
@@ -95,7 +96,7 @@ from = [
   "u_host_port.u_tx_fifo.u_rd_xing.peer_alive_in",
   "u_host_port.u_tx_fifo.u_wr_ptr_sync.d",
 ]
-reason = "Gray pointers of the sample buffers and host FIFOs, the crossing handshake flops and single-bit status, each bit into a two-stage synchronizer of the other domain"
+reason = "Gray pointers of the sample buffers and host FIFOs, the Gray word totals of the sample side, the crossing handshake flops and single-bit status, each bit into a two-stage synchronizer of the other domain"
 
 [[crossing]]
 scheme = "reset"
