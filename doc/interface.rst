@@ -149,25 +149,29 @@ a word leaves that word with samples from both sides of the stop.
 The sample side finds the overruns and stops of each band and sends them to the
 core side one gap at a time. A gap opens when a word is dropped, or on the last
 sample edge before the root gate closes for a stop, so a stop is found even
-while ``core_clk`` is stopped. While a gap is open, no word is written. Every
-word completed is dropped and counted into the gap, and further stops join it.
-Dropped words and stops with no word written between them therefore form one
-gap, and several stops with no word written between them lie at one count. The
-gap is sent once the buffer has room, the core side has acknowledged the
-previous gap and every word written before the gap is visible to the core side.
-The word completed in the cycle of sending is the first word after the gap.
+while ``core_clk`` is stopped. A gap opened by a dropped word takes every word
+completed after it, each dropped and counted, until the gap is sent. After a
+gap opened by a stop, words are written on. A further stop or a word that finds
+the buffer full joins that gap while it has not been sent, and the words
+written after the first stop are then counted into the gap as lost, since a
+gap has one place in the buffer. Stops and dropped words that meet an open gap
+therefore form one gap, and stops with no word written between them lie at one
+count. The gap is sent once the buffer has room, the core side has
+acknowledged the previous gap and every word written before the gap is visible
+to the core side. The word completed in the cycle of sending is the first word
+after the gap, and a stop in that cycle joins the gap and delays it.
 
 The core side declares a gap it has received when its band holds no declared
 gap and the band's record queue in the packet engine has room. On the
-declaration it advances the band's word count by the lost words, acknowledges
-the gap and pushes its first record into the queue. A gap gives an overrun
-record {1, band, lost} when words were lost and then a stop record {2, band, 0}
-when a stop joined it, both with the word count after the lost words. The
-second record is pushed on the next edge at which the queue has room, and no
-other gap of the band is declared before it. A stop that meets an overrun that
-is still dropping words is therefore placed after those words. A stop of
-``smp_clk`` that begins and ends while ``core_clk`` is stopped is declared
-after ``core_clk`` restarts.
+declaration it advances the band's word count by the lost words and
+acknowledges the gap, and on the next edge it pushes the first record of the
+gap into the queue. A gap gives an overrun record {1, band, lost} when words
+were lost and then a stop record {2, band, 0} when a stop joined it, both with
+the word count after the lost words. The second record is pushed on the next
+edge at which the queue has room, and no other gap of the band is declared
+before it. A stop that meets an overrun that is still dropping words is
+therefore placed after those words. A stop of ``smp_clk`` that begins and ends
+while ``core_clk`` is stopped is declared after ``core_clk`` restarts.
 
 While a gap waits for its acknowledgement, the sample side goes on writing
 words as the buffer has room, but the write pointer that the core side sees
@@ -178,20 +182,20 @@ sent when the buffer has room again. A second record follows only when the
 buffer fills again, or a stop comes, after words have been written behind the
 first gap. Such a gap is declared once the first gap has retired.
 
-A flush is placed after every word completed before ``smp_rst_n`` asserted.
-The sample side keeps a count of completed words that the core side reads
-after the reset, so words that were dropped into a gap not yet declared, or
-written behind a gap that waits, are counted as lost. The flush is declared
-one cycle after the core side sees the crossing close. It replaces a declared
-gap of the band, advances the word count by the lost words and pushes an
-overrun record {1, band, lost} when words were lost and then the flush record,
-both with the word count after the lost words. A gap that has not been
+A flush is placed after every word completed before ``smp_rst_n`` asserted. The
+sample side keeps a count of completed words that the core side reads after the
+reset. Every word that the core side has not seen by then is counted as lost,
+for example words dropped into a gap not yet declared, words written behind a
+gap that waits, and words written while ``core_clk`` was stopped. The flush is
+declared one cycle after the core side sees the crossing close. It replaces a
+declared gap of the band, advances the word count by the lost words and pushes
+an overrun record {1, band, lost} when words were lost and then the flush
+record, both with the word count after the lost words. A gap that has not been
 declared is dropped with its stops, since the flush covers it. So an overrun
 that is still dropping words counts as a declared gap for a stop or a flush
 that meets it, and both bands' flush records lie at the same count. Records
-that wait for room in the queue when a further flush comes are merged with
-it. They then give the later word count, and the overrun record gives the
-words lost at both flushes.
+that still wait for room in the queue when a flush comes give the flush's word
+count, and the lost words of two such flushes add up in one overrun record.
 
 When a gap is declared, every enabled channel of its band is marked. A marked
 channel is held at the gap by the despread that would read the first lost word

@@ -290,8 +290,8 @@ module band_reader #(
   // FLUSH COUNT
   // The peer counts every word it completes while open, and that count is
   // read one cycle after the crossing closes, when its last change has
-  // passed the synchronizer. Words that were dropped or written behind a
-  // waiting gap are missing from the word count, so they are lost at the flush.
+  // passed the synchronizer. Completed words that the word count does not
+  // hold yet are lost at the flush.
   logic [23:0] words_base;              // word count when the peer's count restarted
   logic [23:0] words_seen;
   logic [23:0] words_prefix [6];

@@ -124,13 +124,18 @@ module smp_capture (
     logic        full;
     logic        ack_seen;
     logic        waiting;
-    logic        caught_up;
     logic        stop_here;
     logic        gap_open;
+    logic [9:0]  gap_ptr;               // buffer pointer of the open gap
+    logic [9:0]  limit;
     logic        stop_joined;
     logic [23:0] lost;
+    logic [24:0] lost_sum;
     logic [23:0] lost_next;
+    logic [9:0]  behind;
+    logic        dropping;
     logic        issue;
+    logic        merge;
     logic        write;
     logic        drop;
     logic [23:0] words;
@@ -159,17 +164,27 @@ module smp_capture (
     // Full against the last release pointer seen, which never runs ahead of the core.
     assign full = (wr_ptr[9] != rel_ptr[9]) && (wr_ptr[8:0] == rel_ptr[8:0]);
     assign waiting = gap_req[band] != ack_seen;
-    assign caught_up = shown == wr_ptr;
     assign stop_here = open[band] && stopping;
+    assign dropping = gap_open && (lost != '0);
+    assign behind = wr_ptr - gap_ptr;
+    assign limit = gap_open ? gap_ptr : wr_ptr;
 
-    // An open gap takes every completed word and every stop until it is
-    // sent. It is sent once the core side has taken the last one, the
-    // buffer has room and the core side sees every word written before it.
-    // The word completed while it is sent is the first word after it.
-    assign issue = open[band] && !waiting && !full && caught_up && (gap_open || (stop_here && !word_done));
-    assign write = open[band] && word_done && !full && (!gap_open || issue);
+    // A gap is sent once the core side has taken the last one, the buffer
+    // has room and the core side sees every word written before it. The word
+    // completed while it is sent is the first word after it. A stop on that
+    // edge waits for the next one, so it joins the gap.
+    assign issue = open[band] && !waiting && !full && (shown == limit) &&
+                   (gap_open ? !stop_here : (stop_here && !word_done));
+
+    // A gap opened by a stop lets words be written after it. A further stop
+    // or a word that finds the buffer full takes those words back into the
+    // gap as lost, because the gap can hold only one position. Their space
+    // was never shown, so the write pointer steps back to the gap.
+    assign merge = gap_open && !issue && (stop_here || (word_done && (full || dropping)));
+    assign write = open[band] && word_done && !full && !merge && !(dropping && !issue);
     assign drop = open[band] && word_done && !write;
-    assign lost_next = (lost == 24'hFFFFFF) ? lost : lost + 24'd1;
+    assign lost_sum = {1'b0, lost} + {15'd0, behind} + {24'd0, word_done};
+    assign lost_next = lost_sum[24] ? 24'hFFFFFF : lost_sum[23:0];
     assign words_next = words + 24'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -200,10 +215,12 @@ module smp_capture (
         words <= '0;
         words_gray[band] <= '0;
       end else begin
-        if (write) begin
+        if (merge) begin
+          wr_ptr <= gap_ptr;
+        end else if (write) begin
           wr_ptr <= wr_ptr + 10'd1;
         end
-        if (!waiting && !caught_up) begin
+        if (!waiting && (shown != limit)) begin
           shown <= shown + 10'd1;
         end
         wr_ptr_gray[band] <= shown ^ (shown >> 1);
@@ -233,16 +250,21 @@ module smp_capture (
         gap_open <= 1'b0;
         stop_joined <= 1'b0;
         lost <= '0;
-      end else begin
-        if (drop || stop_here) begin
-          gap_open <= 1'b1;
-        end
-        if (stop_here) begin
-          stop_joined <= 1'b1;
-        end
+      end else if (merge) begin
+        stop_joined <= stop_joined || stop_here;
+        lost <= lost_next;
+      end else if (drop || stop_here) begin
+        gap_open <= 1'b1;
+        stop_joined <= stop_joined || stop_here;
         if (drop) begin
           lost <= lost_next;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!gap_open) begin
+        gap_ptr <= wr_ptr + {9'd0, write};
       end
     end
 
