@@ -93,10 +93,13 @@ pointers on its own clock and acknowledges. A side that leaves reset waits for
 that acknowledgement, then clears its pointers and opens. A reset pulse must be
 at least 125 ns long. So a word in a FIFO
 when either side resets is discarded, and no port accepts a transfer while the
-logic behind it is in reset or its peer is in reset or stopped. A port sees the
-reset of its peer through a two-stage synchronizer, so it may still take a
-transfer on the first three edges of its own clock after the peer's reset
-asserts. That word is discarded with the FIFO.
+logic behind it is in reset or its peer is in reset or stopped. ``host_rx_ready``
+falls as ``core_rst_n`` asserts, because the host domain keeps its own copy of
+the core reset, released by a two-stage synchronizer on ``host_clk`` (in test
+mode the pin acts directly). Every other port sees the reset of its peer
+through a two-stage synchronizer, so it may still take a transfer on the first
+three edges of its own clock after the peer's reset asserts. That word is
+discarded with the FIFO.
 
 =============== ====================================================================
 reset alone     effect

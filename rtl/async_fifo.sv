@@ -4,6 +4,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_enable,  // the write side may accept
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -58,6 +59,7 @@ module async_fifo #(
   logic [4:0]       level;
   logic [5:0]       level_pending;
   logic             accept;
+  logic             room;
   logic             pending;
   logic [WIDTH-1:0] pending_data;
 
@@ -76,6 +78,7 @@ module async_fifo #(
 
   // The accepted word is written one cycle later from a register, so ready
   // is predicted with that word and the one that may arrive next counted in.
+  assign wr_ready = room && wr_enable;
   assign accept = wr_valid && wr_ready;
   assign level = wr_ptr - rd_ptr_seen;
   assign level_pending = {1'b0, level} + {5'b0, pending};
@@ -83,10 +86,10 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_ready <= 1'b0;
+      room <= 1'b0;
       pending <= 1'b0;
     end else begin
-      wr_ready <= wr_open && (accept ? (level_pending <= 6'd14) : (level_pending <= 6'd15));
+      room <= wr_open && (accept ? (level_pending <= 6'd14) : (level_pending <= 6'd15));
       pending <= accept && wr_open;
     end
   end

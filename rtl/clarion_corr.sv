@@ -122,6 +122,8 @@ module clarion_corr #(
     .host_rst_n    (host_rst_sync_n),
     .core_clk      (core_gclk),
     .core_rst_n    (core_rst_sync_n),
+    .core_rst_pin_n(core_rst_n),
+    .test_mode     (test_mode),
     .host_rx_data  (host_rx_data),
     .host_rx_valid (host_rx_valid),
     .host_rx_ready (host_rx_ready),

@@ -105,6 +105,13 @@ reason = "asserts asynchronously and is released by a two-stage synchronizer on 
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_host_port.u_core_reset.first", "u_host_port.u_core_reset.second"]
+modes = ["func"]
+reason = "the host domain's copy of the core reset, which closes host_rx_ready as the pin asserts. It asserts asynchronously and is released by a two-stage synchronizer on the host clock"
+
+[[crossing]]
+scheme = "reset"
 from = ["core_rst_n", "smp_rst_n"]
 modes = ["func"]
 reason = "released by a two-stage synchronizer on the gated domain clock. The stop synchronizer, gate enable and acknowledge flops on the raw clock take the pin directly and hold their reset value at their D inputs while it releases"
