@@ -272,7 +272,9 @@ address     access   contents
 =========== ======== ======================================================
 0x0000      ro       ID, 0xC0220000 + P
 0x0001      rw       CORE_CTRL: [0] run. Writing 1 starts the core at PC 0
-                     from a halted state; writing 0 halts it
+                     from a halted state; writing 0 halts it. A write in
+                     the cycle in which ECALL or EBREAK halts the core
+                     has no effect
 0x0002      ro       STATUS: [0] core running, [1] L1 stream open, [2] L5
                      stream open, [3] L1 gap held, [4] L5 gap held
 0x0003      ro       ERRORS: number of refused packets

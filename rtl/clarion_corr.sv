@@ -142,6 +142,7 @@ module clarion_corr #(
   // PACKET ENGINE
   logic        core_run;
   logic        core_running;
+  logic        core_halt;
   logic        imem_wr_en;
   logic [8:0]  imem_wr_addr;
   logic [31:0] imem_wr_data;
@@ -189,6 +190,7 @@ module clarion_corr #(
     .host_open     (host_open),
     .core_run      (core_run),
     .core_running  (core_running),
+    .core_halt     (core_halt),
     .imem_wr_en    (imem_wr_en),
     .imem_wr_addr  (imem_wr_addr),
     .imem_wr_data  (imem_wr_data),
@@ -258,6 +260,7 @@ module clarion_corr #(
     .rst_n          (core_rst_sync_n),
     .run            (core_run),
     .running        (core_running),
+    .halt           (core_halt),
     .imem_rd_en     (imem_rd_en),
     .imem_rd_addr   (imem_rd_addr),
     .imem_rd_data   (imem_rd_data),

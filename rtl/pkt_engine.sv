@@ -13,6 +13,7 @@ module pkt_engine #(
   input  logic        host_open,
   output logic        core_run,
   input  logic        core_running,
+  input  logic        core_halt,        // ECALL or EBREAK halts the core on this edge
   output logic        imem_wr_en,
   output logic [8:0]  imem_wr_addr,
   output logic [31:0] imem_wr_data,
@@ -127,7 +128,7 @@ module pkt_engine #(
   logic [31:0]  status_word;
   logic [31:0]  error_count;
   logic         core_busy;
-  logic         running_seen;
+  logic         ctrl_write;
 
   assign status_word = {27'b0, band_status, core_running};
   assign core_busy = core_run || core_running;
@@ -370,6 +371,7 @@ module pkt_engine #(
       ((state == P_DROP) && (words_left != '0)));
   assign rx_take = rx_valid && rx_ready;
   assign last_word = words_left == 12'd1;
+  assign ctrl_write = rx_take && (state == P_WRITE) && (pkt_type == PKT_REG_WR) && !address[8] && (address[2:0] == 3'd1);
   assign mb_push = rx_take && (state == P_WRITE) && (pkt_type == PKT_MAILBOX) && !mb_full;
 
   // Read data of the data memory are registered straight from the macro pin.
@@ -407,7 +409,6 @@ module pkt_engine #(
       err_code <= '0;
       error_count <= '0;
       core_run <= 1'b0;
-      running_seen <= 1'b0;
       imem_wr_en <= 1'b0;
       dmem_wr_en <= 1'b0;
       code_wr_en <= '0;
@@ -424,12 +425,6 @@ module pkt_engine #(
       imem_wr_en <= 1'b0;
       dmem_wr_en <= 1'b0;
       code_wr_en <= '0;
-      running_seen <= core_running;
-
-      // A halt of the core on its own clears the run bit.
-      if (running_seen && !core_running) begin
-        core_run <= 1'b0;
-      end
 
       if (reply_take) begin
         reply_valid <= 1'b0;
@@ -480,8 +475,6 @@ module pkt_engine #(
                   ch_we <= 1'b1;
                   ch_addr <= address[7:0];
                   ch_wdata <= rx_word;
-                end else if (address[2:0] == 3'd1) begin
-                  core_run <= rx_word[0];
                 end
               end
               PKT_IMEM_LOAD: begin
@@ -627,6 +620,15 @@ module pkt_engine #(
           state <= P_HEAD;
         end
       endcase
+
+      // A halt of the core on its own wins over a write in the same cycle.
+      // The write then meets a running core and has no effect, and the run
+      // bit never stays at 1 on a halted core.
+      if (core_halt) begin
+        core_run <= 1'b0;
+      end else if (ctrl_write) begin
+        core_run <= rx_word[0];
+      end
     end
   end
 

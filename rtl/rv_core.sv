@@ -4,6 +4,7 @@ module rv_core (
   input  logic        rst_n,
   input  logic        run,
   output logic        running,
+  output logic        halt,          // ECALL or EBREAK leaves WB on this edge
   output logic        imem_rd_en,
   output logic [8:0]  imem_rd_addr,
   input  logic [31:0] imem_rd_data,
@@ -245,6 +246,7 @@ module rv_core (
   // leaving WB, and it stays halted until run falls and rises again.
   assign start = run && !run_last;
   assign active = running && run;
+  assign halt = active && wb_valid && wb_ecall;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
