@@ -531,7 +531,9 @@ instructions and FENCE execute as no-ops, and ECALL and EBREAK halt the core
 (CORE_CTRL[0] reads 0 afterwards). Other undefined encodings execute as no-ops.
 The report FIFO sends a report once all of its words are in the FIFO. A report
 longer than 31 words is discarded as it is stored, and a TX_DATA word outside a
-report is dropped.
+report is dropped. A report that the core leaves open when it halts, for
+example on CORE_CTRL = 0 while it waits on a full FIFO, is dropped when the
+core is next started. Complete reports stay in the FIFO and leave as usual.
 
 Collisions
 ----------

@@ -129,6 +129,7 @@ module pkt_engine #(
   logic [31:0]  error_count;
   logic         core_busy;
   logic         ctrl_write;
+  logic         run_start;
 
   assign status_word = {27'b0, band_status, core_running};
   assign core_busy = core_run || core_running;
@@ -253,14 +254,25 @@ module pkt_engine #(
       rf_left <= '0;
       rf_skip <= 1'b0;
     end else begin
-      if (rf_push) begin
-        rf_write_index <= rf_write_index + 5'd1;
-      end
       if (rf_pop) begin
         rf_read_index <= rf_read_index + 5'd1;
       end
-      rf_count <= rf_count + {5'b0, rf_push} - {5'b0, rf_pop};
       rf_done <= rf_done + rf_done_add - {5'b0, rf_pop};
+
+      // A start drops the words of a report that the last run left open.
+      // The core is halted on that edge, so nothing is stored.
+      if (run_start) begin
+        rf_write_index <= rf_write_index - rf_open[4:0];
+        rf_count <= rf_count - rf_open - {5'b0, rf_pop};
+        rf_open <= '0;
+        rf_left <= '0;
+        rf_skip <= 1'b0;
+      end else begin
+        if (rf_push) begin
+          rf_write_index <= rf_write_index + 5'd1;
+        end
+        rf_count <= rf_count + {5'b0, rf_push} - {5'b0, rf_pop};
+      end
 
       if (rf_store) begin
         if (rf_is_header) begin
@@ -372,6 +384,7 @@ module pkt_engine #(
   assign rx_take = rx_valid && rx_ready;
   assign last_word = words_left == 12'd1;
   assign ctrl_write = rx_take && (state == P_WRITE) && (pkt_type == PKT_REG_WR) && !address[8] && (address[2:0] == 3'd1);
+  assign run_start = ctrl_write && rx_word[0] && !core_run;
   assign mb_push = rx_take && (state == P_WRITE) && (pkt_type == PKT_MAILBOX) && !mb_full;
 
   // Read data of the data memory are registered straight from the macro pin.
