@@ -258,9 +258,15 @@ code refused request
      one ERROR packet follows the packet)
 ==== =====================================================================
 
-Packets leave in the order in which they are complete. A reply, a gap record and
-a firmware report never interleave, each is sent whole. Among packets ready in
-the same cycle, the order is reply, then gap record, then report.
+Packets leave in the order in which they are complete. A reply is complete when
+the packet engine starts it, once its request has been checked. A gap record is
+complete when its gap is declared, so a stop or flush that waited for an earlier
+gap is complete only when it is declared itself. A firmware report is complete
+when its last word is stored in the report FIFO. Packets that are complete in
+the same cycle leave in the order reply, L1 record, L5 record, report. A reply,
+a gap record and a firmware report never interleave, each is sent whole. The
+packet engine holds up to 8 gap records of each band, and they wait there for
+as long as ``host_tx_ready`` stays low.
 
 Registers
 ---------

@@ -168,10 +168,10 @@ module clarion_corr #(
   logic [31:0] mmio_wdata;
   logic [31:0] mmio_rdata;
   logic        mmio_stall;
-  logic        gap_rpt_valid;
-  logic [31:0] gap_rpt_word0;
-  logic [31:0] gap_rpt_word1;
-  logic        gap_rpt_ready;
+  logic [1:0]       gap_record_push;
+  logic [1:0][31:0] gap_record_word0;
+  logic [1:0][31:0] gap_record_word1;
+  logic [1:0]       gap_record_room;
   logic [31:0] l1_word_count;
   logic [31:0] l5_word_count;
   logic [3:0]  band_status;
@@ -216,10 +216,10 @@ module clarion_corr #(
     .mmio_wdata    (mmio_wdata),
     .mmio_rdata    (mmio_rdata),
     .mmio_stall    (mmio_stall),
-    .gap_valid     (gap_rpt_valid),
-    .gap_word0     (gap_rpt_word0),
-    .gap_word1     (gap_rpt_word1),
-    .gap_ready     (gap_rpt_ready),
+    .gap_push      (gap_record_push),
+    .gap_word0     (gap_record_word0),
+    .gap_word1     (gap_record_word1),
+    .gap_room      (gap_record_room),
     .l1_word_count (l1_word_count),
     .l5_word_count (l5_word_count),
     .band_status   (band_status)
@@ -372,10 +372,10 @@ module clarion_corr #(
     .l5_gap_record   (l5_gap_record),
     .smp_overrun     (smp_overrun),
     .smp_stopped     (smp_stop_ack),
-    .gap_rpt_valid   (gap_rpt_valid),
-    .gap_rpt_word0   (gap_rpt_word0),
-    .gap_rpt_word1   (gap_rpt_word1),
-    .gap_rpt_ready   (gap_rpt_ready),
+    .gap_record_push (gap_record_push),
+    .gap_record_word0(gap_record_word0),
+    .gap_record_word1(gap_record_word1),
+    .gap_record_room (gap_record_room),
     .l1_word_count   (l1_word_count),
     .l5_word_count   (l5_word_count),
     .band_status     (band_status)

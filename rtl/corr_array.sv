@@ -69,11 +69,11 @@ module corr_array #(
   input  logic [1:0]  smp_overrun,
   input  logic        smp_stopped,
 
-  // gap reports and status
-  output logic        gap_rpt_valid,
-  output logic [31:0] gap_rpt_word0,
-  output logic [31:0] gap_rpt_word1,
-  input  logic        gap_rpt_ready,
+  // gap records and status
+  output logic [1:0]        gap_record_push,
+  output logic [1:0][31:0]  gap_record_word0,
+  output logic [1:0][31:0]  gap_record_word1,
+  input  logic [1:0]        gap_record_room,
   output logic [31:0] l1_word_count,
   output logic [31:0] l5_word_count,
   output logic [3:0]  band_status
@@ -234,24 +234,14 @@ module corr_array #(
   assign l5_word_count = word_count[1];
   assign band_status = {gap_valid[1], gap_valid[0], stream_open[1], stream_open[0]};
 
-  // Gap reports go out one at a time, L1 first when both wait. The band on
-  // offer changes only while it has nothing to send, so a packet never mixes
-  // two records.
-  logic report_band;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      report_band <= 1'b0;
-    end else if (!report_valid[report_band]) begin
-      report_band <= !report_valid[0] && report_valid[1];
-    end
+  // Each band hands its record to the packet engine's queue as soon as
+  // that queue has room.
+  for (genvar band = 0; band < 2; band++) begin : g_record
+    assign gap_record_push[band] = report_valid[band] && gap_record_room[band];
+    assign gap_record_word0[band] = report_word0[band];
+    assign gap_record_word1[band] = report_word1[band];
+    assign report_take[band] = gap_record_push[band];
   end
-
-  assign gap_rpt_valid = report_valid[report_band];
-  assign gap_rpt_word0 = report_word0[report_band];
-  assign gap_rpt_word1 = report_word1[report_band];
-  assign report_take[0] = gap_rpt_ready && !report_band;
-  assign report_take[1] = gap_rpt_ready && report_band;
 
   // CHANNEL STATE
   // Arrays have sixteen entries so that any cmd_chan indexes them, and the

@@ -39,10 +39,12 @@ module pkt_engine #(
   input  logic [31:0] mmio_wdata,
   output logic [31:0] mmio_rdata,
   output logic        mmio_stall,
-  input  logic        gap_valid,
-  input  logic [31:0] gap_word0,
-  input  logic [31:0] gap_word1,
-  output logic        gap_ready,
+  input  logic [1:0]        gap_push,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][31:0]  gap_word0,  // the header bits and the band are rebuilt
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0][31:0]  gap_word1,
+  output logic [1:0]        gap_room,
   input  logic [31:0] l1_word_count,
   input  logic [31:0] l5_word_count,
   input  logic [3:0]  band_status
@@ -206,7 +208,6 @@ module pkt_engine #(
   logic [4:0]  rf_write_index;
   logic [4:0]  rf_read_index;
   logic [31:0] rf_head;
-  logic [5:0]  rf_done;
   logic [5:0]  rf_open;
   logic [11:0] rf_left;
   logic        rf_skip;
@@ -215,7 +216,6 @@ module pkt_engine #(
   logic        rf_push;
   logic        rf_complete;
   logic        rf_pop;
-  logic [5:0]  rf_done_add;
 
   assign rf_full = rf_count[5];
   assign rf_head = report_fifo[rf_read_index];
@@ -236,8 +236,6 @@ module pkt_engine #(
     end
   end
 
-  assign rf_done_add = rf_complete ? rf_open + 6'd1 : 6'd0;
-
   always_ff @(posedge clk) begin
     if (rf_push) begin
       report_fifo[rf_write_index] <= mmio_wdata;
@@ -249,7 +247,6 @@ module pkt_engine #(
       rf_write_index <= '0;
       rf_read_index <= '0;
       rf_count <= '0;
-      rf_done <= '0;
       rf_open <= '0;
       rf_left <= '0;
       rf_skip <= 1'b0;
@@ -257,7 +254,6 @@ module pkt_engine #(
       if (rf_pop) begin
         rf_read_index <= rf_read_index + 5'd1;
       end
-      rf_done <= rf_done + rf_done_add - {5'b0, rf_pop};
 
       // A start drops the words of a report that the last run left open.
       // The core is halted on that edge, so nothing is stored.
@@ -645,19 +641,150 @@ module pkt_engine #(
     end
   end
 
+  // GAP RECORD QUEUES
+  // A record keeps its kind, lost words and word count. The GAP header and
+  // the band bit are rebuilt as it is sent.
+  logic [1:0]  gap_accept;
+  logic [1:0]  gap_pop;
+  logic [57:0] gap_head [2];
+
+  for (genvar band = 0; band < 2; band++) begin : g_gap_queue
+    logic [57:0] record [8];
+    logic [2:0]  write_index;
+    logic [2:0]  read_index;
+    logic [3:0]  level;
+    logic [3:0]  level_next;
+    logic        room;
+
+    assign gap_accept[band] = gap_push[band] && room;
+    assign level_next = level + {3'b0, gap_accept[band]} - {3'b0, gap_pop[band]};
+    assign gap_head[band] = record[read_index];
+    assign gap_room[band] = room;
+
+    always_ff @(posedge clk) begin
+      if (gap_accept[band]) begin
+        record[write_index] <= {gap_word0[band][29:28], gap_word0[band][23:0], gap_word1[band]};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_index <= '0;
+        read_index <= '0;
+        level <= '0;
+        room <= 1'b1;
+      end else begin
+        if (gap_accept[band]) begin
+          write_index <= write_index + 3'd1;
+        end
+        if (gap_pop[band]) begin
+          read_index <= read_index + 3'd1;
+        end
+        level <= level_next;
+        room <= level_next != 4'd8;
+      end
+    end
+  end
+
+  // PACKET ORDER
+  // Each record and report leaves a tag here on the edge it is complete, the
+  // L1 record, the L5 record and the report of one edge in that order. The
+  // depth covers both record queues and 32 single-word reports.
+  localparam int ORDER_DEPTH = 48;
+  localparam logic [1:0] TAG_L1 = 2'd0;
+  localparam logic [1:0] TAG_L5 = 2'd1;
+  localparam logic [1:0] TAG_REPORT = 2'd2;
+
+  function automatic logic [5:0] order_step(input logic [5:0] index, input logic [1:0] steps);
+    logic [6:0] sum;
+    sum = {1'b0, index} + {5'b0, steps};
+    order_step = (sum >= 7'(ORDER_DEPTH)) ? 6'(sum - 7'(ORDER_DEPTH)) : sum[5:0];
+  endfunction
+
+  logic [1:0] order_tag [ORDER_DEPTH];
+  logic [5:0] order_write_index;
+  logic [5:0] order_read_index;
+  logic [5:0] order_level;
+  logic [1:0] order_pushes;
+  logic [5:0] l5_slot;
+  logic [5:0] report_slot;
+  logic [1:0] order_head;
+  logic       order_pop;
+
+  assign order_pushes = {1'b0, gap_accept[0]} + {1'b0, gap_accept[1]} + {1'b0, rf_complete};
+  assign l5_slot = order_step(order_write_index, {1'b0, gap_accept[0]});
+  assign report_slot = order_step(order_write_index, {1'b0, gap_accept[0]} + {1'b0, gap_accept[1]});
+  assign order_head = order_tag[order_read_index];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
+      if (gap_accept[0] && (order_write_index == 6'(slot))) begin
+        order_tag[slot] <= TAG_L1;
+      end
+      if (gap_accept[1] && (l5_slot == 6'(slot))) begin
+        order_tag[slot] <= TAG_L5;
+      end
+      if (rf_complete && (report_slot == 6'(slot))) begin
+        order_tag[slot] <= TAG_REPORT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_write_index <= '0;
+      order_read_index <= '0;
+      order_level <= '0;
+    end else begin
+      order_write_index <= order_step(order_write_index, order_pushes);
+      if (order_pop) begin
+        order_read_index <= order_step(order_read_index, 2'd1);
+      end
+      order_level <= order_level + {4'b0, order_pushes} - {5'b0, order_pop};
+    end
+  end
+
+  // A reply is complete once it starts, so it takes no tag. It counts the
+  // packets ahead of it instead, and a reply cut by a host reset leaves
+  // nothing behind in the queue.
+  logic       reply_start;
+  logic [5:0] reply_ahead;
+
+  assign reply_start = ((state == P_READ_HEAD) || (state == P_ERROR_HEAD)) && !cut_pending && !reply_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_ahead <= '0;
+    end else if (reply_start) begin
+      reply_ahead <= order_level - {5'b0, order_pop};
+    end else if (order_pop && (reply_ahead != '0)) begin
+      reply_ahead <= reply_ahead - 6'd1;
+    end
+  end
+
   // TRANSMIT ARBITER
-  // Whole packets only. Among the packets ready in one cycle the reply goes
-  // first, then the gap record, then the firmware report.
+  // Whole packets only, in the order in which they are complete. A record or
+  // report that is cut by a host reset before its last word keeps its tag,
+  // except a report whose body had started, which is discarded.
   logic [11:0] tx_left;
   logic        tx_take;
+  logic        tx_band;
+  logic [57:0] tx_record;
   logic        reply_ready;
+  logic        report_end;
 
-  assign reply_ready = reply_valid && !cut_pending && !host_cut;
+  assign reply_ready = reply_valid && (reply_ahead == '0) && !cut_pending && !host_cut;
   assign tx_take = tx_valid && tx_ready;
+  assign tx_record = gap_head[tx_band];
   assign reply_take = (tx_state == T_REPLY) && tx_take;
-  assign gap_ready = (tx_state == T_GAP) && (tx_left == 12'd2) && tx_ready && !host_cut;
+  assign gap_pop[0] = (tx_state == T_GAP) && !tx_band && (tx_left == 12'd2) && tx_take && !host_cut;
+  assign gap_pop[1] = (tx_state == T_GAP) && tx_band && (tx_left == 12'd2) && tx_take && !host_cut;
   assign rf_pop = (tx_state == T_DISCARD) ||
                   (((tx_state == T_REPORT_HEAD) || (tx_state == T_REPORT_BODY)) && tx_take && !host_cut);
+  assign report_end = ((tx_state == T_REPORT_HEAD) && tx_take && !host_cut && (rf_head[27:16] == '0)) ||
+                      ((tx_state == T_REPORT_BODY) && tx_take && !host_cut && (tx_left == 12'd1)) ||
+                      ((tx_state == T_DISCARD) && (tx_left == 12'd1));
+  assign order_pop = gap_pop[0] || gap_pop[1] || report_end;
 
   always_comb begin
     case (tx_state)
@@ -669,8 +796,8 @@ module pkt_engine #(
         tx_valid = 1'b1;
         case (tx_left[1:0])
           2'd0:    tx_word = {PKT_GAP, 12'd2, 16'h0000};
-          2'd1:    tx_word = gap_word0;
-          default: tx_word = gap_word1;
+          2'd1:    tx_word = {2'b00, tx_record[57:56], 3'b000, tx_band, tx_record[55:32]};
+          default: tx_word = tx_record[31:0];
         endcase
       end
       T_REPORT_HEAD,
@@ -689,16 +816,16 @@ module pkt_engine #(
     if (!rst_n) begin
       tx_state <= T_IDLE;
       tx_left <= '0;
+      tx_band <= 1'b0;
     end else begin
       case (tx_state)
         T_IDLE: begin
           tx_left <= '0;
           if (reply_ready) begin
             tx_state <= T_REPLY;
-          end else if (gap_valid) begin
-            tx_state <= T_GAP;
-          end else if (rf_done != '0) begin
-            tx_state <= T_REPORT_HEAD;
+          end else if (order_level != '0) begin
+            tx_band <= order_head[0];
+            tx_state <= (order_head == TAG_REPORT) ? T_REPORT_HEAD : T_GAP;
           end
         end
 
