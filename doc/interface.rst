@@ -93,10 +93,13 @@ pointers on its own clock and acknowledges. A side that leaves reset waits for
 that acknowledgement, then clears its pointers and opens. A reset pulse must be
 at least 125 ns long. So a word in a FIFO
 when either side resets is discarded, and no port accepts a transfer while the
-logic behind it or its peer is in reset. A port sees the
-reset of its peer through a two-stage synchronizer, so it may still take a
-transfer on the first three edges of its own clock after the peer's reset
-asserts. That word is discarded with the FIFO.
+logic behind it or its peer is in reset. ``host_rx_ready``
+falls as ``core_rst_n`` asserts, because the host domain keeps its own copy of
+the core reset, released by a two-stage synchronizer on ``host_clk`` (in test
+mode the pin acts directly). Every other port sees the reset of its peer
+through a two-stage synchronizer, so it may still take a transfer on the first
+three edges of its own clock after the peer's reset asserts. That word is
+discarded with the FIFO.
 
 =============== ====================================================================
 reset alone     effect
@@ -306,9 +309,15 @@ code refused request
      one ERROR packet follows the packet)
 ==== =====================================================================
 
-Packets leave in the order in which they are complete. A reply, a gap record and
-a firmware report never interleave, each is sent whole. Among packets ready in
-the same cycle, the order is reply, then gap record, then report.
+Packets leave in the order in which they are complete. A reply is complete when
+the packet engine starts it, once its request has been checked. A gap record is
+complete when its gap is declared, so a stop or flush that waited for an earlier
+gap is complete only when it is declared itself. A firmware report is complete
+when its last word is stored in the report FIFO. Packets that are complete in
+the same cycle leave in the order reply, L1 record, L5 record, report. A reply,
+a gap record and a firmware report never interleave, each is sent whole. The
+packet engine holds up to 8 gap records of each band, and they wait there for
+as long as ``host_tx_ready`` stays low.
 
 Registers
 ---------
@@ -321,7 +330,9 @@ address     access   contents
 =========== ======== ======================================================
 0x0000      ro       ID, 0xC0220000 + P
 0x0001      rw       CORE_CTRL: [0] run. Writing 1 starts the core at PC 0
-                     from a halted state; writing 0 halts it
+                     from a halted state; writing 0 halts it. A write in
+                     the cycle in which ECALL or EBREAK halts the core
+                     has no effect
 0x0002      ro       STATUS: [0] core running, [1] L1 stream open, [2] L5
                      stream open, [3] L1 gap held, [4] L5 gap held
 0x0003      ro       ERRORS: packets that ended with an error code, one
@@ -591,7 +602,9 @@ instructions and FENCE execute as no-ops, and ECALL and EBREAK halt the core
 (CORE_CTRL[0] reads 0 afterwards). Other undefined encodings execute as no-ops.
 The report FIFO sends a report once all of its words are in the FIFO. A report
 longer than 31 words is discarded as it is stored, and a TX_DATA word outside a
-report is dropped.
+report is dropped. A report that the core leaves open when it halts, for
+example on CORE_CTRL = 0 while it waits on a full FIFO, is dropped when the
+core is next started. Complete reports stay in the FIFO and leave as usual.
 
 Collisions
 ----------

@@ -129,6 +129,8 @@ module clarion_corr #(
     .host_rst_n    (host_rst_sync_n),
     .core_clk      (core_gclk),
     .core_rst_n    (core_rst_sync_n),
+    .core_rst_pin_n(core_rst_n),
+    .test_mode     (test_mode),
     .host_rx_data  (host_rx_data),
     .host_rx_valid (host_rx_valid),
     .host_rx_ready (host_rx_ready),
@@ -147,6 +149,7 @@ module clarion_corr #(
   // PACKET ENGINE
   logic        core_run;
   logic        core_running;
+  logic        core_halt;
   logic        imem_wr_en;
   logic [8:0]  imem_wr_addr;
   logic [31:0] imem_wr_data;
@@ -172,68 +175,13 @@ module clarion_corr #(
   logic [31:0] mmio_wdata;
   logic [31:0] mmio_rdata;
   logic        mmio_stall;
-  logic        gap_rpt_valid;
-  logic [31:0] gap_rpt_word0;
-  logic [31:0] gap_rpt_word1;
-  logic        gap_rpt_ready;
-  logic [1:0]        gap_record_push;
-  logic [1:0][31:0]  gap_record_word0;
-  logic [1:0][31:0]  gap_record_word1;
-  logic [1:0]        gap_record_room;
+  logic [1:0]       gap_record_push;
+  logic [1:0][31:0] gap_record_word0;
+  logic [1:0][31:0] gap_record_word1;
+  logic [1:0]       gap_record_room;
   logic [31:0] l1_word_count;
   logic [31:0] l5_word_count;
   logic [3:0]  band_status;
-
-  // GAP RECORD QUEUES
-  // Eight records a band, offered to the packet engine one band at a time
-  // with L1 first. The band on offer changes only while its queue is empty,
-  // so a packet never mixes two records.
-  logic [1:0][7:0][57:0] record_entry;
-  logic [1:0][3:0]       record_head;
-  logic [1:0][3:0]       record_tail;
-  logic [1:0]            record_any;
-  logic                  record_band;
-
-  for (genvar band = 0; band < 2; band++) begin : g_record_queue
-    assign record_any[band] = record_head[band] != record_tail[band];
-    assign gap_record_room[band] = (record_tail[band] - record_head[band]) < 4'd8;
-
-    always_ff @(posedge core_gclk or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
-        record_head[band] <= '0;
-        record_tail[band] <= '0;
-      end else begin
-        if (gap_record_push[band]) begin
-          record_tail[band] <= record_tail[band] + 4'd1;
-        end
-        if (gap_rpt_ready && (record_band == 1'(band))) begin
-          record_head[band] <= record_head[band] + 4'd1;
-        end
-      end
-    end
-
-    always_ff @(posedge core_gclk) begin
-      if (gap_record_push[band]) begin
-        record_entry[band][record_tail[band][2:0]] <= {gap_record_word0[band][29:28], gap_record_word0[band][23:0],
-                                                       gap_record_word1[band]};
-      end
-    end
-  end
-
-  always_ff @(posedge core_gclk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      record_band <= 1'b0;
-    end else if (!record_any[record_band]) begin
-      record_band <= !record_any[0] && record_any[1];
-    end
-  end
-
-  logic [57:0] record_out;
-
-  assign record_out = record_entry[record_band][record_head[record_band][2:0]];
-  assign gap_rpt_valid = record_any[record_band];
-  assign gap_rpt_word0 = {2'b00, record_out[57:56], 3'b000, record_band, record_out[55:32]};
-  assign gap_rpt_word1 = record_out[31:0];
 
   pkt_engine #(
     .SAMPLES_PER_OP (SAMPLES_PER_OP)
@@ -249,6 +197,7 @@ module clarion_corr #(
     .host_open     (host_open),
     .core_run      (core_run),
     .core_running  (core_running),
+    .core_halt     (core_halt),
     .imem_wr_en    (imem_wr_en),
     .imem_wr_addr  (imem_wr_addr),
     .imem_wr_data  (imem_wr_data),
@@ -274,10 +223,10 @@ module clarion_corr #(
     .mmio_wdata    (mmio_wdata),
     .mmio_rdata    (mmio_rdata),
     .mmio_stall    (mmio_stall),
-    .gap_valid     (gap_rpt_valid),
-    .gap_word0     (gap_rpt_word0),
-    .gap_word1     (gap_rpt_word1),
-    .gap_ready     (gap_rpt_ready),
+    .gap_push      (gap_record_push),
+    .gap_word0     (gap_record_word0),
+    .gap_word1     (gap_record_word1),
+    .gap_room      (gap_record_room),
     .l1_word_count (l1_word_count),
     .l5_word_count (l5_word_count),
     .band_status   (band_status)
@@ -318,6 +267,7 @@ module clarion_corr #(
     .rst_n          (core_rst_sync_n),
     .run            (core_run),
     .running        (core_running),
+    .halt           (core_halt),
     .imem_rd_en     (imem_rd_en),
     .imem_rd_addr   (imem_rd_addr),
     .imem_rd_data   (imem_rd_data),
