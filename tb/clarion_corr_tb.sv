@@ -1102,6 +1102,8 @@ module clarion_corr_tb;
     end
   endfunction
 
+  `include "gap_corners.svh"
+
   initial begin : run
     real period;
     int unsigned seed;
@@ -1186,6 +1188,13 @@ module clarion_corr_tb;
         host_rst_n = 1'b1;
       end
     join_none
+
+    // Directed runs
+    if (test_name == "gap_corners") begin
+      #(FIRST_RELEASE + 100.0);
+      run_gap_corners();
+      finish_run();
+    end
 
     // Stimulus
     for (int stream = REPORTS; stream <= TIMING; stream++) begin
