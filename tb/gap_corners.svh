@@ -237,7 +237,7 @@
   endtask
 
   // SCENARIO START
-  task automatic corner_start(input int number);
+  task automatic corner_start();
     samples_done();
     corner_tx_hold = 1'b0;
     #(2000.0);
@@ -254,7 +254,6 @@
     corner_open = -1;
     corner_from = corner_first.size();
     words_pushed = 0;
-    item_begin(number);
     host_send(rx_words);
   endtask
 
@@ -334,7 +333,8 @@
   // ITEM 1: SAMPLE STOP INSIDE A CORE STOP
   task automatic item_stop_in_core_stop();
     logic [31:0] value;
-    corner_start(1);
+    item_begin(1);
+    corner_start();
     channel_setup(0, 0, 32'd0, 32'd0, RATE_SLOW);
     channel_setup(4, 0, 32'd0, 32'd0, RATE_SLOW);
     core_start();
@@ -377,7 +377,8 @@
     logic [31:0] value;
     logic [31:0] count;
     int found;
-    corner_start(2);
+    item_begin(2);
+    corner_start();
     channel_setup(0, START, 32'd1022, 32'hB000_0000, RATE_FAST);
     core_start();
     push_words(START + 1);
@@ -413,7 +414,8 @@
     logic [31:0] word1 [$];
     logic [31:0] l1_word0 [$];
     logic [31:0] l1_word1 [$];
-    corner_start(3);
+    item_begin(3);
+    corner_start();
     channel_setup(0, 0, 32'd1019, 32'd0, RATE_FAST);
     core_start();
     push_words(HELD + 1);
@@ -468,7 +470,8 @@
     logic [31:0] rounds;
     logic [31:0] word0 [$];
     logic [31:0] word1 [$];
-    corner_start(4);
+    item_begin(4);
+    corner_start();
     channel_setup(0, 0, 32'd1021, 32'd0, RATE_FAST);
     channel_setup(1, 0, 32'd0, 32'd0, RATE_SLOW);
     core_start();
@@ -492,7 +495,8 @@
   task automatic item_stops_behind_tx();
     logic [31:0] wanted0 [$];
     logic [31:0] wanted1 [$];
-    corner_start(6);
+    item_begin(6);
+    corner_start();
     corner_tx_hold = 1'b1;
     for (int stop = 0; stop < 8; stop++) begin
       push_words(5);
@@ -521,7 +525,8 @@
   task automatic item_gap_dump_stamp();
     logic [31:0] dump [16];
     logic [31:0] count;
-    corner_start(8);
+    item_begin(8);
+    corner_start();
     channel_setup(0, 0, 32'd0, 32'd0, RATE_SLOW);
     channel_setup(1, 0, 32'd0, 32'd0, RATE_SLOW);
     core_start();
@@ -544,7 +549,48 @@
     expect_equal("channel 1 dump word 10", dump[10], 32'd1);
     expect_equal("channel 1 dump word 11", dump[11], 32'h0001_0108);
     expect_equal("channel 1 dump word 15", dump[15], 32'd4);
+
+    // A pair and its corr.run take about 86 ns, so the attempts step across
+    // one pass of the loop.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      flush_in_releases(attempt, 880.0 + 11.0 * attempt);
+    end
     item_end();
+  endtask
+
+  // A channel well behind the writer runs despread pairs with corr.run after
+  // each, and the flush falls at a different point of the loop in every
+  // attempt. Each attempt takes a channel of its own, so that a slot does
+  // not show the dump of an earlier attempt. The gap dump holds the
+  // despreads from word 0, so its last sample is in word (despreads - 1) / 2.
+  task automatic flush_in_releases(input int channel, input realtime delay);
+    logic [31:0] dump [16];
+    logic [31:0] count;
+    bit answered = 0;
+    corner_start();
+    channel_setup(channel, 0, 32'd0, 32'd0, RATE_SLOW);
+    core_start();
+    push_words(40);
+    samples_done();
+    fork
+      begin
+        step(STEP_RELEASES, channel, PAIRS + 30, '{}, count);
+        answered = 1'b1;
+      end
+    join_none
+    #(delay);
+    reset_samples(250.0);
+    #(1000.0);
+    push_words(40);
+    samples_done();
+    wait (answered);
+    read_slot(channel, 0, dump);
+    note($sformatf("item 8: flush %0.0f ns into the loop, channel %0d dump words 10, 11, 15: %0d %08h %0d",
+                   delay, channel, dump[10], dump[11], dump[15]));
+    expect_true($sformatf("channel %0d gap dump words 11 and 15 are %08h %0d", channel, dump[11], dump[15]),
+                dump[11][16] && dump[11][11:8] == 4'(channel) && dump[15] > 1 && dump[15] < 60);
+    expect_equal($sformatf("channel %0d gap dump word 10 after %0d despreads", channel, dump[15]),
+                 dump[10], (dump[15] - 1) >> 1);
   endtask
 
   // ITEM 9: RELEASE FROM A FLUSH WHILE THE SAMPLE SIDE IS IN RESET
@@ -554,7 +600,8 @@
     logic [31:0] value;
     logic [31:0] count;
     bit answered = 0;
-    corner_start(9);
+    item_begin(9);
+    corner_start();
     channel_setup(0, 0, 32'd0, 32'd0, RATE_SLOW);
     core_start();
     push_words(2);
@@ -595,7 +642,8 @@
     localparam int BEYOND = 44;
     localparam int TOTAL = HELD + BUFFER_WORDS + BEYOND;
     logic [31:0] value;
-    corner_start(10);
+    item_begin(10);
+    corner_start();
     channel_setup(0, 0, 32'd1019, 32'd0, RATE_FAST);
     core_start();
     push_words(HELD + 1);
@@ -627,12 +675,12 @@
     fork
       corner_host_port();
     join_none
+    item_gap_dump_stamp();
     item_stop_in_core_stop();
     item_epoch_word_overrun();
     item_flush_in_overrun();
     item_overrun_ends();
     item_stops_behind_tx();
-    item_gap_dump_stamp();
     item_release_in_reset();
     item_stop_in_overrun();
   endtask
