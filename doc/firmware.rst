@@ -16,6 +16,7 @@ isa          isa          RV32IM instruction checks
 epochs       epochs       two or three epochs in consecutive despreads
 gaps         gaps         a channel held at its epoch while another meets an overrun
 dumpload     epochs       loads from a coherent-sum slot right after an epoch despread
+steps        gap_corners  channel steps on MAILBOX commands
 ============ ============ ===========================================================
 
 Building
@@ -404,6 +405,35 @@ CODE_CHIP, so the second integration is short, and releases C. After the
 second epoch despread the loads read word 0 of the new slot, word 10 of the
 old slot and word 14 of the new slot, and the same two reports follow.
 
+steps
+~~~~~
+
+The program runs one command per MAILBOX word. A command is {op[31:28],
+channel[23:16], argument[15:0]}, and an op outside the table below halts the
+core. Every command but the slot read is answered by a step report at address
+0x0300 plus the channel, holding the command, the last rd of its despreads and
+a count.
+
+== ========= ===================================================================
+op command   effect and count
+== ========= ===================================================================
+1  despread  ``argument`` despreads, counted
+2  hold      despreads, one at a time, until STATUS[1:0] shows a hold, and one
+             more when STATUS[3] shows a gap dump pending. Counted
+3  release   ``corr.run``
+4  write     ``corr.wr`` of field argument[11:8] with the next mailbox word
+5  slot      the 16 words of slot argument[0], in a report at address 0x0400 +
+             16 slot + channel
+6  track     channel field read as a mask. Every channel of the mask despreads
+             in bursts of eight until it is held at a gap or its SAMPLE_PTR
+             reaches the next mailbox word, and a hold at an epoch is released
+             at once. When channels are held at gaps, the program waits for
+             the gap bits of their bands in the block STATUS and releases them,
+             and starts again. Counts these rounds
+7  releases  argument[7:0] times one despread, or two when argument[8] is set,
+             followed by ``corr.run``. Counts the rounds
+== ========= ===================================================================
+
 Report addresses
 ----------------
 
@@ -415,6 +445,8 @@ channel          7        tracking report (workload)
 channel          17       rd and the 16 dump words (epochs, gaps, dumpload)
 0x0100 + channel 4        slot loads after an epoch despread (dumpload)
 0x0200 + channel 5        channel state and code wait flag (gaps)
+0x0300 + channel 3        step report (steps)
+0x0400 + channel 16       coherent-sum slot, plus 16 for slot 1 (steps)
 0x1000 + n       up to 24 results from number n (isa)
 0xFF00           2        timing report (workload)
 0xFF01           1        completion cycle of an epoch group (epochs)

@@ -46,6 +46,9 @@ run             contents                                                        
 ``gaps``        overrun and stop gaps, the second gap held back, gap dumps,      R5
                 overruns on both bands with the buffer pointers in their second
                 lap, and no code wait after rate writes (channels 1 and 6)
+``gap_corners`` directed scenarios of gaps and word counts, each from a reset of
+                all three domains (see Gap corners). Prints one ``ITEM`` line
+                a scenario and fails when one of them fails
 =============== ================================================================ ========
 
 Every run checks the port rules of doc/interface.rst at the ports.
@@ -228,6 +231,62 @@ run              programs and setup
 ``restart``      epochs with stops drawn from a seed, a core reset inside a core
                  stop, then epochs again from count 0
 ================ ==================================================================
+
+Gap corners
+-----------
+
+The ``gap_corners`` run does not replay a model case. Its folder holds the
+IMEM_LOAD packet of the steps program in ``rx.hex`` and the watchdog in
+``params.txt``, and the other case files are empty. ``python3
+tests/gap_corners.py`` writes the folder from ``fw/images/steps.hex``, and
+``--check`` compares it. The bench itself pushes the samples, applies stops
+and resets with the handshake and timing of Replay, and sends MAILBOX commands
+to the steps program (doc/firmware.rst). Each scenario starts with all three
+resets and a program load, so word counts start at 0. Sample data are random
+and are not checked.
+
+Channels are set up by REG_WR with ``CODE_FRAC`` 0 unless given. A C/A channel
+at ``CODE_CHIP`` 1023 - D and ``CODE_RATE`` 2^28 reaches its epoch 2 D words
+after its start word. With ``CODE_RATE`` 2^24 the epoch lies beyond the
+scenario.
+
+==== ============================================================= =============================================
+item scenario                                                      expected
+==== ============================================================= =============================================
+1    channels 0 and 4 despread words 0 to 3, 10 words written,     {2, L1, 0} and {2, L5, 0} at 10. Both
+     then a 300 ns stop of ``smp_clk`` inside a 3 us stop of       channels held at the gap (STATUS[2:0] = 6)
+     ``core_clk``, 4 more words and 20 despreads of each           and channel 0 at SAMPLE_PTR 10
+2    channel 0 from word 3, epoch after sample 5 of word 3         {1, L1, 6} at 521 as the only record
+     (``CODE_CHIP`` 1022, ``CODE_FRAC`` 0xB000_0000), held there
+     while words run 6 past the full buffer, then released and
+     despread until held at the gap
+3    channel 0 held at its epoch on word 8, L5 without a channel,  L1 and L5 word counts 569 after the flush and
+     words run 49 past the full buffer, a 250 ns sample reset,     669 after 100 more words. {3, L5, 0} at 569,
+     channel 0 disabled, 100 more words                            on L1 {3, L1, 0} at 569, which may follow
+                                                                   {1, L1, 49} at 569
+4    channel 0 held at its epoch on word 4 while 1,100 words run   at most three overrun records and three
+     at the ADC rate, channel 1 from word 0. After word 536 both   rounds of releases
+     are despread in bursts of eight up to word 1,060, released
+     from epochs at once and from gaps once STATUS shows them
+6    no channel, ``host_tx_ready`` low, eight 300 ns stops of      all 16 records {2, band, 0} at 5, 10 to 40,
+     ``smp_clk`` with 5 words before each, then ready high         in order on each band
+8    channel 0 despreads word 0, SAMPLE_PTR set to 4, channel 1    gap dump words 10, 11 and 15: 0, 0x10008, 2
+     despreads words 0 and 1, a sample reset, then the gap steps   for channel 0 and 1, 0x10108, 4 for
+     of both. Then eight times, on channel 0 to 7 in turn, a       channel 1. In every later dump with D
+     channel 40 words behind runs despread pairs each followed     despreads, word 10 = (D - 1) / 2
+     by ``corr.run``, and a sample reset falls 880 ns plus 11 ns
+     per attempt after the command is sent
+9    channel 0 despreads words 0 and 1, a 6 us sample reset, in    STATUS[3:0] = 4 after the release, the
+     which the gap steps and one more despread run. 2 words        despread not done before the reset ends,
+     after the reset                                               then STATUS[7:0] = 0x44 and SAMPLE_PTR 2
+10   channel 0 held at its epoch on word 8, words run 44 past      {1, L1, 44} then {2, L1, 0} at 564 on L1,
+     the full buffer, a 300 ns stop of ``smp_clk``, then the gap   {2, L5, 0} at 564 on L5, channel 0 at
+     steps until the channel reaches word 564                      SAMPLE_PTR 564
+==== ============================================================= =============================================
+
+Records are written {kind, band, lost words} at word 1. Order is checked within
+each band only, since the order of records of different bands depends on when
+each is declared.
 
 CORDIC stage equivalence
 ------------------------

@@ -1,7 +1,4 @@
   // GAP CORNERS
-  // Directed scenarios of the gap and word count rules, run with
-  // +test=gap_corners. Each starts from a reset of all three domains, loads
-  // the steps program from rx.hex and drives it through MAILBOX commands.
   localparam int STEP_DESPREAD = 1;
   localparam int STEP_HOLD = 2;
   localparam int STEP_RUN = 3;
@@ -205,7 +202,7 @@
     words_pushed += count;
   endtask
 
-  // The last word is complete on the edge of its last sample, and two more
+  // The last word is complete on the edge of its last sample. Eight more
   // edges keep the next stop or reset clear of it.
   task automatic samples_done();
     while (smp_next < smp_bytes.size()) begin
@@ -330,7 +327,7 @@
                           gap_text(wanted0, wanted1)), same);
   endfunction
 
-  // ITEM 1: SAMPLE STOP INSIDE A CORE STOP
+  // SAMPLE STOP INSIDE A CORE STOP
   task automatic item_stop_in_core_stop();
     logic [31:0] value;
     item_begin(1);
@@ -368,7 +365,7 @@
     item_end();
   endtask
 
-  // ITEM 2: EPOCH INSIDE A WORD AND THE OVERRUN
+  // EPOCH INSIDE A WORD AND THE OVERRUN
   // The epoch falls after sample 5 of word 3, so the channel is held on that
   // word and the buffer keeps words 3 to 514.
   task automatic item_epoch_word_overrun();
@@ -402,7 +399,7 @@
     item_end();
   endtask
 
-  // ITEM 3: FLUSH WHILE L1 DROPS THE WORDS OF AN OVERRUN
+  // FLUSH WHILE L1 DROPS THE WORDS OF AN OVERRUN
   // Channel 0 is held at its epoch on word 8, and L5 has no channel. An
   // overrun record for the dropped words may come before the flush record.
   task automatic item_flush_in_overrun();
@@ -458,7 +455,7 @@
     item_end();
   endtask
 
-  // ITEM 4: CHANNELS THAT KEEP UP AFTER AN OVERRUN
+  // CHANNELS THAT KEEP UP AFTER AN OVERRUN
   // Channel 0 is held at its epoch on word 4 while the samples run on at the
   // ADC rate, and channel 1 has not started. The steps program then follows
   // both channels to the end of the samples and releases them from every gap.
@@ -491,7 +488,7 @@
     item_end();
   endtask
 
-  // ITEM 6: STOP RECORDS BEHIND A STALLED host_tx
+  // STOP RECORDS BEHIND A STALLED host_tx
   task automatic item_stops_behind_tx();
     logic [31:0] wanted0 [$];
     logic [31:0] wanted1 [$];
@@ -518,7 +515,7 @@
     item_end();
   endtask
 
-  // ITEM 8: STAMP OF A GAP DUMP
+  // STAMP OF A GAP DUMP
   // Channel 0 despreads word 0 and is moved to word 4 by a SAMPLE_PTR write.
   // Channel 1 despreads words 0 and 1 and is released from the flush right
   // after the despread that hands over its dump.
@@ -593,7 +590,7 @@
                  dump[10], (dump[15] - 1) >> 1);
   endtask
 
-  // ITEM 9: RELEASE FROM A FLUSH WHILE THE SAMPLE SIDE IS IN RESET
+  // RELEASE FROM A FLUSH WHILE THE SAMPLE SIDE IS IN RESET
   // The reset is long enough for the gap steps and one more despread to run
   // inside it, and that despread must wait for the stream.
   task automatic item_release_in_reset();
@@ -636,7 +633,7 @@
     item_end();
   endtask
 
-  // ITEM 10: STOP WHILE L1 DROPS THE WORDS OF AN OVERRUN
+  // STOP WHILE L1 DROPS THE WORDS OF AN OVERRUN
   task automatic item_stop_in_overrun();
     localparam int HELD = 8;
     localparam int BEYOND = 44;
