@@ -424,12 +424,12 @@ op command   effect and count
 4  write     ``corr.wr`` of field argument[11:8] with the next mailbox word
 5  slot      the 16 words of slot argument[0], in a report at address 0x0400 +
              16 slot + channel
-6  track     channel field read as a mask. Every channel of the mask despreads
-             in bursts of eight until it is held at a gap or its SAMPLE_PTR
-             reaches the next mailbox word, and a hold at an epoch is released
-             at once. When channels are held at gaps, the program waits for
-             the gap bits of their bands in the block STATUS and releases them,
-             and starts again. Counts these rounds
+6  track     channel field read as a mask. The channels of the mask despread
+             in turn, 64 despreads each with rd x0, until every one is held at
+             a gap or has SAMPLE_PTR at the next mailbox word. A hold at an
+             epoch is released at once. When channels are held at gaps, the
+             program waits for the gap bits of their bands in the block STATUS,
+             releases them and starts again. Counts these rounds
 7  releases  argument[7:0] times one despread, or two when argument[8] is set,
              followed by ``corr.run``. Counts the rounds
 == ========= ===================================================================

@@ -261,13 +261,14 @@ item scenario                                                      expected
      while words run 6 past the full buffer, then released and
      despread until held at the gap
 3    channel 0 held at its epoch on word 8, L5 without a channel,  L1 and L5 word counts 569 after the flush and
-     words run 49 past the full buffer, a 250 ns sample reset,     669 after 100 more words. {3, L5, 0} at 569,
-     channel 0 disabled, 100 more words                            on L1 {3, L1, 0} at 569, which may follow
-                                                                   {1, L1, 49} at 569
-4    channel 0 held at its epoch on word 4 while 1,100 words run   at most three overrun records and three
-     at the ADC rate, channel 1 from word 0. After word 536 both   rounds of releases
-     are despread in bursts of eight up to word 1,060, released
-     from epochs at once and from gaps once STATUS shows them
+     words run 49 past the full buffer, a 250 ns sample reset,     669 after 100 more words. {1, L1, 49} then
+     channel 0 disabled, 100 more words                            {3, L1, 0} at 569 on L1, {3, L5, 0} at 569
+                                                                   on L5
+4    channel 0 held at its epoch on word 4 while 1,100 words run   one overrun record, of at most 64 words, and
+     at the ADC rate, channel 1 follows them to word 500. After    one round of releases
+     word 536 both take turns of 64 despreads up to word 1,060,
+     released from epochs at once and from gaps once STATUS
+     shows them
 6    no channel, ``host_tx_ready`` low, eight 300 ns stops of      all 16 records {2, band, 0} at 5, 10 to 40,
      ``smp_clk`` with 5 words before each, then ready high         in order on each band
 8    channel 0 despreads word 0, SAMPLE_PTR set to 4, channel 1    gap dump words 10, 11 and 15: 0, 0x10008, 2

@@ -2,7 +2,7 @@
 
     .equ STEP_REPORT,     REPORT | (3 << 16) | 0x300
     .equ DUMP_REPORT,     REPORT | (16 << 16) | 0x400
-    .equ BURST,           8             # despreads between status checks
+    .equ BURST,           64            # despreads between status checks
 
     .equ HELD_EPOCH,      1
     .equ HELD_GAP,        2
@@ -116,65 +116,75 @@ releases:
     j answer
 
 # TRACKING ROUNDS
-    # Every channel of the mask despreads until it is held at a gap or its
-    # pointer reaches the word that follows in the mailbox. Epoch holds are
-    # released at once. When a channel is held at a gap, the band's gap bit
-    # of the block STATUS is awaited and every held channel released. The
-    # answer counts these rounds.
+    # The channels of the mask despread in turn, a burst of 64 each, until
+    # every one is held at a gap or has its pointer at the word that follows
+    # in the mailbox. Epoch holds are released at once. Channels held at a
+    # gap are released once the block STATUS shows the gaps of their bands
+    # held, and the answer counts these rounds.
 track:
     mailbox s5                        # last word
     li s6, 0                          # rounds
 round:
     li s7, 0                          # channels held at a gap
-    li s8, 0                          # gap bits to wait for
+sweep:
+    li s8, 0                          # channels that despread in this sweep
     li s9, 0
 channel_loop:
     srl t0, s1, s9
     andi t0, t0, 1
     beqz t0, next_channel
-    field s4, s9, CHAN_STATUS
+    srl t0, s7, s9
+    andi t0, t0, 1
+    bnez t0, next_channel
     field s10, s9, SAMPLE_PTR
-burst:
     corr.rd t2, s10
     bgeu t2, s5, next_channel
+    # rd = x0, so that a marked channel's despreads do not wait for each
+    # other's results.
     .rept BURST
-    corr.dsp a5, s9
+    corr.dsp zero, s9
     .endr
-    addi s3, s3, BURST
+    li s8, 1
+    field s4, s9, CHAN_STATUS
     corr.rd t1, s4
     andi t2, t1, HELD_EPOCH
     beqz t2, 1f
     corr.run s9
-    j burst
+    j next_channel
 1:  andi t2, t1, HELD_GAP
-    beqz t2, burst
+    beqz t2, next_channel
     andi t2, t1, DUMP_PENDING
     beqz t2, 2f
     corr.dsp a5, s9
 2:  li t0, 1
     sll t0, t0, s9
     or s7, s7, t0
-    srli t0, s9, SAMPLE_SHIFT
-    li t1, 8
-    sll t1, t1, t0
-    or s8, s8, t1
 next_channel:
     addi s9, s9, 1
     li t0, CHANNELS
     bltu s9, t0, channel_loop
+    bnez s8, sweep
 
+    # Gap bits of the bands with held channels
     beqz s7, track_done
-1:  lw t0, BLOCK_STATUS(gp)
+    li s8, 0
+    andi t0, s7, 0x0f
+    beqz t0, 1f
+    ori s8, s8, 8
+1:  andi t0, s7, 0xf0
+    beqz t0, 2f
+    ori s8, s8, 16
+2:  lw t0, BLOCK_STATUS(gp)
     and t0, t0, s8
-    bne t0, s8, 1b
+    bne t0, s8, 2b
     li s9, 0
-2:  srl t0, s7, s9
+3:  srl t0, s7, s9
     andi t0, t0, 1
-    beqz t0, 3f
+    beqz t0, 4f
     corr.run s9
-3:  addi s9, s9, 1
+4:  addi s9, s9, 1
     li t0, CHANNELS
-    bltu s9, t0, 2b
+    bltu s9, t0, 3b
     addi s6, s6, 1
     j round
 track_done:

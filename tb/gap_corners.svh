@@ -27,6 +27,7 @@
   bit          corner_tx_hold = 0;
   int          corner_from = 0;        // first packet of the scenario
   int          words_pushed = 0;       // sample words since the core reset
+  int          samples_before = 0;     // samples of earlier scenarios
   realtime     step_timeout = STEP_TIMEOUT;
   int          item_number;
   string       item_failure;
@@ -251,6 +252,7 @@
     corner_open = -1;
     corner_from = corner_first.size();
     words_pushed = 0;
+    samples_before = smp_bytes.size();
     host_send(rx_words);
   endtask
 
@@ -400,8 +402,8 @@
   endtask
 
   // FLUSH WHILE L1 DROPS THE WORDS OF AN OVERRUN
-  // Channel 0 is held at its epoch on word 8, and L5 has no channel. An
-  // overrun record for the dropped words may come before the flush record.
+  // Channel 0 is held at its epoch on word 8, and L5 has no channel. The
+  // words dropped before the flush give an overrun record ahead of it.
   task automatic item_flush_in_overrun();
     localparam int HELD = 8;
     localparam int BEYOND = 49;
@@ -409,8 +411,6 @@
     logic [31:0] value;
     logic [31:0] word0 [$];
     logic [31:0] word1 [$];
-    logic [31:0] l1_word0 [$];
-    logic [31:0] l1_word1 [$];
     item_begin(3);
     corner_start();
     channel_setup(0, 0, 32'd1019, 32'd0, RATE_FAST);
@@ -439,30 +439,22 @@
     reg_read(16'h0005, value);
     expect_equal("L5 word count 100 words after the flush", value, TOTAL + 100);
 
-    scenario_records(word0, word1);
-    foreach (word0[i]) begin
-      if (word0[i][24] == 1'b0) begin
-        l1_word0.push_back(word0[i]);
-        l1_word1.push_back(word1[i]);
-      end
-    end
-    if (l1_word0.size() == 2) begin
-      expect_band_records(0, '{gap_word(KIND_OVERRUN, 0, BEYOND), gap_word(KIND_FLUSH, 0, 0)}, '{TOTAL, TOTAL});
-    end else begin
-      expect_band_records(0, '{gap_word(KIND_FLUSH, 0, 0)}, '{TOTAL});
-    end
+    expect_band_records(0, '{gap_word(KIND_OVERRUN, 0, BEYOND), gap_word(KIND_FLUSH, 0, 0)}, '{TOTAL, TOTAL});
     expect_band_records(1, '{gap_word(KIND_FLUSH, 1, 0)}, '{TOTAL});
     item_end();
   endtask
 
   // CHANNELS THAT KEEP UP AFTER AN OVERRUN
   // Channel 0 is held at its epoch on word 4 while the samples run on at the
-  // ADC rate, and channel 1 has not started. The steps program then follows
-  // both channels to the end of the samples and releases them from every gap.
+  // ADC rate, and channel 1 follows them to word 500. From word 536 on, the
+  // steps program despreads both in turn to the end of the samples and
+  // releases them from every gap. They keep up, so only the first overrun
+  // loses words.
   task automatic item_overrun_ends();
     localparam int HELD = 4;
     localparam int TOTAL = 1100;
     localparam int LIMIT = 1060;
+    localparam int LOST_LIMIT = 64;     // the words completed until the release reaches the buffer
     logic [31:0] value;
     logic [31:0] rounds;
     logic [31:0] word0 [$];
@@ -476,15 +468,17 @@
     samples_done();
     step_plain(STEP_HOLD, 0, 0);
     push_words(TOTAL - HELD - 1);
-    wait (smp_next >= 8 * (HELD + BUFFER_WORDS + 20));
+    step_plain(STEP_DESPREAD, 1, 1000);
+    wait (smp_next - samples_before >= 8 * (HELD + BUFFER_WORDS + 20));
     step_timeout = 1000000.0;
     step(STEP_TRACK, 8'b0000_0011, 0, '{32'(LIMIT)}, rounds);
     step_timeout = STEP_TIMEOUT;
     samples_done();
     scenario_records(word0, word1);
     note($sformatf("item 4: %0d release rounds, records%s", rounds, gap_text(word0, word1)));
-    expect_true($sformatf("%0d release rounds and %0d overrun records, at most 3 of each expected",
-                          rounds, word0.size()), rounds <= 3 && word0.size() <= 3);
+    expect_true($sformatf("records%s and %0d release rounds, expected one overrun record of at most %0d words and one round",
+                          gap_text(word0, word1), rounds, LOST_LIMIT),
+                rounds == 1 && word0.size() == 1 && word0[0][31:24] == 8'h10 && word0[0][23:0] <= LOST_LIMIT);
     item_end();
   endtask
 
@@ -584,10 +578,13 @@
     read_slot(channel, 0, dump);
     note($sformatf("item 8: flush %0.0f ns into the loop, channel %0d dump words 10, 11, 15: %0d %08h %0d",
                    delay, channel, dump[10], dump[11], dump[15]));
-    expect_true($sformatf("channel %0d gap dump words 11 and 15 are %08h %0d", channel, dump[11], dump[15]),
-                dump[11][16] && dump[11][11:8] == 4'(channel) && dump[15] > 1 && dump[15] < 60);
-    expect_equal($sformatf("channel %0d gap dump word 10 after %0d despreads", channel, dump[15]),
-                 dump[10], (dump[15] - 1) >> 1);
+    if (dump[11][16] && dump[11][11:8] == 4'(channel) && dump[15] > 1 && dump[15] < 60) begin
+      expect_equal($sformatf("channel %0d gap dump word 10 after %0d despreads", channel, dump[15]),
+                   dump[10], (dump[15] - 1) >> 1);
+    end else begin
+      expect_true($sformatf("channel %0d has no gap dump from the flush %0.0f ns into the loop (words 11 and 15 %08h %0d)",
+                            channel, delay, dump[11], dump[15]), 1'b0);
+    end
   endtask
 
   // RELEASE FROM A FLUSH WHILE THE SAMPLE SIDE IS IN RESET
