@@ -249,11 +249,21 @@ module corr_channel #(
   logic        avail_after;
   logic        moved;
   logic        jumped;
+  logic        epoch_moved;
+  logic        word_back;
+  logic [12:0] behind;
 
   assign distance = word_count - pointer;
   assign ahead_one = !distance[31] && (distance != '0);
   assign ahead_two = ahead_one && (distance != 32'd1);
   assign ahead_three = ahead_two && (distance != 32'd2);
+
+  // An epoch despread moves the pointer on in D0, and the fix-up of an epoch
+  // inside the word sets it back two cycles later. The lag counts one word
+  // more until then, so the release pointer never passes the word that the
+  // channel is held on.
+  assign word_back = (stopping && moved) || epoch_moved;
+  assign behind = {1'b0, distance[11:0]} + {12'd0, word_back};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,6 +272,7 @@ module corr_channel #(
       avail_after <= 1'b0;
       moved <= 1'b0;
       jumped <= 1'b1;
+      epoch_moved <= 1'b0;
       lag <= '0;
     end else begin
       avail_here <= ahead_one;
@@ -269,16 +280,17 @@ module corr_channel #(
       avail_after <= ahead_three;
       moved <= d0_sel && we_pointer && advanced;
       jumped <= d0_sel && we_pointer && pointer_jump;
+      epoch_moved <= stopping && moved;
       if (!enabled) begin
         lag <= '0;
       end else if (held_gap && gap_valid) begin
         lag <= end_lag;
       end else if (distance[31]) begin
         lag <= '0;
-      end else if (distance[31:12] != '0) begin
+      end else if ((distance[31:12] != '0) || behind[12]) begin
         lag <= 12'hFFF;
       end else begin
-        lag <= distance[11:0];
+        lag <= behind[11:0];
       end
     end
   end
