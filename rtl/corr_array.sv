@@ -280,6 +280,7 @@ module corr_array #(
   logic         ch_settled [16];
   logic [11:0]  ch_lag [16];
   logic [3:0]   ch_last_samples [16];
+  logic [31:0]  ch_last_word [16];
   logic [26:0]  ch_code_state [16];
   logic [239:0] ch_acc [16];
   logic         ch_acc_empty_next [16];
@@ -324,6 +325,7 @@ module corr_array #(
   logic         flag_dump_taken;
   logic         we_last;
   logic [3:0]   bus_last;
+  logic         flag_counted;
   logic         we_code_state;
   logic [26:0]  bus_code_state;
   logic [239:0] bus_acc;
@@ -378,6 +380,8 @@ module corr_array #(
         .dump_taken      (flag_dump_taken),
         .we_last         (we_last),
         .last_in         (bus_last),
+        .counted         (flag_counted),
+        .word_in         (d1_pointer),
         .d2_sel          (d2_sel[index]),
         .we_code_state   (we_code_state),
         .code_state_in   (bus_code_state[CODE_BITS-1:0]),
@@ -414,6 +418,7 @@ module corr_array #(
         .pointer_settled (ch_settled[index]),
         .lag             (ch_lag[index]),
         .last_samples    (ch_last_samples[index]),
+        .last_word       (ch_last_word[index]),
         .code_state      (ch_code_state[index]),
         .acc             (ch_acc[index]),
         .acc_empty_next  (ch_acc_empty_next[index]),
@@ -445,6 +450,7 @@ module corr_array #(
       assign ch_settled[index] = 1'b1;
       assign ch_lag[index] = '0;
       assign ch_last_samples[index] = '0;
+      assign ch_last_word[index] = '0;
       assign ch_code_state[index] = '0;
       assign ch_acc[index] = '0;
       assign ch_acc_empty_next[index] = 1'b1;
@@ -1237,6 +1243,7 @@ module corr_array #(
   assign flag_stop = d1_epoch;
   assign flag_dump_taken = d1_epoch || d1_gap;
   assign we_last = d1_acc || d1_gap;
+  assign flag_counted = d1_acc && (used != '0);
   assign bus_last = (d1_epoch || d1_gap) ? 4'd0 : samples_in_word(last_samples, d1_first, d1_count);
 
   always_comb begin
@@ -1637,8 +1644,10 @@ module corr_array #(
   logic [31:0]  disc_result;
 
   // The queue takes the contents of the dump in D1, from registers, and is
-  // busy from that cycle on.
-  assign dump_last_word = d1_epoch ? d1_pointer : ((d1_first == '0) ? (d1_pointer - 32'd1) : d1_pointer);
+  // busy from that cycle on. A gap dump is stamped from the channel, since a
+  // SAMPLE_PTR write or a corr.run from a gap may have moved the pointer
+  // since its last sample. The fix-up takes the pointer of an epoch dump.
+  assign dump_last_word = d1_epoch ? d1_pointer : ch_last_word[d1_chan];
   assign dump_phase = d1_epoch ? d1_phase_next : d1_carr_phase;
 
   for (genvar band = 0; band < 2; band++) begin : g_queue

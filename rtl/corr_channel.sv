@@ -47,6 +47,8 @@ module corr_channel #(
   input  logic         dump_taken,       // the despread in D1 dumps
   input  logic         we_last,
   input  logic [3:0]   last_in,
+  input  logic         counted,          // the despread in D1 accumulates samples
+  input  logic [31:0]  word_in,          // word count of its word
   input  logic         d2_sel,
   input  logic         we_code_state,
   input  logic [CODE_BITS-1:0] code_state_in,
@@ -87,6 +89,7 @@ module corr_channel #(
   output logic         pointer_settled,  // available is up to date
   output logic [11:0]  lag,              // words behind the word count, for the release pointer
   output logic [3:0]   last_samples,
+  output logic [31:0]  last_word,        // word of the last accumulated sample
   output logic [26:0]  code_state,
   output logic [239:0] acc,
   output logic         acc_empty_next,   // the accumulators are cleared, as of the next cycle
@@ -307,6 +310,16 @@ module corr_channel #(
       last_samples <= '0;
     end else if (d1_sel && we_last) begin
       last_samples <= last_in;
+    end
+  end
+
+  // The word is kept across dumps and enables, so an empty integration is
+  // stamped with the last word the channel took samples from.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word <= '0;
+    end else if (d1_sel && counted) begin
+      last_word <= word_in;
     end
   end
 
