@@ -383,9 +383,12 @@ any command    one cycle for each host access to a channel register
 ``corr.wr``    while a despread of the channel is in the array pipeline (D0 to D4)
 ============== ==========================================================================
 
-A host access to a channel register waits after a despread of its channel and
-after a despread that reaches the epoch like a command, and a host write of
-CTRL waits like ``corr.wr``.
+A host access to a channel register waits after a despread that reaches the
+epoch like a command, and a host write of CTRL waits like ``corr.wr``. An access
+right behind a despread of its own channel goes at once when that despread
+moves the channel on without reaching the epoch. Otherwise the access is taken
+again once D0 is clear, which costs the core one more cycle after an epoch and
+two more after a despread that is ignored or dumps at a gap.
 
 Despread arithmetic
 -------------------

@@ -623,29 +623,49 @@ module corr_array #(
 
   // HOST ACCESS
   // A host access takes the select slot of a cycle in which the core is
-  // held, and then runs through D0 like a command.
+  // held, and then runs through D0 like a command. The slot is held until
+  // the access goes, so the core cannot slip a despread of the same channel
+  // in between.
   logic       host_slot;
   logic       host_go;
   logic       host_blocked;
   logic [3:0] host_chan;
   logic [3:0] host_field;
   logic       in_flight_host;
+  logic       host_behind;       // D0 holds a despread of the accessed channel
+  logic       host_trial;        // the access in D0 went right behind such a despread
+  logic       host_retry;
+  logic       host_cancel;
 
   assign host_chan = host_ch_addr[7:4];
   assign host_field = host_ch_addr[3:0];
   assign in_flight_host = (d1_valid && (d1_chan == host_chan)) || (d2_valid && (d2_chan == host_chan)) ||
                           (d3_valid && (d3_chan == host_chan)) || (d4_valid && (d4_chan == host_chan));
-  assign host_blocked = d1_epoch || (d0_despread && (d0_chan == host_chan)) ||
-                        (host_ch_we && (host_field == 4'd0) && in_flight_host);
+  assign host_behind = d0_despread && (d0_chan == host_chan);
+  assign host_blocked = d1_epoch || (host_retry && host_behind) ||
+                        (host_ch_we && (host_field == 4'd0) && (in_flight_host || host_behind));
   assign host_go = host_slot && !host_blocked;
+
+  // The select forwards the results of a despread in D0 whether or not it
+  // changes its channel. An access that went right behind a despread of its
+  // channel is therefore dropped in D0, from registers, unless that
+  // despread went on normally without reaching its epoch. It then takes the
+  // slot again and waits for D0 to clear.
+  assign host_cancel = host_trial && (!d1_acc || d1_epoch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_slot <= 1'b0;
       host_ch_ack <= 1'b0;
+      host_trial <= 1'b0;
+      host_retry <= 1'b0;
     end else begin
-      host_slot <= host_ch_valid && !host_slot && !d0_host && !host_ch_ack;
-      host_ch_ack <= d0_host;
+      host_slot <= host_ch_valid && !host_ch_ack && (host_slot ? !host_go : (!d0_host || host_cancel));
+      host_ch_ack <= d0_host && !host_cancel;
+      host_trial <= host_go && host_behind;
+      if (d0_host) begin
+        host_retry <= host_cancel;
+      end
     end
   end
 
@@ -867,7 +887,7 @@ module corr_array #(
   assign d0_advancing = d0_despread && word_done;
 
   assign op_dsp = d0_despread && d0_ok;
-  assign op_wr = ((d0_command && (d0_op == OP_WR)) || (d0_host && d0_host_we)) && d0_ok;
+  assign op_wr = ((d0_command && (d0_op == OP_WR)) || (d0_host && d0_host_we && !host_cancel)) && d0_ok;
   assign op_run = d0_command && (d0_op == OP_RUN) && d0_ok;
 
   assign live = ctx_enabled && !ctx_held_epoch && !ctx_held_gap;
