@@ -326,6 +326,7 @@ module corr_array #(
   logic         we_last;
   logic [3:0]   bus_last;
   logic         flag_counted;
+  logic [31:0]  bus_word;
   logic         we_code_state;
   logic [26:0]  bus_code_state;
   logic [239:0] bus_acc;
@@ -381,7 +382,7 @@ module corr_array #(
         .we_last         (we_last),
         .last_in         (bus_last),
         .counted         (flag_counted),
-        .word_in         (d1_pointer),
+        .word_in         (bus_word),
         .d2_sel          (d2_sel[index]),
         .we_code_state   (we_code_state),
         .code_state_in   (bus_code_state[CODE_BITS-1:0]),
@@ -1264,6 +1265,7 @@ module corr_array #(
   assign flag_dump_taken = d1_epoch || d1_gap;
   assign we_last = d1_acc || d1_gap;
   assign flag_counted = d1_acc && (used != '0);
+  assign bus_word = d1_pointer;
   assign bus_last = (d1_epoch || d1_gap) ? 4'd0 : samples_in_word(last_samples, d1_first, d1_count);
 
   always_comb begin
