@@ -251,6 +251,7 @@ module corr_array #(
   logic         ch_settled [16];
   logic [11:0]  ch_lag [16];
   logic [3:0]   ch_last_samples [16];
+  logic [31:0]  ch_last_word [16];
   logic [26:0]  ch_code_state [16];
   logic [239:0] ch_acc [16];
   logic         ch_acc_empty_next [16];
@@ -295,6 +296,8 @@ module corr_array #(
   logic         flag_dump_taken;
   logic         we_last;
   logic [3:0]   bus_last;
+  logic         flag_counted;
+  logic [31:0]  bus_word;
   logic         we_code_state;
   logic [26:0]  bus_code_state;
   logic [239:0] bus_acc;
@@ -349,6 +352,8 @@ module corr_array #(
         .dump_taken      (flag_dump_taken),
         .we_last         (we_last),
         .last_in         (bus_last),
+        .counted         (flag_counted),
+        .word_in         (bus_word),
         .d2_sel          (d2_sel[index]),
         .we_code_state   (we_code_state),
         .code_state_in   (bus_code_state[CODE_BITS-1:0]),
@@ -385,6 +390,7 @@ module corr_array #(
         .pointer_settled (ch_settled[index]),
         .lag             (ch_lag[index]),
         .last_samples    (ch_last_samples[index]),
+        .last_word       (ch_last_word[index]),
         .code_state      (ch_code_state[index]),
         .acc             (ch_acc[index]),
         .acc_empty_next  (ch_acc_empty_next[index]),
@@ -416,6 +422,7 @@ module corr_array #(
       assign ch_settled[index] = 1'b1;
       assign ch_lag[index] = '0;
       assign ch_last_samples[index] = '0;
+      assign ch_last_word[index] = '0;
       assign ch_code_state[index] = '0;
       assign ch_acc[index] = '0;
       assign ch_acc_empty_next[index] = 1'b1;
@@ -588,29 +595,49 @@ module corr_array #(
 
   // HOST ACCESS
   // A host access takes the select slot of a cycle in which the core is
-  // held, and then runs through D0 like a command.
+  // held, and then runs through D0 like a command. The slot is held until
+  // the access goes, so the core cannot slip a despread of the same channel
+  // in between.
   logic       host_slot;
   logic       host_go;
   logic       host_blocked;
   logic [3:0] host_chan;
   logic [3:0] host_field;
   logic       in_flight_host;
+  logic       host_behind;       // D0 holds a despread of the accessed channel
+  logic       host_trial;        // the access in D0 went right behind such a despread
+  logic       host_retry;
+  logic       host_cancel;
 
   assign host_chan = host_ch_addr[7:4];
   assign host_field = host_ch_addr[3:0];
   assign in_flight_host = (d1_valid && (d1_chan == host_chan)) || (d2_valid && (d2_chan == host_chan)) ||
                           (d3_valid && (d3_chan == host_chan)) || (d4_valid && (d4_chan == host_chan));
-  assign host_blocked = d1_epoch || (d0_despread && (d0_chan == host_chan)) ||
-                        (host_ch_we && (host_field == 4'd0) && in_flight_host);
+  assign host_behind = d0_despread && (d0_chan == host_chan);
+  assign host_blocked = d1_epoch || (host_retry && host_behind) ||
+                        (host_ch_we && (host_field == 4'd0) && (in_flight_host || host_behind));
   assign host_go = host_slot && !host_blocked;
+
+  // The select forwards the results of a despread in D0 whether or not it
+  // changes its channel. An access that went right behind a despread of its
+  // channel is therefore dropped in D0, from registers, unless that
+  // despread went on normally without reaching its epoch. It then takes the
+  // slot again and waits for D0 to clear.
+  assign host_cancel = host_trial && (!d1_acc || d1_epoch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_slot <= 1'b0;
       host_ch_ack <= 1'b0;
+      host_trial <= 1'b0;
+      host_retry <= 1'b0;
     end else begin
-      host_slot <= host_ch_valid && !host_slot && !d0_host && !host_ch_ack;
-      host_ch_ack <= d0_host;
+      host_slot <= host_ch_valid && !host_ch_ack && (host_slot ? !host_go : (!d0_host || host_cancel));
+      host_ch_ack <= d0_host && !host_cancel;
+      host_trial <= host_go && host_behind;
+      if (d0_host) begin
+        host_retry <= host_cancel;
+      end
     end
   end
 
@@ -831,7 +858,7 @@ module corr_array #(
   assign d0_advancing = d0_despread && word_done;
 
   assign op_dsp = d0_despread && d0_ok;
-  assign op_wr = ((d0_command && (d0_op == OP_WR)) || (d0_host && d0_host_we)) && d0_ok;
+  assign op_wr = ((d0_command && (d0_op == OP_WR)) || (d0_host && d0_host_we && !host_cancel)) && d0_ok;
   assign op_run = d0_command && (d0_op == OP_RUN) && d0_ok;
 
   assign live = ctx_enabled && !ctx_held_epoch && !ctx_held_gap;
@@ -1206,6 +1233,8 @@ module corr_array #(
   assign flag_stop = d1_epoch;
   assign flag_dump_taken = d1_epoch || d1_gap;
   assign we_last = d1_acc || d1_gap;
+  assign flag_counted = d1_acc && (used != '0);
+  assign bus_word = d1_pointer;
   assign bus_last = (d1_epoch || d1_gap) ? 4'd0 : samples_in_word(last_samples, d1_first, d1_count);
 
   always_comb begin
@@ -1606,8 +1635,10 @@ module corr_array #(
   logic [31:0]  disc_result;
 
   // The queue takes the contents of the dump in D1, from registers, and is
-  // busy from that cycle on.
-  assign dump_last_word = d1_epoch ? d1_pointer : ((d1_first == '0) ? (d1_pointer - 32'd1) : d1_pointer);
+  // busy from that cycle on. A gap dump is stamped from the channel, since a
+  // SAMPLE_PTR write or a corr.run from a gap may have moved the pointer
+  // since its last sample. The fix-up takes the pointer of an epoch dump.
+  assign dump_last_word = d1_epoch ? d1_pointer : ch_last_word[d1_chan];
   assign dump_phase = d1_epoch ? d1_phase_next : d1_carr_phase;
 
   for (genvar band = 0; band < 2; band++) begin : g_queue

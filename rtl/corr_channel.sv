@@ -47,6 +47,8 @@ module corr_channel #(
   input  logic         dump_taken,       // the despread in D1 dumps
   input  logic         we_last,
   input  logic [3:0]   last_in,
+  input  logic         counted,          // the despread in D1 accumulates samples
+  input  logic [31:0]  word_in,          // word count of its word
   input  logic         d2_sel,
   input  logic         we_code_state,
   input  logic [CODE_BITS-1:0] code_state_in,
@@ -87,6 +89,7 @@ module corr_channel #(
   output logic         pointer_settled,  // available is up to date
   output logic [11:0]  lag,              // words behind the word count, for the release pointer
   output logic [3:0]   last_samples,
+  output logic [31:0]  last_word,        // word of the last accumulated sample
   output logic [26:0]  code_state,
   output logic [239:0] acc,
   output logic         acc_empty_next,   // the accumulators are cleared, as of the next cycle
@@ -249,11 +252,21 @@ module corr_channel #(
   logic        avail_after;
   logic        moved;
   logic        jumped;
+  logic        epoch_moved;
+  logic        word_back;
+  logic [12:0] behind;
 
   assign distance = word_count - pointer;
   assign ahead_one = !distance[31] && (distance != '0);
   assign ahead_two = ahead_one && (distance != 32'd1);
   assign ahead_three = ahead_two && (distance != 32'd2);
+
+  // An epoch despread moves the pointer on in D0, and the fix-up of an epoch
+  // inside the word sets it back two cycles later. The lag counts one word
+  // more until then, so the release pointer never passes the word that the
+  // channel is held on.
+  assign word_back = (stopping && moved) || epoch_moved;
+  assign behind = {1'b0, distance[11:0]} + {12'd0, word_back};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,6 +275,7 @@ module corr_channel #(
       avail_after <= 1'b0;
       moved <= 1'b0;
       jumped <= 1'b1;
+      epoch_moved <= 1'b0;
       lag <= '0;
     end else begin
       avail_here <= ahead_one;
@@ -269,16 +283,17 @@ module corr_channel #(
       avail_after <= ahead_three;
       moved <= d0_sel && we_pointer && advanced;
       jumped <= d0_sel && we_pointer && pointer_jump;
+      epoch_moved <= stopping && moved;
       if (!enabled) begin
         lag <= '0;
       end else if (held_gap && gap_valid) begin
         lag <= end_lag;
       end else if (distance[31]) begin
         lag <= '0;
-      end else if (distance[31:12] != '0) begin
+      end else if ((distance[31:12] != '0) || behind[12]) begin
         lag <= 12'hFFF;
       end else begin
-        lag <= distance[11:0];
+        lag <= behind[11:0];
       end
     end
   end
@@ -295,6 +310,16 @@ module corr_channel #(
       last_samples <= '0;
     end else if (d1_sel && we_last) begin
       last_samples <= last_in;
+    end
+  end
+
+  // The word is kept across dumps and enables, so an empty integration is
+  // stamped with the last word the channel took samples from.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word <= '0;
+    end else if (d1_sel && counted) begin
+      last_word <= word_in;
     end
   end
 
