@@ -16,7 +16,7 @@
   "bench": {
     "top": "clarion_corr_tb",
     "files": ["tb/clarion_corr_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": [
@@ -28,7 +28,8 @@
       "+test=host_config",
       "+test=isa",
       "+test=epochs",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=host_corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,39 +14,45 @@ Runs
 Each run replays the case folder of its name with ``+test=NAME``. The findings
 of the design review that a run covers are listed with it.
 
-=============== ================================================================ ========
-run             contents                                                         findings
-=============== ================================================================ ========
-``workload``    sustained tracking on every channel over four milliseconds,      R3, R6,
-                with timing reports, the ID register and the power activity,     R10
-                then a flush, an overrun and a stop gap, one a millisecond.
-                Every channel must send a tracking report after the last gap
-                record (``resume_channels`` in params.txt)
-``restart``     randomized stops of both clocks in both orders, one during a     R1, R6,
-                stalled despread and a half-packed word, resets during stops,    R14, R15
-                runt pulses, a nearly full sample buffer, at most 50,000 core
-                cycles, and STATUS once channel 7 is released from a stop gap
-``reset_core``  core reset alone in mid-traffic, with the host FIFOs empty and   R2
-                not empty and the sample domain stopped
-``reset_smp``   sample reset alone in mid-traffic, flush gaps and stamps         R2, R5
-``reset_host``  host reset alone in mid-traffic, a packet cut short (error 5),   R2
-                and a host reset inside a core stop with the tx FIFO pointers
-                away from zero
-``host_config`` register, load and read-back packets, and the refused            R12
-                collisions of doc/interface.rst
-``isa``         RV32IM and the custom instructions, seen in firmware reports,
-                loads and stores with negative offsets, JALs waiting in ID
-                behind a divide, stores to read-only MMIO registers inside a
-                report, a ``corr.rd`` of CODE_CHIP right behind its
-                ``corr.wr``, and the reset release in test mode
-``epochs``      two and three epochs in consecutive despreads on one band and    R4, R7
-                on both, a memory code crossing a 32-chip word boundary in
-                back-to-back despreads, and a code error whose E + L exceeds
-                2^21
-``gaps``        overrun and stop gaps, the second gap held back, gap dumps,      R5
-                overruns on both bands with the buffer pointers in their second
-                lap, and no code wait after rate writes (channels 1 and 6)
-=============== ================================================================ ========
+================ ================================================================ ========
+run              contents                                                         findings
+================ ================================================================ ========
+``workload``     sustained tracking on every channel over four milliseconds,      R3, R6,
+                 with timing reports, the ID register and the power activity,     R10
+                 then a flush, an overrun and a stop gap, one a millisecond.
+                 Every channel must send a tracking report after the last gap
+                 record (``resume_channels`` in params.txt)
+``restart``      randomized stops of both clocks in both orders, one during a     R1, R6,
+                 stalled despread and a half-packed word, resets during stops,    R14, R15
+                 runt pulses, a nearly full sample buffer, at most 50,000 core
+                 cycles, and STATUS once channel 7 is released from a stop gap
+``reset_core``   core reset alone in mid-traffic, with the host FIFOs empty and   R2
+                 not empty and the sample domain stopped
+``reset_smp``    sample reset alone in mid-traffic, flush gaps and stamps         R2, R5
+``reset_host``   host reset alone in mid-traffic, a packet cut short (error 5),   R2
+                 and a host reset inside a core stop with the tx FIFO pointers
+                 away from zero
+``host_config``  register, load and read-back packets, and the refused            R12
+                 collisions of doc/interface.rst
+``isa``          RV32IM and the custom instructions, seen in firmware reports,
+                 loads and stores with negative offsets, JALs waiting in ID
+                 behind a divide, stores to read-only MMIO registers inside a
+                 report, a ``corr.rd`` of CODE_CHIP right behind its
+                 ``corr.wr``, and the reset release in test mode
+``epochs``       two and three epochs in consecutive despreads on one band and    R4, R7
+                 on both, a memory code crossing a 32-chip word boundary in
+                 back-to-back despreads, and a code error whose E + L exceeds
+                 2^21
+``gaps``         overrun and stop gaps, the second gap held back, gap dumps,      R5
+                 overruns on both bands with the buffer pointers in their second
+                 lap, and no code wait after rate writes (channels 1 and 6)
+``host_corners`` scenarios of ``tb/host_corners.svh``, which drive the host port
+                 themselves and print one ITEM line each. They cover a report
+                 cut by a halt, the order of completion behind a stalled
+                 ``host_tx``, CORE_CTRL = 1 swept across a halt by ECALL or
+                 EBREAK, host accesses to a channel during back-to-back
+                 despreads, and ``host_rx`` at a core reset
+================ ================================================================ ========
 
 Every run checks the port rules of doc/interface.rst at the ports.
 
@@ -84,6 +90,11 @@ file             contents
 ``smp_idle.txt`` ``SAMPLE EDGES`` lines: EDGES smp_clk edges with ``smp_valid``
                  low come before sample SAMPLE (from 0)
 ================ =============================================================
+
+The ``host_corners`` folder holds only the firmware of its scenarios, one
+IMEM_LOAD packet a program in ``NAME.hex``. ``python3 tests/host_corners.py``
+writes them from ``fw/images``, and with ``--check`` it writes nothing and
+fails when a file differs.
 
 The bench splits the tx stream into packets by their headers and compares three
 streams separately, each in order: REPORT packets (type 0xA) whose header

@@ -894,6 +894,12 @@ module clarion_corr_tb;
       last_tx_data = host_tx_data;
       count_reset_edge(HOST, 1'b1);
 
+      // Directed runs drive the port themselves
+      if (test_name == "host_corners") begin
+        corner_port_edge();
+        continue;
+      end
+
       // Transfers
       if (host_rx_valid && host_rx_ready) begin
         rx_position++;
@@ -1071,6 +1077,8 @@ module clarion_corr_tb;
     end
   endtask
 
+`include "host_corners.svh"
+
   // RUN
   function automatic bit run_complete();
     if (rx_position < rx_words.size() || events_done < event_time.size()) begin
@@ -1128,7 +1136,11 @@ module clarion_corr_tb;
       period = 13.333;
     end
 
-    load_case();
+    if (test_name == "host_corners") begin
+      prepare_host_corners();
+    end else begin
+      load_case();
+    end
     if (errors != 0) begin
       finish_run();
     end
@@ -1164,6 +1176,10 @@ module clarion_corr_tb;
         finish_run();
       end
     join_none
+
+    if (test_name == "host_corners") begin
+      run_host_corners();
+    end
 
     // Resets at the start, released in a random order
     #(FIRST_RESET);
