@@ -896,7 +896,7 @@ module clarion_corr_tb;
 
       // Directed runs drive the port themselves
       if (test_name == "host_corners") begin
-        corner_port_edge();
+        port_edge();
         continue;
       end
 

@@ -3,167 +3,167 @@
   localparam logic [31:0] RUN_REPORT = 32'hA003_00D5;
   localparam realtime HOST_CORNERS_TIMEOUT = 3.0e6;
 
-  logic [31:0] corner_rx [$];          // words still to send
-  int          corner_idle [$];        // idle host cycles before each of them
-  realtime     corner_take_times [$];
-  bit          corner_ready = 1'b1;
-  logic [31:0] corner_words [$];       // every packet received, in order
-  int          corner_starts [$];
-  int          corner_next = 0;        // next packet not yet looked at
-  logic [31:0] corner_partial [$];
-  int          corner_cycle = 0;       // core_clk edges since core_rst_n released
+  logic [31:0] port_rx [$];          // words still to send
+  int          port_idle [$];        // idle host cycles before each of them
+  realtime     port_take_times [$];
+  bit          port_ready = 1'b1;
+  logic [31:0] port_words [$];       // every packet received, in order
+  int          port_starts [$];
+  int          port_next = 0;        // next packet not yet looked at
+  logic [31:0] port_partial [$];
+  int          port_cycle = 0;       // core_clk edges since core_rst_n released
 
   always @(posedge core_clk) begin
-    corner_cycle = core_rst_n ? corner_cycle + 1 : 0;
+    port_cycle = core_rst_n ? port_cycle + 1 : 0;
   end
 
   // ITEM VERDICTS
-  int    corner_item = 0;
-  int    corner_misses = 0;
-  int    corner_errors_before = 0;
-  string corner_first = "";
+  int    port_item = 0;
+  int    port_misses = 0;
+  int    port_errors_before = 0;
+  string port_first = "";
 
-  function automatic void item_begin(input int item);
-    corner_item = item;
-    corner_misses = 0;
-    corner_errors_before = errors;
-    corner_first = "";
+  function automatic void port_item_begin(input int item);
+    port_item = item;
+    port_misses = 0;
+    port_errors_before = errors;
+    port_first = "";
   endfunction
 
-  function automatic void miss(input string text);
-    corner_misses++;
-    if (corner_first == "") begin
-      corner_first = text;
+  function automatic void port_miss(input string text);
+    port_misses++;
+    if (port_first == "") begin
+      port_first = text;
     end
-    $display("ITEM %0d %0.3f ns: %s", corner_item, $realtime, text);
+    $display("ITEM %0d %0.3f ns: %s", port_item, $realtime, text);
   endfunction
 
-  task automatic item_end();
+  task automatic port_item_end();
     string text;
     #(2000.0);
-    while (corner_next < corner_starts.size()) begin
-      miss($sformatf("packet not asked for: %s", corner_text(corner_next)));
-      corner_next++;
+    while (port_next < port_starts.size()) begin
+      port_miss($sformatf("packet not asked for: %s", port_text(port_next)));
+      port_next++;
     end
-    if (corner_misses == 0 && errors == corner_errors_before) begin
-      $display("ITEM %0d PASS", corner_item);
+    if (port_misses == 0 && errors == port_errors_before) begin
+      $display("ITEM %0d PASS", port_item);
       return;
     end
-    text = corner_first != "" ? corner_first : "a port rule failed";
-    $display("ITEM %0d FAIL: %s (%0d misses, %0d bench errors)", corner_item, text, corner_misses,
-             errors - corner_errors_before);
-    fail($sformatf("item %0d failed", corner_item));
+    text = port_first != "" ? port_first : "a port rule failed";
+    $display("ITEM %0d FAIL: %s (%0d misses, %0d bench errors)", port_item, text, port_misses,
+             errors - port_errors_before);
+    fail($sformatf("item %0d failed", port_item));
   endtask
 
   // HOST PORT DRIVER
-  function automatic void corner_receive(input logic [31:0] word);
-    corner_partial.push_back(word);
-    if (corner_partial.size() == 1 + int'(corner_partial[0][27:16])) begin
-      corner_starts.push_back(corner_words.size());
-      foreach (corner_partial[i]) begin
-        corner_words.push_back(corner_partial[i]);
+  function automatic void port_receive(input logic [31:0] word);
+    port_partial.push_back(word);
+    if (port_partial.size() == 1 + int'(port_partial[0][27:16])) begin
+      port_starts.push_back(port_words.size());
+      foreach (port_partial[i]) begin
+        port_words.push_back(port_partial[i]);
       end
-      corner_partial.delete();
+      port_partial.delete();
     end
   endfunction
 
   // Called by run_host_port after the port rules of each host_clk edge
-  task automatic corner_port_edge();
+  task automatic port_edge();
     if (host_rx_valid && host_rx_ready) begin
-      corner_take_times.push_back($realtime);
-      void'(corner_rx.pop_front());
-      void'(corner_idle.pop_front());
+      port_take_times.push_back($realtime);
+      void'(port_rx.pop_front());
+      void'(port_idle.pop_front());
       host_rx_valid = 1'b0;
     end
     if (host_tx_valid && host_tx_ready) begin
-      corner_receive(host_tx_data);
+      port_receive(host_tx_data);
     end
 
     #(DRIVE_DELAY);
-    if (!host_rx_valid && corner_rx.size() != 0) begin
-      if (corner_idle[0] > 0) begin
-        corner_idle[0]--;
+    if (!host_rx_valid && port_rx.size() != 0) begin
+      if (port_idle[0] > 0) begin
+        port_idle[0]--;
       end else begin
-        host_rx_data = corner_rx[0];
+        host_rx_data = port_rx[0];
         host_rx_valid = 1'b1;
       end
     end
-    host_tx_ready = corner_ready;
+    host_tx_ready = port_ready;
   endtask
 
   // PACKETS
-  function automatic int corner_length(input int packet);
-    return 1 + int'(corner_words[corner_starts[packet]][27:16]);
+  function automatic int port_length(input int packet);
+    return 1 + int'(port_words[port_starts[packet]][27:16]);
   endfunction
 
-  function automatic logic [31:0] corner_word(input int packet, input int index);
-    return corner_words[corner_starts[packet] + index];
+  function automatic logic [31:0] port_word(input int packet, input int index);
+    return port_words[port_starts[packet] + index];
   endfunction
 
-  function automatic string corner_text(input int packet);
+  function automatic string port_text(input int packet);
     string text = "";
-    for (int i = 0; i < corner_length(packet) && i < 6; i++) begin
+    for (int i = 0; i < port_length(packet) && i < 6; i++) begin
       if (i != 0) begin
         text = {text, " "};
       end
-      text = {text, $sformatf("%08h", corner_word(packet, i))};
+      text = {text, $sformatf("%08h", port_word(packet, i))};
     end
-    return corner_length(packet) > 6 ? {text, " ..."} : text;
+    return port_length(packet) > 6 ? {text, " ..."} : text;
   endfunction
 
-  task automatic corner_send(input logic [31:0] words [$], input int idle = 0);
+  task automatic port_send(input logic [31:0] words [$], input int idle = 0);
     foreach (words[i]) begin
-      corner_rx.push_back(words[i]);
-      corner_idle.push_back(i == 0 ? idle : 0);
+      port_rx.push_back(words[i]);
+      port_idle.push_back(i == 0 ? idle : 0);
     end
   endtask
 
-  task automatic corner_wait_sent();
+  task automatic port_wait_sent();
     realtime limit = $realtime + 50000.0;
-    while ((corner_rx.size() != 0 || host_rx_valid) && $realtime < limit) begin
+    while ((port_rx.size() != 0 || host_rx_valid) && $realtime < limit) begin
       @(posedge host_clk);
     end
-    if (corner_rx.size() != 0) begin
-      miss($sformatf("host_rx left %0d words untaken for 50 us", corner_rx.size()));
+    if (port_rx.size() != 0) begin
+      port_miss($sformatf("host_rx left %0d words untaken for 50 us", port_rx.size()));
     end
   endtask
 
-  task automatic corner_wait_packets(input int count, input realtime wait_ns);
+  task automatic port_wait_packets(input int count, input realtime wait_ns);
     realtime limit = $realtime + wait_ns;
-    while (corner_starts.size() < corner_next + count && $realtime < limit) begin
+    while (port_starts.size() < port_next + count && $realtime < limit) begin
       #(100.0);
     end
   endtask
 
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] value, input int idle = 0);
-    corner_send('{{4'h1, 12'd1, address}, value}, idle);
+  task automatic port_reg_write(input logic [15:0] address, input logic [31:0] value, input int idle = 0);
+    port_send('{{4'h1, 12'd1, address}, value}, idle);
   endtask
 
-  task automatic reg_read(input logic [15:0] address, input int length, input int idle = 0);
-    corner_send('{{4'h2, 12'(length), address}}, idle);
+  task automatic port_reg_read(input logic [15:0] address, input int length, input int idle = 0);
+    port_send('{{4'h2, 12'(length), address}}, idle);
   endtask
 
-  task automatic mailbox_word(input logic [31:0] value);
-    corner_send('{32'h7001_0000, value});
+  task automatic port_mailbox(input logic [31:0] value);
+    port_send('{32'h7001_0000, value});
   endtask
 
   // The next packet must be exactly the given words.
-  task automatic expect_packet(input logic [31:0] words [$], input string name, input realtime wait_ns);
-    corner_wait_packets(1, wait_ns);
-    if (corner_next >= corner_starts.size()) begin
-      miss($sformatf("%s never came (%08h ...)", name, words[0]));
+  task automatic port_expect(input logic [31:0] words [$], input string name, input realtime wait_ns);
+    port_wait_packets(1, wait_ns);
+    if (port_next >= port_starts.size()) begin
+      port_miss($sformatf("%s never came (%08h ...)", name, words[0]));
       return;
     end
-    for (int i = 0; i < words.size() || i < corner_length(corner_next); i++) begin
-      if (i >= words.size() || i >= corner_length(corner_next) || corner_word(corner_next, i) !== words[i]) begin
-        miss($sformatf("%s expected, got %s", name, corner_text(corner_next)));
+    for (int i = 0; i < words.size() || i < port_length(port_next); i++) begin
+      if (i >= words.size() || i >= port_length(port_next) || port_word(port_next, i) !== words[i]) begin
+        port_miss($sformatf("%s expected, got %s", name, port_text(port_next)));
         break;
       end
     end
-    corner_next++;
+    port_next++;
   endtask
 
-  task automatic read_image(input string name, ref logic [31:0] image [$]);
+  task automatic port_image(input string name, ref logic [31:0] image [$]);
     image.delete();
     read_hex(name, 32, image);
     if (image.size() == 0 || image[0][31:28] != 4'h3 || image.size() != 1 + int'(image[0][27:16])) begin
@@ -172,12 +172,12 @@
   endtask
 
   // RESET OF ALL THREE DOMAINS
-  task automatic corner_reset();
+  task automatic port_reset();
     int edges = 0;
-    corner_rx.delete();
-    corner_idle.delete();
+    port_rx.delete();
+    port_idle.delete();
     host_rx_valid = 1'b0;
-    corner_ready = 1'b1;
+    port_ready = 1'b1;
 
     // Scenario times fall on host_clk edges, so the reset is moved off them.
     #(1.0 + 0.001 * random_below(18000));
@@ -199,20 +199,20 @@
         set_reset(HOST, 1'b1);
       end
     join
-    corner_partial.delete();
-    corner_next = corner_starts.size();
+    port_partial.delete();
+    port_next = port_starts.size();
     while (!host_rx_ready && edges < 200) begin
       @(posedge host_clk);
       edges++;
     end
     if (!host_rx_ready) begin
-      miss("host_rx_ready did not rise within 200 host_clk edges of the reset release");
+      port_miss("host_rx_ready did not rise within 200 host_clk edges of the reset release");
     end
     #(1000.0);
   endtask
 
   // Delays the next core_clk rise, so the core clock moves against host_clk.
-  task automatic shift_core_clock(input realtime delay);
+  task automatic port_shift_core_clock(input realtime delay);
     restart_runt[CORE] = 1'b0;
     @(negedge core_clk);
     clock_hold[CORE] = 1'b1;
@@ -228,45 +228,45 @@
     logic [31:0] cut_image [$];
     logic [31:0] short_image [$];
     logic [31:0] first_report [$];
-    item_begin(5);
-    read_image("cut_report.hex", cut_image);
-    read_image("short_report.hex", short_image);
+    port_item_begin(5);
+    port_image("cut_report.hex", cut_image);
+    port_image("short_report.hex", short_image);
     first_report.push_back(32'hA014_0112);
     for (int i = 0; i < 20; i++) begin
       first_report.push_back(32'h5A00_0000 + i);
     end
 
     for (int payload = 0; payload <= 9; payload++) begin
-      corner_reset();
-      corner_ready = payload != 0;
-      corner_send(cut_image);
-      reg_write(16'h0001, 32'd1);
-      mailbox_word(payload);
-      corner_wait_sent();
+      port_reset();
+      port_ready = payload != 0;
+      port_send(cut_image);
+      port_reg_write(16'h0001, 32'd1);
+      port_mailbox(payload);
+      port_wait_sent();
       #(2000.0);
 
-      reg_write(16'h0001, 32'd0);
-      corner_wait_sent();
+      port_reg_write(16'h0001, 32'd0);
+      port_wait_sent();
       #(1000.0);
-      corner_ready = 1'b1;
+      port_ready = 1'b1;
       if (payload == 0) begin
-        expect_packet(first_report, "complete report before the stall", 5000.0);
+        port_expect(first_report, "complete report before the stall", 5000.0);
       end
 
-      corner_send(short_image);
-      reg_write(16'h0001, 32'd1);
-      corner_wait_sent();
-      expect_packet('{32'hA002_0222, 32'h600D_0001, 32'h600D_0002},
+      port_send(short_image);
+      port_reg_write(16'h0001, 32'd1);
+      port_wait_sent();
+      port_expect('{32'hA002_0222, 32'h600D_0001, 32'h600D_0002},
                     $sformatf("report of the next program after %0d words cut", payload == 0 ? 11 : payload + 1),
                     5000.0);
       #(1000.0);
-      while (corner_next < corner_starts.size()) begin
-        miss($sformatf("%0d words cut: packet not asked for: %s", payload == 0 ? 11 : payload + 1,
-                       corner_text(corner_next)));
-        corner_next++;
+      while (port_next < port_starts.size()) begin
+        port_miss($sformatf("%0d words cut: packet not asked for: %s", payload == 0 ? 11 : payload + 1,
+                       port_text(port_next)));
+        port_next++;
       end
     end
-    item_end();
+    port_item_end();
   endtask
 
   // ITEM 7: ORDER OF COMPLETION BEHIND A STALLED HOST_TX
@@ -286,20 +286,20 @@
     int          last;
     logic [31:0] record;
     string       text;
-    item_begin(7);
-    read_image("stamped_reports.hex", image);
+    port_item_begin(7);
+    port_image("stamped_reports.hex", image);
 
     for (int with_read = 0; with_read < 2; with_read++) begin
-      corner_reset();
-      corner_ready = 1'b0;
-      corner_send(image);
-      reg_write(16'h0001, 32'd1);
-      corner_wait_sent();
+      port_reset();
+      port_ready = 1'b0;
+      port_send(image);
+      port_reg_write(16'h0001, 32'd1);
+      port_wait_sent();
 
       // Stops and the read
       for (int stop = 0; stop < 2; stop++) begin
-        wait (corner_cycle >= 1400 + 800 * stop);
-        stop_cycle[stop] = corner_cycle;
+        wait (port_cycle >= 1400 + 800 * stop);
+        stop_cycle[stop] = port_cycle;
         event_time.push_back($realtime);
         event_kind.push_back(SMP_STOP);
         event_length.push_back(300.0);
@@ -307,15 +307,15 @@
       end
       read_cycle = -1;
       if (with_read != 0) begin
-        wait (corner_cycle >= 2600);
-        reg_read(16'h0000, 1);
-        corner_wait_sent();
-        read_cycle = corner_cycle;
+        wait (port_cycle >= 2600);
+        port_reg_read(16'h0000, 1);
+        port_wait_sent();
+        read_cycle = port_cycle;
       end
-      wait (corner_cycle >= 3500);
-      corner_ready = 1'b1;
+      wait (port_cycle >= 3500);
+      port_ready = 1'b1;
       packets = 12 + with_read;
-      corner_wait_packets(packets, 20000.0);
+      port_wait_packets(packets, 20000.0);
 
       // Order of completion, reply then L1 then L5 then report on a tie
       event_cycle.delete();
@@ -349,30 +349,30 @@
 
       // Packets as they came
       received.delete();
-      while (corner_next < corner_starts.size()) begin
-        logic [31:0] header = corner_word(corner_next, 0);
-        if (header[31:16] == 16'hA002 && header[15:0] < 16'd8 && corner_length(corner_next) == 3) begin
+      while (port_next < port_starts.size()) begin
+        logic [31:0] header = port_word(port_next, 0);
+        if (header[31:16] == 16'hA002 && header[15:0] < 16'd8 && port_length(port_next) == 3) begin
           received.push_back($sformatf("report %0d", header[15:0]));
-          if (corner_word(corner_next, 2) != 400 * (header[15:0] + 1)
-              || corner_word(corner_next, 1) < corner_word(corner_next, 2)
-              || corner_word(corner_next, 1) > corner_word(corner_next, 2) + 40) begin
-            miss($sformatf("report stamps wrong: %s", corner_text(corner_next)));
+          if (port_word(port_next, 2) != 400 * (header[15:0] + 1)
+              || port_word(port_next, 1) < port_word(port_next, 2)
+              || port_word(port_next, 1) > port_word(port_next, 2) + 40) begin
+            port_miss($sformatf("report stamps wrong: %s", port_text(port_next)));
           end
-        end else if (header == 32'hB002_0000 && corner_length(corner_next) == 3) begin
-          record = corner_word(corner_next, 1);
+        end else if (header == 32'hB002_0000 && port_length(port_next) == 3) begin
+          record = port_word(port_next, 1);
           received.push_back(record[24] ? "L5 record" : "L1 record");
-          if (record != {4'h2, 3'b0, record[24], 24'h0} || corner_word(corner_next, 2) != 32'h0) begin
-            miss($sformatf("stop record wrong: %s", corner_text(corner_next)));
+          if (record != {4'h2, 3'b0, record[24], 24'h0} || port_word(port_next, 2) != 32'h0) begin
+            port_miss($sformatf("stop record wrong: %s", port_text(port_next)));
           end
-        end else if (header == 32'h8001_0000 && corner_length(corner_next) == 2) begin
+        end else if (header == 32'h8001_0000 && port_length(port_next) == 2) begin
           received.push_back("reply");
-          if (corner_word(corner_next, 1)[31:16] != ID_HIGH) begin
-            miss($sformatf("ID reply wrong: %s", corner_text(corner_next)));
+          if (port_word(port_next, 1)[31:16] != ID_HIGH) begin
+            port_miss($sformatf("ID reply wrong: %s", port_text(port_next)));
           end
         end else begin
           received.push_back($sformatf("packet %08h", header));
         end
-        corner_next++;
+        port_next++;
       end
 
       text = "";
@@ -383,13 +383,13 @@
                      with_read, stop_cycle[0], stop_cycle[1], read_cycle, text));
       for (int i = 0; i < expected.size() || i < received.size(); i++) begin
         if (i >= expected.size() || i >= received.size() || expected[i] != received[i]) begin
-          miss($sformatf("round %0d: packet %0d is %s, expected %s", with_read, i,
+          port_miss($sformatf("round %0d: packet %0d is %s, expected %s", with_read, i,
                          i < received.size() ? received[i] : "missing", i < expected.size() ? expected[i] : "none"));
           break;
         end
       end
     end
-    item_end();
+    port_item_end();
   endtask
 
   // ITEM 11: CORE_CTRL = 1 AGAINST A HALT BY ECALL OR EBREAK
@@ -405,79 +405,79 @@
     logic [31:0] run_bit;
     logic [31:0] status;
     string       where;
-    item_begin(11);
-    read_image("self_halt.hex", image);
-    corner_reset();
-    corner_send(image);
-    corner_wait_sent();
+    port_item_begin(11);
+    port_image("self_halt.hex", image);
+    port_reset();
+    port_send(image);
+    port_wait_sent();
 
     for (int phase = 0; phase < 3; phase++) begin
       if (phase != 0) begin
-        shift_core_clock(clock_period[CORE] / 3.0);
+        port_shift_core_clock(clock_period[CORE] / 3.0);
       end
       for (int gap = 4; gap <= 24; gap++) begin
         where = $sformatf("phase %0d/3, gap %0d", phase, gap);
-        reg_write(16'h0001, 32'd1);
-        expect_packet('{START_REPORT}, {where, ": start report"}, 3000.0);
+        port_reg_write(16'h0001, 32'd1);
+        port_expect('{START_REPORT}, {where, ": start report"}, 3000.0);
 
         // Race
-        mailbox_word(point);
-        reg_write(16'h0001, 32'd1, gap);
-        corner_wait_sent();
+        port_mailbox(point);
+        port_reg_write(16'h0001, 32'd1, gap);
+        port_wait_sent();
         #(1500.0);
-        reg_read(16'h0001, 2);
-        corner_wait_sent();
-        corner_wait_packets(1, 2000.0);
+        port_reg_read(16'h0001, 2);
+        port_wait_sent();
+        port_wait_packets(1, 2000.0);
         starts = 0;
         reply = -1;
         while (reply < 0) begin
-          corner_wait_packets(1, 2000.0);
-          if (corner_next >= corner_starts.size()) begin
+          port_wait_packets(1, 2000.0);
+          if (port_next >= port_starts.size()) begin
             break;
           end
-          if (corner_word(corner_next, 0) == START_REPORT && corner_length(corner_next) == 1) begin
+          if (port_word(port_next, 0) == START_REPORT && port_length(port_next) == 1) begin
             starts++;
-          end else if (corner_word(corner_next, 0) == 32'h8002_0001 && corner_length(corner_next) == 3) begin
-            reply = corner_next;
+          end else if (port_word(port_next, 0) == 32'h8002_0001 && port_length(port_next) == 3) begin
+            reply = port_next;
           end else begin
-            miss($sformatf("%s: packet not asked for: %s", where, corner_text(corner_next)));
+            port_miss($sformatf("%s: packet not asked for: %s", where, port_text(port_next)));
           end
-          corner_next++;
+          port_next++;
         end
         if (reply < 0) begin
-          miss($sformatf("%s: no reply to the REG_RD of CORE_CTRL and STATUS", where));
+          port_miss($sformatf("%s: no reply to the REG_RD of CORE_CTRL and STATUS", where));
           point++;
           continue;
         end
-        run_bit = corner_word(reply, 1);
-        status = corner_word(reply, 2);
+        run_bit = port_word(reply, 1);
+        status = port_word(reply, 2);
         if (run_bit[0] != status[0]) begin
-          miss($sformatf("%s: CORE_CTRL reads %0d with STATUS[0] %0d", where, run_bit, status[0]));
+          port_miss($sformatf("%s: CORE_CTRL reads %0d with STATUS[0] %0d", where, run_bit, status[0]));
         end else if (starts != int'(status[0])) begin
-          miss($sformatf("%s: %0d starts with STATUS[0] %0d", where, starts, status[0]));
+          port_miss($sformatf("%s: %0d starts with STATUS[0] %0d", where, starts, status[0]));
         end
 
         // Back to halted
         if (status[0]) begin
-          mailbox_word(point);
+          port_mailbox(point);
         end else if (run_bit[0]) begin
-          reg_write(16'h0001, 32'd0);
+          port_reg_write(16'h0001, 32'd0);
         end
-        corner_wait_sent();
+        port_wait_sent();
         #(1000.0);
-        corner_send('{32'h5001_0000});
-        corner_wait_sent();
-        corner_wait_packets(1, 2000.0);
-        if (corner_next >= corner_starts.size()) begin
-          miss($sformatf("%s: no answer to DMEM_READ", where));
-        end else if (corner_word(corner_next, 0) != 32'h9001_0000) begin
-          miss($sformatf("%s: DMEM_READ answered with %s", where, corner_text(corner_next)));
+        port_send('{32'h5001_0000});
+        port_wait_sent();
+        port_wait_packets(1, 2000.0);
+        if (port_next >= port_starts.size()) begin
+          port_miss($sformatf("%s: no answer to DMEM_READ", where));
+        end else if (port_word(port_next, 0) != 32'h9001_0000) begin
+          port_miss($sformatf("%s: DMEM_READ answered with %s", where, port_text(port_next)));
         end
-        corner_next++;
+        port_next++;
         point++;
       end
     end
-    item_end();
+    port_item_end();
   endtask
 
   // ITEM 12: HOST ACCESS TO A CHANNEL IN A RUN OF DESPREADS
@@ -497,33 +497,33 @@
     int          reply;
     logic [31:0] phase;
     logic [31:0] step;
-    item_begin(12);
-    read_image("despread_run.hex", image);
-    corner_reset();
-    corner_send(image);
+    port_item_begin(12);
+    port_image("despread_run.hex", image);
+    port_reset();
+    port_send(image);
 
     // Channel 0: C/A, carrier rate, code held at chip 0, pointer at word 0
-    corner_send('{32'h1009_0100, 32'd1, RATE, 32'd0, 32'd0, 32'd0, 32'd0, 32'h3EC, 32'd0, 32'd0});
-    reg_write(16'h0001, 32'd1);
-    corner_wait_sent();
+    port_send('{32'h1009_0100, 32'd1, RATE, 32'd0, 32'd0, 32'd0, 32'd0, 32'h3EC, 32'd0, 32'd0});
+    port_reg_write(16'h0001, 32'd1);
+    port_wait_sent();
     #(1000.0);
     for (int i = 0; i < 8 * WORDS; i++) begin
       smp_bytes.push_back(8'(random_word()));
     end
     wait (smp_next >= smp_bytes.size());
     #(1000.0);
-    reg_read(16'h0004, 1);
-    corner_wait_sent();
-    corner_wait_packets(1, 2000.0);
-    if (corner_next < corner_starts.size() && corner_word(corner_next, 0) == 32'h8001_0004) begin
-      note($sformatf("L1 word count %0d before the runs", corner_word(corner_next, 1)));
-      if (corner_word(corner_next, 1) < WORDS) begin
-        miss($sformatf("L1 word count %0d, %0d words were sent", corner_word(corner_next, 1), WORDS));
+    port_reg_read(16'h0004, 1);
+    port_wait_sent();
+    port_wait_packets(1, 2000.0);
+    if (port_next < port_starts.size() && port_word(port_next, 0) == 32'h8001_0004) begin
+      note($sformatf("L1 word count %0d before the runs", port_word(port_next, 1)));
+      if (port_word(port_next, 1) < WORDS) begin
+        port_miss($sformatf("L1 word count %0d, %0d words were sent", port_word(port_next, 1), WORDS));
       end
     end else begin
-      miss("no reply to the REG_RD of the L1 word count");
+      port_miss("no reply to the REG_RD of the L1 word count");
     end
-    corner_next++;
+    port_next++;
 
     for (int run = 0; run < 2; run++) begin
       despreads = run == 0 ? 300 : 24;
@@ -533,72 +533,72 @@
       end
 
       // Alone
-      mailbox_word(despreads);
-      corner_wait_packets(1, 10000.0);
-      if (corner_next >= corner_starts.size() || corner_word(corner_next, 0) != RUN_REPORT) begin
-        miss($sformatf("no report of the run of %0d despreads", despreads));
-        item_end();
+      port_mailbox(despreads);
+      port_wait_packets(1, 10000.0);
+      if (port_next >= port_starts.size() || port_word(port_next, 0) != RUN_REPORT) begin
+        port_miss($sformatf("no report of the run of %0d despreads", despreads));
+        port_item_end();
         return;
       end
-      alone[run] = corner_word(corner_next, 2);
-      phase = corner_word(corner_next, 3);
+      alone[run] = port_word(port_next, 2);
+      phase = port_word(port_next, 3);
       step = (run == 0 ? 300 : 624) * 4 * RATE;
       if (phase != step) begin
-        miss($sformatf("CARR_PHASE %08h after %0d despreads, expected %08h", phase, despreads, step));
+        port_miss($sformatf("CARR_PHASE %08h after %0d despreads, expected %08h", phase, despreads, step));
       end
-      corner_next++;
+      port_next++;
 
       // With a host access of CARR_PHASE, which arrives about a dozen
       // despreads into the run
-      mailbox_word(despreads);
+      port_mailbox(despreads);
       if (run == 0) begin
-        reg_read(16'h0102, 1, 30);
+        port_reg_read(16'h0102, 1, 30);
       end else begin
-        reg_write(16'h0102, WRITTEN, 20);
+        port_reg_write(16'h0102, WRITTEN, 20);
       end
-      corner_wait_sent();
-      corner_wait_packets(1 + (run == 0), 10000.0);
+      port_wait_sent();
+      port_wait_packets(1 + (run == 0), 10000.0);
       reply = -1;
       busy[run] = -1;
-      while (corner_next < corner_starts.size()) begin
-        if (corner_word(corner_next, 0) == RUN_REPORT) begin
-          busy[run] = corner_word(corner_next, 2);
-          phase = corner_word(corner_next, 3);
-        end else if (corner_word(corner_next, 0) == 32'h8001_0102) begin
-          reply = corner_next;
+      while (port_next < port_starts.size()) begin
+        if (port_word(port_next, 0) == RUN_REPORT) begin
+          busy[run] = port_word(port_next, 2);
+          phase = port_word(port_next, 3);
+        end else if (port_word(port_next, 0) == 32'h8001_0102) begin
+          reply = port_next;
         end else begin
-          miss($sformatf("packet not asked for: %s", corner_text(corner_next)));
+          port_miss($sformatf("packet not asked for: %s", port_text(port_next)));
         end
-        corner_next++;
+        port_next++;
       end
       note($sformatf("run of %0d despreads: %0d cycles alone, %0d with a host %s, CARR_PHASE %08h after it",
                      despreads, alone[run], busy[run], access, phase));
       if (busy[run] < 0) begin
-        miss($sformatf("no report of the run of %0d despreads with a host access", despreads));
+        port_miss($sformatf("no report of the run of %0d despreads with a host access", despreads));
       end else if (busy[run] > alone[run] + 1) begin
-        miss($sformatf("run of %0d despreads took %0d cycles with a host %s of its channel, %0d alone",
+        port_miss($sformatf("run of %0d despreads took %0d cycles with a host %s of its channel, %0d alone",
                        despreads, busy[run], access, alone[run]));
       end
       if (run == 0 && reply < 0) begin
-        miss("no reply to the REG_RD of CARR_PHASE");
+        port_miss("no reply to the REG_RD of CARR_PHASE");
       end else if (run == 0) begin
-        step = corner_word(reply, 1) / (4 * RATE);
-        if (corner_word(reply, 1) % (4 * RATE) != 0 || step <= 300 || step >= 600) begin
-          miss($sformatf("REG_RD of CARR_PHASE gave %08h, which is not inside the run (%08h to %08h)",
-                         corner_word(reply, 1), 300 * 4 * RATE, 600 * 4 * RATE));
+        step = port_word(reply, 1) / (4 * RATE);
+        if (port_word(reply, 1) % (4 * RATE) != 0 || step <= 300 || step >= 600) begin
+          port_miss($sformatf("REG_RD of CARR_PHASE gave %08h, which is not inside the run (%08h to %08h)",
+                         port_word(reply, 1), 300 * 4 * RATE, 600 * 4 * RATE));
         end
       end
       if (run == 1 && busy[run] >= 0) begin
         step = (phase - WRITTEN) / (4 * RATE);
         if ((phase - WRITTEN) % (4 * RATE) != 0 || step < 1 || step > 23) begin
-          miss($sformatf("CARR_PHASE %08h after the run: the write of %08h was applied after %0d of the 24 despreads",
+          port_miss($sformatf("CARR_PHASE %08h after the run: the write of %08h was applied after %0d of the 24 despreads",
                          phase, WRITTEN, (phase - WRITTEN) % (4 * RATE) == 0 ? 24 - int'(step) : -1));
         end
       end
     end
-    mailbox_word(0);
-    corner_wait_sent();
-    item_end();
+    port_mailbox(0);
+    port_wait_sent();
+    port_item_end();
   endtask
 
   // ITEM 13: HOST_RX CLOSES AT THE ASSERTION OF CORE_RST_N
@@ -606,31 +606,31 @@
     logic [31:0] load [$];
     realtime     asserted;
     realtime     length;
-    item_begin(13);
+    port_item_begin(13);
     load.push_back({4'h3, 12'd500, 16'h0000});
     for (int i = 0; i < 500; i++) begin
       load.push_back(32'h0000_0013);
     end
     for (int round = 0; round < 8; round++) begin
-      corner_reset();
-      corner_send(load);
+      port_reset();
+      port_send(load);
       #(2000.0 + random_below(6000) + 0.001 * random_below(20000));
       asserted = $realtime;
-      corner_take_times.delete();
+      port_take_times.delete();
       set_reset(CORE, 1'b0);
       length = RESET_MIN_NS + random_below(100);
       #(length);
-      if (corner_take_times.size() != 0) begin
-        miss($sformatf("round %0d: %0d words taken from %0.3f ns, after core_rst_n asserted at %0.3f ns",
-                       round, corner_take_times.size(), corner_take_times[0], asserted));
+      if (port_take_times.size() != 0) begin
+        port_miss($sformatf("round %0d: %0d words taken from %0.3f ns, after core_rst_n asserted at %0.3f ns",
+                       round, port_take_times.size(), port_take_times[0], asserted));
       end
-      corner_rx.delete();
-      corner_idle.delete();
+      port_rx.delete();
+      port_idle.delete();
       host_rx_valid = 1'b0;
       set_reset(CORE, 1'b1);
       #(500.0);
     end
-    item_end();
+    port_item_end();
   endtask
 
   // RUN
