@@ -257,12 +257,12 @@
       port_reg_write(16'h0001, 32'd1);
       port_wait_sent();
       port_expect('{32'hA002_0222, 32'h600D_0001, 32'h600D_0002},
-                    $sformatf("report of the next program after %0d words cut", payload == 0 ? 11 : payload + 1),
-                    5000.0);
+                  $sformatf("report of the next program after %0d words cut", payload == 0 ? 11 : payload + 1),
+                  5000.0);
       #(1000.0);
       while (port_next < port_starts.size()) begin
         port_miss($sformatf("%0d words cut: packet not asked for: %s", payload == 0 ? 11 : payload + 1,
-                       port_text(port_next)));
+                            port_text(port_next)));
         port_next++;
       end
     end
@@ -320,9 +320,9 @@
       // Order of completion, reply then L1 then L5 then report on a tie
       event_cycle.delete();
       event_name.delete();
-      for (int i = 0; i < 8; i++) begin
-        event_cycle.push_back(400 * (i + 1));
-        event_name.push_back($sformatf("report %0d", i));
+      if (read_cycle >= 0) begin
+        event_cycle.push_back(read_cycle);
+        event_name.push_back("reply");
       end
       for (int stop = 0; stop < 2; stop++) begin
         event_cycle.push_back(stop_cycle[stop]);
@@ -330,9 +330,9 @@
         event_cycle.push_back(stop_cycle[stop]);
         event_name.push_back("L5 record");
       end
-      if (read_cycle >= 0) begin
-        event_cycle.push_back(read_cycle);
-        event_name.push_back("reply");
+      for (int i = 0; i < 8; i++) begin
+        event_cycle.push_back(400 * (i + 1));
+        event_name.push_back($sformatf("report %0d", i));
       end
       expected.delete();
       while (event_cycle.size() != 0) begin
@@ -384,7 +384,8 @@
       for (int i = 0; i < expected.size() || i < received.size(); i++) begin
         if (i >= expected.size() || i >= received.size() || expected[i] != received[i]) begin
           port_miss($sformatf("round %0d: packet %0d is %s, expected %s", with_read, i,
-                         i < received.size() ? received[i] : "missing", i < expected.size() ? expected[i] : "none"));
+                              i < received.size() ? received[i] : "missing",
+                              i < expected.size() ? expected[i] : "none"));
           break;
         end
       end
@@ -484,7 +485,8 @@
   // Channel 0 has zero code rate, so it never reaches its epoch, and a carrier
   // rate that moves CARR_PHASE by 4 x RATE a despread. Every word is written
   // before the runs. Each run is measured with CYCLE first alone, then with
-  // a host access that arrives during it.
+  // a host access that arrives during it. The access costs the run one cycle,
+  // and a write one more, since the next despread waits a cycle after it.
   task automatic channel_access_item();
     localparam logic [31:0] RATE = 32'h0010_0000;
     localparam logic [31:0] WRITTEN = 32'h1230_0000;
@@ -575,9 +577,9 @@
                      despreads, alone[run], busy[run], access, phase));
       if (busy[run] < 0) begin
         port_miss($sformatf("no report of the run of %0d despreads with a host access", despreads));
-      end else if (busy[run] > alone[run] + 1) begin
+      end else if (busy[run] > alone[run] + 1 + run) begin
         port_miss($sformatf("run of %0d despreads took %0d cycles with a host %s of its channel, %0d alone",
-                       despreads, busy[run], access, alone[run]));
+                            despreads, busy[run], access, alone[run]));
       end
       if (run == 0 && reply < 0) begin
         port_miss("no reply to the REG_RD of CARR_PHASE");
@@ -585,14 +587,14 @@
         step = port_word(reply, 1) / (4 * RATE);
         if (port_word(reply, 1) % (4 * RATE) != 0 || step <= 300 || step >= 600) begin
           port_miss($sformatf("REG_RD of CARR_PHASE gave %08h, which is not inside the run (%08h to %08h)",
-                         port_word(reply, 1), 300 * 4 * RATE, 600 * 4 * RATE));
+                              port_word(reply, 1), 300 * 4 * RATE, 600 * 4 * RATE));
         end
       end
       if (run == 1 && busy[run] >= 0) begin
         step = (phase - WRITTEN) / (4 * RATE);
         if ((phase - WRITTEN) % (4 * RATE) != 0 || step < 1 || step > 23) begin
-          port_miss($sformatf("CARR_PHASE %08h after the run: the write of %08h was applied after %0d of the 24 despreads",
-                         phase, WRITTEN, (phase - WRITTEN) % (4 * RATE) == 0 ? 24 - int'(step) : -1));
+          port_miss($sformatf("CARR_PHASE %08h after the run: the write of %08h applied after %0d of 24 despreads",
+                              phase, WRITTEN, (phase - WRITTEN) % (4 * RATE) == 0 ? 24 - int'(step) : -1));
         end
       end
     end
@@ -622,7 +624,7 @@
       #(length);
       if (port_take_times.size() != 0) begin
         port_miss($sformatf("round %0d: %0d words taken from %0.3f ns, after core_rst_n asserted at %0.3f ns",
-                       round, port_take_times.size(), port_take_times[0], asserted));
+                            round, port_take_times.size(), port_take_times[0], asserted));
       end
       port_rx.delete();
       port_idle.delete();
