@@ -178,6 +178,8 @@
     port_idle.delete();
     host_rx_valid = 1'b0;
     port_ready = 1'b1;
+    port_feeding = 1'b0;
+    port_feed_base = smp_bytes.size();
 
     // Scenario times fall on host_clk edges, so the reset is moved off them.
     #(1.0 + 0.001 * random_below(18000));
@@ -269,11 +271,27 @@
     port_item_end();
   endtask
 
+  // SAMPLE FEED
+  // While feeding, a random sample goes out on every smp_clk edge. After the
+  // feed is turned off, the samples run on to the end of the word.
+  bit port_feeding = 0;
+  int port_feed_base = 0;                 // samples before the scenario
+
+  task automatic port_feed();
+    forever begin
+      @(posedge smp_clk);
+      if (smp_bytes.size() == smp_next && (port_feeding || (smp_bytes.size() - port_feed_base) % 8 != 0)) begin
+        smp_bytes.push_back(8'(random_word()));
+      end
+    end
+  endtask
+
   // ITEM 7: ORDER OF COMPLETION BEHIND A STALLED HOST_TX
   // Eight stamped reports 400 cycles apart, two sample clock stops between
   // them and, in the second round, a REG_RD of the ID, all while host_tx_ready
-  // is low. The bench cycle count runs a few cycles ahead of CYCLE, far less
-  // than the 200 cycles between events.
+  // is low. Samples flow between the stops, so each stop is a gap of its own.
+  // The bench cycle count runs a few cycles ahead of CYCLE, far less than the
+  // 200 cycles between events.
   task automatic completion_order_item();
     logic [31:0] image [$];
     string       expected [$];
@@ -281,6 +299,8 @@
     int          event_cycle [$];
     string       event_name [$];
     int          stop_cycle [2];
+    int          stop_word [2];
+    int          records [2];
     int          read_cycle;
     int          packets;
     int          last;
@@ -292,18 +312,30 @@
     for (int with_read = 0; with_read < 2; with_read++) begin
       port_reset();
       port_ready = 1'b0;
+      port_feed_base = smp_next;
+      port_feeding = 1'b1;
       port_send(image);
       port_reg_write(16'h0001, 32'd1);
       port_wait_sent();
 
-      // Stops and the read
+      // Stops on a word boundary, with idle edges around them
       for (int stop = 0; stop < 2; stop++) begin
         wait (port_cycle >= 1400 + 800 * stop);
+        port_feeding = 1'b0;
+        wait (smp_next == smp_bytes.size() && (smp_next - port_feed_base) % 8 == 0);
+        repeat (10) begin
+          @(posedge smp_clk);
+        end
         stop_cycle[stop] = port_cycle;
+        stop_word[stop] = (smp_next - port_feed_base) / 8;
         event_time.push_back($realtime);
         event_kind.push_back(SMP_STOP);
         event_length.push_back(300.0);
         play_stop(event_time.size() - 1, SMP);
+        repeat (30) begin
+          @(posedge smp_clk);
+        end
+        port_feeding = 1'b1;
       end
       read_cycle = -1;
       if (with_read != 0) begin
@@ -313,6 +345,7 @@
         read_cycle = port_cycle;
       end
       wait (port_cycle >= 3500);
+      port_feeding = 1'b0;
       port_ready = 1'b1;
       packets = 12 + with_read;
       port_wait_packets(packets, 20000.0);
@@ -349,6 +382,7 @@
 
       // Packets as they came
       received.delete();
+      records = '{0, 0};
       while (port_next < port_starts.size()) begin
         logic [31:0] header = port_word(port_next, 0);
         if (header[31:16] == 16'hA002 && header[15:0] < 16'd8 && port_length(port_next) == 3) begin
@@ -361,12 +395,16 @@
         end else if (header == 32'hB002_0000 && port_length(port_next) == 3) begin
           record = port_word(port_next, 1);
           received.push_back(record[24] ? "L5 record" : "L1 record");
-          if (record != {4'h2, 3'b0, record[24], 24'h0} || port_word(port_next, 2) != 32'h0) begin
-            port_miss($sformatf("stop record wrong: %s", port_text(port_next)));
+          if (record != {4'h2, 3'b0, record[24], 24'h0} || records[record[24]] > 1
+              || port_word(port_next, 2) != stop_word[records[record[24]]]) begin
+            port_miss($sformatf("stop record %s, expected {2, L%0d, 0} at word %0d", port_text(port_next),
+                                record[24] ? 5 : 1, stop_word[records[record[24]] % 2]));
           end
+          records[record[24]]++;
         end else if (header == 32'h8001_0000 && port_length(port_next) == 2) begin
           received.push_back("reply");
-          if (port_word(port_next, 1)[31:16] != ID_HIGH) begin
+          record = port_word(port_next, 1);
+          if (record[31:16] != ID_HIGH) begin
             port_miss($sformatf("ID reply wrong: %s", port_text(port_next)));
           end
         end else begin
@@ -379,8 +417,8 @@
       foreach (received[i]) begin
         text = {text, i == 0 ? received[i] : {", ", received[i]}};
       end
-      note($sformatf("round %0d: stops at cycles %0d and %0d, read at %0d; packets: %s",
-                     with_read, stop_cycle[0], stop_cycle[1], read_cycle, text));
+      note($sformatf("round %0d: stops at cycles %0d and %0d (words %0d and %0d), read at %0d; packets: %s",
+                     with_read, stop_cycle[0], stop_cycle[1], stop_word[0], stop_word[1], read_cycle, text));
       for (int i = 0; i < expected.size() || i < received.size(); i++) begin
         if (i >= expected.size() || i >= received.size() || expected[i] != received[i]) begin
           port_miss($sformatf("round %0d: packet %0d is %s, expected %s", with_read, i,
@@ -649,6 +687,7 @@
     restart_runt[SMP] = 1'b0;
     fork
       run_host_port();
+      port_feed();
     join_none
     report_cut_item();
     completion_order_item();
