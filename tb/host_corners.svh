@@ -466,7 +466,6 @@
         #(1500.0);
         port_reg_read(16'h0001, 2);
         port_wait_sent();
-        port_wait_packets(1, 2000.0);
         starts = 0;
         reply = -1;
         while (reply < 0) begin
