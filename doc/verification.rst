@@ -56,11 +56,12 @@ run              contents                                                       
 
 Every run checks the port rules of doc/interface.rst at the ports.
 
-* The host port takes no transfer while the host or the core domain is in
-  reset, from the assertion of the reset on. A domain counts as in reset
-  until the third edge after its release that passes the open gate. After a
-  host reset during a core stop, the port stays closed until the core has
-  restarted.
+* ``host_rx`` takes no word while the host or the core domain is in reset,
+  from the assertion of the reset on. ``host_tx`` offers none while the host
+  domain is in reset, and none from the fourth ``host_clk`` edge after a core
+  reset asserts. A domain counts as in reset until the third edge after its
+  release that passes the open gate. After a host reset during a core stop,
+  the port stays closed until the core has restarted.
 * ``host_tx_valid`` holds with its data until the transfer, except across a
   host or core reset.
 * A stop acknowledge rises within four raw edges of its request, holds while

@@ -33,7 +33,7 @@ module clarion_corr_tb;
   localparam int ACK_RISE_EDGES = 4;
   localparam int ACK_WAIT_LIMIT = 16;
   localparam int RESET_SYNC_EDGES = 2;
-  localparam int PEER_CLOSE_EDGES = 3;           // no tx hold rule this soon after a reset
+  localparam int PEER_CLOSE_EDGES = 3;           // a peer reset reaches the port through sync_bit
   localparam realtime RESET_MIN_NS = 125.0;
   localparam int SCAN_OPEN_EDGES = 9;
   localparam int ERRORS_SHOWN = 10;
@@ -848,6 +848,7 @@ module clarion_corr_tb;
   int          host_edges_seen = 0;
 
   task automatic run_host_port();
+    bit rx_closed;
     bit closed;
     bit settled;
     forever begin
@@ -860,23 +861,27 @@ module clarion_corr_tb;
       end
 
       // Port rules
-      // The host side closes at once on its own reset and on a core reset.
-      // Flops whose reset was low from the start take it on the first edge,
-      // so that edge is not judged.
+      // host_rx closes at once on a host or core reset. host_tx closes at once
+      // on its own reset, and within three of its edges on a core reset, which
+      // it sees through a synchronizer. Flops whose reset was low from the
+      // start take it on the first edge, so that edge is not judged.
       if (test_mode) begin
         continue;
       end
+      rx_closed = host_edges_seen > 1
+                  && (!host_rst_n || in_reset[HOST] || host_reset_in_core_stop || !core_rst_n || in_reset[CORE]);
       closed = host_edges_seen > 1
-               && (!host_rst_n || in_reset[HOST] || host_reset_in_core_stop || !core_rst_n || in_reset[CORE]);
+               && (!host_rst_n || in_reset[HOST] || host_reset_in_core_stop
+                   || ((!core_rst_n || in_reset[CORE]) && host_edges_since_reset > PEER_CLOSE_EDGES));
       settled = host_rst_n && core_rst_n && !in_reset[HOST] && !in_reset[CORE]
                 && host_edges_since_reset > PEER_CLOSE_EDGES + 1;
-      if (closed && (host_rx_ready || host_tx_valid)) begin
+      if ((rx_closed && host_rx_ready) || (closed && host_tx_valid)) begin
         if (!closed_reported) begin
           fail($sformatf("host port open while a domain behind it is in reset (host_rx_ready %b, host_tx_valid %b)",
                          host_rx_ready, host_tx_valid));
         end
         closed_reported = 1'b1;
-      end else if (!closed) begin
+      end else if (!rx_closed) begin
         closed_reported = 1'b0;
       end
       if (settled && last_tx_valid && !last_tx_ready && (!host_tx_valid || host_tx_data !== last_tx_data)) begin
