@@ -29,7 +29,8 @@
       "+test=isa",
       "+test=epochs",
       "+test=gaps",
-      "+test=gap_corners"
+      "+test=gap_corners",
+      "+test=host_corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -848,6 +848,7 @@ module clarion_corr_tb;
   int          host_edges_seen = 0;
 
   task automatic run_host_port();
+    bit rx_closed;
     bit closed;
     bit settled;
     forever begin
@@ -860,25 +861,27 @@ module clarion_corr_tb;
       end
 
       // Port rules
-      // The host side closes at once on its own reset, and within three of its
-      // edges on a core reset, which it sees through a synchronizer. Flops whose
-      // reset was low from the start take it on the first edge, so that edge
-      // is not judged.
+      // host_rx closes at once on a host or core reset. host_tx closes at once
+      // on its own reset, and within three of its edges on a core reset, which
+      // it sees through a synchronizer. Flops whose reset was low from the
+      // start take it on the first edge, so that edge is not judged.
       if (test_mode) begin
         continue;
       end
+      rx_closed = host_edges_seen > 1
+                  && (!host_rst_n || in_reset[HOST] || host_reset_in_core_stop || !core_rst_n || in_reset[CORE]);
       closed = host_edges_seen > 1
                && (!host_rst_n || in_reset[HOST] || host_reset_in_core_stop
                    || ((!core_rst_n || in_reset[CORE]) && host_edges_since_reset > PEER_CLOSE_EDGES));
       settled = host_rst_n && core_rst_n && !in_reset[HOST] && !in_reset[CORE]
                 && host_edges_since_reset > PEER_CLOSE_EDGES + 1;
-      if (closed && (host_rx_ready || host_tx_valid)) begin
+      if ((rx_closed && host_rx_ready) || (closed && host_tx_valid)) begin
         if (!closed_reported) begin
           fail($sformatf("host port open while a domain behind it is in reset (host_rx_ready %b, host_tx_valid %b)",
                          host_rx_ready, host_tx_valid));
         end
         closed_reported = 1'b1;
-      end else if (!closed) begin
+      end else if (!rx_closed) begin
         closed_reported = 1'b0;
       end
       if (settled && last_tx_valid && !last_tx_ready && (!host_tx_valid || host_tx_data !== last_tx_data)) begin
@@ -895,6 +898,12 @@ module clarion_corr_tb;
       last_tx_ready = host_tx_ready;
       last_tx_data = host_tx_data;
       count_reset_edge(HOST, 1'b1);
+
+      // Directed runs drive the port themselves
+      if (test_name == "host_corners") begin
+        port_edge();
+        continue;
+      end
 
       // Transfers
       if (host_rx_valid && host_rx_ready) begin
@@ -1073,6 +1082,8 @@ module clarion_corr_tb;
     end
   endtask
 
+`include "host_corners.svh"
+
   // RUN
   function automatic bit run_complete();
     if (rx_position < rx_words.size() || events_done < event_time.size()) begin
@@ -1132,7 +1143,11 @@ module clarion_corr_tb;
       period = 13.333;
     end
 
-    load_case();
+    if (test_name == "host_corners") begin
+      prepare_host_corners();
+    end else begin
+      load_case();
+    end
     if (errors != 0) begin
       finish_run();
     end
@@ -1168,6 +1183,10 @@ module clarion_corr_tb;
         finish_run();
       end
     join_none
+
+    if (test_name == "host_corners") begin
+      run_host_corners();
+    end
 
     // Resets at the start, released in a random order
     #(FIRST_RESET);
