@@ -84,7 +84,8 @@ runs on ``scan_clk`` and each reset pin acts on its domain without the
 synchronizer. The host port stays closed while all three resets are asserted,
 and when they release together ``host_rx_ready`` rises within 9 ``scan_clk``
 edges. A reset clears the flops of its own domain
-only. A domain's flops are never cleared by the reset of another domain.
+only. Apart from the host domain's copy of the core reset (below), a domain's
+flops are never cleared by the reset of another domain.
 
 Each crossing (host rx FIFO, host tx FIFO, L1 sample buffer, L5 sample buffer)
 has two sides. A side is open when it is out of reset and has seen its peer out
@@ -113,8 +114,10 @@ reset alone     effect
                 is halted, every channel is disabled, both host FIFOs and both sample
                 buffers are flushed and the word counts restart at 0.
 ``smp_rst_n``   The packer and the write pointers are cleared. Both sample buffers are
-                flushed. The core side declares a flush gap on each band, holds every
-                enabled channel of that band at the gap, and keeps the word count.
+                flushed. The core side declares a flush gap on each band and holds every
+                enabled channel of that band at the gap. The word count is not cleared,
+                and it advances by the words completed before the reset that the core
+                side had not seen.
 =============== ====================================================================
 
 A stop request is synchronized on the raw clock, and the acknowledge rises when
@@ -237,8 +240,8 @@ the gap before it despreads any of them past the gap.
 A band with no enabled channel releases every word as it is written, so a
 channel must be enabled before the word at its SAMPLE_PTR is written.
 
-Each band's record queue holds 8 records. A gap record is complete when it is
-pushed and leaves on the host stream as a GAP packet (type 0xB).
+Each band's record queue holds 8 records, and a record leaves on the host
+stream as a GAP packet (type 0xB).
 
 Host packets
 ------------
@@ -311,9 +314,10 @@ code refused request
 
 Packets leave in the order in which they are complete. A reply is complete when
 the packet engine starts it, once its request has been checked. A gap record is
-complete when its gap is declared, so a stop or flush that waited for an earlier
-gap is complete only when it is declared itself. A firmware report is complete
-when its last word is stored in the report FIFO. Packets that are complete in
+complete when it is pushed into its band's record queue, so the record of a
+stop or flush that waited for an earlier gap is complete only after its own
+gap is declared. A firmware report is complete when its last word is stored in
+the report FIFO. Packets that are complete in
 the same cycle leave in the order reply, L1 record, L5 record, report. A reply,
 a gap record and a firmware report never interleave, each is sent whole. The
 packet engine holds up to 8 gap records of each band, and they wait there for
@@ -407,9 +411,9 @@ The encodings use the R-type layout with funct7 zero. custom-0 is opcode
 A despread takes the samples of the word at the channel's sample pointer from
 its first sample to the end of that sample's group of P (samples 0 to 3 or 4 to
 7 at P = 4), and the pointer moves on after the last group. It stalls the core
-while that word has not been written, unless the band's stream is stopped or
-overrun, in which case the channel is held at a gap. A despread of a channel
-that is disabled or held changes no state but the ignored count
+while that word has not been written, unless the band has a gap that is open
+or not yet declared, in which case the channel is held at that gap. A despread
+of a channel that is disabled or held changes no state but the ignored count
 (STATUS[31:16]), and writes no rd. The exception is the despread that hands
 over a pending gap dump, which writes rd and is not counted. So after a flush
 that leaves a gap dump pending, every despread of the channel up to
@@ -443,7 +447,8 @@ despread       while a dump of the same band is in its dump queue, which is 21 c
                from the dumping despread. Ignored despreads do not wait
 despread       the cycle after a despread of another channel that can dump (it is within
                P chips of its epoch, marked for a gap or owes a gap dump, or its band
-               overruns or is stopped), when both are of one band or name the same rd
+               has a gap open or not yet declared), when both are of one band or name
+               the same rd
 despread       the second cycle after a despread that dumps with the same rd, after
                which the busy mark of the core holds it
 any command    the cycle after a despread of the same channel, unless it is a despread
