@@ -54,17 +54,18 @@ before that run, for P = 8.
    * - ``smp_capture``
      - smp_clk
      - registers the samples, packs eight per word and band, writes the sample
-       buffers, keeps the epoch counter, detects overrun
+       buffers, finds overruns and stops, counts the completed words
      - 1,200
    * - ``host_port``
      - host_clk
-     - rx and tx streams and two asynchronous FIFOs of 16 words to the core
-       domain
+     - rx and tx streams, two asynchronous FIFOs of 16 words to the core
+       domain, the host domain's copy of the core reset
      - 2,500
    * - ``pkt_engine``
      - core_clk
      - decodes packets (register access, program, data and code loads,
-       mailbox) and builds tx packets
+       mailbox), keeps the report FIFO and a gap record queue a band, and
+       sends tx packets in the order of completion
      - 1,500
    * - ``rv_core``
      - core_clk
@@ -153,7 +154,8 @@ Data flow
   write pointer.
 * Each channel keeps its own sample pointer in the core domain. A despread
   reads the word at that pointer, and the band's release pointer follows the
-  lowest pointer of the band's enabled channels that are not held at a gap.
+  lowest pointer of the band's enabled channels, where a channel held at a gap
+  counts at the first word after the gap.
 * The array reads the code word of a memory-code channel from its code
   memory in the same cycle as the sample word.
 * Despreads accumulate into the channel's taps. At the prompt code epoch the
@@ -464,7 +466,10 @@ Each reset asserts asynchronously and is released by a two-stage synchronizer
 on the gated clock of its own domain. A reset clears the flops of its own
 domain only. No flop is ever cleared asynchronously by the reset of another
 domain, because such a clear would reach logic that is still running on an
-unrelated clock.
+unrelated clock. The one exception is the host domain's copy of the core
+reset, a ``reset_sync`` on host_clk cleared by the ``core_rst_n`` pin. Its
+output only gates the write ready of the rx FIFO, so host_rx closes as the
+core reset asserts.
 
 Each synchronizer is placed on a leaf of its own tree near the middle of its
 domain (the core one beside the central branch point B), so its clock arrives
@@ -498,53 +503,86 @@ cycle as the fall of ``alive``, through a different synchronizer, and Y could
 take a word that was never written.
 
 A side accepts no transfer until it has seen its peer out of reset, so a
-resetting peer keeps the port closed. A stopped peer leaves it open, and a FIFO
-whose reader is stopped fills to its depth. A reset of one domain alone
-has the effects that doc/interface.rst lists for it.
+resetting peer keeps the port closed. host_rx closes earlier, as
+``core_rst_n`` asserts, through the host domain's copy of the core reset. A
+stopped peer leaves the port open, and a FIFO whose reader is stopped fills
+to its depth. A reset of one domain alone has the effects that
+doc/interface.rst lists for it.
 
 Gaps
 ----
 
 A gap is declared whenever samples are lost or the timeline breaks.
 
-* Overrun. The buffer was full when a word was completed. The sample side
-  drops and counts words and sends an overrun record.
+* Overrun. The buffer was full when a word was completed. The word is dropped
+  and counted.
 * Stop. smp_clk was stopped on a request while the crossing was open. The
-  core side declares the gap at its synchronized write pointer once it sees
-  ``smp_stop_ack``. The acknowledge that a sample reset holds high declares
-  no stop gap, since the flush gap covers it.
-* Flush. ``smp_rst_n`` emptied the buffers. The core side declares it when it
-  sees the sample side of the crossing in reset.
+  sample side finds it on the last smp_gclk edge before the root gate closes
+  (``smp_stopping`` from ``clk_rst_ctrl``), so a stop that begins and ends
+  while core_clk is stopped is still recorded. A sample reset opens no stop
+  gap, since the flush gap covers it.
+* Flush. ``smp_rst_n`` emptied the buffers. The core side declares it one
+  cycle after it sees the sample side of the crossing close.
+
+Overruns and stops are found on the sample side, and each band has at most
+one open gap there. A gap opened by a dropped word drops every later word
+until it is sent. After a gap opened by a stop, words are written on, and a
+further stop or a word that finds the buffer full joins the gap. The words
+written since the first stop are then counted as lost and the write pointer
+steps back to the gap, since a gap has one buffer position. A gap is sent,
+by a toggle of ``gap_req`` with its record (stop flag and lost words), once
+the previous gap is acknowledged, the buffer has room and the write pointer
+shown to the core side has reached the gap. While a sent gap waits, words
+are written but the shown pointer stays at the gap, and it catches up by one
+word a cycle after the acknowledgement. So an overrun gives one record, and
+no word is lost in the round trip.
+
+The band reader declares a received gap when its band holds no declared gap,
+owes no record and its record queue in ``pkt_engine`` has room. On that edge
+it acknowledges the gap and advances the word count by the lost words, and
+on the next edges it pushes an overrun record when words were lost and a stop
+record when a stop joined the gap. The gap retires once no enabled channel of
+the band is marked or held at it and the release pointer has reached it. It
+does not wait for its records to leave, so a stalled host_tx holds back gaps
+only once a queue of 8 records is full.
 
 The core domain keeps a 32-bit word count for each band, advanced by the
-synchronized write pointer and by the lost words of an overrun, and never
-cleared by an smp_clk reset. Dumps are stamped with the count of their
-boundary word, and a gap record gives the count at which the gap began and the
-words lost. Records reach the core domain as words qualified by the
-pointers, and leave in the next report. The release pointer steps by one
-word a core cycle towards its target, so its Gray code changes one bit at a
-time.
+synchronized write pointer and by the lost words of each gap, and never
+cleared by an smp_clk reset. The sample side also counts the words each band
+completed since the crossing opened, and this count crosses in Gray code.
+The band reader reads it one cycle after the crossing closes, and every
+completed word that the word count does not yet hold is lost at the flush,
+in an overrun record ahead of the flush record. A flush replaces a declared
+gap, and a gap not yet declared is dropped with it. Epoch dumps are stamped
+with the count of their boundary word, and gap dumps with the count of the
+word of the channel's last accumulated sample. A gap record gives the kind,
+the words lost and the count of the first word after the gap. The release
+pointer steps by one word a core cycle towards its target, so its Gray code
+changes one bit at a time.
 
 Three rules keep a gap from hanging the core or pinning the buffer:
 
 * A despread whose word has not been written stalls the core only while the
-  word can still arrive. The stream-stopped status (``smp_stop_ack``) and the
-  overrun status reach the core domain through ``sync_bit``. When either is
-  set, or the crossing is closed, such a despread ends the channel's
-  integration as at an epoch, with the gap flag in its dump, and holds the
-  channel at the gap instead of stalling. A channel that has taken no sample
-  since its last dump gets an empty dump (word 11 [3:0] = 0), and rd is
-  written as well. This matters when a channel held at its epoch pins the
-  release pointer and the buffer fills.
-  Another channel waiting at the write pointer would otherwise stall the core,
-  and the firmware could never reach the ``corr.run`` that frees the buffer.
-* Channels held at a gap do not count towards the release pointer. After a
-  flush every enabled channel of the band is held at the flush gap, so the
-  release pointer follows the write pointer of the empty buffer.
-* ``corr.run`` moves a channel held at a gap to the first word stored after
-  the gap, which is the band's word count at the flush for a flush gap. While
-  an overrun is still in progress that word is not yet known, so the firmware
-  releases a channel held by it only once STATUS shows the band's gap held.
+  word can still arrive. The sample side's open-gap flag reaches the core
+  domain through ``sync_bit``, and the band reader adds a gap that it has
+  received but not declared. When either is set, such a despread ends the
+  channel's integration as at an epoch, with the gap flag in its dump, and
+  holds the channel at the gap instead of stalling. A channel that has taken
+  no sample since its last dump gets an empty dump (word 11 [3:0] = 0), and
+  rd is written as well. This matters when a channel held at its epoch pins
+  the release pointer and the buffer fills. Another channel waiting at the
+  write pointer would otherwise stall the core, and the firmware could never
+  reach the ``corr.run`` that frees the buffer. A channel released from a
+  declared stop gap while smp_clk is stopped, or from a flush gap during the
+  sample reset, stalls until its word is written.
+* A channel held at a gap counts towards the release pointer at the first
+  word after the gap. After a flush every enabled channel of the band is held
+  at the flush gap, so the release pointer follows the write pointer of the
+  empty buffer.
+* ``corr.run`` moves a channel held at a gap to the first word after the gap,
+  which is the band's word count at the flush for a flush gap. Until an
+  overrun gap is declared that word is not known, so the firmware releases a
+  channel held by it only once STATUS shows the band's gap held.
 
 Floorplan
 ---------
