@@ -4,8 +4,9 @@ Unit interfaces
 The top level ``rtl/clarion_corr.sv`` instantiates every unit and all eight
 memories, and holds only wiring and the data memory port multiplexer. This note
 gives the meaning of each signal between units. All signals are active high
-unless named ``_n``. A unit registers what it receives across a clock domain
-through ``sync_bit`` or ``sync_gray`` only.
+unless named ``_n``. A unit registers a signal that crosses a clock domain
+through ``sync_bit``, ``sync_gray`` or ``reset_sync``, or reads it only once a
+synchronized pointer or request shows it stable (FIFO entries, gap records).
 
 Memory wrappers
 ---------------
@@ -30,8 +31,10 @@ root is a ``clock_mux`` of the raw clock and ``scan_clk``, selected by
 (sky130_fd_sc_hd__sdlclkp, test enable tied to ``test_mode``). The host root is
 not gated. The stop request is synchronized by ``sync_bit`` on the raw (muxed)
 clock, the gate enable is a raw-clock flop, and the acknowledge is the inverted
-enable delayed by one raw-clock flop. Each reset is synchronized by a
-``reset_sync`` on the gated clock of its domain, bypassed when ``test_mode`` is 1.
+enable delayed by one raw-clock flop. ``smp_stopping`` tells ``smp_capture``
+that the next ``smp_gclk`` edge is the last before the gate closes for a stop.
+Each reset is synchronized by a ``reset_sync`` on the gated clock of its domain,
+bypassed when ``test_mode`` is 1.
 
 Sample buffer crossing
 ----------------------
@@ -42,22 +45,27 @@ Per band, ``smp_capture`` (sample domain) writes the buffer through port 0 and
 ==================== ====== ==================================================================
 signal               from   meaning
 ==================== ====== ==================================================================
-``lN_wr_ptr_gray``   smp    Gray code of the 10-bit write pointer (words written, modulo 1024)
+``lN_wr_ptr_gray``   smp    Gray code of the 10-bit write pointer shown to the core side (words
+                            written, modulo 1024). It trails the write by one cycle, stays at a
+                            gap that waits for ``gap_ack`` and then catches up one word a cycle
 ``lN_rel_ptr_gray``  core   Gray code of the 10-bit release pointer, which steps by at most one
-                            a core cycle towards the lowest pointer of the band's channels
+                            a core cycle towards the lowest pointer of the band's enabled
+                            channels, a channel held at a gap counting at the word after it
 ``side_alive``       each   the side is out of reset and its pointers are clear. The sample
                             side has one bit for both bands, the core side one bit a band
 ``side_ack``         each   the side has seen its peer not alive, closed its port and cleared
                             its pointers. One bit a band on each side
-``gap_req``          smp    toggles when a new gap record is valid on ``lN_gap_record``
-``gap_ack``          core   toggles to retire the record. The record is stable from the toggle
-                            of ``gap_req`` until the matching ``gap_ack`` is seen
-``lN_gap_record``    smp    {kind[31:28], 4'b0, lost words[23:0]}; the sample side sends
-                            overrun records only. The core side declares stop gaps (at
-                            its synchronized write pointer once ``smp_stopped`` is seen)
-                            and flush gaps itself
-``overrun[1:0]``     smp    the band is dropping words or holding a gap record back
-``smp_stopped``      raw    ``smp_stop_ack``, the sample clock is gated off
+``gap_req``          smp    toggles when a gap is sent, with its record on ``lN_gap_record``
+``gap_ack``          core   toggles when the core side declares the gap. The record is stable
+                            from the toggle of ``gap_req`` until the matching ``gap_ack`` is
+                            seen
+``lN_gap_record``    smp    {7'b0, stop joined[24], lost words[23:0]}. Flush gaps are found
+                            by the core side itself
+``overrun[1:0]``     smp    the band has a gap open that is not yet sent
+``lN_words_gray``    smp    Gray code of the 24-bit count of words the band completed, written
+                            or dropped, since the crossing opened. The core side reads it one
+                            cycle after the crossing closes and counts the words it has not
+                            seen as lost at the flush
 ==================== ====== ==================================================================
 
 The handshake is ``rtl/xing_side.sv``, one instance per side of each crossing.
@@ -78,8 +86,9 @@ crossing, seen from side X with peer Y:
    ``alive_X``.
 5. Y sees ``alive_X`` high, clears ``ack_Y`` and opens its port.
 
-The sample side does not write a word while a gap record is waiting, so the write
-pointer is still at the gap's position when the core retires the record.
+While a sent gap waits for ``gap_ack``, the sample side writes on but keeps the
+shown pointer at the gap, so the core side sees no word after a gap before it
+has declared it.
 
 Host port
 ---------
@@ -89,6 +98,10 @@ words of 32 bits (rx host to core, tx core to host), each with the handshake
 above. Its core side gives ``rx_valid``, ``rx_word``, ``rx_ready`` and takes
 ``tx_valid``, ``tx_word``, ``tx_ready``, a word moving on a core edge with valid
 and ready both 1. ``host_open`` is 1 while both FIFOs are open on the core side.
+``core_rst_pin_n`` is ``core_rst_n`` at the pin. A ``reset_sync`` on host_clk,
+cleared by it, is the host domain's copy of the core reset, and it gates
+``host_rx_ready`` through the rx FIFO's ``wr_enable``, so host_rx closes as the
+core reset asserts.
 
 Packet engine
 -------------
@@ -101,6 +114,8 @@ signal              dir   meaning
 =================== ===== =================================================================
 ``core_run``        out   CORE_CTRL[0]; the core runs while it is 1
 ``core_running``    in    the core is out of halt
+``core_halt``       in    ECALL or EBREAK halts the core on this edge. It clears
+                          ``core_run`` with priority over a CORE_CTRL write
 ``imem_wr_*``       out   instruction memory port 0 writes
 ``dmem_wr_*``       out   data memory port 0 writes, used only while the core is halted
 ``dmem_rd_*``       out   data memory port 1 reads, data one cycle after the address edge
@@ -112,12 +127,20 @@ signal              dir   meaning
 ``mmio_*``          in    core register access in the MEM stage. ``mmio_addr`` is the word
                           address bits [7:2]. ``mmio_rdata`` is combinational from registers,
                           ``mmio_stall`` holds the core (a push to a full report FIFO)
-``gap_*``           in    a gap report. ``gap_word0`` and ``gap_word1`` stay stable while
-                          ``gap_valid`` is 1, and ``gap_ready`` comes on the edge on which
-                          the last word is sent
+``gap_push``        in    bit b: a gap record of band b is pushed on this edge, with
+                          ``gap_word0`` {kind, band, lost words} and ``gap_word1`` (word count)
+``gap_room``        out   bit b: the record queue of band b has room, registered
 ``lN_word_count``   in    band word counts
 ``band_status``     in    {L5 gap held, L1 gap held, L5 open, L1 open}
 =================== ===== =================================================================
+
+Each band has a queue of 8 gap records. Every record and every complete report
+pushes a tag into a 48-entry order queue on the edge on which it is complete,
+in the order L1 record, L5 record, report within one edge, and the transmit
+side sends the packet that the oldest tag names. A reply takes no tag. It
+counts the packets ahead of it when it starts and goes once they have left. A
+start of the core by CORE_CTRL moves the report FIFO's write index back over a
+report that the last run left open.
 
 Core
 ----
@@ -129,6 +152,7 @@ signal              dir   meaning
 =================== ===== =================================================================
 ``run``             in    the core fetches while 1; a rise restarts it at PC 0
 ``running``         out   the core is out of halt
+``halt``            out   ECALL or EBREAK leaves WB of a running core on this edge
 ``imem_rd_*``       out   fetch through port 1 of the instruction memory
 ``dmem_*``          out   loads and stores through port 0 of the data memory, address from EX
 ``csum_rd_*``       out   loads from a coherent-sum buffer through port 1, address from EX;
@@ -170,9 +194,14 @@ Correlator array
 channel while the command is in the core's EX stage, runs the despread pipeline
 D0 to D4 from the core's MEM stage on, contains ``code_gen`` and
 ``discriminator``, writes the coherent-sum buffers through their port 0 and
-keeps the core side of both sample buffer crossings, with the word counts, the
-release pointers and the gap records.
+keeps the core side of both sample buffer crossings in one ``band_reader`` a
+band, with the word count, the release pointer, the declared gap and its
+records, which it pushes to the packet engine on ``gap_record_push``,
+``gap_record_word0``, ``gap_record_word1`` and ``gap_record_room``.
 
-A host channel register access (``ch_*`` of the packet engine) takes the pick
-of one cycle in which the core is held and then runs through D0, so
-``ch_ack`` rises two cycles after that pick.
+A host channel register access (``ch_*`` of the packet engine) holds the pick
+slot, in which the core is held, until the access goes, and then runs through
+D0, so ``ch_ack`` rises two cycles after the pick in which it went. An access
+right behind a despread of its channel goes at once, and is dropped in D0
+when that despread did not move the channel on or reached its epoch. It then
+takes the slot again and waits for D0 to clear.
