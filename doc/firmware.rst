@@ -216,7 +216,7 @@ include. The cost of gaps follows below.
 Gaps
 ~~~~
 
-A channel that reaches a declared gap is held there, with its partial
+A channel that reaches a gap is held there, with its partial
 integration dumped, and ignores the rest of its pass. Two checks find it. After
 each epoch despread the firmware reads the channel's STATUS, and at the end of
 each round it reads the block STATUS and, when a gap is held on either band,
@@ -371,10 +371,10 @@ mailbox   contents
 
 A runs to its epoch and stays held, so the band's release pointer stays on its
 epoch word. B is then despread, one despread at a time, until its STATUS shows
-a hold. It
-meets the overrun and is held at the gap. A gap dump that is still pending is
-handed over by one more despread. Both dumps are reported. After W cycles A is
-released and despread N times, which lets the overrun end. After another W
+a hold. It meets the overrun and is held at the gap. A gap dump that is still
+pending is handed over by one more despread. Both dumps are reported. After W
+cycles A is released and despread N times, which frees room in the buffer, so
+the overrun gap is sent and declared. After another W
 cycles B is released, and a report at address 0x0200 plus A gives STATUS and
 SAMPLE_PTR of A, then of B, then a code wait flag.
 
@@ -386,8 +386,8 @@ cycles apart, which is about half of that wait.
 
 The words lost in the overrun depend on when A is released, unless the sample
 stream pauses before that. A case therefore pauses the stream between B's hold
-and the end of the first wait, and makes W long enough for the gap record to
-arrive before B is released.
+and the end of the first wait, and makes W long enough for the overrun gap to
+be declared before B is released.
 
 dumpload
 ~~~~~~~~
