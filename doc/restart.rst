@@ -75,6 +75,12 @@ took 1.0 s of wall time and ended::
    FIGURE epoch_group_cycles 39
    BENCH PASS
 
+The run was repeated on the RTL with the mended gap mechanism, record queues
+and host port, at commit 616334f, with ``signoff run signoff/clarion_corr.toml
+--only design,bench`` (17 of 17 bench items in 44 s). The restart run ended
+with the same lines, and ``scripts/restart_report.py`` gives the same figures
+and gap records as the tables below.
+
 All 32 tx packets of the case (firmware reports, gap records and register
 replies) equal the model's packets word for word. Six of them are epoch-group
 timing reports, whose payload depends on timing, so only their headers are
@@ -101,8 +107,10 @@ the requirements allow.
 
 Every sample stop and the sample reset declared a gap on both bands. No
 overrun occurred, since the 95 us core stop left the L1 buffer nearly full
-but not full. A stop or flush record reports no lost words, because the
-number lost is unknown by definition.
+but not full. A stop or flush record gives no lost words, because the number
+lost is unknown by definition. Completed words that the core side had not
+seen at the flush would have come in an overrun record ahead of it, and
+there were none.
 
 =========== ============ =============== ============ =============== =============
 cause       start (us)   length          record on    first word      words lost
