@@ -34,8 +34,9 @@ release 1.1. Each fix is now part of doc/plan.rst.
        stayed high for two or three words while the core was in reset.
      - blocker
      - Every crossing has a reset handshake, and a side accepts nothing until
-       it has seen its peer out of reset, so a stopped or resetting peer keeps
-       the port closed.
+       it has seen its peer out of reset, so a resetting peer keeps the port
+       closed. host_rx closes as core_rst_n asserts, through the host
+       domain's own copy of the core reset.
      - reset_core, reset_host and reset_smp runs, with each FIFO empty and
        non-empty, the peer stopped, and an access in the first cycle after
        each reset
@@ -72,8 +73,8 @@ release 1.1. Each fix is now part of doc/plan.rst.
        off by the buffer lag of up to 512 words.
      - serious
      - Dumps carry the core-domain count of their boundary word. Gap records
-       cross as words qualified by the pointers, and both are listed
-       crossings.
+       cross as words held steady across a toggle handshake, and both are
+       listed crossings.
      - crossings check of signoff, and stamps against the model in the
        workload and restart runs
    * - R7
@@ -156,7 +157,8 @@ release 1.1. Each fix is now part of doc/plan.rst.
        Gray bits change on one edge.
      - minor
      - The release pointer steps by one word a cycle towards the lowest
-       pointer of its band's channels that are not held at a gap.
+       pointer of its band's channels, where a channel held at a gap counts
+       at the first word after the gap.
      - crossings check of signoff, and the restart run with a nearly full
        buffer
    * - R16
@@ -177,9 +179,11 @@ release 1.1. Each fix is now part of doc/plan.rst.
        never reach the corr.run that frees the buffer. With smp_clk stopped the
        same despread waits forever.
      - blocker
-     - Stream-stopped and overrun status reach the core through sync_bit.
-       Such a despread ends the integration with the gap flag and holds its
-       channel at the gap instead of stalling.
+     - The sample side opens a gap at a dropped word or at the last edge
+       before a stop. Its status reaches the core through sync_bit, and the
+       band reader keeps it until the gap is declared. Such a despread ends the
+       integration with the gap flag and holds its channel at the gap
+       instead of stalling.
      - gaps run (overrun behind a channel held at its epoch), restart run
        (smp_clk stopped during a stalled despread)
    * - R18
@@ -187,9 +191,9 @@ release 1.1. Each fix is now part of doc/plan.rst.
        gone. Counted in the release pointer, they pin it at a stale position,
        and their despreads would read the flushed buffer.
      - serious
-     - The band's channels are held at the flush gap and left out of the
-       release-pointer minimum. corr.run moves each to the first word stored
-       after the flush.
+     - The band's channels are held at the flush gap and count towards the
+       release pointer at the first word after it. corr.run moves each to
+       that word.
      - reset_smp and gaps runs
    * - R19
      - A Galileo E1 channel on a memory code is despread without the BOC(1,1)
