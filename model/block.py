@@ -29,9 +29,14 @@ RX_QUIET_NS = 500.0
 TX_QUIET_NS = 8000.0
 
 BAND_NAMES = ("L1", "L5")
+RECORD_QUEUE = 8                # gap records a band can have waiting for host_tx
+
+# Packets complete on one edge leave in this order.
+RANK_REPLY = 0
+RANK_REPORT = 3
 
 # Core-domain actions, which wait while the core clock is stopped.
-CORE_ACTIONS = ("word_written", "overrun_record", "stop_seen", "flush_seen")
+CORE_ACTIONS = ("word_written", "overrun_record", "stop_seen", "flush_seen", "next_gap")
 
 
 @dataclass
@@ -71,30 +76,51 @@ class Gap:
     lost: int
 
 
+@dataclass(eq=False)
+class Record:
+    lost: int
+    before: int                     # first stop or flush that comes after its words
+    acknowledge: bool = True        # the sample side waits for its take
+
+
 class BandSide:
     """Both sides of one sample-buffer crossing, in word counts."""
 
     def __init__(self):
-        self.count = 0                  # words the core side has seen written
+        self.count = 0                  # core word count, lost words of accepted records included
         self.write_count = 0            # count of the next word the sample side writes
         self.buffer = {}
         self.gap = None
-        self.queued = None              # stop or flush (kind, word) waiting for the gap to retire
-        self.records = []               # overrun records waiting for the gap to retire
+        self.pending = []               # gaps waiting for the declared one to retire, in order
+        self.queue_starts = []          # tx start of every record pushed to the band's queue
         self.lost = 0
         self.dropping = False
-        self.waiting = False
+        self.closed = []                # drop runs ended by a stop or flush, not yet issued
+        self.in_flight = []             # records issued, not yet seen by the core side
+        self.unacknowledged = 0         # records issued and not yet taken
         self.closed_until = 0.0
 
     def flush(self):
         self.buffer.clear()
         self.lost = 0
         self.dropping = False
-        self.waiting = False
+        self.closed = []
+        self.unacknowledged = 0
+        for record in self.in_flight:
+            record.acknowledge = False
+        for kind, word, record in self.pending:
+            if record is not None:
+                record.acknowledge = False
+
+    def end_drop_run(self, index):
+        if self.dropping:
+            self.closed.append((self.lost, index))
+            self.lost = 0
+            self.dropping = False
 
     @property
     def overrun(self):
-        return self.dropping or self.waiting
+        return self.dropping or bool(self.closed) or self.unacknowledged > 0
 
 
 class Block:
@@ -120,6 +146,8 @@ class Block:
         self.sequence = 0
         self.tx = []
         self.tx_times = []
+        self.completed = []             # packets complete at the current time, not yet queued
+        self.completions = []           # completion time and rank of every packet, in tx order
         self.tx_free = 0.0
         self.tx_open = FIRST_RELEASE_NS + REOPEN_NS
         self.core_next = 0.0
@@ -129,6 +157,7 @@ class Block:
         self.stalled_forever = False
         self.max_fill = [0, 0]
         self.drops = [[], []]           # last sample of every dropped word
+        self.breaks = 0                 # stops and sample resets so far
 
         self.rx_index = 0
         self.rx_last = -math.inf
@@ -149,6 +178,8 @@ class Block:
         self.report_skip = False
         self.report_out = []
         self.packet = None
+        for side in getattr(self, "bands", []):
+            side.flush()
         self.bands = [BandSide(), BandSide()]
         for channel in self.channels:
             channel.reset()
@@ -211,16 +242,20 @@ class Block:
                 packed = []
 
     def prepare_events(self):
+        breaks = sorted((event for event in self.stimulus.events
+                         if event.kind in ("smp_stop", "smp_reset")), key=lambda event: event.time)
         for event in self.stimulus.events:
             if event.kind not in EVENT_KINDS:
                 raise CaseError(f"unknown event {event.kind}")
             if event.kind == "core_stop":
                 self.core_stops.append((event.time, event.time + event.duration))
             elif event.kind == "smp_stop":
-                seen = event.time + STOP_ACK_EDGES * SMP_PERIOD_NS + self.sync_delay()
-                self.schedule(seen, self.stop_seen)
+                stopped = event.time + STOP_ACK_EDGES * SMP_PERIOD_NS
+                index = breaks.index(event)
+                self.schedule(stopped, self.stop_sampled, index)
+                self.schedule(stopped + self.sync_delay(), self.stop_seen, index)
             elif event.kind == "smp_reset":
-                self.schedule(event.time, self.smp_reset, event)
+                self.schedule(event.time, self.smp_reset, event, breaks.index(event))
             elif event.kind == "core_reset":
                 self.schedule(event.time, self.core_reset, event)
             elif event.kind == "host_reset":
@@ -230,8 +265,10 @@ class Block:
         end = self.stimulus.end_ns
         while True:
             event_time = self.queue[0][0] if self.queue else math.inf
-            rx_time = self.next_rx_time()
             core_time = self.core_next if self.core.running else math.inf
+            if self.completed and min(event_time, core_time, self.next_rx_time()) > self.now:
+                self.queue_completed()
+            rx_time = self.next_rx_time()
             time = min(event_time, rx_time, core_time)
             if time > end:
                 break
@@ -249,6 +286,7 @@ class Block:
             else:
                 self.now = core_time
                 self.core_step()
+        self.queue_completed()
         return self
 
     def core_stopped_until(self, time):
@@ -271,13 +309,23 @@ class Block:
             self.stalled_forever = True
         self.core_next = max(following, self.now + self.timing.core_ns)
 
-    def emit(self, words, time):
-        start = max(time, self.tx_free, self.tx_open)
-        times = [start + index * self.timing.host_ns for index in range(len(words))]
-        self.tx.extend(words)
-        self.tx_times.extend(times)
-        self.tx_free = start + len(words) * self.timing.host_ns
+    def complete(self, words, rank, time=None):
+        """A packet complete now, or at a later time. Its tx times are filled in
+        once nothing else can complete on the same edge."""
+        times = []
+        self.completed.append((self.now if time is None else time, rank, len(self.completed),
+                               words, times))
         return times
+
+    def queue_completed(self):
+        for time, rank, _, words, times in sorted(self.completed, key=lambda item: item[:3]):
+            start = max(time, self.tx_free, self.tx_open)
+            times.extend(start + index * self.timing.host_ns for index in range(len(words)))
+            self.tx.extend(words)
+            self.tx_times.extend(times)
+            self.tx_free = start + len(words) * self.timing.host_ns
+            self.completions.append((time, rank))
+        self.completed = []
 
     # SAMPLE SIDE
     def word_complete(self, words, last_sample):
@@ -287,7 +335,7 @@ class Block:
                 raise CaseError(f"{BAND_NAMES[band]} word completes at {self.now:.0f} ns while "
                                 "the crossing is closed")
             self.max_fill[band] = max(self.max_fill[band], len(side.buffer))
-            if side.dropping or side.waiting or len(side.buffer) >= BUFFER_WORDS:
+            if side.overrun or len(side.buffer) >= BUFFER_WORDS:
                 self.drops[band].append(last_sample)
                 side.lost += 1
                 side.dropping = True
@@ -298,38 +346,84 @@ class Block:
             self.schedule(self.now + self.sync_delay(), self.word_written, band)
 
     def try_issue(self, band):
-        """Overrun record, sent as soon as the buffer has room again."""
+        """Overrun records cross one at a time, each once the one before has been taken.
+
+        A drop run that a stop or flush ended goes at once. The open run goes
+        once the buffer has room, since the next word is written after it.
+        """
         side = self.bands[band]
-        if side.dropping and not side.waiting and len(side.buffer) < BUFFER_WORDS:
-            self.schedule(self.now + self.sync_delay(), self.overrun_record, band, side.lost)
-            side.write_count = (side.write_count + side.lost) & MASK32
+        if side.unacknowledged or self.now < side.closed_until:
+            return
+        if side.closed:
+            lost, index = side.closed.pop(0)
+        elif side.dropping and len(side.buffer) < BUFFER_WORDS:
+            lost, index = side.lost, self.breaks
             side.lost = 0
             side.dropping = False
-            side.waiting = True
+        else:
+            return
+        record = self.issue(band, lost, index)
+        self.schedule(self.now + self.sync_delay(), self.overrun_record, band, record)
+
+    def issue(self, band, lost, index):
+        side = self.bands[band]
+        record = Record(lost, index)
+        side.in_flight.append(record)
+        side.unacknowledged += 1
+        side.write_count = (side.write_count + lost) & MASK32
+        return record
 
     def word_written(self, band):
         side = self.bands[band]
         side.count = (side.count + 1) & MASK32
         self.release(band)
 
-    def overrun_record(self, band, lost):
-        self.bands[band].records.append(lost)
+    def overrun_record(self, band, record):
+        if record in self.bands[band].in_flight:
+            self.accept(band, record)
         self.next_gap(band)
 
-    def stop_seen(self):
+    def accept(self, band, record):
+        side = self.bands[band]
+        side.in_flight.remove(record)
+        side.count = (side.count + record.lost) & MASK32
+        side.pending.append((packets.GAP_OVERRUN, side.count, record))
+
+    def records_before(self, band, index):
+        """Records of the words dropped before a stop or flush come ahead of its gap."""
+        side = self.bands[band]
+        for lost, closed_by in list(side.closed):
+            if closed_by <= index:
+                side.closed.remove((lost, closed_by))
+                self.issue(band, lost, closed_by)
+        for record in list(side.in_flight):
+            if record.before <= index:
+                self.accept(band, record)
+
+    def stop_sampled(self, index):
+        """The sample clock stops, and any drop run ends with it."""
+        self.breaks = index + 1
         for band in (0, 1):
+            self.bands[band].end_drop_run(index)
+            self.try_issue(band)
+
+    def stop_seen(self, index):
+        for band in (0, 1):
+            self.records_before(band, index)
             self.stop_or_flush(band, packets.GAP_STOP)
 
-    def smp_reset(self, event):
-        for band in (0, 1):
-            self.bands[band].closed_until = event.time + event.duration + REOPEN_NS
-        self.schedule(self.now + self.sync_delay(), self.flush_seen)
-
-    def flush_seen(self):
+    def smp_reset(self, event, index):
+        self.breaks = index + 1
         for band in (0, 1):
             side = self.bands[band]
-            if side.overrun:
-                raise CaseError("sample reset while an overrun record is pending")
+            side.end_drop_run(index)
+            side.closed_until = event.time + event.duration + REOPEN_NS
+        self.schedule(self.now + self.sync_delay(), self.flush_seen, index)
+
+    def flush_seen(self, index):
+        for band in (0, 1):
+            side = self.bands[band]
+            self.records_before(band, index)
             side.flush()
             side.write_count = side.count
 
@@ -342,35 +436,53 @@ class Block:
             self.stop_or_flush(band, packets.GAP_FLUSH)
 
     def stop_or_flush(self, band, kind):
-        """A stop or flush waits while a gap is declared, and a flush replaces a waiting stop."""
+        """Stops queue behind a declared gap in order, and a flush replaces the waiting stops."""
         side = self.bands[band]
-        if side.gap is None and side.queued is None:
-            self.declare_gap(band, kind, side.count, 0)
-        elif side.queued is None or kind == packets.GAP_FLUSH:
-            side.queued = (kind, side.count)
+        if kind == packets.GAP_FLUSH:
+            side.pending = [entry for entry in side.pending if entry[0] != packets.GAP_STOP]
+        side.pending.append((kind, side.count, None))
+        self.next_gap(band)
+
+    def record_room(self, band):
+        side = self.bands[band]
+        side.queue_starts = [times for times in side.queue_starts if not times or times[0] > self.now]
+        if len(side.queue_starts) < RECORD_QUEUE:
+            return True
+        starts = [times[0] for times in side.queue_starts if times]
+        self.schedule(min(starts) if starts else self.now + 1.0, self.next_gap, band)
+        return False
 
     def next_gap(self, band):
         side = self.bands[band]
-        if side.gap is not None:
+        if side.gap is not None or not side.pending or not self.record_room(band):
             return
-        if side.queued is not None:
-            kind, word = side.queued
-            side.queued = None
-            self.declare_gap(band, kind, word, 0)
-        elif side.records:
-            lost = side.records.pop(0)
-            side.count = (side.count + lost) & MASK32
-            self.declare_gap(band, packets.GAP_OVERRUN, side.count, lost)
+        kind, word, record = side.pending.pop(0)
+        lost = 0
+        if record is not None:
+            lost = record.lost
+            if record.acknowledge:
+                self.schedule(self.now + self.sync_delay(), self.record_taken, band, record)
+        self.declare_gap(band, kind, word, lost)
+
+    def record_taken(self, band, record):
+        side = self.bands[band]
+        if record.acknowledge:
+            record.acknowledge = False
+            side.unacknowledged -= 1
+            self.try_issue(band)
 
     def declare_gap(self, band, kind, word, lost):
         side = self.bands[band]
         side.gap = Gap(kind, word, lost)
-        for channel in self.band_channels(band):
-            if channel.enabled:
-                channel.gap_ahead = True
+
+        # A flush has held every enabled channel already.
+        if kind != packets.GAP_FLUSH:
+            for channel in self.band_channels(band):
+                if channel.enabled:
+                    channel.gap_ahead = True
         record = [(kind << 28) | (band << 24) | (lost & 0xFFFFFF), word]
         self.gap_records.append((self.now, band, record))
-        self.emit(packets.packet(packets.GAP, 0, record), self.now)
+        side.queue_starts.append(self.complete(packets.packet(packets.GAP, 0, record), 1 + band))
         self.retire(band)
 
     def band_channels(self, band):
@@ -400,13 +512,7 @@ class Block:
         if self.release_pointer(band) < gap.word:
             return
         side.gap = None
-        if gap.kind == packets.GAP_OVERRUN:
-            self.schedule(self.now + self.sync_delay(), self.gap_acknowledged, band)
         self.next_gap(band)
-
-    def gap_acknowledged(self, band):
-        self.bands[band].waiting = False
-        self.try_issue(band)
 
     # RESETS
     def check_quiet_host(self, name):
@@ -510,10 +616,10 @@ class Block:
             self.refuse(item["error"], address)
         elif kind == packets.REG_RD:
             values = [self.read_register(address + offset) for offset in range(item["length"])]
-            self.emit(packets.packet(packets.REG_DATA, address, values), self.now)
+            self.complete(packets.packet(packets.REG_DATA, address, values), RANK_REPLY)
         elif kind == packets.DMEM_READ:
             values = [self.read_dmem(address + offset) for offset in range(item["length"])]
-            self.emit(packets.packet(packets.DMEM_DATA, address, values), self.now)
+            self.complete(packets.packet(packets.DMEM_DATA, address, values), RANK_REPLY)
 
     def check_packet(self, kind, length, address):
         end = address + length
@@ -549,7 +655,7 @@ class Block:
 
     def refuse(self, code, address, time=None):
         self.errors += 1
-        self.emit(packets.packet(packets.ERROR, address, [code]), self.now if time is None else time)
+        self.complete(packets.packet(packets.ERROR, address, [code]), RANK_REPLY, time)
 
     # REGISTERS
     def status_word(self):
@@ -586,6 +692,10 @@ class Block:
     def write_register(self, address, value):
         if address == packets.REG_CORE_CTRL:
             if value & 1 and not self.core.running:
+                # A report that the last run left partly stored is dropped.
+                self.report = []
+                self.report_left = 0
+                self.report_skip = False
                 self.core.start()
                 self.core_next = self.now + self.timing.core_ns
             elif not value & 1:
@@ -667,8 +777,12 @@ class Block:
 
     # REPORT FIFO
     def report_fifo_used(self):
-        self.report_out = [time for time in self.report_out if time > self.now]
-        return len(self.report) + len(self.report_out)
+        self.report_out = [(words, times) for words, times in self.report_out
+                           if not times or times[-1] > self.now]
+        waiting = 0
+        for words, times in self.report_out:
+            waiting += sum(1 for time in times if time > self.now) if times else words
+        return len(self.report) + waiting
 
     def report_push(self, value):
         if self.report_fifo_used() >= REPORT_FIFO_DEPTH:
@@ -689,7 +803,7 @@ class Block:
             if not self.report_skip:
                 self.report.append(value)
         if self.report_left == 0 and not self.report_skip:
-            self.report_out.extend(self.emit(self.report, self.now))
+            self.report_out.append((len(self.report), self.complete(self.report, RANK_REPORT)))
             self.report = []
         return None
 

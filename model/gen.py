@@ -270,8 +270,9 @@ def overrun_in_idle(stimulus, word, lost, lead, idle):
 
     The program waits with every channel at the start of the round, so the
     buffers fill from there and drop `lost` words after their 512. The stream
-    then pauses for `idle` edges, long enough for the gap to retire at every
-    variant's pace, since words that arrive before would join the overrun.
+    then pauses for `idle` edges, long enough for every variant's channels to
+    leave the gap, since words that find the buffer still full would make a
+    second record.
     """
     stimulus.smp_idle[8 * word] = stimulus.smp_idle.get(8 * word, 0) + lead
     start = round_start(word)
