@@ -13,7 +13,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import codes, discriminator, packets  # noqa: E402
+from model import block, codes, discriminator, gen, packets  # noqa: E402
 from model.hexio import read_hex  # noqa: E402
 from model.rv32 import MASK32, multiply_divide  # noqa: E402
 
@@ -114,6 +114,85 @@ def check_packet_split():
     assert streams["gap"] == [words[3:]]
 
 
+# GAP RECORDS AND PACKET ORDER
+def gap_stimulus(words, stops):
+    """No signal, channel 0 on L1 enabled at word 0 and never despread, and
+    stops of the sample clock three samples into the given words."""
+    settings = {"carr_rate": 0, "carr_phase": 0, "code_rate": 0x10000000, "code_frac": 0,
+                "code_chip": 0, "history": 0}
+    rx = gen.channel_setup(0, gen.ctrl_word(codes.SOURCE_CA), settings, codes.ca_init(1), 0)
+    stimulus = block.Stimulus(rx=rx, samples=bytes(8 * words), smp_start_ns=2000.0)
+    for word in stops:
+        gen.event_in_idle(stimulus, 8 * word + 3, "smp_stop", 300.0)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+    return stimulus
+
+
+def gap_records(result):
+    return [(record[0] >> 28, band, record[0] & 0xFFFFFF, record[1], time)
+            for time, band, record in result.gap_records]
+
+
+def check_record_queue():
+    """Stops that meet a held gap wait in order, and a full record queue holds back a gap.
+
+    Channel 0 holds the first L1 stop gap until it is disabled, so the
+    other L1 stops wait behind it. host_tx takes nothing until every stop is
+    over, so the ninth and tenth stop of each band wait for queue room.
+    """
+    stops = [10 + 15 * index for index in range(10)]
+    stimulus = gap_stimulus(160, stops)
+    last_stop = max(event.time for event in stimulus.events)
+    release = last_stop + 3000.0
+    read = stimulus.events[4].time + 1000.0
+    stimulus.rx_waits[len(stimulus.rx)] = (0, read)
+    stimulus.rx += gen.read_request(packets.REG_RD, packets.REG_STATUS, 1)
+    stimulus.rx_waits[len(stimulus.rx)] = (0, release)
+    stimulus.rx += gen.disable(0)
+    model = block.Block(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    model.tx_open = release + 5000.0
+    model.run()
+
+    records = gap_records(model)
+    for band in (0, 1):
+        ours = [(kind, lost, word) for kind, number, lost, word, _ in records if number == band]
+        assert ours == [(packets.GAP_STOP, 0, word) for word in stops], \
+            f"{block.BAND_NAMES[band]} records {ours}"
+        times = [time for kind, number, lost, word, time in records if number == band]
+        late = [index for index, time in enumerate(times) if time >= model.tx_open]
+        assert late == [8, 9], f"{block.BAND_NAMES[band]} stops declared after tx opens: {late}"
+        if band == 0:
+            waited = [index for index, time in enumerate(times) if time >= release]
+            assert waited == list(range(1, 10)), f"L1 stops declared after the release: {waited}"
+
+    # ORDER
+    assert model.completions == sorted(model.completions), "packets leave out of completion order"
+    items = packets.split(model.tx)
+    reply = [index for index, item in enumerate(items) if item[0] >> 28 == packets.REG_DATA]
+    ahead = sum(1 for kind, number, lost, word, time in records if time <= read)
+    assert reply == [ahead], f"STATUS reply at packet {reply}, {ahead} records complete before it"
+
+
+def check_overrun_before_stop():
+    """A stop that meets an overrun still dropping words comes after its record.
+
+    Channel 0 keeps the L1 buffer, so L1 drops 40 words before the stop and
+    more after it. Its stop gap lies after the 40 lost words and is declared
+    once the overrun gap retires, when channel 0 is disabled.
+    """
+    stop = block.BUFFER_WORDS + 40
+    stimulus = gap_stimulus(stop + 20, [stop])
+    release = stimulus.end_ns - 80000.0
+    stimulus.rx_waits[len(stimulus.rx)] = (0, release)
+    stimulus.rx += gen.disable(0)
+    model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    records = [(kind, band, lost, word) for kind, band, lost, word, _ in gap_records(model)]
+    expected = [(packets.GAP_OVERRUN, 0, 40, stop), (packets.GAP_STOP, 1, 0, stop),
+                (packets.GAP_STOP, 0, 0, stop), (packets.GAP_OVERRUN, 0, 20, stop + 20)]
+    assert records == expected, f"records {records}"
+    assert model.bands[0].count == model.bands[1].count == stop + 20, "word counts differ"
+
+
 # WORKLOAD GAPS
 def signed(word):
     return word - (1 << 32) if word >> 31 else word
@@ -179,6 +258,8 @@ CHECKS = [
     check_division_reach,
     check_divide_corners,
     check_packet_split,
+    check_record_queue,
+    check_overrun_before_stop,
     check_workload_tracking,
     check_cases,
 ]
