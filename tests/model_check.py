@@ -193,6 +193,28 @@ def check_overrun_before_stop():
     assert model.bands[0].count == model.bands[1].count == stop + 20, "word counts differ"
 
 
+def check_overrun_before_flush():
+    """A sample reset while L1 drops words keeps them in the L1 word count.
+
+    The overrun record comes first and both flush gaps lie at one count. The
+    L1 flush is declared once channel 0 is disabled.
+    """
+    flush = block.BUFFER_WORDS + 49
+    stimulus = gap_stimulus(flush + 20, [])
+    gen.event_in_idle(stimulus, 8 * flush + 3, "smp_reset", 300.0)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+    release = stimulus.end_ns - 80000.0
+    stimulus.rx_waits[len(stimulus.rx)] = (0, release)
+    stimulus.rx += gen.disable(0)
+    model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    records = [(kind, band, lost, word) for kind, band, lost, word, _ in gap_records(model)]
+    expected = [(packets.GAP_OVERRUN, 0, 49, flush), (packets.GAP_FLUSH, 1, 0, flush),
+                (packets.GAP_FLUSH, 0, 0, flush)]
+    assert records == expected, f"records {records}"
+    assert gap_records(model)[-1][4] >= release, "the L1 flush is declared before the overrun retires"
+    assert model.bands[0].count == model.bands[1].count, "word counts differ"
+
+
 # WORKLOAD GAPS
 def signed(word):
     return word - (1 << 32) if word >> 31 else word
@@ -260,6 +282,7 @@ CHECKS = [
     check_packet_split,
     check_record_queue,
     check_overrun_before_stop,
+    check_overrun_before_flush,
     check_workload_tracking,
     check_cases,
 ]
