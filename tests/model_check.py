@@ -215,6 +215,22 @@ def check_overrun_before_flush():
     assert model.bands[0].count == model.bands[1].count, "word counts differ"
 
 
+def check_stop_inside_core_stop():
+    """A sample stop that begins and ends while the core clock is stopped is
+    declared on both bands once the core runs again, at the count of the stop."""
+    stop = 40
+    stimulus = gap_stimulus(80, [stop])
+    sample_stop = stimulus.events[0]
+    core_stop = block.Event(sample_stop.time - 500.0, "core_stop", sample_stop.duration + 2000.0)
+    stimulus.events.append(core_stop)
+    model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    records = gap_records(model)
+    assert [(kind, band, word) for kind, band, lost, word, _ in records] == \
+        [(packets.GAP_STOP, 0, stop), (packets.GAP_STOP, 1, stop)], f"records {records}"
+    restart = core_stop.time + core_stop.duration
+    assert min(time for *_, time in records) >= restart, "stop declared while the core clock is stopped"
+
+
 # WORKLOAD GAPS
 def signed(word):
     return word - (1 << 32) if word >> 31 else word
@@ -283,6 +299,7 @@ CHECKS = [
     check_record_queue,
     check_overrun_before_stop,
     check_overrun_before_flush,
+    check_stop_inside_core_stop,
     check_workload_tracking,
     check_cases,
 ]
