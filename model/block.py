@@ -36,7 +36,7 @@ RANK_REPLY = 0
 RANK_REPORT = 3
 
 # Core-domain actions, which wait while the core clock is stopped.
-CORE_ACTIONS = ("word_written", "overrun_record", "stop_seen", "flush_seen", "next_gap")
+CORE_ACTIONS = ("word_written", "gap_arrives", "flush_seen", "next_gap", "push_records")
 
 
 @dataclass
@@ -77,50 +77,38 @@ class Gap:
 
 
 @dataclass(eq=False)
-class Record:
+class SentGap:
     lost: int
-    before: int                     # first stop or flush that comes after its words
-    acknowledge: bool = True        # the sample side waits for its take
+    stop: bool
+    declared: bool = False
 
 
 class BandSide:
     """Both sides of one sample-buffer crossing, in word counts."""
 
     def __init__(self):
-        self.count = 0                  # core word count, lost words of accepted records included
+        # SAMPLE SIDE
         self.write_count = 0            # count of the next word the sample side writes
         self.buffer = {}
-        self.gap = None
-        self.pending = []               # gaps waiting for the declared one to retire, in order
-        self.queue_starts = []          # tx start of every record pushed to the band's queue
+        self.gap_open = False
         self.lost = 0
-        self.dropping = False
-        self.closed = []                # drop runs ended by a stop or flush, not yet issued
-        self.in_flight = []             # records issued, not yet seen by the core side
-        self.unacknowledged = 0         # records issued and not yet taken
+        self.stop_joined = False
+        self.sent = None                # gap sent and not yet acknowledged
+        self.hidden = 0                 # words written behind the sent gap
         self.closed_until = 0.0
 
-    def flush(self):
-        self.buffer.clear()
-        self.lost = 0
-        self.dropping = False
-        self.closed = []
-        self.unacknowledged = 0
-        for record in self.in_flight:
-            record.acknowledge = False
-        for kind, word, record in self.pending:
-            if record is not None:
-                record.acknowledge = False
-
-    def end_drop_run(self, index):
-        if self.dropping:
-            self.closed.append((self.lost, index))
-            self.lost = 0
-            self.dropping = False
+        # CORE SIDE
+        self.count = 0
+        self.gap = None                 # declared gap
+        self.received = None            # gap sent, waiting for its declaration
+        self.owed = []                  # records of the declared gap not yet pushed
+        self.queue_starts = []          # tx times of every record pushed to the band's queue
+        self.declarations = 0
 
     @property
     def overrun(self):
-        return self.dropping or bool(self.closed) or self.unacknowledged > 0
+        """A gap is open or not yet declared."""
+        return self.gap_open or (self.sent is not None and not self.sent.declared)
 
 
 class Block:
@@ -152,12 +140,12 @@ class Block:
         self.tx_open = FIRST_RELEASE_NS + REOPEN_NS
         self.core_next = 0.0
         self.core_stops = []
+        self.smp_stops = []             # last edge before the gate closes, restart
         self.gap_records = []
         self.dumps = []
         self.stalled_forever = False
         self.max_fill = [0, 0]
         self.drops = [[], []]           # last sample of every dropped word
-        self.breaks = 0                 # stops and sample resets so far
 
         self.rx_index = 0
         self.rx_last = -math.inf
@@ -178,9 +166,8 @@ class Block:
         self.report_skip = False
         self.report_out = []
         self.packet = None
-        for side in getattr(self, "bands", []):
-            side.flush()
         self.bands = [BandSide(), BandSide()]
+        self.held_before = {}           # channels held at a gap before its declaration
         for channel in self.channels:
             channel.reset()
 
@@ -242,8 +229,6 @@ class Block:
                 packed = []
 
     def prepare_events(self):
-        breaks = sorted((event for event in self.stimulus.events
-                         if event.kind in ("smp_stop", "smp_reset")), key=lambda event: event.time)
         for event in self.stimulus.events:
             if event.kind not in EVENT_KINDS:
                 raise CaseError(f"unknown event {event.kind}")
@@ -251,11 +236,10 @@ class Block:
                 self.core_stops.append((event.time, event.time + event.duration))
             elif event.kind == "smp_stop":
                 stopped = event.time + STOP_ACK_EDGES * SMP_PERIOD_NS
-                index = breaks.index(event)
-                self.schedule(stopped, self.stop_sampled, index)
-                self.schedule(stopped + self.sync_delay(), self.stop_seen, index)
+                self.smp_stops.append((stopped, event.time + event.duration))
+                self.schedule(stopped, self.stop_sampled)
             elif event.kind == "smp_reset":
-                self.schedule(event.time, self.smp_reset, event, breaks.index(event))
+                self.schedule(event.time, self.smp_reset, event)
             elif event.kind == "core_reset":
                 self.schedule(event.time, self.core_reset, event)
             elif event.kind == "host_reset":
@@ -293,6 +277,13 @@ class Block:
         """End of the core stop that holds the core clock at a time, or None."""
         for start, finish in self.core_stops:
             if start <= time < finish:
+                return finish
+        return None
+
+    def smp_stopped_until(self, time):
+        """Restart of the sample clock when it is stopped at a time, or None."""
+        for start, finish in self.smp_stops:
+            if start < time < finish:
                 return finish
         return None
 
@@ -335,154 +326,167 @@ class Block:
                 raise CaseError(f"{BAND_NAMES[band]} word completes at {self.now:.0f} ns while "
                                 "the crossing is closed")
             self.max_fill[band] = max(self.max_fill[band], len(side.buffer))
-            if side.overrun or len(side.buffer) >= BUFFER_WORDS:
+
+            # A gap sent on this edge takes the word as its first word after.
+            self.try_send(band)
+            if side.gap_open or len(side.buffer) >= BUFFER_WORDS:
                 self.drops[band].append(last_sample)
                 side.lost += 1
-                side.dropping = True
-                self.try_issue(band)
+                side.gap_open = True
                 continue
             side.buffer[side.write_count] = word
             side.write_count = (side.write_count + 1) & MASK32
+            if side.sent is None:
+                self.schedule(self.now + self.sync_delay(), self.word_written, band)
+            else:
+                side.hidden += 1
+
+    def stop_sampled(self):
+        """Last sample edge before the gate closes for a stop."""
+        for band in (0, 1):
+            side = self.bands[band]
+            if self.now < side.closed_until:
+                continue
+            side.gap_open = True
+            side.stop_joined = True
+            self.try_send(band)
+
+    def try_send(self, band):
+        """An open gap is sent once the last one is acknowledged, the buffer
+        has room and the core side sees every word written before it."""
+        side = self.bands[band]
+        if not side.gap_open or side.sent is not None or side.hidden \
+                or len(side.buffer) >= BUFFER_WORDS or self.now < side.closed_until:
+            return
+        restart = self.smp_stopped_until(self.now)
+        if restart:
+            self.schedule(restart, self.try_send, band)
+            return
+        gap = SentGap(side.lost, side.stop_joined)
+        side.sent = gap
+        side.write_count = (side.write_count + side.lost) & MASK32
+        side.gap_open = False
+        side.lost = 0
+        side.stop_joined = False
+        self.schedule(self.now + self.sync_delay(), self.gap_arrives, band, gap)
+
+    def gap_acknowledged(self, band, gap):
+        side = self.bands[band]
+        if side.sent is not gap:
+            return
+        restart = self.smp_stopped_until(self.now)
+        if restart:
+            self.schedule(restart, self.gap_acknowledged, band, gap)
+            return
+        side.sent = None
+        for _ in range(side.hidden):
             self.schedule(self.now + self.sync_delay(), self.word_written, band)
+        side.hidden = 0
+        self.try_send(band)
 
-    def try_issue(self, band):
-        """Overrun records cross one at a time, each once the one before has been taken.
+    def smp_reset(self, event):
+        for band in (0, 1):
+            self.bands[band].closed_until = event.time + event.duration + REOPEN_NS
+        self.schedule(self.now + self.sync_delay(), self.flush_seen)
 
-        A drop run that a stop or flush ended goes at once. The open run goes
-        once the buffer has room, since the next word is written after it.
-        """
-        side = self.bands[band]
-        if side.unacknowledged or self.now < side.closed_until:
-            return
-        if side.closed:
-            lost, index = side.closed.pop(0)
-        elif side.dropping and len(side.buffer) < BUFFER_WORDS:
-            lost, index = side.lost, self.breaks
-            side.lost = 0
-            side.dropping = False
-        else:
-            return
-        record = self.issue(band, lost, index)
-        self.schedule(self.now + self.sync_delay(), self.overrun_record, band, record)
-
-    def issue(self, band, lost, index):
-        side = self.bands[band]
-        record = Record(lost, index)
-        side.in_flight.append(record)
-        side.unacknowledged += 1
-        side.write_count = (side.write_count + lost) & MASK32
-        return record
-
+    # CORE SIDE
     def word_written(self, band):
         side = self.bands[band]
         side.count = (side.count + 1) & MASK32
         self.release(band)
 
-    def overrun_record(self, band, record):
-        if record in self.bands[band].in_flight:
-            self.accept(band, record)
-        self.next_gap(band)
-
-    def accept(self, band, record):
+    def gap_arrives(self, band, gap):
         side = self.bands[band]
-        side.in_flight.remove(record)
-        side.count = (side.count + record.lost) & MASK32
-        side.pending.append((packets.GAP_OVERRUN, side.count, record))
+        if side.sent is gap:
+            side.received = gap
+            self.next_gap(band)
 
-    def records_before(self, band, index):
-        """Records of the words dropped before a stop or flush come ahead of its gap."""
+    def next_gap(self, band):
         side = self.bands[band]
-        for lost, closed_by in list(side.closed):
-            if closed_by <= index:
-                side.closed.remove((lost, closed_by))
-                self.issue(band, lost, closed_by)
-        for record in list(side.in_flight):
-            if record.before <= index:
-                self.accept(band, record)
+        if side.gap is not None or side.received is None or side.owed:
+            return
+        if not self.record_room(band):
+            self.schedule(self.room_time(band), self.next_gap, band)
+            return
+        gap = side.received
+        side.received = None
+        gap.declared = True
+        side.count = (side.count + gap.lost) & MASK32
+        kind = packets.GAP_OVERRUN if gap.lost else packets.GAP_STOP
+        if gap.lost:
+            side.owed.append([packets.GAP_OVERRUN, gap.lost, side.count])
+        if gap.stop:
+            side.owed.append([packets.GAP_STOP, 0, side.count])
+        self.schedule(self.now + self.sync_delay(), self.gap_acknowledged, band, gap)
+        self.declare_gap(band, kind, side.count, gap.lost)
 
-    def stop_sampled(self, index):
-        """The sample clock stops, and any drop run ends with it."""
-        self.breaks = index + 1
-        for band in (0, 1):
-            self.bands[band].end_drop_run(index)
-            self.try_issue(band)
+    def flush_seen(self):
+        """The flush lies after every word completed before the sample reset.
 
-    def stop_seen(self, index):
-        for band in (0, 1):
-            self.records_before(band, index)
-            self.stop_or_flush(band, packets.GAP_STOP)
-
-    def smp_reset(self, event, index):
-        self.breaks = index + 1
+        Words dropped into a gap or written behind one that waits are lost at
+        the flush. It replaces a declared gap and drops one not yet declared,
+        and records still waiting for queue room take its count.
+        """
         for band in (0, 1):
             side = self.bands[band]
-            side.end_drop_run(index)
-            side.closed_until = event.time + event.duration + REOPEN_NS
-        self.schedule(self.now + self.sync_delay(), self.flush_seen, index)
+            word = (side.write_count + (side.lost if side.gap_open else 0)) & MASK32
+            lost = (word - side.count) & MASK32
+            side.count = word
+            for record in side.owed:
+                record[2] = word
+            if lost:
+                if side.owed and side.owed[0][0] == packets.GAP_OVERRUN:
+                    side.owed[0][1] += lost
+                else:
+                    side.owed.insert(0, [packets.GAP_OVERRUN, lost, word])
+            if not any(record[0] == packets.GAP_FLUSH for record in side.owed):
+                side.owed.append([packets.GAP_FLUSH, 0, word])
 
-    def flush_seen(self, index):
-        for band in (0, 1):
-            side = self.bands[band]
-            self.records_before(band, index)
-            side.flush()
-            side.write_count = side.count
+            side.buffer.clear()
+            side.write_count = word
+            side.gap_open = False
+            side.lost = 0
+            side.stop_joined = False
+            side.sent = None
+            side.hidden = 0
+            side.received = None
 
-            # A flush holds every enabled channel at once, even when its gap
-            # has to wait for an earlier one.
             for channel in self.band_channels(band):
                 if channel.enabled and not channel.held_gap:
                     channel.gap_pending = not channel.held_epoch
                     channel.held_gap = True
-            self.stop_or_flush(band, packets.GAP_FLUSH)
-
-    def stop_or_flush(self, band, kind):
-        """Stops queue behind a declared gap in order, and a flush replaces the waiting stops."""
-        side = self.bands[band]
-        if kind == packets.GAP_FLUSH:
-            side.pending = [entry for entry in side.pending if entry[0] != packets.GAP_STOP]
-        side.pending.append((kind, side.count, None))
-        self.next_gap(band)
+            self.declare_gap(band, packets.GAP_FLUSH, word, 0)
 
     def record_room(self, band):
         side = self.bands[band]
         side.queue_starts = [times for times in side.queue_starts if not times or times[0] > self.now]
-        if len(side.queue_starts) < RECORD_QUEUE:
-            return True
-        starts = [times[0] for times in side.queue_starts if times]
-        self.schedule(min(starts) if starts else self.now + 1.0, self.next_gap, band)
-        return False
+        return len(side.queue_starts) < RECORD_QUEUE
 
-    def next_gap(self, band):
-        side = self.bands[band]
-        if side.gap is not None or not side.pending or not self.record_room(band):
-            return
-        kind, word, record = side.pending.pop(0)
-        lost = 0
-        if record is not None:
-            lost = record.lost
-            if record.acknowledge:
-                self.schedule(self.now + self.sync_delay(), self.record_taken, band, record)
-        self.declare_gap(band, kind, word, lost)
+    def room_time(self, band):
+        starts = [times[0] for times in self.bands[band].queue_starts if times]
+        return min(starts) if starts else self.now + self.timing.core_ns
 
-    def record_taken(self, band, record):
+    def push_records(self, band):
+        """Records go into the queue in order, each when there is room."""
         side = self.bands[band]
-        if record.acknowledge:
-            record.acknowledge = False
-            side.unacknowledged -= 1
-            self.try_issue(band)
+        while side.owed and self.record_room(band):
+            kind, lost, word = side.owed.pop(0)
+            record = [(kind << 28) | (band << 24) | (lost & 0xFFFFFF), word]
+            self.gap_records.append((self.now, band, record))
+            side.queue_starts.append(self.complete(packets.packet(packets.GAP, 0, record), 1 + band))
+        if side.owed:
+            self.schedule(self.room_time(band), self.push_records, band)
+        else:
+            self.next_gap(band)
 
     def declare_gap(self, band, kind, word, lost):
         side = self.bands[band]
         side.gap = Gap(kind, word, lost)
-
-        # A flush has held every enabled channel already.
-        if kind != packets.GAP_FLUSH:
-            for channel in self.band_channels(band):
-                if channel.enabled:
-                    channel.gap_ahead = True
-        record = [(kind << 28) | (band << 24) | (lost & 0xFFFFFF), word]
-        self.gap_records.append((self.now, band, record))
-        side.queue_starts.append(self.complete(packets.packet(packets.GAP, 0, record), 1 + band))
+        side.declarations += 1
+        for channel in self.band_channels(band):
+            if channel.enabled:
+                channel.gap_ahead = True
+        self.push_records(band)
         self.retire(band)
 
     def band_channels(self, band):
@@ -498,7 +502,7 @@ class Block:
         lowest = min(self.release_pointer(band), side.count)
         for count in [count for count in side.buffer if count < lowest]:
             del side.buffer[count]
-        self.try_issue(band)
+        self.try_send(band)
         self.retire(band)
 
     def retire(self, band):
@@ -834,8 +838,9 @@ class Block:
 
     def run_channel(self, channel):
         if channel.held_gap:
-            gap = self.bands[channel.band].gap
-            if gap is None:
+            side = self.bands[channel.band]
+            gap = side.gap
+            if gap is None or self.held_before.get(channel.index) == side.declarations:
                 raise CaseError(f"corr.run of channel {channel.index} held at a gap that is not "
                                 "yet declared, so its new pointer depends on timing")
             channel.sample_ptr = gap.word
@@ -843,6 +848,7 @@ class Block:
             channel.held_gap = False
             channel.gap_pending = False
             channel.gap_ahead = False
+            self.held_before.pop(channel.index, None)
         channel.held_epoch = False
         self.release(channel.band)
         return None
@@ -867,6 +873,7 @@ class Block:
         if word_count >= side.count:
             if side.overrun:
                 channel.held_gap = True
+                self.held_before[channel.index] = side.declarations
                 return self.write_dump(channel, *channel.dump(gap=True))
             return STALL
         if word_count not in side.buffer:

@@ -134,14 +134,16 @@ def gap_records(result):
 
 
 def check_record_queue():
-    """Stops that meet a held gap wait in order, and a full record queue holds back a gap.
+    """A full record queue holds a gap back, a stop behind a held gap waits,
+    and a third one opens a gap that drops words until it can be sent.
 
-    Channel 0 holds the first L1 stop gap until it is disabled, so the
-    other L1 stops wait behind it. host_tx takes nothing until every stop is
-    over, so the ninth and tenth stop of each band wait for queue room.
+    host_tx takes nothing until every stop is over, so each band's ninth stop
+    waits for queue room. On L1, channel 0 holds the first stop gap until it
+    is disabled. The second stop is sent and waits for its declaration, and the
+    later stops join one gap with the words dropped after the third.
     """
-    stops = [10 + 15 * index for index in range(10)]
-    stimulus = gap_stimulus(160, stops)
+    stops = [10 + 15 * index for index in range(9)]
+    stimulus = gap_stimulus(150, stops)
     last_stop = max(event.time for event in stimulus.events)
     release = last_stop + 3000.0
     read = stimulus.events[4].time + 1000.0
@@ -152,33 +154,37 @@ def check_record_queue():
     model = block.Block(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
     model.tx_open = release + 5000.0
     model.run()
-
     records = gap_records(model)
-    for band in (0, 1):
-        ours = [(kind, lost, word) for kind, number, lost, word, _ in records if number == band]
-        assert ours == [(packets.GAP_STOP, 0, word) for word in stops], \
-            f"{block.BAND_NAMES[band]} records {ours}"
-        times = [time for kind, number, lost, word, time in records if number == band]
-        late = [index for index, time in enumerate(times) if time >= model.tx_open]
-        assert late == [8, 9], f"{block.BAND_NAMES[band]} stops declared after tx opens: {late}"
-        if band == 0:
-            waited = [index for index, time in enumerate(times) if time >= release]
-            assert waited == list(range(1, 10)), f"L1 stops declared after the release: {waited}"
+
+    l5 = [(kind, lost, word) for kind, band, lost, word, _ in records if band == 1]
+    assert l5 == [(packets.GAP_STOP, 0, word) for word in stops], f"L5 records {l5}"
+    late = [index for index, item in enumerate(item for item in records if item[1] == 1)
+            if item[4] >= model.tx_open]
+    assert late == [8], f"L5 stops declared after tx opens: {late}"
+
+    l1 = [(kind, lost, word, time) for kind, band, lost, word, time in records if band == 0]
+    assert [item[:3] for item in l1[:2]] == [(packets.GAP_STOP, 0, word) for word in stops[:2]], \
+        f"L1 records {l1}"
+    assert l1[0][3] < release <= l1[1][3], "the second L1 stop is not held back by the first"
+    assert len(l1) == 4, f"L1 records {l1}"
+    overrun, stop = l1[2:]
+    assert overrun[0] == packets.GAP_OVERRUN and stop[0] == packets.GAP_STOP \
+        and overrun[2] == stop[2] == stops[2] + overrun[1] and overrun[1] > 0, f"L1 records {l1}"
 
     # ORDER
     assert model.completions == sorted(model.completions), "packets leave out of completion order"
     items = packets.split(model.tx)
     reply = [index for index, item in enumerate(items) if item[0] >> 28 == packets.REG_DATA]
-    ahead = sum(1 for kind, number, lost, word, time in records if time <= read)
+    ahead = sum(1 for *_, time in records if time <= read)
     assert reply == [ahead], f"STATUS reply at packet {reply}, {ahead} records complete before it"
 
 
 def check_overrun_before_stop():
-    """A stop that meets an overrun still dropping words comes after its record.
+    """Words dropped before and after a stop, with none written between, form
+    one gap whose overrun and stop records lie after all of them.
 
     Channel 0 keeps the L1 buffer, so L1 drops 40 words before the stop and
-    more after it. Its stop gap lies after the 40 lost words and is declared
-    once the overrun gap retires, when channel 0 is disabled.
+    20 after it. The gap is sent once channel 0 is disabled.
     """
     stop = block.BUFFER_WORDS + 40
     stimulus = gap_stimulus(stop + 20, [stop])
@@ -187,8 +193,8 @@ def check_overrun_before_stop():
     stimulus.rx += gen.disable(0)
     model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
     records = [(kind, band, lost, word) for kind, band, lost, word, _ in gap_records(model)]
-    expected = [(packets.GAP_OVERRUN, 0, 40, stop), (packets.GAP_STOP, 1, 0, stop),
-                (packets.GAP_STOP, 0, 0, stop), (packets.GAP_OVERRUN, 0, 20, stop + 20)]
+    expected = [(packets.GAP_STOP, 1, 0, stop), (packets.GAP_OVERRUN, 0, 60, stop + 20),
+                (packets.GAP_STOP, 0, 0, stop + 20)]
     assert records == expected, f"records {records}"
     assert model.bands[0].count == model.bands[1].count == stop + 20, "word counts differ"
 
@@ -196,22 +202,22 @@ def check_overrun_before_stop():
 def check_overrun_before_flush():
     """A sample reset while L1 drops words keeps them in the L1 word count.
 
-    The overrun record comes first and both flush gaps lie at one count. The
-    L1 flush is declared once channel 0 is disabled.
+    The overrun record comes first, both flush gaps lie at one count, and
+    neither waits for channel 0 to be released.
     """
     flush = block.BUFFER_WORDS + 49
     stimulus = gap_stimulus(flush + 20, [])
-    gen.event_in_idle(stimulus, 8 * flush + 3, "smp_reset", 300.0)
+    reset = gen.event_in_idle(stimulus, 8 * flush + 3, "smp_reset", 300.0)
     stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
     release = stimulus.end_ns - 80000.0
     stimulus.rx_waits[len(stimulus.rx)] = (0, release)
     stimulus.rx += gen.disable(0)
     model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
-    records = [(kind, band, lost, word) for kind, band, lost, word, _ in gap_records(model)]
-    expected = [(packets.GAP_OVERRUN, 0, 49, flush), (packets.GAP_FLUSH, 1, 0, flush),
-                (packets.GAP_FLUSH, 0, 0, flush)]
-    assert records == expected, f"records {records}"
-    assert gap_records(model)[-1][4] >= release, "the L1 flush is declared before the overrun retires"
+    records = gap_records(model)
+    expected = [(packets.GAP_OVERRUN, 0, 49, flush), (packets.GAP_FLUSH, 0, 0, flush),
+                (packets.GAP_FLUSH, 1, 0, flush)]
+    assert [item[:4] for item in records] == expected, f"records {records}"
+    assert max(item[4] for item in records) < reset.time + 1000.0, "a flush record waits"
     assert model.bands[0].count == model.bands[1].count, "word counts differ"
 
 
