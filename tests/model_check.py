@@ -221,6 +221,31 @@ def check_overrun_before_flush():
     assert model.bands[0].count == model.bands[1].count, "word counts differ"
 
 
+def check_flush_drops_undeclared_gap():
+    """A flush drops a stop gap that waits for queue room, and the words
+    written behind it are lost at the flush.
+
+    No channel is enabled and host_tx takes nothing until after the sample
+    reset, so each band's ninth stop is never declared.
+    """
+    stops = [10 + 15 * index for index in range(9)]
+    flush = 160
+    stimulus = gap_stimulus(170, stops)
+    stimulus.rx = []
+    reset = gen.event_in_idle(stimulus, 8 * flush + 3, "smp_reset", 300.0)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+    model = block.Block(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    model.tx_open = reset.time + 5000.0
+    model.run()
+    for band in (0, 1):
+        records = [(kind, lost, word) for kind, number, lost, word, _ in gap_records(model)
+                   if number == band]
+        expected = [(packets.GAP_STOP, 0, word) for word in stops[:8]]
+        expected += [(packets.GAP_OVERRUN, flush - stops[8], flush), (packets.GAP_FLUSH, 0, flush)]
+        assert records == expected, f"{block.BAND_NAMES[band]} records {records}"
+    assert model.bands[0].count == model.bands[1].count, "word counts differ"
+
+
 def check_stop_inside_core_stop():
     """A sample stop that begins and ends while the core clock is stopped is
     declared on both bands once the core runs again, at the count of the stop."""
@@ -305,6 +330,7 @@ CHECKS = [
     check_record_queue,
     check_overrun_before_stop,
     check_overrun_before_flush,
+    check_flush_drops_undeclared_gap,
     check_stop_inside_core_stop,
     check_workload_tracking,
     check_cases,
