@@ -91,10 +91,12 @@ class BandSide:
         self.write_count = 0            # count of the next word the sample side writes
         self.buffer = {}
         self.gap_open = False
+        self.gap_count = 0              # count at which the open gap lies
         self.lost = 0
         self.stop_joined = False
         self.sent = None                # gap sent and not yet acknowledged
-        self.hidden = 0                 # words written behind the sent gap
+        self.shown = 0                  # count of the next word shown to the core side
+        self.flush_due = False          # sample reset not yet seen by the core side
         self.closed_until = 0.0
 
         # CORE SIDE
@@ -329,17 +331,28 @@ class Block:
 
             # A gap sent on this edge takes the word as its first word after.
             self.try_send(band)
-            if side.gap_open or len(side.buffer) >= BUFFER_WORDS:
-                self.drops[band].append(last_sample)
-                side.lost += 1
+            full = len(side.buffer) >= BUFFER_WORDS
+            if side.gap_open and (full or side.lost):
+                self.merge(band)
+            elif full:
                 side.gap_open = True
-                continue
-            side.buffer[side.write_count] = word
-            side.write_count = (side.write_count + 1) & MASK32
-            if side.sent is None:
-                self.schedule(self.now + self.sync_delay(), self.word_written, band)
+                side.gap_count = side.write_count
             else:
-                side.hidden += 1
+                side.buffer[side.write_count] = word
+                side.write_count = (side.write_count + 1) & MASK32
+                self.show(band)
+                continue
+            self.drops[band].append(last_sample)
+            side.lost += 1
+
+    def merge(self, band):
+        """Words written behind an open stop gap become lost, since a gap has
+        one place in the buffer."""
+        side = self.bands[band]
+        while side.write_count != side.gap_count:
+            side.write_count = (side.write_count - 1) & MASK32
+            del side.buffer[side.write_count]
+            side.lost += 1
 
     def stop_sampled(self):
         """Last sample edge before the gate closes for a stop."""
@@ -347,15 +360,34 @@ class Block:
             side = self.bands[band]
             if self.now < side.closed_until:
                 continue
-            side.gap_open = True
             side.stop_joined = True
-            self.try_send(band)
+            if not side.gap_open:
+                side.gap_open = True
+                side.gap_count = side.write_count
+                self.try_send(band)
+                continue
+
+            # A stop that joins an open gap keeps it from being sent on this edge.
+            self.merge(band)
+            restart = self.smp_stopped_until(self.now + SMP_PERIOD_NS)
+            self.schedule(restart or self.now + SMP_PERIOD_NS, self.try_send, band)
+
+    def show(self, band):
+        """Written words reach the core side up to an open gap, and not
+        while a sent gap waits."""
+        side = self.bands[band]
+        if side.sent is not None:
+            return
+        limit = side.gap_count if side.gap_open else side.write_count
+        while side.shown != limit:
+            side.shown = (side.shown + 1) & MASK32
+            self.schedule(self.now + self.sync_delay(), self.word_written, band)
 
     def try_send(self, band):
         """An open gap is sent once the last one is acknowledged, the buffer
         has room and the core side sees every word written before it."""
         side = self.bands[band]
-        if not side.gap_open or side.sent is not None or side.hidden \
+        if not side.gap_open or side.sent is not None or side.shown != side.gap_count \
                 or len(side.buffer) >= BUFFER_WORDS or self.now < side.closed_until:
             return
         restart = self.smp_stopped_until(self.now)
@@ -364,7 +396,9 @@ class Block:
             return
         gap = SentGap(side.lost, side.stop_joined)
         side.sent = gap
-        side.write_count = (side.write_count + side.lost) & MASK32
+        if side.lost:
+            side.write_count = (side.write_count + side.lost) & MASK32
+            side.shown = side.write_count
         side.gap_open = False
         side.lost = 0
         side.stop_joined = False
@@ -379,25 +413,30 @@ class Block:
             self.schedule(restart, self.gap_acknowledged, band, gap)
             return
         side.sent = None
-        for _ in range(side.hidden):
-            self.schedule(self.now + self.sync_delay(), self.word_written, band)
-        side.hidden = 0
+        self.show(band)
         self.try_send(band)
 
     def smp_reset(self, event):
         for band in (0, 1):
-            self.bands[band].closed_until = event.time + event.duration + REOPEN_NS
+            side = self.bands[band]
+            side.closed_until = event.time + event.duration + REOPEN_NS
+            side.flush_due = True
         self.schedule(self.now + self.sync_delay(), self.flush_seen)
 
     # CORE SIDE
     def word_written(self, band):
         side = self.bands[band]
+
+        # Words the core side has not taken in by the sample reset, for
+        # example while its clock was stopped, are lost at the flush.
+        if side.flush_due:
+            return
         side.count = (side.count + 1) & MASK32
         self.release(band)
 
     def gap_arrives(self, band, gap):
         side = self.bands[band]
-        if side.sent is gap:
+        if side.sent is gap and not side.flush_due:
             side.received = gap
             self.next_gap(band)
 
@@ -448,8 +487,9 @@ class Block:
             side.lost = 0
             side.stop_joined = False
             side.sent = None
-            side.hidden = 0
+            side.shown = word
             side.received = None
+            side.flush_due = False
 
             for channel in self.band_channels(band):
                 if channel.enabled and not channel.held_gap:

@@ -134,13 +134,14 @@ def gap_records(result):
 
 
 def check_record_queue():
-    """A full record queue holds a gap back, a stop behind a held gap waits,
-    and a third one opens a gap that drops words until it can be sent.
+    """A full record queue holds a gap back, and stops behind a held gap wait.
 
     host_tx takes nothing until every stop is over, so each band's ninth stop
     waits for queue room. On L1, channel 0 holds the first stop gap until it
-    is disabled. The second stop is sent and waits for its declaration, and the
-    later stops join one gap with the words dropped after the third.
+    is disabled. The second stop is sent and waits for its declaration. The
+    third opens a gap with words written behind it, and the fourth takes them
+    back as lost, so the later stops form one gap with every word after the
+    third.
     """
     stops = [10 + 15 * index for index in range(9)]
     stimulus = gap_stimulus(150, stops)
@@ -246,20 +247,27 @@ def check_flush_drops_undeclared_gap():
     assert model.bands[0].count == model.bands[1].count, "word counts differ"
 
 
-def check_stop_inside_core_stop():
-    """A sample stop that begins and ends while the core clock is stopped is
-    declared on both bands once the core runs again, at the count of the stop."""
-    stop = 40
-    stimulus = gap_stimulus(80, [stop])
-    sample_stop = stimulus.events[0]
-    core_stop = block.Event(sample_stop.time - 500.0, "core_stop", sample_stop.duration + 2000.0)
+def check_stops_inside_core_stop():
+    """Sample stops that begin and end while the core clock is stopped are
+    declared on both bands once the core runs again, each at its own count.
+
+    The second stop waits on the sample side while the first is not yet
+    acknowledged, and the words between the two are written, not lost.
+    """
+    stops = [40, 50]
+    stimulus = gap_stimulus(80, stops)
+    stimulus.rx = []
+    first, second = sorted(stimulus.events, key=lambda event: event.time)
+    core_stop = block.Event(first.time - 500.0, "core_stop",
+                            second.time + second.duration + 2000.0 - first.time)
     stimulus.events.append(core_stop)
     model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
     records = gap_records(model)
-    assert [(kind, band, word) for kind, band, lost, word, _ in records] == \
-        [(packets.GAP_STOP, 0, stop), (packets.GAP_STOP, 1, stop)], f"records {records}"
+    expected = [(packets.GAP_STOP, band, 0, word) for word in stops for band in (0, 1)]
+    assert [item[:4] for item in records] == expected, f"records {records}"
     restart = core_stop.time + core_stop.duration
-    assert min(time for *_, time in records) >= restart, "stop declared while the core clock is stopped"
+    assert min(item[4] for item in records) >= restart, "stop declared while the core clock is stopped"
+    assert not model.drops[0] and not model.drops[1], "words lost between the stops"
 
 
 # WORKLOAD GAPS
@@ -331,7 +339,7 @@ CHECKS = [
     check_overrun_before_stop,
     check_overrun_before_flush,
     check_flush_drops_undeclared_gap,
-    check_stop_inside_core_stop,
+    check_stops_inside_core_stop,
     check_workload_tracking,
     check_cases,
 ]
