@@ -29,9 +29,14 @@ RX_QUIET_NS = 500.0
 TX_QUIET_NS = 8000.0
 
 BAND_NAMES = ("L1", "L5")
+RECORD_QUEUE = 8                # gap records a band can have waiting for host_tx
+
+# Packets complete on one edge leave in this order.
+RANK_REPLY = 0
+RANK_REPORT = 3
 
 # Core-domain actions, which wait while the core clock is stopped.
-CORE_ACTIONS = ("word_written", "overrun_record", "stop_seen", "flush_seen")
+CORE_ACTIONS = ("word_written", "gap_arrives", "flush_seen", "next_gap", "push_records")
 
 
 @dataclass
@@ -71,30 +76,41 @@ class Gap:
     lost: int
 
 
+@dataclass(eq=False)
+class SentGap:
+    lost: int
+    stop: bool
+    declared: bool = False
+
+
 class BandSide:
     """Both sides of one sample-buffer crossing, in word counts."""
 
     def __init__(self):
-        self.count = 0                  # words the core side has seen written
+        # SAMPLE SIDE
         self.write_count = 0            # count of the next word the sample side writes
         self.buffer = {}
-        self.gap = None
-        self.queued = None              # stop or flush (kind, word) waiting for the gap to retire
-        self.records = []               # overrun records waiting for the gap to retire
+        self.gap_open = False
+        self.gap_count = 0              # count at which the open gap lies
         self.lost = 0
-        self.dropping = False
-        self.waiting = False
+        self.stop_joined = False
+        self.sent = None                # gap sent and not yet acknowledged
+        self.shown = 0                  # count of the next word shown to the core side
+        self.flush_due = False          # sample reset not yet seen by the core side
         self.closed_until = 0.0
 
-    def flush(self):
-        self.buffer.clear()
-        self.lost = 0
-        self.dropping = False
-        self.waiting = False
+        # CORE SIDE
+        self.count = 0
+        self.gap = None                 # declared gap
+        self.received = None            # gap sent, waiting for its declaration
+        self.owed = []                  # records of the declared gap not yet pushed
+        self.queue_starts = []          # tx times of every record pushed to the band's queue
+        self.declarations = 0
 
     @property
     def overrun(self):
-        return self.dropping or self.waiting
+        """A gap is open or not yet declared."""
+        return self.gap_open or (self.sent is not None and not self.sent.declared)
 
 
 class Block:
@@ -120,10 +136,13 @@ class Block:
         self.sequence = 0
         self.tx = []
         self.tx_times = []
+        self.completed = []             # packets complete at the current time, not yet queued
+        self.completions = []           # completion time and rank of every packet, in tx order
         self.tx_free = 0.0
         self.tx_open = FIRST_RELEASE_NS + REOPEN_NS
         self.core_next = 0.0
         self.core_stops = []
+        self.smp_stops = []             # last edge before the gate closes, restart
         self.gap_records = []
         self.dumps = []
         self.stalled_forever = False
@@ -150,6 +169,7 @@ class Block:
         self.report_out = []
         self.packet = None
         self.bands = [BandSide(), BandSide()]
+        self.held_before = {}           # channels held at a gap before its declaration
         for channel in self.channels:
             channel.reset()
 
@@ -217,8 +237,9 @@ class Block:
             if event.kind == "core_stop":
                 self.core_stops.append((event.time, event.time + event.duration))
             elif event.kind == "smp_stop":
-                seen = event.time + STOP_ACK_EDGES * SMP_PERIOD_NS + self.sync_delay()
-                self.schedule(seen, self.stop_seen)
+                stopped = event.time + STOP_ACK_EDGES * SMP_PERIOD_NS
+                self.smp_stops.append((stopped, event.time + event.duration))
+                self.schedule(stopped, self.stop_sampled)
             elif event.kind == "smp_reset":
                 self.schedule(event.time, self.smp_reset, event)
             elif event.kind == "core_reset":
@@ -230,8 +251,10 @@ class Block:
         end = self.stimulus.end_ns
         while True:
             event_time = self.queue[0][0] if self.queue else math.inf
-            rx_time = self.next_rx_time()
             core_time = self.core_next if self.core.running else math.inf
+            if self.completed and min(event_time, core_time, self.next_rx_time()) > self.now:
+                self.queue_completed()
+            rx_time = self.next_rx_time()
             time = min(event_time, rx_time, core_time)
             if time > end:
                 break
@@ -249,12 +272,20 @@ class Block:
             else:
                 self.now = core_time
                 self.core_step()
+        self.queue_completed()
         return self
 
     def core_stopped_until(self, time):
         """End of the core stop that holds the core clock at a time, or None."""
         for start, finish in self.core_stops:
             if start <= time < finish:
+                return finish
+        return None
+
+    def smp_stopped_until(self, time):
+        """Restart of the sample clock when it is stopped at a time, or None."""
+        for start, finish in self.smp_stops:
+            if start < time < finish:
                 return finish
         return None
 
@@ -271,13 +302,23 @@ class Block:
             self.stalled_forever = True
         self.core_next = max(following, self.now + self.timing.core_ns)
 
-    def emit(self, words, time):
-        start = max(time, self.tx_free, self.tx_open)
-        times = [start + index * self.timing.host_ns for index in range(len(words))]
-        self.tx.extend(words)
-        self.tx_times.extend(times)
-        self.tx_free = start + len(words) * self.timing.host_ns
+    def complete(self, words, rank, time=None):
+        """A packet complete now, or at a later time. Its tx times are filled in
+        once nothing else can complete on the same edge."""
+        times = []
+        self.completed.append((self.now if time is None else time, rank, len(self.completed),
+                               words, times))
         return times
+
+    def queue_completed(self):
+        for time, rank, _, words, times in sorted(self.completed, key=lambda item: item[:3]):
+            start = max(time, self.tx_free, self.tx_open)
+            times.extend(start + index * self.timing.host_ns for index in range(len(words)))
+            self.tx.extend(words)
+            self.tx_times.extend(times)
+            self.tx_free = start + len(words) * self.timing.host_ns
+            self.completions.append((time, rank))
+        self.completed = []
 
     # SAMPLE SIDE
     def word_complete(self, words, last_sample):
@@ -287,90 +328,205 @@ class Block:
                 raise CaseError(f"{BAND_NAMES[band]} word completes at {self.now:.0f} ns while "
                                 "the crossing is closed")
             self.max_fill[band] = max(self.max_fill[band], len(side.buffer))
-            if side.dropping or side.waiting or len(side.buffer) >= BUFFER_WORDS:
-                self.drops[band].append(last_sample)
-                side.lost += 1
-                side.dropping = True
-                self.try_issue(band)
+
+            # A gap sent on this edge takes the word as its first word after.
+            self.try_send(band)
+            full = len(side.buffer) >= BUFFER_WORDS
+            if side.gap_open and (full or side.lost):
+                self.merge(band)
+            elif full:
+                side.gap_open = True
+                side.gap_count = side.write_count
+            else:
+                side.buffer[side.write_count] = word
+                side.write_count = (side.write_count + 1) & MASK32
+                self.show(band)
                 continue
-            side.buffer[side.write_count] = word
-            side.write_count = (side.write_count + 1) & MASK32
+            self.drops[band].append(last_sample)
+            side.lost += 1
+
+    def merge(self, band):
+        """Words written behind an open stop gap become lost, since a gap has
+        one place in the buffer."""
+        side = self.bands[band]
+        while side.write_count != side.gap_count:
+            side.write_count = (side.write_count - 1) & MASK32
+            del side.buffer[side.write_count]
+            side.lost += 1
+
+    def stop_sampled(self):
+        """Last sample edge before the gate closes for a stop."""
+        for band in (0, 1):
+            side = self.bands[band]
+            if self.now < side.closed_until:
+                continue
+            side.stop_joined = True
+            if not side.gap_open:
+                side.gap_open = True
+                side.gap_count = side.write_count
+                self.try_send(band)
+                continue
+
+            # A stop that joins an open gap keeps it from being sent on this edge.
+            self.merge(band)
+            restart = self.smp_stopped_until(self.now + SMP_PERIOD_NS)
+            self.schedule(restart or self.now + SMP_PERIOD_NS, self.try_send, band)
+
+    def show(self, band):
+        """Written words reach the core side up to an open gap, and not
+        while a sent gap waits."""
+        side = self.bands[band]
+        if side.sent is not None:
+            return
+        limit = side.gap_count if side.gap_open else side.write_count
+        while side.shown != limit:
+            side.shown = (side.shown + 1) & MASK32
             self.schedule(self.now + self.sync_delay(), self.word_written, band)
 
-    def try_issue(self, band):
-        """Overrun record, sent as soon as the buffer has room again."""
+    def try_send(self, band):
+        """An open gap is sent once the last one is acknowledged, the buffer
+        has room and the core side sees every word written before it."""
         side = self.bands[band]
-        if side.dropping and not side.waiting and len(side.buffer) < BUFFER_WORDS:
-            self.schedule(self.now + self.sync_delay(), self.overrun_record, band, side.lost)
+        if not side.gap_open or side.sent is not None or side.shown != side.gap_count \
+                or len(side.buffer) >= BUFFER_WORDS or self.now < side.closed_until:
+            return
+        restart = self.smp_stopped_until(self.now)
+        if restart:
+            self.schedule(restart, self.try_send, band)
+            return
+        gap = SentGap(side.lost, side.stop_joined)
+        side.sent = gap
+        if side.lost:
             side.write_count = (side.write_count + side.lost) & MASK32
-            side.lost = 0
-            side.dropping = False
-            side.waiting = True
+            side.shown = side.write_count
+        side.gap_open = False
+        side.lost = 0
+        side.stop_joined = False
+        self.schedule(self.now + self.sync_delay(), self.gap_arrives, band, gap)
 
-    def word_written(self, band):
+    def gap_acknowledged(self, band, gap):
         side = self.bands[band]
-        side.count = (side.count + 1) & MASK32
-        self.release(band)
-
-    def overrun_record(self, band, lost):
-        self.bands[band].records.append(lost)
-        self.next_gap(band)
-
-    def stop_seen(self):
-        for band in (0, 1):
-            self.stop_or_flush(band, packets.GAP_STOP)
+        if side.sent is not gap:
+            return
+        restart = self.smp_stopped_until(self.now)
+        if restart:
+            self.schedule(restart, self.gap_acknowledged, band, gap)
+            return
+        side.sent = None
+        self.show(band)
+        self.try_send(band)
 
     def smp_reset(self, event):
         for band in (0, 1):
-            self.bands[band].closed_until = event.time + event.duration + REOPEN_NS
+            side = self.bands[band]
+            side.closed_until = event.time + event.duration + REOPEN_NS
+            side.flush_due = True
         self.schedule(self.now + self.sync_delay(), self.flush_seen)
 
+    # CORE SIDE
+    def word_written(self, band):
+        side = self.bands[band]
+
+        # Words the core side has not taken in by the sample reset, for
+        # example while its clock was stopped, are lost at the flush.
+        if side.flush_due:
+            return
+        side.count = (side.count + 1) & MASK32
+        self.release(band)
+
+    def gap_arrives(self, band, gap):
+        side = self.bands[band]
+        if side.sent is gap and not side.flush_due:
+            side.received = gap
+            self.next_gap(band)
+
+    def next_gap(self, band):
+        side = self.bands[band]
+        if side.gap is not None or side.received is None or side.owed:
+            return
+        if not self.record_room(band):
+            self.schedule(self.room_time(band), self.next_gap, band)
+            return
+        gap = side.received
+        side.received = None
+        gap.declared = True
+        side.count = (side.count + gap.lost) & MASK32
+        kind = packets.GAP_OVERRUN if gap.lost else packets.GAP_STOP
+        if gap.lost:
+            side.owed.append([packets.GAP_OVERRUN, gap.lost, side.count])
+        if gap.stop:
+            side.owed.append([packets.GAP_STOP, 0, side.count])
+        self.schedule(self.now + self.sync_delay(), self.gap_acknowledged, band, gap)
+        self.declare_gap(band, kind, side.count, gap.lost)
+
     def flush_seen(self):
+        """The flush lies after every word completed before the sample reset.
+
+        Words dropped into a gap or written behind one that waits are lost at
+        the flush. It replaces a declared gap and drops one not yet declared,
+        and records still waiting for queue room take its count.
+        """
         for band in (0, 1):
             side = self.bands[band]
-            if side.overrun:
-                raise CaseError("sample reset while an overrun record is pending")
-            side.flush()
-            side.write_count = side.count
+            word = (side.write_count + (side.lost if side.gap_open else 0)) & MASK32
+            lost = (word - side.count) & MASK32
+            side.count = word
+            for record in side.owed:
+                record[2] = word
+            if lost:
+                if side.owed and side.owed[0][0] == packets.GAP_OVERRUN:
+                    side.owed[0][1] += lost
+                else:
+                    side.owed.insert(0, [packets.GAP_OVERRUN, lost, word])
+            if not any(record[0] == packets.GAP_FLUSH for record in side.owed):
+                side.owed.append([packets.GAP_FLUSH, 0, word])
 
-            # A flush holds every enabled channel at once, even when its gap
-            # has to wait for an earlier one.
+            side.buffer.clear()
+            side.write_count = word
+            side.gap_open = False
+            side.lost = 0
+            side.stop_joined = False
+            side.sent = None
+            side.shown = word
+            side.received = None
+            side.flush_due = False
+
             for channel in self.band_channels(band):
                 if channel.enabled and not channel.held_gap:
                     channel.gap_pending = not channel.held_epoch
                     channel.held_gap = True
-            self.stop_or_flush(band, packets.GAP_FLUSH)
+            self.declare_gap(band, packets.GAP_FLUSH, word, 0)
 
-    def stop_or_flush(self, band, kind):
-        """A stop or flush waits while a gap is declared, and a flush replaces a waiting stop."""
+    def record_room(self, band):
         side = self.bands[band]
-        if side.gap is None and side.queued is None:
-            self.declare_gap(band, kind, side.count, 0)
-        elif side.queued is None or kind == packets.GAP_FLUSH:
-            side.queued = (kind, side.count)
+        side.queue_starts = [times for times in side.queue_starts if not times or times[0] > self.now]
+        return len(side.queue_starts) < RECORD_QUEUE
 
-    def next_gap(self, band):
+    def room_time(self, band):
+        starts = [times[0] for times in self.bands[band].queue_starts if times]
+        return min(starts) if starts else self.now + self.timing.core_ns
+
+    def push_records(self, band):
+        """Records go into the queue in order, each when there is room."""
         side = self.bands[band]
-        if side.gap is not None:
-            return
-        if side.queued is not None:
-            kind, word = side.queued
-            side.queued = None
-            self.declare_gap(band, kind, word, 0)
-        elif side.records:
-            lost = side.records.pop(0)
-            side.count = (side.count + lost) & MASK32
-            self.declare_gap(band, packets.GAP_OVERRUN, side.count, lost)
+        while side.owed and self.record_room(band):
+            kind, lost, word = side.owed.pop(0)
+            record = [(kind << 28) | (band << 24) | (lost & 0xFFFFFF), word]
+            self.gap_records.append((self.now, band, record))
+            side.queue_starts.append(self.complete(packets.packet(packets.GAP, 0, record), 1 + band))
+        if side.owed:
+            self.schedule(self.room_time(band), self.push_records, band)
+        else:
+            self.next_gap(band)
 
     def declare_gap(self, band, kind, word, lost):
         side = self.bands[band]
         side.gap = Gap(kind, word, lost)
+        side.declarations += 1
         for channel in self.band_channels(band):
             if channel.enabled:
                 channel.gap_ahead = True
-        record = [(kind << 28) | (band << 24) | (lost & 0xFFFFFF), word]
-        self.gap_records.append((self.now, band, record))
-        self.emit(packets.packet(packets.GAP, 0, record), self.now)
+        self.push_records(band)
         self.retire(band)
 
     def band_channels(self, band):
@@ -386,7 +542,7 @@ class Block:
         lowest = min(self.release_pointer(band), side.count)
         for count in [count for count in side.buffer if count < lowest]:
             del side.buffer[count]
-        self.try_issue(band)
+        self.try_send(band)
         self.retire(band)
 
     def retire(self, band):
@@ -400,13 +556,7 @@ class Block:
         if self.release_pointer(band) < gap.word:
             return
         side.gap = None
-        if gap.kind == packets.GAP_OVERRUN:
-            self.schedule(self.now + self.sync_delay(), self.gap_acknowledged, band)
         self.next_gap(band)
-
-    def gap_acknowledged(self, band):
-        self.bands[band].waiting = False
-        self.try_issue(band)
 
     # RESETS
     def check_quiet_host(self, name):
@@ -510,10 +660,10 @@ class Block:
             self.refuse(item["error"], address)
         elif kind == packets.REG_RD:
             values = [self.read_register(address + offset) for offset in range(item["length"])]
-            self.emit(packets.packet(packets.REG_DATA, address, values), self.now)
+            self.complete(packets.packet(packets.REG_DATA, address, values), RANK_REPLY)
         elif kind == packets.DMEM_READ:
             values = [self.read_dmem(address + offset) for offset in range(item["length"])]
-            self.emit(packets.packet(packets.DMEM_DATA, address, values), self.now)
+            self.complete(packets.packet(packets.DMEM_DATA, address, values), RANK_REPLY)
 
     def check_packet(self, kind, length, address):
         end = address + length
@@ -549,7 +699,7 @@ class Block:
 
     def refuse(self, code, address, time=None):
         self.errors += 1
-        self.emit(packets.packet(packets.ERROR, address, [code]), self.now if time is None else time)
+        self.complete(packets.packet(packets.ERROR, address, [code]), RANK_REPLY, time)
 
     # REGISTERS
     def status_word(self):
@@ -586,6 +736,10 @@ class Block:
     def write_register(self, address, value):
         if address == packets.REG_CORE_CTRL:
             if value & 1 and not self.core.running:
+                # A report that the last run left partly stored is dropped.
+                self.report = []
+                self.report_left = 0
+                self.report_skip = False
                 self.core.start()
                 self.core_next = self.now + self.timing.core_ns
             elif not value & 1:
@@ -667,8 +821,12 @@ class Block:
 
     # REPORT FIFO
     def report_fifo_used(self):
-        self.report_out = [time for time in self.report_out if time > self.now]
-        return len(self.report) + len(self.report_out)
+        self.report_out = [(words, times) for words, times in self.report_out
+                           if not times or times[-1] > self.now]
+        waiting = 0
+        for words, times in self.report_out:
+            waiting += sum(1 for time in times if time > self.now) if times else words
+        return len(self.report) + waiting
 
     def report_push(self, value):
         if self.report_fifo_used() >= REPORT_FIFO_DEPTH:
@@ -689,7 +847,7 @@ class Block:
             if not self.report_skip:
                 self.report.append(value)
         if self.report_left == 0 and not self.report_skip:
-            self.report_out.extend(self.emit(self.report, self.now))
+            self.report_out.append((len(self.report), self.complete(self.report, RANK_REPORT)))
             self.report = []
         return None
 
@@ -720,8 +878,9 @@ class Block:
 
     def run_channel(self, channel):
         if channel.held_gap:
-            gap = self.bands[channel.band].gap
-            if gap is None:
+            side = self.bands[channel.band]
+            gap = side.gap
+            if gap is None or self.held_before.get(channel.index) == side.declarations:
                 raise CaseError(f"corr.run of channel {channel.index} held at a gap that is not "
                                 "yet declared, so its new pointer depends on timing")
             channel.sample_ptr = gap.word
@@ -729,6 +888,7 @@ class Block:
             channel.held_gap = False
             channel.gap_pending = False
             channel.gap_ahead = False
+            self.held_before.pop(channel.index, None)
         channel.held_epoch = False
         self.release(channel.band)
         return None
@@ -753,6 +913,7 @@ class Block:
         if word_count >= side.count:
             if side.overrun:
                 channel.held_gap = True
+                self.held_before[channel.index] = side.declarations
                 return self.write_dump(channel, *channel.dump(gap=True))
             return STALL
         if word_count not in side.buffer:

@@ -13,7 +13,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import codes, discriminator, packets  # noqa: E402
+from model import block, codes, discriminator, gen, packets  # noqa: E402
 from model.hexio import read_hex  # noqa: E402
 from model.rv32 import MASK32, multiply_divide  # noqa: E402
 
@@ -114,6 +114,162 @@ def check_packet_split():
     assert streams["gap"] == [words[3:]]
 
 
+# GAP RECORDS AND PACKET ORDER
+def gap_stimulus(words, stops):
+    """No signal, channel 0 on L1 enabled at word 0 and never despread, and
+    stops of the sample clock three samples into the given words."""
+    settings = {"carr_rate": 0, "carr_phase": 0, "code_rate": 0x10000000, "code_frac": 0,
+                "code_chip": 0, "history": 0}
+    rx = gen.channel_setup(0, gen.ctrl_word(codes.SOURCE_CA), settings, codes.ca_init(1), 0)
+    stimulus = block.Stimulus(rx=rx, samples=bytes(8 * words), smp_start_ns=2000.0)
+    for word in stops:
+        gen.event_in_idle(stimulus, 8 * word + 3, "smp_stop", 300.0)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+    return stimulus
+
+
+def gap_records(result):
+    return [(record[0] >> 28, band, record[0] & 0xFFFFFF, record[1], time)
+            for time, band, record in result.gap_records]
+
+
+def check_record_queue():
+    """A full record queue holds a gap back, and stops behind a held gap wait.
+
+    host_tx takes nothing until every stop is over, so each band's ninth stop
+    waits for queue room. On L1, channel 0 holds the first stop gap until it
+    is disabled. The second stop is sent and waits for its declaration. The
+    third opens a gap with words written behind it, and the fourth takes them
+    back as lost, so the later stops form one gap with every word after the
+    third.
+    """
+    stops = [10 + 15 * index for index in range(9)]
+    stimulus = gap_stimulus(150, stops)
+    last_stop = max(event.time for event in stimulus.events)
+    release = last_stop + 3000.0
+    read = stimulus.events[4].time + 1000.0
+    stimulus.rx_waits[len(stimulus.rx)] = (0, read)
+    stimulus.rx += gen.read_request(packets.REG_RD, packets.REG_STATUS, 1)
+    stimulus.rx_waits[len(stimulus.rx)] = (0, release)
+    stimulus.rx += gen.disable(0)
+    model = block.Block(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    model.tx_open = release + 5000.0
+    model.run()
+    records = gap_records(model)
+
+    l5 = [(kind, lost, word) for kind, band, lost, word, _ in records if band == 1]
+    assert l5 == [(packets.GAP_STOP, 0, word) for word in stops], f"L5 records {l5}"
+    late = [index for index, item in enumerate(item for item in records if item[1] == 1)
+            if item[4] >= model.tx_open]
+    assert late == [8], f"L5 stops declared after tx opens: {late}"
+
+    l1 = [(kind, lost, word, time) for kind, band, lost, word, time in records if band == 0]
+    assert [item[:3] for item in l1[:2]] == [(packets.GAP_STOP, 0, word) for word in stops[:2]], \
+        f"L1 records {l1}"
+    assert l1[0][3] < release <= l1[1][3], "the second L1 stop is not held back by the first"
+    assert len(l1) == 4, f"L1 records {l1}"
+    overrun, stop = l1[2:]
+    assert overrun[0] == packets.GAP_OVERRUN and stop[0] == packets.GAP_STOP \
+        and overrun[2] == stop[2] == stops[2] + overrun[1] and overrun[1] > 0, f"L1 records {l1}"
+
+    # ORDER
+    assert model.completions == sorted(model.completions), "packets leave out of completion order"
+    items = packets.split(model.tx)
+    reply = [index for index, item in enumerate(items) if item[0] >> 28 == packets.REG_DATA]
+    ahead = sum(1 for *_, time in records if time <= read)
+    assert reply == [ahead], f"STATUS reply at packet {reply}, {ahead} records complete before it"
+
+
+def check_overrun_before_stop():
+    """Words dropped before and after a stop, with none written between, form
+    one gap whose overrun and stop records lie after all of them.
+
+    Channel 0 keeps the L1 buffer, so L1 drops 40 words before the stop and
+    20 after it. The gap is sent once channel 0 is disabled.
+    """
+    stop = block.BUFFER_WORDS + 40
+    stimulus = gap_stimulus(stop + 20, [stop])
+    release = stimulus.end_ns - 80000.0
+    stimulus.rx_waits[len(stimulus.rx)] = (0, release)
+    stimulus.rx += gen.disable(0)
+    model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    records = [(kind, band, lost, word) for kind, band, lost, word, _ in gap_records(model)]
+    expected = [(packets.GAP_STOP, 1, 0, stop), (packets.GAP_OVERRUN, 0, 60, stop + 20),
+                (packets.GAP_STOP, 0, 0, stop + 20)]
+    assert records == expected, f"records {records}"
+    assert model.bands[0].count == model.bands[1].count == stop + 20, "word counts differ"
+
+
+def check_overrun_before_flush():
+    """A sample reset while L1 drops words keeps them in the L1 word count.
+
+    The overrun record comes first, both flush gaps lie at one count, and
+    neither waits for channel 0 to be released.
+    """
+    flush = block.BUFFER_WORDS + 49
+    stimulus = gap_stimulus(flush + 20, [])
+    reset = gen.event_in_idle(stimulus, 8 * flush + 3, "smp_reset", 300.0)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+    release = stimulus.end_ns - 80000.0
+    stimulus.rx_waits[len(stimulus.rx)] = (0, release)
+    stimulus.rx += gen.disable(0)
+    model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    records = gap_records(model)
+    expected = [(packets.GAP_OVERRUN, 0, 49, flush), (packets.GAP_FLUSH, 0, 0, flush),
+                (packets.GAP_FLUSH, 1, 0, flush)]
+    assert [item[:4] for item in records] == expected, f"records {records}"
+    assert max(item[4] for item in records) < reset.time + 1000.0, "a flush record waits"
+    assert model.bands[0].count == model.bands[1].count, "word counts differ"
+
+
+def check_flush_drops_undeclared_gap():
+    """A flush drops a stop gap that waits for queue room, and the words
+    written behind it are lost at the flush.
+
+    No channel is enabled and host_tx takes nothing until after the sample
+    reset, so each band's ninth stop is never declared.
+    """
+    stops = [10 + 15 * index for index in range(9)]
+    flush = 160
+    stimulus = gap_stimulus(170, stops)
+    stimulus.rx = []
+    reset = gen.event_in_idle(stimulus, 8 * flush + 3, "smp_reset", 300.0)
+    stimulus.end_ns = block.sample_edges(stimulus)[-1] + 100000.0
+    model = block.Block(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    model.tx_open = reset.time + 5000.0
+    model.run()
+    for band in (0, 1):
+        records = [(kind, lost, word) for kind, number, lost, word, _ in gap_records(model)
+                   if number == band]
+        expected = [(packets.GAP_STOP, 0, word) for word in stops[:8]]
+        expected += [(packets.GAP_OVERRUN, flush - stops[8], flush), (packets.GAP_FLUSH, 0, flush)]
+        assert records == expected, f"{block.BAND_NAMES[band]} records {records}"
+    assert model.bands[0].count == model.bands[1].count, "word counts differ"
+
+
+def check_stops_inside_core_stop():
+    """Sample stops that begin and end while the core clock is stopped are
+    declared on both bands once the core runs again, each at its own count.
+
+    The second stop waits on the sample side while the first is not yet
+    acknowledged, and the words between the two are written, not lost.
+    """
+    stops = [40, 50]
+    stimulus = gap_stimulus(80, stops)
+    stimulus.rx = []
+    first, second = sorted(stimulus.events, key=lambda event: event.time)
+    core_stop = block.Event(first.time - 500.0, "core_stop",
+                            second.time + second.duration + 2000.0 - first.time)
+    stimulus.events.append(core_stop)
+    model = block.simulate(stimulus, samples_per_op=gen.SAMPLES_PER_OP)
+    records = gap_records(model)
+    expected = [(packets.GAP_STOP, band, 0, word) for word in stops for band in (0, 1)]
+    assert [item[:4] for item in records] == expected, f"records {records}"
+    restart = core_stop.time + core_stop.duration
+    assert min(item[4] for item in records) >= restart, "stop declared while the core clock is stopped"
+    assert not model.drops[0] and not model.drops[1], "words lost between the stops"
+
+
 # WORKLOAD GAPS
 def signed(word):
     return word - (1 << 32) if word >> 31 else word
@@ -179,6 +335,11 @@ CHECKS = [
     check_division_reach,
     check_divide_corners,
     check_packet_split,
+    check_record_queue,
+    check_overrun_before_stop,
+    check_overrun_before_flush,
+    check_flush_drops_undeclared_gap,
+    check_stops_inside_core_stop,
     check_workload_tracking,
     check_cases,
 ]
