@@ -87,10 +87,11 @@ set_false_path -hold -to $async_outputs ;# the requester samples them asynchrono
 
 # CROSSINGS
 # The core domain meets the sample and host domains only through Gray
-# pointers into two-stage synchronizers, FIFO words and gap records qualified
-# by those pointers, crossing resets and single-bit status. One core period
-# bounds each path, so no two pointer bits arrive a cycle apart and a
-# qualified word settles before its pointer is seen.
+# pointers and word totals into two-stage synchronizers, FIFO words qualified
+# by those pointers, gap records held across a toggle handshake, crossing
+# resets and single-bit status. One core period bounds each path, so no two
+# Gray bits arrive a cycle apart and a held word settles before its pointer
+# or toggle is seen.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk] ;# as above
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk] ;# as above
