@@ -292,9 +292,15 @@ module band_reader #(
   // read one cycle after the crossing closes, when its last change has
   // passed the synchronizer. Completed words that the word count does not
   // hold yet are lost at the flush.
+  // The Gray decode and the sum with the base are registered, so they trail
+  // the synchronizer by a cycle. The count steps at most once a word, so
+  // the sum one higher stands in when the Gray code has moved since.
   logic [23:0] words_base;              // word count when the peer's count restarted
   logic [23:0] words_seen;
   logic [23:0] words_prefix [6];
+  logic [23:0] words_gray_last;
+  logic [23:0] words_total;
+  logic [23:0] words_total_next;
 
   assign words_prefix[0] = words_seen_gray;
 
@@ -302,16 +308,22 @@ module band_reader #(
     assign words_prefix[level+1] = words_prefix[level] ^ (words_prefix[level] >> (1 << level));
   end
 
-  assign words_seen = words_prefix[5];
-  assign flush_lost = words_seen + words_base - word_count[23:0];
+  assign words_seen = (words_seen_gray != words_gray_last) ? words_total_next : words_total;
+  assign flush_lost = words_seen - word_count[23:0];
   assign count_flushed = settle ? word_count + {8'd0, flush_lost} : word_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 1'b0;
       words_base <= '0;
+      words_gray_last <= '0;
+      words_total <= '0;
+      words_total_next <= '0;
     end else begin
       settle <= flush_event;
+      words_gray_last <= words_seen_gray;
+      words_total <= words_prefix[5] + words_base;
+      words_total_next <= words_prefix[5] + words_base + 24'd1;
       if (settle) begin
         words_base <= count_flushed[23:0];
       end
