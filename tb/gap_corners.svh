@@ -665,6 +665,102 @@
     item_end();
   endtask
 
+  // TWO FLUSHES BEHIND A FULL RECORD QUEUE
+  // host_tx is held low until stops have filled both record queues, so the
+  // stop that follows waits undeclared and the words behind it are lost at
+  // the flush. Between the two flushes a second stop waits in the same way.
+  // Both flushes owe their records, so their lost words add up.
+  task automatic item_flushes_behind_tx();
+    localparam int STOPS = 20;
+    localparam int EACH = 5;
+    localparam int BETWEEN = 7;
+    localparam int BEHIND = 3;
+    localparam int FIRST = EACH * (STOPS + 1);
+    localparam int TOTAL = FIRST + BETWEEN + BEHIND;
+    logic [31:0] word0 [$];
+    logic [31:0] word1 [$];
+    logic [31:0] value;
+    int          declared [2];
+    item_begin(14);
+    corner_start();
+    corner_tx_hold = 1'b1;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      push_words(EACH);
+      samples_done();
+      stop_clock(SMP, 300.0);
+    end
+    push_words(EACH);
+    samples_done();
+    reset_samples(250.0);
+    #(3000.0);
+
+    push_words(BETWEEN);
+    samples_done();
+    stop_clock(SMP, 300.0);
+    #(1000.0);
+    push_words(BEHIND);
+    samples_done();
+    reset_samples(250.0);
+    #(3000.0);
+    corner_tx_hold = 1'b0;
+    #(10000.0);
+
+    // Stop records that found room come first
+    scenario_records(word0, word1);
+    declared = '{0, 0};
+    foreach (word0[i]) begin
+      if (word0[i][31:28] == 4'(KIND_STOP)) begin
+        declared[word0[i][24]]++;
+      end
+    end
+    for (int band = 0; band < 2; band++) begin
+      logic [31:0] wanted0 [$];
+      logic [31:0] wanted1 [$];
+      expect_true($sformatf("%0d of %0d stops of band %0d declared, so the queue never filled", declared[band],
+                            STOPS, band), declared[band] < STOPS);
+      for (int stop = 0; stop < declared[band]; stop++) begin
+        wanted0.push_back(gap_word(KIND_STOP, band, 0));
+        wanted1.push_back(32'(EACH * (stop + 1)));
+      end
+      wanted0.push_back(gap_word(KIND_OVERRUN, band, FIRST - EACH * (declared[band] + 1) + BEHIND));
+      wanted1.push_back(TOTAL);
+      wanted0.push_back(gap_word(KIND_FLUSH, band, 0));
+      wanted1.push_back(TOTAL);
+      expect_band_records(band, wanted0, wanted1);
+    end
+    reg_read(16'h0004, value);
+    expect_equal("L1 word count", value, TOTAL);
+    item_end();
+  endtask
+
+  // SECOND STOP BEHIND A MARKED CHANNEL
+  // Channel 6 is enabled at SAMPLE_PTR 200 and never despread, so the
+  // release pointer passes every L5 gap but the channel stays marked. The
+  // first L5 stop gap can't retire, and the second is declared only once the
+  // channel is disabled. L1 has no channel and declares both at once.
+  task automatic item_stop_behind_marked();
+    localparam int EACH = 5;
+    item_begin(15);
+    corner_start();
+    channel_setup(6, 200, 32'd0, 32'd0, RATE_SLOW);
+    for (int stop = 0; stop < 2; stop++) begin
+      push_words(EACH);
+      samples_done();
+      stop_clock(SMP, 300.0);
+      #(1000.0);
+    end
+    push_words(EACH);
+    samples_done();
+    #(3000.0);
+    expect_band_records(0, '{gap_word(KIND_STOP, 0, 0), gap_word(KIND_STOP, 0, 0)}, '{EACH, 2 * EACH});
+    expect_band_records(1, '{gap_word(KIND_STOP, 1, 0)}, '{EACH});
+
+    reg_write(16'h160, '{32'h0});
+    #(3000.0);
+    expect_band_records(1, '{gap_word(KIND_STOP, 1, 0), gap_word(KIND_STOP, 1, 0)}, '{EACH, 2 * EACH});
+    item_end();
+  endtask
+
   task automatic run_gap_corners();
     fork
       corner_host_port();
@@ -677,4 +773,6 @@
     item_stops_behind_tx();
     item_release_in_reset();
     item_stop_in_overrun();
+    item_flushes_behind_tx();
+    item_stop_behind_marked();
   endtask
