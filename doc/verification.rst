@@ -295,11 +295,23 @@ item scenario                                                      expected
 10   channel 0 held at its epoch on word 8, words run 44 past      {1, L1, 44} then {2, L1, 0} at 564 on L1,
      the full buffer, a 300 ns stop of ``smp_clk``, then the gap   {2, L5, 0} at 564 on L5, channel 0 at
      steps until the channel reaches word 564                      SAMPLE_PTR 564
+14   no channel, ``host_tx_ready`` low, twenty 300 ns stops of     on each band, the M stop records that found
+     ``smp_clk`` with 5 words before each, 5 words, a sample       room at 5, 10 to 5 M (M below 20), then
+     reset, 7 words, a stop, 3 words and a sample reset. Then      {1, band, 105 - 5 (M + 1) + 3} and {3, band,
+     ready high                                                    0}, both at 115
+15   channel 6 enabled at ``SAMPLE_PTR`` 200 and never despread,   {2, L1, 0} at 5 and 10. {2, L5, 0} at 5 only,
+     two 300 ns stops of ``smp_clk`` with 5 words before each,     and {2, L5, 0} at 10 once channel 6 is
+     5 words, then channel 6 disabled                              disabled
 ==== ============================================================= =============================================
 
 Records are written {kind, band, lost words} at word 1. Order is checked within
 each band only, since the order of records of different bands depends on when
 each is declared.
+
+In item 14 the point at which a band's record queue fills depends on how many
+GAP packets the tx FIFO takes first, so M is counted from the stop records
+received. The stop after the first M waits undeclared, and the words behind it
+are lost at the flush.
 
 CORDIC stage equivalence
 ------------------------
@@ -351,27 +363,53 @@ and rtl checks.
 Surviving mutants
 -----------------
 
-``signoff run signoff/clarion_corr.toml --only mutants`` on the frozen RTL and
-the bench of commit c092315 catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
-``mutants/mutants.csv`` in its output folder names each mutant's change, and
+``signoff run signoff/clarion_corr.toml --only mutants`` draws its mutants from
+the text of the RTL, so the draw changes with each mend. ``mutants/mutants.csv``
+in its output folder names each mutant's change, and
 ``mutants/runs/NUMBER.log.cmd`` repeats its last run with
-``+signoff_mutant=NUMBER``. Signoff's own proof that a mutant changes no
-output did not finish for the three survivors below. We find each of them
-equivalent at the ports by a written argument. None of them is a formal
-proof.
+``+signoff_mutant=NUMBER``. On the mended RTL, with the bench before gap_corners
+items 14 and 15, six mutants survived. Two of them are caught by those items,
+which were written from the record and retirement rules of doc/interface.rst.
+Each was applied by hand to a copy of the RTL outside the repository, where its
+item failed, and both items pass on the RTL itself.
+
+====== ====================== ============================================== ===========
+mutant place                  change                                         test
+====== ====================== ============================================== ===========
+3      rtl/band_reader.sv:417 the L1 overrun record of two owed flushes      gap_corners
+                              keeps only the lost words of the second        item 14
+6      rtl/corr_array.sv:443  a marked channel 6 no longer keeps the L5 gap  gap_corners
+                              from retiring                                  item 15
+====== ====================== ============================================== ===========
+
+With mutant 3, item 14 got ``{1, L1, 3} at 115`` where ``{1, L1, 48} at 115``
+is due. With mutant 6, item 15 got the second L5 stop record while channel 6
+was still enabled.
+
+Signoff's own proof that a mutant changes no output did not finish for the
+other four. We find three of them equivalent at the ports by a written
+argument, and none of these is a formal proof. The fourth changes a port, but
+no check from doc/interface.rst can tell it from the design.
 
 ====== ==================== ========================================== =======================
 mutant place                change                                     finding
 ====== ==================== ========================================== =======================
-13     rtl/code_gen.sv:81   ``ahead_init[restart_offset]`` stuck at 1  equivalent at P = 4,
+14     rtl/code_gen.sv:81   ``ahead_init[restart_offset]`` stuck at 1  equivalent at P = 4,
                             for window chip 7                          written argument
-18     rtl/sync_bit.sv:13   ``u_sync_alive.q`` of the host side of the equivalent, written
+19     rtl/sync_bit.sv:13   ``u_sync_alive.q`` of the host side of the equivalent, written
                             tx FIFO is never reset                     argument and a probe
-105    rtl/code_jump.sv:218 ``history_held`` is never loaded in LOAD   equivalent, written
+93     rtl/rv_core.sv:263   ``running`` stays 1 on ECALL or EBREAK     not caught, one core
+                                                                       cycle, see below
+108    rtl/code_jump.sv:218 ``history_held`` is never loaded in LOAD   equivalent, written
                                                                        argument
 ====== ==================== ========================================== =======================
 
-Mutant 13 changes chip 7 of the shift-register window (``lfsr_window[7]``,
+The arguments for mutants 14, 19 and 108 were first made on the frozen RTL,
+where the same changes were drawn as 13, 18 and 105. ``code_gen``,
+``code_jump``, ``sync_bit`` and ``xing_side`` have not changed since, and the
+mends of ``async_fifo`` touch its write side only, so they still hold.
+
+Mutant 14 changes chip 7 of the shift-register window (``lfsr_window[7]``,
 CODE_CHIP + 6) when the period wraps inside the window. That chip reaches a
 port only through a tap whose window index is 7 or through the chip -1 bit of
 the next state when ``advance`` is 7. With P = 4, a despread spans samples 0
@@ -384,7 +422,7 @@ loaded whenever ``d1_valid`` is set and are used only in the cycle after such
 a load, so an older value never reaches a tap or a state. At P = 8 the window
 chip would be in use, but the block is built only at P = 4.
 
-Mutant 18 lets the second flop of that synchronizer keep clocking while the
+Mutant 19 lets the second flop of that synchronizer keep clocking while the
 host domain is in reset. Its first stage is still reset, so the flop reads 0
 from the first host root edge inside the reset, and until then nothing reads
 it, because ``alive`` and ``ack`` of that side are held at 0. In functional mode
@@ -403,7 +441,7 @@ equal in every run. The late ``rd_open`` showed only in the one-clock case
 with both resets, when the core reset was released within 7 ns of the clock's
 restart. The probe is not in the repository.
 
-Mutant 105 never loads ``history_held``, which ``code_jump`` puts into the
+Mutant 108 never loads ``history_held``, which ``code_jump`` puts into the
 chip -1 bit of the state it computes when its ``history_use`` is set (the
 channel was restarted at chip 0). ``code_gen`` reads that bit only when its
 own ``history_use`` is 0, and takes HISTORY[0] from the channel otherwise. The
@@ -415,3 +453,14 @@ the restart flag. That despread writes the chip -1 bit of the next state from
 ``lfsr_window[advance]``, which is HISTORY[0] when ``advance`` is 0 and a
 chip of registers A and B otherwise. The stale bit is thus overwritten before
 anything reads it.
+
+Mutant 93 keeps ``running`` at 1 on the edge on which ECALL or EBREAK leaves
+WB. The same edge clears CORE_CTRL[0], so ``running`` falls on the next edge
+instead. For that one core cycle STATUS[0] reads 1, and an IMEM_LOAD,
+DMEM_LOAD or DMEM_READ header checked in it is refused. A host access lands
+in that cycle only by its timing, and doc/interface.rst places the halt at no
+core cycle that the ports can find. The packet engine reads one register or
+checks one header a cycle, so no single access sees CORE_CTRL[0] and STATUS[0]
+in the same cycle. Host_corners item 11 sweeps CORE_CTRL = 1 across the halt
+and reads both registers 1.5 us later, so it passes with the mutant. We left
+the mutant open rather than add a check tuned to the pipeline depth.
