@@ -371,7 +371,8 @@ in its output folder names each mutant's change, and
 items 14 and 15, six mutants survived. Two of them are caught by those items,
 which were written from the record and retirement rules of doc/interface.rst.
 Each was applied by hand to a copy of the RTL outside the repository, where its
-item failed, and both items pass on the RTL itself.
+item failed, and both items pass on the RTL itself. With them the check
+catches 28 of 30 mutants over all modules and 18 of 20 in control logic.
 
 ====== ====================== ============================================== ===========
 mutant place                  change                                         test
