@@ -587,12 +587,14 @@ Three rules keep a gap from hanging the core or pinning the buffer:
 Floorplan
 ---------
 
-The block is sized from the flow's flat netlist of the frozen RTL
-(``synth_stat.txt`` at commit c092315). It holds 97,267 cells, which are the
-eight macros and 97,259 standard cells in 842,195 um2. The requirements
-estimate about 37,000 instances, so the netlist is 2.6 times that estimate.
-The standard cells average 8.7 um2 against the 12.7 um2 we assumed before
-synthesis, so their area is 1.8 times the 470,000 um2 that the estimate gave.
+The outline was sized from the flow's flat netlist of the frozen RTL
+(``synth_stat.txt`` at commit c092315), which held 97,267 cells, the eight
+macros and 97,259 standard cells in 842,195 um2. The netlist of the mended
+RTL (commit a00889f, run r32) holds 103,936 cells, the eight macros and
+103,928 standard cells in 919,458 um2. The requirements estimate about
+37,000 instances, so the netlist is 2.8 times that estimate. The standard
+cells average 8.8 um2 against the 12.7 um2 we assumed before synthesis, so
+their area is 2.0 times the 470,000 um2 that the estimate gave.
 
 The 45% utilization is counted as ORFS counts CORE_UTILIZATION, standard
 cells of the synthesized netlist plus macros over the core area.
@@ -603,7 +605,7 @@ item                                                 area
 six 2 kbyte macros, 683.1 by 416.54 um               1,707,231 um2
 two 1 kbyte macros, 479.78 by 397.5 um                 381,425 um2
 macros                                               2,088,656 um2
-standard cells, 97,259                                 842,195 um2
+standard cells, 97,259 (frozen RTL)                    842,195 um2
 core at 45%                                          6,513,003 um2
 core at 2:1, rounded up                              3,610 by 1,805 um
 ================================================== ====================
@@ -612,7 +614,8 @@ The macro sizes are from the LEF views of the PDK. At RTL freeze the outline
 was locked where the netlist of run r12 put it. flow/config.mk sets the die to
 3,630.5 by 1,825.25 um and the core from (10.12, 10.88) to (3,620.2,
 1,814.24) um. That core is 3,610.08 by 1,803.36 um, or 663 rows of unithd
-sites, and the frozen netlist fills it to 45.0%.
+sites. The frozen netlist filled it to 45.0%, and the netlist of run r32
+fills it to 46.2%, within the floorplan check's two points.
 
 Before the freeze the flow sized the core from each new netlist, starting at
 3,508 by 1,752 um for the first netlist at P = 4 (61,661 cells, run r03). The
@@ -631,8 +634,9 @@ script reads the flow's ``synth_stat.txt`` for the flat figures, and it stops
 when that report or a unit is missing or when a line of either report is not
 understood.
 
-The units add up to 100,506 standard cells in 860,401 um2, which is 3,247
-cells (3.3%) and 18,206 um2 (2.2%) more than the flat netlist. No logic is
+For the RTL of run r32 the units add up to 108,436 standard cells in
+941,380 um2, which is 4,508 cells (4.3%) and 21,922 um2 (2.4%) more than the
+flat netlist. No logic is
 shared or removed across a unit's ports, and ABC maps each unit against its
 own worst path instead of the block's. The shares are therefore close to those
 of the flat netlist but not exact. The estimates are those of the unit table
@@ -641,39 +645,41 @@ at P = 4, and the share is of the units' sum of cells.
 ==================== ========== ========= ======== ============ ========
 unit                 estimate   cells     flops    area (um2)   share
 ==================== ========== ========= ======== ============ ========
-``clk_rst_ctrl``     300        56        14       709          0.1%
-``smp_capture``      1,200      1,524     373      14,659       1.5%
-``host_port``        2,500      3,360     1,262    48,321       3.3%
-``pkt_engine``       1,500      6,805     1,897    80,122       6.8%
-``rv_core``          10,000     18,964    1,967    148,676      18.9%
-``corr_array``       8,500      41,325    7,735    365,289      41.1%
-``code_gen``         1,500      1,893     0        9,642        1.9%
-``discriminator``    5,000      26,405    1,290    192,202      26.3%
+``clk_rst_ctrl``     300        58        14       717          0.1%
+``smp_capture``      1,200      2,355     489      21,491       2.2%
+``host_port``        2,500      3,374     1,264    48,140       3.1%
+``pkt_engine``       1,500      10,401    2,961    124,655      9.6%
+``rv_core``          10,000     18,978    1,967    148,759      17.5%
+``corr_array``       8,500      44,769    8,265    394,950      41.3%
+``code_gen``         1,500      1,787     0        9,430        1.6%
+``discriminator``    5,000      26,540    1,290    192,458      24.5%
 top level                       174       0        781          0.2%
-sum of units         30,500     100,506   14,538   860,401      100%
-flat netlist                    97,259    14,531   842,195
+sum of units         30,500     108,436   16,250   941,380      100%
+flat netlist                    103,928   16,243   919,458
 ==================== ========== ========= ======== ============ ========
 
-Three units hold 86% of the cells, and most of their excess is logic that
+Three units hold 83% of the cells, and most of their excess is logic that
 does not grow with the channel count. The channel contexts themselves take
 4,368 flops.
 
-* ``corr_array`` is five times its estimate. Of its 7,735 flops, 4,368 are
-  channel contexts (546 bits a channel, where we planned about 440), about
-  1,800 are the array's own pick and pipeline registers, 704 sit in the two
-  dump queues and 615 in the band readers. Its other 33,590 cells are the
+* ``corr_array`` is five times its estimate. Of its 8,265 flops, 4,368 are
+  channel contexts (546 bits a channel, where we planned about 440) and 256
+  hold the word count of each channel's last samples for the stamp of a gap
+  dump. The rest are the array's own pick and pipeline registers (about
+  1,800), the two dump queues (704) and the band readers. Its other cells are the
   context pick, the NCO steps formed for each carry, the wipe-off of every
   nibble of both sample words, the tap sums and the accumulator adds, which
   the script does not split further.
 * ``discriminator`` is five times its estimate. The eight carry-save CORDIC
-  stages take 19,586 cells (144,838 um2), because each stage forms its second
+  stages take 19,652 cells (145,288 um2), because each stage forms its second
   iteration for both directions and selects at the end (run r12). The seven
   divider stages take 7,294 cells.
 * ``rv_core`` is about twice its estimate. It holds 992 register-file flops
-  and a multiplier of 4,135 cells. Its 557 pipeline registers include the
+  and a multiplier of 4,134 cells. Its 557 pipeline registers include the
   forwarded operands, because every EX operand starts from a flop (run r12).
-* ``pkt_engine`` keeps its report FIFO (1,024 bits) and mailbox (512 bits) in
-  flops with enables, so it is 4.5 times its estimate. The two FIFOs of
+* ``pkt_engine`` keeps its report FIFO (1,024 bits), mailbox (512 bits), the
+  two queues of eight gap records (928 bits) and the order tags (96 bits) in
+  flops with enables, so it is seven times its estimate. The two FIFOs of
   ``host_port`` take another 1,024 such flops.
 
 The macros block met1 to met4 over almost their whole area, so every signal
