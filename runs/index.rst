@@ -77,9 +77,13 @@ r30   8a28e77  routed repair round 2 on  -0.020       not read       -0.167     
                trunk and spine nets;                                                                             repair reroute undid it and
                stopped at RSZ-0074;                                                                              stopped: rule not on main
                timing extracted
-r31   4ab0368  routed repair round 2    -0.079       not read       -0.048     0          0      not read       routed core_clk 3.992 / 0.653
+r31   4ab0368  routed repair round 2     -0.079       not read       -0.048     0          0      not read       routed core_clk 3.992 / 0.653
       to       stopped (DRT-0206, kept                                                                           ns, scan_clk 3.706 / 0.998 ns;
       b2b53e7  trunk wires broken);                                                                              alignment raises insertion,
                timing extracted,                                                                                 router breaks kept wires:
                before repair                                                                                     main keeps release 1.0's flow
+r32   a00889f  GDS, clean make signoff   +0.138       0.000          +0.050     0          0      not read       release 1.1: the thirteen
+               in one piece                                                                                      mends laid out, SIGNOFF
+                                                                                                                 PASS (29 checks); core_clk
+                                                                                                                 skew 0.77 ns met
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
