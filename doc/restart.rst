@@ -194,6 +194,11 @@ than 45% of the period and every unknown clock value.
      - 6.667 and 15.274 ns (50%)
      - 0
      - pass
+   * - final routed database of run r32 (6_final.odb)
+     - 6
+     - 6.667 and 15.274 ns (50%)
+     - 0
+     - pass
 
 The placed run took 17 s to compile and 18 s to simulate, with 324 core and
 124 sample pulses at each monitor. ``make restart-check-faults`` on the same
@@ -214,6 +219,8 @@ and 15 s to simulate, with the same pulse counts and the same edges.
 On the final database of run r27 (runs/r27_clean.rst), the clean ``make
 signoff`` of commit c537130, it took 7 s to compile and 9 s to simulate,
 again with the same pulse counts and edges.
+On the final database of run r32 (runs/r32_port_defects.rst), the clean
+``make signoff`` of release 1.1, it gave the same pulse counts and edges.
 
 A netlist run checks the logic of the clock and reset path, and not its
 electrical behaviour. Note the following limits:
