@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. The table
 keeps the result, one row for each fault found. R16 to R21 come from a second
 review of the plan, and R22 to R26 from a review of the clock changes of
-release 1.1. Each fix is now part of doc/plan.rst.
+run r31. Each fix is now part of doc/plan.rst.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Run r31: clock trees for release 1.1
-====================================
+Run r31: clock trees within the clock limits
+============================================
 
 Run r31 is ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean clone
 of commit 4ab0368 with an empty build folder and an empty HOME, started at
@@ -183,8 +183,8 @@ and into an open net in the second. A flow that keeps these wires must take
 them out of the router's reach, and the padding of the alignment must be
 bounded, before the four changes can be judged by a whole run. Neither was
 done in the time left, and a third try of run r31 could not have reached a
-signoff verdict before this record was due. Release 1.1 is therefore not
-made, and main keeps the flow, RTL and constraints of release 1.0 (commit
+signoff verdict before this record was due. No release is therefore made
+from it, and main keeps the flow, RTL and constraints of release 1.0 (commit
 0219bec): commit bec293b and those after it that carried the changes are
 reverted. Kept from the run are the shift groups of ``make clock-stages``,
 the tree stage's alignment procedures in flow/clock_align.tcl (the same

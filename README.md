@@ -11,44 +11,41 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r27 (runs/r27_clean.rst), the
-run of release 1.0.
+The picture is the final database of run r32 (runs/r32_port_defects.rst),
+the run of release 1.1.
+
+**Release 1.1 is commit a00889f** (run r32, SIGNOFF PASS with 29 checks;
+runs/r32_port_defects.rst). It holds the mends of thirteen defects of
+release 1.0 that show at the ports (gap records and word counts, the report
+FIFO, CORE_CTRL, the order of packets, the host access to a channel and the
+host port at a core reset), each with a bench scenario that fails on
+release 1.0 and passes on release 1.1. The repository carries no tags, so
+each release is named by its commit. Like release 1.0, it misses the clock
+limits of the requirements, which signoff does not judge (Closed and open).
 
 **Release 1.0 is commit 0219bec** (run r27, SIGNOFF PASS with 29 checks, also
-with `--release`; runs/r27_clean.rst). The repository carries no tags, so
-each release is named by its commit. Release 1.0 is signed off by signoff but
-misses four clock limits of the requirements, which signoff does not judge:
-insertion delay 4.65 ns on core_clk (limit 4.0) and 3.90 ns on scan_clk in
-shift mode (limit 3.0), skew 0.85 ns on core_clk (limit 0.8) and 1.22 ns on
-scan_clk in shift mode (limit 0.6). It stays buildable from its commit.
-
-**Release 1.1 is not made.** Its run, run r31
-(runs/r31_clock_release.rst), tried four changes to the clock trees
-together: the core root gate on the core_clk pin, a wire rule on the trunk,
-spine and scan feed nets, a routed repair that keeps those wires, and an
-alignment of the taps and scan_clk groups on the extracted wires of each
-routed-repair round. Routed, before its repair, it met core_clk (3.99 ns
-insertion delay, 0.65 ns skew), smp_clk and host_clk, and missed scan_clk in
-shift mode (3.71 and 1.00 ns). The alignment's first round lowered skew to
-0.54 ns (core_clk) and 0.605 ns (scan_clk) but raised insertion delay to
-4.22 and 4.00 ns, and the second round stopped in detailed routing
-(DRT-0206) because the router had broken the trunk wires that the repair
-kept. The run has no final database and no signoff verdict, so main keeps
-the flow, RTL and constraints of release 1.0, and the record gives the
-findings and what a next attempt must change.
+with `--release`; runs/r27_clean.rst). It stays buildable from its commit.
+Run r31 (runs/r31_clock_release.rst), a trial of four changes to the clock
+trees on release 1.0, met core_clk routed before its repair (3.99 ns
+insertion delay, 0.65 ns skew) and missed scan_clk in shift mode (3.71 and
+1.00 ns); its routed repair stopped in detailed routing (DRT-0206) because
+the router had broken the trunk wires that the repair kept, so none of its
+changes is in the flow.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason
-from a report, a review or a failing test (run r31's root gate change had
-one, review item R21, and was reverted with the run), and the outline is
-locked in flow/config.mk.
+from a report, a review or a failing test: the mends of release 1.1 each
+have a failing bench scenario (runs/r32_port_defects.rst), and run r31's
+root gate change had review item R21 and was reverted with the run. The
+outline is locked in flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r27, the run of release 1.0, is the run of
-record (a clean clone of commit c537130, `make signoff` in one piece). Run r25 (a clean clone of
-commit 0658d80, routed repair from commit 3c5c68f) is the run before it;
-up to the routed repair it gave the same figures step by step. Bench,
-coverage and mutant figures are from r27's signoff run.
+Each figure names its run. Run r32, the run of release 1.1, is the run of
+record (a clean clone of commit a00889f, `make signoff` in one piece,
+runs/r32_port_defects.rst). Run r27 is the run of release 1.0. Bench,
+coverage and mutant figures are from `make function` on commit c2bbeb0,
+whose RTL is that of run r32 and whose bench adds two scenarios for
+mutants.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -57,42 +54,54 @@ coverage and mutant figures are from r27's signoff run.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r25 and r27) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r25 and r27) | `make restart-check` |
-| mutants caught, all modules | at least 26 of 30 | 28 of 30, the other two argued equivalent at the ports (doc/verification.rst) | signoff mutants |
-| mutants caught, control logic | at least 14 of 20 | 19 of 20 | signoff mutants |
-| line and branch coverage of the RTL | at least 90% | 97.65% and 94.30% | signoff coverage |
-| cells | about 37,000 (estimate) | 97,259 synthesized at P = 4, the frozen RTL (run r27); by unit in doc/plan.rst | synthesis, `make unit-size` |
-| setup at ss, placed | slack at least 0 | +0.004 ns, no failing endpoint, runs r25 and r27 | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | runs r25 and r27: +0.033 ns after the tree with 295 hold buffers, +0.069 ns on global routes (from -1.228 ns), hold met in both modes | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r27: +0.177 ns (worst u_rv_core.fetch_pc[8]); -0.237 ns before its routed repair, with the project's extraction (r25: +0.174 ns) | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r27: +0.051 ns at ff in both modes, +0.343 ns at ss (r25: +0.050 ns) | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r27: recovery +6.52 ns at ss and +10.47 ns at ff (worst u_corr_array.g_band[0].u_reader.wr_ptr[1]), removal +0.73 ns at ss and +0.21 ns at ff (worst u_corr_array.g_channel[2].g_used.u_channel.avail_after); the reset ports into their synchronizers (set_max_delay) +4.89 ns at ss and +5.56 ns at ff | signoff slack, path groups asynchronous and path |
-| slew and capacitance | the kit's limits, 1.5 ns slew | run r27: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.91 ns at ss, at an SRAM address pin); every port meets a buffer (r25: 3 pins over 1.5 ns at ss; r24: 979) | signoff electrical |
-| clock pin slew | 150 ps | met with routed wires, runs r25 and r27 (worst 141.5 ps in r27) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.0 (run r27 final database): core_clk 4.65, smp_clk 2.64, host_clk 1.53, scan_clk (shift) 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.0 (run r27): core_clk 0.85, smp_clk 0.48, host_clk 0.06, scan_clk (shift) 1.22 ns; run r31 (a trial, not in the flow) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r25 and r27 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 14,531 flops, routed r25 and r27 | `make scan-shift` |
-| utilization at the floorplan | 45% | 45.0% of the locked core by the frozen netlist (checked in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 154.9 mW, run r27 (67.4 mW in the SRAMs on typical-only views, an estimate, and 37.2 mW in the clock tree; r25: 154.9 mW) | signoff power |
-| IR drop | at most 3% per rail | 0.56% on VSS and 0.54% on VDD (10.1 and 9.75 mV), run r27 (r25: the same), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | run r27: none (signoff antenna, 0 nets; the routing step left 8, the routed repair's first round 1 and its second none) | signoff antenna |
-| routing, DRC, LVS | clean | run r27: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r25; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r27 and r32) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r27 and r32) | `make restart-check` |
+| mutants caught, all modules | at least 26 of 30 | 28 of 30; mutant 93 is not caught, and 14, 19 and 108 are argued equivalent at the ports (doc/verification.rst) | signoff mutants (`make function`, commit c2bbeb0) |
+| mutants caught, control logic | at least 14 of 20 | 18 of 20 | signoff mutants (`make function`, commit c2bbeb0) |
+| line and branch coverage of the RTL | at least 90% | 97.83% and 95.22% | signoff coverage (`make function`, commit c2bbeb0) |
+| cells | about 37,000 (estimate) | 103,936 synthesized at P = 4, release 1.1 (run r32; release 1.0: 97,267); by unit in doc/plan.rst | synthesis, `make unit-size` |
+| setup at ss, placed | slack at least 0 | run r32: -0.033 ns on 2 endpoints (l5_word_count); runs r25 and r27: +0.004 ns | placement parasitics |
+| setup at ss after the tree and on global routes | slack at least 0 | run r32: -0.084 ns after the tree with 300 hold buffers, -0.016 ns on global routes, hold met in both modes; runs r25 and r27: +0.033 and +0.069 ns | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | run r32: +0.138 ns (worst into u_corr_array.code_main[6]); its routed repair read -0.388 ns and -1.607 ns on the extracted wires of its two rounds (run r27: +0.177 ns) | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r32: +0.050 ns at ff in both modes, +0.372 ns at ss (run r27: +0.051 ns) | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r32: recovery +1.06 ns at ss (worst u_corr_array.g_band[0].u_reader.words_gray_last[16]) and +5.55 ns at ff, removal +1.21 ns at ss and +0.39 ns at ff (worst u_host_port.u_rx_fifo.u_rd_ptr_sync.first[1]) | signoff slack, path groups asynchronous and path |
+| slew and capacitance | the kit's limits, 1.5 ns slew | run r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 1.06 ns at ss, at an SRAM address pin); every port meets a buffer | signoff electrical |
+| clock pin slew | 150 ps | met with routed wires, runs r27 and r32 (worst 143.2 ps in r32) | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.1 (run r32 final database): core_clk 4.61, smp_clk 2.59, host_clk 1.59, scan_clk (shift) 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.1 (run r32): core_clk 0.77, smp_clk 0.56, host_clk 0.06, scan_clk (shift) 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns; run r31 (a trial) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27 and r32 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 16,243 flops, routed r32 (r27: 14,531 flops) | `make scan-shift` |
+| utilization at the floorplan | 45% | 46.2% of the locked core by the netlist of release 1.1 (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
+| power on the workload | none set | 164.8 mW, run r32, at tt in func mode, with the SRAMs on typical-only views (an estimate); run r27: 154.9 mW | signoff power |
+| IR drop | at most 3% per rail | 0.57% on VSS and 0.56% on VDD (10.3 and 10.0 mV), run r32 (r27: 0.56% and 0.54%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | run r32: none (signoff antenna, 0 nets) | signoff antenna |
+| routing, DRC, LVS | clean | run r32: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r27; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
 The lock check compares signoff/clarion_corr.limits.toml with the locked
-limits. From `make function` on the RTL of commit 4d175fc (the root
-gate on the core_clk pin):
+limits. From `make function` on commit c2bbeb0:
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
-PASS  design       14 of 14 items passed, 5 s
-PASS  bench        15 of 15 items passed, 42 s
-PASS  coverage     3 of 3 items passed, 52 s
-PASS  mutants      2 of 2 items passed, 335 s
+PASS  design       14 of 14 items passed, 2 s
+PASS  bench        17 of 17 items passed, 55 s
+PASS  coverage     3 of 3 items passed, 69 s
+PASS  mutants      2 of 2 items passed, 271 s
+```
+
+From run r32's `make signoff` (the last lines of `signoff run
+signoff/clarion_corr.toml --record -j 12`):
+
+```
+PASS  slack        42 of 42 items passed, 962 s
+PASS  clocks       16 of 16 items passed, 1179 s
+PASS  lvs          11 of 11 items passed, 1738 s
+PASS  routing      6 of 6 items passed, 1819 s
+PASS  drc          3 of 3 items passed, 2977 s
+N/A   record       22 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS clarion_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
 ## Closed and open
@@ -101,16 +110,19 @@ Closed:
 
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
-  restart results (doc/restart.rst), with the routed figures of runs r21,
-  r23, r25 and r27.
+  restart results (doc/restart.rst), with the routed figures of runs r21 to
+  r27 and r32.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
-  commit 741b1d7. The planned size is the measured 97,267 cells, broken down
-  by unit in doc/plan.rst.
+  commit 741b1d7 and mended at thirteen defects for release 1.1
+  (runs/r32_port_defects.rst). The synthesized netlist of release 1.1 holds
+  103,936 cells, broken down by unit in doc/plan.rst.
 * Python reference model (model/), firmware (fw/), nine generated bench cases
-  (tests/cases/) and the self-checking bench (tb/). signoff's bench, coverage,
-  mutants, equivalence and gate-level simulation checks pass. The workload
-  firmware resumes every channel after a declared gap, and the bench fails if
-  it does not.
+  (tests/cases/), two runs of directed scenarios (`gap_corners` and
+  `host_corners`, one scenario for each mended defect and two for mutants)
+  and the self-checking bench (tb/). signoff's bench, coverage, mutants,
+  equivalence and gate-level simulation checks pass. The workload firmware
+  resumes every channel after a declared gap, and the bench fails if it
+  does not.
 * The carry-save CORDIC stage is proved equal to the stage it replaced for all
   eight shift values (`make cordic-proof`, about 4 minutes).
 * Constraints for the func and shift modes (constraints/), which pass
@@ -121,30 +133,32 @@ Closed:
   scan output gate beside it), clock tree (with the clock gates' test
   enables in leaves of 16), reset tree, two-mode repair with slew and
   capacitance margins, routing and two-round routed repair scripts (flow/),
-  to GDS and the hand-off views (`make handoff` ran in run r27's
+  to GDS and the hand-off views (`make handoff` ran in run r32's
   `make signoff`). The routed repair gives a repeater to each long wire
   that its extracted wires leave near the slew limit (3 in run r27).
-* `make signoff` from a clean checkout in one piece: run r27, on a clean
-  clone of commit c537130 with an empty build folder, 1 hour 49 minutes of
-  flow and 38 minutes of signoff at the pinned thread counts (6, 8 and 12).
-* SIGNOFF PASS on run r27's final database (commit 1d65adc): slack (setup
-  +0.177 ns at ss, hold +0.051 ns at ff, both modes), electrical (no pin
-  over a limit; run r25 had 3 slew pins, run r24 979), antenna, DRC, LVS,
-  routing, IR drop, power, clocks, sdc, crossings, equivalence, gate-level
-  simulation, record and the rest, 29 checks in all.
+* `make signoff` from a clean checkout in one piece: run r32, on a clean
+  clone of commit a00889f with an empty build folder, 2 hours 19 minutes of
+  flow and 49 minutes of signoff at the pinned thread counts (6, 8 and 12),
+  as run r27 did for release 1.0.
+* SIGNOFF PASS on run r32's final database (commit a00889f): slack (setup
+  +0.138 ns at ss, hold +0.050 ns at ff, both modes), electrical (no pin
+  over a limit), antenna, DRC, LVS, routing, IR drop, power, clocks, sdc,
+  crossings, equivalence, gate-level simulation and the rest, 29 checks in
+  all.
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
   restart check and report, and the pin table. On the final databases of
-  runs r25 and r27 the floorplan check, the scan shift, the reset simulation
+  runs r27 and r32 the floorplan check, the scan shift, the reset simulation
   and the restart check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
 * The clock limits of the requirements, which signoff does not judge.
-  Release 1.0 misses insertion delay on core_clk (4.65 ns against 4.0) and
-  scan_clk in shift mode (3.90 ns against 3.0), and skew on both (0.85
-  against 0.8, 1.22 against 0.6). Run r31 (above) showed that the root gate
+  Release 1.1 misses insertion delay on core_clk (4.61 ns against 4.0) and
+  scan_clk in shift mode (3.83 ns against 3.0), and skew on scan_clk (0.88
+  against 0.6); core_clk skew (0.77 ns) meets its 0.8 ns, where release 1.0
+  read 0.85 ns. Run r31 (above) showed that the root gate
   on the pin and kept ruled wires bring core_clk within both limits when
   routed, that the detailed router does not keep a ruled wire beside the
   nets it reroutes, and that padding every group to the latest midrange
@@ -158,20 +172,31 @@ Open (each is also a row in signoff/pending or a weakness below):
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
   on a copy of run r25, has no signoff verdict: its signoff run did not end
   and its folder was not kept. Run r27 ran the same flow whole.
-* The cell count is 2.6 times the requirements' estimate of about 37,000
+* The cell count is 2.8 times the requirements' estimate of about 37,000
   instances. The locked plan of 74,000 cells is twice that estimate, so
   signoff's size check passes.
 * Known weaknesses, found by reasoning or by probes and not yet fixed:
-  * the host side sees a core reset through a two-stage synchronizer, so up to
-    three words can be accepted and then discarded, as doc/interface.rst states;
-  * a long overrun can produce a chain of two or three gap records;
+  * a `corr.run` that falls between a flush and the channel's next despread
+    releases the channel without the flush's gap dump, so its integration
+    runs on across the flush (seen in the `gap_corners` sweep of a flush
+    across despread pairs with `corr.run`, on release 1.0 and 1.1 alike;
+    the documented gap steps despread before they release);
+  * stops of smp_clk that meet a gap not yet sent form one gap, and the
+    words written between them are counted as lost (doc/interface.rst);
+  * a host access to a channel right behind a despread of that channel that
+    reaches its epoch, is ignored or dumps at a gap costs the core one or two
+    cycles more than the one of the stall table (doc/interface.rst, Stalls);
+  * `host_tx` may still hand over a word on the first three `host_clk` edges
+    after `core_rst_n` asserts; only `host_rx` closes at the assertion;
   * one gap a millisecond fits the core's cycle budget, and two in one period
     measured 74,550 cycles in a trial, so the margin is thin
     (doc/firmware.rst);
-  * mutants 13, 18 and 105 change nothing at the ports by written argument,
-    not by proof (doc/verification.rst);
+  * mutant 93 (the core's running flag kept one cycle longer after ECALL)
+    survives, and mutants 14, 19 and 108 change nothing at the ports by
+    written argument, not by proof (doc/verification.rst);
+  * the bench runs only P = 4, the built size;
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
-    the hand-off SDC is the resolved copy that `make handoff` writes.
+    the hand-off SDC is the resolved copy that `make handoff` writes;
   * `set_mode` leaves the timer's command mode unchanged in this OpenROAD
     (`sta::set_cmd_scene` changes it; seen in run r31), so the per-mode case
     analysis of the test nets in flow/repair_modes.tcl and
@@ -180,6 +205,11 @@ Open (each is also a row in signoff/pending or a weakness below):
   * the tree stage's placement estimate puts the sample group 0.6 ns later
     than routed (run r31), so the shift balance of the tree stage delays
     the wrong branch in shift mode.
+* flow/eco_supplies.tcl (`make eco-supplies`), the ECO that joined cells
+  left on no supply net to their rails (runs r16 and r23), is kept outside
+  the flow and CI. The flow has not needed it since flow/eco_route.tcl
+  releases the repair's marks before its global_connect, and it last ran at
+  commit 85c5f89 (run r23).
 
 ## Using the repository
 
@@ -206,8 +236,10 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
-Run times depend on the machine. Run r27's `make signoff` took 1 hour 49
-minutes of flow and 38 minutes of signoff; a repeat of it on a slower
+Run times depend on the machine. Run r32's `make signoff` took 2 hours 19
+minutes of flow and 49 minutes of signoff (runs/r32_port_defects.rst has
+its stages), and run r27's 1 hour 49 minutes of flow and 38 minutes of
+signoff; a repeat of it on a slower
 machine took 5 hours 28 minutes (4 hours 6 minutes of flow, 82 minutes of
 DRC alone), and run r31 took 2 hours 29 minutes from a clean clone to the
 routed database (38 minutes of placement, 16 of the tree, 1 hour 35 of
@@ -220,8 +252,8 @@ scratch space and is never committed. The design is flat, so no flat-timing
 script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
-Hand-off views of run r27 (written by `make handoff` within its `make
-signoff`, none committed): clarion_corr.v and clarion_corr_power.v
+Hand-off views of run r32, release 1.1 (written by `make handoff` within
+its `make signoff`, none committed): clarion_corr.v and clarion_corr_power.v
 (netlists without and with supplies), clarion_corr.lef,
 clarion_corr_slow, _typical and _fast.spef, clarion_corr_func.sdc and
 clarion_corr_shift.sdc (resolved, standing alone), and
