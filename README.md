@@ -20,8 +20,10 @@ release 1.0 that show at the ports (gap records and word counts, the report
 FIFO, CORE_CTRL, the order of packets, the host access to a channel and the
 host port at a core reset), each with a bench scenario that fails on
 release 1.0 and passes on release 1.1. The repository carries no tags, so
-each release is named by its commit. Like release 1.0, it misses the clock
-limits of the requirements, which signoff does not judge (Closed and open).
+each release is named by its commit. Later commits change only the bench
+(two scenarios for mutants), documents and records, not the RTL,
+constraints or flow. Like release 1.0, it misses clock limits of the
+requirements, which signoff does not judge (Closed and open).
 
 **Release 1.0 is commit 0219bec** (run r27, SIGNOFF PASS with 29 checks, also
 with `--release`; runs/r27_clean.rst). It stays buildable from its commit.
