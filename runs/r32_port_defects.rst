@@ -203,5 +203,11 @@ from 1.22 to 0.88 ns. The tree scripts are those of release 1.0, so the
 change comes from the placement of the new netlist. Insertion delay on
 core_clk and scan_clk and skew on scan_clk stay open in signoff/pending.
 
+``signoff run signoff/clarion_corr.toml --release -j 12`` on the same clone
+and final database, after ``runs/signoff.csv`` had taken the run's figures,
+gave ``SIGNOFF PASS clarion_corr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, the record check now comparing the figures
+within 2%.
+
 Not checked in this run: the bench at P = 8, and the hand-off views beyond
 their being written (``make handoff`` ended without error).

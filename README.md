@@ -14,7 +14,8 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 The picture is the final database of run r32 (runs/r32_port_defects.rst),
 the run of release 1.1.
 
-**Release 1.1 is commit a00889f** (run r32, SIGNOFF PASS with 29 checks;
+**Release 1.1 is commit a00889f** (run r32, SIGNOFF PASS with 29 checks, and
+with 30 checks under `--release` on its final database;
 runs/r32_port_defects.rst). It holds the mends of thirteen defects of
 release 1.0 that show at the ports (gap records and word counts, the report
 FIFO, CORE_CTRL, the order of packets, the host access to a channel and the
