@@ -86,4 +86,6 @@ r32   a00889f  GDS, clean make signoff   +0.138       0.000          +0.050     
                in one piece                                                                                      mends laid out, SIGNOFF
                                                                                                                  PASS (29 checks); core_clk
                                                                                                                  skew 0.77 ns met
+r32   a00889f  signoff --release on      +0.138       0.000          +0.050     0          0      not read       release 1.1: SIGNOFF PASS,
+               r32's final database                                                                              30 checks, record compared
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
