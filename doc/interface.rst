@@ -626,6 +626,8 @@ host and core write one channel register     both apply, the core's first
 pipeline                                     it, before those after it
 epoch and ``corr.run`` of the same channel   ``corr.run`` takes effect only once the despread
                                              that holds it has left D0
+flush and ``corr.run`` of a held channel in  the channel stays held at the flush gap, with
+one cycle                                    no gap dump owed
 two epochs on one band in close succession   the second despread waits for the first dump,
                                              and dumps are written in order
 core load and dump on one slot               the load stalls until the dump is written
