@@ -109,8 +109,10 @@ class BandSide:
 
     @property
     def overrun(self):
-        """A gap is open or not yet declared."""
-        return self.gap_open or (self.sent is not None and not self.sent.declared)
+        """A gap is open or not yet declared, and the core side has every word
+        written before it."""
+        waiting = self.gap_open or (self.sent is not None and not self.sent.declared)
+        return waiting and self.count == self.gap_count
 
 
 class Block:
@@ -886,7 +888,6 @@ class Block:
             channel.sample_ptr = gap.word
             channel.first = 0
             channel.held_gap = False
-            channel.gap_pending = False
             channel.gap_ahead = False
             self.held_before.pop(channel.index, None)
         channel.held_epoch = False
@@ -898,7 +899,7 @@ class Block:
             channel.ignored += 1
             return None
         side = self.bands[channel.band]
-        if channel.held_gap and channel.gap_pending:
+        if channel.gap_pending:
             channel.gap_pending = False
             return self.write_dump(channel, *channel.dump(gap=True))
         if channel.held:

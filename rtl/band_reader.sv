@@ -110,6 +110,8 @@ module band_reader #(
   // WORD COUNT
   // The count is kept across sample-domain resets. While the crossing is
   // closed the peer clears its pointer, so the buffer restarts at the count.
+  // The base moves only with the flush, because a despread in the cycles
+  // before it still reads the buffer words of the old base.
   logic [9:0] wr_ptr;
   logic [9:0] wr_ptr_seen;
   logic [9:0] wr_ptr_last;
@@ -211,6 +213,8 @@ module band_reader #(
       wr_ptr_older <= wr_ptr_last;
       if (clear) begin
         wr_ptr <= '0;
+      end
+      if (settle) begin
         word_count <= count_flushed;
         base <= count_flushed[9:0];
         rollover <= 10'd0 - count_flushed[9:0];
@@ -444,8 +448,26 @@ module band_reader #(
 
   // HOLDS
   // A word that is missing behind an open or undeclared gap holds the
-  // channel that waits for it.
-  assign overrun = open && (overrun_sync || pending);
+  // channel that waits for it. The flag waits three cycles, because the
+  // words written before the gap reach the channels two cycles after the
+  // flag, through the Gray decode, the word count and the channel's own
+  // compare, and the two synchronizers can resolve a cycle apart.
+  logic       overrun_raw;
+  logic [2:0] overrun_age;
+
+  assign overrun_raw = overrun_sync || pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_age <= '0;
+    end else if (!open || !overrun_raw) begin
+      overrun_age <= '0;
+    end else begin
+      overrun_age <= {overrun_age[1:0], 1'b1};
+    end
+  end
+
+  assign overrun = open && overrun_raw && overrun_age[2];
 
   // Words written before an overrun gap keep their place in the buffer.
   assign base_early = (gap_valid && (gap_kind == KIND_OVERRUN)) ? (base - gap_lost[9:0]) : base;

@@ -674,10 +674,9 @@ module corr_array #(
       word_ready[index] = (d0_advancing && (d0_chan == 4'(index))) ? ch_available_next[index] :
                                                                      ch_available[index];
       word_wait = !word_ready[index] && !overrun[band] && !(ch_gap_ahead[index] && gap_valid[band]);
-      despread_blocked[index] = (live && (!ch_code_ready[index] || !ch_settled[index] || word_wait ||
-                                          dump_busy[band])) ||
-                                (ch_enabled[index] && ch_held_gap[index] && ch_gap_pending[index] &&
-                                 dump_busy[band]);
+      despread_blocked[index] = (live && !ch_gap_pending[index] &&
+                                 (!ch_code_ready[index] || !ch_settled[index] || word_wait || dump_busy[band])) ||
+                                (ch_enabled[index] && ch_gap_pending[index] && dump_busy[band]);
     end
   end
 
@@ -861,8 +860,10 @@ module corr_array #(
   assign op_wr = ((d0_command && (d0_op == OP_WR)) || (d0_host && d0_host_we && !host_cancel)) && d0_ok;
   assign op_run = d0_command && (d0_op == OP_RUN) && d0_ok;
 
+  // A channel released before it handed over its gap dump is live, and its
+  // next despread dumps without taking samples.
   assign live = ctx_enabled && !ctx_held_epoch && !ctx_held_gap;
-  assign gap_dump = ctx_enabled && ctx_held_gap && ctx_gap_pending;
+  assign gap_dump = ctx_enabled && ctx_gap_pending;
 
   // The pointer is compared with the gap and the resume word of both bands
   // and the band picks the results, so the band flop drives few loads. The
@@ -885,8 +886,8 @@ module corr_array #(
   assign before_gap = (!d0_band && band_before_gap[0]) || (d0_band && band_before_gap[1]);
   assign past_gap = ctx_gap_ahead && gap_valid[d0_band] && !before_gap;
   assign word_lost = !ctx_available && (overrun[d0_band] || d0_lost);
-  assign at_gap = live && (past_gap || word_lost);
-  assign normal = live && !at_gap;
+  assign at_gap = live && !ctx_gap_pending && (past_gap || word_lost);
+  assign normal = live && !ctx_gap_pending && !at_gap;
 
   assign resume = band_resume[d0_band];
   assign before_resume = (!d0_band && band_before_resume[0]) || (d0_band && band_before_resume[1]);

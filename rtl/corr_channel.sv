@@ -157,6 +157,8 @@ module corr_channel #(
   // A flush in the same cycle as corr.run holds the channel again. A flush
   // in the same cycle as a despread that holds the channel owes no gap dump,
   // since that despread has dumped at the gap or stopped at the epoch.
+  // corr.run leaves a gap dump owed, so the next despread still hands over
+  // the integration from before the flush.
   //
   // The epoch hold, the dump slot and the restart flag change when the
   // despread is in D1, from registers, because the epoch test closes late
@@ -196,7 +198,6 @@ module corr_channel #(
         held_epoch <= 1'b0;
         if (held_gap) begin
           held_gap <= 1'b0;
-          gap_pending <= 1'b0;
           gap_ahead <= 1'b0;
         end
       end

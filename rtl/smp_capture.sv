@@ -268,7 +268,21 @@ module smp_capture (
       end
     end
 
-    assign overrun[band] = gap_open;
+    // The gap is shown with the write pointer that holds every word before
+    // it, so the core side never takes a shown word for a lost one. During a
+    // stop that follows a word too closely, the gap stays hidden until the
+    // clock runs again.
+    logic gap_shown;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gap_shown <= 1'b0;
+      end else begin
+        gap_shown <= gap_open && !clear[band] && (shown == gap_ptr);
+      end
+    end
+
+    assign overrun[band] = gap_shown;
   end
 
   // OUTPUTS
