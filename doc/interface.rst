@@ -212,7 +212,11 @@ channel is held at the gap by the despread that would read the first lost word
 or a later word (the first word after the gap when none are lost). That
 despread dumps the partial integration with the gap bit set and writes rd. A
 despread that waits for a word while its band has a gap that is open or not yet
-declared holds the channel in the same way. An unmarked channel that waits for
+declared holds the channel in the same way. The core side sees such a gap only
+once it has every word written before it, so a despread whose word lies before
+the gap takes that word. When ``smp_clk`` stops within two edges of a write, the
+gap stays unseen until the clock runs again, and a despread that waits for a
+word meanwhile stalls. An unmarked channel that waits for
 a word in any other case, for example one released from a declared stop gap
 while ``smp_clk`` is stopped or from a flush gap while the sample side is still
 in reset, stalls until the word is written.
@@ -220,8 +224,12 @@ in reset, stalls until the word is written.
 A flush holds every enabled channel at once, and the next despread of each
 dumps its partial integration (STATUS[3] until then). A channel that is already
 held, at its epoch or at a gap, stays held with no dump. A despread that holds
-the channel in the cycle of the flush counts as the earlier of the two, so a
-channel never gets more than one dump from a flush.
+the channel or hands over a gap dump in the cycle of the flush counts as the
+earlier of the two, so a
+channel never gets more than one dump from a flush. A ``corr.run`` before the
+dumping despread releases the channel and leaves the dump pending, so the next
+despread hands it over without taking samples, and the integration after it
+starts at the flush's word count.
 
 The release pointer of a band is the lowest sample pointer of its enabled
 channels, where a channel held at a gap counts at the first word after the
@@ -627,7 +635,7 @@ pipeline                                     it, before those after it
 epoch and ``corr.run`` of the same channel   ``corr.run`` takes effect only once the despread
                                              that holds it has left D0
 flush and ``corr.run`` of a held channel in  the channel stays held at the flush gap, with
-one cycle                                    no gap dump owed
+one cycle                                    no new gap dump owed
 two epochs on one band in close succession   the second despread waits for the first dump,
                                              and dumps are written in order
 core load and dump on one slot               the load stalls until the dump is written

@@ -155,8 +155,9 @@ module corr_channel #(
 
   // HOLDS
   // A flush in the same cycle as corr.run holds the channel again. A flush
-  // in the same cycle as a despread that holds the channel owes no gap dump,
-  // since that despread has dumped at the gap or stopped at the epoch.
+  // in the same cycle as a despread that holds the channel or hands over a
+  // gap dump owes no gap dump, since that despread has dumped or stopped at
+  // the epoch.
   // corr.run leaves a gap dump owed, so the next despread still hands over
   // the integration from before the flush.
   //
@@ -209,7 +210,7 @@ module corr_channel #(
       end
       if (flush && enabled) begin
         held_gap <= 1'b1;
-        if (!held_gap && !held_epoch && !holding && !stopping) begin
+        if (!held_gap && !held_epoch && !holding && !stopping && !(d0_sel && clear_pending)) begin
           gap_pending <= 1'b1;
         end
       end
