@@ -159,7 +159,9 @@ module corr_channel #(
   // gap dump owes no gap dump, since that despread has dumped or stopped at
   // the epoch.
   // corr.run leaves a gap dump owed, so the next despread still hands over
-  // the integration from before the flush.
+  // the integration from before the flush. A channel that corr.run takes
+  // from a gap in the cycle of a declaration is moved past the declared gap,
+  // so the declaration does not mark it.
   //
   // The epoch hold, the dump slot and the restart flag change when the
   // despread is in D1, from registers, because the epoch test closes late
@@ -205,7 +207,7 @@ module corr_channel #(
       if (enable_fall) begin
         gap_ahead <= 1'b0;
       end
-      if (declare && enabled) begin
+      if (declare && enabled && !(d0_sel && run && held_gap)) begin
         gap_ahead <= 1'b1;
       end
       if (flush && enabled) begin
