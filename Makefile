@@ -42,6 +42,7 @@ cases-check:
 	python3 tests/model_check.py
 	python3 tests/gap_corners.py --check
 	python3 tests/host_corners.py --check
+	python3 tests/crossing_corners.py --check
 
 # FUNCTION
 function:
