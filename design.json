@@ -30,7 +30,8 @@
       "+test=epochs",
       "+test=gaps",
       "+test=gap_corners",
-      "+test=host_corners"
+      "+test=host_corners",
+      "+test=crossing_corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1114,6 +1114,7 @@ module clarion_corr_tb;
   endfunction
 
   `include "gap_corners.svh"
+  `include "crossing_corners.svh"
 
   initial begin : run
     real period;
@@ -1212,6 +1213,11 @@ module clarion_corr_tb;
     if (test_name == "gap_corners") begin
       #(FIRST_RELEASE + 100.0);
       run_gap_corners();
+      finish_run();
+    end
+    if (test_name == "crossing_corners") begin
+      #(FIRST_RELEASE + 100.0);
+      run_crossing_corners();
       finish_run();
     end
 

@@ -1,0 +1,552 @@
+  // CROSSING CORNERS
+  localparam int CA_LENGTH = 1023;
+  localparam int L5_LENGTH = 10230;
+  localparam int XA_SHORT_CYCLE = 8190;
+  localparam int GROUP = 4;                        // samples of one despread (P)
+  localparam logic [31:0] BURST_REPORT = 32'hA011_0500;
+  localparam int BURST_DESPREADS = 40;
+  localparam realtime FLUSH_WIDTH = 200.0;
+
+  int      cosine_table [8] = '{3, 1, -1, -3, -3, -1, 1, 3};
+  int      sine_table [8] = '{1, 3, 3, 1, -1, -3, -3, -1};
+  bit      ca_chips [$];
+  bit      l5_chips [$];
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  // REPLICA
+  // The channel's NCOs and code as the register table and the despread
+  // arithmetic of the interface note define them. The code phase is kept in
+  // 2^-32 chips, CODE_CHIP above CODE_FRAC.
+  typedef struct packed {
+    bit          l5;
+    logic [31:0] carr_rate;
+    logic [31:0] carr_phase;
+    logic [31:0] code_rate;
+    logic [63:0] code_phase;
+  } replica_t;
+
+  function automatic void build_codes();
+    logic [9:0]  g1 = '1;
+    logic [9:0]  g2 = CA_INIT[9:0];
+    logic [12:0] xa = '1;
+    logic [12:0] xb = L5_INIT[12:0];
+    for (int chip = 0; chip < CA_LENGTH; chip++) begin
+      ca_chips.push_back(g1[9] ^ g2[9]);
+      g1 = {g1[8:0], g1[2] ^ g1[9]};
+      g2 = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
+    end
+    for (int chip = 0; chip < L5_LENGTH; chip++) begin
+      if (chip == XA_SHORT_CYCLE) begin
+        xa = '1;
+      end
+      l5_chips.push_back(xa[12] ^ xb[12]);
+      xa = {xa[11:0], xa[8] ^ xa[9] ^ xa[11] ^ xa[12]};
+      xb = {xb[11:0], xb[0] ^ xb[2] ^ xb[3] ^ xb[5] ^ xb[6] ^ xb[7] ^ xb[11] ^ xb[12]};
+    end
+  endfunction
+
+  function automatic int component(input logic [1:0] code);
+    return (code[1] ? -1 : 1) * (code[0] ? 3 : 1);
+  endfunction
+
+  // Adds despreads of whole groups, from sample `first` of smp_bytes on, to
+  // the ten sums and moves the replica on by their samples.
+  function automatic void despread_groups(inout replica_t replica, inout int sums [10], input int first, input int groups);
+    int length = replica.l5 ? L5_LENGTH : CA_LENGTH;
+    for (int n = 0; n < GROUP * groups; n++) begin
+      logic [7:0] sample = smp_bytes[first + n];
+      logic [3:0] nibble = replica.l5 ? sample[7:4] : sample[3:0];
+      int in_phase = component(nibble[1:0]);
+      int quadrature = component(nibble[3:2]);
+      int octant = int'(replica.carr_phase[31:29]);
+      int wiped_i = in_phase * cosine_table[octant] + quadrature * sine_table[octant];
+      int wiped_q = quadrature * cosine_table[octant] - in_phase * sine_table[octant];
+      longint half = longint'(replica.code_phase >> 31);
+      for (int tap = 0; tap < 5; tap++) begin
+        int  chip = int'(((half + 2 - tap) >> 1) % length);
+        bit  value = replica.l5 ? l5_chips[chip] : ca_chips[chip];
+        sums[2 * tap] += value ? -wiped_i : wiped_i;
+        sums[2 * tap + 1] += value ? -wiped_q : wiped_q;
+      end
+      replica.carr_phase += replica.carr_rate;
+      replica.code_phase += 64'(replica.code_rate);
+    end
+  endfunction
+
+  // Writes the replica and the start word to the channel, CTRL left as it is.
+  task automatic replica_write(input int channel, input replica_t replica, input int start);
+    reg_write(16'(16'h101 + 16 * channel),
+              '{replica.carr_rate, replica.carr_phase, replica.code_rate, replica.code_phase[31:0],
+                replica.code_phase[63:32], replica.l5 ? L5_INIT : CA_INIT, 32'h0, 32'(start)});
+  endtask
+
+  function automatic replica_t replica_draw(input bit l5, input logic [31:0] code_rate, input int chip);
+    replica_t replica;
+    replica.l5 = l5;
+    replica.carr_rate = 32'h0800_0000 + (random_word() & 32'h07FF_FFFF);
+    replica.carr_phase = random_word();
+    replica.code_rate = code_rate;
+    replica.code_phase = {32'(chip), random_word()};
+    return replica;
+  endfunction
+
+  // EXPECTED DUMP
+  // Words 0 to 9, 10, 11, 12, 14 and 15 of the dump of `despreads` despreads
+  // whose last sample is in word `last_word`. Word 13 is not formed.
+  function automatic void dump_expected(input int sums [10], input int channel, input int despreads,
+                                        input int last_word, input logic [31:0] phase, input int number,
+                                        output logic [31:0] words [16]);
+    foreach (sums[i]) begin
+      words[i] = 32'(signed'(sums[i][23:0]));
+    end
+    words[10] = 32'(last_word);
+    words[11] = {15'd0, 1'b1, 4'd0, 4'(channel), 4'd0, despreads == 0 ? 4'd0 : despreads % 2 ? 4'd4 : 4'd8};
+    words[12] = phase;
+    words[13] = 32'h0;
+    words[14] = 32'(number);
+    words[15] = 32'(despreads);
+  endfunction
+
+  function automatic string dump_name(input int word);
+    string names [16] = '{"IVE", "QVE", "IE", "QE", "IP", "QP", "IL", "QL", "IVL", "QVL",
+                          "stamp", "word 11", "carrier phase", "result", "sequence", "despreads"};
+    return names[word];
+  endfunction
+
+  // The words that differ, as "IE, QE = -70, 2 where -72, 28 is right".
+  // Word 13 is skipped, and word 10 too in a dump without samples.
+  function automatic string dump_difference(input logic [31:0] seen [16], input logic [31:0] wanted [16]);
+    string names = "";
+    string values = "";
+    string rights = "";
+    for (int word = 0; word < 16; word++) begin
+      if (word == 13 || (word == 10 && wanted[15] == 0) || seen[word] === wanted[word]) begin
+        continue;
+      end
+      names = {names, names == "" ? "" : ", ", dump_name(word)};
+      values = {values, values == "" ? "" : ", ", word < 10 ? $sformatf("%0d", $signed(seen[word])) : $sformatf("%0h", seen[word])};
+      rights = {rights, rights == "" ? "" : ", ", word < 10 ? $sformatf("%0d", $signed(wanted[word])) : $sformatf("%0h", wanted[word])};
+    end
+    return names == "" ? "" : $sformatf("%s = %s where %s is right", names, values, rights);
+  endfunction
+
+  // HOST COMMANDS
+  // The MAILBOX command is sent and the time at which host_rx takes its last
+  // word is returned, so that a reset can be placed against it.
+  task automatic command_timed(input logic [31:0] command, output realtime taken);
+    int target = corner_rx_taken + corner_rx.size() + 2;
+    corner_rx.push_back({4'h7, 12'd1, 16'h0});
+    corner_rx.push_back(command);
+    wait (corner_rx_taken >= target);
+    taken = $realtime;
+  endtask
+
+  // The first real sample after a sample reset must fall after the edges
+  // that still carry junk.
+  task automatic sample_side_ready();
+    wait (smp_rst_n && !in_reset[SMP]);
+  endtask
+
+  task automatic flush_at(input realtime at, output realtime phase);
+    if (at > $realtime) begin
+      #(at - $realtime);
+    end
+    phase = $realtime - core_edge_time;
+    reset_samples(FLUSH_WIDTH);
+  endtask
+
+  // SCENARIO START
+  // As corner_start, with the program given.
+  task automatic crossing_start(input logic [31:0] image [$]);
+    samples_done();
+    corner_tx_hold = 1'b0;
+    #(2000.0);
+    corner_rx.delete();
+    host_rx_valid = 1'b0;
+    set_reset(CORE, 1'b0);
+    set_reset(SMP, 1'b0);
+    set_reset(HOST, 1'b0);
+    #(RESET_MIN_NS + 75.0);
+    set_reset(CORE, 1'b1);
+    set_reset(SMP, 1'b1);
+    set_reset(HOST, 1'b1);
+    #(1000.0);
+    corner_open = -1;
+    corner_from = corner_first.size();
+    words_pushed = 0;
+    samples_before = smp_bytes.size();
+    host_send(image);
+  endtask
+
+  // ITEM 1: DESPREADS IN THE CYCLES OF A FLUSH
+  // Channel 0 runs bursts of 40 back-to-back despreads from the word count,
+  // with 32 words written, and a sample reset falls a little later in each
+  // pass. The program waits for the hold, hands over the gap dump and
+  // releases the channel. Every pass must dump exactly the despreads taken
+  // before the flush, each on the samples of its own word.
+  localparam int SWEEP_PASSES = 48;
+  localparam int SWEEP_LEAD = 32;
+  localparam realtime SWEEP_START = 300.0;        // flush of the first pass, from the command
+
+  task automatic item_flush_sweep();
+    logic [31:0] image [$];
+    logic [31:0] dump [16];
+    logic [31:0] wanted [16];
+    logic [31:0] status;
+    replica_t    replica;
+    realtime     taken;
+    realtime     offset;
+    realtime     phase;
+    int          sums [10];
+    int          start;
+    int          despreads;
+    int          found;
+    int          next_packet = 0;
+    int          ignored = 0;
+    int          hits = 0;
+    int          wrong = 0;
+    string       first_wrong = "";
+    string       difference;
+    item_begin(1);
+    read_hex("flush_burst.hex", 32, image);
+    crossing_start(image);
+    channel_setup(0, 0, 32'd100, 32'd0, RATE_FAST);
+    core_start();
+    next_packet = corner_first.size();
+    offset = SWEEP_START;
+
+    for (int pass = 0; pass < SWEEP_PASSES; pass++) begin
+      start = words_pushed;
+      replica = replica_draw(1'b0, RATE_FAST, 100 + pass);
+      replica_write(0, replica, start);
+      sample_side_ready();
+      push_words(SWEEP_LEAD);
+      samples_done();
+
+      command_timed({23'd0, 1'(pass % 2), 8'd0}, taken);
+      flush_at(taken + offset, phase);
+      wait_packet(BURST_REPORT | (pass % 2) << 4, next_packet, found);
+      if (found < 0) begin
+        break;
+      end
+      status = corner_tx[corner_first[found] + 1];
+      foreach (dump[i]) begin
+        dump[i] = corner_tx[corner_first[found] + 2 + i];
+      end
+      next_packet = found + 1;
+
+      // The dump names its despreads, and the rest must agree with them.
+      despreads = int'(dump[15]);
+      if (despreads < 0 || despreads > BURST_DESPREADS) begin
+        despreads = 0;
+      end
+      sums = '{default: 0};
+      despread_groups(replica, sums, samples_before + 8 * start, despreads);
+      dump_expected(sums, 0, despreads, start + (despreads - 1) / 2, replica.carr_phase, pass, wanted);
+      difference = dump_difference(dump, wanted);
+      if (despreads < BURST_DESPREADS) begin
+        ignored += BURST_DESPREADS - 1 - despreads;
+      end
+      if (status[1] !== 1'b1 || status[31:16] !== 16'(ignored)) begin
+        difference = {difference, difference == "" ? "" : ", ",
+                      $sformatf("STATUS %08h at the hold, %0d despreads ignored expected", status, ignored)};
+        ignored = int'(status[31:16]);
+      end
+      hits += despreads > 0 && despreads < BURST_DESPREADS;
+      note($sformatf("item 1 pass %0d: flush %0.1f ns after the command, %0.3f ns into a core cycle, %0d despreads before it%s",
+                     pass, offset, phase, despreads, difference == "" ? "" : {": ", difference}));
+      if (difference != "") begin
+        wrong++;
+        if (first_wrong == "") begin
+          first_wrong = $sformatf("pass %0d, flush after %0d despreads of words %0d to %0d: %s", pass, despreads, start,
+                                  start + (despreads - 1) / 2, difference);
+        end
+      end
+      offset += 3.0 + 0.001 * random_below(4001);
+    end
+
+    expect_true($sformatf("%0d of %0d passes did not dump exactly the despreads before the flush, each on its own word, first %s", wrong,
+                          SWEEP_PASSES, first_wrong), wrong == 0);
+    expect_true($sformatf("only %0d of %0d flushes fell inside the burst", hits, SWEEP_PASSES),
+                2 * hits >= SWEEP_PASSES);
+    item_end();
+  endtask
+
+  // SAMPLES UNTIL A STEP IS ANSWERED
+  // Words are written two at a time behind a channel that waits at the
+  // writer, and the last one is complete before the task returns.
+  bit step_answered = 0;
+
+  task automatic feed_until_answered();
+    while (!step_answered) begin
+      if (smp_bytes.size() - smp_next < 16) begin
+        push_words(2);
+      end
+      @(posedge smp_clk);
+    end
+    samples_done();
+  endtask
+
+  // ITEM 2: A CHANNEL AT THE WRITER WHEN core_clk RESTARTS
+  // Channels 0 and 4 follow the samples from word 0 in turns of 64
+  // despreads, and core_clk stops while channel 0 waits for word 81. The
+  // buffers fill and then drop words until the core runs again. Each
+  // channel must despread every word in its buffer and be held at the first
+  // lost word, so its gap dump ends in the word before the overrun record's
+  // gap and its release moves it to the record's count.
+  localparam int RESTART_WORD = 81;
+  localparam int TRACK_LIMIT = 600;
+  localparam realtime RESTART_STOP = 200000.0;
+  localparam logic [31:0] RATE_TRACK = 32'h0800_0000;    // 32 samples a chip
+
+  task automatic item_restart_at_writer();
+    logic [31:0] word0 [$];
+    logic [31:0] word1 [$];
+    logic [31:0] dump [16];
+    logic [31:0] wanted [16];
+    logic [31:0] value;
+    logic [31:0] rounds;
+    replica_t    replica [2];
+    int          sums [10];
+    int          gap_word_count;
+    int          found;
+    item_begin(2);
+    crossing_start(rx_words);
+    for (int band = 0; band < 2; band++) begin
+      replica[band] = replica_draw(1'(band), RATE_TRACK, 200);
+      channel_setup(4 * band, 0, 32'd200, 32'd0, RATE_TRACK);
+      replica_write(4 * band, replica[band], 0);
+    end
+    core_start();
+
+    step_answered = 1'b0;
+    step_timeout = RESTART_STOP + 100000.0;
+    fork
+      begin
+        step(STEP_TRACK, 8'b0001_0001, 0, '{32'(TRACK_LIMIT)}, rounds);
+        step_answered = 1'b1;
+      end
+      feed_until_answered();
+    join_none
+    // The stop falls on the launch of the last sample of word 81, so the
+    // core closes its gate before the word reaches it.
+    wait (smp_next - samples_before >= 8 * RESTART_WORD + 7);
+    stop_clock(CORE, RESTART_STOP);
+    wait (step_answered);
+    step_timeout = STEP_TIMEOUT;
+    samples_done();
+    #(2000.0);
+
+    // A channel held for good leaves the program waiting, so the host reads
+    // what it can.
+    if (rounds === 32'hDEAD_DEAD) begin
+      for (int channel = 0; channel < 8; channel += 4) begin
+        logic [31:0] status;
+        channel_read(channel, 9, status);
+        channel_read(channel, 8, value);
+        expect_true($sformatf("channel %0d at SAMPLE_PTR %0d with STATUS %08h", channel, value, status), 1'b0);
+      end
+      scenario_records(word0, word1);
+      expect_true($sformatf("records%s", gap_text(word0, word1)), 1'b0);
+      item_end();
+      return;
+    end
+
+    scenario_records(word0, word1);
+    note($sformatf("item 2: %0d release rounds, records%s", rounds, gap_text(word0, word1)));
+    for (int band = 0; band < 2; band++) begin
+      string name = $sformatf("channel %0d", 4 * band);
+      found = -1;
+      foreach (word0[i]) begin
+        if (word0[i][24] == 1'(band) && found < 0) begin
+          found = i;
+        end
+      end
+      if (found < 0 || word0[found][31:28] != 4'(KIND_OVERRUN) || word0[found][23:0] == 0) begin
+        expect_true($sformatf("no overrun record on %s", band ? "L5" : "L1"), 1'b0);
+        continue;
+      end
+
+      // The gap begins at its count less the lost words.
+      gap_word_count = int'(word1[found]) - int'(word0[found][23:0]);
+      if (gap_word_count <= RESTART_WORD || gap_word_count >= words_pushed) begin
+        expect_true($sformatf("%s record {1, %s, %0d} at %0d puts the gap outside the words %0d to %0d", name,
+                              band ? "L5" : "L1", word0[found][23:0], word1[found], RESTART_WORD, words_pushed), 1'b0);
+        continue;
+      end
+      read_slot(4 * band, 0, dump);
+      sums = '{default: 0};
+      despread_groups(replica[band], sums, samples_before, 2 * gap_word_count);
+      dump_expected(sums, 4 * band, 2 * gap_word_count, gap_word_count - 1, replica[band].carr_phase, 0, wanted);
+      expect_true($sformatf("%s gap dump before the gap at %0d (record {1, %s, %0d} at %0d): %s", name,
+                            gap_word_count, band ? "L5" : "L1", word0[found][23:0], word1[found],
+                            dump_difference(dump, wanted)),
+                  dump_difference(dump, wanted) == "");
+      channel_read(4 * band, 8, value);
+      expect_equal($sformatf("%s SAMPLE_PTR after the release", name), value, word1[found]);
+    end
+    expect_equal("release rounds", rounds, 32'd1);
+    item_end();
+  endtask
+
+  // ITEM 3: corr.run BETWEEN A FLUSH AND THE NEXT DESPREAD
+  // Channel 0 runs 35 rounds of two despreads and corr.run from the word
+  // count, and a sample reset falls a little later in each pass, near the
+  // end of the loop. Samples follow after the reset until the loop ends,
+  // then a second sample reset dumps the integration after the release.
+  // Each pass must give the gap dump of the first flush with the despreads
+  // before it, then an integration from the flush's word count. The
+  // despreads of a pass add up to 70 with the one that hands over the gap
+  // dump and the ignored ones. A pass whose gap dump holds an even number of
+  // despreads and that ignored none had its flush between the second
+  // despread of a round and its corr.run.
+  localparam int RELEASE_PASSES = 28;
+  localparam int RELEASE_ROUNDS = 35;
+  localparam int RELEASE_WORDS = 34;
+  localparam realtime RELEASE_START = 3420.0;     // about round 29 of 35
+
+  task automatic item_release_after_flush();
+    logic [31:0] slots [2][16];
+    logic [31:0] wanted [16];
+    logic [31:0] status;
+    logic [31:0] count;
+    replica_t    replica;
+    realtime     taken;
+    realtime     offset;
+    realtime     phase;
+    int          sums [10];
+    int          start;
+    int          flush_word;
+    int          target;
+    int          number = 0;       // sequence number of the next dump
+    int          first;
+    int          gap_despreads;
+    int          newest;
+    string       dumps_seen;
+    int          later;
+    int          ignored;
+    int          corners = 0;
+    int          wrong = 0;
+    string       first_wrong = "";
+    string       difference;
+    item_begin(3);
+    crossing_start(rx_words);
+    channel_setup(0, 0, 32'd100, 32'd0, RATE_FAST);
+    core_start();
+    offset = RELEASE_START;
+
+    for (int pass = 0; pass < RELEASE_PASSES; pass++) begin
+      start = words_pushed;
+      replica = replica_draw(1'b0, RATE_FAST, 100 + pass);
+      reg_write(16'h0100, '{32'h0});
+      reg_write(16'h0100, '{32'h1});
+      replica_write(0, replica, start);
+      sample_side_ready();
+      push_words(RELEASE_WORDS);
+      samples_done();
+
+      // Loop, flush and the samples after it
+      step_answered = 1'b0;
+      target = corner_rx_taken + corner_rx.size() + 2;
+      fork
+        begin
+          step(STEP_RELEASES, 0, PAIRS + RELEASE_ROUNDS, '{}, count);
+          step_answered = 1'b1;
+        end
+      join_none
+      wait (corner_rx_taken >= target);
+      taken = $realtime;
+      flush_at(taken + offset, phase);
+      flush_word = words_pushed;
+      sample_side_ready();
+      feed_until_answered();
+
+      // Second flush, gap steps and both slots
+      reset_samples(FLUSH_WIDTH);
+      channel_read(0, 9, status);
+      ignored = int'(status[31:16]);
+      step_plain(STEP_HOLD, 0, 0);
+      read_slot(0, 0, slots[0]);
+      read_slot(0, 1, slots[1]);
+      step_plain(STEP_RUN, 0, 0);
+
+      // Dumps are told apart by their numbers, since a pass with a dump too
+      // many or too few moves the slots on.
+      newest = number - 1;
+      dumps_seen = "";
+      for (int slot = 0; slot < 2; slot++) begin
+        int dump_number = int'(slots[slot][14]);
+        if (dump_number >= number && dump_number < number + 8) begin
+          newest = dump_number > newest ? dump_number : newest;
+          dumps_seen = {dumps_seen, $sformatf(", dump %0d of %0d despreads, stamp %0d, gap %b", dump_number,
+                                              slots[slot][15], slots[slot][10], slots[slot][11][16])};
+        end
+      end
+      difference = "";
+      gap_despreads = 0;
+      later = 0;
+      if (newest - number + 1 == 2 && (slots[0][15] > 2 * RELEASE_ROUNDS || slots[1][15] > 2 * RELEASE_ROUNDS)) begin
+        difference = $sformatf("more despreads than the loop issued%s", dumps_seen);
+      end else if (newest - number + 1 != 2) begin
+        difference = $sformatf("%0d %s where 2 are due%s", newest - number + 1,
+                               newest == number ? string'("dump") : string'("dumps"), dumps_seen);
+      end else begin
+
+        // Gap dump of the first flush
+        first = slots[0][14] == 32'(number) ? 0 : 1;
+        gap_despreads = int'(slots[first][15]);
+        sums = '{default: 0};
+        despread_groups(replica, sums, samples_before + 8 * start, gap_despreads);
+        dump_expected(sums, 0, gap_despreads, start + (gap_despreads - 1) / 2, replica.carr_phase, number, wanted);
+        if (dump_difference(slots[first], wanted) != "") begin
+          difference = {"gap dump ", dump_difference(slots[first], wanted)};
+        end
+
+        // Integration after the release
+        later = int'(slots[1 - first][15]);
+        sums = '{default: 0};
+        despread_groups(replica, sums, samples_before + 8 * flush_word, later);
+        dump_expected(sums, 0, later, flush_word + (later - 1) / 2, replica.carr_phase, number + 1, wanted);
+        if (dump_difference(slots[1 - first], wanted) != "") begin
+          difference = {difference, difference == "" ? "" : "; ", "dump after the release ",
+                        dump_difference(slots[1 - first], wanted)};
+        end
+      end
+      number = newest + 1;
+      if (difference == "" && gap_despreads + 1 + ignored + later != 2 * RELEASE_ROUNDS) begin
+        difference = $sformatf("%0d despreads before the flush, %0d after and %0d ignored", gap_despreads, later, ignored);
+      end
+      corners += difference == "" && gap_despreads % 2 == 0 && ignored == 0;
+
+      note($sformatf("item 3 pass %0d: flush %0.1f ns after the command, %0.3f ns into a core cycle, %0d despreads before it, %0d after, %0d ignored%s",
+                     pass, offset, phase, gap_despreads, later, ignored, difference == "" ? "" : {": ", difference}));
+      if (difference != "") begin
+        wrong++;
+        if (first_wrong == "") begin
+          first_wrong = $sformatf("pass %0d, flush at word %0d: %s", pass, flush_word, difference);
+        end
+      end
+      offset += 3.0 + 0.001 * random_below(4001);
+    end
+
+    expect_true($sformatf("%0d of %0d passes did not give one gap dump of the despreads before the flush and then an integration from its word count, first %s", wrong,
+                          RELEASE_PASSES, first_wrong), wrong == 0);
+    if (wrong == 0) begin
+      expect_true("no pass had its flush between a despread and the corr.run behind it", corners > 0);
+    end
+    item_end();
+  endtask
+
+  task automatic run_crossing_corners();
+    build_codes();
+    fork
+      corner_host_port();
+    join_none
+    item_flush_sweep();
+    item_restart_at_writer();
+    item_release_after_flush();
+  endtask
