@@ -7,17 +7,19 @@ riscv64 binutils. The custom instructions are written with the ``.insn``
 directive and the encodings of doc/interface.rst, wrapped in macros of the
 same names (``corr.dsp`` and so on) in ``fw/clarion.inc``.
 
-============ ============ ===========================================================
-program      bench run    contents
-============ ============ ===========================================================
-workload     workload     sustained tracking of all eight channels, with reports and
-                          timing reports
-isa          isa          RV32IM instruction checks
-epochs       epochs       two or three epochs in consecutive despreads
-gaps         gaps         a channel held at its epoch while another meets an overrun
-dumpload     epochs       loads from a coherent-sum slot right after an epoch despread
-steps        gap_corners  channel steps on MAILBOX commands
-============ ============ ===========================================================
+============ ================ ===========================================================
+program      bench run        contents
+============ ================ ===========================================================
+workload     workload         sustained tracking of all eight channels, with reports and
+                              timing reports
+isa          isa              RV32IM instruction checks
+epochs       epochs           two or three epochs in consecutive despreads
+gaps         gaps             a channel held at its epoch while another meets an overrun
+dumpload     epochs           loads from a coherent-sum slot right after an epoch despread
+steps        gap_corners,     channel steps on MAILBOX commands
+             crossing_corners
+flush_burst  crossing_corners bursts of back-to-back despreads that a flush meets
+============ ================ ===========================================================
 
 Building
 --------
@@ -435,6 +437,18 @@ op command   effect and count
              followed by ``corr.run``. Counts the rounds
 == ========= ===================================================================
 
+flush_burst
+~~~~~~~~~~~
+
+Each MAILBOX word {slot[8], channel[3:0]} starts one burst of 40 ``corr.dsp``
+of the channel with rd x0. They are unrolled, so they issue one a cycle. The
+program then reads the channel's STATUS until it shows the gap hold, hands
+over a gap dump that is still pending with one more despread, releases the
+channel and sends a report at address 0x0500 + 16 slot + channel. The report
+holds the STATUS read at the hold and the 16 words of the slot. The bench
+resets the sample domain during every burst. Without a flush the program
+waits for the hold for ever.
+
 Report addresses
 ----------------
 
@@ -448,6 +462,8 @@ channel          17       rd and the 16 dump words (epochs, gaps, dumpload)
 0x0200 + channel 5        channel state and code wait flag (gaps)
 0x0300 + channel 3        step report (steps)
 0x0400 + channel 16       coherent-sum slot, plus 16 for slot 1 (steps)
+0x0500 + channel 17       STATUS and a coherent-sum slot, plus 16 for slot 1
+                          (flush_burst)
 0x1000 + n       up to 24 results from number n (isa)
 0xFF00           2        timing report (workload)
 0xFF01           1        completion cycle of an epoch group (epochs)

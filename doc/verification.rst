@@ -14,48 +14,53 @@ Runs
 Each run replays the case folder of its name with ``+test=NAME``. The findings
 of the design review that a run covers are listed with it.
 
-================ ================================================================ ========
-run              contents                                                         findings
-================ ================================================================ ========
-``workload``     sustained tracking on every channel over four milliseconds,      R3, R6,
-                 with timing reports, the ID register and the power activity,     R10
-                 then a flush, an overrun and a stop gap, one a millisecond.
-                 Every channel must send a tracking report after the last gap
-                 record (``resume_channels`` in params.txt)
-``restart``      randomized stops of both clocks in both orders, one during a     R1, R6,
-                 stalled despread and a half-packed word, resets during stops,    R14, R15
-                 runt pulses, a nearly full sample buffer, at most 50,000 core
-                 cycles, and STATUS once channel 7 is released from a stop gap
-``reset_core``   core reset alone in mid-traffic, with the host FIFOs empty and   R2
-                 not empty and the sample domain stopped
-``reset_smp``    sample reset alone in mid-traffic, flush gaps and stamps         R2, R5
-``reset_host``   host reset alone in mid-traffic, a packet cut short (error 5),   R2
-                 and a host reset inside a core stop with the tx FIFO pointers
-                 away from zero
-``host_config``  register, load and read-back packets, and the refused            R12
-                 collisions of doc/interface.rst
-``isa``          RV32IM and the custom instructions, seen in firmware reports,
-                 loads and stores with negative offsets, JALs waiting in ID
-                 behind a divide, stores to read-only MMIO registers inside a
-                 report, a ``corr.rd`` of CODE_CHIP right behind its
-                 ``corr.wr``, and the reset release in test mode
-``epochs``       two and three epochs in consecutive despreads on one band and    R4, R7
-                 on both, a memory code crossing a 32-chip word boundary in
-                 back-to-back despreads, and a code error whose E + L exceeds
-                 2^21
-``gaps``         overrun and stop gaps, the second gap held back, gap dumps,      R5
-                 overruns on both bands with the buffer pointers in their second
-                 lap, and no code wait after rate writes (channels 1 and 6)
-``gap_corners``  directed scenarios of gaps and word counts, each from a reset of
-                 all three domains (see Gap corners). Prints one ``ITEM`` line
-                 a scenario and fails when one of them fails
-``host_corners`` scenarios of ``tb/host_corners.svh``, which drive the host port
-                 themselves and print one ITEM line each. They cover a report
-                 cut by a halt, the order of completion behind a stalled
-                 ``host_tx``, CORE_CTRL = 1 swept across a halt by ECALL or
-                 EBREAK, host accesses to a channel during back-to-back
-                 despreads, and ``host_rx`` at a core reset
-================ ================================================================ ========
+==================== ================================================================ ========
+run                  contents                                                         findings
+==================== ================================================================ ========
+``workload``         sustained tracking on every channel over four milliseconds,      R3, R6,
+                     with timing reports, the ID register and the power activity,     R10
+                     then a flush, an overrun and a stop gap, one a millisecond.
+                     Every channel must send a tracking report after the last gap
+                     record (``resume_channels`` in params.txt)
+``restart``          randomized stops of both clocks in both orders, one during a     R1, R6,
+                     stalled despread and a half-packed word, resets during stops,    R14, R15
+                     runt pulses, a nearly full sample buffer, at most 50,000 core
+                     cycles, and STATUS once channel 7 is released from a stop gap
+``reset_core``       core reset alone in mid-traffic, with the host FIFOs empty and   R2
+                     not empty and the sample domain stopped
+``reset_smp``        sample reset alone in mid-traffic, flush gaps and stamps         R2, R5
+``reset_host``       host reset alone in mid-traffic, a packet cut short (error 5),   R2
+                     and a host reset inside a core stop with the tx FIFO pointers
+                     away from zero
+``host_config``      register, load and read-back packets, and the refused            R12
+                     collisions of doc/interface.rst
+``isa``              RV32IM and the custom instructions, seen in firmware reports,
+                     loads and stores with negative offsets, JALs waiting in ID
+                     behind a divide, stores to read-only MMIO registers inside a
+                     report, a ``corr.rd`` of CODE_CHIP right behind its
+                     ``corr.wr``, and the reset release in test mode
+``epochs``           two and three epochs in consecutive despreads on one band and    R4, R7
+                     on both, a memory code crossing a 32-chip word boundary in
+                     back-to-back despreads, and a code error whose E + L exceeds
+                     2^21
+``gaps``             overrun and stop gaps, the second gap held back, gap dumps,      R5
+                     overruns on both bands with the buffer pointers in their second
+                     lap, and no code wait after rate writes (channels 1 and 6)
+``gap_corners``      directed scenarios of gaps and word counts, each from a reset of
+                     all three domains (see Gap corners). Prints one ``ITEM`` line
+                     a scenario and fails when one of them fails
+``host_corners``     scenarios of ``tb/host_corners.svh``, which drive the host port
+                     themselves and print one ITEM line each. They cover a report
+                     cut by a halt, the order of completion behind a stalled
+                     ``host_tx``, CORE_CTRL = 1 swept across a halt by ECALL or
+                     EBREAK, host accesses to a channel during back-to-back
+                     despreads, and ``host_rx`` at a core reset
+``crossing_corners`` directed scenarios of the sample buffer crossing, where a flush
+                     or a restart of ``core_clk`` meets despreads, each from a reset
+                     of all three domains (see Crossing corners). The dumps are
+                     compared with sums that the bench forms itself. Prints one
+                     ``ITEM`` line a scenario and fails when one of them fails
+==================== ================================================================ ========
 
 Every run checks the port rules of doc/interface.rst at the ports.
 
@@ -312,6 +317,75 @@ In item 14 the point at which a band's record queue fills depends on how many
 GAP packets the tx FIFO takes first, so M is counted from the stop records
 received. The stop after the first M waits undeclared, and the words behind it
 are lost at the flush.
+
+Crossing corners
+----------------
+
+The ``crossing_corners`` run works like ``gap_corners``, but it judges the
+contents of the dumps as well as their stamps. Its folder holds the
+IMEM_LOAD packets of the steps program in ``rx.hex`` and of the flush_burst
+program in ``flush_burst.hex`` (doc/firmware.rst), and the watchdog in
+``params.txt``. ``python3 tests/crossing_corners.py`` writes the folder from
+``fw/images``, and ``--check`` compares it. Each item starts with all three
+resets and a program load, and every sample reset lasts 200 ns.
+
+The bench keeps every sample that it pushes, so it forms the expected dump of
+an integration from the despread arithmetic of doc/interface.rst (Despread
+arithmetic): the carrier table, the wipe-off, five taps half a chip apart and
+the C/A and L5 shift registers with CODE_INIT 0x3EC and 0xE5A. It compares
+words 0 to 12, 14 and 15. Word 13, the discriminator result, is not formed.
+The NCOs stand still over a gap, so the integration after a flush continues
+the replica of the one before it. Each pass draws its carrier rate and phase
+and CODE_FRAC at random, and CODE_CHIP starts at 100 or more, so no tap
+reaches chip -1 and no epoch falls in the scenario.
+
+Where a flush lands among the despreads shows only in the dumps, because the
+core takes a MAILBOX command a few cycles after host_rx does. Each pass
+therefore reads the despread count D from word 15 and checks the rest of the
+dump against D. Item 1 must see at least half of its flushes inside the burst,
+and item 3 at least one pass whose flush fell between the second despread of
+a round and its ``corr.run``. Such a pass has an even D and no ignored
+despread.
+
+==== ============================================================= =============================================
+item scenario                                                      expected
+==== ============================================================= =============================================
+1    channel 0 (C/A, 16 samples a chip) at SAMPLE_PTR equal to     in every pass a gap dump of the D despreads
+     the word count, 32 words written, then one burst of 40        before the flush, from the start word on, with
+     back-to-back despreads. 48 passes, the sample reset 300 ns    dump number = pass. STATUS shows the gap hold
+     after the command in the first and 3 to 7 ns later in each    and 39 - D more ignored despreads when D is
+     further pass                                                  below 40
+2    channels 0 (C/A) and 4 (L5), 32 samples a chip, follow the    one overrun record {1, band, n} at W on each
+     samples from word 0 with the track command up to word 600.    band. Each channel's gap dump holds the
+     ``core_clk`` stops for 200 us on the launch of the last       2 (W - n) despreads of words 0 to W - n - 1,
+     sample of word 81, while channel 0 waits for that word        SAMPLE_PTR is W after one round of releases
+3    channel 0 (C/A, 16 samples a chip) at the word count, 34      two dumps a pass. The gap dump holds the D
+     words written, then 35 rounds of two despreads and            despreads before the flush. The next holds
+     ``corr.run``. 28 passes, the sample reset 3,420 ns after the  N despreads from the flush's word count on,
+     command in the first (about round 29) and 3 to 7 ns later     with D + 1 + N + ignored = 70
+     in each further pass. Words follow the reset until the loop
+     ends, then a second sample reset and the gap steps dump the
+     integration after the release
+==== ============================================================= =============================================
+
+In item 2 the stop is raised on the launch of the last sample of word 81. The
+core's gate closes within four of its edges, before that word reaches the
+core side, so after the restart the word and the overrun gap arrive through
+synchronizers of the same depth. A stop raised four samples earlier let the
+word count reach 81 on the last edge before the gate closed, and the channel
+then took word 80 before the gap flag came.
+
+Release 1.1 fails all three items:
+
+* Item 1 fails in all 48 passes. In the first, ``IE, QE = 64, 16 where 78, 10
+  is right`` after 10 despreads of words 0 to 4, since the despread in the
+  cycle after the crossing closes reads the buffer through the new base.
+* In item 2, channel 0 is held at SAMPLE_PTR 81 with the L1 gap undeclared, and
+  the track command is never answered (``channel 0 at SAMPLE_PTR 81 with
+  STATUS 001d0006``), since the buffer stays full behind the held channel.
+* In item 3, 4 of 28 passes fail. Two give one dump of 70 despreads where two
+  are due, since ``corr.run`` clears the owed gap dump, and two show the
+  misread of item 1 in their gap dumps.
 
 CORDIC stage equivalence
 ------------------------
