@@ -18,9 +18,7 @@
   end
 
   // REPLICA
-  // The channel's NCOs and code as the register table and the despread
-  // arithmetic of the interface note define them. The code phase is kept in
-  // 2^-32 chips, CODE_CHIP above CODE_FRAC.
+  // The code phase is kept in 2^-32 chips, CODE_CHIP above CODE_FRAC.
   typedef struct packed {
     bit          l5;
     logic [31:0] carr_rate;
@@ -53,8 +51,7 @@
     return (code[1] ? -1 : 1) * (code[0] ? 3 : 1);
   endfunction
 
-  // Adds despreads of whole groups, from sample `first` of smp_bytes on, to
-  // the ten sums and moves the replica on by their samples.
+  // Whole despreads from smp_bytes[first] on, added to the ten sums
   function automatic void despread_groups(inout replica_t replica, inout int sums [10], input int first, input int groups);
     int length = replica.l5 ? L5_LENGTH : CA_LENGTH;
     for (int n = 0; n < GROUP * groups; n++) begin
@@ -77,7 +74,7 @@
     end
   endfunction
 
-  // Writes the replica and the start word to the channel, CTRL left as it is.
+  // Fields 1 to 8, CTRL left as it is
   task automatic replica_write(input int channel, input replica_t replica, input int start);
     reg_write(16'(16'h101 + 16 * channel),
               '{replica.carr_rate, replica.carr_phase, replica.code_rate, replica.code_phase[31:0],
@@ -95,8 +92,7 @@
   endfunction
 
   // EXPECTED DUMP
-  // Words 0 to 9, 10, 11, 12, 14 and 15 of the dump of `despreads` despreads
-  // whose last sample is in word `last_word`. Word 13 is not formed.
+  // Word 13, the discriminator result, is not formed.
   function automatic void dump_expected(input int sums [10], input int channel, input int despreads,
                                         input int last_word, input logic [31:0] phase, input int number,
                                         output logic [31:0] words [16]);
