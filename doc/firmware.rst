@@ -316,7 +316,9 @@ Small programs
 --------------
 
 These programs also take their channel setup by REG_WR from the host, followed
-by MAILBOX words, and end with ECALL.
+by MAILBOX words. The isa, epochs, gaps and dumpload programs end with ECALL.
+steps waits for its next command and ends with ECALL on an unknown one, and
+flush_burst waits for its next MAILBOX word.
 
 isa
 ~~~

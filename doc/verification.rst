@@ -371,21 +371,9 @@ item scenario                                                      expected
 In item 2 the stop is raised on the launch of the last sample of word 81. The
 core's gate closes within four of its edges, before that word reaches the
 core side, so after the restart the word and the overrun gap arrive through
-synchronizers of the same depth. A stop raised four samples earlier let the
-word count reach 81 on the last edge before the gate closed, and the channel
-then took word 80 before the gap flag came.
-
-Release 1.1 fails all three items:
-
-* Item 1 fails in all 48 passes. In the first, ``IE, QE = 64, 16 where 78, 10
-  is right`` after 10 despreads of words 0 to 4, since the despread in the
-  cycle after the crossing closes reads the buffer through the new base.
-* In item 2, channel 0 is held at SAMPLE_PTR 81 with the L1 gap undeclared, and
-  the track command is never answered (``channel 0 at SAMPLE_PTR 81 with
-  STATUS 001d0006``), since the buffer stays full behind the held channel.
-* In item 3, 4 of 28 passes fail. Two give one dump of 70 despreads where two
-  are due, since ``corr.run`` clears the owed gap dump, and two show the
-  misread of item 1 in their gap dumps.
+synchronizers of the same depth. A stop raised four samples earlier lets
+word 81 reach the core side before the gate closes, and the item then no
+longer tests the restart.
 
 CORDIC stage equivalence
 ------------------------
