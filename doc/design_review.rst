@@ -180,10 +180,12 @@ run r31. Each fix is now part of doc/plan.rst.
        same despread waits forever.
      - blocker
      - The sample side opens a gap at a dropped word or at the last edge
-       before a stop. Its status reaches the core through sync_bit, and the
-       band reader keeps it until the gap is declared. Such a despread ends the
-       integration with the gap flag and holds its channel at the gap
-       instead of stalling.
+       before a stop. Its status reaches the core through sync_bit together
+       with the words written before it, and the band reader keeps it until
+       the gap is declared. Such a despread ends the integration with the gap
+       flag and holds its channel at the gap instead of stalling. A stop
+       within two edges of a word write leaves the gap unseen until smp_clk
+       runs again, and the despread stalls until then.
      - gaps run (overrun behind a channel held at its epoch), restart run
        (smp_clk stopped during a stalled despread)
    * - R18
