@@ -537,6 +537,212 @@
     item_end();
   endtask
 
+  // ITEM 4: A STOP OF smp_clk AT THE WRITER
+  // Channels 0 and 4 take the passes in turn and follow the samples with the
+  // track command, so each despread waits for its word. The other channel is
+  // disabled, because an enabled channel that is never despread keeps its
+  // band's gap from retiring. The samples end with a word, and the stop
+  // request is raised a little later in each pass of a band, so the last
+  // edge through the gate is the second to the fifth after the one that
+  // takes the word's last sample. The second is the earliest, since no
+  // sample may be driven while the request is high. The channel must
+  // despread every word before the stop, be held at the stop record's count
+  // and be released to it, and then despread the words that follow.
+  localparam int STOP_PASSES = 32;
+  localparam int STOP_LEAD = 13;                  // words from the start to the stop
+  localparam int STOP_AFTER = 4;
+  localparam realtime STOP_LENGTH = 3000.0;
+  localparam realtime STOP_STEP = SMP_PERIOD / 4.0;
+
+  task automatic item_stop_at_writer();
+    logic [31:0] slots [2][16];
+    logic [31:0] wanted [16];
+    logic [31:0] word0 [$];
+    logic [31:0] word1 [$];
+    logic [31:0] rounds;
+    logic [31:0] count;
+    logic [31:0] released;               // SAMPLE_PTR after the release
+    logic [31:0] resumed;                // and after the words that follow
+    replica_t    replica;
+    realtime     offset;
+    int          sums [10];
+    int          channel;
+    int          band;
+    int          start;
+    int          records_from;
+    int          gap_word_count;
+    int          edges;
+    int          last_edge;
+    int          stops;
+    int          found;
+    int          newest;
+    int          number [2] = '{0, 0};   // next dump of channels 0 and 4
+    int          phases [2][8];          // stops of each band by their last edge
+    int          wrong = 0;
+    string       first_wrong = "";
+    string       dumps_seen;
+    string       difference;
+    string       name;
+    item_begin(4);
+    foreach (phases[side, phase]) begin
+      phases[side][phase] = 0;
+    end
+    crossing_start(rx_words);
+    core_start();
+
+    for (int pass = 0; pass < STOP_PASSES; pass++) begin
+      band = pass % 2;
+      channel = 4 * band;
+      name = band ? "L5" : "L1";
+      start = words_pushed;
+      records_from = corner_first.size();
+      replica = replica_draw(1'(band), RATE_FAST, 100 + pass);
+      reg_write(16'(16'h100 + 16 * channel), '{band ? 32'h3 : 32'h1});
+      replica_write(channel, replica, start);
+      sample_side_ready();
+
+      // Track command, then the words up to the stop. The command ends at
+      // the stop's count, so the release leaves SAMPLE_PTR for the host.
+      step_answered = 1'b0;
+      fork
+        begin
+          step(STEP_TRACK, 1 << channel, 0, '{32'(start + STOP_LEAD)}, rounds);
+          step_answered = 1'b1;
+        end
+      join_none
+      push_words(STOP_LEAD);
+      wait (smp_next == smp_bytes.size());
+      offset = 0.5 + (pass / 2) * STOP_STEP + 0.001 * random_below(2001);
+
+      // Edges are counted from the one that takes the last sample to the one
+      // that raises the acknowledge, which the gate already stops.
+      edges = 0;
+      fork
+        begin
+          while (!smp_stop_ack) begin
+            @(posedge smp_clk);
+            #(0.1);
+            edges++;
+          end
+        end
+        begin
+          #(offset);
+          stop_clock(SMP, STOP_LENGTH);
+        end
+      join
+      last_edge = edges - 2;
+      if (last_edge >= 0 && last_edge < 8) begin
+        phases[band][last_edge]++;
+      end
+      wait (step_answered);
+      difference = "";
+
+      // A channel held for good leaves the program waiting, so the host
+      // reads what it can.
+      if (rounds === 32'hDEAD_DEAD) begin
+        logic [31:0] status;
+        channel_read(channel, 9, status);
+        channel_read(channel, 8, released);
+        scenario_records(word0, word1);
+        expect_true($sformatf("pass %0d, %s, last edge %0d after the last sample: channel %0d at SAMPLE_PTR %0d with STATUS %08h, records%s",
+                              pass, name, last_edge, channel, released, status, gap_text(word0, word1)), 1'b0);
+        break;
+      end
+      channel_read(channel, 8, released);
+
+      // Words after the release
+      push_words(STOP_AFTER);
+      step(STEP_DESPREAD, channel, 2 * STOP_AFTER, '{}, count);
+      channel_read(channel, 8, resumed);
+      samples_done();
+      reg_write(16'(16'h100 + 16 * channel), '{32'h0});
+
+      // Stop records of the pass, one on each band
+      gap_word_count = -1;
+      word0.delete();
+      word1.delete();
+      for (int i = records_from; i < corner_first.size(); i++) begin
+        if (corner_tx[corner_first[i]][31:28] == 4'hB) begin
+          word0.push_back(corner_tx[corner_first[i] + 1]);
+          word1.push_back(corner_tx[corner_first[i] + 2]);
+        end
+      end
+      stops = 0;
+      foreach (word0[i]) begin
+        if (word0[i] == gap_word(KIND_STOP, band, 0) && gap_word_count < 0) begin
+          gap_word_count = int'(word1[i]);
+        end
+        stops += word0[i][31:28] == 4'(KIND_STOP) && word0[i][23:0] == 0 && word1[i] == 32'(start + STOP_LEAD);
+      end
+      if (word0.size() != 2 || stops != 2 || word0[0][24] == word0[1][24]) begin
+        difference = $sformatf("records%s where {2, L1, 0} and {2, L5, 0} at %0d are due", gap_text(word0, word1),
+                               start + STOP_LEAD);
+      end
+
+      // Gap dump of the words up to the record's count
+      read_slot(channel, 0, slots[0]);
+      read_slot(channel, 1, slots[1]);
+      newest = number[band] - 1;
+      found = 0;
+      dumps_seen = "";
+      for (int slot = 0; slot < 2; slot++) begin
+        int dump_number = int'(slots[slot][14]);
+        if (dump_number >= number[band] && dump_number < number[band] + 8) begin
+          found = dump_number > newest ? slot : found;
+          newest = dump_number > newest ? dump_number : newest;
+          dumps_seen = {dumps_seen, $sformatf(", dump %0d of %0d despreads, stamp %0d, gap %b", dump_number,
+                                              slots[slot][15], slots[slot][10], slots[slot][11][16])};
+        end
+      end
+      if (newest != number[band]) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      $sformatf("%0d gap dumps where 1 is due%s", newest - number[band] + 1, dumps_seen)};
+      end else if (gap_word_count >= 0) begin
+        sums = '{default: 0};
+        despread_groups(replica, sums, samples_before + 8 * start, 2 * (gap_word_count - start));
+        dump_expected(sums, channel, 2 * (gap_word_count - start), gap_word_count - 1, replica.carr_phase,
+                      number[band], wanted);
+        if (dump_difference(slots[found], wanted) != "") begin
+          difference = {difference, difference == "" ? "" : "; ", "gap dump ", dump_difference(slots[found], wanted)};
+        end
+      end
+      number[band] = newest + 1;
+
+      if (gap_word_count >= 0 && released != 32'(gap_word_count)) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      $sformatf("SAMPLE_PTR %0d after the release where %0d is right", released, gap_word_count)};
+      end
+      if (gap_word_count >= 0 && resumed != 32'(gap_word_count + STOP_AFTER)) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      $sformatf("SAMPLE_PTR %0d after %0d more words where %0d is right", resumed, STOP_AFTER,
+                                gap_word_count + STOP_AFTER)};
+      end
+      if (rounds != 1) begin
+        difference = {difference, difference == "" ? "" : "; ", $sformatf("%0d release rounds where 1 is due", rounds)};
+      end
+
+      note($sformatf("item 4 pass %0d: %s, stop %0.1f ns after the last sample, last edge %0d after it, records%s%s",
+                     pass, name, offset, last_edge, gap_text(word0, word1), difference == "" ? "" : {": ", difference}));
+      if (difference != "") begin
+        wrong++;
+        if (first_wrong == "") begin
+          first_wrong = $sformatf("pass %0d, %s, stop after word %0d with the last edge %0d after its last sample: %s",
+                                  pass, name, start + STOP_LEAD - 1, last_edge, difference);
+        end
+      end
+    end
+
+    expect_true($sformatf("%0d of %0d passes did not despread every word before the stop and resume at the stop record's count, first %s",
+                          wrong, STOP_PASSES, first_wrong), wrong == 0);
+    for (int phase = 2; phase <= 5; phase++) begin
+      for (int side = 0; side < 2; side++) begin
+        expect_true($sformatf("no %s stop had its last edge %0d after the last sample", side ? "L5" : "L1", phase),
+                    phases[side][phase] > 0);
+      end
+    end
+    item_end();
+  endtask
+
   task automatic run_crossing_corners();
     build_codes();
     fork
@@ -545,4 +751,5 @@
     item_flush_sweep();
     item_restart_at_writer();
     item_release_after_flush();
+    item_stop_at_writer();
   endtask
