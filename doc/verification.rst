@@ -55,11 +55,12 @@ run                  contents                                                   
                      ``host_tx``, CORE_CTRL = 1 swept across a halt by ECALL or
                      EBREAK, host accesses to a channel during back-to-back
                      despreads, and ``host_rx`` at a core reset
-``crossing_corners`` directed scenarios of the sample buffer crossing, where a flush
-                     or a restart of ``core_clk`` meets despreads, each from a reset
-                     of all three domains (see Crossing corners). The dumps are
-                     compared with sums that the bench forms itself. Prints one
-                     ``ITEM`` line a scenario and fails when one of them fails
+``crossing_corners`` directed scenarios of the sample buffer crossing, where a flush,
+                     a restart of ``core_clk`` or a stop of ``smp_clk`` meets
+                     despreads, each from a reset of all three domains (see
+                     Crossing corners). The dumps are compared with sums that the
+                     bench forms itself. Prints one ``ITEM`` line a scenario and
+                     fails when one of them fails
 ==================== ================================================================ ========
 
 Every run checks the port rules of doc/interface.rst at the ports.
@@ -366,6 +367,12 @@ item scenario                                                      expected
      in each further pass. Words follow the reset until the loop
      ends, then a second sample reset and the gap steps dump the
      integration after the release
+4    channels 0 (C/A) and 4 (L5) in turn, each alone on its band,  {2, L1, 0} and {2, L5, 0} at G = S + 13 in
+     16 samples a chip, follow 13 words from the word count S      every pass. The gap dump holds the 2 (G - S)
+     with the track command up to S + 13. A 3 us stop of           despreads of words S to G - 1, SAMPLE_PTR is
+     ``smp_clk`` follows the last sample. 32 passes, the request   G after one round of releases and G + 4 after
+     0.5 to 2.5 ns after that sample's launch in the first two     4 more words and 8 despreads
+     and a quarter period later in each further pair
 ==== ============================================================= =============================================
 
 In item 2 the stop is raised on the launch of the last sample of word 81. The
@@ -375,7 +382,15 @@ synchronizers of the same depth. A stop raised four samples earlier let the
 word count reach 81 on the last edge before the gate closed, and the channel
 then took word 80 before the gap flag came.
 
-Release 1.1 fails all three items:
+In item 4 the bench drives no sample while the stop request is high, so the
+last edge through the gate is at the earliest the second after the edge that
+takes the word's last sample. The request times put the last edge on the
+second to the fifth such edge, each in four passes of each band, and the item
+fails when one of these is missing. A stop on the second edge falls within two
+edges of the write (doc/interface.rst, Resets, stops and gaps), so the gap
+stays unseen and the despread stalls until ``smp_clk`` runs again.
+
+Release 1.1 fails all four items:
 
 * Item 1 fails in all 48 passes. In the first, ``IE, QE = 64, 16 where 78, 10
   is right`` after 10 despreads of words 0 to 4, since the despread in the
@@ -386,6 +401,17 @@ Release 1.1 fails all three items:
 * In item 3, 4 of 28 passes fail. Two give one dump of 70 despreads where two
   are due, since ``corr.run`` clears the owed gap dump, and two show the
   misread of item 1 in their gap dumps.
+* In item 4, 8 of 32 passes fail, which are the four of each band whose last
+  edge was the second after the last sample. The channel is held at the last
+  word before the stop, so its gap dump ends a word early (``stamp, carrier
+  phase, despreads = b, e364cddf, 18 where c, 563d9c4f, 1a is right`` in the
+  first pass, with the sums), and ``corr.run`` moves it to the record's count,
+  so that word is never despread. SAMPLE_PTR after the release is right.
+
+The mended RTL with ``rtl/smp_capture.sv`` of release 1.1, in which only the
+core side waits for the words before a gap, passes items 1 to 3 and fails
+item 4 in the same 8 passes, because the sample side shows the gap before the
+write pointer that holds the word.
 
 CORDIC stage equivalence
 ------------------------
