@@ -187,7 +187,8 @@ run r31. Each fix is now part of doc/plan.rst.
        within two edges of a word write leaves the gap unseen until smp_clk
        runs again, and the despread stalls until then.
      - gaps run (overrun behind a channel held at its epoch), restart run
-       (smp_clk stopped during a stalled despread)
+       (smp_clk stopped during a stalled despread), crossing_corners items 2
+       and 4 (core_clk restart and smp_clk stop right after a word)
    * - R18
      - After a sample-buffer flush the channels still point at words that are
        gone. Counted in the release pointer, they pin it at a stale position,

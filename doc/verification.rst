@@ -55,11 +55,12 @@ run                  contents                                                   
                      ``host_tx``, CORE_CTRL = 1 swept across a halt by ECALL or
                      EBREAK, host accesses to a channel during back-to-back
                      despreads, and ``host_rx`` at a core reset
-``crossing_corners`` directed scenarios of the sample buffer crossing, where a flush
-                     or a restart of ``core_clk`` meets despreads, each from a reset
-                     of all three domains (see Crossing corners). The dumps are
-                     compared with sums that the bench forms itself. Prints one
-                     ``ITEM`` line a scenario and fails when one of them fails
+``crossing_corners`` directed scenarios of the sample buffer crossing, where a flush,
+                     a restart of ``core_clk`` or a stop of ``smp_clk`` meets
+                     despreads, each from a reset of all three domains (see
+                     Crossing corners). The dumps are compared with sums that the
+                     bench forms itself. Prints one ``ITEM`` line a scenario and
+                     fails when one of them fails
 ==================== ================================================================ ========
 
 Every run checks the port rules of doc/interface.rst at the ports.
@@ -366,6 +367,12 @@ item scenario                                                      expected
      in each further pass. Words follow the reset until the loop
      ends, then a second sample reset and the gap steps dump the
      integration after the release
+4    channels 0 (C/A) and 4 (L5) in turn, each alone on its band,  {2, L1, 0} and {2, L5, 0} at G = S + 13 in
+     16 samples a chip, follow 13 words from the word count S      every pass. The gap dump holds the 2 (G - S)
+     with the track command up to S + 13. A 3 us stop of           despreads of words S to G - 1, SAMPLE_PTR is
+     ``smp_clk`` follows the last sample. 32 passes, the request   G after one round of releases and G + 4 after
+     0.5 to 2.5 ns after that sample's launch in the first two     4 more words and 8 despreads
+     and a quarter period later in each further pair
 ==== ============================================================= =============================================
 
 In item 2 the stop is raised on the launch of the last sample of word 81. The
@@ -374,6 +381,16 @@ core side, so after the restart the word and the overrun gap arrive through
 synchronizers of the same depth. A stop raised four samples earlier lets
 word 81 reach the core side before the gate closes, and the item then no
 longer tests the restart.
+
+In item 4 the bench drives no sample while the stop request is high, so the
+last edge through the gate is at the earliest the second after the edge that
+takes the word's last sample. The request times put the last edge on the
+second to the fifth such edge, each in four passes of each band, and the item
+fails when one of these is missing. A stop on the second edge falls within two
+edges of the write (doc/interface.rst, Resets, stops and gaps), so the gap
+stays unseen and the despread stalls until ``smp_clk`` runs again. The bench
+never lets the gate close on the write edge itself, and its synchronizers
+never resolve a cycle apart, so neither case is tested.
 
 CORDIC stage equivalence
 ------------------------
