@@ -179,11 +179,11 @@ Open (each is also a row in signoff/pending or a weakness below):
   instances. The locked plan of 74,000 cells is twice that estimate, so
   signoff's size check passes.
 * Known weaknesses, found by reasoning or by probes and not yet fixed:
-  * a `corr.run` that falls between a flush and the channel's next despread
-    releases the channel without the flush's gap dump, so its integration
-    runs on across the flush (seen in the `gap_corners` sweep of a flush
-    across despread pairs with `corr.run`, on release 1.0 and 1.1 alike;
-    the documented gap steps despread before they release);
+  * a despread that waits at the writer when smp_clk stops within two edges
+    of a word write stalls the core until smp_clk runs again, so a front-end
+    power-down at that moment stalls the firmware for its length
+    (doc/interface.rst); taking the unshown words into the stop gap as lost
+    would avoid the stall at the cost of one or two declared words;
   * stops of smp_clk that meet a gap not yet sent form one gap, and the
     words written between them are counted as lost (doc/interface.rst);
   * a host access to a channel right behind a despread of that channel that
