@@ -61,7 +61,9 @@ signal               from   meaning
                             seen
 ``lN_gap_record``    smp    {7'b0, stop joined[24], lost words[23:0]}. Flush gaps are found
                             by the core side itself
-``overrun[1:0]``     smp    the band has a gap open that is not yet sent
+``overrun[1:0]``     smp    the band has a gap open that is not yet sent. It rises one edge
+                            after the shown pointer reaches the gap, so it crosses with the
+                            words written before the gap
 ``lN_words_gray``    smp    Gray code of the 24-bit count of words the band completed, written
                             or dropped, since the crossing opened. The core side reads it one
                             cycle after the crossing closes and counts the words it has not
