@@ -589,11 +589,11 @@ Floorplan
 
 The outline was sized from the flow's flat netlist of the frozen RTL
 (``synth_stat.txt`` at commit c092315), which held 97,267 cells, the eight
-macros and 97,259 standard cells in 842,195 um2. The netlist of the mended
-RTL (commit a00889f, run r32) holds 103,936 cells, the eight macros and
-103,928 standard cells in 919,458 um2. The requirements estimate about
+macros and 97,259 standard cells in 842,195 um2. The netlist of release 1.2
+(commit 02bce9a, run r34) holds 103,637 cells, the eight macros and
+103,629 standard cells in 918,360 um2. The requirements estimate about
 37,000 instances, so the netlist is 2.8 times that estimate. The standard
-cells average 8.8 um2 against the 12.7 um2 we assumed before synthesis, so
+cells average 8.9 um2 against the 12.7 um2 we assumed before synthesis, so
 their area is 2.0 times the 470,000 um2 that the estimate gave.
 
 The 45% utilization is counted as ORFS counts CORE_UTILIZATION, standard
@@ -614,7 +614,7 @@ The macro sizes are from the LEF views of the PDK. At RTL freeze the outline
 was locked where the netlist of run r12 put it. flow/config.mk sets the die to
 3,630.5 by 1,825.25 um and the core from (10.12, 10.88) to (3,620.2,
 1,814.24) um. That core is 3,610.08 by 1,803.36 um, or 663 rows of unithd
-sites. The frozen netlist filled it to 45.0%, and the netlist of run r32
+sites. The frozen netlist filled it to 45.0%, and the netlist of run r34
 fills it to 46.2%, within the floorplan check's two points.
 
 Before the freeze the flow sized the core from each new netlist, starting at
@@ -634,8 +634,8 @@ script reads the flow's ``synth_stat.txt`` for the flat figures, and it stops
 when that report or a unit is missing or when a line of either report is not
 understood.
 
-For the RTL of run r32 the units add up to 108,436 standard cells in
-941,380 um2, which is 4,508 cells (4.3%) and 21,922 um2 (2.4%) more than the
+For the RTL of run r34 the units add up to 108,925 standard cells in
+943,267 um2, which is 5,296 cells (5.1%) and 24,908 um2 (2.7%) more than the
 flat netlist. No logic is
 shared or removed across a unit's ports, and ABC maps each unit against its
 own worst path instead of the block's. The shares are therefore close to those
@@ -646,23 +646,23 @@ at P = 4, and the share is of the units' sum of cells.
 unit                 estimate   cells     flops    area (um2)   share
 ==================== ========== ========= ======== ============ ========
 ``clk_rst_ctrl``     300        58        14       717          0.1%
-``smp_capture``      1,200      2,355     489      21,491       2.2%
+``smp_capture``      1,200      2,417     491      22,084       2.2%
 ``host_port``        2,500      3,374     1,264    48,140       3.1%
-``pkt_engine``       1,500      10,401    2,961    124,655      9.6%
-``rv_core``          10,000     18,978    1,967    148,759      17.5%
-``corr_array``       8,500      44,769    8,265    394,950      41.3%
-``code_gen``         1,500      1,787     0        9,430        1.6%
-``discriminator``    5,000      26,540    1,290    192,458      24.5%
+``pkt_engine``       1,500      10,355    2,961    124,623      9.5%
+``rv_core``          10,000     19,069    1,967    148,644      17.5%
+``corr_array``       8,500      45,189    8,271    396,529      41.5%
+``code_gen``         1,500      1,749     0        9,291        1.6%
+``discriminator``    5,000      26,540    1,290    192,458      24.4%
 top level                       174       0        781          0.2%
-sum of units         30,500     108,436   16,250   941,380      100%
-flat netlist                    103,928   16,243   919,458
+sum of units         30,500     108,925   16,258   943,267      100%
+flat netlist                    103,629   16,251   918,360
 ==================== ========== ========= ======== ============ ========
 
 Three units hold 83% of the cells, and most of their excess is logic that
 does not grow with the channel count. The channel contexts themselves take
 4,368 flops.
 
-* ``corr_array`` is five times its estimate. Of its 8,265 flops, 4,368 are
+* ``corr_array`` is five times its estimate. Of its 8,271 flops, 4,368 are
   channel contexts (546 bits a channel, where we planned about 440) and 256
   hold the word count of each channel's last samples for the stamp of a gap
   dump. The rest are the array's own pick and pipeline registers (about
