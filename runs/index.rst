@@ -88,4 +88,13 @@ r32   a00889f  GDS, clean make signoff   +0.138       0.000          +0.050     
                                                                                                                  skew 0.77 ns met
 r32   a00889f  signoff --release on      +0.138       0.000          +0.050     0          0      not read       release 1.1: SIGNOFF PASS,
                r32's final database                                                                              30 checks, record compared
+r33   82e9145  global route repair,      -0.120       not read       +0.047     not read   n/a    not read       stopped: crossing_corners
+               stopped; timing after                                                                             item 3 failed on its RTL
+               the tree                                                                                          (declaration marks a channel
+                                                                                                                 released in its cycle)
+r34   02bce9a  GDS, clean make signoff   +0.088       0.000          +0.050     0          0      not read       crossing mends laid out;
+               in one piece                                                                                      SIGNOFF FAIL on clock pin
+                                                                                                                 slew at tt (159 ps, 12 pins
+                                                                                                                 behind core_tap_123); smp_clk
+                                                                                                                 now misses 3.0 / 0.6 ns
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
