@@ -466,6 +466,12 @@ With mutant 3, item 14 got ``{1, L1, 3} at 115`` where ``{1, L1, 48} at 115``
 is due. With mutant 6, item 15 got the second L5 stop record while channel 6
 was still enabled.
 
+On commit 02bce9a, which adds the crossing mends and the crossing_corners
+run, the check again catches 28 of 30 and 18 of 20, with the same four
+survivors. Mutant 3 now lies at rtl/band_reader.sv:433, and mutant 6 now
+sticks ``ch_gap_ahead[9]`` at 0 in the same expression. gap_corners still
+catches both.
+
 Signoff's own proof that a mutant changes no output did not finish for the
 other four. We find three of them equivalent at the ports by a written
 argument, and none of these is a formal proof. The fourth changes a port, but
