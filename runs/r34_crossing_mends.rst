@@ -149,12 +149,14 @@ u_corr_array.fix_valid to u_corr_array.d2_state[8].
 
 So run r34 is not signed off. The twelve clock pins over 150 ps at tt are
 the ch_last_word flops behind two synthesis clock gates (_151800_ and
-_151822_, sdlclkp_4 with six flops each). Both gates hang on core_tap_123, a
-clkinv_8 that drives fifteen gates, so each gate's CLK sees 159 ps and
-passes it on. A gate has no larger size in the library, so the mend is on
-the tap: a stronger inverter, or its gates split over two taps, by an ECO on
-the routed database followed by a full signoff. That ECO was not run here.
-Run r32 met the same check with 143 ps.
+_151822_, sdlclkp_4 with six flops each), both on core_tap_123. A trial in
+OpenROAD on the final database with signoff's tt parasitics swapped the tap
+for a clkinv_16 and its delay cell for stronger ones: the gates' CLK slew
+fell from 159 to 155 ps, but the flops stayed at 159 ps, so each gate's own
+output net sets it. sdlclkp_4 is the largest gate of the library, so the
+mend is a second gate for three of each gate's flops, or the flops placed
+closer to their gate, by an ECO on the routed database followed by a full
+signoff. That ECO was not run here. Run r32 met the same check with 143 ps.
 
 The project's own checks on the final database: the floorplan check passes
 (46.2%), the scan shift passes all 8 chains (16,251 flops), the four-state

@@ -22,7 +22,7 @@ dump that a `corr.run` dropped), each with a bench scenario that fails on
 release 1.1 and passes on main (runs/r34_crossing_mends.rst). Its layout,
 run r34, passes setup (+0.088 ns), hold, DRC, LVS and every other signoff
 check but one: SIGNOFF FAIL on the clock pin slew at tt, 159 ps against 150
-on twelve flops behind the clock tap core_tap_123. The ECO that mends it is
+on twelve flops behind two clock gates. The ECO that mends it is
 not yet run, so main is no release. Commits after 02bce9a change only the
 bench (a fourth crossing scenario), documents and records, not the RTL,
 constraints or flow.
@@ -84,7 +84,7 @@ with the twelve bench runs.
 | hold, every mode and corner | slack at least 0 | run r34: +0.050 ns at ff in both modes; run r32: +0.050 ns at ff, +0.372 ns at ss (run r27: +0.051 ns) | signoff slack |
 | recovery and removal on every asynchronous reset pin | slack at least 0 | run r32: recovery +1.06 ns at ss (worst u_corr_array.g_band[0].u_reader.words_gray_last[16]) and +5.55 ns at ff, removal +1.21 ns at ss and +0.39 ns at ff (worst u_host_port.u_rx_fifo.u_rd_ptr_sync.first[1]) | signoff slack, path groups asynchronous and path |
 | slew and capacitance | the kit's limits, 1.5 ns slew | run r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 1.06 ns at ss, at an SRAM address pin); every port meets a buffer | signoff electrical |
-| clock pin slew | 150 ps | **missed in run r34**: 159.2 ps at tt on 12 ch_last_word flops behind two clock gates on core_tap_123; met in runs r27 and r32 (worst 143.2 ps in r32) | signoff clocks |
+| clock pin slew | 150 ps | **missed in run r34**: 159.2 ps at tt on 12 ch_last_word flops behind two clock gates (_151800_, _151822_); met in runs r27 and r32 (worst 143.2 ps in r32) | signoff clocks |
 | insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | run r34: core_clk 4.70, smp_clk 3.10, host_clk 1.58, scan_clk (shift) 4.40 ns; release 1.1 (run r32 final database): core_clk 4.61, smp_clk 2.59, host_clk 1.59, scan_clk (shift) 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
 | clock skew at ss | core_clk 0.8 ns, others 0.6 ns | run r34: core_clk 0.79, smp_clk 0.69, host_clk 0.05, scan_clk (shift) 1.30 ns; release 1.1 (run r32): core_clk 0.77, smp_clk 0.56, host_clk 0.06, scan_clk (shift) 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns; run r31 (a trial) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
 | control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32 and r34 | `make reset-sim` (Icarus) |
@@ -190,10 +190,12 @@ Open (each is also a row in signoff/pending or a weakness below):
 
 * Signoff of main. Run r34, the clean `make signoff` of commit 02bce9a,
   fails signoff's clock pin slew check at tt: 159.2 ps against 150 on the
-  twelve ch_last_word flops behind clock gates _151800_ and _151822_, whose
-  tap core_tap_123 (clkinv_8) drives fifteen gates. A stronger tap or a
-  split of its gates by an ECO on the routed database, then a full signoff,
-  is the next step; it has not been run. Until then release 1.1 is the
+  twelve ch_last_word flops behind clock gates _151800_ and _151822_
+  (sdlclkp_4, six flops each). A trial with stronger cells ahead of the
+  gates left the flops at 159 ps, so each gate's output net sets the slew.
+  A second gate for half of each gate's flops, or the flops placed nearer,
+  by an ECO on the routed database and then a full signoff, is the next
+  step; it has not been run. Until then release 1.1 is the
   signed-off design, and main's layout is a record, not a release.
 * The clock limits of the requirements, which signoff does not judge.
   Release 1.1 misses insertion delay on core_clk (4.61 ns against 4.0) and
