@@ -95,6 +95,6 @@ r33   82e9145  global route repair,      -0.120       not read       +0.047     
 r34   02bce9a  GDS, clean make signoff   +0.088       0.000          +0.050     0          0      not read       crossing mends laid out;
                in one piece                                                                                      SIGNOFF FAIL on clock pin
                                                                                                                  slew at tt (159 ps, 12 pins
-                                                                                                                 behind two clock gates); smp_clk
+                                                                                                                 behind two gates); smp_clk
                                                                                                                  now misses 3.0 / 0.6 ns
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================
