@@ -92,7 +92,8 @@ route: cts
 
 # The routed database is repaired with extracted wires, with both modes
 # loaded, and the changed nets are routed again (flow/eco_*, see
-# doc/plan.rst). The last step rewrites 5_route.odb, whose state before the
+# doc/plan.rst). Each round first splits the clock gates whose registers'
+# clock pins come near the clock slew bar at tt (flow/eco_clock_gates.tcl). The last step rewrites 5_route.odb, whose state before the
 # repair stays in 5_3_fillcell.odb, so a stamp tells whether the repair has
 # run on it.
 ECO_STAMP := $(RESULTS)/5_4_eco.stamp
@@ -115,6 +116,7 @@ eco: route
 	test $(ECO_STAMP) -nt $(RESULTS)/5_route.odb || \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_gates.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_gates_$$round NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$round NUM_CORES=$(ROUTE_CORES) && \
 	  $(MAKE) --no-print-directory eco-route ECO_ROUND=$$round || exit 1; \
 	done

@@ -27,6 +27,9 @@ SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+# The typical corner serves only the clock gate split of the routed repair
+# (flow/eco_clock_gates.tcl).
+export TYP_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -107,6 +110,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Run r07 spent about 150 minutes in such rounds for one violation, so two
 # rounds are allowed and what remains is reported.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# The routed repair splits a clock gate whose registers' clock pins reach
+# this slew (ps) at tt on its own extracted wires (flow/eco_clock_gates.tcl),
+# 10 ps under signoff's bar of 150 ps, for the wire that the repair's
+# rerouting and signoff's own extraction may add.
+export CLOCK_GATE_SLEW = 140
 
 # FINISH
 export USE_FILL = 1

@@ -57,6 +57,60 @@ set before [net_pins $block]
 # repaired with the constants lifted, as after the tree.
 global_route -start_incremental
 
+# CLOCK GATE SPLIT
+# Each gate that flow/eco_clock_gates.tcl found over the clock pin slew at
+# tt gets a second gate of its master, on the same input nets, for the
+# registers listed with it, placed at their centre. Legalization below
+# places it, and the repair times its registers.
+proc unused_name {block name} {
+  set candidate $name
+  set count 1
+  while {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL" || \
+         [$block findNet ${candidate}_net] ne "NULL"} {
+    set candidate ${name}_$count
+    incr count
+  }
+  return $candidate
+}
+set stream [open $::env(RESULTS_DIR)/5_4_eco_gates.txt]
+set gate_lines [lsearch -all -inline -not -exact [split [read $stream] \n] {}]
+close $stream
+foreach line $gate_lines {
+  set pins [lassign $line name x y]
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 964 "No clock gate $name in the database."
+  }
+  set master [$gate getMaster]
+  set clone_name [unused_name $block ${name}_split]
+  set clone [odb::dbInst_create $block $master $clone_name]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${clone_name}_net]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set sink [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$sink eq "NULL"} {
+      utl::error FLW 965 "No cell for the clock pin $pin of 5_4_eco_gates.txt."
+    }
+    set iterm [$sink findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {[$iterm getNet] ne [[$gate findITerm GCLK] getNet]} {
+      utl::error FLW 966 "The clock pin $pin is not on the gate $name."
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setOrient [$gate getOrient]
+  $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $clone setPlacementStatus PLACED
+  utl::info FLW 967 "Clock gate $name: [llength $pins] registers moved to $clone_name."
+}
+
 # SRAM INPUT ANTENNAS
 # Nets into SRAM input pins that the routing step's antenna rounds left over
 # the limit get a buffer at the pin (flow/macro_antennas.tcl), ahead of the
