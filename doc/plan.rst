@@ -1039,6 +1039,26 @@ flow/macro_antennas.tcl, called by flow/eco_timing.tcl). In run r27 it gave
 3 nets a repeater in its first round and none in its second, and signoff
 found no pin over its slew or capacitance limit.
 
+Signoff bars a slew over 150 ps at a register's clock pin at tt. The tree
+builder leaves up to six registers on a clock gate, and the largest gate of
+the library, sdlclkp_4, reaches 150 ps at about 47 fF on the tt view, so a
+gate whose registers lie far apart can miss the bar however strong the cell
+ahead of it is (run r34: 159 ps behind two gates with 50 fF each, 36 fF of
+it wire). Each round of the routed repair therefore first extracts the
+wires with the nominal rules as well and judges every clock gate's
+registers at tt in a session of its own (flow/eco_clock_gates.tcl). A gate
+whose registers reach 140 ps (CLOCK_GATE_SLEW in flow/config.mk, 10 ps
+under the bar for the rerouting and signoff's own extraction) is split:
+its registers are halved across their wider spread, and flow/eco_timing.tcl
+gives the half further from the gate a second gate of the same master, on
+the same clock, enable and test enable nets, placed at their centre, ahead
+of the repair, which then times them. In run r35 the first round split
+five gates (their registers read 141 to 159 ps on the flow's nominal
+wires before, and 59 to 93 ps on signoff's tt wires after), the second
+round found none, and signoff's
+worst register clock pin read 139.8 ps, behind a gate that the flow read
+just under 140 ps (runs/r35_clock_gate_split.rst).
+
 The port delays of both SDC files count from a register near the mean clock
 arrival, which sdc.tcl measures with one mode loaded. Each mode's constraints
 are therefore written out resolved on the session's own database by

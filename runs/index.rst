@@ -97,4 +97,7 @@ r34   02bce9a  GDS, clean make signoff   +0.088       0.000          +0.050     
                                                                                                                  slew at tt (159 ps, 12 pins
                                                                                                                  behind two gates); smp_clk
                                                                                                                  now misses 3.0 / 0.6 ns
+r35   ed62a93  GDS, routed repair with   +0.134       0.000          +0.051     0          0      not read       release 1.2: SIGNOFF PASS,
+               the clock gate split on                                                                           29 checks; 5 gates split,
+               r34's routed database                                                                             worst clock pin 139.8 ps
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

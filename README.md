@@ -11,21 +11,25 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r34 (runs/r34_crossing_mends.rst),
-the layout of the RTL on main, which is not signed off.
+The picture is the final database of run r35 (runs/r35_clock_gate_split.rst),
+the layout of release 1.2.
 
-**Main is not signed off.** Commit 02bce9a holds the mends of four defects
-of release 1.1 at the sample crossing (a despread in the cycle in which a
-sample reset closes the crossing, holds before a gap whose words had been
-written, after a core_clk restart and after a stop of smp_clk, and the gap
-dump that a `corr.run` dropped), each with a bench scenario that fails on
-release 1.1 and passes on main (runs/r34_crossing_mends.rst). Its layout,
-run r34, passes setup (+0.088 ns), hold, DRC, LVS and every other signoff
-check but one: SIGNOFF FAIL on the clock pin slew at tt, 159 ps against 150
-on twelve flops behind two clock gates. The ECO that mends it is
-not yet run, so main is no release. Commits after 02bce9a change only the
-bench (a fourth crossing scenario), documents and records, not the RTL,
-constraints or flow.
+**Release 1.2 is commit ed62a93** (run r35, SIGNOFF PASS with 29 checks;
+runs/r35_clock_gate_split.rst). Its RTL is that of commit 02bce9a, which
+holds the mends of four defects of release 1.1 at the sample crossing (a
+despread in the cycle in which a sample reset closes the crossing, holds
+before a gap whose words had been written, after a core_clk restart and
+after a stop of smp_clk, and the gap dump that a `corr.run` dropped), each
+with a bench scenario that fails on release 1.1 and passes on release 1.2
+(runs/r34_crossing_mends.rst). Run r34, the clean `make signoff` of that
+RTL, failed signoff's clock pin slew at tt (159 ps against 150 on twelve
+flops behind two clock gates). Commit ed62a93 adds a clock gate split to
+the routed repair (flow/eco_clock_gates.tcl, doc/plan.rst), and run r35
+ran it from run r34's routed database before its routed repair: worst
+clock pin 139.8 ps, setup +0.134 ns, hold +0.051 ns, and every other check
+passes. Like the releases before it, it misses clock limits of the
+requirements that signoff does not judge (Closed and open). Commits after
+ed62a93 change only documents and records.
 
 **Release 1.1 is commit a00889f** (run r32, SIGNOFF PASS with 29 checks, and
 with 30 checks under `--release` on its final database;
@@ -35,9 +39,7 @@ FIFO, CORE_CTRL, the order of packets, the host access to a channel and the
 host port at a core reset), each with a bench scenario that fails on
 release 1.0 and passes on release 1.1. The repository carries no tags, so
 each release is named by its commit. It stays buildable from its commit,
-and the RTL on main differs from it only by the crossing mends. Like
-release 1.0, it misses clock limits of the
-requirements, which signoff does not judge (Closed and open).
+and the RTL of release 1.2 differs from it only by the crossing mends.
 
 **Release 1.0 is commit 0219bec** (run r27, SIGNOFF PASS with 29 checks, also
 with `--release`; runs/r27_clean.rst). It stays buildable from its commit.
@@ -50,20 +52,23 @@ changes is in the flow.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason
 from a report, a review or a failing test: the mends of release 1.1 and of
-main each have a failing bench scenario (runs/r32_port_defects.rst,
+of release 1.2 each have a failing bench scenario (runs/r32_port_defects.rst,
 runs/r34_crossing_mends.rst), and run r31's
 root gate change had review item R21 and was reverted with the run. The
 outline is locked in flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r32, the run of release 1.1, is the run of
-record for the release (a clean clone of commit a00889f, `make signoff` in
-one piece, runs/r32_port_defects.rst), and run r34 is the clean `make
-signoff` of main's RTL (commit 02bce9a, runs/r34_crossing_mends.rst), which
-fails one signoff check. Run r27 is the run of release 1.0. Bench, coverage
-and mutant figures are from `make function` on commit 02bce9a, main's RTL
-with the twelve bench runs.
+Each figure names its run. Run r35 is the run of record for release 1.2
+(commit ed62a93, runs/r35_clock_gate_split.rst): run r34, the clean `make
+signoff` of the same RTL (commit 02bce9a, runs/r34_crossing_mends.rst),
+up to detailed routing, then the routed repair with the clock gate split,
+the finish and signoff. Run r32 is the run of release 1.1 (a clean clone of
+commit a00889f, `make signoff` in one piece, runs/r32_port_defects.rst) and
+run r27 that of release 1.0. Bench, coverage and mutant figures are from
+`make function` on commit 02bce9a, the RTL of release 1.2 with the twelve
+bench runs; run r35's signoff passed the same bench, coverage and mutant
+checks.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -72,28 +77,28 @@ with the twelve bench runs.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r27, r32 and r34) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r27, r32 and r34) | `make restart-check` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r27, r32, r34 and r35) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r27, r32, r34 and r35) | `make restart-check` |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30; mutant 93 is not caught, and 14, 19 and 108 are argued equivalent at the ports (doc/verification.rst) | signoff mutants (`make function`, commit 02bce9a) |
 | mutants caught, control logic | at least 14 of 20 | 18 of 20 | signoff mutants (`make function`, commit 02bce9a) |
 | line and branch coverage of the RTL | at least 90% | 97.84% and 95.25% | signoff coverage (`make function`, commit 02bce9a) |
-| cells | about 37,000 (estimate) | 103,637 synthesized at P = 4, main (run r34); release 1.1: 103,936 (run r32), release 1.0: 97,267; by unit in doc/plan.rst | synthesis, `make unit-size` |
-| setup at ss, placed | slack at least 0 | run r34: -0.022 ns on 2 endpoints (gap_record_word1); run r32: -0.033 ns; runs r25 and r27: +0.004 ns | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | run r34: -0.117 ns after the tree with 401 hold buffers, -0.047 ns on global routes; run r32: -0.084 and -0.016 ns; hold met in both modes; runs r25 and r27: +0.033 and +0.069 ns | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r34: +0.088 ns (u_corr_array.fix_valid to d2_state[8]), its routed repair reading -0.075 and +0.095 ns on the extracted wires of its two rounds; release 1.1 (run r32): +0.138 ns (run r27: +0.177 ns) | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r34: +0.050 ns at ff in both modes; run r32: +0.050 ns at ff, +0.372 ns at ss (run r27: +0.051 ns) | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r32: recovery +1.06 ns at ss (worst u_corr_array.g_band[0].u_reader.words_gray_last[16]) and +5.55 ns at ff, removal +1.21 ns at ss and +0.39 ns at ff (worst u_host_port.u_rx_fifo.u_rd_ptr_sync.first[1]) | signoff slack, path groups asynchronous and path |
-| slew and capacitance | the kit's limits, 1.5 ns slew | run r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 1.06 ns at ss, at an SRAM address pin); every port meets a buffer | signoff electrical |
-| clock pin slew | 150 ps | **missed in run r34**: 159.2 ps at tt on 12 ch_last_word flops behind two clock gates (_151800_, _151822_); met in runs r27 and r32 (worst 143.2 ps in r32) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | run r34: core_clk 4.70, smp_clk 3.10, host_clk 1.58, scan_clk (shift) 4.40 ns; release 1.1 (run r32 final database): core_clk 4.61, smp_clk 2.59, host_clk 1.59, scan_clk (shift) 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | run r34: core_clk 0.79, smp_clk 0.69, host_clk 0.05, scan_clk (shift) 1.30 ns; release 1.1 (run r32): core_clk 0.77, smp_clk 0.56, host_clk 0.06, scan_clk (shift) 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns; run r31 (a trial) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32 and r34 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 16,251 flops, routed r34 (r32: 16,243, r27: 14,531 flops) | `make scan-shift` |
-| utilization at the floorplan | 45% | 46.2% of the locked core by the netlists of release 1.1 and of run r34 (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 164.9 mW in run r34 and 164.8 mW in run r32, at tt in func mode, with the SRAMs on typical-only views (an estimate); run r27: 154.9 mW | signoff power |
-| IR drop | at most 3% per rail | 0.57% on VSS and 0.55% on VDD (10.2 and 9.95 mV), run r34 (r32: 0.57% and 0.56%, r27: 0.56% and 0.54%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | runs r32 and r34: none (signoff antenna, 0 nets) | signoff antenna |
-| routing, DRC, LVS | clean | runs r32 and r34: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r27; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| cells | about 37,000 (estimate) | 103,637 synthesized at P = 4, release 1.2 (runs r34 and r35); release 1.1: 103,936 (run r32), release 1.0: 97,267; by unit in doc/plan.rst | synthesis, `make unit-size` |
+| setup at ss, placed | slack at least 0 | runs r34 and r35 (release 1.2): -0.022 ns on 2 endpoints (gap_record_word1); run r32: -0.033 ns; runs r25 and r27: +0.004 ns | placement parasitics |
+| setup at ss after the tree and on global routes | slack at least 0 | runs r34 and r35: -0.117 ns after the tree with 401 hold buffers, -0.047 ns on global routes; run r32: -0.084 and -0.016 ns; hold met in both modes; runs r25 and r27: +0.033 and +0.069 ns | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | release 1.2 (run r35): +0.134 ns (u_corr_array.fix_valid to d2_state[8]), its routed repair reading -0.075 and +0.131 ns on the extracted wires of its two rounds; run r34: +0.088 ns; release 1.1 (run r32): +0.138 ns (run r27: +0.177 ns) | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r35: +0.051 ns at ff in both modes, +0.373 ns at ss; run r34: +0.050 ns; run r32: +0.050 ns at ff, +0.372 ns at ss (run r27: +0.051 ns) | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r35: recovery +2.41 ns at ss, removal +1.22 ns at ss and +0.37 ns at ff (worst u_host_port.u_rx_fifo.u_rd_xing.peer_alive_in); run r32: recovery +1.06 ns at ss (worst u_corr_array.g_band[0].u_reader.words_gray_last[16]) and +5.55 ns at ff, removal +1.21 ns at ss and +0.39 ns at ff (worst u_host_port.u_rx_fifo.u_rd_ptr_sync.first[1]) | signoff slack, path groups asynchronous and path |
+| slew and capacitance | the kit's limits, 1.5 ns slew | runs r35 and r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 1.06 ns at ss, at an SRAM address pin); every port meets a buffer | signoff electrical |
+| clock pin slew | 150 ps | release 1.2 (run r35): 139.8 ps at tt (u_corr_array.ch_carr_phase[267]), after the routed repair split five clock gates; run r34 missed it with 159.2 ps on 12 ch_last_word flops behind two gates; runs r27 and r32 met it (143.2 ps in r32) | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.2 (run r35): core_clk 4.70, smp_clk 3.10, host_clk 1.58, scan_clk (shift) 4.41 ns (run r34: the same but scan_clk 4.40); release 1.1 (run r32 final database): core_clk 4.61, smp_clk 2.59, host_clk 1.59, scan_clk (shift) 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.2 (run r35): core_clk 0.79, smp_clk 0.69, host_clk 0.05, scan_clk (shift) 1.32 ns (run r34: scan_clk 1.30); release 1.1 (run r32): core_clk 0.77, smp_clk 0.56, host_clk 0.06, scan_clk (shift) 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns; run r31 (a trial) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32, r34 and r35 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 16,251 flops, routed r35 and r34 (r32: 16,243, r27: 14,531 flops) | `make scan-shift` |
+| utilization at the floorplan | 45% | 46.2% of the locked core by the netlists of releases 1.1 and 1.2 (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
+| power on the workload | none set | 164.9 mW in runs r35 and r34 and 164.8 mW in run r32, at tt in func mode, with the SRAMs on typical-only views (an estimate); run r27: 154.9 mW | signoff power |
+| IR drop | at most 3% per rail | 0.57% on VSS and 0.55% on VDD (10.2 and 9.95 mV), runs r35 and r34 (r32: 0.57% and 0.56%, r27: 0.56% and 0.54%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | runs r32, r34 and r35: none (signoff antenna, 0 nets) | signoff antenna |
+| routing, DRC, LVS | clean | runs r32, r34 and r35: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r27; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
@@ -109,18 +114,21 @@ PASS  coverage     3 of 3 items passed, 169 s
 PASS  mutants      2 of 2 items passed, 638 s
 ```
 
-From run r34's `make signoff` on commit 02bce9a (the last lines of `signoff
-run signoff/clarion_corr.toml --record -j 12`):
+From run r35's `make signoff` on commit ed62a93, release 1.2 (the last
+lines of `signoff run signoff/clarion_corr.toml --record -j 12`):
 
 ```
-PASS  slack        42 of 42 items passed, 926 s
-FAIL  clocks       14 of 16 items passed, 1115 s
-        fail slew/func/tt_025C_1v80: 159.2 ps (at most 150), u_corr_array.ch_last_word[473]$_DFF_PN0_/CLK; 12 of 16251 pins over
-PASS  lvs          11 of 11 items passed, 1698 s
-PASS  routing      6 of 6 items passed, 1714 s
-PASS  drc          3 of 3 items passed, 2868 s
-SIGNOFF FAIL clarion_corr (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+PASS  slack        42 of 42 items passed, 973 s
+PASS  clocks       16 of 16 items passed, 1254 s
+PASS  lvs          11 of 11 items passed, 1850 s
+PASS  routing      6 of 6 items passed, 1884 s
+PASS  drc          3 of 3 items passed, 2994 s
+N/A   record       22 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS clarion_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
+
+Run r34 (commit 02bce9a) had ended `FAIL clocks 14 of 16 items passed`
+with `slew/func/tt_025C_1v80: 159.2 ps (at most 150)` and SIGNOFF FAIL.
 
 From run r32's `make signoff` (the last lines of `signoff run
 signoff/clarion_corr.toml --record -j 12`):
@@ -142,13 +150,13 @@ Closed:
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
   restart results (doc/restart.rst), with the routed figures of runs r21 to
-  r27 and r32. The specification and integration notes describe main's RTL,
-  with the crossing mends.
+  r27, r32 and r35. The specification and integration notes describe the
+  RTL of release 1.2, with the crossing mends.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
   commit 741b1d7, mended at thirteen defects for release 1.1
   (runs/r32_port_defects.rst) and at four defects of the sample crossing
-  on main (runs/r34_crossing_mends.rst). The synthesized netlist of main
-  holds 103,637 cells, broken down by unit in doc/plan.rst.
+  for release 1.2 (runs/r34_crossing_mends.rst). The synthesized netlist
+  of release 1.2 holds 103,637 cells, broken down by unit in doc/plan.rst.
 * Python reference model (model/), firmware (fw/), nine generated bench cases
   (tests/cases/), three runs of directed scenarios (`gap_corners`,
   `host_corners` and `crossing_corners`, one scenario for each mended
@@ -167,44 +175,47 @@ Closed:
   scan output gate beside it), clock tree (with the clock gates' test
   enables in leaves of 16), reset tree, two-mode repair with slew and
   capacitance margins, routing and two-round routed repair scripts (flow/),
-  to GDS and the hand-off views (`make handoff` ran in run r32's
-  `make signoff`). The routed repair gives a repeater to each long wire
-  that its extracted wires leave near the slew limit (3 in run r27).
+  to GDS and the hand-off views (`make handoff` ran in the `make signoff`
+  of runs r32 and r35). The routed repair gives a repeater to each long
+  wire that its extracted wires leave near the slew limit (3 in run r27),
+  and a second clock gate to each gate whose registers' clock pins reach
+  140 ps at tt (5 in run r35).
 * `make signoff` from a clean checkout in one piece: run r32, on a clean
   clone of commit a00889f with an empty build folder, 2 hours 19 minutes of
   flow and 49 minutes of signoff at the pinned thread counts (6, 8 and 12),
   as run r27 did for release 1.0.
-* SIGNOFF PASS on run r32's final database (commit a00889f): slack (setup
-  +0.138 ns at ss, hold +0.050 ns at ff, both modes), electrical (no pin
-  over a limit), antenna, DRC, LVS, routing, IR drop, power, clocks, sdc,
-  crossings, equivalence, gate-level simulation and the rest, 29 checks in
-  all.
+* SIGNOFF PASS on run r35's final database (release 1.2, commit ed62a93):
+  slack (setup +0.134 ns at ss, hold +0.051 ns at ff, both modes),
+  electrical (no pin over a limit), antenna, DRC, LVS, routing, IR drop,
+  power, clocks (worst clock pin 139.8 ps at tt), sdc, crossings,
+  equivalence, gate-level simulation and the rest, 29 checks in all; as on
+  run r32's (release 1.1, commit a00889f).
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
   restart check and report, and the pin table. On the final databases of
-  runs r27, r32 and r34 the floorplan check, the scan shift, the reset
+  runs r27, r32, r34 and r35 the floorplan check, the scan shift, the reset
   simulation and the restart check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Signoff of main. Run r34, the clean `make signoff` of commit 02bce9a,
-  fails signoff's clock pin slew check at tt: 159.2 ps against 150 on the
-  twelve ch_last_word flops behind clock gates _151800_ and _151822_
-  (sdlclkp_4, six flops each). A trial with stronger cells ahead of the
-  gates left the flops at 159 ps, so each gate's output net sets the slew.
-  A second gate for half of each gate's flops, or the flops placed nearer,
-  by an ECO on the routed database and then a full signoff, is the next
-  step; it has not been run. Until then release 1.1 is the
-  signed-off design, and main's layout is a record, not a release.
+* Release 1.2 has no clean `make signoff` in one piece: run r35 started
+  from run r34's routed database, whose stages before the routed repair
+  have the same inputs, so a clean run at the pinned thread counts is
+  expected to repeat it, but none was run.
+* The worst register clock pin of run r35 reads 139.8 ps at tt against
+  signoff's 150, just under the flow's split threshold of 140 ps, so the
+  margin rests on the flow's nominal extraction agreeing with signoff's.
 * The clock limits of the requirements, which signoff does not judge.
-  Release 1.1 misses insertion delay on core_clk (4.61 ns against 4.0) and
-  scan_clk in shift mode (3.83 ns against 3.0), and skew on scan_clk (0.88
-  against 0.6); core_clk skew (0.77 ns) meets its 0.8 ns, where release 1.0
-  read 0.85 ns. Run r34 misses smp_clk as well (3.10 ns and 0.69 ns),
-  because the sample tree's area driver smp_drive_area_4 drives 603 fF
-  through 0.30 ns of wire in its placement, and reads 4.70 ns and 0.79 ns
-  on core_clk and 4.40 ns and 1.30 ns on scan_clk. Run r31 (above) showed that the root gate
+  Release 1.2 (run r35) misses insertion delay on core_clk (4.70 ns
+  against 4.0), smp_clk (3.10 ns against 3.0) and scan_clk in shift mode
+  (4.41 ns against 3.0), and skew on smp_clk (0.69 against 0.6) and
+  scan_clk (1.32 against 0.6); core_clk skew (0.79 ns) meets its 0.8 ns.
+  smp_clk is new among the misses: in the placement of release 1.2's
+  netlist (run r34) the sample tree's area driver smp_drive_area_4 drives
+  603 fF through 0.30 ns of wire. Release 1.1 missed core_clk (4.61 ns),
+  scan_clk (3.83 ns) and scan_clk skew (0.88 ns), and met smp_clk (2.59
+  and 0.56 ns). Run r31 (above) showed that the root gate
   on the pin and kept ruled wires bring core_clk within both limits when
   routed, that the detailed router does not keep a ruled wire beside the
   nets it reroutes, and that padding every group to the latest midrange
@@ -270,7 +281,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
-| `make eco` | the routed repair in two rounds, each extracting the wires, repairing both modes and routing what changed (39 minutes for both rounds in run r27, 76 in run r25, each with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
+| `make eco` | the routed repair in two rounds, each extracting the wires, splitting the clock gates whose registers reach 140 ps at tt, repairing both modes and routing what changed (43 minutes in run r35, 39 minutes for both rounds in run r27, 76 in run r25, each with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
 | `make finish` | fill, 6_final.odb and the GDS (7 minutes in r27, 10 in r25) |
 | `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (8 minutes in run r27) |
 | `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
@@ -282,8 +293,9 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
-Run times depend on the machine. Run r34's `make signoff` took 2 hours 28
-minutes of flow and about 48 minutes of signoff, run r32's 2 hours 19
+Run times depend on the machine. Run r35 took 43 minutes of routed repair,
+6 of finish and 50 of signoff from run r34's routed database. Run r34's
+`make signoff` took 2 hours 28 minutes of flow and about 48 minutes of signoff, run r32's 2 hours 19
 minutes and 49 minutes (runs/r32_port_defects.rst has its stages), and run r27's 1 hour 49 minutes of flow and 38 minutes of
 signoff; a repeat of it on a slower
 machine took 5 hours 28 minutes (4 hours 6 minutes of flow, 82 minutes of
@@ -298,8 +310,9 @@ scratch space and is never committed. The design is flat, so no flat-timing
 script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
-Hand-off views of run r32, release 1.1 (written by `make handoff` within
-its `make signoff`, none committed): clarion_corr.v and clarion_corr_power.v
+Hand-off views of run r35, release 1.2 (written by `make handoff` within
+its `make signoff`, none committed; run r32 wrote the same set for
+release 1.1): clarion_corr.v and clarion_corr_power.v
 (netlists without and with supplies), clarion_corr.lef,
 clarion_corr_slow, _typical and _fast.spef, clarion_corr_func.sdc and
 clarion_corr_shift.sdc (resolved, standing alone), and
