@@ -124,5 +124,19 @@ signoff/pending. ``make handoff`` wrote the hand-off views without error.
 The ``make signoff`` target exits with status 2 for the clock check, after
 writing every result.
 
+``signoff run signoff/clarion_corr.toml --release -j 12`` on the same
+final database, with its own ``--out``, then passed all 30 checks in 52
+minutes, with the record compared against runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3120 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS clarion_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The local ``.ci/run`` on a clean clone of commit 54c627c with an empty HOME
+passed in 38 minutes, beside that run.
+
 Not checked in this run: the bench at P = 8, and a clean ``make signoff``
 of commit ed62a93 in one piece; run r34 is that run up to the routed repair.

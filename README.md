@@ -14,7 +14,8 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 The picture is the final database of run r35 (runs/r35_clock_gate_split.rst),
 the layout of release 1.2.
 
-**Release 1.2 is commit ed62a93** (run r35, SIGNOFF PASS with 29 checks;
+**Release 1.2 is commit ed62a93** (run r35, SIGNOFF PASS with 29 checks, and
+with 30 checks under `--release` on its final database;
 runs/r35_clock_gate_split.rst). Its RTL is that of commit 02bce9a, which
 holds the mends of four defects of release 1.1 at the sample crossing (a
 despread in the cycle in which a sample reset closes the crossing, holds
@@ -277,7 +278,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing (`.ci/run`, placement at its pinned 6 threads) |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff (`.ci/run`, placement at its pinned 6 threads) |
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
