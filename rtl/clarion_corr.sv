@@ -37,6 +37,7 @@ module clarion_corr #(
   logic smp_rst_sync_n;
   logic host_rst_sync_n;
   logic smp_stopping;
+  logic smp_drained;
 
   clk_rst_ctrl u_clk_rst (
     .core_clk        (core_clk),
@@ -51,6 +52,7 @@ module clarion_corr #(
     .core_stop_ack   (core_stop_ack),
     .smp_stop_req    (smp_stop_req),
     .smp_stop_ack    (smp_stop_ack),
+    .smp_drained     (smp_drained),
     .smp_stopping    (smp_stopping),
     .core_gclk       (core_gclk),
     .smp_gclk        (smp_gclk),
@@ -92,6 +94,7 @@ module clarion_corr #(
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
     .stopping        (smp_stopping),
+    .drained         (smp_drained),
     .l1_wr_en        (sbuf_l1_wr_en),
     .l1_wr_addr      (sbuf_l1_wr_addr),
     .l1_wr_data      (sbuf_l1_wr_data),

@@ -12,6 +12,7 @@ module clk_rst_ctrl (
   output logic core_stop_ack,
   input  logic smp_stop_req,
   output logic smp_stop_ack,
+  input  logic smp_drained,      // the core side sees every sample word written
   output logic smp_stopping,     // the next smp_gclk edge is the last before a stop
   output logic core_gclk,
   output logic smp_gclk,
@@ -105,12 +106,17 @@ module clk_rst_ctrl (
     .q     (smp_stop_sync)
   );
 
+  // The gate closes only on an edge after which the core side sees every
+  // word written, because the words and gaps of the capture reach the core
+  // side one to two edges behind the write and a stop has no bound. This
+  // holds the stop back by up to two edges. While the gate is closed the
+  // enable no longer looks at the capture, whose flops are frozen.
   always_ff @(posedge smp_mclk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       smp_gate_en <= 1'b0;
       smp_stop_ack <= 1'b1;
     end else begin
-      smp_gate_en <= !smp_stop_sync;
+      smp_gate_en <= !(smp_stop_sync && (smp_drained || !smp_gate_en));
       smp_stop_ack <= !smp_gate_en;
     end
   end
@@ -118,7 +124,7 @@ module clk_rst_ctrl (
   // The sample side reads this on the edge that the gate still passes, so
   // it sees every stop on its own clock even while core_clk is stopped. A
   // reset clears the gate enable, so the acknowledge of a reset is no stop.
-  assign smp_stopping = smp_gate_en && smp_stop_sync;
+  assign smp_stopping = smp_gate_en && smp_stop_sync && smp_drained;
 
   clock_gate u_smp_gate (
     .clk         (smp_mclk),

@@ -700,8 +700,12 @@ module corr_array #(
   // The core's stalls read inverted copies of the D1 dump flags, which
   // synthesis keeps apart from the originals, so that flops with no other
   // loads start the path to the fetch address.
+  // A channel released before it handed over its gap dump stays live
+  // behind the despread that hands it over, and that despread writes no
+  // field. The next despread of the channel waits a cycle, so that it is
+  // judged on its word and selects the fields from the channel.
   assign cmd_stall = host_slot || !d1_epoch_n ||
-                     (d0_despread && same_chan && (cmd_op != OP_DSP)) ||
+                     (d0_despread && same_chan && ((cmd_op != OP_DSP) || ch_gap_pending[cmd_chan])) ||
                      ((cmd_op == OP_DSP) && ((d0_changes && same_chan) || despread_blocked[cmd_chan] ||
                                              dump_ahead || result_ahead)) ||
                      ((cmd_op == OP_WR) && in_flight_cmd);
@@ -756,7 +760,7 @@ module corr_array #(
   // while the despread waits.
   assign sel_live = ch_enabled[cmd_chan] && !ch_held_epoch[cmd_chan] && !ch_held_gap[cmd_chan];
   assign prime = cmd_valid && (cmd_op == OP_DSP) && (int'(cmd_chan) < CHANNELS) && !host_slot && !d1_epoch &&
-                 !d0_prime && !(d0_changes && same_chan) && sel_live && !ch_code_ready[cmd_chan] &&
+                 !d0_prime && !((d0_changes || d0_despread) && same_chan) && sel_live && !ch_code_ready[cmd_chan] &&
                  (ch_ctrl[cmd_chan][2:1] == SOURCE_MEMORY);
 
   assign sel_chan = host_slot ? host_chan : cmd_chan;
@@ -1045,12 +1049,14 @@ module corr_array #(
   assign we_pointer = (reg_write && (write_field == 4'd8)) || fix_valid || (op_dsp && normal) ||
                       (op_run && ctx_held_gap);
 
-  // A despread in D0 that does not advance leaves its channel held or
-  // disabled, so a despread of that channel right behind it is ignored and
-  // uses none of the fields it selects, and other commands and host accesses
-  // of the channel wait. The select thus takes the NCO fields, the pointer
-  // and the first sample from the write bus whenever D0 holds a despread,
-  // which keeps the gap and epoch tests of D0 out of the select.
+  // A despread in D0 that does not advance either leaves its channel held
+  // or disabled, so a despread of that channel right behind it is ignored,
+  // or hands over a gap dump, behind which the stall and the prime keep the
+  // channel out of the select for a cycle. Host accesses behind any
+  // despread that does not accumulate are retried. The select thus takes
+  // the NCO fields, the pointer and the first sample from the write bus
+  // whenever D0 holds a despread, which keeps the gap and epoch tests of D0
+  // out of the select.
   assign phase_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd2)));
   assign frac_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd4)));
   assign chip_forward = sel_forward && (op_dsp || fix_valid || (reg_write && (write_field == 4'd5)));

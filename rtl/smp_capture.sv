@@ -5,6 +5,7 @@ module smp_capture (
   input  logic [7:0]  smp_data,
   input  logic        smp_valid,
   input  logic        stopping,        // last edge before the root gate closes for a stop
+  output logic        drained,         // the core side sees every word written
   output logic        l1_wr_en,
   output logic [8:0]  l1_wr_addr,
   output logic [31:0] l1_wr_data,
@@ -110,6 +111,7 @@ module smp_capture (
   logic [1:0][9:0]  wr_ptr_gray;
   logic [1:0][31:0] gap_record;
   logic [1:0][23:0] words_gray;
+  logic [1:0]       band_drained;
 
   assign band_word[0] = l1_word;
   assign band_word[1] = l5_word;
@@ -136,6 +138,7 @@ module smp_capture (
     logic        dropping;
     logic        issue;
     logic        merge;
+    logic        take_back;
     logic        write;
     logic        drop;
     logic [23:0] words;
@@ -166,7 +169,7 @@ module smp_capture (
     assign waiting = gap_req[band] != ack_seen;
     assign stop_here = open[band] && stopping;
     assign dropping = gap_open && (lost != '0);
-    assign behind = wr_ptr - gap_ptr;
+    assign behind = wr_ptr - (take_back ? shown : gap_ptr);
     assign limit = gap_open ? gap_ptr : wr_ptr;
 
     // A gap is sent once the core side has taken the last one, the buffer
@@ -181,8 +184,19 @@ module smp_capture (
     // gap as lost, because the gap can hold only one position. Their space
     // was never shown, so the write pointer steps back to the gap.
     assign merge = gap_open && !issue && (stop_here || (word_done && (full || dropping)));
+
+    // While a gap waits for the core side the shown pointer stays at it, and
+    // a stop could leave words after it unseen for as long as the clock is
+    // stopped. The stop takes them back into its own gap as lost.
+    assign take_back = stop_here && waiting && (shown != limit);
     assign write = open[band] && word_done && !full && !merge && !(dropping && !issue);
     assign drop = open[band] && word_done && !write;
+
+    // A stop waits for an edge without a word on which the shown pointer
+    // has reached the last write or the gap. While a gap waits for the core
+    // side, the shown pointer stays put, so the stop does not wait for it.
+    assign band_drained[band] = !open[band] || (!word_done && (waiting || (shown == limit)));
+
     assign lost_sum = {1'b0, lost} + {15'd0, behind} + {24'd0, word_done};
     assign lost_next = lost_sum[24] ? 24'hFFFFFF : lost_sum[23:0];
     assign words_next = words + 24'd1;
@@ -215,7 +229,9 @@ module smp_capture (
         words <= '0;
         words_gray[band] <= '0;
       end else begin
-        if (merge) begin
+        if (take_back) begin
+          wr_ptr <= shown;
+        end else if (merge) begin
           wr_ptr <= gap_ptr;
         end else if (write) begin
           wr_ptr <= wr_ptr + 10'd1;
@@ -256,29 +272,32 @@ module smp_capture (
       end else if (drop || stop_here) begin
         gap_open <= 1'b1;
         stop_joined <= stop_joined || stop_here;
-        if (drop) begin
+        if (drop || take_back) begin
           lost <= lost_next;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!gap_open) begin
+      if (take_back) begin
+        gap_ptr <= shown;
+      end else if (!gap_open) begin
         gap_ptr <= wr_ptr + {9'd0, write};
       end
     end
 
     // The gap is shown with the write pointer that holds every word before
-    // it, so the core side never takes a shown word for a lost one. During a
-    // stop that follows a word too closely, the gap stays hidden until the
-    // clock runs again.
+    // it, so the core side never takes a shown word for a lost one. A stop
+    // gap that cannot be sent is shown on the stop's own edge, since no edge
+    // follows it until the clock runs again. The stop waits until the gap
+    // lies at the shown pointer.
     logic gap_shown;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         gap_shown <= 1'b0;
       end else begin
-        gap_shown <= gap_open && !clear[band] && (shown == gap_ptr);
+        gap_shown <= !clear[band] && ((gap_open && (shown == gap_ptr)) || (stop_here && !issue));
       end
     end
 
@@ -286,6 +305,7 @@ module smp_capture (
   end
 
   // OUTPUTS
+  assign drained = &band_drained;
   assign l1_wr_en = wr_en[0];
   assign l1_wr_addr = wr_addr[0];
   assign l1_wr_data = wr_data[0];

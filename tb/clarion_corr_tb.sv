@@ -30,7 +30,8 @@ module clarion_corr_tb;
   localparam realtime FIRST_RELEASE = 200.0;
   localparam realtime QUIET_BEFORE_RESET = 8000.0;
   localparam realtime SETTLE_TIME = 2000.0;
-  localparam int ACK_RISE_EDGES = 4;
+  localparam int CORE_ACK_EDGES = 4;
+  localparam int SMP_ACK_EDGES = 6;           // a stop waits up to two edges for the last word to show
   localparam int ACK_WAIT_LIMIT = 16;
   localparam int RESET_SYNC_EDGES = 2;
   localparam int PEER_CLOSE_EDGES = 3;           // a peer reset reaches the port through sync_bit
@@ -541,8 +542,9 @@ module clarion_corr_tb;
     end
     if (!stop_ack(domain)) begin
       fail($sformatf("%s_stop_ack did not rise within %0d raw edges of the request", name, ACK_WAIT_LIMIT));
-    end else if (edges > ACK_RISE_EDGES) begin
-      fail($sformatf("%s_stop_ack rose %0d raw edges after the request, the limit is %0d", name, edges, ACK_RISE_EDGES));
+    end else if (edges > (domain == CORE ? CORE_ACK_EDGES : SMP_ACK_EDGES)) begin
+      fail($sformatf("%s_stop_ack rose %0d raw edges after the request, the limit is %0d", name, edges,
+                     domain == CORE ? CORE_ACK_EDGES : SMP_ACK_EDGES));
     end
 
     // Stopped clock
