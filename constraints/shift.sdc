@@ -70,3 +70,9 @@ set_max_delay 6.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs ;# an outside event has no hold relation to scan_clk
 set_max_delay 6.0 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs ;# the requester samples them asynchronously
+
+# ROOT GATE
+# core_clk drives only the core root gate in this mode, and the multiplexer
+# at B deselects the gate's output, so the pin is held low for timing and
+# shifting does not depend on it. The gate's enable then has no check.
+set_case_analysis 0 [get_ports core_clk]

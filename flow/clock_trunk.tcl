@@ -548,7 +548,45 @@ proc regroup {master net prefix size span} {
   return $count
 }
 
+# SAMPLE SINKS
+# The placer leaves a few sample flops far from the rest of the domain (run
+# r34: an L5 shift flop and its write register 2.2 mm east of the L5 sample
+# buffer), and the area driver that reaches them set the domain's insertion
+# delay and skew. Flops more than 100 um outside the box of the middle 90% of
+# the domain's sinks move to the nearest point of that box. Their data nets
+# run at the sample rate, which leaves them ample slack.
 set sample_net [$block findNet smp_gclk]
+set sample_xs {}
+set sample_ys {}
+foreach iterm [loads_of $sample_net] {
+  lassign [pin_location $iterm] x y
+  lappend sample_xs $x
+  lappend sample_ys $y
+}
+set sample_xs [lsort -real $sample_xs]
+set sample_ys [lsort -real $sample_ys]
+set low [expr {int(0.05 * [llength $sample_xs])}]
+set high [expr {int(0.95 * [llength $sample_xs])}]
+set box [list [lindex $sample_xs $low] [lindex $sample_ys $low] [lindex $sample_xs $high] [lindex $sample_ys $high]]
+set margin [expr {100 * $dbu}]
+set moved 0
+foreach iterm [loads_of $sample_net] {
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign $box x_low y_low x_high y_high
+  set new_x [expr {min(max($x, $x_low), $x_high)}]
+  set new_y [expr {min(max($y, $y_low), $y_high)}]
+  if {abs($new_x - $x) + abs($new_y - $y) > $margin} {
+    move_to $inst $new_x $new_y
+    incr moved
+  }
+}
+utl::info FLW 956 [format "Sample sinks: %d moved into (%.0f, %.0f) to (%.0f, %.0f) um." $moved \
+  {*}[lmap value $box {expr {$value / $dbu}}]]
+
 set sample_leaves [regroup $buffer $sample_net smp_leaf $leaf_size $leaf_span]
 regroup $small_inverter $sample_net smp_drive 6 [expr {400 * $dbu}]
 regroup $buffer $sample_net smp_drive_area 5 [expr {10000 * $dbu}]

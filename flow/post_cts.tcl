@@ -59,10 +59,12 @@ set_propagated_clock [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set pins [group_pins $shift_groups]
-set target 0.0
-dict for {group sinks} $pins {
-  set target [expr {max($target, [midrange [arrival_range $sinks]])}]
-}
+
+# The core group sets the target. This stage's estimate of the sample tree
+# runs 0.6 ns above its routed wires (runs r31 and r34), so a target taken
+# from it delayed the whole core group, which sets scan_clk's insertion
+# delay, by a delay cell that the routed tree did not need.
+set target [midrange [arrival_range [dict get $pins core]]]
 dict for {group pin} $::shift_branches {
   set before [arrival_range [dict get $pins $group]]
   lassign [delay_input $pin [dict get $pins $group] $target $::delay_cells scan_delay_$group] count error

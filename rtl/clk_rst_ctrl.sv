@@ -75,8 +75,11 @@ module clk_rst_ctrl (
     end
   end
 
+  // The root gate takes core_clk straight from the pin, which keeps the root
+  // multiplexer off the core tree. In shift mode the multiplexer at B
+  // deselects the gate, so only the raw-clock flops need scan_clk.
   clock_gate u_core_gate (
-    .clk         (core_mclk),
+    .clk         (core_clk),
     .enable      (core_gate_en),
     .test_enable (test_mode),
     .gclk        (core_gate_clk)
