@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. The table
 keeps the result, one row for each fault found. R16 to R21 come from a second
-review of the plan, and R22 to R26 from a review of the clock changes of
-run r31. Each fix is now part of doc/plan.rst.
+review of the plan, R22 to R26 from a review of the clock changes of
+run r31, and R27 and R28 from defects of release 1.2. Each fix is now part
+of doc/plan.rst.
 
 .. list-table::
    :header-rows: 1
@@ -183,12 +184,13 @@ run r31. Each fix is now part of doc/plan.rst.
        before a stop. Its status reaches the core through sync_bit together
        with the words written before it, and the band reader keeps it until
        the gap is declared. Such a despread ends the integration with the gap
-       flag and holds its channel at the gap instead of stalling. A stop
-       within two edges of a word write leaves the gap unseen until smp_clk
-       runs again, and the despread stalls until then.
+       flag and holds its channel at the gap instead of stalling. The sample
+       gate closes only once the core side sees every word written and the
+       stop gap, up to two edges after the request would have closed it.
      - gaps run (overrun behind a channel held at its epoch), restart run
-       (smp_clk stopped during a stalled despread), crossing_corners items 2
-       and 4 (core_clk restart and smp_clk stop right after a word)
+       (smp_clk stopped during a stalled despread), crossing_corners items 2,
+       4 and 6 (core_clk restart, smp_clk stop right after a word, and
+       smp_clk stop at every phase of a word with samples flowing)
    * - R18
      - After a sample-buffer flush the channels still point at words that are
        gone. Counted in the release pointer, they pin it at a stale position,
@@ -287,4 +289,26 @@ run r31. Each fix is now part of doc/plan.rst.
        core group and 0.61 to 0.65 ns on the sample group. Setting skew on
        extracted wires instead was tried in run r31 and is not in the flow.
      - run record of run r31 (predicted against routed arrival ranges)
-
+   * - R27
+     - A channel released by corr.run before it hands over its gap dump stays
+       live behind the handing-over despread. The despread right behind it
+       selects the NCO fields and the pointer that the handover put on the
+       write bus without writing them, and skips the word wait, so it starts
+       P samples late and reads its word before it is written.
+     - serious
+     - A despread of a channel whose gap dump the despread in D0 hands over
+       waits one cycle, and a code prime waits with it, so both select the
+       channel's own fields. Host accesses behind any despread that does not
+       accumulate were already retried.
+     - crossing_corners item 5 (flush at every cycle of a dsp, dsp, run loop
+       with the writer ahead), at P = 4 and P = 8
+   * - R28
+     - While an earlier gap waits for the core side, the sample side's shown
+       pointer stays at that gap. A stop then leaves the words written after
+       it unseen for the whole stop, and a channel released from the earlier
+       gap waits for them.
+     - serious
+     - The stop takes those words back into its own gap as lost, and the
+       open-gap flag rises on the stop's edge.
+     - none yet in the bench; the case needs a stop while an overrun or stop
+       record waits for the core side

@@ -121,7 +121,9 @@ reset alone     effect
 =============== ====================================================================
 
 A stop request is synchronized on the raw clock, and the acknowledge rises when
-the root gate has closed, at most four raw cycles later. While a domain's reset
+the root gate has closed, at most four raw cycles later on core_clk and six on
+smp_clk. The sample gate closes only on an edge after which the core side sees
+every sample word written, which can take two edges more. While a domain's reset
 is asserted, and for three raw cycles after, its gate is closed and its
 acknowledge reads 1, so that a reset falling during a stop lets no runt pulse
 through. The stopped domain
@@ -214,9 +216,11 @@ despread dumps the partial integration with the gap bit set and writes rd. A
 despread that waits for a word while its band has a gap that is open or not yet
 declared holds the channel in the same way. The core side sees such a gap only
 once it has every word written before it, so a despread whose word lies before
-the gap takes that word. When ``smp_clk`` stops within two edges of a write, the
-gap stays unseen until the clock runs again, and a despread that waits for a
-word meanwhile stalls. An unmarked channel that waits for
+the gap takes that word. A stop of ``smp_clk`` opens a stop gap that the core
+side sees before the clock stops, so a despread that waits at the writer is
+held at it for as long as the clock stays stopped. If an earlier gap still
+waits for the core side at the stop, the words written after that gap are
+declared lost by the stop's record, which is then an overrun record. An unmarked channel that waits for
 a word in any other case, for example one released from a declared stop gap
 while ``smp_clk`` is stopped or from a flush gap while the sample side is still
 in reset, stalls until the word is written.
@@ -448,6 +452,8 @@ despread       after a write of CTRL, CODE_CHIP, CODE_INIT or HISTORY of the cha
                memory code, the first despread after the write waits two cycles
 despread       the cycle after a ``corr.wr``, a ``corr.run`` or a host write of the same
                channel was taken
+despread       the cycle after a despread of the same channel that hands over a gap dump,
+               after which it waits for its word as usual
 despread       two cycles after the channel's sample pointer is written by SAMPLE_PTR or
                by a ``corr.run`` from a gap, and one cycle after the fix-up of an epoch
                inside a word

@@ -451,13 +451,17 @@ restarted without reset resumes at edge 4. The bench reports
 ``restart_cycles`` from the restart run.
 
 The stop itself takes the same path in reverse. The gate enable falls at edge
-3, edge 3 is the last gated edge and the acknowledge rises at edge 4.
+3, edge 3 is the last gated edge and the acknowledge rises at edge 4. The
+sample gate enable falls at edge 3 only once the core side sees every word
+written, and at edge 5 at the latest, so its acknowledge rises by edge 6.
 
 The requester stops its clock only after the acknowledge, and withdraws the
 request only once the clock is stable again. Until then the stop
 synchronizer, the gate enable and the acknowledge, the only flops on the raw
 clock, see steady inputs, so a runt pulse of a restarting clock cannot disturb
-them.
+them. The sample gate enable also reads the capture's drained flag, which
+comes from flops behind the closed gate and is ignored while the gate is
+closed.
 
 Resets
 ------
@@ -575,6 +579,17 @@ Three rules keep a gap from hanging the core or pinning the buffer:
   reach the ``corr.run`` that frees the buffer. A channel released from a
   declared stop gap while smp_clk is stopped, or from a flush gap during the
   sample reset, stalls until its word is written.
+* The sample gate closes for a stop only on an edge after which the core side
+  sees every word written and the stop gap. The shown write pointer trails a
+  write by one edge and its Gray copy by two, so the stop waits up to two
+  edges, and the acknowledge comes within six raw edges of the request. On
+  the closing edge the capture sends the stop gap, or raises the open-gap
+  flag at once when an earlier gap still waits for the core side or the
+  buffer is full. While an earlier gap waits, the shown pointer stays at it,
+  so the words written after it are taken back into the stop gap as lost,
+  and the stop's record becomes an overrun record.
+  Without these rules a despread at the writer would stall the core for the
+  whole stop, which has no bound.
 * A channel held at a gap counts towards the release pointer at the first
   word after the gap. After a flush every enabled channel of the band is held
   at the flush gap, so the release pointer follows the write pointer of the
@@ -848,7 +863,8 @@ these levels:
 =================== ==========================================================
 level               cells and placement
 =================== ==========================================================
-root                NAND2 multiplexer and sdlclkp_4 gate at the core_clk pin
+root                sdlclkp_4 gate fed from the core_clk pin, with the NAND2
+                    root multiplexer beside it for the raw-clock flops only
 trunk               two clkinv_16, one beside the gate and one halfway along
                     the 2.2 mm to B
 multiplexer at B    u_core_mux_trunk
@@ -865,10 +881,16 @@ channel gate        a copy for every six or fewer of a gate's flops within
                     80 um, at their centre, driving them without a leaf
 =================== ==========================================================
 
-Below B every core flop sits behind four inverters and then one leaf or one
-channel gate. A dlclkp_4 meets 150 ps of clock pin slew at tt with about
-35 fF, which is why a gate copy takes six flops at most. The sample tree has
-a clkinv_16 beside its root multiplexer, clkbuf_16 area drivers for five
+In shift mode the multiplexer at B deselects the root gate, so shift.sdc
+holds core_clk low. Below B every core flop sits behind four inverters and
+then one leaf or one channel gate. A dlclkp_4 meets 150 ps of clock pin slew at tt with about
+35 fF, which is why a gate copy takes six flops at most. Before the sample
+tree is built, every sample flop more than 100 um outside the box of the
+middle 90% of the domain's sinks moves to the nearest point of that box,
+because the placer leaves a few of them far away (run r34: an L5 shift flop
+and its write register 2.2 mm east of the L5 sample buffer, reached by an
+area driver with 603 fF). The sample tree has a clkinv_16 beside its root
+multiplexer, clkbuf_16 area drivers for five
 drivers each, clkinv_8 drivers for six leaves within 400 um and leaves as
 above. The scan_clk pin drives three clkbuf_16, one to B, one west to the
 core and host roots, and one ahead of two clkinv_16 to the sample roots.
@@ -876,7 +898,12 @@ core and host roots, and one ahead of two clkinv_16 to the sample roots.
 After the tree is built, flow/post_cts.tcl times it at ss and puts delay
 cells in front of each tap until the midrange of the tap's sinks meets that
 of the latest tap. The same step in shift mode delays the scan branches to
-the sample and host roots and to the raw-clock flops. Setup and hold are then
+the sample and host roots and to the raw-clock flops up to the midrange of
+the core group, which is never delayed. The tree stage's estimate of the
+sample group runs about 0.6 ns above its routed wires (runs r31 and r34), so
+a target taken from the latest group delayed the core group, and with it
+scan_clk's insertion delay, by a delay cell that the routed tree did not
+need. Setup and hold are then
 repaired with both modes loaded (flow/repair_modes.tcl).
 
 ==================================== ============= ============= ==========
@@ -922,8 +949,8 @@ root gate fed from the core_clk pin with the root multiplexer left to the
 raw-clock flops, the wire rule of run r30 on the trunk, spine and feed nets,
 a routed repair that keeps those wires, and an alignment of the taps and
 scan_clk groups on the extracted wires of each routed-repair round. Its
-second routed-repair round stopped in detailed routing, so none of the four
-is in the flow, and the tree described above is the one built. The run gave
+second routed-repair round stopped in detailed routing. Of the four, only
+the root gate on the pin has been in the flow since run r36. The run gave
 these routed figures.
 
 ``make clock-stages`` on the routed database of run r31 before its routed
