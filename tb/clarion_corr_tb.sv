@@ -683,9 +683,10 @@ module clarion_corr_tb;
   int     smp_idle_left = 0;
   bit     smp_launched_real = 0;
   int     junk_samples = 0;
+  bit     samples_to_ack = 0;    // drive samples while a stop request waits
 
   function automatic bit smp_domain_busy();
-    return smp_stop_req || smp_stop_ack || !smp_rst_n || in_reset[SMP];
+    return (smp_stop_req && !samples_to_ack) || smp_stop_ack || !smp_rst_n || in_reset[SMP];
   endfunction
 
   function automatic void launch_sample();
@@ -695,6 +696,8 @@ module clarion_corr_tb;
       smp_valid = 1'b0;
     end else if (smp_idle_left > 0) begin
       smp_idle_left--;
+      smp_valid = 1'b0;
+    end else if (samples_to_ack && smp_stop_ack) begin
       smp_valid = 1'b0;
     end else begin
       if (smp_domain_busy()) begin

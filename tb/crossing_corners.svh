@@ -51,27 +51,43 @@
     return (code[1] ? -1 : 1) * (code[0] ? 3 : 1);
   endfunction
 
+  function automatic void despread_sample(inout replica_t replica, inout int sums [10], input logic [7:0] sample);
+    int length = replica.l5 ? L5_LENGTH : CA_LENGTH;
+    logic [3:0] nibble = replica.l5 ? sample[7:4] : sample[3:0];
+    int in_phase = component(nibble[1:0]);
+    int quadrature = component(nibble[3:2]);
+    int octant = int'(replica.carr_phase[31:29]);
+    int wiped_i = in_phase * cosine_table[octant] + quadrature * sine_table[octant];
+    int wiped_q = quadrature * cosine_table[octant] - in_phase * sine_table[octant];
+    longint half = longint'(replica.code_phase >> 31);
+    for (int tap = 0; tap < 5; tap++) begin
+      int  chip = int'(((half + 2 - tap) >> 1) % length);
+      bit  value = replica.l5 ? l5_chips[chip] : ca_chips[chip];
+      sums[2 * tap] += value ? -wiped_i : wiped_i;
+      sums[2 * tap + 1] += value ? -wiped_q : wiped_q;
+    end
+    replica.carr_phase += replica.carr_rate;
+    replica.code_phase += 64'(replica.code_rate);
+  endfunction
+
   // Whole despreads from smp_bytes[first] on, added to the ten sums
   function automatic void despread_groups(inout replica_t replica, inout int sums [10], input int first, input int groups);
-    int length = replica.l5 ? L5_LENGTH : CA_LENGTH;
     for (int n = 0; n < GROUP * groups; n++) begin
-      logic [7:0] sample = smp_bytes[first + n];
-      logic [3:0] nibble = replica.l5 ? sample[7:4] : sample[3:0];
-      int in_phase = component(nibble[1:0]);
-      int quadrature = component(nibble[3:2]);
-      int octant = int'(replica.carr_phase[31:29]);
-      int wiped_i = in_phase * cosine_table[octant] + quadrature * sine_table[octant];
-      int wiped_q = quadrature * cosine_table[octant] - in_phase * sine_table[octant];
-      longint half = longint'(replica.code_phase >> 31);
-      for (int tap = 0; tap < 5; tap++) begin
-        int  chip = int'(((half + 2 - tap) >> 1) % length);
-        bit  value = replica.l5 ? l5_chips[chip] : ca_chips[chip];
-        sums[2 * tap] += value ? -wiped_i : wiped_i;
-        sums[2 * tap + 1] += value ? -wiped_q : wiped_q;
-      end
-      replica.carr_phase += replica.carr_rate;
-      replica.code_phase += 64'(replica.code_rate);
+      despread_sample(replica, sums, smp_bytes[first + n]);
     end
+  endfunction
+
+  // Up to count samples from smp_bytes[first] on, ending before the epoch.
+  // The samples taken are returned.
+  function automatic int despread_to_epoch(inout replica_t replica, inout int sums [10], input int first, input int count);
+    int length = replica.l5 ? L5_LENGTH : CA_LENGTH;
+    for (int n = 0; n < count; n++) begin
+      if (longint'(replica.code_phase >> 31) >= 2 * length) begin
+        return n;
+      end
+      despread_sample(replica, sums, smp_bytes[first + n]);
+    end
+    return count;
   endfunction
 
   // Fields 1 to 8, CTRL left as it is
@@ -743,6 +759,454 @@
     item_end();
   endtask
 
+  // ITEM 5: THE DESPREAD BEHIND A HANDED-OVER GAP DUMP
+  // Channel 0 runs 30 rounds of two despreads and corr.run from the word
+  // count with 216 words written, and a sample reset falls a little later in
+  // each pass. Once both streams are open again the samples follow, and the
+  // program hands over what is still pending, writes CODE_CHIP = 1022 and
+  // despreads to the epoch. The gap dump must hold the D despreads before
+  // the flush, and the epoch dump the despreads from the flush's word count
+  // on, the first of them taking the first group of that word with the NCO
+  // phases left by the last despread before the flush.
+  localparam int HANDOVER_PASSES = 24;
+  localparam int HANDOVER_ROUNDS = 30;
+  localparam int HANDOVER_WORDS = 216;
+  localparam realtime HANDOVER_START = 1100.0;    // about round 14 of 30
+  localparam logic [31:0] SLOT_REPORT = 32'hA012_0600;
+  localparam logic [31:0] LAST_CHIP = 32'd1022;
+
+  int group_samples = GROUP;                       // P of the block, from its ID
+
+  task automatic read_group_samples();
+    logic [31:0] id;
+    reg_read(16'h0000, id);
+    group_samples = id[15:0] == 8 ? 8 : 4;
+  endtask
+
+  // Slot reports {count, SAMPLE_PTR, 16 slot words} of the item programs
+  task automatic slot_reports(input int channel, input int from, output logic [31:0] counts [2],
+                              output logic [31:0] pointers [2], output logic [31:0] slots [2][16]);
+    int found;
+    for (int slot = 0; slot < 2; slot++) begin
+      wait_packet(SLOT_REPORT | slot << 4 | channel, from, found);
+      counts[slot] = found < 0 ? 32'hDEAD_DEAD : corner_tx[corner_first[found] + 1];
+      pointers[slot] = found < 0 ? 32'hDEAD_DEAD : corner_tx[corner_first[found] + 2];
+      foreach (slots[slot][i]) begin
+        slots[slot][i] = found < 0 ? 32'hDEAD_DEAD : corner_tx[corner_first[found] + 3 + i];
+      end
+    end
+  endtask
+
+  // STATUS[1] and [2], both streams open
+  task automatic wait_streams_open();
+    logic [31:0] value = 0;
+    realtime limit = $realtime + STEP_TIMEOUT;
+    while (value[2:1] != 2'b11 && $realtime < limit) begin
+      reg_read(16'h0002, value);
+    end
+    expect_true("the streams did not open after the sample reset", value[2:1] == 2'b11);
+  endtask
+
+  // Word 10 and 11 of a dump whose integration holds the samples from the
+  // start of word first on
+  function automatic void dump_position(input int first, input int samples, input bit gap, input int channel,
+                                        inout logic [31:0] words [16]);
+    words[10] = 32'(first + (samples - 1) / 8);
+    words[11] = {15'd0, gap, 4'd0, 4'(channel), 4'd0, samples == 0 ? 4'd0 : 4'((samples - 1) % 8 + 1)};
+  endfunction
+
+  task automatic item_handover_after_flush();
+    logic [31:0] image [$];
+    logic [31:0] slots [2][16];
+    logic [31:0] counts [2];
+    logic [31:0] pointers [2];
+    logic [31:0] wanted [16];
+    logic [31:0] status;
+    replica_t    replica;
+    realtime     taken;
+    realtime     offset;
+    realtime     phase;
+    int          sums [10];
+    int          start;
+    int          flush_word;
+    int          from;
+    int          number = 0;       // sequence number of the next dump
+    int          first;
+    int          newest;
+    int          gap_despreads;
+    int          later;
+    int          before_write;
+    int          to_epoch;
+    int          samples;
+    int          ignored;
+    int          positions [3] = '{0, 0, 0};    // flushes after the first despread, the second and corr.run
+    int          wrong = 0;
+    string       first_wrong = "";
+    string       dumps_seen;
+    string       difference;
+    item_begin(5);
+    read_hex("flush_rounds.hex", 32, image);
+    crossing_start(image);
+    read_group_samples();
+    core_start();
+    offset = HANDOVER_START;
+
+    for (int pass = 0; pass < HANDOVER_PASSES; pass++) begin
+      start = words_pushed;
+      from = corner_first.size();
+      replica = replica_draw(1'b0, RATE_FAST, 100 + pass);
+      reg_write(16'h0100, '{32'h0});
+      reg_write(16'h0100, '{32'h1});
+      replica_write(0, replica, start);
+      sample_side_ready();
+      push_words(HANDOVER_WORDS);
+      samples_done();
+
+      // Rounds, flush, and the samples once the streams are open
+      command_timed(32'h0, taken);
+      flush_at(taken + offset, phase);
+      flush_word = words_pushed;
+      wait_streams_open();
+      step_answered = 1'b0;
+      fork
+        feed_until_answered();
+      join_none
+      slot_reports(0, from, counts, pointers, slots);
+      step_answered = 1'b1;
+      samples_done();
+      channel_read(0, 9, status);
+      ignored = int'(status[31:16]);
+      to_epoch = int'(counts[0]);
+
+      // Dumps by their numbers
+      newest = number - 1;
+      dumps_seen = "";
+      for (int slot = 0; slot < 2; slot++) begin
+        int dump_number = int'(slots[slot][14]);
+        if (dump_number >= number && dump_number < number + 8) begin
+          newest = dump_number > newest ? dump_number : newest;
+          dumps_seen = {dumps_seen, $sformatf(", dump %0d of %0d despreads, stamp %0d, gap %b", dump_number,
+                                              slots[slot][15], slots[slot][10], slots[slot][11][16])};
+        end
+      end
+      difference = "";
+      gap_despreads = 0;
+      later = 0;
+      if (newest - number + 1 != 2) begin
+        difference = $sformatf("%0d %s where 2 are due%s", newest - number + 1,
+                               newest == number ? string'("dump") : string'("dumps"), dumps_seen);
+      end else begin
+
+        // Gap dump of the flush
+        first = slots[0][14] == 32'(number) ? 0 : 1;
+        gap_despreads = int'(slots[first][15]);
+        if (gap_despreads > 2 * HANDOVER_ROUNDS) begin
+          gap_despreads = 0;
+        end
+        sums = '{default: 0};
+        for (int n = 0; n < gap_despreads * group_samples; n++) begin
+          despread_sample(replica, sums, smp_bytes[samples_before + 8 * start + n]);
+        end
+        dump_expected(sums, 0, gap_despreads, 0, replica.carr_phase, number, wanted);
+        dump_position(start, gap_despreads * group_samples, 1'b1, 0, wanted);
+        if (dump_difference(slots[first], wanted) != "") begin
+          difference = {"gap dump ", dump_difference(slots[first], wanted)};
+        end
+
+        // Epoch dump from the flush's word count, with CODE_CHIP written
+        // ahead of the last to_epoch despreads
+        later = 2 * HANDOVER_ROUNDS - gap_despreads - ignored + to_epoch;
+        before_write = later - to_epoch;
+        sums = '{default: 0};
+        samples = 0;
+        while (samples < before_write * group_samples) begin
+          despread_sample(replica, sums, smp_bytes[samples_before + 8 * flush_word + samples]);
+          samples++;
+        end
+        replica.code_phase[63:32] = LAST_CHIP;
+        samples += despread_to_epoch(replica, sums, samples_before + 8 * flush_word + samples, to_epoch * group_samples);
+        dump_expected(sums, 0, later, 0, replica.carr_phase, number + 1, wanted);
+        dump_position(flush_word, samples, 1'b0, 0, wanted);
+        if (before_write < 0 || to_epoch < 1 || samples <= (later - 1) * group_samples) begin
+          difference = {difference, difference == "" ? "" : "; ",
+                        $sformatf("the samples put the epoch before the last of %0d despreads, %0d of them after CODE_CHIP", later, to_epoch)};
+        end else if (dump_difference(slots[1 - first], wanted) != "") begin
+          difference = {difference, difference == "" ? "" : "; ", "epoch dump ", dump_difference(slots[1 - first], wanted)};
+        end
+
+        // Position after the final release
+        if (pointers[0] != 32'(flush_word + samples / 8) || status[7:4] != 4'(samples % 8)) begin
+          difference = {difference, difference == "" ? "" : "; ",
+                        $sformatf("SAMPLE_PTR %0d, first sample %0d after the epoch where %0d, %0d is right",
+                                  pointers[0], status[7:4], flush_word + samples / 8, samples % 8)};
+        end
+      end
+
+      // Where the flush fell, from D and the ignored despreads
+      if (newest == number + 1 && gap_despreads < 2 * HANDOVER_ROUNDS) begin
+        positions[gap_despreads % 2 ? 0 : ignored == 0 ? 1 : 2]++;
+      end
+      number = newest + 1;
+
+      note($sformatf("item 5 pass %0d: flush %0.1f ns after the command, %0.3f ns into a core cycle, at word %0d, %0d despreads before it, %0d after, %0d ignored%s",
+                     pass, offset, phase, flush_word, gap_despreads, later, ignored, difference == "" ? "" : {": ", difference}));
+      if (difference != "") begin
+        wrong++;
+        if (first_wrong == "") begin
+          first_wrong = $sformatf("pass %0d, flush at word %0d after %0d despreads with %0d ignored: %s", pass, flush_word,
+                                  gap_despreads, ignored, difference);
+        end
+      end
+      offset += 3.0 + 0.001 * random_below(4001);
+    end
+
+    note($sformatf("item 5: P = %0d, flushes after the first despread of a round %0d, after the second %0d, after corr.run %0d",
+                   group_samples, positions[0], positions[1], positions[2]));
+    expect_true($sformatf("%0d of %0d passes did not give the gap dump of the despreads before the flush and then an integration from the first group of its word count, first %s",
+                          wrong, HANDOVER_PASSES, first_wrong), wrong == 0);
+    expect_true("no pass had its flush between a despread and the corr.run behind it", positions[1] > 0);
+    item_end();
+  endtask
+
+  // ITEM 6: A STOP OF smp_clk RIGHT AFTER A WORD WRITE
+  // Channels 0 and P in turn follow the samples one despread at a time,
+  // reading STATUS after each, and report a gap hold at once. Samples flow
+  // without a break, also while the stop request waits for its acknowledge.
+  // The request is raised k edges after the one that takes the last sample
+  // of word S + 12, with k = 0 to 7 in three passes each, and smp_clk then
+  // stays stopped for 20 us. The channel must be held at the stop gap while
+  // the clock is stopped, so the hold report arrives before the restart,
+  // with SAMPLE_PTR at the stop record's count G before and after the
+  // release, and its gap dump must hold every word from S to G - 1.
+  localparam int HOLD_PASSES = 24;
+  localparam int HOLD_LEAD = 12;                  // words from the start to the one before the stop
+  localparam int HOLD_AFTER = 6;
+  localparam realtime HOLD_LENGTH = 20000.0;
+  localparam logic [31:0] HOLD_REPORT = 32'hA002_0700;
+  localparam logic [31:0] RELEASE_REPORT = 32'hA001_0710;
+
+  bit          pass_answered = 0;
+  int          hold_pass = -1;
+  realtime     held_at;
+  logic [31:0] held_pointer;
+  logic [31:0] held_status;
+  logic [31:0] released;
+
+  // The hold report is answered with the mailbox word that lets the program
+  // release the channel. A watch left over from an earlier pass does nothing.
+  task automatic watch_hold(input int pass, input int channel, input int from);
+    int seen;
+    wait_packet(HOLD_REPORT | channel, from, seen);
+    if (seen < 0 || pass != hold_pass) begin
+      return;
+    end
+    held_at = $realtime;
+    held_pointer = corner_tx[corner_first[seen] + 1];
+    held_status = corner_tx[corner_first[seen] + 2];
+    host_send('{{4'h7, 12'd1, 16'h0}, 32'h0});
+    wait_packet(RELEASE_REPORT | channel, seen, seen);
+    if (seen >= 0 && pass == hold_pass) begin
+      released = corner_tx[corner_first[seen] + 1];
+    end
+  endtask
+
+  task automatic feed_until_done();
+    while (!pass_answered) begin
+      if (smp_bytes.size() - smp_next < 16) begin
+        push_words(2);
+      end
+      @(posedge smp_clk);
+    end
+  endtask
+
+  task automatic item_hold_at_stop();
+    logic [31:0] image [$];
+    logic [31:0] slots [2][16];
+    logic [31:0] counts [2];
+    logic [31:0] pointers [2];
+    logic [31:0] wanted [16];
+    logic [31:0] word0 [$];
+    logic [31:0] word1 [$];
+    replica_t    replica;
+    realtime     offset;
+    realtime     restart;
+    int          sums [10];
+    int          channel;
+    int          band;
+    int          shift;
+    int          start;
+    int          from;
+    int          gap_word_count;
+    int          edges;
+    int          last_edge;
+    int          lost;
+    int          stops;
+    int          found;
+    int          newest;
+    int          number [2] = '{0, 0};   // next dump of each band's channel
+    int          wrong = 0;
+    int          wrong_shift [8] = '{default: 0};
+    string       first_wrong = "";
+    string       dumps_seen;
+    string       difference;
+    string       name;
+    item_begin(6);
+    read_hex("stop_hold.hex", 32, image);
+    crossing_start(image);
+    read_group_samples();
+    core_start();
+    samples_to_ack = 1'b1;
+
+    for (int pass = 0; pass < HOLD_PASSES; pass++) begin
+      band = pass % 2;
+      shift = pass / 3;
+      channel = band * group_samples;
+      name = band ? "L5" : "L1";
+      start = words_pushed;
+      from = corner_first.size();
+      replica = replica_draw(1'(band), RATE_FAST, 100 + pass);
+      reg_write(16'(16'h100 + 16 * channel), '{band ? 32'h3 : 32'h1});
+      replica_write(channel, replica, start);
+      sample_side_ready();
+
+      // Program, samples and the hold watch
+      pass_answered = 1'b0;
+      hold_pass = pass;
+      held_at = -1.0;
+      held_pointer = 32'hDEAD_DEAD;
+      held_status = 32'hDEAD_DEAD;
+      released = 32'hDEAD_DEAD;
+      host_send('{{4'h7, 12'd2, 16'h0}, 32'(channel), 32'(start + HOLD_LEAD + 1 + HOLD_AFTER)});
+      fork
+        feed_until_done();
+        watch_hold(pass, channel, from);
+      join_none
+      wait (smp_next - samples_before >= 8 * (start + HOLD_LEAD + 1));
+      offset = shift * SMP_PERIOD + 0.5 + 0.001 * random_below(int'((SMP_PERIOD - 1.5) * 1000.0));
+
+      // Edges are counted as in item 4. The sample launched after the last
+      // edge through the gate is lost, since the acknowledge stops the next
+      // edge, so it leaves the queue and the bench counts one sample more.
+      edges = 0;
+      lost = -1;
+      fork
+        begin
+          while (!smp_stop_ack) begin
+            @(posedge smp_clk);
+            #(0.1);
+            edges++;
+          end
+          lost = smp_next - 1 - samples_before;
+          smp_bytes.delete(smp_next - 1);
+          smp_next--;
+          smp_bytes.push_back(8'(random_word()));
+        end
+        begin
+          @(posedge smp_clk);
+          #(offset);
+          restart = $realtime + HOLD_LENGTH;
+          stop_clock(SMP, HOLD_LENGTH);
+        end
+      join
+      last_edge = edges - 2;
+      slot_reports(channel, from, counts, pointers, slots);
+      pass_answered = 1'b1;
+      samples_done();
+      hold_pass = -1;
+      reg_write(16'(16'h100 + 16 * channel), '{32'h0});
+      difference = "";
+
+      // Stop records of the pass, one on each band
+      gap_word_count = -1;
+      word0.delete();
+      word1.delete();
+      for (int i = from; i < corner_first.size(); i++) begin
+        if (corner_tx[corner_first[i]][31:28] == 4'hB) begin
+          word0.push_back(corner_tx[corner_first[i] + 1]);
+          word1.push_back(corner_tx[corner_first[i] + 2]);
+        end
+      end
+      stops = 0;
+      foreach (word0[i]) begin
+        if (word0[i] == gap_word(KIND_STOP, band, 0) && gap_word_count < 0) begin
+          gap_word_count = int'(word1[i]);
+        end
+        stops += word0[i][31:28] == 4'(KIND_STOP) && word0[i][23:0] == 0 && word1[i] == word1[0];
+      end
+      if (word0.size() != 2 || stops != 2 || word0[0][24] == word0[1][24] || gap_word_count < start + HOLD_LEAD + 1 ||
+          gap_word_count > start + HOLD_LEAD + 2) begin
+        difference = $sformatf("records%s where {2, L1, 0} and {2, L5, 0} at %0d or %0d are due", gap_text(word0, word1),
+                               start + HOLD_LEAD + 1, start + HOLD_LEAD + 2);
+        gap_word_count = -1;
+      end
+
+      // Hold while smp_clk is stopped, then the release
+      if (held_at < 0.0 || held_at >= restart) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      held_at < 0.0 ? string'("no hold report") :
+                      $sformatf("hold report %0.0f ns after the restart", held_at - restart)};
+      end
+      if (gap_word_count >= 0 && (held_pointer != 32'(gap_word_count) || released != 32'(gap_word_count) ||
+                                  held_status[1] !== 1'b1)) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      $sformatf("SAMPLE_PTR %0d with STATUS %08h at the hold and %0d after the release where %0d is right",
+                                held_pointer, held_status, released, gap_word_count)};
+      end
+      if (counts[0] != 1 || pointers[0] != 32'(start + HOLD_LEAD + 1 + HOLD_AFTER)) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      $sformatf("%0d holds and SAMPLE_PTR %0d at the end where 1 and %0d are due", counts[0], pointers[0],
+                                start + HOLD_LEAD + 1 + HOLD_AFTER)};
+      end
+
+      // Gap dump of the words up to the record's count
+      newest = number[band] - 1;
+      found = 0;
+      dumps_seen = "";
+      for (int slot = 0; slot < 2; slot++) begin
+        int dump_number = int'(slots[slot][14]);
+        if (dump_number >= number[band] && dump_number < number[band] + 8) begin
+          found = dump_number > newest ? slot : found;
+          newest = dump_number > newest ? dump_number : newest;
+          dumps_seen = {dumps_seen, $sformatf(", dump %0d of %0d despreads, stamp %0d, gap %b", dump_number,
+                                              slots[slot][15], slots[slot][10], slots[slot][11][16])};
+        end
+      end
+      if (newest != number[band]) begin
+        difference = {difference, difference == "" ? "" : "; ",
+                      $sformatf("%0d gap dumps where 1 is due%s", newest - number[band] + 1, dumps_seen)};
+      end else if (gap_word_count >= 0) begin
+        sums = '{default: 0};
+        for (int n = 0; n < 8 * (gap_word_count - start); n++) begin
+          despread_sample(replica, sums, smp_bytes[samples_before + 8 * start + n]);
+        end
+        dump_expected(sums, channel, 8 * (gap_word_count - start) / group_samples, 0, replica.carr_phase,
+                      number[band], wanted);
+        dump_position(start, 8 * (gap_word_count - start), 1'b1, channel, wanted);
+        if (dump_difference(slots[found], wanted) != "") begin
+          difference = {difference, difference == "" ? "" : "; ", "gap dump ", dump_difference(slots[found], wanted)};
+        end
+      end
+      number[band] = newest + 1;
+
+      note($sformatf("item 6 pass %0d: %s, k = %0d, stop %0.1f ns after the edge of the last sample of word %0d, last edge %0d after it, sample %0d lost, records%s%s",
+                     pass, name, shift, offset, start + HOLD_LEAD, last_edge, lost, gap_text(word0, word1),
+                     difference == "" ? "" : {": ", difference}));
+      if (difference != "") begin
+        wrong++;
+        wrong_shift[shift]++;
+        if (first_wrong == "") begin
+          first_wrong = $sformatf("pass %0d, %s, k = %0d: %s", pass, name, shift, difference);
+        end
+      end
+    end
+    samples_to_ack = 1'b0;
+
+    expect_true($sformatf("%0d of %0d passes (k = 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d) were not held at the stop gap while smp_clk was stopped with every word before it despread, first %s",
+                          wrong, HOLD_PASSES, wrong_shift[0], wrong_shift[1], wrong_shift[2], wrong_shift[3],
+                          wrong_shift[4], wrong_shift[5], wrong_shift[6], wrong_shift[7], first_wrong), wrong == 0);
+    item_end();
+  endtask
+
   task automatic run_crossing_corners();
     build_codes();
     fork
@@ -752,4 +1216,6 @@
     item_restart_at_writer();
     item_release_after_flush();
     item_stop_at_writer();
+    item_handover_after_flush();
+    item_hold_at_stop();
   endtask
