@@ -19,6 +19,9 @@ dumpload     epochs           loads from a coherent-sum slot right after an epoc
 steps        gap_corners,     channel steps on MAILBOX commands
              crossing_corners
 flush_burst  crossing_corners bursts of back-to-back despreads that a flush meets
+flush_rounds crossing_corners rounds of two despreads and ``corr.run`` that a flush meets,
+                              then despreads to an epoch
+stop_hold    crossing_corners despreads at the writer that report a gap hold at once
 ============ ================ ===========================================================
 
 Building

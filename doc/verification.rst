@@ -324,9 +324,9 @@ Crossing corners
 
 The ``crossing_corners`` run works like ``gap_corners``, but it judges the
 contents of the dumps as well as their stamps. Its folder holds the
-IMEM_LOAD packets of the steps program in ``rx.hex`` and of the flush_burst
-program in ``flush_burst.hex`` (doc/firmware.rst), and the watchdog in
-``params.txt``. ``python3 tests/crossing_corners.py`` writes the folder from
+IMEM_LOAD packets of the steps program in ``rx.hex`` and of the flush_burst,
+flush_rounds and stop_hold programs in files of their names
+(doc/firmware.rst), and the watchdog of 12 ms in ``params.txt``. ``python3 tests/crossing_corners.py`` writes the folder from
 ``fw/images``, and ``--check`` compares it. Each item starts with all three
 resets and a program load, and every sample reset lasts 200 ns.
 
@@ -338,15 +338,17 @@ words 0 to 12, 14 and 15. Word 13, the discriminator result, is not formed.
 The NCOs stand still over a gap, so the integration after a flush continues
 the replica of the one before it. Each pass draws its carrier rate and phase
 and CODE_FRAC at random, and CODE_CHIP starts at 100 or more, so no tap
-reaches chip -1 and no epoch falls in the scenario.
+reaches chip -1. The only epoch is the one that item 5 brings on by writing
+CODE_CHIP = 1022, and the bench ends that integration at the first sample
+whose code phase reaches 2L half chips.
 
 Where a flush lands among the despreads shows only in the dumps, because the
 core takes a MAILBOX command a few cycles after host_rx does. Each pass
 therefore reads the despread count D from word 15 and checks the rest of the
 dump against D. Item 1 must see at least half of its flushes inside the burst,
-and item 3 at least one pass whose flush fell between the second despread of
-a round and its ``corr.run``. Such a pass has an even D and no ignored
-despread.
+and items 3 and 5 at least one pass whose flush fell between the second
+despread of a round and its ``corr.run``. Such a pass has an even D and no
+ignored despread.
 
 ==== ============================================================= =============================================
 item scenario                                                      expected
@@ -373,6 +375,19 @@ item scenario                                                      expected
      ``smp_clk`` follows the last sample. 32 passes, the request   G after one round of releases and G + 4 after
      0.5 to 2.5 ns after that sample's launch in the first two     4 more words and 8 despreads
      and a quarter period later in each further pair
+5    channel 0 (C/A, 16 samples a chip) at the word count, 216     two dumps a pass. The gap dump holds the D
+     words written, then 30 rounds of two despreads and            despreads before the flush. The epoch dump
+     ``corr.run`` with nothing between them. 24 passes, the        holds N = 60 - D - ignored + E despreads from
+     sample reset 1,100 ns after the command in the first (about   the first sample of the flush's word count F
+     round 14) and 3 to 7 ns later in each further pass. Words     on, with CODE_CHIP = 1022 ahead of the last E.
+     follow once both streams are open, then one despread,         SAMPLE_PTR and STATUS[7:4] after the release
+     ``corr.run``, CODE_CHIP = 1022 and E despreads to the epoch   name the sample after the epoch
+6    channels 0 (C/A) and 4 (L5) in turn, each alone on its band,  {2, L1, 0} and {2, L5, 0} at G = S + 13 or
+     16 samples a chip, despread at the writer from the word       S + 14 in every pass. The hold report arrives
+     count S with a STATUS read after each despread. Samples flow  before ``smp_clk`` restarts, with SAMPLE_PTR G
+     up to the acknowledge of a 20 us stop of ``smp_clk``,         at the hold and after the release. The gap
+     requested k edges after the edge that takes the last sample   dump holds the 2 (G - S) despreads of words S
+     of word S + 12. 24 passes, three of each k from 0 to 7        to G - 1
 ==== ============================================================= =============================================
 
 In item 2 the stop is raised on the launch of the last sample of word 81. The
@@ -387,10 +402,38 @@ last edge through the gate is at the earliest the second after the edge that
 takes the word's last sample. The request times put the last edge on the
 second to the fifth such edge, each in four passes of each band, and the item
 fails when one of these is missing. A stop on the second edge falls within two
-edges of the write (doc/interface.rst, Resets, stops and gaps), so the gap
-stays unseen and the despread stalls until ``smp_clk`` runs again. The bench
-never lets the gate close on the write edge itself, and its synchronizers
-never resolve a cycle apart, so neither case is tested.
+edges of the write. Item 4 judges only the records, dumps and pointers after
+the restart, so it passes whether or not the despread stalls through the stop.
+Item 6 judges the stall.
+
+In item 5 the flush falls after the first despread of a round (D odd), between
+the second despread and ``corr.run`` (D even, none ignored) or after
+``corr.run`` (D even, one ignored). In the second place ``corr.run`` releases
+the channel with the gap dump pending, the next despread hands it over, and
+the despread behind that one must take the first P samples of word F with the
+NCO phases that the last despread before the flush left. The item prints how
+many passes fell in each place. The flush leaves about 200 written words
+unread, so a despread that reads the buffer too early finds old samples there.
+The bench reads P from the ID register. The program uses channel 0 alone,
+whose slots lie at the same addresses for P = 4 and P = 8.
+
+In item 6 a front end is modelled that drives samples until the acknowledge.
+The acknowledge rises on the first raw edge that the closed gate stops, so
+the sample launched after the last edge through the gate is lost, and the
+bench drops it from the samples it keeps. Edges are counted as in item 4, and
+k = 0 puts the last edge on the third after the edge that takes the last
+sample of word S + 12. With k = 5 the last edge is the one that writes word
+S + 13, and with k = 6 and 7 it is the first and second after that write. The
+despread that waits for word S + 14 must then hold the channel at the stop
+gap. The program reports the hold at once and waits for a mailbox word, which
+the bench sends when the report arrives, so a report that arrives only after
+the restart shows a core that stalled through the stop. The item prints k and
+the last edge of every pass.
+
+On release 1.2 item 5 fails in every pass whose flush fell between the second
+despread and ``corr.run`` (7 of 24). The despread behind the handover starts
+one group late, on a word not yet written. Item 6 fails in the six passes with
+k = 6 and 7, whose hold reports arrive about 1.2 us after the restart.
 
 CORDIC stage equivalence
 ------------------------
