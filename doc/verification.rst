@@ -326,9 +326,10 @@ The ``crossing_corners`` run works like ``gap_corners``, but it judges the
 contents of the dumps as well as their stamps. Its folder holds the
 IMEM_LOAD packets of the steps program in ``rx.hex`` and of the flush_burst,
 flush_rounds and stop_hold programs in files of their names
-(doc/firmware.rst), and the watchdog of 12 ms in ``params.txt``. ``python3 tests/crossing_corners.py`` writes the folder from
-``fw/images``, and ``--check`` compares it. Each item starts with all three
-resets and a program load, and every sample reset lasts 200 ns.
+(doc/firmware.rst), and the watchdog of 12 ms in ``params.txt``.
+``python3 tests/crossing_corners.py`` writes the folder from ``fw/images``,
+and ``--check`` compares it. Each item starts with all three resets and a
+program load, and every sample reset lasts 200 ns.
 
 The bench keeps every sample that it pushes, so it forms the expected dump of
 an integration from the despread arithmetic of doc/interface.rst (Despread
@@ -397,14 +398,15 @@ synchronizers of the same depth. A stop raised four samples earlier lets
 word 81 reach the core side before the gate closes, and the item then no
 longer tests the restart.
 
-In item 4 the bench drives no sample while the stop request is high, so the
-last edge through the gate is at the earliest the second after the edge that
-takes the word's last sample. The request times put the last edge on the
-second to the fifth such edge, each in four passes of each band, and the item
-fails when one of these is missing. A stop on the second edge falls within two
-edges of the write. Item 4 judges only the records, dumps and pointers after
-the restart, so it passes whether or not the despread stalls through the stop.
-Item 6 judges the stall.
+In item 4 the bench drives no sample while the stop request is high, so a
+gate that closes at once puts the last edge through it at the earliest on the
+second edge after the one that takes the word's last sample. The request
+times aim at the second to the fifth such edge, each in four passes of each
+band. A stop on the second edge falls within two edges of the write, and the
+gate of commit 6e03e19 holds it to the third, so the item fails when a band
+has no stop on the third, fourth or fifth edge. Item 4 judges only the
+records, dumps and pointers after the restart, so it would pass whether or
+not the despread stalled through the stop. Item 6 judges the stall.
 
 In item 5 the flush falls after the first despread of a round (D odd), between
 the second despread and ``corr.run`` (D even, none ignored) or after
@@ -420,20 +422,27 @@ whose slots lie at the same addresses for P = 4 and P = 8.
 In item 6 a front end is modelled that drives samples until the acknowledge.
 The acknowledge rises on the first raw edge that the closed gate stops, so
 the sample launched after the last edge through the gate is lost, and the
-bench drops it from the samples it keeps. Edges are counted as in item 4, and
-k = 0 puts the last edge on the third after the edge that takes the last
-sample of word S + 12. With k = 5 the last edge is the one that writes word
-S + 13, and with k = 6 and 7 it is the first and second after that write. The
-despread that waits for word S + 14 must then hold the channel at the stop
-gap. The program reports the hold at once and waits for a mailbox word, which
-the bench sends when the report arrives, so a report that arrives only after
-the restart shows a core that stalled through the stop. The item prints k and
-the last edge of every pass.
+bench drops it from the samples it keeps. Edges are counted as in item 4. A
+gate that closes at once puts the last edge on the third to the tenth edge
+after the one that takes the last sample of word S + 12, for k = 0 to 7.
+With k = 5 that is the edge that writes word S + 13, and with k = 6 and 7 the
+first and second after that write, where the despread that waits for word
+S + 14 must hold the channel at the stop gap. The program reports the hold at
+once and waits for a mailbox word, which the bench sends when the report
+arrives, so a report that arrives only after the restart shows a core that
+stalled through the stop. The item prints k and the last edge of every pass.
 
-On release 1.2 item 5 fails in every pass whose flush fell between the second
-despread and ``corr.run`` (7 of 24). The despread behind the handover starts
-one group late, on a word not yet written. Item 6 fails in the six passes with
-k = 6 and 7, whose hold reports arrive about 1.2 us after the restart.
+On release 1.2, whose gate closes at once, item 5 fails in every pass whose
+flush fell between the second despread and ``corr.run`` (7 of 24). Its
+epoch dump and the pointer after the epoch lie one group further on than the
+samples allow, and the sums differ. Item 6 fails in the six passes with k = 6 and 7, whose hold reports
+arrive about 1.2 us after the restart. Both items pass on commit 6e03e19,
+whose gate holds the stops of k = 6 and 7 to the eleventh edge. The bench
+may not override the design's parameters, so the run covers P = 4 only. In a
+trial build at P = 8, made outside the repository with item 5 alone, item 5
+failed in 7 of 24 passes on release 1.2 and passed on commit 6e03e19. The
+stop_hold program finds the band and slots of its channel from the P = 4
+layout, so item 6 was not tried at P = 8.
 
 CORDIC stage equivalence
 ------------------------
