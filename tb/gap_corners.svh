@@ -329,6 +329,24 @@
                           gap_text(wanted0, wanted1)), same);
   endfunction
 
+  // Waits until the scenario has given COUNT records of the band
+  task automatic wait_records(input int band, input int count);
+    logic [31:0] word0 [$];
+    logic [31:0] word1 [$];
+    int seen = 0;
+    realtime limit = $realtime + STEP_TIMEOUT;
+    while (seen < count && $realtime < limit) begin
+      #(100.0);
+      scenario_records(word0, word1);
+      seen = 0;
+      foreach (word0[i]) begin
+        seen += int'(word0[i][24] == 1'(band));
+      end
+    end
+    expect_true($sformatf("%0d of %0d %s records within %0.0f ns", seen, count, band ? "L5" : "L1", STEP_TIMEOUT),
+                seen >= count);
+  endtask
+
   // SAMPLE STOP INSIDE A CORE STOP
   task automatic item_stop_in_core_stop();
     logic [31:0] value;
@@ -761,6 +779,120 @@
     item_end();
   endtask
 
+  // STOP WHILE THE SECOND STOP GAP WAITS
+  // Channels 3 and 7 are enabled at SAMPLE_PTR 200 and never despread, so
+  // the first stop gap of each band can't retire and the second waits for
+  // the core side with the words behind it unseen. Channels 0 and 4 follow
+  // the writer. They stop at the second gap without despreading into it,
+  // because a channel held there before the gap is declared would keep the
+  // first gap from retiring.
+  task automatic item_stop_behind_waiting_gap();
+    localparam int EACH = 6;
+    localparam realtime LONG_STOP = 16000.0;
+    logic [31:0] value;
+    bit          answered = 0;
+    bit          answered_stopped;
+    item_begin(16);
+    corner_start();
+    channel_setup(3, 200, 32'd0, 32'd0, RATE_SLOW);
+    channel_setup(7, 200, 32'd0, 32'd0, RATE_SLOW);
+    channel_setup(0, 0, 32'd0, 32'd0, RATE_SLOW);
+    channel_setup(4, 0, 32'd0, 32'd0, RATE_SLOW);
+    core_start();
+
+    // First stop, declared
+    push_words(EACH);
+    samples_done();
+    stop_clock(SMP, 300.0);
+    #(1000.0);
+    for (int channel = 0; channel < 8; channel += 4) begin
+      step_plain(STEP_HOLD, channel, 0);
+    end
+    wait_gap_held(0);
+    wait_gap_held(1);
+    for (int channel = 0; channel < 8; channel += 4) begin
+      step_plain(STEP_RUN, channel, 0);
+    end
+
+    // Second stop, waiting behind the first
+    push_words(EACH);
+    samples_done();
+    stop_clock(SMP, 300.0);
+    #(1000.0);
+    push_words(EACH);
+    samples_done();
+    for (int channel = 0; channel < 8; channel += 4) begin
+      step_plain(STEP_DESPREAD, channel, 2 * EACH);
+      channel_read(channel, 8, value);
+      expect_equal($sformatf("channel %0d SAMPLE_PTR at the second gap", channel), value, 2 * EACH);
+    end
+    expect_band_records(0, '{gap_word(KIND_STOP, 0, 0)}, '{EACH});
+    expect_band_records(1, '{gap_word(KIND_STOP, 1, 0)}, '{EACH});
+
+    // Third stop
+    // A follower released from the second gap must be held at the stop's
+    // gap, which leaves the core free to answer the next command.
+    fork
+      stop_clock(SMP, LONG_STOP);
+      begin
+        wait (clock_hold[SMP]);
+        reg_write(16'h130, '{32'h0});
+        reg_write(16'h170, '{32'h0});
+        wait_records(0, 2);
+        wait_records(1, 2);
+        for (int channel = 0; channel < 8; channel += 4) begin
+          step_plain(STEP_HOLD, channel, 0);
+        end
+        wait_gap_held(0);
+        wait_gap_held(1);
+        for (int channel = 0; channel < 8; channel += 4) begin
+          step_plain(STEP_RUN, channel, 0);
+          answered = 1'b0;
+          fork
+            begin
+              step_plain(STEP_HOLD, channel, 0);
+              answered = 1'b1;
+            end
+          join_none
+          while (!answered && clock_hold[SMP]) begin
+            #(10.0);
+          end
+          answered_stopped = answered && clock_hold[SMP];
+          expect_true($sformatf("channel %0d: the step after corr.run was not answered before smp_clk restarted",
+                                channel), answered_stopped);
+          while (!answered) begin
+            #(100.0);
+          end
+          if (answered_stopped) begin
+            channel_read(channel, 9, value);
+            expect_equal($sformatf("channel %0d STATUS[2:0] in the third stop", channel), value[2:0], 3'b110);
+            channel_read(channel, 8, value);
+            expect_equal($sformatf("channel %0d SAMPLE_PTR in the third stop", channel), value, 2 * EACH);
+          end
+        end
+        note($sformatf("item 16: steps in the third stop done, smp_clk stopped: %0d", clock_hold[SMP]));
+      end
+    join
+
+    // Third gap, after the restart
+    for (int channel = 0; channel < 8; channel += 4) begin
+      wait_records(channel / 4, 4);
+      wait_gap_held(channel / 4);
+      step_plain(STEP_RUN, channel, 0);
+      channel_read(channel, 8, value);
+      expect_equal($sformatf("channel %0d SAMPLE_PTR after the release from the third gap", channel), value,
+                   3 * EACH);
+    end
+
+    // The third stop takes the words behind the second gap as lost
+    for (int band = 0; band < 2; band++) begin
+      expect_band_records(band, '{gap_word(KIND_STOP, band, 0), gap_word(KIND_STOP, band, 0),
+                                  gap_word(KIND_OVERRUN, band, EACH), gap_word(KIND_STOP, band, 0)},
+                          '{EACH, 2 * EACH, 3 * EACH, 3 * EACH});
+    end
+    item_end();
+  endtask
+
   task automatic run_gap_corners();
     fork
       corner_host_port();
@@ -775,4 +907,5 @@
     item_stop_in_overrun();
     item_flushes_behind_tx();
     item_stop_behind_marked();
+    item_stop_behind_waiting_gap();
   endtask
