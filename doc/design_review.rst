@@ -310,5 +310,5 @@ of doc/plan.rst.
      - serious
      - The stop takes those words back into its own gap as lost, and the
        open-gap flag rises on the stop's edge.
-     - none yet in the bench; the case needs a stop while an overrun or stop
-       record waits for the core side
+     - gap_corners item 16 (a long stop while the second stop gap of each
+       band waits for the core side)

@@ -308,6 +308,13 @@ item scenario                                                      expected
 15   channel 6 enabled at ``SAMPLE_PTR`` 200 and never despread,   {2, L1, 0} at 5 and 10. {2, L5, 0} at 5 only,
      two 300 ns stops of ``smp_clk`` with 5 words before each,     and {2, L5, 0} at 10 once channel 6 is
      5 words, then channel 6 disabled                              disabled
+16   channels 3 and 7 enabled at ``SAMPLE_PTR`` 200 and never     {2, band, 0} at 6, then at 12, then
+     despread, channels 0 and 4 following the writer. 6 words, a   {1, band, 6} and {2, band, 0} at 18 on each
+     300 ns stop of ``smp_clk``, the gap steps of channels 0 and   band. In the third stop, channels 0 and 4
+     4, 6 words, a stop, 6 words, 12 despreads of each, then a     answer the hold after ``corr.run`` and show
+     16 us stop. In it channels 3 and 7 are disabled and the gap   STATUS[2:0] = 6 at SAMPLE_PTR 12. SAMPLE_PTR
+     steps of channels 0 and 4 run again, followed by a hold.      18 after their release
+     After the restart both are released once more
 ==== ============================================================= =============================================
 
 Records are written {kind, band, lost words} at word 1. Order is checked within
@@ -318,6 +325,20 @@ In item 14 the point at which a band's record queue fills depends on how many
 GAP packets the tx FIFO takes first, so M is counted from the stop records
 received. The stop after the first M waits undeclared, and the words behind it
 are lost at the flush.
+
+In item 16 the first stop gap of each band cannot retire while channel 3 or 7
+is marked for it, so the second waits for the core side, and the 6 words
+written after it are not shown. The third stop takes them back into its own
+gap as lost, which gives an overrun record ahead of the stop record. The gap
+is seen before ``smp_clk`` stops, so a channel released from the second gap
+in the stop is held at the third instead of stalling the core. Channels 0
+and 4 stay at word 12 until the second gap is declared, because a channel
+held at a gap before its declaration keeps the gap ahead of it from
+retiring. Release 1.2 (commit ed62a93) fails the item, and so does the RTL
+of commit c9e49d3 with the sample capture of release 1.2, where
+``smp_drained`` is tied to 1 because that capture has no ``drained`` output.
+On both, the hold after the release stalls the core until ``smp_clk``
+restarts, and the third gap gives only a stop record.
 
 Crossing corners
 ----------------
