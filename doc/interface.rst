@@ -220,7 +220,8 @@ the gap takes that word. A stop of ``smp_clk`` opens a stop gap that the core
 side sees before the clock stops, so a despread that waits at the writer is
 held at it for as long as the clock stays stopped. If an earlier gap still
 waits for the core side at the stop, the words written after that gap are
-declared lost by the stop's record, which is then an overrun record. An unmarked channel that waits for
+declared lost by an overrun record, which the stop record follows at the same
+count. An unmarked channel that waits for
 a word in any other case, for example one released from a declared stop gap
 while ``smp_clk`` is stopped or from a flush gap while the sample side is still
 in reset, stalls until the word is written.

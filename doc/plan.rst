@@ -587,7 +587,7 @@ Three rules keep a gap from hanging the core or pinning the buffer:
   flag at once when an earlier gap still waits for the core side or the
   buffer is full. While an earlier gap waits, the shown pointer stays at it,
   so the words written after it are taken back into the stop gap as lost,
-  and the stop's record becomes an overrun record.
+  and an overrun record comes ahead of the stop record.
   Without these rules a despread at the writer would stall the core for the
   whole stop, which has no bound.
 * A channel held at a gap counts towards the release pointer at the first
