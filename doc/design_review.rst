@@ -228,8 +228,10 @@ of doc/plan.rst.
        r31 tried the core root gate on the core_clk pin and a wire rule on
        the trunk, spine and feed nets and reached 3.99 ns for core_clk and
        3.71 ns for scan_clk when routed, before its routed repair, which
-       then stopped, so neither change is in the flow. The finding stays
-       open in signoff/pending.
+       then stopped. The root gate on the pin is in the flow since commit
+       c9e49d3, the wire rule is not, and with the shift balance aimed at
+       the core group run r37 routed core_clk at 4.25 ns and scan_clk at
+       3.71 ns. The finding stays open in signoff/pending.
      - clock script in shift mode, and the clocks check of signoff
    * - R22
      - In shift mode scan_clk reaches the sample flops over about 2.77 mm of

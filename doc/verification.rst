@@ -545,7 +545,7 @@ survivors. Mutant 3 now lies at rtl/band_reader.sv:433, and mutant 6 now
 sticks ``ch_gap_ahead[9]`` at 0 in the same expression. gap_corners still
 catches both.
 
-On commit bb52609, with the mends of release 1.3 and crossing_corners items 5
+On commit bb52609, with the mends of release 1.2's defects and crossing_corners items 5
 and 6 and gap_corners item 16, the check again catches 28 of 30 and 18 of 20
 with the same four survivors, mutant 108 now drawn as 109 at the same line.
 

@@ -100,4 +100,12 @@ r34   02bce9a  GDS, clean make signoff   +0.088       0.000          +0.050     
 r35   ed62a93  GDS, routed repair with   +0.134       0.000          +0.051     0          0      not read       release 1.2: SIGNOFF PASS,
                the clock gate split on                                                                           29 checks; 5 gates split,
                r34's routed database                                                                             worst clock pin 139.8 ps
+r36   c9e49d3  global route, stopped     -0.019       not read       +0.050     57         n/a    not read       met3 and met4 planned at
+               (GRT-0116); timing after                                                                          90% of their tracks route
+               the tree                                                                                          the same tree clean
+r37   0882e96  GDS, clean make signoff   +0.110       0.000          +0.049     0          0      not read       mends laid out; SIGNOFF FAIL
+               in one piece                                                                                      on crossings (smp_gate_en)
+                                                                                                                 and electrical (core_clk
+                                                                                                                 port); smp_clk meets its
+                                                                                                                 limits again
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

@@ -11,65 +11,68 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r35 (runs/r35_clock_gate_split.rst),
-the layout of release 1.2.
+The picture is the final database of run r37
+(runs/r37_mends_of_release_1_2.rst), the layout of commit 0882e96.
+Commits after 0882e96 change only documents and records.
+
+**Release 1.2 (commit ed62a93) is still the signed-off design.** Main holds
+the mends of three defects of release 1.2: the despread right behind the
+handover of a released channel's gap dump (it started P samples late and
+read its word before it was written), a stop of smp_clk within two edges of
+a word write (it stalled the core for the whole stop), and the clock trees.
+Each RTL mend has bench scenarios that fail on release 1.2 and pass on main
+(crossing_corners items 5 and 6, gap_corners item 16). Run r37, the clean
+`make signoff` of commit 0882e96 in one piece, gives SIGNOFF FAIL on two
+checks that the mends broke: crossings (the sample gate enable now reads
+the capture's drained flag, so signoff takes it for the first stage of a
+reset chain) and electrical (the core_clk pin now meets the root gate
+without a buffer). Every other check passes (setup +0.110 ns, hold +0.049
+ns, worst clock pin 139.5 ps at tt). Its clock trees meet smp_clk's limits
+again (2.36 ns insertion delay, 0.36 ns skew), and core_clk (4.25 ns) and
+scan_clk (3.71 and 1.08 ns in shift mode) end under their release 1.0
+figures but still miss the requirements' limits. Both failures and their
+mends are listed under Closed and open; no release is made from run r37.
 
 **Release 1.2 is commit ed62a93** (run r35, SIGNOFF PASS with 29 checks, and
-with 30 checks under `--release` on its final database;
-runs/r35_clock_gate_split.rst). Its RTL is that of commit 02bce9a, which
-holds the mends of four defects of release 1.1 at the sample crossing (a
-despread in the cycle in which a sample reset closes the crossing, holds
-before a gap whose words had been written, after a core_clk restart and
-after a stop of smp_clk, and the gap dump that a `corr.run` dropped), each
-with a bench scenario that fails on release 1.1 and passes on release 1.2
-(runs/r34_crossing_mends.rst). Run r34, the clean `make signoff` of that
-RTL, failed signoff's clock pin slew at tt (159 ps against 150 on twelve
-flops behind two clock gates). Commit ed62a93 adds a clock gate split to
-the routed repair (flow/eco_clock_gates.tcl, doc/plan.rst), and run r35
-ran it from run r34's routed database before its routed repair: worst
-clock pin 139.8 ps, setup +0.134 ns, hold +0.051 ns, and every other check
-passes. Like the releases before it, it misses clock limits of the
-requirements that signoff does not judge (Closed and open). Commits after
-ed62a93 change only documents and records.
+with 30 checks under `--release`; runs/r35_clock_gate_split.rst). It holds
+the mends of four defects of release 1.1 at the sample crossing, and its
+layout has no clean `make signoff` in one piece: run r35 ran the routed
+repair, finish and signoff on run r34's routed database.
 
 **Release 1.1 is commit a00889f** (run r32, SIGNOFF PASS with 29 checks, and
 with 30 checks under `--release` on its final database;
 runs/r32_port_defects.rst). It holds the mends of thirteen defects of
-release 1.0 that show at the ports (gap records and word counts, the report
-FIFO, CORE_CTRL, the order of packets, the host access to a channel and the
-host port at a core reset), each with a bench scenario that fails on
+release 1.0 that show at the ports, each with a bench scenario that fails on
 release 1.0 and passes on release 1.1. The repository carries no tags, so
-each release is named by its commit. It stays buildable from its commit,
-and the RTL of release 1.2 differs from it only by the crossing mends.
+each release is named by its commit, and each stays buildable from its
+commit.
 
 **Release 1.0 is commit 0219bec** (run r27, SIGNOFF PASS with 29 checks, also
-with `--release`; runs/r27_clean.rst). It stays buildable from its commit.
-Run r31 (runs/r31_clock_release.rst), a trial of four changes to the clock
-trees on release 1.0, met core_clk routed before its repair (3.99 ns
-insertion delay, 0.65 ns skew) and missed scan_clk in shift mode (3.71 and
-1.00 ns); its routed repair stopped in detailed routing (DRT-0206) because
-the router had broken the trunk wires that the repair kept, so none of its
-changes is in the flow.
+with `--release`; runs/r27_clean.rst). Run r31 (runs/r31_clock_release.rst)
+was a trial of four changes to the clock trees on release 1.0. Of those,
+the root gate on the core_clk pin is in the flow since commit c9e49d3.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason
-from a report, a review or a failing test: the mends of release 1.1 and of
-of release 1.2 each have a failing bench scenario (runs/r32_port_defects.rst,
-runs/r34_crossing_mends.rst), and run r31's
-root gate change had review item R21 and was reverted with the run. The
+from a report, a review or a failing test: the mends of releases 1.1 and
+1.2 and those on main each have a failing bench scenario
+(runs/r32_port_defects.rst, runs/r34_crossing_mends.rst,
+runs/r37_mends_of_release_1_2.rst), and the root gate
+on the core_clk pin has review item R21 and the clock limits of the
+requirements. The
 outline is locked in flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r35 is the run of record for release 1.2
-(commit ed62a93, runs/r35_clock_gate_split.rst): run r34, the clean `make
-signoff` of the same RTL (commit 02bce9a, runs/r34_crossing_mends.rst),
-up to detailed routing, then the routed repair with the clock gate split,
-the finish and signoff. Run r32 is the run of release 1.1 (a clean clone of
-commit a00889f, `make signoff` in one piece, runs/r32_port_defects.rst) and
-run r27 that of release 1.0. Bench, coverage and mutant figures are from
-`make function` on commit 02bce9a, the RTL of release 1.2 with the twelve
-bench runs; run r35's signoff passed the same bench, coverage and mutant
-checks.
+Each figure names its run. Run r37 is the clean `make signoff` of main's
+RTL and flow (commit 0882e96, runs/r37_mends_of_release_1_2.rst), which
+fails signoff's crossings and electrical checks. Run r35 is the run of
+record for release 1.2 (commit ed62a93, runs/r35_clock_gate_split.rst): run
+r34, the clean `make signoff` of the same RTL, up to detailed routing, then
+the routed repair with the clock gate split, the finish and signoff. Run
+r32 is the run of release 1.1 and run r27 that of release 1.0. Bench,
+coverage and mutant figures are from `make function` on commit bb52609,
+main's RTL with the twelve bench runs; run r37's signoff passed the same
+bench, coverage and mutant checks.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -78,41 +81,55 @@ checks.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r27, r32, r34 and r35) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r27, r32, r34 and r35) | `make restart-check` |
-| mutants caught, all modules | at least 26 of 30 | 28 of 30; mutant 93 is not caught, and 14, 19 and 108 are argued equivalent at the ports (doc/verification.rst) | signoff mutants (`make function`, commit 02bce9a) |
-| mutants caught, control logic | at least 14 of 20 | 18 of 20 | signoff mutants (`make function`, commit 02bce9a) |
-| line and branch coverage of the RTL | at least 90% | 97.84% and 95.25% | signoff coverage (`make function`, commit 02bce9a) |
-| cells | about 37,000 (estimate) | 103,637 synthesized at P = 4, release 1.2 (runs r34 and r35); release 1.1: 103,936 (run r32), release 1.0: 97,267; by unit in doc/plan.rst | synthesis, `make unit-size` |
+| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r27, r32, r34, r35 and r37) | bench restart run (doc/restart.rst), `make restart-check` |
+| first edge after a stop is a full pulse | every gated clock | none short (routed r27, r32, r34, r35 and r37) | `make restart-check` |
+| mutants caught, all modules | at least 26 of 30 | 28 of 30; mutant 93 is not caught, and 14, 19 and 109 are argued equivalent at the ports (doc/verification.rst) | signoff mutants (`make function`, commit bb52609) |
+| mutants caught, control logic | at least 14 of 20 | 18 of 20 | signoff mutants (`make function`, commit bb52609) |
+| line and branch coverage of the RTL | at least 90% | 97.84% and 95.16% | signoff coverage (`make function`, commit bb52609; run r37) |
+| cells | about 37,000 (estimate) | 104,138 synthesized at P = 4 on main (runs r36 and r37); release 1.2: 103,637 (runs r34 and r35), release 1.1: 103,936, release 1.0: 97,267; by unit in doc/plan.rst | synthesis, `make unit-size` |
 | setup at ss, placed | slack at least 0 | runs r34 and r35 (release 1.2): -0.022 ns on 2 endpoints (gap_record_word1); run r32: -0.033 ns; runs r25 and r27: +0.004 ns | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | runs r34 and r35: -0.117 ns after the tree with 401 hold buffers, -0.047 ns on global routes; run r32: -0.084 and -0.016 ns; hold met in both modes; runs r25 and r27: +0.033 and +0.069 ns | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | release 1.2 (run r35): +0.134 ns (u_corr_array.fix_valid to d2_state[8]), its routed repair reading -0.075 and +0.131 ns on the extracted wires of its two rounds; run r34: +0.088 ns; release 1.1 (run r32): +0.138 ns (run r27: +0.177 ns) | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r35: +0.051 ns at ff in both modes, +0.373 ns at ss; run r34: +0.050 ns; run r32: +0.050 ns at ff, +0.372 ns at ss (run r27: +0.051 ns) | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r35: recovery +2.41 ns at ss, removal +1.22 ns at ss and +0.37 ns at ff (worst u_host_port.u_rx_fifo.u_rd_xing.peer_alive_in); run r32: recovery +1.06 ns at ss (worst u_corr_array.g_band[0].u_reader.words_gray_last[16]) and +5.55 ns at ff, removal +1.21 ns at ss and +0.39 ns at ff (worst u_host_port.u_rx_fifo.u_rd_ptr_sync.first[1]) | signoff slack, path groups asynchronous and path |
-| slew and capacitance | the kit's limits, 1.5 ns slew | runs r35 and r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 1.06 ns at ss, at an SRAM address pin); every port meets a buffer | signoff electrical |
-| clock pin slew | 150 ps | release 1.2 (run r35): 139.8 ps at tt (u_corr_array.ch_carr_phase[267]), after the routed repair split five clock gates; run r34 missed it with 159.2 ps on 12 ch_last_word flops behind two gates; runs r27 and r32 met it (143.2 ps in r32) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.2 (run r35): core_clk 4.70, smp_clk 3.10, host_clk 1.58, scan_clk (shift) 4.41 ns (run r34: the same but scan_clk 4.40); release 1.1 (run r32 final database): core_clk 4.61, smp_clk 2.59, host_clk 1.59, scan_clk (shift) 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns; run r31 (a trial, not in the flow) routed before its repair: 3.99, 2.73, 1.78 and 3.71 ns | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.2 (run r35): core_clk 0.79, smp_clk 0.69, host_clk 0.05, scan_clk (shift) 1.32 ns (run r34: scan_clk 1.30); release 1.1 (run r32): core_clk 0.77, smp_clk 0.56, host_clk 0.06, scan_clk (shift) 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns; run r31 (a trial) routed before its repair: 0.65, 0.42, 0.17 and 1.00 ns | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32, r34 and r35 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 16,251 flops, routed r35 and r34 (r32: 16,243, r27: 14,531 flops) | `make scan-shift` |
-| utilization at the floorplan | 45% | 46.2% of the locked core by the netlists of releases 1.1 and 1.2 (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 164.9 mW in runs r35 and r34 and 164.8 mW in run r32, at tt in func mode, with the SRAMs on typical-only views (an estimate); run r27: 154.9 mW | signoff power |
-| IR drop | at most 3% per rail | 0.57% on VSS and 0.55% on VDD (10.2 and 9.95 mV), runs r35 and r34 (r32: 0.57% and 0.56%, r27: 0.56% and 0.54%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | runs r32, r34 and r35: none (signoff antenna, 0 nets) | signoff antenna |
-| routing, DRC, LVS | clean | runs r32, r34 and r35: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r27; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| setup at ss after the tree and on global routes | slack at least 0 | run r37: -0.019 ns after the tree, -0.224 ns on global routes; runs r34 and r35: -0.117 and -0.047 ns; run r32: -0.084 and -0.016 ns; hold met in both modes | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | run r37: +0.110 ns, its routed repair reading -0.415 and -0.171 ns on the extracted wires of its two rounds; release 1.2 (run r35): +0.134 ns; release 1.1 (run r32): +0.138 ns (run r27: +0.177 ns) | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r37: +0.049 ns at ff in both modes, +0.325 ns at ss; run r35: +0.051 ns at ff, +0.373 ns at ss; run r32: +0.050 ns at ff (run r27: +0.051 ns) | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r37: recovery +0.90 ns at ss (worst u_corr_array.g_channel[6].g_used.u_channel.acc_empty), removal +1.59 ns at ss and +0.49 ns at ff (worst u_smp_capture.g_band[0].lost); run r35: recovery +2.41 ns at ss, removal +1.22 ns at ss and +0.37 ns at ff | signoff slack, path groups asynchronous and path |
+| slew and capacitance | the kit's limits, 1.5 ns slew | runs r37, r35 and r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.98 ns at ss in r37, at an SRAM address pin); every port meets a buffer in r35 and r32, but in run r37 the core_clk pin meets the root gate and multiplexer directly (signoff electrical fails) | signoff electrical |
+| clock pin slew | 150 ps | run r37: 139.5 ps at tt (l5_word_count[23]), after the routed repair split eight clock gates; release 1.2 (run r35): 139.8 ps after five splits; run r34 missed it with 159.2 ps; runs r27 and r32 met it (143.2 ps in r32) | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | run r37 (main): core_clk 4.25, smp_clk 2.36, host_clk 1.62, scan_clk (shift) 3.71 ns; release 1.2 (run r35): 4.70, 3.10, 1.58 and 4.41 ns; release 1.1 (run r32): 4.61, 2.59, 1.59 and 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | run r37 (main): core_clk 0.68, smp_clk 0.36, host_clk 0.14, scan_clk (shift) 1.08 ns; release 1.2 (run r35): 0.79, 0.69, 0.05 and 1.32 ns; release 1.1 (run r32): 0.77, 0.56, 0.06 and 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32, r34, r35 and r37 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 16,251 flops, routed r37, r35 and r34 (r32: 16,243, r27: 14,531 flops) | `make scan-shift` |
+| utilization at the floorplan | 45% | 46.2% of the locked core by the netlists of main and releases 1.1 and 1.2 (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
+| power on the workload | none set | 163.5 mW in run r37, 164.9 mW in runs r35 and r34 and 164.8 mW in run r32, at tt in func mode, with the SRAMs on typical-only views (an estimate); run r27: 154.9 mW | signoff power |
+| IR drop | at most 3% per rail | 0.57% on VSS and 0.55% on VDD (10.3 and 9.97 mV), run r37 (r35: 0.57% and 0.55%, r32: 0.57% and 0.56%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | runs r32, r34, r35 and r37: none (signoff antenna, 0 nets) | signoff antenna |
+| routing, DRC, LVS | clean | runs r32, r34, r35 and r37: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r27; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
 The lock check compares signoff/clarion_corr.limits.toml with the locked
-limits. From `make function` on commit 02bce9a:
+limits. From `make function` on commit bb52609:
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
 PASS  design       14 of 14 items passed, 3 s
-PASS  bench        18 of 18 items passed, 169 s
-PASS  coverage     3 of 3 items passed, 169 s
-PASS  mutants      2 of 2 items passed, 638 s
+PASS  bench        18 of 18 items passed, 191 s
+PASS  coverage     3 of 3 items passed, 198 s
+PASS  mutants      2 of 2 items passed, 613 s
+```
+
+From run r37's `make signoff` on commit 0882e96 (the last lines of `signoff
+run signoff/clarion_corr.toml --record -j 12`):
+
+```
+FAIL  crossings    8 of 9 items passed, 378 s
+        fail reset/core_rst_n#2: smp_rst_n to u_clk_rst.smp_gate_en: stage 1 of 2 (u_clk_rst.smp_gate_en) must feed one flip-flop of its own clock and nothing else, and feeds l1_gap_record[0], l1_gap_record[10], l1_gap_record[11] and 148 more
+FAIL  electrical   18 of 19 items passed, 878 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: core_clk
+PASS  slack        42 of 42 items passed, 881 s
+PASS  clocks       16 of 16 items passed, 1071 s
+PASS  drc          3 of 3 items passed, 2835 s
+SIGNOFF FAIL clarion_corr (not signed off): 27 passed; failed: crossings, electrical; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
 From run r35's `make signoff` on commit ed62a93, release 1.2 (the last
@@ -151,13 +168,16 @@ Closed:
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
   restart results (doc/restart.rst), with the routed figures of runs r21 to
-  r27, r32 and r35. The specification and integration notes describe the
-  RTL of release 1.2, with the crossing mends.
+  r27, r32, r35 and r37. The specification and integration notes describe
+  main's RTL, with the mends of release 1.2's defects.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
   commit 741b1d7, mended at thirteen defects for release 1.1
   (runs/r32_port_defects.rst) and at four defects of the sample crossing
-  for release 1.2 (runs/r34_crossing_mends.rst). The synthesized netlist
-  of release 1.2 holds 103,637 cells, broken down by unit in doc/plan.rst.
+  for release 1.2 (runs/r34_crossing_mends.rst), and on main at the
+  handover of a released channel's gap dump and at a stop of smp_clk next to
+  a word write (runs/r37_mends_of_release_1_2.rst). The synthesized netlist
+  of main holds 104,138 cells (release 1.2: 103,637), broken down by unit in
+  doc/plan.rst for release 1.2.
 * Python reference model (model/), firmware (fw/), nine generated bench cases
   (tests/cases/), three runs of directed scenarios (`gap_corners`,
   `host_corners` and `crossing_corners`, one scenario for each mended
@@ -177,14 +197,14 @@ Closed:
   enables in leaves of 16), reset tree, two-mode repair with slew and
   capacitance margins, routing and two-round routed repair scripts (flow/),
   to GDS and the hand-off views (`make handoff` ran in the `make signoff`
-  of runs r32 and r35). The routed repair gives a repeater to each long
-  wire that its extracted wires leave near the slew limit (3 in run r27),
-  and a second clock gate to each gate whose registers' clock pins reach
-  140 ps at tt (5 in run r35).
-* `make signoff` from a clean checkout in one piece: run r32, on a clean
-  clone of commit a00889f with an empty build folder, 2 hours 19 minutes of
-  flow and 49 minutes of signoff at the pinned thread counts (6, 8 and 12),
-  as run r27 did for release 1.0.
+  of runs r32, r35 and r37). The routed repair gives a repeater to each
+  long wire that its extracted wires leave near the slew limit (3 in runs
+  r27 and r37), and a second clock gate to each gate whose registers' clock
+  pins reach 140 ps at tt (5 in run r35, 8 in run r37).
+* `make signoff` from a clean checkout in one piece: run r37, on a clean
+  clone of commit 0882e96 with an empty build folder and an empty HOME, 2
+  hours 1 minute of flow and 47 minutes of signoff at the pinned thread
+  counts (6, 8 and 12), as runs r32 and r27 did for releases 1.1 and 1.0.
 * SIGNOFF PASS on run r35's final database (release 1.2, commit ed62a93):
   slack (setup +0.134 ns at ss, hold +0.051 ns at ff, both modes),
   electrical (no pin over a limit), antenna, DRC, LVS, routing, IR drop,
@@ -195,38 +215,40 @@ Closed:
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
   restart check and report, and the pin table. On the final databases of
-  runs r27, r32, r34 and r35 the floorplan check, the scan shift, the reset
-  simulation and the restart check pass.
+  runs r27, r32, r34, r35 and r37 the floorplan check, the scan shift, the
+  reset simulation and the restart check pass.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Release 1.2 has no clean `make signoff` in one piece: run r35 started
-  from run r34's routed database, whose stages before the routed repair
-  have the same inputs, so a clean run at the pinned thread counts is
-  expected to repeat it, but none was run.
-* The worst register clock pin of run r35 reads 139.8 ps at tt against
-  signoff's 150, just under the flow's split threshold of 140 ps, so the
-  margin rests on the flow's nominal extraction agreeing with signoff's.
+* Main is not signed off. Run r37, its clean `make signoff` in one piece,
+  fails two checks. crossings: the sample gate enable's D input reads the
+  capture's drained flag, which comes from flops outside the group of
+  raw-clock flops that take the smp_rst_n pin, so signoff takes
+  u_clk_rst.smp_gate_en for the first stage of a reset chain, which may feed
+  only the next flop. The mend keeps the flag out of the D inputs of the
+  flops that take the pin, with a stop stage of its own that feeds only the
+  gate enable. electrical: with the root gate on the core_clk pin the port
+  meets the gate and the root multiplexer with no buffer between; the mend
+  is a clock buffer at the pin ahead of both. Neither mend has been made or
+  laid out. Release 1.2 (commit ed62a93) stays the signed-off design.
+* The worst register clock pin of run r37 reads 139.5 ps at tt against
+  signoff's 150, under the flow's split threshold of 140 ps, so the margin
+  rests on the flow's nominal extraction agreeing with signoff's.
 * The clock limits of the requirements, which signoff does not judge.
-  Release 1.2 (run r35) misses insertion delay on core_clk (4.70 ns
-  against 4.0), smp_clk (3.10 ns against 3.0) and scan_clk in shift mode
-  (4.41 ns against 3.0), and skew on smp_clk (0.69 against 0.6) and
-  scan_clk (1.32 against 0.6); core_clk skew (0.79 ns) meets its 0.8 ns.
-  smp_clk is new among the misses: in the placement of release 1.2's
-  netlist (run r34) the sample tree's area driver smp_drive_area_4 drives
-  603 fF through 0.30 ns of wire. Release 1.1 missed core_clk (4.61 ns),
-  scan_clk (3.83 ns) and scan_clk skew (0.88 ns), and met smp_clk (2.59
-  and 0.56 ns). Run r31 (above) showed that the root gate
-  on the pin and kept ruled wires bring core_clk within both limits when
-  routed, that the detailed router does not keep a ruled wire beside the
-  nets it reroutes, and that padding every group to the latest midrange
-  raises insertion delay. scan_clk's insertion delay is set by the core
-  group, which reaches B after 0.8 ns of scan feed and multiplexer and then
-  shares 2.47 ns of tree with core_clk, so it needs a shorter tree below B
-  as well. These rows stand in signoff/pending, and `make signoff` exits
+  Main (run r37) misses insertion delay on core_clk (4.25 ns against 4.0)
+  and scan_clk in shift mode (3.71 ns against 3.0), and skew on scan_clk
+  (1.08 against 0.6); smp_clk (2.36 and 0.36 ns), host_clk and core_clk
+  skew (0.68 ns) meet theirs. Both misses end under their release 1.0
+  figures (4.65, 3.90 and 1.22 ns). core_clk's latest sink lies behind a
+  tap that the tree stage padded to the latest midrange and behind a
+  channel gate; scan_clk's core group takes the scan feed and the
+  multiplexer at B before the tree below B that it shares with core_clk,
+  and its skew comes from the sample group, which arrives early once
+  routed. These rows stand in signoff/pending, and `make signoff` exits
   with status 2 for them, after writing every result.
 * Run r31 has no final database and no signoff verdict
-  (runs/r31_clock_release.rst).
+  (runs/r31_clock_release.rst), and run r36 stopped in global routing
+  (runs/r37_mends_of_release_1_2.rst).
 * Run r26 (runs/r26_long_wire_repeaters.rst), a third routed-repair round
   on a copy of run r25, has no signoff verdict: its signoff run did not end
   and its folder was not kept. Run r27 ran the same flow whole.
@@ -234,13 +256,10 @@ Open (each is also a row in signoff/pending or a weakness below):
   instances. The locked plan of 74,000 cells is twice that estimate, so
   signoff's size check passes.
 * Known weaknesses, found by reasoning or by probes and not yet fixed:
-  * a despread that waits at the writer when smp_clk stops within two edges
-    of a word write stalls the core until smp_clk runs again, so a front-end
-    power-down at that moment stalls the firmware for its length
-    (doc/interface.rst); taking the unshown words into the stop gap as lost
-    would avoid the stall at the cost of one or two declared words;
   * stops of smp_clk that meet a gap not yet sent form one gap, and the
-    words written between them are counted as lost (doc/interface.rst);
+    words written between them are counted as lost, as are the words
+    written after a gap that still waits for the core side when a stop
+    comes (doc/interface.rst);
   * a host access to a channel right behind a despread of that channel that
     reaches its epoch, is ignored or dumps at a gap costs the core one or two
     cycles more than the one of the stall table (doc/interface.rst, Stalls);
@@ -250,7 +269,7 @@ Open (each is also a row in signoff/pending or a weakness below):
     measured 74,550 cycles in a trial, so the margin is thin
     (doc/firmware.rst);
   * mutant 93 (the core's running flag kept one cycle longer after ECALL)
-    survives, and mutants 14, 19 and 108 change nothing at the ports by
+    survives, and mutants 14, 19 and 109 change nothing at the ports by
     written argument, not by proof (doc/verification.rst);
   * the bench runs only P = 4, the built size;
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
@@ -260,9 +279,10 @@ Open (each is also a row in signoff/pending or a weakness below):
     analysis of the test nets in flow/repair_modes.tcl and
     flow/eco_timing.tcl, and the 1.35 ns repeater limit of the routed
     repair, act on the shift mode only;
-  * the tree stage's placement estimate puts the sample group 0.6 ns later
-    than routed (run r31), so the shift balance of the tree stage delays
-    the wrong branch in shift mode.
+  * the tree stage's placement estimate puts the sample group about 0.6 ns
+    later than routed (runs r31 and r34); the shift balance now aims at the
+    core group and adds nothing to it, so the routed sample group arrives
+    early in shift mode and sets scan_clk's skew (1.08 ns in run r37).
 * flow/eco_supplies.tcl (`make eco-supplies`), the ECO that joined cells
   left on no supply net to their rails (runs r16 and r23), is kept outside
   the flow and CI. The flow has not needed it since flow/eco_route.tcl
@@ -278,11 +298,11 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff (`.ci/run`, placement at its pinned 6 threads) |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff, 27 minutes on f83998b beside run r37's placement (`.ci/run`, placement at its pinned 6 threads) |
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
-| `make eco` | the routed repair in two rounds, each extracting the wires, splitting the clock gates whose registers reach 140 ps at tt, repairing both modes and routing what changed (43 minutes in run r35, 39 minutes for both rounds in run r27, 76 in run r25, each with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
+| `make eco` | the routed repair in two rounds, each extracting the wires, splitting the clock gates whose registers reach 140 ps at tt, repairing both modes and routing what changed (43 minutes in run r35, about 40 in run r37, 39 minutes for both rounds in run r27, 76 in run r25, each with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
 | `make finish` | fill, 6_final.odb and the GDS (7 minutes in r27, 10 in r25) |
 | `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (8 minutes in run r27) |
 | `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
@@ -295,7 +315,9 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 | `make fw` | rebuilds the firmware images |
 
 Run times depend on the machine. Run r35 took 43 minutes of routed repair,
-6 of finish and 50 of signoff from run r34's routed database. Run r34's
+6 of finish and 50 of signoff from run r34's routed database. Run r37's
+`make signoff` took 2 hours 1 minute of flow and 47 minutes of signoff
+(14 minutes of placement, 7 of the tree, 39 of detailed routing). Run r34's
 `make signoff` took 2 hours 28 minutes of flow and about 48 minutes of signoff, run r32's 2 hours 19
 minutes and 49 minutes (runs/r32_port_defects.rst has its stages), and run r27's 1 hour 49 minutes of flow and 38 minutes of
 signoff; a repeat of it on a slower
@@ -312,8 +334,7 @@ script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
 Hand-off views of run r35, release 1.2 (written by `make handoff` within
-its `make signoff`, none committed; run r32 wrote the same set for
-release 1.1): clarion_corr.v and clarion_corr_power.v
+its `make signoff`, none committed; runs r32 and r37 wrote the same set): clarion_corr.v and clarion_corr_power.v
 (netlists without and with supplies), clarion_corr.lef,
 clarion_corr_slow, _typical and _fast.spef, clarion_corr_func.sdc and
 clarion_corr_shift.sdc (resolved, standing alone), and
