@@ -186,7 +186,7 @@ of doc/plan.rst.
        the gap is declared. Such a despread ends the integration with the gap
        flag and holds its channel at the gap instead of stalling. The sample
        gate closes only once the core side sees every word written and the
-       stop gap, up to two edges after the request would have closed it.
+       stop gap, up to three edges after the request would have closed it.
      - gaps run (overrun behind a channel held at its epoch), restart run
        (smp_clk stopped during a stalled despread), crossing_corners items 2,
        4 and 6 (core_clk restart, smp_clk stop right after a word, and

@@ -121,9 +121,10 @@ reset alone     effect
 =============== ====================================================================
 
 A stop request is synchronized on the raw clock, and the acknowledge rises when
-the root gate has closed, at most four raw cycles later on core_clk and six on
-smp_clk. The sample gate closes only on an edge after which the core side sees
-every sample word written, which can take two edges more. While a domain's reset
+the root gate has closed, at most four raw cycles later on core_clk and eight
+on smp_clk. The sample stop takes one stage more, and its gate closes only on
+an edge after which the core side sees every sample word written, which can
+take up to three edges more. While a domain's reset
 is asserted, and for three raw cycles after, its gate is closed and its
 acknowledge reads 1, so that a reset falling during a stop lets no runt pulse
 through. The stopped domain

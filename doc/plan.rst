@@ -451,15 +451,16 @@ restarted without reset resumes at edge 4. The bench reports
 ``restart_cycles`` from the restart run.
 
 The stop itself takes the same path in reverse. The gate enable falls at edge
-3, edge 3 is the last gated edge and the acknowledge rises at edge 4. The
-sample gate enable falls at edge 3 only once the core side sees every word
-written, and at edge 5 at the latest, so its acknowledge rises by edge 6.
+3, edge 3 is the last gated edge and the acknowledge rises at edge 4. On
+smp_clk the stop stage rises at edge 3 once the capture is drained, and up
+to three edges later otherwise, so the gate enable falls at edge 4 to 7 and
+the acknowledge rises at edge 5 to 8.
 
 The requester stops its clock only after the acknowledge, and withdraws the
 request only once the clock is stable again. Until then the stop
 synchronizer, the gate enable and the acknowledge, the only flops on the raw
 clock, see steady inputs, so a runt pulse of a restarting clock cannot disturb
-them. The sample gate enable also reads the capture's drained flag, which
+them. The sample stop stage also reads the capture's drained flag, which
 comes from flops behind the closed gate and is ignored while the gate is
 closed.
 
@@ -581,8 +582,14 @@ Three rules keep a gap from hanging the core or pinning the buffer:
   sample reset, stalls until its word is written.
 * The sample gate closes for a stop only on an edge after which the core side
   sees every word written and the stop gap. The shown write pointer trails a
-  write by one edge and its Gray copy by two, so the stop waits up to two
-  edges, and the acknowledge comes within six raw edges of the request. On
+  write by one edge and its Gray copy by two, so a stop stage
+  (smp_stop_ready) between the synchronizer and the gate enable rises only
+  once the capture's drained flag says that no word is written or unshown
+  on the next two edges. The stop thus waits up to three edges, and the
+  acknowledge comes within eight raw edges of the request. The drained flag
+  enters no flop that takes the reset pin but the stop stage, which feeds
+  only the gate enable, and a copy of the stage behind the gate tells the
+  capture which edge is the last. On
   the closing edge the capture sends the stop gap, or raises the open-gap
   flag at once when an earlier gap still waits for the core side or the
   buffer is full. While an earlier gap waits, the shown pointer stays at it,

@@ -3,8 +3,10 @@ Stop and restart results
 
 core_clk and smp_clk each pass a latch-based root gate
 (sky130_fd_sc_hd__sdlclkp) in ``clk_rst_ctrl``. A stop request is synchronized
-on the raw clock, the gate closes at raw edge 3 and the acknowledge rises at
-edge 4. After the request falls, the gate opens in the low phase before
+on the raw clock. The core gate closes at raw edge 3 and its acknowledge
+rises at edge 4. The sample gate has a stop stage more and waits until the
+core side sees every word written, so it closes at edge 4 to 7 and its
+acknowledge rises at edge 5 to 8. After the request falls, the gate opens in the low phase before
 edge 4, so the first gated edge is a full pulse, and a domain restarted with
 its reset runs from edge 6 (edge 7 when the request just misses edge 1).
 doc/plan.rst gives the edge table and doc/interface.rst the protocol.

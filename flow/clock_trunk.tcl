@@ -199,6 +199,17 @@ foreach iterm [loads_of [$block findNet u_clk_rst.core_mclk]] {
 }
 place_group $raw_flops $root_x [expr {$pin_y + 6 * $dbu}]
 
+# The core_clk pin feeds the root gate and the root multiplexer, and every
+# switching port must meet a buffer (signoff electrical, run r37), so a
+# clkbuf_16 beside the pin drives both.
+set port_net [[$block findBTerm core_clk] getNet]
+set port_loads [loads_of $port_net]
+set port_buffered [add_stage $buffer clk_trunk_port $port_net [expr {$root_x + 8 * $dbu}] $pin_y]
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_buffered
+}
+
 lassign [port_location smp_clk] smp_x smp_y
 set smp_root [concat [cells_of u_clk_rst.u_smp_mux_root] [cells_of u_clk_rst.u_smp_gate] [cells_of u_clk_rst.u_smp_mux_leaf]]
 place_group $smp_root $root_x $smp_y

@@ -12,7 +12,7 @@ module clk_rst_ctrl (
   output logic core_stop_ack,
   input  logic smp_stop_req,
   output logic smp_stop_ack,
-  input  logic smp_drained,      // the core side sees every sample word written
+  input  logic smp_drained,      // no sample word is written or unshown on the next two edges
   output logic smp_stopping,     // the next smp_gclk edge is the last before a stop
   output logic core_gclk,
   output logic smp_gclk,
@@ -109,25 +109,40 @@ module clk_rst_ctrl (
     .q     (smp_stop_sync)
   );
 
-  // The gate closes only on an edge after which the core side sees every
-  // word written, because the words and gaps of the capture reach the core
-  // side one to two edges behind the write and a stop has no bound. This
-  // holds the stop back by up to two edges. While the gate is closed the
-  // enable no longer looks at the capture, whose flops are frozen.
+  // The gate closes only after an edge on which the core side sees every
+  // word written, because the capture shows a word one to two edges after
+  // its write and a stop has no bound. The capture's drained flag says that
+  // this holds on the next two edges. It enters only smp_stop_ready, which
+  // feeds nothing but the gate enable, so the flops that take the reset pin
+  // keep their reset values at their D inputs while it releases. A copy
+  // behind the gate tells the capture which edge is the last one.
+  logic smp_stop_ready;
+  logic smp_stop_armed;
+
   always_ff @(posedge smp_mclk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
+      smp_stop_ready <= 1'b1;
       smp_gate_en <= 1'b0;
       smp_stop_ack <= 1'b1;
     end else begin
-      smp_gate_en <= !(smp_stop_sync && (smp_drained || !smp_gate_en));
+      smp_stop_ready <= smp_stop_sync && (smp_drained || !smp_gate_en);
+      smp_gate_en <= !smp_stop_sync || (smp_gate_en && !smp_stop_ready);
       smp_stop_ack <= !smp_gate_en;
+    end
+  end
+
+  always_ff @(posedge smp_gclk or negedge smp_rst_sync_n) begin
+    if (!smp_rst_sync_n) begin
+      smp_stop_armed <= 1'b1;
+    end else begin
+      smp_stop_armed <= smp_stop_sync && (smp_drained || !smp_gate_en);
     end
   end
 
   // The sample side reads this on the edge that the gate still passes, so
   // it sees every stop on its own clock even while core_clk is stopped. A
   // reset clears the gate enable, so the acknowledge of a reset is no stop.
-  assign smp_stopping = smp_gate_en && smp_stop_sync && smp_drained;
+  assign smp_stopping = smp_gate_en && smp_stop_sync && smp_stop_armed;
 
   clock_gate u_smp_gate (
     .clk         (smp_mclk),

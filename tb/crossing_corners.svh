@@ -559,10 +559,10 @@
   // disabled, because an enabled channel that is never despread keeps its
   // band's gap from retiring. The samples end with a word, and the stop
   // request is raised a little later in each pass of a band, so the last
-  // edge through the gate is the third to the fifth after the one that
-  // takes the word's last sample. The third is the earliest, since no
-  // sample may be driven while the request is high and the gate waits until
-  // the word is shown to the core side. The channel must
+  // edge through the gate is the fourth to the sixth after the one that
+  // takes the word's last sample. The fourth is the earliest, since no
+  // sample may be driven while the request is high, the gate waits until
+  // the word is shown to the core side and the stop takes one stage more. The channel must
   // despread every word before the stop, be held at the stop record's count
   // and be released to it, and then despread the words that follow.
   localparam int STOP_PASSES = 32;
@@ -751,7 +751,7 @@
 
     expect_true($sformatf("%0d of %0d passes did not despread every word before the stop and resume at the stop record's count, first %s",
                           wrong, STOP_PASSES, first_wrong), wrong == 0);
-    for (int phase = 3; phase <= 5; phase++) begin
+    for (int phase = 4; phase <= 6; phase++) begin
       for (int side = 0; side < 2; side++) begin
         expect_true($sformatf("no %s stop had its last edge %0d after the last sample", side ? "L5" : "L1", phase),
                     phases[side][phase] > 0);
