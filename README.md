@@ -13,7 +13,6 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 The picture is the final database of run r37
 (runs/r37_mends_of_release_1_2.rst), the layout of commit 0882e96.
-Commits after 0882e96 change only documents and records.
 
 **Release 1.2 (commit ed62a93) is still the signed-off design.** Main holds
 the mends of three defects of release 1.2: the despread right behind the
@@ -32,6 +31,10 @@ again (2.36 ns insertion delay, 0.36 ns skew), and core_clk (4.25 ns) and
 scan_clk (3.71 and 1.08 ns in shift mode) end under their release 1.0
 figures but still miss the requirements' limits. Both failures and their
 mends are listed under Closed and open; no release is made from run r37.
+Commit da62026 makes both mends (a stop stage of its own ahead of the sample
+gate enable, and a clock buffer at the core_clk pin), and the bench passes
+on it, but it has not been laid out. Commits after da62026 change only
+documents and records.
 
 **Release 1.2 is commit ed62a93** (run r35, SIGNOFF PASS with 29 checks, and
 with 30 checks under `--release`; runs/r35_clock_gate_split.rst). It holds
@@ -229,8 +232,12 @@ Open (each is also a row in signoff/pending or a weakness below):
   flops that take the pin, with a stop stage of its own that feeds only the
   gate enable. electrical: with the root gate on the core_clk pin the port
   meets the gate and the root multiplexer with no buffer between; the mend
-  is a clock buffer at the pin ahead of both. Neither mend has been made or
-  laid out. Release 1.2 (commit ed62a93) stays the signed-off design.
+  is a clock buffer at the pin ahead of both. Commit da62026 makes both
+  mends (doc/plan.rst, Stops and restarts and Clock trees as built); its
+  bench passes with the sample acknowledge limit raised to eight raw edges,
+  but it has not been laid out, so signoff's crossings and electrical
+  checks, the restart check and the reset simulation have not run on it.
+  Release 1.2 (commit ed62a93) stays the signed-off design.
 * The worst register clock pin of run r37 reads 139.5 ps at tt against
   signoff's 150, under the flow's split threshold of 140 ps, so the margin
   rests on the flow's nominal extraction agreeing with signoff's.
