@@ -870,8 +870,9 @@ these levels:
 =================== ==========================================================
 level               cells and placement
 =================== ==========================================================
-root                sdlclkp_4 gate fed from the core_clk pin, with the NAND2
-                    root multiplexer beside it for the raw-clock flops only
+root                clkbuf_16 at the core_clk pin, which every switching port
+                    needs, feeding the sdlclkp_4 gate and the NAND2 root
+                    multiplexer, which clocks only the raw-clock flops
 trunk               two clkinv_16, one beside the gate and one halfway along
                     the 2.2 mm to B
 multiplexer at B    u_core_mux_trunk
