@@ -551,6 +551,8 @@ catches both.
 On commit bb52609, with the mends of release 1.2's defects and crossing_corners items 5
 and 6 and gap_corners item 16, the check again catches 28 of 30 and 18 of 20
 with the same four survivors, mutant 108 now drawn as 109 at the same line.
+On commit da62026, which adds the sample stop stage, the CI run's draw keeps
+the same four survivors as mutants 15, 20, 93 and 109.
 
 Signoff's own proof that a mutant changes no output did not finish for the
 other four. We find three of them equivalent at the ports by a written
