@@ -112,22 +112,36 @@ module clk_rst_ctrl (
   // The gate closes only after an edge on which the core side sees every
   // word written, because the capture shows a word one to two edges after
   // its write and a stop has no bound. The capture's drained flag says that
-  // this holds on the next two edges. It enters only smp_stop_ready, which
-  // feeds nothing but the gate enable, so the flops that take the reset pin
-  // keep their reset values at their D inputs while it releases. A copy
-  // behind the gate tells the capture which edge is the last one.
+  // this holds on the next two edges. smp_stop_armed, behind the gate, takes
+  // the flag while the request is high and then holds until the request
+  // falls; it tells the capture which edge is the last. smp_stop_ready is
+  // its copy on the raw clock, the only flop on the reset pin that reads
+  // them, and it feeds nothing but smp_gate_keep. The gate enable is the OR
+  // of two flops, each a plain copy of one raw-clock flop: smp_gate_open
+  // follows the request, so the gate opens on the first edge after the
+  // request falls, and smp_gate_keep follows the stop stage, so the gate
+  // closes only once the stop stage is ready. The acknowledge follows
+  // smp_gate_keep, so it falls one edge after the gate opens. Every flop
+  // that takes the reset pin keeps its reset value at its D input while the
+  // pin releases.
   logic smp_stop_ready;
+  logic smp_gate_open;
+  logic smp_gate_keep;
   logic smp_stop_armed;
+
+  assign smp_gate_en = smp_gate_open || smp_gate_keep;
 
   always_ff @(posedge smp_mclk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       smp_stop_ready <= 1'b1;
-      smp_gate_en <= 1'b0;
+      smp_gate_open <= 1'b0;
+      smp_gate_keep <= 1'b0;
       smp_stop_ack <= 1'b1;
     end else begin
-      smp_stop_ready <= smp_stop_sync && (smp_drained || !smp_gate_en);
-      smp_gate_en <= !smp_stop_sync || (smp_gate_en && !smp_stop_ready);
-      smp_stop_ack <= !smp_gate_en;
+      smp_stop_ready <= smp_stop_sync && (smp_drained || smp_stop_armed);
+      smp_gate_open <= !smp_stop_sync;
+      smp_gate_keep <= !smp_stop_ready;
+      smp_stop_ack <= !smp_gate_keep;
     end
   end
 
@@ -135,7 +149,7 @@ module clk_rst_ctrl (
     if (!smp_rst_sync_n) begin
       smp_stop_armed <= 1'b1;
     end else begin
-      smp_stop_armed <= smp_stop_sync && (smp_drained || !smp_gate_en);
+      smp_stop_armed <= smp_stop_sync && (smp_drained || smp_stop_armed);
     end
   end
 

@@ -577,8 +577,10 @@ module clarion_corr_tb;
     if (stop_ack(domain)) begin
       fail($sformatf("%s_stop_ack did not fall within %0d raw edges of the request falling", name, ACK_WAIT_LIMIT));
     end else if (reset_during_stop[domain] && reset_pin(domain)) begin
-      // The acknowledge falls on the first edge that the gate passes, and the
-      // reset synchronizer then needs two gated edges.
+      // The acknowledge falls on the first edge that the gate passes or
+      // later (the sample acknowledge one edge later), and the reset
+      // synchronizer then needs two gated edges from the first, so the
+      // figure is an upper bound of the edge the domain runs from.
       note($sformatf("%s domain restarted with reset: acknowledge fell on raw edge %0d, running from edge %0d",
                      name, edges, edges + RESET_SYNC_EDGES));
       if (edges + RESET_SYNC_EDGES > restart_cycles_max) begin
