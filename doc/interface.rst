@@ -124,9 +124,11 @@ A stop request is synchronized on the raw clock, and the acknowledge rises when
 the root gate has closed, at most four raw cycles later on core_clk and eight
 on smp_clk. The sample stop takes one stage more, and its gate closes only on
 an edge after which the core side sees every sample word written, which can
-take up to three edges more. While a domain's reset
-is asserted, and for three raw cycles after, its gate is closed and its
-acknowledge reads 1, so that a reset falling during a stop lets no runt pulse
+take up to three edges more. After the request falls, the gate opens in the
+low phase before raw edge 4, and the acknowledge falls at edge 4 on core_clk
+and at edge 5 on smp_clk. While a domain's reset is asserted, and for three
+raw cycles after, its gate is closed and its acknowledge reads 1 (four raw
+cycles on smp_clk), so that a reset falling during a stop lets no runt pulse
 through. The stopped domain
 keeps every flop as it was, so a stalled despread, a half-received packet or a
 half-packed sample word resumes after the restart. A port stays open while its

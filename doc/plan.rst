@@ -439,16 +439,19 @@ raw edge    stop synchronizer and gate   gated clock                  reset sync
 2           second stage gives 0         held low                     held
 3           gate enable rises, latch     held low                     held
             opens in the low phase
-4           acknowledge falls            first edge, a full pulse     first stage takes 1
-5                                        running                      second stage gives 1,
+4           core acknowledge falls       first edge, a full pulse     first stage takes 1
+5           sample acknowledge falls     running                      second stage gives 1,
                                                                       reset released
 6                                        running                      domain runs
 =========== ============================ ============================ =========================
 
 A domain restarted with reset therefore runs in cycle 6 of its own clock, and
 in cycle 7 when the request just misses edge 1. The limit is 8. A domain
-restarted without reset resumes at edge 4. The bench reports
-``restart_cycles`` from the restart run.
+restarted without reset resumes at edge 4. On smp_clk the gate opens at edge
+3 from a copy of the synchronized request; the stop stage falls at edge 3,
+its copy smp_gate_keep rises at edge 4 and the acknowledge falls at edge 5. The bench reports ``restart_cycles`` from the restart run, as
+two edges after the acknowledge falls, which is one edge over on smp_clk;
+``make restart-check`` reads the reset synchronizer itself.
 
 The stop itself takes the same path in reverse. The gate enable falls at edge
 3, edge 3 is the last gated edge and the acknowledge rises at edge 4. On
@@ -458,11 +461,11 @@ the acknowledge rises at edge 5 to 8.
 
 The requester stops its clock only after the acknowledge, and withdraws the
 request only once the clock is stable again. Until then the stop
-synchronizer, the gate enable and the acknowledge, the only flops on the raw
-clock, see steady inputs, so a runt pulse of a restarting clock cannot disturb
-them. The sample stop stage also reads the capture's drained flag, which
-comes from flops behind the closed gate and is ignored while the gate is
-closed.
+synchronizer, the gate enable flops, the sample stop stage and the
+acknowledge, the only flops on the raw clock, see steady inputs, so a runt
+pulse of a restarting clock cannot disturb them. The sample stop stage also
+reads the capture's drained flag and the stage's copy behind the gate, which
+are steady while the gate is closed.
 
 Resets
 ------
@@ -582,14 +585,18 @@ Three rules keep a gap from hanging the core or pinning the buffer:
   sample reset, stalls until its word is written.
 * The sample gate closes for a stop only on an edge after which the core side
   sees every word written and the stop gap. The shown write pointer trails a
-  write by one edge and its Gray copy by two, so a stop stage
-  (smp_stop_ready) between the synchronizer and the gate enable rises only
+  write by one edge and its Gray copy by two, so a stop stage rises only
   once the capture's drained flag says that no word is written or unshown
-  on the next two edges. The stop thus waits up to three edges, and the
-  acknowledge comes within eight raw edges of the request. The drained flag
-  enters no flop that takes the reset pin but the stop stage, which feeds
-  only the gate enable, and a copy of the stage behind the gate tells the
-  capture which edge is the last. On
+  on the next two edges, and then holds until the request falls. The stop
+  thus waits up to three edges, and the acknowledge comes within eight raw
+  edges of the request. The stage is a flop behind the gate
+  (smp_stop_armed), which tells the capture which edge is the last, and its
+  copy on the raw clock (smp_stop_ready), the only flop on the reset pin
+  that reads either. The gate enable is the OR of two raw-clock flops:
+  smp_gate_open, a copy of the synchronized request, and smp_gate_keep, a
+  copy of smp_stop_ready, which also drives the acknowledge. Each flop on
+  the reset pin thus reads one other raw-clock flop, or is the stage that
+  feeds one flop, which is the structure of signoff's reset scheme. On
   the closing edge the capture sends the stop gap, or raises the open-gap
   flag at once when an earlier gap still waits for the core side or the
   buffer is full. While an earlier gap waits, the shown pointer stays at it,

@@ -6,9 +6,11 @@ core_clk and smp_clk each pass a latch-based root gate
 on the raw clock. The core gate closes at raw edge 3 and its acknowledge
 rises at edge 4. The sample gate has a stop stage more and waits until the
 core side sees every word written, so it closes at edge 4 to 7 and its
-acknowledge rises at edge 5 to 8. After the request falls, the gate opens in the low phase before
-edge 4, so the first gated edge is a full pulse, and a domain restarted with
-its reset runs from edge 6 (edge 7 when the request just misses edge 1).
+acknowledge rises at edge 5 to 8. After the request falls, the gate opens
+in the low phase before edge 4, so the first gated edge is a full pulse, and
+a domain restarted with its reset runs from edge 6 (edge 7 when the request
+just misses edge 1). The core acknowledge falls at edge 4 and the sample
+acknowledge at edge 5, since it follows the copy of the sample stop stage.
 doc/plan.rst gives the edge table and doc/interface.rst the protocol.
 
 The requirements set three targets for stops and restarts:
@@ -83,6 +85,16 @@ and host port, at commit 616334f, with ``signoff run signoff/clarion_corr.toml
 with the same lines, and ``scripts/restart_report.py`` gives the same figures
 and gap records as the tables below.
 
+On main (commit 8ed57ab, with the sample stop stage), ``signoff run
+signoff/clarion_corr.toml --only lock,design,bench,coverage,mutants`` passed
+18 of 18 bench items. Its restart run ends at 501.0 us with 29 runt pulses
+(the stops fall a few edges later), the same 32 packets and the same gap
+records, and with ``FIGURE restart_cycles 7``: the sample acknowledge now
+falls one edge after the gate opens, at raw edge 5, and the bench counts the
+domain as running two edges after the acknowledge. The gate itself still
+opens before edge 4, so 7 is an upper bound on smp_clk; ``make
+restart-check`` reads the reset synchronizer on the netlist.
+
 All 32 tx packets of the case (firmware reports, gap records and register
 replies) equal the model's packets word for word. Six of them are epoch-group
 timing reports, whose payload depends on timing, so only their headers are
@@ -98,13 +110,14 @@ figure                                              core_clk    smp_clk     limi
 =================================================== =========== =========== =======
 stops played                                        10          4
 restarts with the domain reset during the stop      1           1
-raw edge at which a restart with reset runs, worst  6           6           8
-raw edge at which the acknowledge falls, worst      4           4
-clock held, sum over the stops                      106.07 us   4.72 us
+raw edge at which a restart with reset runs, worst  6           7 (bound)   8
+raw edge at which the acknowledge falls, worst      4           5
+clock held, sum over the stops                      106.07 us   4.60 us
 =================================================== =========== =========== =======
 
-The run lasted 502.0 us, which is 37,651 core_clk periods from time 0 and
-29,696 periods with the clock running. Both are within the 50,000 cycles that
+The table is from the run of commit 8ed57ab. That run lasted 501.0 us,
+which is 37,576 core_clk periods from time 0 and 29,621 periods with the
+clock running (the run at commit b38bba6: 502.0 us, 37,651 and 29,696). Both are within the 50,000 cycles that
 the requirements allow.
 
 Every sample stop and the sample reset declared a gap on both bands. No

@@ -30,8 +30,13 @@ root is a ``clock_mux`` of the raw clock and ``scan_clk``, selected by
 ``test_mode``. The core and sample roots then pass through ``clock_gate``
 (sky130_fd_sc_hd__sdlclkp, test enable tied to ``test_mode``). The host root is
 not gated. The stop request is synchronized by ``sync_bit`` on the raw (muxed)
-clock, the gate enable is a raw-clock flop, and the acknowledge is the inverted
-enable delayed by one raw-clock flop. ``smp_stopping`` tells ``smp_capture``
+clock. On core_clk the gate enable is a raw-clock flop, and the acknowledge is
+the inverted enable delayed by one raw-clock flop. On smp_clk a stop stage
+waits for the capture's drained flag (``smp_stop_armed`` behind the gate and
+its raw-clock copy ``smp_stop_ready``); the gate enable is the OR of
+``smp_gate_open``, a copy of the synchronized request, and ``smp_gate_keep``,
+a copy of the stop stage, and the acknowledge is the inverted
+``smp_gate_keep`` delayed by one raw-clock flop. ``smp_stopping`` tells ``smp_capture``
 that the next ``smp_gclk`` edge is the last before the gate closes for a stop.
 Each reset is synchronized by a ``reset_sync`` on the gated clock of its domain,
 bypassed when ``test_mode`` is 1.

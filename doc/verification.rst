@@ -144,9 +144,13 @@ figure                           source
                                  cycles from the request falling to the domain
                                  running. At the ports this is the raw rising edges
                                  from the request falling up to the edge on which
-                                 the acknowledge falls, which is the first edge that
-                                 the gate passes, plus the two gated edges of the
-                                 reset synchronizer
+                                 the acknowledge falls, plus the two gated edges of
+                                 the reset synchronizer. The core acknowledge falls
+                                 on the first edge that the gate passes and the
+                                 sample acknowledge one edge later, so on smp_clk
+                                 the figure is one edge over the edge the domain
+                                 runs from; ``make restart-check`` reads that edge
+                                 at the synchronizer
 ``epoch_group_cycles``           timing report 0xFF01 word 0 of the epochs program,
                                  largest over the run: the cycle, counted from the
                                  first epoch despread of a group in EX, in which the
@@ -552,7 +556,9 @@ On commit bb52609, with the mends of release 1.2's defects and crossing_corners 
 and 6 and gap_corners item 16, the check again catches 28 of 30 and 18 of 20
 with the same four survivors, mutant 108 now drawn as 109 at the same line.
 On commit da62026, which adds the sample stop stage, the CI run's draw keeps
-the same four survivors as mutants 15, 20, 93 and 109.
+the same four survivors as mutants 15, 20, 93 and 109, and so does the draw
+on commit 8ed57ab, which rebuilds the stage for signoff's reset scheme
+(28 of 30 and 18 of 20; lines 97.85% and branches 95.27%).
 
 Signoff's own proof that a mutant changes no output did not finish for the
 other four. We find three of them equivalent at the ports by a written

@@ -223,12 +223,14 @@ def report_run(args, report):
         if resets:
             running = max(edge for _, edge in resets)
             worst[domain] = running
-            report.line(f"{domain:5s} restart with reset runs from raw edge {running} at the worst "
+            # The acknowledge falls on the first gated edge or later (one edge
+            # later on smp_clk), so the edges read from it are upper bounds.
+            report.line(f"{domain:5s} restart with reset runs by raw edge {running} at the latest "
                         f"(acknowledge fell on edge {max(ack for ack, _ in resets)}), limit {RESTART_LIMIT}")
             if running > RESTART_LIMIT:
                 report.fail(f"{domain}: a restart with reset runs from raw edge {running}, limit {RESTART_LIMIT}")
         if plain:
-            report.line(f"{domain:5s} restart without reset resumes at raw edge {max(plain)} at the worst")
+            report.line(f"{domain:5s} restart without reset resumes by raw edge {max(plain)} at the latest")
             if max(plain) > RESTART_LIMIT:
                 report.fail(f"{domain}: a restart resumes at raw edge {max(plain)}, limit {RESTART_LIMIT}")
     figure = [int(value[0]) for value in found["figure"]]
