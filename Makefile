@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SRAM_VIEWS := $(WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff signoff-tool own-checks check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages clock-wires hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-faults pin-table unit-size cordic-proof image clean-flow
+.PHONY: all ci fw fw-check cases cases-check function views synth floorplan global-place place cts route eco eco-route finish eco-supplies handoff signoff signoff-tool own-checks check-floorplan check-floorplan-faults clock-check clock-check-faults clock-stages clock-wires hold-cells early scan-shift scan-shift-faults reset-sim reset-sim-faults restart-check restart-check-zero restart-check-faults pin-table unit-size cordic-proof image clean-flow
 
 all: place
 
@@ -308,6 +308,11 @@ reset-sim: $(NETLIST)
 restart-check: $(NETLIST)
 	$(GATE_SIM) restart --netlist $(NETLIST) --work $(SIM_WORK)/restart
 
+# The same run with every flop without a reset starting at 0, one power-up
+# state of the silicon, beside the four-state run above, not in its place.
+restart-check-zero: $(NETLIST)
+	$(GATE_SIM) restart --flops-at-zero --netlist $(NETLIST) --work $(SIM_WORK)/restart_zero
+
 # Each simulation must report a miss (status 1, not 2 for a run that could
 # not finish) on a netlist damaged where it looks, and name the damage.
 scan-shift-faults: $(NETLIST)
@@ -331,6 +336,8 @@ restart-check-faults: $(NETLIST)
 	$(FAULTS) gate-and --domain core $(NETLIST) $(SIM_WORK)/gate_and.v
 	$(GATE_SIM) restart --netlist $(SIM_WORK)/gate_and.v --work $(SIM_WORK)/gate_and; test $$? -eq 1
 	grep -q "^FAIL core root gate: high pulse" $(SIM_WORK)/gate_and/report.txt
+	$(GATE_SIM) restart --flops-at-zero --netlist $(SIM_WORK)/gate_and.v --work $(SIM_WORK)/gate_and_zero; test $$? -eq 1
+	grep -q "^FAIL core root gate: high pulse" $(SIM_WORK)/gate_and_zero/report.txt
 
 # FORMAL
 # The carry-save CORDIC stage against the ripple-carry stage it replaced, for

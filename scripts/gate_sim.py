@@ -38,18 +38,32 @@ class Report:
 
 
 # MODELS
-def models(work):
+def models(work, flops_at_zero=False):
     pdk = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref"
     cells = pdk / "sky130_fd_sc_hd/verilog"
     files = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
     for path in files:
         if not path.is_file():
             raise CannotRun(f"no cell model {path}")
+    folder = work / "models"
+    folder.mkdir(parents=True, exist_ok=True)
+
+    # A flop without a reset powers up unknown in four-state simulation, and
+    # logic that a synchronous clear resolves in silicon can keep the unknown
+    # (x | !x is x). With flops_at_zero, a run-time copy of the primitives
+    # starts every flop without a reset at 0, which is one power-up state of
+    # the silicon, so such unknowns cannot arise.
+    if flops_at_zero:
+        text = files[0].read_text()
+        flop = re.compile(r"(primitive sky130_fd_sc_hd__udp_dff\$P(?:_pp\$PG\$N)? \(.*?\n\s*reg Q;\n)", re.S)
+        text, started = flop.subn(r"\1    initial Q = 1'b0;\n", text)
+        if started != 2:
+            raise CannotRun(f"{files[0]} has {started} plain flop primitives where 2 are expected")
+        files[0] = folder / files[0].name
+        files[0].write_text(text)
 
     # The SRAM models declare their memory after the blocks that use it, which
     # Icarus rejects, and print every access. Run-time copies fix both.
-    folder = work / "models"
-    folder.mkdir(parents=True, exist_ok=True)
     for macro in MACROS:
         source = pdk / "sky130_sram_macros/verilog" / f"{macro}.v"
         if not source.is_file():
@@ -76,7 +90,7 @@ def simulate(args, report, top, bench, plusargs=()):
     # The clock trees have no delay in the functional models. A 1 ns delay in
     # every flop keeps a register from racing a later branch of its own tree.
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-I", str(work), "-s", top,
-               "-o", str(program), str(ROOT / "tb" / bench), str(args.netlist)] + [str(path) for path in models(work)]
+               "-o", str(program), str(ROOT / "tb" / bench), str(args.netlist)] + [str(path) for path in models(work, args.flops_at_zero)]
     started = time.time()
     compiled = run(command, work / "compile.log", args.timeout)
     if compiled != 0:
@@ -232,11 +246,15 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--stitch-report", type=pathlib.Path)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--flops-at-zero", action="store_true",
+                        help="start every flop without a reset at 0 instead of unknown")
     args = parser.parse_args()
     args.netlist = args.netlist.resolve()
     args.work = args.work.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
     report = Report(args.work)
+    if args.flops_at_zero:
+        report.line("power-up: every flop without a reset starts at 0 (not a four-state run)")
 
     checks = {"scan-shift": scan_shift, "reset": reset, "restart": restart}
     try:

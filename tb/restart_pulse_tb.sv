@@ -8,7 +8,8 @@ module restart_pulse_tb;
   localparam realtime HOST_PERIOD   = 20.0;
   localparam real     FULL_PULSE    = 0.45;  // shortest gated high pulse as a share of the period
   localparam int      RESTART_LIMIT = 8;
-  localparam int      ACK_LIMIT [2] = '{4, 8};  // core, smp: a sample stop waits until the core side sees every word
+  localparam int      CORE_ACK_LIMIT = 4;
+  localparam int      SMP_ACK_LIMIT  = 8;  // a sample stop waits until the core side sees every word
   localparam int      EDGE_LIMIT    = 20;
   localparam realtime SETTLE        = 1.5;   // after a raw edge, past the 1 ns flop model delay
   localparam int      CORE          = 0;
@@ -189,9 +190,9 @@ module restart_pulse_tb;
       edges++;
     end
     ack_rise = stop_ack(domain) ? edges : -1;
-    if (ack_rise < 0 || ack_rise > ACK_LIMIT[domain]) begin
+    if (ack_rise < 0 || ack_rise > (domain == CORE ? CORE_ACK_LIMIT : SMP_ACK_LIMIT)) begin
       fail($sformatf("%s_stop_ack rose on raw edge %0d of the request, the limit is %0d", name, ack_rise,
-                     ACK_LIMIT[domain]));
+                     domain == CORE ? CORE_ACK_LIMIT : SMP_ACK_LIMIT));
     end
 
     // Stopped clock, its last pulse cut short or not
