@@ -199,6 +199,7 @@ own-checks:
 	$(MAKE) scan-shift DB=$(FINAL_DB) || status=1; \
 	$(MAKE) reset-sim DB=$(FINAL_DB) || status=1; \
 	$(MAKE) restart-check DB=$(FINAL_DB) || status=1; \
+	$(MAKE) restart-check-zero DB=$(FINAL_DB) || status=1; \
 	exit $$status
 
 # CHECKS
