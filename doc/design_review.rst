@@ -230,8 +230,9 @@ of doc/plan.rst.
        3.71 ns for scan_clk when routed, before its routed repair, which
        then stopped. The root gate on the pin is in the flow since commit
        c9e49d3, the wire rule is not, and with the shift balance aimed at
-       the core group run r37 routed core_clk at 4.25 ns and scan_clk at
-       3.71 ns. The finding stays open in signoff/pending.
+       the core group and a clock buffer at the core_clk pin, run r38
+       (release 1.3) routed core_clk at 4.54 ns and scan_clk at 3.77 ns. The
+       finding stays open in signoff/pending.
      - clock script in shift mode, and the clocks check of signoff
    * - R22
      - In shift mode scan_clk reaches the sample flops over about 2.77 mm of

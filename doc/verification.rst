@@ -427,8 +427,8 @@ In item 4 the bench drives no sample while the stop request is high, so a
 gate that closes at once puts the last edge through it at the earliest on the
 second edge after the one that takes the word's last sample. The request
 times aim at the second to the fifth such edge, each in four passes of each
-band. A stop on the second edge falls within two edges of the write. On
-main the stop stage adds one edge to every stop and the gate waits until
+band. A stop on the second edge falls within two edges of the write. In
+release 1.3 the stop stage adds one edge to every stop and the gate waits until
 the word is shown, so the last edges fall on the fourth to the sixth edge,
 and the item fails when a band has no stop on the fourth, fifth or sixth
 edge. Item 4 judges only the
@@ -465,7 +465,7 @@ epoch dump and the pointer after the epoch lie one group further on than the
 samples allow, and the sums differ. Item 6 fails in the six passes with k = 6 and 7, whose hold reports
 arrive about 1.2 us after the restart. Both items pass on commit 6e03e19,
 whose gate holds the stops of k = 6 and 7 to the eleventh edge, and on
-main, whose stop stage holds them to the twelfth. The bench
+release 1.3, whose stop stage holds them to the twelfth. The bench
 may not override the design's parameters, so the run covers P = 4 only. In a
 trial build at P = 8, made outside the repository with item 5 alone, item 5
 failed in 7 of 24 passes on release 1.2 and passed on commit 6e03e19. The

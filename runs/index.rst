@@ -108,4 +108,7 @@ r37   0882e96  GDS, clean make signoff   +0.110       0.000          +0.049     
                                                                                                                  and electrical (core_clk
                                                                                                                  port); smp_clk meets its
                                                                                                                  limits again
+r38   8ed57ab  GDS, clean make signoff   +0.128       0.000          +0.044     0          0      not read       release 1.3: SIGNOFF PASS,
+               in one piece                                                                                      29 checks; stop stage built
+                                                                                                                 to signoff's reset scheme
 ===== ======== ========================= ============ ============== ========== ========== ====== ============== ==============================

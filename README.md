@@ -11,33 +11,29 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run r37
-(runs/r37_mends_of_release_1_2.rst), the layout of commit 0882e96.
+The picture is the final database of run r38
+(runs/r38_release_1_3.rst), the layout of release 1.3.
 
-**Release 1.2 (commit ed62a93) is still the signed-off design.** Main holds
-the mends of three defects of release 1.2: the despread right behind the
-handover of a released channel's gap dump (it started P samples late and
-read its word before it was written), a stop of smp_clk within two edges of
-a word write (it stalled the core for the whole stop), and the clock trees.
-Each RTL mend has bench scenarios that fail on release 1.2 and pass on main
-(crossing_corners items 5 and 6, gap_corners item 16). Run r37, the clean
-`make signoff` of commit 0882e96 in one piece, gives SIGNOFF FAIL on two
-checks that the mends broke: crossings (the sample gate enable now reads
-the capture's drained flag, so signoff takes it for the first stage of a
-reset chain) and electrical (the core_clk pin now meets the root gate
-without a buffer). Every other check passes (setup +0.110 ns, hold +0.049
-ns, worst clock pin 139.5 ps at tt). Its clock trees meet smp_clk's limits
-again (2.36 ns insertion delay, 0.36 ns skew), and core_clk (4.25 ns) and
-scan_clk (3.71 and 1.08 ns in shift mode) end under their release 1.0
-figures but still miss the requirements' limits. Both failures and their
-mends are listed under Closed and open; no release is made from run r37.
-Commit da62026 makes both mends (a stop stage of its own ahead of the sample
-gate enable, and a clock buffer at the core_clk pin), and the bench passes
-on it, but it has not been laid out. Commits after da62026 change only
-documents and records.
+**Release 1.3 is commit 8ed57ab** (run r38, SIGNOFF PASS with 29 checks;
+runs/r38_release_1_3.rst). Run r38 is the clean `make signoff` of that
+commit in one piece, on a fresh clone with an empty build folder and an
+empty HOME. Release 1.3 holds the mends of three defects of release 1.2:
+the despread right behind the handover of a released channel's gap dump
+(it started P samples late and read its word before it was written), a
+stop of smp_clk within two edges of a word write (it stalled the core for
+the whole stop), and the clock trees (smp_clk missed its limits again).
+Each RTL mend has bench scenarios that fail on release 1.2 and pass on
+release 1.3 (crossing_corners items 5 and 6, gap_corners item 16). The
+sample stop waits in a stop stage until the core side sees every word
+written, built to signoff's reset scheme, and the core_clk pin meets a
+clock buffer ahead of the root gate. smp_clk meets its clock limits again
+(2.44 ns, 0.26 ns), and core_clk (4.54 ns) and scan_clk (3.77 ns, 0.91 ns
+in shift mode) end under their release 1.0 figures but still miss the
+requirements' limits. Later commits change the restart check's bench and
+script, documents and records, not the RTL, constraints or flow.
 
 **Release 1.2 is commit ed62a93** (run r35, SIGNOFF PASS with 29 checks, and
-with 30 checks under `--release`; runs/r35_clock_gate_split.rst). It holds
+with 30 checks under `--release`; runs/r35_clock_gate_split.rst). It held
 the mends of four defects of release 1.1 at the sample crossing, and its
 layout has no clean `make signoff` in one piece: run r35 ran the routed
 repair, finish and signoff on run r34's routed database.
@@ -56,26 +52,24 @@ was a trial of four changes to the clock trees on release 1.0. Of those,
 the root gate on the core_clk pin is in the flow since commit c9e49d3.
 
 RTL freeze is declared at commit 741b1d7. Later RTL changes need a reason
-from a report, a review or a failing test: the mends of releases 1.1 and
-1.2 and those on main each have a failing bench scenario
-(runs/r32_port_defects.rst, runs/r34_crossing_mends.rst,
-runs/r37_mends_of_release_1_2.rst), and the root gate
-on the core_clk pin has review item R21 and the clock limits of the
-requirements. The
+from a report, a review or a failing test: the mends of releases 1.1, 1.2
+and 1.3 each have a failing bench scenario (runs/r32_port_defects.rst,
+runs/r34_crossing_mends.rst, runs/r37_mends_of_release_1_2.rst), the sample
+stop stage of release 1.3 was built again after signoff's crossings check
+failed on it (runs/r38_release_1_3.rst), and the root gate on the core_clk
+pin has review item R21 and the clock limits of the requirements. The
 outline is locked in flow/config.mk.
 
 ## Targets and results
 
-Each figure names its run. Run r37 is the clean `make signoff` of main's
-RTL and flow (commit 0882e96, runs/r37_mends_of_release_1_2.rst), which
-fails signoff's crossings and electrical checks. Run r35 is the run of
-record for release 1.2 (commit ed62a93, runs/r35_clock_gate_split.rst): run
-r34, the clean `make signoff` of the same RTL, up to detailed routing, then
-the routed repair with the clock gate split, the finish and signoff. Run
-r32 is the run of release 1.1 and run r27 that of release 1.0. Bench,
-coverage and mutant figures are from `make function` on commit bb52609,
-main's RTL with the twelve bench runs; run r37's signoff passed the same
-bench, coverage and mutant checks.
+Each figure names its run. Run r38 is the run of release 1.3: the clean
+`make signoff` of commit 8ed57ab in one piece (runs/r38_release_1_3.rst).
+Run r37 was the clean `make signoff` of commit 0882e96, the first layout of
+the same mends, which failed signoff's crossings and electrical checks. Run
+r35 is the run of record for release 1.2 (commit ed62a93), run r32 that of
+release 1.1 and run r27 that of release 1.0. Bench, coverage and mutant
+figures are those of run r38's signoff, which equal those of `make
+function` on commit 8ed57ab.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -84,82 +78,64 @@ bench, coverage and mutant checks.
 | samples per integration (cycles x P) | at most 32,736 | 8,184 x 4 = 32,736 | bench workload run |
 | core cycles per millisecond, 8 channels | at most 75,000 | 73,317 in the worst period, which holds a gap (71,371 without one) | bench workload run (firmware timing report) |
 | discriminator latency | at most 20 cycles | 16 | bench workload run |
-| restart of a domain with reset | at most 8 cycles | 6 (RTL bench; routed netlists of runs r27, r32, r34, r35 and r37) | bench restart run (doc/restart.rst), `make restart-check` |
-| first edge after a stop is a full pulse | every gated clock | none short (routed r27, r32, r34, r35 and r37) | `make restart-check` |
-| mutants caught, all modules | at least 26 of 30 | 28 of 30; mutant 93 is not caught, and 14, 19 and 109 are argued equivalent at the ports (doc/verification.rst) | signoff mutants (`make function`, commit bb52609) |
-| mutants caught, control logic | at least 14 of 20 | 18 of 20 | signoff mutants (`make function`, commit bb52609) |
-| line and branch coverage of the RTL | at least 90% | 97.84% and 95.16% | signoff coverage (`make function`, commit bb52609; run r37) |
-| cells | about 37,000 (estimate) | 104,138 synthesized at P = 4 on main (runs r36 and r37); release 1.2: 103,637 (runs r34 and r35), release 1.1: 103,936, release 1.0: 97,267; by unit in doc/plan.rst | synthesis, `make unit-size` |
-| setup at ss, placed | slack at least 0 | runs r34 and r35 (release 1.2): -0.022 ns on 2 endpoints (gap_record_word1); run r32: -0.033 ns; runs r25 and r27: +0.004 ns | placement parasitics |
-| setup at ss after the tree and on global routes | slack at least 0 | run r37: -0.019 ns after the tree, -0.224 ns on global routes; runs r34 and r35: -0.117 and -0.047 ns; run r32: -0.084 and -0.016 ns; hold met in both modes | flow/repair_modes.tcl, both modes |
-| setup at ss, routed | slack at least 0 | run r37: +0.110 ns, its routed repair reading -0.415 and -0.171 ns on the extracted wires of its two rounds; release 1.2 (run r35): +0.134 ns; release 1.1 (run r32): +0.138 ns (run r27: +0.177 ns) | signoff slack |
-| hold, every mode and corner | slack at least 0 | run r37: +0.049 ns at ff in both modes, +0.325 ns at ss; run r35: +0.051 ns at ff, +0.373 ns at ss; run r32: +0.050 ns at ff (run r27: +0.051 ns) | signoff slack |
-| recovery and removal on every asynchronous reset pin | slack at least 0 | run r37: recovery +0.90 ns at ss (worst u_corr_array.g_channel[6].g_used.u_channel.acc_empty), removal +1.59 ns at ss and +0.49 ns at ff (worst u_smp_capture.g_band[0].lost); run r35: recovery +2.41 ns at ss, removal +1.22 ns at ss and +0.37 ns at ff | signoff slack, path groups asynchronous and path |
-| slew and capacitance | the kit's limits, 1.5 ns slew | runs r37, r35 and r32: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.98 ns at ss in r37, at an SRAM address pin); every port meets a buffer in r35 and r32, but in run r37 the core_clk pin meets the root gate and multiplexer directly (signoff electrical fails) | signoff electrical |
-| clock pin slew | 150 ps | run r37: 139.5 ps at tt (l5_word_count[23]), after the routed repair split eight clock gates; release 1.2 (run r35): 139.8 ps after five splits; run r34 missed it with 159.2 ps; runs r27 and r32 met it (143.2 ps in r32) | signoff clocks |
-| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | run r37 (main): core_clk 4.25, smp_clk 2.36, host_clk 1.62, scan_clk (shift) 3.71 ns; release 1.2 (run r35): 4.70, 3.10, 1.58 and 4.41 ns; release 1.1 (run r32): 4.61, 2.59, 1.59 and 3.83 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns | `make clock-check` |
-| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | run r37 (main): core_clk 0.68, smp_clk 0.36, host_clk 0.14, scan_clk (shift) 1.08 ns; release 1.2 (run r35): 0.79, 0.69, 0.05 and 1.32 ns; release 1.1 (run r32): 0.77, 0.56, 0.06 and 0.88 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns | `make clock-check` |
-| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32, r34, r35 and r37 | `make reset-sim` (Icarus) |
-| scan shift through every chain | 8 chains | 8 of 8 pass, 16,251 flops, routed r37, r35 and r34 (r32: 16,243, r27: 14,531 flops) | `make scan-shift` |
-| utilization at the floorplan | 45% | 46.2% of the locked core by the netlists of main and releases 1.1 and 1.2 (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
-| power on the workload | none set | 163.5 mW in run r37, 164.9 mW in runs r35 and r34 and 164.8 mW in run r32, at tt in func mode, with the SRAMs on typical-only views (an estimate); run r27: 154.9 mW | signoff power |
-| IR drop | at most 3% per rail | 0.57% on VSS and 0.55% on VDD (10.3 and 9.97 mV), run r37 (r35: 0.57% and 0.55%, r32: 0.57% and 0.56%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
-| antennas | none | runs r32, r34, r35 and r37: none (signoff antenna, 0 nets) | signoff antenna |
-| routing, DRC, LVS | clean | runs r32, r34, r35 and r37: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass, as in r27; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
+| restart of a domain with reset | at most 8 cycles | 6 at the reset synchronizer (routed netlist of run r38, `make restart-check-zero`; routed r27, r32, r34, r35 and r37 with `make restart-check`); the RTL bench reports 7, counted as two edges after the acknowledge, which on smp_clk falls one edge after the gate opens | `make restart-check-zero`, bench restart run (doc/restart.rst) |
+| first edge after a stop is a full pulse | every gated clock | run r38: none short; the four-state `make restart-check` sees 19 unknown sample pulses at each probe (a pointer without reset, evaluated x \| !x), and the run from flops at 0 sees none (routed r27, r32, r34, r35 and r37: none short, none unknown) | `make restart-check`, `make restart-check-zero` |
+| mutants caught, all modules | at least 26 of 30 | 28 of 30; mutant 93 is not caught, and 15, 20 and 109 are argued equivalent at the ports (doc/verification.rst) | signoff mutants (run r38) |
+| mutants caught, control logic | at least 14 of 20 | 18 of 20 | signoff mutants (run r38) |
+| line and branch coverage of the RTL | at least 90% | 97.85% and 95.27% | signoff coverage (run r38) |
+| cells | about 37,000 (estimate) | 104,105 synthesized at P = 4 in release 1.3 (run r38); release 1.2: 103,637, release 1.1: 103,936, release 1.0: 97,267; by unit in doc/plan.rst | synthesis, `make unit-size` |
+| setup at ss after the tree and on global routes | slack at least 0 | run r38: -0.032 ns after the tree, 0.000 ns on global routes; run r37: -0.019 and -0.224 ns; runs r34 and r35: -0.117 and -0.047 ns; hold met in both modes | flow/repair_modes.tcl, both modes |
+| setup at ss, routed | slack at least 0 | release 1.3 (run r38): +0.128 ns, its routed repair reading +0.025 and +0.130 ns on the extracted wires of its two rounds; run r37: +0.110 ns; release 1.2 (run r35): +0.134 ns; release 1.1 (run r32): +0.138 ns | signoff slack |
+| hold, every mode and corner | slack at least 0 | run r38: +0.044 ns at ff in both modes, +0.368 ns at ss; run r37: +0.049 ns; run r35: +0.051 ns; run r32: +0.050 ns | signoff slack |
+| recovery and removal on every asynchronous reset pin | slack at least 0 | run r38: recovery +2.25 ns at ss, removal +0.93 ns at ss and +0.28 ns at ff (worst u_smp_capture.g_band[0].lost); run r37: recovery +0.90 ns, removal +1.59 and +0.49 ns | signoff slack, path groups asynchronous and path |
+| slew and capacitance | the kit's limits, 1.5 ns slew | run r38: no pin over its slew, capacitance or fanout limit at any corner in either mode (worst slew 0.88 ns at ss, at an SRAM address pin), and every port meets a buffer; run r37 failed the port check at core_clk | signoff electrical |
+| clock pin slew | 150 ps | run r38: 138.4 ps at tt (u_corr_array.ch_pointer[505]), after the routed repair split five clock gates; run r37: 139.5 ps; run r35: 139.8 ps | signoff clocks |
+| insertion delay at ss | core_clk 4.0 ns, others 3.0 ns | release 1.3 (run r38): core_clk 4.54, smp_clk 2.44, host_clk 1.57, scan_clk (shift) 3.77 ns; run r37: 4.25, 2.36, 1.62 and 3.71 ns; release 1.2 (run r35): 4.70, 3.10, 1.58 and 4.41 ns; release 1.0 (run r27): 4.65, 2.64, 1.53 and 3.90 ns | `make clock-check` |
+| clock skew at ss | core_clk 0.8 ns, others 0.6 ns | release 1.3 (run r38): core_clk 0.56, smp_clk 0.26, host_clk 0.06, scan_clk (shift) 0.91 ns; run r37: 0.68, 0.36, 0.14 and 1.08 ns; release 1.2 (run r35): 0.79, 0.69, 0.05 and 1.32 ns; release 1.0 (run r27): 0.85, 0.48, 0.06 and 1.22 ns | `make clock-check` |
+| control outputs known after reset | none unknown | 0 of 12 unknown, routed r27, r32, r34, r35, r37 and r38 | `make reset-sim` (Icarus) |
+| scan shift through every chain | 8 chains | 8 of 8 pass, 16,254 flops, routed r38 (r37, r35, r34: 16,251; r32: 16,243; r27: 14,531) | `make scan-shift` |
+| utilization at the floorplan | 45% | 46.2% of the locked core (45.0% by the frozen netlist; the check allows two points and runs in every CI run) | `make check-floorplan` |
+| power on the workload | none set | 166.0 mW in run r38 (clock 41.9 mW, SRAMs 67.4 mW), 163.5 mW in run r37 and 164.9 mW in run r35, at tt in func mode, with the SRAMs on typical-only views (an estimate) | signoff power |
+| IR drop | at most 3% per rail | 0.57% on VSS and 0.56% on VDD (10.3 and 10.0 mV), run r38 (r37 and r35: 0.57% and 0.55%), fed at the 132 met5 pin shapes of each rail, SRAMs at the 5 mW assumed | signoff ir |
+| antennas | none | runs r32, r34, r35, r37 and r38: none (signoff antenna, 0 nets) | signoff antenna |
+| routing, DRC, LVS | clean | runs r32 to r38: routing (0 opens, shorts or rule violations), DRC (0 violations) and LVS pass; SRAMs as black boxes, density not checked by signoff | signoff routing, drc, lvs |
 
 SRAM timing rests on typical-only views with a 10% derate, so every SRAM-related
 timing figure is an estimate, and so is the SRAM part of the power figure.
 
 The lock check compares signoff/clarion_corr.limits.toml with the locked
-limits. From `make function` on commit bb52609:
+limits. From run r38's `make signoff` on commit 8ed57ab, release 1.3 (the
+last lines of `signoff run signoff/clarion_corr.toml --record -j 12`):
 
 ```
-PASS  lock         2 of 2 items passed, 0 s
-PASS  design       14 of 14 items passed, 3 s
-PASS  bench        18 of 18 items passed, 191 s
-PASS  coverage     3 of 3 items passed, 198 s
-PASS  mutants      2 of 2 items passed, 613 s
+PASS  crossings    9 of 9 items passed, 748 s
+PASS  mutants      2 of 2 items passed, 751 s
+PASS  power        6 of 6 items passed, 796 s
+PASS  clocks       16 of 16 items passed, 924 s
+PASS  rtl          7 of 7 items passed, 1023 s
+PASS  ir           2 of 2 items passed, 1246 s
+PASS  lvs          11 of 11 items passed, 1322 s
+PASS  routing      6 of 6 items passed, 1404 s
+PASS  drc          3 of 3 items passed, 2245 s
+N/A   record       22 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS clarion_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-From run r37's `make signoff` on commit 0882e96 (the last lines of `signoff
-run signoff/clarion_corr.toml --record -j 12`):
+Run r37's `make signoff` of commit 0882e96, the first layout of the same
+mends, had ended:
 
 ```
 FAIL  crossings    8 of 9 items passed, 378 s
         fail reset/core_rst_n#2: smp_rst_n to u_clk_rst.smp_gate_en: stage 1 of 2 (u_clk_rst.smp_gate_en) must feed one flip-flop of its own clock and nothing else, and feeds l1_gap_record[0], l1_gap_record[10], l1_gap_record[11] and 148 more
 FAIL  electrical   18 of 19 items passed, 878 s
         fail port_buffers: 1 ports meet logic with no buffer or pad between: core_clk
-PASS  slack        42 of 42 items passed, 881 s
-PASS  clocks       16 of 16 items passed, 1071 s
-PASS  drc          3 of 3 items passed, 2835 s
 SIGNOFF FAIL clarion_corr (not signed off): 27 passed; failed: crossings, electrical; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-From run r35's `make signoff` on commit ed62a93, release 1.2 (the last
-lines of `signoff run signoff/clarion_corr.toml --record -j 12`):
+From run r35's `make signoff` on commit ed62a93, release 1.2:
 
 ```
-PASS  slack        42 of 42 items passed, 973 s
-PASS  clocks       16 of 16 items passed, 1254 s
-PASS  lvs          11 of 11 items passed, 1850 s
-PASS  routing      6 of 6 items passed, 1884 s
 PASS  drc          3 of 3 items passed, 2994 s
-N/A   record       22 figures were written to runs/signoff.csv, not compared
-SIGNOFF PASS clarion_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-```
-
-Run r34 (commit 02bce9a) had ended `FAIL clocks 14 of 16 items passed`
-with `slew/func/tt_025C_1v80: 159.2 ps (at most 150)` and SIGNOFF FAIL.
-
-From run r32's `make signoff` (the last lines of `signoff run
-signoff/clarion_corr.toml --record -j 12`):
-
-```
-PASS  slack        42 of 42 items passed, 962 s
-PASS  clocks       16 of 16 items passed, 1179 s
-PASS  lvs          11 of 11 items passed, 1738 s
-PASS  routing      6 of 6 items passed, 1819 s
-PASS  drc          3 of 3 items passed, 2977 s
 N/A   record       22 figures were written to runs/signoff.csv, not compared
 SIGNOFF PASS clarion_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
@@ -171,16 +147,17 @@ Closed:
 * Specification (doc/plan.rst, doc/interface.rst, doc/units.rst), review table
   (doc/design_review.rst), integration notes (doc/integration.rst) and stop and
   restart results (doc/restart.rst), with the routed figures of runs r21 to
-  r27, r32, r35 and r37. The specification and integration notes describe
-  main's RTL, with the mends of release 1.2's defects.
+  r27, r32, r35, r37 and r38. The specification and integration notes
+  describe release 1.3.
 * RTL of every unit at full size, one module per file in rtl/, frozen at
   commit 741b1d7, mended at thirteen defects for release 1.1
-  (runs/r32_port_defects.rst) and at four defects of the sample crossing
-  for release 1.2 (runs/r34_crossing_mends.rst), and on main at the
-  handover of a released channel's gap dump and at a stop of smp_clk next to
-  a word write (runs/r37_mends_of_release_1_2.rst). The synthesized netlist
-  of main holds 104,138 cells (release 1.2: 103,637), broken down by unit in
-  doc/plan.rst for release 1.2.
+  (runs/r32_port_defects.rst), at four defects of the sample crossing for
+  release 1.2 (runs/r34_crossing_mends.rst), and for release 1.3 at the
+  handover of a released channel's gap dump and at a stop of smp_clk next
+  to a word write (runs/r37_mends_of_release_1_2.rst,
+  runs/r38_release_1_3.rst). The synthesized netlist of release 1.3 holds
+  104,105 cells (release 1.2: 103,637), broken down by unit in doc/plan.rst
+  for release 1.2.
 * Python reference model (model/), firmware (fw/), nine generated bench cases
   (tests/cases/), three runs of directed scenarios (`gap_corners`,
   `host_corners` and `crossing_corners`, one scenario for each mended
@@ -196,63 +173,65 @@ Closed:
   port limits set them.
 * The flow from synthesis through the project's floorplan, pin, macro, SRAM
   output buffer, power grid, scan (with a buffer at every scan port and each
-  scan output gate beside it), clock tree (with the clock gates' test
-  enables in leaves of 16), reset tree, two-mode repair with slew and
-  capacitance margins, routing and two-round routed repair scripts (flow/),
-  to GDS and the hand-off views (`make handoff` ran in the `make signoff`
-  of runs r32, r35 and r37). The routed repair gives a repeater to each
-  long wire that its extracted wires leave near the slew limit (3 in runs
-  r27 and r37), and a second clock gate to each gate whose registers' clock
-  pins reach 140 ps at tt (5 in run r35, 8 in run r37).
-* `make signoff` from a clean checkout in one piece: run r37, on a clean
-  clone of commit 0882e96 with an empty build folder and an empty HOME, 2
-  hours 1 minute of flow and 47 minutes of signoff at the pinned thread
-  counts (6, 8 and 12), as runs r32 and r27 did for releases 1.1 and 1.0.
-* SIGNOFF PASS on run r35's final database (release 1.2, commit ed62a93):
-  slack (setup +0.134 ns at ss, hold +0.051 ns at ff, both modes),
-  electrical (no pin over a limit), antenna, DRC, LVS, routing, IR drop,
-  power, clocks (worst clock pin 139.8 ps at tt), sdc, crossings,
-  equivalence, gate-level simulation and the rest, 29 checks in all; as on
-  run r32's (release 1.1, commit a00889f).
+  scan output gate beside it), clock tree (with a clock buffer at the
+  core_clk pin and the clock gates' test enables in leaves of 16), reset
+  tree, two-mode repair with slew and capacitance margins, routing and
+  two-round routed repair scripts (flow/), to GDS and the hand-off views
+  (`make handoff` ran in the `make signoff` of runs r32, r35, r37 and r38).
+  The routed repair gives a repeater to each long wire that its extracted
+  wires leave near the slew limit (5 in run r38), and a second clock gate
+  to each gate whose registers' clock pins reach 140 ps at tt (5 in run
+  r38).
+* `make signoff` from a clean checkout in one piece: run r38, on a clean
+  clone of commit 8ed57ab with an empty build folder and an empty HOME, 2
+  hours 1 minute of flow and 42 minutes of signoff at the pinned thread
+  counts (6, 8 and 12), as runs r37, r32 and r27 did before.
+* SIGNOFF PASS on run r38's final database (release 1.3, commit 8ed57ab):
+  slack (setup +0.128 ns at ss, hold +0.044 ns at ff, both modes),
+  electrical (no pin over a limit, a buffer at every port), antenna, DRC,
+  LVS, routing, IR drop, power, clocks (worst clock pin 138.4 ps at tt),
+  sdc, crossings, equivalence, gate-level simulation and the rest, 29
+  checks in all; as on run r35's (release 1.2) and run r32's (release 1.1).
 * The project's own checks, each shown failing on a damaged input: the
   floorplan and scan check (in CI), the clock check, the clock stage report,
   the hold-buffer check, the scan shift, the four-state reset simulation, the
-  restart check and report, and the pin table. On the final databases of
-  runs r27, r32, r34, r35 and r37 the floorplan check, the scan shift, the
-  reset simulation and the restart check pass.
+  restart check (four-state and from flops at 0) and report, and the pin
+  table. On the final database of run r38 the floorplan check, the scan
+  shift, the reset simulation and the restart check from flops at 0 pass;
+  on those of runs r27, r32, r34, r35 and r37 the four-state restart check
+  passed as well.
 
 Open (each is also a row in signoff/pending or a weakness below):
 
-* Main is not signed off. Run r37, its clean `make signoff` in one piece,
-  fails two checks. crossings: the sample gate enable's D input reads the
-  capture's drained flag, which comes from flops outside the group of
-  raw-clock flops that take the smp_rst_n pin, so signoff takes
-  u_clk_rst.smp_gate_en for the first stage of a reset chain, which may feed
-  only the next flop. The mend keeps the flag out of the D inputs of the
-  flops that take the pin, with a stop stage of its own that feeds only the
-  gate enable. electrical: with the root gate on the core_clk pin the port
-  meets the gate and the root multiplexer with no buffer between; the mend
-  is a clock buffer at the pin ahead of both. Commit da62026 makes both
-  mends (doc/plan.rst, Stops and restarts and Clock trees as built); its
-  bench passes with the sample acknowledge limit raised to eight raw edges,
-  but it has not been laid out, so signoff's crossings and electrical
-  checks, the restart check and the reset simulation have not run on it.
-  Release 1.2 (commit ed62a93) stays the signed-off design.
-* The worst register clock pin of run r37 reads 139.5 ps at tt against
+* The four-state restart check (`make restart-check`) fails on run r38's
+  final database: the sample side shows 19 unknown pulses at each probe
+  from the first sample stop on, beside 128 full ones and none short. The
+  capture's shown pointer has no reset, and the gates of its synchronous
+  clear evaluate x | !x as x, so the drained flag and through the stop
+  stage the sample gate enable stay unknown; doc/restart.rst gives the
+  gate. The netlist equals the RTL (signoff's equiv and rtl checks), and
+  signoff's gatesim check, which starts flops at random, passes. The same
+  bench from flops at 0 (`make restart-check-zero`) passes. In run r38's
+  `make signoff` the restart bench of commit 8ed57ab did not compile
+  (Icarus rejects an unpacked array parameter); commit 9000c46 mends the
+  bench alone, and both restart runs above were made with it on run r38's
+  final database.
+* The worst register clock pin of run r38 reads 138.4 ps at tt against
   signoff's 150, under the flow's split threshold of 140 ps, so the margin
   rests on the flow's nominal extraction agreeing with signoff's.
 * The clock limits of the requirements, which signoff does not judge.
-  Main (run r37) misses insertion delay on core_clk (4.25 ns against 4.0)
-  and scan_clk in shift mode (3.71 ns against 3.0), and skew on scan_clk
-  (1.08 against 0.6); smp_clk (2.36 and 0.36 ns), host_clk and core_clk
-  skew (0.68 ns) meet theirs. Both misses end under their release 1.0
-  figures (4.65, 3.90 and 1.22 ns). core_clk's latest sink lies behind a
-  tap that the tree stage padded to the latest midrange and behind a
-  channel gate; scan_clk's core group takes the scan feed and the
-  multiplexer at B before the tree below B that it shares with core_clk,
-  and its skew comes from the sample group, which arrives early once
-  routed. These rows stand in signoff/pending, and `make signoff` exits
-  with status 2 for them, after writing every result.
+  Release 1.3 (run r38) misses insertion delay on core_clk (4.54 ns
+  against 4.0) and scan_clk in shift mode (3.77 ns against 3.0), and skew
+  on scan_clk (0.91 against 0.6); smp_clk (2.44 and 0.26 ns), host_clk and
+  core_clk skew (0.56 ns) meet theirs. Both misses end under their release
+  1.0 figures (4.65, 3.90 and 1.22 ns); core_clk is 0.29 ns later than in
+  run r37, with the clock buffer at its pin in a new placement. core_clk's
+  latest sink lies behind a tap that the tree stage padded to the latest
+  midrange and behind a channel gate; scan_clk's core group takes the scan
+  feed and the multiplexer at B before the tree below B that it shares with
+  core_clk, and its skew comes from the sample group, which arrives early
+  once routed. These rows stand in signoff/pending, and `make signoff`
+  exits with status 2 for them, after writing every result.
 * Run r31 has no final database and no signoff verdict
   (runs/r31_clock_release.rst), and run r36 stopped in global routing
   (runs/r37_mends_of_release_1_2.rst).
@@ -276,7 +255,7 @@ Open (each is also a row in signoff/pending or a weakness below):
     measured 74,550 cycles in a trial, so the margin is thin
     (doc/firmware.rst);
   * mutant 93 (the core's running flag kept one cycle longer after ECALL)
-    survives, and mutants 14, 19 and 109 change nothing at the ports by
+    survives, and mutants 15, 20 and 109 change nothing at the ports by
     written argument, not by proof (doc/verification.rst);
   * the bench runs only P = 4, the built size;
   * constraints/func.sdc and shift.sdc source the sign-off tool's sdc.tcl, so
@@ -289,7 +268,12 @@ Open (each is also a row in signoff/pending or a weakness below):
   * the tree stage's placement estimate puts the sample group about 0.6 ns
     later than routed (runs r31 and r34); the shift balance now aims at the
     core group and adds nothing to it, so the routed sample group arrives
-    early in shift mode and sets scan_clk's skew (1.08 ns in run r37).
+    early in shift mode and sets scan_clk's skew (0.91 ns in run r38);
+  * the sample acknowledge falls one raw edge after the gate opens, so the
+    RTL bench's restart figure, counted from it, is one edge over on
+    smp_clk (7 against 6 at the synchronizer);
+  * the restart checks on netlists simulate flops without a reset either as
+    unknown or all at 0; no run starts them at random values.
 * flow/eco_supplies.tcl (`make eco-supplies`), the ECO that joined cells
   left on no supply net to their rails (runs r16 and r23), is kept outside
   the flow and CI. The flow has not needed it since flow/eco_route.tcl
@@ -305,23 +289,25 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff, 27 minutes on f83998b beside run r37's placement (`.ci/run`, placement at its pinned 6 threads) |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff, 27 minutes on f83998b beside run r37's placement, 28 minutes on 6496f05 beside run r38's synthesis (`.ci/run`, placement at its pinned 6 threads) |
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
 | `make eco` | the routed repair in two rounds, each extracting the wires, splitting the clock gates whose registers reach 140 ps at tt, repairing both modes and routing what changed (43 minutes in run r35, about 40 in run r37, 39 minutes for both rounds in run r27, 76 in run r25, each with one restart of the routing step); `make eco-route` is its routing step, which starts again on a pin without an access point |
 | `make finish` | fill, 6_final.odb and the GDS (7 minutes in r27, 10 in r25) |
 | `make handoff` | the hand-off views from 6_final.odb into build/flow/results/sky130hd/clarion_corr/base/handoff: netlists with and without supplies, LEF abstract, SPEF at three corners, each mode's SDC written out resolved and a Liberty view for each corner and mode, each in a session of its own (8 minutes in run r27) |
-| `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the three gate-level simulations) and the hand-off views; it fails if any of them fails |
+| `make signoff` | everything from a clean checkout to GDS, then side by side `signoff run signoff/clarion_corr.toml` (with SIGNOFF_ARGS, such as `--record -j 12`), the project's own checks (floorplan, clock check on the routed database, the gate-level simulations: scan shift, reset and the restart check from unknown flops and from flops at 0) and the hand-off views; it fails if any of them fails |
 | `make clock-check`, `make clock-stages` | insertion delay and skew of every clock at ss in both modes, and the delay of every tree stage with leaf spans and clock pin slew, on 4_cts.odb or the database named by CLOCK_DB or STAGE_DB; `make clock-check-faults` shows the check failing on a damaged tree |
 | `make clock-wires` | the routed wire by layer of every trunk, spine and scan feed net of the clock trees, on WIRE_DB (6_final.odb by default); a report, which fails on a database without wires |
 | `make hold-cells` | func setup slack through every hold buffer against the repairs' margin |
-| `make scan-shift`, `make reset-sim`, `make restart-check` | the gate-level simulations, on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist (`make scan-shift-faults`: a scan input left open, two links swapped, and a scan output gate enabled by scan_en in place of test_mode, which the shift simulation alone passes and the walk fails; 8 minutes on the placed database of commit c537130) |
+| `make scan-shift`, `make reset-sim`, `make restart-check`, `make restart-check-zero` | the gate-level simulations (the last the restart check with every flop without a reset starting at 0), on 6_final.odb once it exists and on 3_place.odb before; each has a `-faults` target that shows it failing on a damaged netlist (`make scan-shift-faults`: a scan input left open, two links swapped, and a scan output gate enabled by scan_en in place of test_mode, which the shift simulation alone passes and the walk fails; 8 minutes on the placed database of commit c537130) |
 | `make unit-size`, `make cordic-proof`, `make pin-table` | cells and area by unit, the CORDIC stage proof, and the pin table of doc/integration.rst |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fw` | rebuilds the firmware images |
 
-Run times depend on the machine. Run r35 took 43 minutes of routed repair,
+Run times depend on the machine. Run r38's `make signoff` took 2 hours 1
+minute of flow and 42 minutes of signoff (17 minutes of placement, 10 of the
+tree, 34 of detailed routing, 41 of routed repair). Run r35 took 43 minutes of routed repair,
 6 of finish and 50 of signoff from run r34's routed database. Run r37's
 `make signoff` took 2 hours 1 minute of flow and 47 minutes of signoff
 (14 minutes of placement, 7 of the tree, 39 of detailed routing). Run r34's
@@ -340,8 +326,8 @@ scratch space and is never committed. The design is flat, so no flat-timing
 script across levels is needed. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
-Hand-off views of run r35, release 1.2 (written by `make handoff` within
-its `make signoff`, none committed; runs r32 and r37 wrote the same set): clarion_corr.v and clarion_corr_power.v
+Hand-off views of run r38, release 1.3 (written by `make handoff` within
+its `make signoff`, none committed; runs r32, r35 and r37 wrote the same set): clarion_corr.v and clarion_corr_power.v
 (netlists without and with supplies), clarion_corr.lef,
 clarion_corr_slow, _typical and _fast.spef, clarion_corr_func.sdc and
 clarion_corr_shift.sdc (resolved, standing alone), and
