@@ -133,6 +133,10 @@ buffer at the pin (the raw-clock flops beside the root gate see 0.51 ns),
 the root gate and the tree below B, in a placement that differs from run
 r37's.
 
-``make handoff`` wrote the hand-off views without error. A ``--release``
-signoff of the final database ran after the run, with its own output
-folder (the README gives its verdict). Not run: the bench at P = 8.
+``make handoff`` wrote the hand-off views without error. After the run,
+``signoff run signoff/clarion_corr.toml --release -j 12`` on the same final
+database, with its own output folder, ended ``PASS  record  24 of 24 items
+passed`` and ``SIGNOFF PASS clarion_corr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` (DRC 2,749 s). Not run: the bench at
+P = 8, and a ``make signoff`` in one piece at commit 9000c46 or later,
+whose RTL, constraints and flow equal commit 8ed57ab's.

@@ -14,8 +14,9 @@ flat in sky130hd at 75 MHz with eight OpenRAM SRAM macros.
 The picture is the final database of run r38
 (runs/r38_release_1_3.rst), the layout of release 1.3.
 
-**Release 1.3 is commit 8ed57ab** (run r38, SIGNOFF PASS with 29 checks;
-runs/r38_release_1_3.rst). Run r38 is the clean `make signoff` of that
+**Release 1.3 is commit 8ed57ab** (run r38, SIGNOFF PASS with 29 checks,
+and with 30 checks under `--release` on its final database, the record
+compared; runs/r38_release_1_3.rst). Run r38 is the clean `make signoff` of that
 commit in one piece, on a fresh clone with an empty build folder and an
 empty HOME. Release 1.3 holds the mends of three defects of release 1.2:
 the despread right behind the handover of a released channel's gap dump
@@ -130,6 +131,15 @@ FAIL  crossings    8 of 9 items passed, 378 s
 FAIL  electrical   18 of 19 items passed, 878 s
         fail port_buffers: 1 ports meet logic with no buffer or pad between: core_clk
 SIGNOFF FAIL clarion_corr (not signed off): 27 passed; failed: crossings, electrical; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+`signoff run signoff/clarion_corr.toml --release -j 12` on the same final
+database, with its own output folder, ended:
+
+```
+PASS  drc          3 of 3 items passed, 2749 s
+PASS  record       24 of 24 items passed, 0 s
+SIGNOFF PASS clarion_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
 From run r35's `make signoff` on commit ed62a93, release 1.2:
