@@ -299,7 +299,7 @@ and Debian's `binutils-riscv64-linux-gnu`, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff, 27 minutes on f83998b beside run r37's placement, 28 minutes on 6496f05 beside run r38's synthesis (`.ci/run`, placement at its pinned 6 threads) |
+| `make ci` | the test command that CI runs: firmware and case checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check; 22 minutes on clean clones of commits c537130 (beside run r27), 0219bec and 9d9164a with an empty HOME, 25 minutes on d0fae67 (whose clock wire rule e2869a1 takes out again) beside a routed repair, 35 minutes on ee810c0 beside run r34's routing, 38 minutes on 54c627c beside run r35's `--release` signoff, 27 minutes on f83998b beside run r37's placement, 28 minutes on 6496f05 beside run r38's synthesis, 33 minutes on de97455 beside run r38's `--release` signoff (`.ci/run`, placement at its pinned 6 threads) |
 | `make place` | synthesis, floorplan and placement into build/flow (15 minutes in run r27, 32 in run r25 on a slower machine) |
 | `make cts` | the clock and reset trees and the two-mode repair (8 minutes in r27, 16 in r25) |
 | `make route` | global routing, the two-mode repair on its routes, the antenna repair and detailed routing with two antenna rounds (40 minutes in r27, about 1 hour 30 minutes in r25) |
